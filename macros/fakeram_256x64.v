@@ -1,0 +1,22 @@
+// Behavioural model of the single-port 256x64 RAM, with the LEF and Liberty
+// pin names. A write replaces the word (the kit's stub ORs it in). Read data is
+// registered and held on write cycles and while ce_in is low.
+module fakeram_256x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+endmodule

@@ -1,0 +1,16 @@
+// Two-flop synchronizer, one chain per bit. The flops carry no reset, so the
+// first stage sees nothing but the foreign signal.
+module smr_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+endmodule
