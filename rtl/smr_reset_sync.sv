@@ -1,0 +1,48 @@
+// Reset synchronizers for the core, four lane and ring domains
+module smr_reset_sync (
+  input  logic       core_clk,
+  input  logic [3:0] rx_clk,
+  input  logic       ring_clk,
+  input  logic       core_rst_n,
+  input  logic [3:0] rx_rst_n,
+  input  logic       ring_rst_n,
+  input  logic       test_mode,
+  output logic       core_rst,
+  output logic [3:0] rx_rst,
+  output logic       ring_rst
+);
+  logic [5:0] domain_clk;
+  logic [5:0] domain_rst_n;
+  logic [5:0] domain_rst;
+
+  // domain order: core, lanes 0 to 3, ring
+  assign domain_clk = {ring_clk, rx_clk, core_clk};
+  assign domain_rst_n = {ring_rst_n, rx_rst_n, core_rst_n};
+
+  for (genvar d = 0; d < 6; d++) begin : g_domain
+    logic [1:0] release_sync;
+    logic [1:0] reset_stage;
+
+    // asynchronous assertion, synchronous release
+    always_ff @(posedge domain_clk[d] or negedge domain_rst_n[d]) begin
+      if (!domain_rst_n[d]) begin
+        release_sync <= 2'b00;
+      end else begin
+        release_sync <= {release_sync[0], 1'b1};
+      end
+    end
+
+    // The functional reset passes two more flops without a clear, so that it
+    // also asserts synchronously and no functional flop sees an asynchronous edge.
+    always_ff @(posedge domain_clk[d]) begin
+      reset_stage <= {reset_stage[0], ~release_sync[1]};
+    end
+
+    // scan bypass
+    assign domain_rst[d] = test_mode ? ~domain_rst_n[d] : reset_stage[1];
+  end
+
+  assign core_rst = domain_rst[0];
+  assign rx_rst = domain_rst[4:1];
+  assign ring_rst = domain_rst[5];
+endmodule
