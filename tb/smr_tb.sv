@@ -1,0 +1,774 @@
+`timescale 1ns/1ps
+// Top-level testbench of the serial memory requester
+module smr_tb;
+  import smr_link_pkg::*;
+
+  // core cycles per link frame at the default pace (85 cycles for 32 frames)
+  localparam real FRAME_CYCLES = 85.0 / 32.0;
+
+  logic         core_clk;
+  logic [3:0]   rx_clk;
+  logic         ring_clk;
+
+  logic         core_rst_n = 1'b0;
+  logic [3:0]   rx_rst_n = 4'b0000;
+  logic         ring_rst_n = 1'b0;
+
+  logic [31:0]  rx_data0;
+  logic [31:0]  rx_data1;
+  logic [31:0]  rx_data2;
+  logic [31:0]  rx_data3;
+  logic [127:0] tx_data;
+  logic         tx_valid;
+
+  logic         req_valid;
+  logic         req_ready;
+  logic [1:0]   req_op;
+  logic [15:0]  req_tag;
+  logic [21:0]  req_addr;
+  logic [63:0]  req_data;
+
+  logic         resp_valid;
+  logic         resp_ready;
+  logic [15:0]  resp_tag;
+  logic [3:0]   resp_status;
+  logic [63:0]  resp_data;
+
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+
+  logic [15:0]  scan_out;
+
+  smr_tb_clocks u_clocks (
+    .core_clk (core_clk),
+    .rx_clk   (rx_clk),
+    .ring_clk (ring_clk)
+  );
+
+  smr dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_clk0        (rx_clk[0]),
+    .rx_clk1        (rx_clk[1]),
+    .rx_clk2        (rx_clk[2]),
+    .rx_clk3        (rx_clk[3]),
+    .rx_rst_n0      (rx_rst_n[0]),
+    .rx_rst_n1      (rx_rst_n[1]),
+    .rx_rst_n2      (rx_rst_n[2]),
+    .rx_rst_n3      (rx_rst_n[3]),
+    .rx_data0       (rx_data0),
+    .rx_data1       (rx_data1),
+    .rx_data2       (rx_data2),
+    .rx_data3       (rx_data3),
+    .tx_data        (tx_data),
+    .tx_valid       (tx_valid),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_op         (req_op),
+    .req_tag        (req_tag),
+    .req_addr       (req_addr),
+    .req_data       (req_data),
+    .resp_valid     (resp_valid),
+    .resp_ready     (resp_ready),
+    .resp_tag       (resp_tag),
+    .resp_status    (resp_status),
+    .resp_data      (resp_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  smr_tb_driver u_driver (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .req_ready  (req_ready),
+    .req_valid  (req_valid),
+    .req_op     (req_op),
+    .req_tag    (req_tag),
+    .req_addr   (req_addr),
+    .req_data   (req_data)
+  );
+
+  smr_tb_monitor u_monitor (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .req_ready      (req_ready),
+    .resp_valid     (resp_valid),
+    .resp_tag       (resp_tag),
+    .resp_status    (resp_status),
+    .resp_data      (resp_data),
+    .tx_valid       (tx_valid),
+    .ring_out_valid (ring_out_valid),
+    .resp_ready     (resp_ready)
+  );
+
+  smr_tb_scoreboard u_scoreboard (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_op      (req_op),
+    .req_tag     (req_tag),
+    .req_addr    (req_addr),
+    .req_data    (req_data),
+    .resp_valid  (resp_valid),
+    .resp_ready  (resp_ready),
+    .resp_tag    (resp_tag),
+    .resp_status (resp_status),
+    .resp_data   (resp_data)
+  );
+
+  smr_tb_device u_device (
+    .core_clk (core_clk),
+    .tx_data  (tx_data),
+    .tx_valid (tx_valid),
+    .rx_clk   (rx_clk),
+    .rx_data0 (rx_data0),
+    .rx_data1 (rx_data1),
+    .rx_data2 (rx_data2),
+    .rx_data3 (rx_data3)
+  );
+
+  smr_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  string   test_name = "workload";
+  int      failures = 0;
+  longint  core_cycle = 0;
+  int      scale_percent = 100;
+  int      ring_gap_percent = -1;
+  int      ring_reset_wait = 0;
+
+  always @(posedge core_clk) core_cycle++;
+
+  // checks and waits
+
+  function automatic void check(input bit condition, input string message);
+    if (!condition) begin
+      failures++;
+      $error("%s: %s", test_name, message);
+    end
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic int scaled(input int count);
+    return count * scale_percent / 100;
+  endfunction
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    u_ring.read(address, data);
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    u_ring.write(address, data);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    check(data == value, $sformatf("%s reads %h, expected %h", name, data, value));
+  endtask
+
+  // Reads a counter, checks it against [low, high] and clears it.
+  task automatic expect_counter(input logic [7:0] address, input int low, input int high, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    check(int'(data) >= low && int'(data) <= high,
+          $sformatf("%s is %0d, expected %0d to %0d", name, data, low, high));
+    reg_write(address, 32'd0);
+  endtask
+
+  task automatic clear_counters();
+    logic [31:0] data;
+    for (int address = 8'h10; address <= 8'h1B; address++) begin
+      if (address == 8'h17) continue;
+      reg_write(8'(address), 32'd0);
+    end
+  endtask
+
+  task automatic expect_clean_link(input string when);
+    expect_counter(REG_CRC_ERRORS, 0, 0, {when, " CRC_ERRORS"});
+    expect_counter(REG_SEQ_ERRORS, 0, 0, {when, " SEQ_ERRORS"});
+    expect_counter(REG_NAKS_SENT, 0, 0, {when, " NAKS_SENT"});
+    expect_counter(REG_NAKS_RECEIVED, 0, 0, {when, " NAKS_RECEIVED"});
+    expect_counter(REG_REPLAYS, 0, 0, {when, " REPLAYS"});
+    expect_counter(REG_ALIGN_LOSSES, 0, 0, {when, " ALIGN_LOSSES"});
+    for (int lane = 0; lane < 4; lane++)
+      expect_counter(REG_LANE_OVERFLOWS + 8'(lane), 0, 0, $sformatf("%s LANE_OVERFLOWS_%0d", when, lane));
+  endtask
+
+  // Polls STATUS until the given bits are all set; returns the cycles it took.
+  task automatic wait_status(input logic [31:0] mask, input int limit, input string what, output int waited);
+    logic [31:0] status;
+    longint start;
+    start = core_cycle;
+    status = '0;
+    while ((status & mask) != mask && core_cycle - start < limit) begin
+      reg_read(REG_STATUS, status);
+    end
+    waited = int'(core_cycle - start);
+    check((status & mask) == mask, $sformatf("%s not reached within %0d cycles (STATUS %h)", what, limit, status));
+  endtask
+
+  task automatic wait_link_up(input int limit);
+    int waited;
+    wait_status(32'h3, limit, "link up", waited);
+  endtask
+
+  task automatic wait_drained(input int limit);
+    longint start;
+    start = core_cycle;
+    u_driver.enable = 1'b0;
+    while ((u_scoreboard.pending > 0 || req_valid) && core_cycle - start < limit) cycles(16);
+    check(u_scoreboard.pending == 0,
+          $sformatf("%0d commands still unanswered %0d cycles after the requests stopped", u_scoreboard.pending, limit));
+  endtask
+
+  // Stops traffic, lets the link settle with nothing outstanding, and disables it.
+  task automatic disable_link();
+    logic [31:0] status;
+    int waited;
+    wait_drained(20000);
+    reg_write(REG_CTRL, 32'd0);
+    reg_read(REG_STATUS, status);
+    check(status[23:16] == 8'd0 && status[3] == 1'b0, $sformatf("link disabled and drained but STATUS is %h", status));
+  endtask
+
+  task automatic enable_link();
+    reg_write(REG_CTRL, 32'd1);
+    wait_link_up(20000);
+  endtask
+
+  task automatic set_latency(input int latency);
+    disable_link();
+    reg_write(REG_LATENCY, 32'(latency));
+    u_device.latency = latency;
+    expect_register(REG_LATENCY, 32'(latency), "LATENCY");
+    enable_link();
+  endtask
+
+  // Commands completed per 1000 core cycles at full load.
+  task automatic measure(input int warm_up, input int window, output real per_kcycle);
+    int first;
+    u_monitor.ready_mode = 0;
+    u_driver.valid_percent = 100;
+    u_driver.enable = 1'b1;
+    cycles(warm_up);
+    first = u_scoreboard.answered;
+    cycles(window);
+    per_kcycle = real'(u_scoreboard.answered - first) * 1000.0 / real'(window);
+  endtask
+
+  task automatic start_up();
+    u_device.burst_left = 0;
+    cycles(20);
+    rx_rst_n = 4'b1111;
+    ring_rst_n = 1'b1;
+    cycles(5);
+    core_rst_n = 1'b1;
+
+    // the device comes out of its own reset once the lanes listen
+    cycles(40);
+    u_device.burst_left = 4;
+    u_device.marker_count = u_device.marker_interval;
+    wait_link_up(scaled(8000) + 8000);
+  endtask
+
+  // idle ring cycles between packet bytes, unless given on the command line
+  function automatic void ring_gaps(input int percent);
+    u_ring.gap_percent = ring_gap_percent >= 0 ? ring_gap_percent : percent;
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    real figure;
+    int  answered_before;
+    u_device.lane_order = 8'hE4;
+    start_up();
+    clear_counters();
+    measure(3000, scaled(20000), figure);
+    $display("FIGURE cmds_per_kcycle %0d", int'(figure));
+    check(figure >= 740.0, $sformatf("throughput %.1f commands per 1000 cycles, goal 740", figure));
+    expect_clean_link("line rate");
+
+    // response port held off in mid-traffic
+    u_monitor.ready_mode = 2;
+    cycles(2);
+    answered_before = u_scoreboard.answered;
+    cycles(1000);
+    check(u_scoreboard.answered == answered_before, "responses taken while resp_ready was low");
+    u_monitor.ready_mode = 0;
+    cycles(4000);
+    wait_drained(20000);
+    expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS after back-pressure");
+    expect_counter(REG_ALIGN_LOSSES, 0, 0, "ALIGN_LOSSES after back-pressure");
+  endtask
+
+  task automatic run_latency();
+    int  latencies [4] = '{16, 192, 56, 128};
+    real figure;
+    start_up();
+    foreach (latencies[i]) begin
+      set_latency(latencies[i]);
+      clear_counters();
+      measure(1500 + 3 * latencies[i], scaled(6000), figure);
+      $display("throughput at LATENCY %0d: %.1f commands per 1000 cycles", latencies[i], figure);
+      check(figure >= 740.0, $sformatf("throughput %.1f at LATENCY %0d, goal 740", figure, latencies[i]));
+      expect_clean_link($sformatf("LATENCY %0d", latencies[i]));
+    end
+    wait_drained(20000);
+  endtask
+
+  task automatic run_slow();
+    real figure;
+    foreach (u_clocks.lane_ppm[lane]) u_clocks.lane_ppm[lane] = -200.0;
+    start_up();
+    set_latency(192);
+    clear_counters();
+    measure(2000, scaled(300000), figure);
+    $display("throughput with the device 200 ppm slow over %0d cycles: %.1f commands per 1000 cycles", scaled(300000), figure);
+    check(figure >= 740.0, $sformatf("throughput %.1f with the device slow, goal 740", figure));
+    expect_clean_link("device slow");
+    wait_drained(20000);
+  endtask
+
+  task automatic run_skew();
+    real figure;
+    u_device.lane_delay[3] = 32;
+    start_up();
+    clear_counters();
+    measure(2000, scaled(26600), figure);
+    $display("throughput with lane 3 32 words late: %.1f commands per 1000 cycles", figure);
+    check(figure >= 740.0, $sformatf("throughput %.1f with lane 3 late, goal 740", figure));
+    expect_clean_link("lane 3 skew");
+    wait_drained(20000);
+  endtask
+
+  // Arms nothing itself; waits for the armed fault and then for the link to recover.
+  task automatic after_fault(input int fired_before, input string what);
+    longint start;
+    start = core_cycle;
+    while (u_device.faults_fired <= fired_before && core_cycle - start < 20000) cycles(8);
+    check(u_device.faults_fired > fired_before, $sformatf("%s was never injected", what));
+    cycles(2500);
+    $display("%s: device sent %0d NAKs, received %0d, started %0d replays, %0d bad frames", what,
+             u_device.naks_sent, u_device.link_naks_received, u_device.replays_started, u_device.bad_frames);
+  endtask
+
+  task automatic run_faults();
+    int fired;
+    start_up();
+    clear_counters();
+    u_driver.valid_percent = 100;
+    u_driver.enable = 1'b1;
+    cycles(2000);
+
+    // one response CRC error
+    fired = u_device.faults_fired;
+    u_device.corrupt_response_number = u_device.sent_total + 40;
+    after_fault(fired, "response CRC error");
+    expect_counter(REG_CRC_ERRORS, 1, 1, "CRC_ERRORS after one bad response");
+    expect_counter(REG_SEQ_ERRORS, 0, 0, "SEQ_ERRORS after one bad response");
+    expect_counter(REG_NAKS_SENT, 1, 1, "NAKS_SENT after one bad response");
+    expect_counter(REG_NAKS_RECEIVED, 0, 0, "NAKS_RECEIVED after one bad response");
+    expect_counter(REG_REPLAYS, 0, 0, "REPLAYS after one bad response");
+
+    // a lost request frame, answered by a device NAK and our replay
+    fired = u_device.faults_fired;
+    u_device.lose_next_request = 1'b1;
+    after_fault(fired, "lost request frame");
+    expect_counter(REG_NAKS_RECEIVED, 1, 1, "NAKS_RECEIVED after a lost request");
+    expect_counter(REG_REPLAYS, 1, 1, "REPLAYS after a lost request");
+    expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS after a lost request");
+    expect_counter(REG_SEQ_ERRORS, 0, 0, "SEQ_ERRORS after a lost request");
+    expect_counter(REG_NAKS_SENT, 0, 0, "NAKS_SENT after a lost request");
+
+    // a bad request whose device NAK is corrupted, recovered by our time-out
+    fired = u_device.faults_fired;
+    u_device.corrupt_next_request = 1'b1;
+    u_device.corrupt_next_nak = 1'b1;
+    after_fault(fired + 1, "corrupted device NAK");
+    expect_counter(REG_CRC_ERRORS, 1, 1, "CRC_ERRORS after a corrupted device NAK");
+    expect_counter(REG_SEQ_ERRORS, 1, 2, "SEQ_ERRORS after a corrupted device NAK");
+    expect_counter(REG_REPLAYS, 1, 3, "REPLAYS after a corrupted device NAK");
+    expect_counter(REG_NAKS_RECEIVED, 0, 0, "NAKS_RECEIVED after a corrupted device NAK");
+    expect_counter(REG_NAKS_SENT, 1, 4, "NAKS_SENT after a corrupted device NAK");
+
+    // a bad response whose NAK is lost on the way to the device
+    fired = u_device.faults_fired;
+    u_device.corrupt_response_number = u_device.sent_total + 40;
+    u_device.lose_next_link_nak = 1'b1;
+    after_fault(fired + 1, "lost NAK");
+    expect_counter(REG_CRC_ERRORS, 1, 1, "CRC_ERRORS after a lost NAK");
+    expect_counter(REG_SEQ_ERRORS, 1, 3, "SEQ_ERRORS after a lost NAK");
+    expect_counter(REG_NAKS_SENT, 2, 5, "NAKS_SENT after a lost NAK");
+    clear_counters();
+
+    // a lost response frame
+    fired = u_device.faults_fired;
+    u_device.lose_response_number = u_device.sent_total + 40;
+    after_fault(fired, "lost response");
+    expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS after a lost response");
+    expect_counter(REG_SEQ_ERRORS, 1, 2, "SEQ_ERRORS after a lost response");
+    expect_counter(REG_NAKS_SENT, 1, 2, "NAKS_SENT after a lost response");
+    clear_counters();
+
+    // marker values inside responses
+    u_driver.marker_percent = 30;
+    fired = u_device.faults_fired;
+    u_device.marker_response_number = u_device.sent_total + 40;
+    after_fault(fired, "marker-valued response");
+    cycles(3000);
+    u_driver.marker_percent = 0;
+    expect_clean_link("marker-valued responses");
+    wait_drained(20000);
+  endtask
+
+  // Three ring accesses, the last a refused write. A false access after a reset
+  // would repeat it and count LOCKED_WRITES twice.
+  task automatic odd_accesses();
+    logic [31:0] data;
+    int          status;
+    reg_read(REG_LATENCY, data);
+    reg_write(REG_LOCKED_WRITES, 32'd0);
+    u_ring.access(8'h02, REG_LATENCY, 32'd100, RING_REFUSED, RING_REFUSED, data, status);
+  endtask
+
+  task automatic expect_configuration(input logic [31:0] ctrl, input logic [31:0] latency, input logic [31:0] marker_interval,
+                                      input string when);
+    expect_register(REG_CTRL, ctrl, {when, " CTRL"});
+    expect_register(REG_LATENCY, latency, {when, " LATENCY"});
+    expect_register(REG_LANE_ORDER, 32'hE4, {when, " LANE_ORDER"});
+    expect_register(REG_PACE, 32'h5540, {when, " PACE"});
+    expect_register(REG_MARKER_INTERVAL, marker_interval, {when, " MARKER_INTERVAL"});
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    int          status;
+    int          waited;
+    u_device.marker_interval = 256;
+    ring_gaps(20);
+    start_up();
+
+    // register checks with the link enabled and disabled
+    expect_configuration(32'h1, 32'd64, 32'd1024, "after reset");
+    u_ring.access(8'h01, 8'h07, 32'd0, RING_BAD_ADDRESS, RING_BAD_ADDRESS, data, status);
+    u_ring.access(8'h02, 8'h30, 32'd5, RING_BAD_ADDRESS, RING_BAD_ADDRESS, data, status);
+    u_ring.access(8'h05, REG_CTRL, 32'd0, RING_BAD_COMMAND, RING_BAD_COMMAND, data, status);
+    u_ring.access(8'h02, REG_LATENCY, 32'd100, RING_REFUSED, RING_REFUSED, data, status);
+    expect_counter(REG_LOCKED_WRITES, 1, 1, "LOCKED_WRITES after a write while enabled");
+    u_ring.forward(8'd1, REG_STATUS);
+    u_ring.forward(8'd3, REG_CTRL);
+    disable_link();
+    u_ring.access(8'h02, REG_LATENCY, 32'd8, RING_REFUSED, RING_REFUSED, data, status);
+    u_ring.access(8'h02, REG_LANE_ORDER, 32'h00, RING_REFUSED, RING_REFUSED, data, status);
+    reg_write(REG_LATENCY, 32'd80);
+    u_device.latency = 80;
+    enable_link();
+    expect_configuration(32'h1, 32'd80, 32'd1024, "after configuration");
+    clear_counters();
+
+    // each lane reset alone in mid-traffic
+    for (int lane = 0; lane < 4; lane++) begin
+      u_driver.enable = 1'b1;
+      cycles(1500);
+      odd_accesses();
+      #0.3;
+      rx_rst_n[lane] = 1'b0;
+      cycles(300);
+      rx_rst_n[lane] = 1'b1;
+      wait_status(32'h3, 4000, $sformatf("relock after lane %0d reset", lane), waited);
+      cycles(2000);
+      expect_configuration(32'h1, 32'd80, 32'd1024, $sformatf("after lane %0d reset", lane));
+      expect_counter(REG_LOCKED_WRITES, 1, 1, $sformatf("LOCKED_WRITES after lane %0d reset", lane));
+      expect_counter(REG_ALIGN_LOSSES, 1, 1, $sformatf("ALIGN_LOSSES after lane %0d reset", lane));
+      expect_counter(REG_LANE_OVERFLOWS + 8'(lane), 0, 0, $sformatf("LANE_OVERFLOWS_%0d after its reset", lane));
+      expect_counter(REG_CRC_ERRORS, 0, 0, $sformatf("CRC_ERRORS after lane %0d reset", lane));
+    end
+
+    // ring reset in the middle of an access, then an access in its first cycle out of reset
+    odd_accesses();
+    fork
+      begin
+        logic [7:0] packet [7];
+        packet = '{8'd0, 8'h01, REG_STATUS, 8'd0, 8'd0, 8'd0, 8'd0};
+        u_ring.received.delete();
+        u_ring.send_packet(packet);
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        ring_rst_n = 1'b0;
+      end
+    join
+    repeat (40) @(posedge ring_clk);
+    check(u_ring.received.size() == 0, "a response came back for an access cut by a ring reset");
+    ring_rst_n = 1'b1;
+    repeat (ring_reset_wait) @(posedge ring_clk);
+    expect_register(REG_LATENCY, 32'd80, "LATENCY in the first cycle after ring reset");
+    expect_configuration(32'h1, 32'd80, 32'd1024, "after ring reset");
+    expect_counter(REG_LOCKED_WRITES, 1, 1, "LOCKED_WRITES after ring reset");
+
+    // core reset: accesses during it are refused, registers return to reset values
+    odd_accesses();
+    u_driver.enable = 1'b1;
+    cycles(1500);
+    u_driver.enable = 1'b0;
+    cycles(2);
+    #0.3;
+    core_rst_n = 1'b0;
+    cycles(20);
+    u_ring.access(8'h02, REG_CTRL, 32'd0, RING_CORE_IN_RESET, RING_CORE_IN_RESET, data, status);
+    u_ring.access(8'h01, REG_LATENCY, 32'd0, RING_CORE_IN_RESET, RING_CORE_IN_RESET, data, status);
+    u_driver.enable = 1'b1;
+    core_rst_n = 1'b1;
+    u_ring.access(8'h01, REG_CTRL, 32'd0, RING_OK, RING_CORE_IN_RESET, data, status);
+    check(status != RING_OK || data == 32'h1, $sformatf("CTRL reads %h in the first ring access after core reset", data));
+    u_device.latency = 64;
+    wait_status(32'h3, 6000, "link up after core reset", waited);
+    expect_configuration(32'h1, 32'd64, 32'd1024, "after core reset");
+    expect_counter(REG_LOCKED_WRITES, 0, 0, "LOCKED_WRITES after core reset");
+    cycles(3000);
+    expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS after core reset");
+    expect_counter(REG_ALIGN_LOSSES, 0, 0, "ALIGN_LOSSES after core reset");
+    wait_drained(20000);
+  endtask
+
+  // Core reset released at offsets across the 32-word skew window, a corrupted
+  // restart frame, and lane 0 held in reset for 3,000 frames.
+  task automatic run_offsets();
+    int offsets [5] = '{-6, 4, 14, 26, 36};
+    int waited;
+    int interval;
+    interval = 256;
+    u_device.marker_interval = interval;
+    u_device.lane_delay[3] = 32;
+    start_up();
+
+    foreach (offsets[i]) begin
+      u_driver.enable = 1'b1;
+      cycles(1200);
+      if (i == 2) u_device.corrupt_next_restart = 1'b1;
+      u_driver.enable = 1'b0;
+      cycles(2);
+      #0.3;
+      core_rst_n = 1'b0;
+      cycles(30);
+
+      // lane 0 sends the marker at device slot k*interval, lane 3 32 slots later
+      while (((u_device.generated + offsets[i]) % interval) != 0) @(posedge rx_clk[0]);
+      core_rst_n = 1'b1;
+      u_driver.enable = 1'b1;
+      u_device.latency = 64;
+      wait_status(32'h3, int'(2.0 * interval * FRAME_CYCLES) + 2000,
+                  $sformatf("link up after core reset at offset %0d", offsets[i]), waited);
+      $display("core reset at offset %0d: link up after %0d cycles", offsets[i], waited);
+      cycles(1000);
+      expect_counter(REG_CRC_ERRORS, 0, 0, $sformatf("CRC_ERRORS after reset at offset %0d", offsets[i]));
+      expect_counter(REG_ALIGN_LOSSES, 0, 0, $sformatf("ALIGN_LOSSES after reset at offset %0d", offsets[i]));
+      for (int lane = 0; lane < 4; lane++)
+        expect_counter(REG_LANE_OVERFLOWS + 8'(lane), 0, 0, $sformatf("LANE_OVERFLOWS_%0d after reset at offset %0d", lane, offsets[i]));
+    end
+    check(u_device.corrupt_next_restart == 1'b0, "the corrupted restart frame was never sent");
+
+    // lane 0 held in reset for 3,000 frames in mid-traffic
+    u_driver.enable = 1'b1;
+    cycles(1000);
+    #0.3;
+    rx_rst_n[0] = 1'b0;
+    cycles(int'(3000 * FRAME_CYCLES));
+    rx_rst_n[0] = 1'b1;
+    wait_status(32'h3, int'(2.0 * interval * FRAME_CYCLES) + 2000, "relock after the long lane 0 reset", waited);
+    $display("lane 0 reset for 3000 frames: relocked after %0d cycles", waited);
+    cycles(2000);
+    expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS after the long lane 0 reset");
+    expect_counter(REG_ALIGN_LOSSES, 1, 1, "ALIGN_LOSSES after the long lane 0 reset");
+    for (int lane = 0; lane < 4; lane++)
+      expect_counter(REG_LANE_OVERFLOWS + 8'(lane), 0, 0, $sformatf("LANE_OVERFLOWS_%0d after the long lane 0 reset", lane));
+    wait_drained(30000);
+  endtask
+
+  task automatic run_drain();
+    logic [31:0] status;
+    logic [31:0] data;
+    int          ring_status;
+    int          waited;
+    start_up();
+
+    // disable with commands outstanding: they complete normally
+    u_driver.enable = 1'b1;
+    cycles(2000);
+    reg_write(REG_CTRL, 32'd0);
+    reg_read(REG_STATUS, status);
+    check(status[23:16] != 8'd0, $sformatf("nothing outstanding when the link was disabled (STATUS %h)", status));
+    u_ring.access(8'h02, REG_LATENCY, 32'd100, RING_REFUSED, RING_REFUSED, data, ring_status);
+    expect_counter(REG_LOCKED_WRITES, 1, 1, "LOCKED_WRITES after a write while draining");
+    cycles(1500);
+    reg_read(REG_STATUS, status);
+    check(status[23:16] == 8'd0 && status[3] == 1'b0 && status[4] == 1'b0,
+          $sformatf("link not drained 1500 cycles after disable (STATUS %h)", status));
+    check(req_ready == 1'b1 || u_scoreboard.pending > 0, "request port closed while the link is disabled");
+    u_driver.enable = 1'b0;
+    cycles(200);
+    check(u_scoreboard.pending > 0, "no commands waiting in the request queue while disabled");
+    enable_link();
+    wait_drained(20000);
+    check(u_scoreboard.answered_unknown == 0, "UNKNOWN answers with a working device");
+
+    // disable while the device is silent: outstanding commands end UNKNOWN
+    u_driver.enable = 1'b1;
+    cycles(1000);
+    u_device.silent = 1'b1;
+    cycles(100);
+    u_driver.enable = 1'b0;
+    u_scoreboard.unknown_allowed = 1'b1;
+    reg_write(REG_CTRL, 32'd0);
+    wait_status(32'h10, 20000, "link dead", waited);
+    cycles(500);
+    reg_read(REG_STATUS, status);
+    check(status[23:16] == 8'd0, $sformatf("commands still outstanding on a dead link (STATUS %h)", status));
+    check(u_scoreboard.answered_unknown > 0, "no UNKNOWN answers after the link died");
+    $display("dead link: %0d commands answered UNKNOWN", u_scoreboard.answered_unknown);
+    u_scoreboard.unknown_allowed = 1'b0;
+    u_device.silent = 1'b0;
+    enable_link();
+    u_driver.enable = 1'b1;
+    cycles(2000);
+    wait_drained(20000);
+    reg_read(REG_STATUS, status);
+    check(status[4] == 1'b0, $sformatf("link_dead still set after the restart (STATUS %h)", status));
+  endtask
+
+  task automatic run_mixed();
+    ring_gaps(20);
+    foreach (u_device.lane_delay[lane]) u_device.lane_delay[lane] = $urandom_range(20);
+    foreach (u_clocks.lane_ppm[lane]) u_clocks.lane_ppm[lane] = real'($urandom_range(400)) - 200.0;
+    start_up();
+    disable_link();
+    reg_write(REG_LANE_ORDER, 32'h1B);
+    u_device.lane_order = 8'h1B;
+    reg_write(REG_LATENCY, 32'd100);
+    u_device.latency = 100;
+    enable_link();
+    clear_counters();
+    u_driver.valid_percent = 80;
+    u_driver.reserved_percent = 5;
+    u_driver.out_of_range_percent = 5;
+    u_driver.marker_percent = 5;
+    u_driver.rows = 4;
+    u_monitor.ready_mode = 1;
+    u_monitor.ready_percent = 70;
+    u_driver.enable = 1'b1;
+    cycles(scaled(20000));
+    wait_drained(30000);
+    check(u_scoreboard.answered_reserved > 0, "no RESERVED_OP answer seen");
+    check(u_scoreboard.answered_out_of_range > 0, "no out-of-range answer seen");
+    expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS in the mixed run");
+    expect_counter(REG_ALIGN_LOSSES, 0, 0, "ALIGN_LOSSES in the mixed run");
+  endtask
+
+  task automatic run_xcheck();
+    start_up();
+    u_driver.enable = 1'b1;
+    cycles(1500);
+    wait_drained(10000);
+  endtask
+
+  // end of run
+
+  task automatic finish_run();
+    string reason;
+    cycles(20);
+    if (u_scoreboard.pending != 0) begin
+      failures++;
+      $error("%s: %0d commands never answered", test_name, u_scoreboard.pending);
+    end
+    u_scoreboard.report_pending();
+    reason = "";
+    if (failures > 0) reason = $sformatf("%0d failed checks", failures);
+    else if (u_scoreboard.errors > 0) reason = $sformatf("%0d scoreboard errors", u_scoreboard.errors);
+    else if (u_monitor.port_errors > 0) reason = $sformatf("%0d port errors", u_monitor.port_errors);
+    else if (u_ring.errors > 0) reason = $sformatf("%0d ring errors", u_ring.errors);
+    else if (u_scoreboard.answered == 0) reason = "no command was answered";
+    $display("%s: %0d issued, %0d answered (%0d data checks, %0d UNKNOWN), %0d discarded by core reset, %0d ring accesses, %0d cycles",
+             test_name, u_scoreboard.issued, u_scoreboard.answered, u_scoreboard.data_checked,
+             u_scoreboard.answered_unknown, u_scoreboard.discarded, u_ring.accesses, core_cycle);
+    if (reason == "") $display("BENCH PASS");
+    else $display("BENCH FAIL %s", reason);
+    $finish;
+  endtask
+
+  initial begin
+    int seed;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("scale=%d", scale_percent)) ;
+    if ($value$plusargs("ring_gap=%d", ring_gap_percent)) u_ring.gap_percent = ring_gap_percent;
+    if ($value$plusargs("ring_gap_after=%d", u_ring.gap_after)) ;
+    if ($value$plusargs("ring_reset_wait=%d", ring_reset_wait)) ;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!crc_self_test()) begin
+      failures++;
+      $error("CRC-16 self test failed");
+    end
+    $display("run %s", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "latency":  run_latency();
+      "slow":     run_slow();
+      "skew":     run_skew();
+      "faults":   run_faults();
+      "resets":   run_resets();
+      "offsets":  run_offsets();
+      "drain":    run_drain();
+      "mixed":    run_mixed();
+      "xcheck":   run_xcheck();
+      default: begin
+        failures++;
+        $error("unknown test %s", test_name);
+      end
+    endcase
+    finish_run();
+  end
+
+  // watchdogs
+  initial begin
+    int limit_us;
+    limit_us = 400;
+    if ($value$plusargs("limit_us=%d", limit_us)) ;
+    #(limit_us * 1000.0);
+    $error("%s: watchdog after %0d us", test_name, limit_us);
+    $display("BENCH FAIL watchdog at %0d us", limit_us);
+    $finish;
+  end
+
+  always @(posedge core_clk) begin
+    if (u_scoreboard.pending > 0 && core_rst_n && !u_device.silent &&
+        u_scoreboard.cycle - u_scoreboard.last_answer_cycle > 30000 && resp_ready) begin
+      $error("%s: no response for 30000 cycles with %0d commands in flight", test_name, u_scoreboard.pending);
+      $display("BENCH FAIL no progress");
+      $finish;
+    end
+  end
+
+endmodule

@@ -1,0 +1,121 @@
+`timescale 1ns/1ps
+// Ring master: one access outstanding, every response checked
+module smr_tb_ring (
+  input  logic       ring_clk,
+  input  logic       ring_rst_n,
+  output logic       ring_in_valid,
+  output logic [7:0] ring_in_data,
+  input  logic       ring_out_valid,
+  input  logic [7:0] ring_out_data
+);
+
+  int  gap_percent = 0;
+  int  gap_after = -1;
+  int  timeout_cycles = 600;
+  int  accesses = 0;
+  int  errors = 0;
+
+  logic [7:0] received [$];
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid === 1'b1) received.push_back(ring_out_data);
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $error("ring: %s", message);
+  endfunction
+
+  task automatic send_packet(input logic [7:0] packet [7]);
+    for (int i = 0; i < 7; i++) begin
+      while (i > 0 && $urandom_range(99) < gap_percent) begin
+        @(posedge ring_clk);
+        ring_in_valid <= 1'b0;
+      end
+      if (i == gap_after + 1) begin
+        @(posedge ring_clk);
+        ring_in_valid <= 1'b0;
+      end
+      @(posedge ring_clk);
+      ring_in_valid <= 1'b1;
+      ring_in_data <= packet[i];
+    end
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+  endtask
+
+  // Returns 1 when a whole packet came back within the time-out.
+  task automatic wait_packet(output logic [7:0] packet [7], output bit complete);
+    int waited;
+    waited = 0;
+    while (received.size() < 7 && waited < timeout_cycles) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    complete = received.size() >= 7;
+    for (int i = 0; i < 7; i++) packet[i] = complete ? received.pop_front() : 8'h00;
+  endtask
+
+  // One register access to this node. The response status must be one of the
+  // two given (pass the same value twice for one answer).
+  task automatic access(input logic [7:0] command, input logic [7:0] address, input logic [31:0] write_data,
+                        input int status_a, input int status_b,
+                        output logic [31:0] read_data, output int status);
+    logic [7:0] packet [7];
+    logic [7:0] answer [7];
+    bit         complete;
+    packet = '{8'd0, command, address, write_data[31:24], write_data[23:16], write_data[15:8], write_data[7:0]};
+    received.delete();
+    send_packet(packet);
+    wait_packet(answer, complete);
+    accesses++;
+    read_data = 32'd0;
+    status = -1;
+    if (!complete) begin
+      fail($sformatf("no response to command %h at register %h", command, address));
+      return;
+    end
+    status = answer[1][6:0];
+    read_data = {answer[3], answer[4], answer[5], answer[6]};
+    if (answer[0] != 8'd0 || answer[1][7] != 1'b1 || answer[2] != address)
+      fail($sformatf("malformed response %p to command %h at register %h", answer, command, address));
+    if (status != status_a && status != status_b)
+      fail($sformatf("status %0d for command %h at register %h, expected %0d", status, command, address, status_a));
+    if (status != 0 && read_data != 32'd0)
+      fail($sformatf("status %0d with data %h at register %h", status, read_data, address));
+    repeat ($urandom_range(3)) @(posedge ring_clk);
+  endtask
+
+  task automatic read(input logic [7:0] address, output logic [31:0] data);
+    int status;
+    access(8'h01, address, 32'd0, 0, 0, data, status);
+  endtask
+
+  task automatic write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    int status;
+    access(8'h02, address, data, 0, 0, unused, status);
+  endtask
+
+  // A packet for a node further along must come out with its hop count one lower.
+  task automatic forward(input logic [7:0] hops, input logic [7:0] address);
+    logic [7:0] packet [7];
+    logic [7:0] answer [7];
+    bit         complete;
+    packet = '{hops, 8'h01, address, 8'h12, 8'h34, 8'h56, 8'h78};
+    received.delete();
+    send_packet(packet);
+    wait_packet(answer, complete);
+    accesses++;
+    packet[0] = hops - 8'd1;
+    if (!complete) fail($sformatf("packet with hop count %0d was not forwarded", hops));
+    else if (answer != packet) fail($sformatf("forwarded %p, expected %p", answer, packet));
+  endtask
+
+endmodule
