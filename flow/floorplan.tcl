@@ -1,0 +1,221 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(SMR_NETLIST)
+link_design smr
+read_constraints
+
+# Core size from the netlist
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.56
+set aspect 2.0
+set row_height 0.27
+set site_width 0.054
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# The margin is a multiple of both the row height and the M4 pitch, so
+# macros that stand on the core edge keep their pins on M4 tracks.
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Macro placement
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc put_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc macro_width {inst} {
+  return [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc macro_height {inst} {
+  return [expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc require_count {list count what} {
+  if {[llength $list] != $count} {
+    error "expected $count $what macros, found [llength $list]"
+  }
+}
+
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+set slice_width [expr {$core_width / 4.0}]
+set track_grid 2.16
+
+# South band: lane slices west to east
+# Lanes 0 and 1 hold the replay bank at the slice's west end and the lane buffer
+# at its east end, and lanes 2 and 3 are their mirror image. The two middle lane
+# buffers then meet back to back on the core's centre line, so the in-flight
+# table above them clears the 42 um replay banks. Neighbouring slices meet at
+# abutted macro backs, and every pin edge faces its slice's own logic.
+set replay_banks [find_macros_by fakeram_256x64 u_replay*]
+require_count $replay_banks 4 "replay bank"
+set slice_edges {}
+set tall_columns {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set lane_buffer [find_macros_by fakeregfile_64x64 u_lane${lane}*]
+  require_count $lane_buffer 1 "lane $lane buffer"
+  set bank [lindex $replay_banks $lane]
+  set west [expr {$lane == 0 ? $core_left : [snap [expr {$core_left + $lane * $slice_width}] $site_width]}]
+  set east [expr {$lane == 3 ? $core_right : [snap [expr {$core_left + ($lane + 1) * $slice_width}] $site_width]}]
+  if {$lane == 2} {
+    set lane_boundary $west
+  }
+  if {$lane < 2} {
+    put_macro $bank $west $core_bottom MY
+    put_macro $lane_buffer [expr {$east - [macro_width $lane_buffer]}] $core_bottom R0
+    set logic_west [expr {$west + [macro_width $bank]}]
+    set logic_east [expr {$east - [macro_width $lane_buffer]}]
+    lappend tall_columns [list $west $logic_west]
+  } else {
+    put_macro $lane_buffer $west $core_bottom MY
+    put_macro $bank [expr {$east - [macro_width $bank]}] $core_bottom R0
+    set logic_west [expr {$west + [macro_width $lane_buffer]}]
+    set logic_east [expr {$east - [macro_width $bank]}]
+    lappend tall_columns [list $logic_east $east]
+  }
+  lappend slice_edges [list $logic_west $logic_east]
+}
+
+# North edge: request queue west, in-flight table in the middle, response
+# queue east. Each pair stands back to back with its pins facing outwards.
+# Over a replay bank a queue pair would leave a channel of 14.2 um at this
+# core height, which any smaller core closes, so the queues are centred over
+# the logic of lanes 0 and 3, where only a 28 um lane buffer stands below.
+proc put_north_pair {macros center} {
+  global core_top track_grid
+  set west [lindex $macros 0]
+  set east [lindex $macros 1]
+  set y [snap [expr {$core_top - [macro_height $west]}] $track_grid]
+  set center [snap $center $::site_width]
+  put_macro $west [expr {$center - [macro_width $west]}] $y R0
+  put_macro $east $center $y MY
+}
+
+set request_queue [find_macros_by fakeregfile_128x64 u_reqq*]
+set inflight_table [find_macros_by fakeram_256x64 u_inflight*]
+set response_queue [find_macros_by fakeregfile_128x64 u_respq*]
+require_count $request_queue 2 "request queue"
+require_count $inflight_table 2 "in-flight table"
+require_count $response_queue 2 "response queue"
+set request_center [expr {0.5 * ([lindex $tall_columns 0 1] + [lindex $tall_columns 1 0])}]
+set response_center [expr {0.5 * ([lindex $tall_columns 2 1] + [lindex $tall_columns 3 0])}]
+put_north_pair $request_queue $request_center
+put_north_pair $inflight_table $lane_boundary
+put_north_pair $response_queue $response_center
+
+# Channels between macros
+# Two macros that face each other across a gap must leave at least 14 um, or
+# the rows between them get no tap cell. Abutted backs are closed.
+set channel_min 14.0
+set narrow 0
+set placed_macros [find_macros_by * *]
+foreach first $placed_macros {
+  foreach second $placed_macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} { continue }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set gap_x [expr {double(max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])) / $dbu}]
+    set gap_y [expr {double(max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])) / $dbu}]
+    if {$gap_x < 0 && $gap_y > 0 && $gap_y < $channel_min} {
+      puts [format "floorplan: channel of %.2f um between %s and %s" $gap_y [$first getName] [$second getName]]
+      incr narrow
+    }
+    if {$gap_y < 0 && $gap_x > 0 && $gap_x < $channel_min} {
+      puts [format "floorplan: channel of %.2f um between %s and %s" $gap_x [$first getName] [$second getName]]
+      incr narrow
+    }
+  }
+}
+if {$narrow > 0} {
+  error "$narrow macro channels under $channel_min um"
+}
+
+# Rows, taps and keep-outs
+# Rows are cut 2.16 um around every macro, which is the hard keep-out, and
+# any remaining row piece under 14 um goes, since it would get no tap.
+set macro_halo 2.16
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# Soft blockages keep the global placer off a 3 um strip beyond the keep-out
+# on each macro's pin edge. Timing repair may still put buffers there, which
+# leaves room for hold buffers on the SRAM inputs and for pin escapes.
+set pin_strip 3.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set strip [expr {round(($macro_halo + $pin_strip) * $dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    set blockage [odb::dbBlockage_create $block [expr {$x1 - $strip}] $y1 [expr {$x1 - $halo}] $y2]
+  } else {
+    set blockage [odb::dbBlockage_create $block [expr {$x2 + $halo}] $y1 [expr {$x2 + $strip}] $y2]
+  }
+  $blockage setSoft
+}
+
+# Pins
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+for {set lane 0} {$lane < 4} {incr lane} {
+  lassign [lindex $slice_edges $lane] low high
+  set names [port_names [list rx_clk$lane rx_rst_n$lane rx_data$lane*]]
+  for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} {
+    lappend names "tx_data\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names $names -region bottom:[expr {$low + 0.5}]-[expr {$high - 0.5}]
+}
+set_io_pin_constraint -pin_names {core_clk tx_valid} \
+  -region bottom:[expr {$lane_boundary - 3}]-[expr {$lane_boundary + 3}]
+
+set middle [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names [port_names {req_*}] -region top:[expr {$core_left + 2}]-[expr {$middle - 1}]
+set_io_pin_constraint -pin_names [port_names {resp_*}] -region top:[expr {$middle + 1}]-[expr {$core_right - 2}]
+set_io_pin_constraint -pin_names [port_names {ring_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {core_rst_n test_mode scan_en scan_in* scan_out*}] -region right:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+save_stage floorplan

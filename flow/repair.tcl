@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_constraints
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF* DFF*}
+estimate_parasitics -placement
+
+# Design rules, then setup with the constraints read afresh
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage repair
