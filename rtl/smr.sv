@@ -53,6 +53,8 @@ module smr #(
   logic       core_rst;
   logic [3:0] rx_rst;
   logic       ring_rst;
+  logic       core_port_rst;
+  logic       ring_port_rst;
 
   // lanes to aligner
   logic [255:0] lane_data;
@@ -87,6 +89,7 @@ module smr #(
   logic         link_dead;
   logic [7:0]   next_seq;
   logic         restarting;
+  logic         restart_outstanding;
   logic         frame_tick;
   logic         request_sent;
   logic         nak_sent;
@@ -166,7 +169,9 @@ module smr #(
     .test_mode(test_mode),
     .core_rst(core_rst),
     .rx_rst(rx_rst),
-    .ring_rst(ring_rst)
+    .ring_rst(ring_rst),
+    .core_port_rst(core_port_rst),
+    .ring_port_rst(ring_port_rst)
   );
 
   smr_lane u_lane0 (
@@ -275,6 +280,7 @@ module smr #(
     .rx_frame(rx_frame),
     .next_seq(next_seq),
     .restarting(restarting),
+    .restart_outstanding(restart_outstanding),
     .frame_tick(frame_tick),
     .request_sent(request_sent),
     .nak_sent(nak_sent),
@@ -322,6 +328,7 @@ module smr #(
   ) u_reqq (
     .core_clk(core_clk),
     .core_rst(core_rst),
+    .port_rst(core_port_rst),
     .scan_en(scan_en),
     .req_valid(req_valid),
     .req_ready(req_ready),
@@ -363,6 +370,7 @@ module smr #(
     .cfg_marker_interval(cfg_marker_interval),
     .next_seq(next_seq),
     .restarting(restarting),
+    .restart_outstanding(restart_outstanding),
     .frame_tick(frame_tick),
     .request_sent(request_sent),
     .nak_sent(nak_sent),
@@ -395,6 +403,7 @@ module smr #(
   smr_tx u_tx (
     .core_clk(core_clk),
     .core_rst(core_rst),
+    .port_rst(core_port_rst),
     .scan_en(scan_en),
     .tx_load(tx_load),
     .tx_first(tx_first),
@@ -406,6 +415,7 @@ module smr #(
   smr_resp_queue u_respq (
     .core_clk(core_clk),
     .core_rst(core_rst),
+    .port_rst(core_port_rst),
     .scan_en(scan_en),
     .resp_write_valid(resp_write_valid),
     .resp_write_tag(resp_write_tag),
@@ -457,6 +467,7 @@ module smr #(
   smr_ring_node u_ring (
     .ring_clk(ring_clk),
     .ring_rst(ring_rst),
+    .port_rst(ring_port_rst),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),

@@ -35,6 +35,7 @@ module smr_framer #(
 
   output logic [7:0]            next_seq,
   output logic                  restarting,
+  output logic                  restart_outstanding,
   output logic                  frame_tick,
   output logic                  request_sent,
   output logic                  nak_sent,
@@ -98,7 +99,7 @@ module smr_framer #(
   logic        link_enable_last;
   logic        restart_begin;
   logic [2:0]  burst_left;
-  logic [1:0]  restart_phase;
+  logic [7:0]  restart_wait;
   logic [15:0] marker_left;
   logic [3:0]  credits;
   logic [7:0]  outstanding;
@@ -176,7 +177,7 @@ module smr_framer #(
   assign beat = beat_due & (beat_second | frame_valid);
   assign frame_take = take_due;
 
-  frame_ready_at_first_beat: assert property (@(posedge core_clk) disable iff (core_rst) (beat_due && !beat_second) |-> frame_valid);
+  frame_ready_at_first_beat: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) (beat_due && !beat_second) |-> frame_valid);
 
   assign tx_load = beat;
   assign tx_first = ~beat_second;
@@ -188,11 +189,11 @@ module smr_framer #(
   assign outstanding = next_seq - expected;
 
   assign send_marker = (burst_left != 3'd0) | (marker_left == 16'd0);
-  assign send_restart = ~send_marker & restarting & (restart_phase == 2'd0);
+  assign send_restart = ~send_marker & restarting & ~restart_outstanding;
   assign send_nak = ~send_marker & nak_pending;
   assign want_replay = ~send_marker & ~restarting & ~nak_pending & replaying;
   assign want_request = ~send_marker & ~restarting & ~nak_pending & ~replaying & link_up & cfg_link_enable
-                        & window_valid[0] & window_open & (credits != 4'd0);
+                        & link_enable_last & window_valid[0] & window_open & (credits != 4'd0);
 
   // The window flag is a cycle old. That is safe because a pick never follows a pick and
   // expected only moves forward between restarts.
@@ -241,7 +242,7 @@ module smr_framer #(
 
   // The queue closes its window a cycle after a pick, so picks must never be adjacent. Two
   // decisions in a row only follow a stalled replay read, and a replay blocks requests.
-  picks_apart: assert property (@(posedge core_clk) disable iff (core_rst) pick_valid |=> !pick_valid);
+  picks_apart: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) pick_valid |=> !pick_valid);
 
   // body
   // The contents ignore the stall, because a stalled decision leaves body_valid low.
@@ -373,7 +374,11 @@ module smr_framer #(
   assign replay_from = timeout_held ? expected_held : nak_held_seq;
 
   // link state
-  assign restart_begin = cfg_link_enable & ~link_enable_last;
+  // A new request is held back in the cycle of the enable edge, because restarting only
+  // rises a cycle later and the restart would drop a frame decided now. With frames still
+  // outstanding, the edge does not restart the link, so their responses can be matched.
+  // After a dead-link flush nothing is outstanding and the restart always runs.
+  assign restart_begin = cfg_link_enable & ~link_enable_last & (link_dead | (outstanding == 8'd0));
   assign credit_used = decide & send_request;
 
   always_ff @(posedge core_clk) begin
@@ -382,7 +387,8 @@ module smr_framer #(
       restarting <= 1'b1;
       link_up <= 1'b0;
       burst_left <= 3'd4;
-      restart_phase <= 2'd0;
+      restart_outstanding <= 1'b0;
+      restart_wait <= 8'd0;
       marker_left <= 16'd0;
       credits <= 4'd8;
       next_seq <= 8'd0;
@@ -420,9 +426,21 @@ module smr_framer #(
           end
         end else begin
           marker_left <= marker_left - 16'd1;
-          if (restarting) begin
-            restart_phase <= restart_phase + 2'd1;
-          end
+        end
+      end
+
+      // restart timeout
+      // Only one restart frame is outstanding at a time. Another goes out once 256 slots
+      // have passed without an answer, which is longer than any round trip. Two outstanding
+      // restarts let an answer to the older one end a later exchange.
+      if (decide && !stall) begin
+        if (send_restart) begin
+          restart_outstanding <= 1'b1;
+          restart_wait <= 8'd255;
+        end else if (restart_outstanding && restart_wait == 8'd0) begin
+          restart_outstanding <= 1'b0;
+        end else if (restart_outstanding) begin
+          restart_wait <= restart_wait - 8'd1;
         end
       end
 
@@ -458,6 +476,7 @@ module smr_framer #(
       // restart exchange
       if (restarting && restart_ack) begin
         restarting <= 1'b0;
+        restart_outstanding <= 1'b0;
         link_up <= 1'b1;
         next_seq <= 8'd0;
         credits <= 4'd8;
@@ -468,7 +487,6 @@ module smr_framer #(
         restarting <= 1'b1;
         link_up <= 1'b0;
         burst_left <= 3'd4;
-        restart_phase <= 2'd0;
         replaying <= 1'b0;
         nak_pending <= 1'b0;
       end

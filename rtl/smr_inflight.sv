@@ -58,7 +58,7 @@ module smr_inflight (
 
   // Only one write can wait. A second write while one is held behind a lookup would be lost,
   // which the framer's spacing of writes and the aligner's spacing of lookups both rule out.
-  held_write_kept: assert property (@(posedge core_clk) disable iff (core_rst)
+  held_write_kept: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     !(held_valid & lookup_valid & write_valid));
 
 endmodule

@@ -8,6 +8,7 @@ module smr_req_queue #(
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst,
+  input  logic                  port_rst,
   input  logic                  scan_en,
 
   input  logic                  req_valid,
@@ -70,13 +71,19 @@ module smr_req_queue #(
   assign fifo_full_next = ~fifo_read & ((fifo_count == 8'd128) | ((fifo_count == 8'd127) & accept));
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst || port_rst) begin
       req_ready <= 1'b0;
+    end else begin
+      req_ready <= ~fifo_full_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
       fifo_count <= 8'd0;
       write_pointer <= 7'd0;
       read_pointer <= 7'd0;
     end else begin
-      req_ready <= ~fifo_full_next;
       fifo_count <= fifo_count_next;
       if (accept) begin
         write_pointer <= write_pointer + 7'd1;

@@ -9,11 +9,17 @@ module smr_reset_sync (
   input  logic       test_mode,
   output logic       core_rst,
   output logic [3:0] rx_rst,
-  output logic       ring_rst
+  output logic       ring_rst,
+  output logic       core_port_rst,
+  output logic       ring_port_rst
 );
   logic [5:0] domain_clk;
   logic [5:0] domain_rst_n;
   logic [5:0] domain_rst;
+  // The lanes have no port that takes transfers, so their early resets are left unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0] domain_port_rst;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // domain order: core, lanes 0 to 3, ring
   assign domain_clk = {ring_clk, rx_clk, core_clk};
@@ -40,9 +46,15 @@ module smr_reset_sync (
 
     // scan bypass
     assign domain_rst[d] = test_mode ? ~domain_rst_n[d] : reset_stage[1];
+
+    // The port reset rises a cycle before the functional reset and falls with it, so a
+    // port's valid or ready flop is already 0 in the first cycle of the reset.
+    assign domain_port_rst[d] = test_mode ? ~domain_rst_n[d] : (reset_stage[0] | reset_stage[1]);
   end
 
   assign core_rst = domain_rst[0];
   assign rx_rst = domain_rst[4:1];
   assign ring_rst = domain_rst[5];
+  assign core_port_rst = domain_port_rst[0];
+  assign ring_port_rst = domain_port_rst[5];
 endmodule

@@ -5,6 +5,7 @@
 module smr_resp_queue (
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        port_rst,
   input  logic        scan_en,
 
   // write port
@@ -101,7 +102,6 @@ module smr_resp_queue (
     if (core_rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      out_valid <= 1'b0;
       skid_valid <= 1'b0;
       macro_valid <= 1'b0;
     end else begin
@@ -111,9 +111,16 @@ module smr_resp_queue (
       if (store_read) begin
         read_pointer <= read_pointer + 8'd1;
       end
-      out_valid <= out_load || (out_valid && !resp_ready);
       skid_valid <= skid_load || (skid_valid && !out_open);
       macro_valid <= store_read || (macro_valid && !out_from_macro && !skid_load);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || port_rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= out_load || (out_valid && !resp_ready);
     end
   end
 
@@ -171,6 +178,6 @@ module smr_resp_queue (
   assign resp_data = out_entry[63:0];
 
   // checks
-  write_within_space: assert property (@(posedge core_clk) disable iff (core_rst) resp_write_valid |-> free_count != 8'd0);
-  output_held: assert property (@(posedge core_clk) disable iff (core_rst) resp_valid && !resp_ready |=> resp_valid);
+  write_within_space: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) resp_write_valid |-> free_count != 8'd0);
+  output_held: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || port_rst !== 1'b0) resp_valid && !resp_ready |=> resp_valid);
 endmodule

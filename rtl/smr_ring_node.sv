@@ -1,10 +1,12 @@
-// Register ring node. Each 7-byte packet is stored whole and then forwarded with
-// its hop count lowered, or, when the hop count is 0, answered in place. Register
-// accesses cross to the core by a toggle handshake, with the packet register
-// holding address and data stable until the acknowledge is seen.
+// Register ring node. Ring bytes are registered at the port, and each 7-byte
+// packet is stored whole and then forwarded with its hop count lowered, or, when
+// the hop count is 0, answered in place. Register accesses cross to the core by
+// a toggle handshake, with the packet register holding address and data stable
+// until the acknowledge is seen.
 module smr_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        port_rst,
 
   // ring
   input  logic        ring_in_valid,
@@ -40,6 +42,8 @@ module smr_ring_node (
 
   state_t state;
 
+  logic       received_valid;
+  logic [7:0] received_byte;
   logic       ack_seen;
   logic       core_reset_seen;
   logic [2:0] byte_count;
@@ -67,16 +71,26 @@ module smr_ring_node (
     .q({ack_seen, core_reset_seen})
   );
 
+  // input register
+  // Valid and data are registered together at the port, so the counter and the
+  // packet register always work on the same byte. Bytes offered during a ring
+  // reset are dropped here.
+  always_ff @(posedge ring_clk) begin
+    received_valid <= ring_in_valid && !ring_rst;
+    received_byte <= ring_in_data;
+  end
+
   // Bytes are counted in every state to keep packet framing. A packet whose first
-  // byte arrives while the node is busy is counted but not kept.
-  assign byte_store = ring_in_valid && ((byte_count == 3'd0) ? (state == IDLE) : keep);
-  assign packet_done = ring_in_valid && (byte_count == 3'd6) && keep;
+  // byte arrives while the node is busy is counted but not kept. The count restarts
+  // at 0 in a ring reset, so the first byte taken after it is a hop count.
+  assign byte_store = received_valid && !ring_rst && ((byte_count == 3'd0) ? (state == IDLE) : keep);
+  assign packet_done = received_valid && (byte_count == 3'd6) && keep;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       byte_count <= '0;
       keep <= 1'b0;
-    end else if (ring_in_valid) begin
+    end else if (received_valid) begin
       if (byte_count == 3'd6) begin
         byte_count <= '0;
       end else begin
@@ -98,13 +112,13 @@ module smr_ring_node (
   always_ff @(posedge ring_clk) begin
     if (byte_store) begin
       case (byte_count)
-        3'd0: packet_hop <= ring_in_data;
-        3'd1: packet_command <= ring_in_data;
-        3'd2: packet_address <= ring_in_data;
-        3'd3: packet_data[31:24] <= ring_in_data;
-        3'd4: packet_data[23:16] <= ring_in_data;
-        3'd5: packet_data[15:8] <= ring_in_data;
-        default: packet_data[7:0] <= ring_in_data;
+        3'd0: packet_hop <= received_byte;
+        3'd1: packet_command <= received_byte;
+        3'd2: packet_address <= received_byte;
+        3'd3: packet_data[31:24] <= received_byte;
+        3'd4: packet_data[23:16] <= received_byte;
+        3'd5: packet_data[15:8] <= received_byte;
+        default: packet_data[7:0] <= received_byte;
       endcase
     end else if (state == DECIDE) begin
       if (!packet_command[7] && (packet_hop != 8'd0)) begin
@@ -196,8 +210,10 @@ module smr_ring_node (
     endcase
   end
 
+  // The port reset leads the ring reset by a cycle, so the output is already idle
+  // in the first cycle of a reset.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_rst || port_rst) begin
       ring_out_valid <= 1'b0;
     end else begin
       ring_out_valid <= state == SEND;

@@ -18,6 +18,7 @@ module smr_rx_check
   // framer
   input  logic [7:0]   next_seq,
   input  logic         restarting,
+  input  logic         restart_outstanding,
   input  logic         frame_tick,
   // The timer sits at zero while nothing is outstanding, which already covers the restart
   // at the first request frame.
@@ -85,12 +86,10 @@ module smr_rx_check
   localparam logic [15:0][255:0] SYNDROME_MASK = syndrome_masks();
   localparam logic [15:0] SYNDROME_BASE = frame_crc(240'd0);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     FLUSH_IDLE,
-    FLUSH_LOOKUP,
-    FLUSH_READ,
-    FLUSH_SLOT0,
-    FLUSH_SLOT1
+    FLUSH_START,
+    FLUSH_RUN
   } flush_state_t;
 
   // go-back-N state
@@ -101,6 +100,7 @@ module smr_rx_check
   flush_state_t       flush_state;
   logic               flushing;
   logic [7:0]         unanswered;
+  logic [7:0]         departure_next_seq;
 
   // cycle 2 decode
   logic [3:0]         frame_type;
@@ -113,6 +113,7 @@ module smr_rx_check
   logic               known_control;
   logic               known_frame;
   logic [7:0]         echo_offset;
+  logic [7:0]         departure_window;
   logic               echo_outstanding;
   logic               echo_is_expected;
   logic               space_for_two;
@@ -142,11 +143,18 @@ module smr_rx_check
   logic               timer_restart;
 
   // dead-link flush
+  logic [7:0]         flush_seq;
+  logic               flush_more;
   logic               flush_lookup;
+  logic               flush_read;
+  logic               flush_take;
+  logic               flush_loaded;
+  logic [1:0]         flush_left;
+  logic [1:0]         flush_slot;
+  logic [1:0]         flush_left_after;
+  logic [1:0][15:0]   flush_tag;
   logic               flush_write;
   logic               flush_frame_done;
-  logic [1:0]         flush_valid;
-  logic [1:0][15:0]   flush_tag;
   logic               slot0_write;
   logic               slot1_write;
 
@@ -154,9 +162,10 @@ module smr_rx_check
   assign unanswered = next_seq - expected;
 
   // in-flight lookup
-  assign flush_lookup = (flush_state == FLUSH_LOOKUP) & ~rx_early_valid & ~apply_frame & (unanswered != 8'd0);
+  // The flush takes the port from received frames, which a dead link never accepts.
+  assign flush_lookup = (flush_state == FLUSH_RUN) & flush_more & ~flush_read;
   assign inflight_lookup_valid = rx_early_valid | flush_lookup;
-  assign inflight_lookup_seq = rx_early_valid ? rx_echo_early : expected;
+  assign inflight_lookup_seq = flush_lookup ? flush_seq : rx_echo_early;
 
   // frame fields
   assign frame_type = rx_frame[239:236];
@@ -179,9 +188,24 @@ module smr_rx_check
   assign known_control = (frame_code == CONTROL_NAK) | (frame_code == CONTROL_RESTART) | (frame_code == CONTROL_RESTART_ACK);
   assign known_frame = (frame_type == TYPE_IDLE) | is_response | (is_control & known_control);
 
+  // next sequence as the frame left the lane buffers
+  // A request sent after that cannot have been answered yet, and counting it would turn a
+  // duplicate of that sequence into an outstanding echo. The restart answer clears the copy
+  // together with next_seq.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      departure_next_seq <= 8'd0;
+    end else if (restart_ack) begin
+      departure_next_seq <= 8'd0;
+    end else if (rx_early_valid) begin
+      departure_next_seq <= next_seq;
+    end
+  end
+
   // sequence
   assign echo_offset = frame_echo - expected;
-  assign echo_outstanding = echo_offset < unanswered;
+  assign departure_window = departure_next_seq - expected;
+  assign echo_outstanding = echo_offset < departure_window;
   assign echo_is_expected = echo_offset == 8'd0;
 
   // Queue space counts this cycle's own write, which resp_free does not show yet.
@@ -213,7 +237,7 @@ module smr_rx_check
       count_crc_error <= judged & ~crc_good;
       count_nak_received <= judged & crc_good & is_control & (frame_code == CONTROL_NAK);
       device_nak_valid <= judged & crc_good & is_control & (frame_code == CONTROL_NAK) & ~link_dead;
-      restart_ack <= rx_frame_valid & restarting & ~restart_answered & ~flushing & crc_good & is_control & (frame_code == CONTROL_RESTART_ACK);
+      restart_ack <= rx_frame_valid & restarting & restart_outstanding & ~restart_answered & ~flushing & crc_good & is_control & (frame_code == CONTROL_RESTART_ACK);
       restart_answered <= restarting & (restart_answered | restart_ack);
       slot1_turn <= accept_valid;
     end
@@ -321,7 +345,11 @@ module smr_rx_check
     end
   end
 
-  // dead-link flush, one frame at a time
+  // dead-link flush
+  // A frame judged in the cycle of the dead declaration can still be accepted a cycle later,
+  // so the start waits one cycle and begins after that frame. From then on the flush looks
+  // up every second cycle and answers one slot a cycle, and a lookup whose data finds the
+  // buffer still busy is simply repeated.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       flush_state <= FLUSH_IDLE;
@@ -329,27 +357,15 @@ module smr_rx_check
       case (flush_state)
         FLUSH_IDLE: begin
           if (dead_now) begin
-            flush_state <= FLUSH_LOOKUP;
+            flush_state <= FLUSH_START;
           end
         end
-        FLUSH_LOOKUP: begin
+        FLUSH_START: begin
+          flush_state <= FLUSH_RUN;
+        end
+        FLUSH_RUN: begin
           if (unanswered == 8'd0) begin
             flush_state <= FLUSH_IDLE;
-          end else if (flush_lookup) begin
-            flush_state <= FLUSH_READ;
-          end
-        end
-        FLUSH_READ: begin
-          flush_state <= FLUSH_SLOT0;
-        end
-        FLUSH_SLOT0: begin
-          if (~flush_valid[0] | flush_write) begin
-            flush_state <= FLUSH_SLOT1;
-          end
-        end
-        FLUSH_SLOT1: begin
-          if (flush_frame_done) begin
-            flush_state <= FLUSH_LOOKUP;
           end
         end
         default: begin
@@ -359,18 +375,48 @@ module smr_rx_check
     end
   end
 
+  assign flush_slot = flush_left[0] ? 2'b01 : 2'b10;
+  assign flush_write = flush_loaded & (flush_left != 2'b00) & (resp_free != 8'd0);
+  assign flush_left_after = flush_left & ~(flush_slot & {2{flush_write}});
+  assign flush_frame_done = flush_loaded & (flush_left_after == 2'b00);
+  assign flush_take = flush_read & (~flush_loaded | flush_frame_done);
+
   always_ff @(posedge core_clk) begin
-    if (flush_state == FLUSH_READ) begin
-      flush_valid[0] <= inflight_lookup_data[40];
-      flush_valid[1] <= inflight_lookup_data[104];
+    if (core_rst) begin
+      flush_read <= 1'b0;
+      flush_loaded <= 1'b0;
+      flush_left <= 2'b00;
+    end else begin
+      flush_read <= flush_lookup;
+      flush_loaded <= flush_take | (flush_loaded & ~flush_frame_done);
+      if (flush_take) begin
+        flush_left <= {inflight_lookup_data[104], inflight_lookup_data[40]};
+      end else begin
+        flush_left <= flush_left_after;
+      end
+    end
+  end
+
+  // lookup pointer
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      flush_seq <= 8'd0;
+      flush_more <= 1'b0;
+    end else if (flush_state == FLUSH_START) begin
+      flush_seq <= expected + {7'd0, accept_valid};
+      flush_more <= (expected + {7'd0, accept_valid}) != next_seq;
+    end else if (flush_take) begin
+      flush_seq <= flush_seq + 8'd1;
+      flush_more <= (flush_seq + 8'd1) != next_seq;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (flush_take) begin
       flush_tag[0] <= inflight_lookup_data[37:22];
       flush_tag[1] <= inflight_lookup_data[101:86];
     end
   end
-
-  // The flush is the only writer while it runs, so one free entry is enough.
-  assign flush_write = (((flush_state == FLUSH_SLOT0) & flush_valid[0]) | ((flush_state == FLUSH_SLOT1) & flush_valid[1])) & (resp_free != 8'd0);
-  assign flush_frame_done = (flush_state == FLUSH_SLOT1) & (~flush_valid[1] | flush_write);
 
   // response write
   assign slot0_write = accept_valid & entry_valid[0];
@@ -387,7 +433,7 @@ module smr_rx_check
       resp_write_status = (entry_op[1] == OP_RESERVED) ? STATUS_RESERVED_OP : slot_status[1];
       resp_write_data = (entry_op[1] == OP_RESERVED) ? 64'd0 : slot_data[1];
     end else begin
-      resp_write_tag = (flush_state == FLUSH_SLOT0) ? flush_tag[0] : flush_tag[1];
+      resp_write_tag = flush_left[0] ? flush_tag[0] : flush_tag[1];
       resp_write_status = STATUS_UNKNOWN;
       resp_write_data = 64'd0;
     end
@@ -406,10 +452,10 @@ module smr_rx_check
 
   // The lookup of every accepted frame was made at its own echo two cycles earlier, never at
   // the expected echo, which the frame ahead may not have advanced yet.
-  lookup_at_own_echo: assert property (@(posedge core_clk) disable iff (core_rst)
+  lookup_at_own_echo: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     accept_valid |-> $past(inflight_lookup_valid, 2) && ($past(inflight_lookup_seq, 2) == $past(frame_echo)));
 
-  accept_after_frame: assert property (@(posedge core_clk) disable iff (core_rst)
+  accept_after_frame: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
     accept_valid |-> $past(rx_frame_valid));
 
 endmodule

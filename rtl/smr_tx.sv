@@ -2,6 +2,7 @@
 module smr_tx (
   input  logic         core_clk,
   input  logic         core_rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic         tx_load,
   input  logic         tx_first,
@@ -34,7 +35,7 @@ module smr_tx (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst || port_rst) begin
       tx_valid <= 1'b0;
     end else begin
       tx_valid <= tx_load;
