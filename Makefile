@@ -1,0 +1,51 @@
+# SMR block: RTL checks, synthesis, layout and sign-off
+#
+#   make test       what CI runs (bench, sign-off function checks, flow through placement,
+#                   equivalence, early sign-off, floorplan checks)
+#   make model      protocol model checks (outside CI)
+#   make signoff    the whole sign-off run on the layout
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+# Unchanged files get back their earlier dates, so a stage reruns only when the content
+# of its inputs changes.
+ifeq ($(filter help,$(MAKECMDGOALS)),)
+KEEP_DATES := $(shell python3 scripts/keep_dates.py build/input_dates.json)
+endif
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/eqcheck.mk
+
+SIGNOFF_CONFIG := signoff/smr.toml
+
+.PHONY: test bench model model-negative xcheck function early place check-floorplan signoff
+
+bench:
+	sh tests/run_bench.sh
+
+model:
+	$(MAKE) -C model model
+
+model-negative:
+	$(MAKE) -C model model-negative
+
+xcheck:
+	sh tools/poppy_xcheck.sh
+
+# Bench, design description and lock through the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+place: $(PNR_DIR)/repair.odb
+
+early: pnr-early
+
+check-floorplan: pnr-check
+
+test:
+	sh tests/ci.sh
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr

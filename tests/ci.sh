@@ -1,0 +1,54 @@
+#!/bin/bash
+# Every check that runs on a landing, in order. Each step's log is in build/ci/.
+# Ends with 'N passed, M failed' and fails if any step failed.
+set -u
+cd "$(dirname "$0")/.." || exit 1
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines:"
+    tail -n 15 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+signoff_verdict() {
+  local out=$1
+  shift
+  signoff run signoff/smr.toml "$@" --out "$out" || return 1
+  python3 - "$out/report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+verdict = report.get("verdict", "")
+print("verdict:", verdict)
+sys.exit(0 if verdict in ("PASS", "PARTIAL", "SIGNOFF PASS", "SIGNOFF PARTIAL") else 1)
+PY
+}
+
+step function signoff_verdict build/signoff/function --only lock,design,bench,mutants
+step synthesis make synth
+step placement make place
+step gate make pnr-gate
+step gate-negative make pnr-gate-negative
+step eqcheck-synthesis make eqcheck
+step eqcheck-placed make eqcheck EQ_NETLIST=build/smr/pnr/placed.v EQ_NAME=placed EQ_SCAN=1
+step early signoff_verdict build/signoff/early --early build/smr/pnr/repair.def
+step floorplan make check-floorplan
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed:$failures"
+  exit 1
+fi
