@@ -56,3 +56,30 @@ pnr-check: $(PNR_DIR)/repair.odb
 # Constraints and taps of the placed layout, judged before routing
 pnr-early: $(PNR_DIR)/repair.odb
 	signoff run signoff/smr.toml --early $(PNR_DIR)/repair.def --out build/signoff/early
+
+# Stop on a constraint that matches nothing, an unconstrained endpoint, an illegal macro
+# or an unconnected supply pin, in each mode
+$(PNR_DIR)/gate.log: flow/gate_checks.tcl $(PNR_COMMON) $(PNR_DIR)/repair.odb
+	rm -f $@
+	for mode in func shift; do \
+	  GATE_MODE=$$mode PNR_FROM=repair $(PNR_RUN) -log $(PNR_DIR)/gate_$$mode.log flow/gate_checks.tcl > /dev/null; \
+	  grep '^gate:' $(PNR_DIR)/gate_$$mode.log | tee -a $@.tmp; \
+	  grep -q '^gate: PASS' $(PNR_DIR)/gate_$$mode.log || exit 1; \
+	done
+	mv $@.tmp $@
+
+# The placed netlist with its scan chains, for the equivalence check
+$(PNR_DIR)/placed.v: flow/write_netlist.tcl $(PNR_DIR)/repair.odb
+	PNR_FROM=repair $(PNR_RUN) -log $(PNR_DIR)/placed_netlist.log flow/write_netlist.tcl > /dev/null
+
+.PHONY: pnr-gate pnr-netlist
+pnr-gate: $(PNR_DIR)/gate.log
+pnr-netlist: $(PNR_DIR)/placed.v
+
+# The gate must fail on a constraint that names a port the design lacks
+.PHONY: pnr-gate-negative
+pnr-gate-negative: $(PNR_DIR)/repair.odb
+	! GATE_MODE=func GATE_SDC=tests/cases/stray_port.sdc PNR_FROM=repair \
+	  $(PNR_RUN) -log $(PNR_DIR)/gate_negative.log flow/gate_checks.tcl > /dev/null
+	grep -q "port 'no_such_port' not found" $(PNR_DIR)/gate_negative.log
+	@echo "gate: fails on a stray port, as it must"
