@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had only the requirements and
+the plan and worked concrete cases through it. Every fault they showed is listed here with its
+fix and the test or run in this repository that covers it. Findings R1 to R11 come from the
+first review and S1 to S5 from the second. M1 to M3 are faults that the protocol models found
+in the specification after both reviews. Bench runs are named by their ``+test`` value
+(``tests/run_bench.sh``), and the protocol models are run by ``make model`` and
+``make model-negative``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - At line rate frames leave the lane buffers two or three cycles apart. With the in-flight
+       table read at the expected echo, which moves only when the frame ahead is accepted, a
+       frame was answered with its predecessor's tags.
+     - The lookup is addressed by the frame's own echo field in cycle 1, and the sequence check
+       compares that echo with the expected echo forwarded from the frame ahead.
+     - Design assertion on every accepted frame (lookup address equals echo) in every bench
+       run. ``workload``: every tag scoreboarded, no sequence error, NAK or replay. Pipeline
+       model, and its negative run with the lookup at the expected echo.
+   * - R2
+     - serious
+     - Reserving response-queue space at send time held a credit for the whole round trip and
+       cut throughput to about 450 commands per 1000 cycles at ``LATENCY`` 100.
+     - No reservation. A response frame that finds fewer than two free entries is refused
+       without an error count and the device replays it.
+     - ``latency``: ``LATENCY`` 16, 56, 128 and 192, each at least 740. ``workload``:
+       ``resp_ready`` low for 1,000 cycles in mid-traffic, no response lost or repeated.
+   * - R3
+     - serious
+     - With lane 3 32 words behind lane 0 the response arrived after a timeout of ``LATENCY``
+       + 16, so error-free traffic gave a sequence error on every response.
+     - Timeout of ``LATENCY`` + 48 frame times, restarted at each NAK and replay (margin
+       derived in the specification, section Timeout margin).
+     - ``skew``: lane 3 delayed 32 words for 10,000 frames, no sequence error.
+   * - R4
+     - serious
+     - One CRC error gave a NAK and then a timeout NAK whose replay started a chain of NAKs
+       that never closed. A lost device NAK left the window full for good.
+     - An echo of no outstanding request is a duplicate, dropped without NAK or count. The
+       timeout replays requests from the oldest unanswered frame. (The plan's hold of the timer
+       while a NAK is outstanding was itself a fault, S1.)
+     - Link model (lost and corrupted frames both ways, lost NAKs, duplicates). ``faults``: one
+       response CRC error gives exactly 1 CRC error, 0 sequence errors and 1 NAK; a corrupted
+       device NAK recovers. The recovery time is not measured against its bound.
+   * - R5
+     - serious
+     - A core reset released between the lanes' markers with 32 words of skew paired lanes one
+       marker interval apart, and a long lane reset failed the same way.
+     - Every search restarts the read sides at their synchronized write pointers, is held while
+       a lane is in reset, lets all markers go when the others do not follow within 32 words
+       plus the synchronizer lag, and lock is confirmed at the next marker. The minimum
+       ``MARKER_INTERVAL`` is 128, because at 64 lanes 32 words apart can pair across an
+       interval.
+     - ``offsets``: core reset released at five offsets across lane 3's 32-word skew, and
+       ``rx_rst_n0`` held for 3,000 frames; no overflow, no CRC error after lock. Lock takes up
+       to two marker intervals plus the skew (2 x interval + 34 frames measured in the lane
+       unit bench), not two intervals.
+   * - R6
+     - serious
+     - After an odd number of ring accesses a core reset cleared the acknowledge toggle and the
+       last access ran again. The ring also took accesses during a core reset.
+     - Synchronized reset flags both ways, each side reloads its toggle from the other's on its
+       own reset, and accesses during a core reset are answered with status 1.
+     - ``resets``: an odd number of accesses and then each reset alone with no register
+       changed; a write and a read during a core reset answered with status 1.
+   * - R7
+     - serious
+     - After a core reset a corrupted restart frame let the device NAK its old sequence, and
+       pre-reset responses were accepted for new commands.
+     - A restart exchange with no request or NAK before its answer, old frames dropped and the
+       device's history cleared. The model check then required one restart outstanding at a
+       time (M1).
+     - Link model with a core reset at any time and a corrupted restart frame. ``offsets``: the
+       first restart frame after ``core_rst_n`` corrupted, every tag answered by its own command.
+   * - R8
+     - moderate
+     - A device 200 ppm slow fell 16 frames behind after about 80,000 frames under full load, and
+       the timeout started NAK loops.
+     - Device-rate credits, one per non-marker frame received (see S5 for the start value).
+     - ``slow``: every lane clock 200 ppm slow at ``LATENCY`` 192, 300,000 cycles, no sequence
+       error, 751.9 commands per 1000 cycles.
+   * - R9
+     - moderate
+     - With ``WINDOW`` 4 a pick often saw only two refilled entries, and throughput fell to 731
+       to 744 against 740.
+     - ``WINDOW`` stays at 6 or more. The first synthesis chose 16 (runs, First synthesis).
+     - ``workload`` at ``WINDOW`` 16: 752 commands per 1000 cycles. The floor is derived in the
+       specification, section Window floor.
+   * - R10
+     - moderate
+     - The macros alone draw 34 mW on a small area, and with one feed point a bump the drop was
+       estimated at 3.3 to 4.4% against 3%, with no bump sites named.
+     - Bumps assumed on a 50 um grid per rail, staggered, 16 um pads on M9 fed at points across
+       the pad; strap pitch set by a drop run at the floorplan.
+     - Drop run at the floorplan (``make pnr-irdrop``): VDD 2.27%, VSS 1.84%. The sign-off power
+       and drop checks on a routed layout are not run yet.
+   * - R11
+     - moderate
+     - Channels of 10 um between macros leave rows under 14 um without taps.
+     - Every channel is at least 14 um or closed by abutting pinless backs.
+     - The floorplan stage stops on a channel under 14 um; the floorplan check
+       (``make check-floorplan``); early sign-off on the placed layout (taps pass).
+   * - S1
+     - serious
+     - Our NAK and the device's answering NAK both lost: the timer, held while our NAK was
+       outstanding, never fired and the link stopped. A lane reset lost the device's replay
+       before lock in the same way.
+     - The timer is never held. Each expiry resends the NAK and replays the requests, and
+       link-control frames are processed while responses are dropped.
+     - ``faults``: one of our NAKs lost, and a lost response frame. Link model negative run with
+       the timer held (liveness fails).
+   * - S2
+     - serious
+     - A response word equal to the marker shifted a lane's packing phase in mid-frame, and
+       every replay of that response shifted it again.
+     - The packing phase is taken from a marker only while the core searches for alignment; a
+       synchronized search flag enables it.
+     - ``faults`` and ``mixed``: responses carrying the marker word on one lane and in beat-1
+       positions, all answered correctly with no CRC error.
+   * - S3
+     - serious
+     - The reset synchronizers' asynchronous assertion reached synchronous-reset flops at
+       different times, so ports could show partly cleared state.
+     - Two plain flops follow each synchronizer, so each domain's functional reset is
+       synchronous on both edges.
+     - ``resets`` and ``offsets``: outputs checked to be 0 from the fourth core edge after a
+       reset asserted in mid-cycle; four-state run (``make xcheck``).
+   * - S4
+     - serious
+     - Clearing ``CTRL.link_enable`` with commands outstanding left their fate undefined.
+     - Outstanding frames complete while the link drains; four timeouts in a row with no
+       response while draining declare the link dead and answer the rest with status 9.
+       Re-enabling with frames still outstanding resumes without a restart (M2).
+     - ``drain``: outstanding commands complete after the disable; with the device silent they
+       are answered with status 9; a ``LATENCY`` write while draining is refused.
+   * - S5
+     - moderate
+     - Credits starting at ``LATENCY`` + 48 never limited the rate of a slow device, whose
+       backlog grew past the timeout margin.
+     - Credits start at 8 and saturate at 8.
+     - ``slow``, as for R8.
+   * - M1
+     - serious
+     - With restart frames repeated every fourth slot, a restart answer for a frame sent before a
+       core reset ended the new exchange, and the device then executed an old request 0 whose
+       response was accepted for a new command.
+     - At most one restart frame outstanding; another goes out only after 256 frame slots
+       without an answer.
+     - Link model, and its negative run with repeated restart frames (assertion fails).
+   * - M2
+     - serious
+     - Re-enabling the link while frames were outstanding restarted the sequences, and those
+       commands never got a response.
+     - A rising ``link_enable`` starts a restart exchange only when nothing is outstanding.
+     - ``drain``.
+   * - M3
+     - moderate
+     - A duplicate that left the lane buffers before a new request was sent could be judged
+       against the new window and taken for a later echo, giving a false NAK.
+     - The outstanding test uses the next sequence as it stood when the frame left the lane
+       buffers.
+     - Pipeline model, and its negative run with the live next sequence.

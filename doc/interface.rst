@@ -1,0 +1,386 @@
+SMR interface
+=============
+
+This document gives what the packet processor, the PHY, the register ring and the tester see at
+the SMR block's ports. How the block works inside is in the specification (SMR serial memory
+requester). Every output comes straight from a flop, except ``scan_out``, which is driven by the
+scan chains.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a command is offered
+   * - ``req_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the block takes the command offered in this cycle
+   * - ``req_op``
+     - in
+     - 2
+     - ``core_clk``
+     - 0 read, 1 write, 2 counter add, 3 reserved
+   * - ``req_tag``
+     - in
+     - 16
+     - ``core_clk``
+     - returned with the response
+   * - ``req_addr``
+     - in
+     - 22
+     - ``core_clk``
+     - word address; the device bank is ``req_addr[3:0]``
+   * - ``req_data``
+     - in
+     - 64
+     - ``core_clk``
+     - write data or addend
+   * - ``resp_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a response is offered
+   * - ``resp_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the processor takes the response offered in this cycle
+   * - ``resp_tag``
+     - out
+     - 16
+     - ``core_clk``
+     - the command's tag
+   * - ``resp_status``
+     - out
+     - 4
+     - ``core_clk``
+     - see Response status
+   * - ``resp_data``
+     - out
+     - 64
+     - ``core_clk``
+     - read data, or the counter's value before the add; 0 for writes and errors
+   * - ``tx_data``
+     - out
+     - 128
+     - ``core_clk``
+     - one transmit beat; lane N is ``tx_data[32N+31:32N]``
+   * - ``tx_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``tx_data`` holds a beat for the PHY gearbox
+   * - ``rx_clk0`` to ``rx_clk3``
+     - in
+     - 1
+     -
+     - recovered lane clocks, 800 MHz +/-200 ppm, asynchronous to every other clock
+   * - ``rx_rst_n0`` to ``rx_rst_n3``
+     - in
+     - 1
+     - async
+     - lane resets, active low
+   * - ``rx_data0`` to ``rx_data3``
+     - in
+     - 32
+     - ``rx_clkN``
+     - one lane word per lane clock cycle, with no valid
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 250 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ``ring_clk``
+     - ring bytes from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ``ring_clk``
+     - ring bytes to the next node
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 takes every functional reset straight from its pin (scan)
+   * - ``scan_en``
+     - in
+     - 1
+     - tester
+     - scan shift enable; also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 16
+     - tester
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - tester
+     - scan chain outputs; 0 in the RTL, which has no chains
+
+The block has one parameter, ``WINDOW`` (6 to 16, default 8), the number of queued commands that
+the framer looks at. It never changes the behaviour at the ports beyond throughput.
+
+Request port
+------------
+
+A command is taken at a rising edge of ``core_clk`` where ``req_valid`` and ``req_ready`` are
+both 1. ``req_ready`` is 1 whenever the 128-entry request queue has room and the core is out of
+reset, and it does not depend on ``req_valid`` in the same cycle. The core reset passes a
+synchronizer and two more flops, so it is asserted after the second ``core_clk`` edge that
+follows the fall of ``core_rst_n`` and released after the fourth edge that follows its rise.
+``req_ready``, ``resp_valid`` and ``tx_valid`` are 0 from that second edge until the reset is
+released, and ``req_ready`` can be 1 in the first cycle after that. While the link is disabled, commands are still
+taken until the queue is full.
+
+Tags are not checked. The processor keeps a tag unique among its outstanding commands if it wants
+to tell their responses apart.
+
+Response port
+-------------
+
+A response is taken at a rising edge where ``resp_valid`` and ``resp_ready`` are both 1.
+``resp_valid`` stays 1, with tag, status and data unchanged, until it is taken. ``resp_ready``
+may be held low for any time: the response queue then fills, later response frames are refused
+and replayed by the device, and no response is lost or repeated.
+
+.. list-table:: Response status
+   :header-rows: 1
+   :widths: 10 90
+
+   * - status
+     - meaning
+   * - 0
+     - done; ``resp_data`` is the word read, the counter's value before the add, or 0 for a write
+   * - 1 to 7
+     - the device's own error status, passed through; the device model used in verification
+       answers 1, does nothing and returns data 0 for an address with ``req_addr[21:20]`` equal
+       to 3
+   * - 8
+     - reserved op (``req_op`` 3); the command was never sent to the device
+   * - 9
+     - outcome unknown; the link was declared dead while draining, and the command may or may not
+       have run
+
+Each command taken gets exactly one response, except that a core reset discards every command
+queued or outstanding, and these get none. With the response queue empty, a response appears on
+the port within 7 core cycles of the lane-buffer read of its response frame.
+
+Ordering
+--------
+
+Commands to the same bank (``req_addr[3:0]``) are executed and answered in the order they were
+taken. Commands to the same address are in the same bank, so a read after a write to that address
+returns the written word, and two counter adds to one address both count. Between different banks
+the order of execution and of the responses is free: a younger command for another bank can be
+answered before an older one. A counter add runs exactly once, even when its frame is replayed.
+
+A command for a bank that is busy waits in the request queue, and the framer sends other banks'
+commands past it. The block gives no priority between reads, writes and counter adds.
+
+Transmit lanes
+--------------
+
+Each frame is sent as two beats, beat 0 (frame bits 127 to 0) and then beat 1 (bits 255 to 128),
+each in a cycle with ``tx_valid`` at 1. The pacer sets ``tx_valid`` in 64 cycles of every 85 by
+default (``PACE``), so the beats of one frame need not be in consecutive cycles. Every frame slot
+carries a frame, idle when there is nothing else to send. ``tx_valid`` is 0 during a core reset.
+Frame formats are given in the specification, section Frames.
+
+Receive lanes
+-------------
+
+Each lane delivers one 32-bit word in every cycle of its own recovered clock. The device sends
+beat 0 and then beat 1 of each frame on every lane, and markers on all four lanes every
+``MARKER_INTERVAL`` frames. The lanes may be skewed by up to 32 lane words (64 lane clock cycles)
+against each other, and each lane's clock may be up to 200 ppm from the nominal 800 MHz. A lane
+in reset is ignored until it comes out of reset and the lanes lock again.
+
+Register ring
+-------------
+
+A ring packet is seven bytes, each in a ``ring_clk`` cycle with ``ring_in_valid`` at 1. Invalid
+cycles may come between the bytes of a packet.
+
+.. list-table:: Ring packet
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - byte
+     - request
+     - response
+   * - 0
+     - hop count
+     - 0
+   * - 1
+     - command: 0x01 read, 0x02 write
+     - 0x80 plus the status
+   * - 2
+     - register address
+     - register address
+   * - 3 to 6
+     - write data, most significant byte first
+     - read data, most significant byte first; 0 for writes and errors
+
+A node forwards a request whose hop count is not 0 with the count decreased by one, and forwards
+every response unchanged. It takes a request whose hop count is 0 and sends a response packet in
+its place. A node is store-and-forward: a packet leaves, on consecutive cycles, after its last
+byte has arrived. The ring master keeps at most one access outstanding, so forwarded packets and
+responses never meet. A ring reset drops an access in progress, which then gets no response.
+
+.. list-table:: Ring status
+   :header-rows: 1
+   :widths: 10 90
+
+   * - status
+     - meaning
+   * - 0
+     - done
+   * - 1
+     - the core is in reset; nothing was read or written
+   * - 2
+     - no register at that address; a read returns 0
+   * - 3
+     - write refused: the register can change only while the link is disabled and idle, or the
+       value is out of range
+   * - 4
+     - unknown command
+
+Registers
+---------
+
+Registers are 32 bits wide and unused bits read 0. A counter is 16 bits, stops at 0xFFFF, and is
+cleared by a write of any value. Registers marked *idle only* take a write only while
+``CTRL.link_enable`` is 0 and no request frame is outstanding; any other write to them is refused
+(status 3) and counted in ``LOCKED_WRITES``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 12 12 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CTRL``
+     - read, write
+     - 0x1
+     - [0] ``link_enable``; a rising edge starts a restart exchange when no request frame is
+       outstanding, and otherwise the link resumes
+   * - 0x01
+     - ``LATENCY``
+     - idle only
+     - 64
+     - [7:0] device response latency in frame times, 16 to 206
+   * - 0x02
+     - ``LANE_ORDER``
+     - idle only
+     - 0xE4
+     - [2L+1:2L] physical lane of logical lane L; must be a permutation
+   * - 0x03
+     - ``PACE``
+     - idle only
+     - 0x5540
+     - [7:0] beats (64), [15:8] cycles (85); beats at most cycles, cycles not 0
+   * - 0x04
+     - ``MARKER_INTERVAL``
+     - idle only
+     - 1024
+     - [15:0] frames between markers, 128 to 65535
+   * - 0x05
+     - ``STATUS``
+     - read
+     -
+     - [0] link up, [1] receive lanes locked, [2] restart exchange running, [3] draining,
+       [4] link dead, [11:8] lane in reset, [23:16] request frames outstanding
+   * - 0x10
+     - ``CRC_ERRORS``
+     - counter
+     - 0
+     - response-path frames with a CRC error
+   * - 0x11
+     - ``SEQ_ERRORS``
+     - counter
+     - 0
+     - later echoes, unknown types or codes, and response timeouts
+   * - 0x12
+     - ``NAKS_SENT``
+     - counter
+     - 0
+     - NAK frames sent, refusals included
+   * - 0x13
+     - ``NAKS_RECEIVED``
+     - counter
+     - 0
+     - device NAKs received with a good CRC
+   * - 0x14
+     - ``REPLAYS``
+     - counter
+     - 0
+     - replays started with at least one frame to resend
+   * - 0x15
+     - ``LOCKED_WRITES``
+     - counter
+     - 0
+     - refused writes to idle-only registers
+   * - 0x16
+     - ``ALIGN_LOSSES``
+     - counter
+     - 0
+     - losses of receive lock
+   * - 0x18 to 0x1B
+     - ``LANE_OVERFLOWS0`` to ``3``
+     - counter
+     - 0
+     - lane-buffer overflows of lane 0 to 3
+
+A read of any other address returns 0 with status 2, and a write there is ignored with status 2.
+A write to ``STATUS`` is refused (status 3) and not counted. A value check looks only at the
+field's bits, and only the low 16 bits of the write data reach the core. A write refused because
+the link is busy counts in ``LOCKED_WRITES`` even if its value is also out of range, and a write
+refused for its value alone is not counted. Frames received during a restart exchange are not
+counted.
+
+Where requests meet
+-------------------
+
+- A ring write to an idle-only register while frames are in flight is refused rather than applied
+  late, so a setting never changes under an outstanding frame.
+- A clearing write and a counted event in the same cycle leave the counter at 1, so no event is
+  lost. A read in the same cycle as an event may return the count before or after it.
+- A ring access during a core reset gets status 1 and changes nothing.
+- A request taken in the same cycle as ``CTRL.link_enable`` falls stays queued until the link is
+  enabled again.

@@ -1,0 +1,564 @@
+SMR serial memory requester
+==========================
+
+The SMR block connects one packet-processor pipeline to a serial-attached counter and table
+memory. It takes read, write and counter-add commands on a valid/ready port, packs two of them
+into each 256-bit link frame and sends the frames over four 32-bit transmit lanes. The device
+answers every request frame with a response frame on four receive lanes, each with its own
+recovered clock. We deskew the lanes on alignment markers, check the CRC, match the response
+to its request through the in-flight table and return data, tag and status on the response
+port. Both directions use go-back-N replay, so a frame lost or damaged on the link costs time
+but never a command.
+
+The chip has four copies of the block. Each is flat, in ASAP7, with 14 SRAM macros and about
+18,500 standard cells (see Planned size). The core clock is 1.0625 GHz. The signal ports and
+registers are specified in the interface document (SMR interface); this document explains how
+the block works and derives its sizes and margins.
+
+Data flow
+---------
+
+A command enters the request queue, a 128-entry FIFO in two 128x64 register files, and moves
+into a window of the oldest ``WINDOW`` commands, held in flip-flops in age order. In every
+frame slot the framer picks slot 0 as the oldest command in the window and slot 1 as the oldest
+command whose bank (``req_addr[3:0]``) differs from slot 0's. That command is the oldest of its
+own bank, so commands to one bank, and therefore to one address, leave in the order they came.
+The framer adds a sequence number and the CRC, writes the frame into the replay buffer and the
+slots' tag, op and address into the in-flight table, and hands the frame to the transmit
+serializer.
+
+On the receive side each lane writes its words into its own two-clock elastic buffer on its
+recovered clock. The aligner reads all four buffers at marker-aligned offsets, removes markers
+and delivers 256-bit frames in logical lane order. The receive check looks up the in-flight
+entry by the frame's own echo field, checks the CRC and the sequence, and writes the two
+responses into the response queue, which drives the response port.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 14 50 18
+
+   * - unit
+     - instance
+     - function
+     - macros
+   * - ``smr_reset_sync``
+     - ``u_rst``
+     - six reset synchronizers, each followed by two plain flops, test bypass
+     -
+   * - ``smr_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - lane write side on ``rx_clkN``, elastic buffer, Gray pointer crossings, core read side
+     - one 64x64 register file each
+   * - ``smr_rx_align``
+     - ``u_align``
+     - deskew search and lock, four-lane pop, lane-order map, marker removal
+     -
+   * - ``smr_rx_check``
+     - ``u_rxchk``
+     - CRC and sequence check, receive go-back-N, response timeout, NAK requests, responses
+     -
+   * - ``smr_inflight``
+     - ``u_inflight``
+     - tag, op and address of both slots of each outstanding frame, indexed by sequence
+     - two 256x64 RAMs
+   * - ``smr_req_queue``
+     - ``u_reqq``
+     - request port, 128-entry FIFO, ``WINDOW``-entry window
+     - two 128x64 register files
+   * - ``smr_framer``
+     - ``u_framer``
+     - pick, sequence numbers, credits, pacer, markers, restart, NAK frames, CRC, replay control
+     -
+   * - ``smr_replay``
+     - ``u_replay``
+     - the last 256 request frames, bank N holding physical lane N
+     - four 256x64 RAMs
+   * - ``smr_tx``
+     - ``u_tx``
+     - beat serializer and the output flops of ``tx_data`` and ``tx_valid``
+     -
+   * - ``smr_resp_queue``
+     - ``u_respq``
+     - 128-entry response FIFO with a flow-through bypass, response port
+     - two 128x64 register files
+   * - ``smr_regs``
+     - ``u_regs``
+     - configuration, status and error counters
+     -
+   * - ``smr_ring_node``
+     - ``u_ring``
+     - register ring node on ``ring_clk``, toggle handshake to ``smr_regs``
+     -
+
+Every SRAM sits behind a wrapper (``smr_sram_rf64``, ``smr_sram_rf128``, ``smr_sram_ram256``),
+every clock gate behind ``smr_clock_gate`` and every synchronizer behind ``smr_sync``. The
+macros' Verilog models in ``macros/`` are the project's own, because the kit's models are stubs
+or have other ports than the LEF and Liberty views.
+
+Frames
+------
+
+A frame is 256 bits. Beat 0 is bits 127 to 0 and beat 1 is bits 255 to 128, and lane N carries
+bits 32N+31 to 32N of each beat. The two words that one frame puts on one lane therefore form
+one 64-bit word of that lane's elastic buffer, with beat 0 in bits 31 to 0. We call such a
+64-bit word a lane word, and lane skew is counted in lane words (one lane word is one frame
+time, 2.5 ns).
+
+Bits 255 to 240 hold the CRC-16 over bits 239 to 0 (polynomial 0x1021, initial value 0xFFFF,
+no reflection, no final inversion, bit 239 first). It equals CRC-16/CCITT-FALSE over the 30
+bytes from bits 239 to 232 down to bits 7 to 0. Bits 239 to 236 hold the frame type.
+
+.. list-table:: Frame types
+   :header-rows: 1
+   :widths: 10 16 20 54
+
+   * - type
+     - name
+     - sent by
+     - fields below the type
+   * - 0
+     - idle
+     - both
+     - all zero
+   * - 1
+     - request
+     - SMR
+     - sequence [235:228], slot 1 [177:89], slot 0 [88:0]
+   * - 2
+     - response
+     - device
+     - echo [235:228], slot 1 [137:69], slot 0 [68:0]
+   * - 3
+     - link control
+     - both
+     - code [227:224] (1 NAK, 2 restart, 3 restart answer), NAK sequence [223:216]
+
+Any other type, or another link-control code, makes a bad frame. Unused bits are sent as 0 and
+ignored on receipt, though the CRC covers them.
+
+.. list-table:: Slot fields (bit offsets within the slot)
+   :header-rows: 1
+
+   * - frame
+     - valid
+     - op or status
+     - address
+     - data
+   * - request slot (89 bits)
+     - [88]
+     - op [87:86]
+     - [85:64]
+     - [63:0]
+   * - response slot (69 bits)
+     - [68]
+     - status [67:64]
+     -
+     - [63:0]
+
+A response slot answers the request slot with the same index, and its valid bit repeats the
+request slot's. A command with op 3 (reserved) takes a slot but goes out with valid 0, so the
+device never sees it, and the receive check answers it with status 8 when that frame's response
+is accepted. This keeps the reserved op in order with the rest of its frame.
+
+An alignment marker is not a frame and has no CRC. It puts the word 0x5A0FC3A5 in beat 0 and
+0xA5F0F03C in beat 1 of every lane, so its lane word is 0xA5F0F03C5A0FC3A5. Its type nibble
+would be 0xF, so a marker can never pass as a frame. Markers go out on all four lanes in the
+same frame slot, once every ``MARKER_INTERVAL`` frames (1024 by default).
+
+Link protocol
+-------------
+
+Pacing
+~~~~~~
+
+The link carries 400 million frames a second each way, which is one frame per 2.656 core
+cycles. The pacer marks beats with ``tx_valid`` by a rate accumulator: every cycle it adds
+``PACE.num`` (64), and when the sum reaches ``PACE.den`` (85) it subtracts the denominator and
+sends a beat. That gives 64 beats in every 85 cycles, or 800 million beats a second. Two beats
+make a frame slot, and every frame slot carries a frame. In each slot the framer sends, in this
+order of priority: a marker when the interval is due, a restart frame during a restart exchange,
+a pending NAK, the next replayed frame, a new request frame, or else an idle frame.
+
+Sequence numbers and the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only request frames carry a sequence number and are kept for replay. ``next_seq`` is the
+sequence of the next new request frame and ``expected`` is that of the oldest unanswered one,
+which is also the echo we expect next. Both are 8 bits and start at 0 after a restart. The
+number outstanding is ``next_seq - expected`` modulo 256, and it never exceeds 255, because the
+sequence has 8 bits and the replay buffer holds 256 frames. An echo is outstanding if it lies
+in that range. A request frame is retired when its response frame is accepted.
+
+The device answers request frame S with a response frame that echoes S exactly ``LATENCY``
+frame times after S left the block. ``LATENCY`` is a register (16 to 206).
+
+Receiving responses
+~~~~~~~~~~~~~~~~~~~
+
+Every frame that the aligner delivers is judged in arrival order:
+
+- A response with a good CRC whose echo equals ``expected`` is accepted if the response queue
+  has at least two free entries. Its responses enter the queue, slot 0 first, and ``expected``
+  advances.
+- If the queue has fewer than two free entries, the frame is refused. We treat it like a bad
+  frame but count no error, and the device's replay carries the back-pressure. No queue space
+  is reserved when a request is sent, so the full 255-frame window stays usable.
+- A response whose echo is not outstanding is a duplicate from an earlier replay. It is dropped
+  without a NAK or a count.
+- A frame with a CRC error, an unknown type or link-control code, or a response whose echo is
+  outstanding but later than ``expected``, is bad. We count it, send a NAK naming ``expected``
+  and drop response frames until that echo arrives. Further bad frames in that state are counted
+  but send no further NAK.
+- Link-control frames are processed in every state, including while responses are dropped. A
+  device NAK naming S makes the framer replay S up to the newest frame sent, if S is
+  outstanding. A NAK naming ``next_seq``, or any sequence not outstanding, has nothing to
+  replay.
+
+Every non-marker frame received, whatever its type and even with a CRC error, returns one
+device-rate credit (see below).
+
+Sending and replay
+~~~~~~~~~~~~~~~~~~
+
+The device follows the same rules for our request frames. It executes a request frame only when
+its sequence is the one it expects, so a replayed frame that it already executed is dropped
+there and a counter add never runs twice. On any other request frame, or a bad one, it sends a
+NAK naming the sequence it expects, once, and drops request frames until that one arrives. A
+duplicate from one of our replays therefore costs one extra device NAK and replay, never an
+extra execution.
+
+A replay from S sends S, S+1 and so on up to ``next_seq`` minus 1 again, bit for bit as they
+first left, and then new frames continue. A new replay request during a replay restarts it from
+its own start. The replay buffer holds frame S at address S, with bank N holding physical lane
+N's two words, so a replayed frame goes to lane N's pins without a crossbar.
+
+Response timeout
+~~~~~~~~~~~~~~~~
+
+A timer counts frame slots while any request frame is outstanding. It restarts when a response
+is accepted, when a request frame is sent with none outstanding, when we send a NAK and when a
+replay starts. When it reaches ``LATENCY`` + 48, we count a sequence error, send a NAK naming
+``expected`` (again, if one is already outstanding), and the framer replays our request frames
+from ``expected``. The timer then starts again.
+
+The timer is never held while our NAK is outstanding. A NAK has no sequence number and is not
+replayed, so if our NAK is lost and the device's NAK in answer is lost too, only the timer can
+recover the link, and each expiry resends the NAK and the requests. A lane reset is the common
+case: deskew can take two marker intervals, about 2,000 frames, and the first NAK's replay is
+lost before the lanes lock again. The replay from ``expected`` also recovers a request frame or
+a device NAK lost on the link.
+
+Device-rate credits
+~~~~~~~~~~~~~~~~~~~
+
+The device's clock can be 200 ppm slower than the rate at which we pace frames, so request
+frames are matched to the device's rate. A credit counter starts at 8 after a restart,
+saturates at 8, gains one for every non-marker frame received and loses one for every new
+request frame sent. A paced slot without a credit carries an idle frame. Replays, NAKs, idle
+and restart frames use no credit.
+
+Because the device sends frames continuously, idle ones included, the credits refill at its
+frame rate, so line rate holds while the device's backlog of our request frames stays at 8
+frames or fewer. A larger starting value would not limit the rate at all: credits would fall only
+by the clock difference (one in 5,000 frames), and the backlog would grow past the timeout
+margin long before they ran out.
+
+Restart exchange
+~~~~~~~~~~~~~~~~
+
+After a core reset the link starts with a restart exchange. We send a burst of four markers,
+then a restart frame, and markers at the interval as usual. No request and no NAK is sent
+before the device answers. Every frame received before the answer is dropped without a count.
+The answer sets both sequences to 0 and the credits to 8, and the device clears its response
+history when it takes the restart frame.
+
+Only one restart frame is outstanding at a time. If no answer arrives within 256 frame slots,
+which is longer than any round trip (``LATENCY`` + 48 is at most 254), another restart frame is
+sent, so a corrupted or lost restart frame is simply repeated. An answer ends the exchange only
+while a restart frame is outstanding. A core reset clears the timer, and the first restart frame
+of the new exchange goes out right after the burst.
+
+The limit of one is needed because an answer can still be in flight across a core reset. With
+two restart frames outstanding, the device can answer the second one after the reset, and the
+new exchange would take that answer for its own. The device would then execute the old request
+0, which was sent after the first answer and so travels behind the second restart frame, and its
+response would be accepted for the new request 0. With one restart frame outstanding, no request
+can follow an unanswered one, so an early answer never lets an old request through.
+
+Disabling the link
+~~~~~~~~~~~~~~~~~~
+
+When ``CTRL.link_enable`` falls, no new request frame is sent, and queued commands stay in the
+request queue. Outstanding frames complete as usual, with NAKs, replays and timeouts, and
+``STATUS.draining`` is 1 until none is outstanding. ``LATENCY``, ``LANE_ORDER``, ``PACE`` and
+``MARKER_INTERVAL`` can only be written while the link is disabled and nothing is outstanding, so
+a change never meets frames in flight.
+
+When ``CTRL.link_enable`` rises again with no request frame outstanding, a restart exchange
+runs before any new request is sent. If frames are still outstanding, the link simply resumes
+with its current sequences, and their responses are matched as usual. No setting can have
+changed in between, because the idle-only registers refuse writes while frames are outstanding.
+A restart at that point would reset both sequences, and the outstanding commands would never
+get a response.
+
+If four response timeouts in a row expire with no response accepted while draining, the link is
+dead. Every outstanding command is then answered, in order, with status 9 (outcome unknown) and
+data 0, using the tag, op and address read back from the in-flight table. The flush writes one
+response a cycle while the response queue has room, and nothing is left outstanding when it
+ends. ``STATUS.link_dead`` stays 1 until the next restart, and a rising ``CTRL.link_enable``
+after a dead link always starts a restart exchange.
+
+Receive path
+------------
+
+Lanes and deskew
+~~~~~~~~~~~~~~~~
+
+Each lane's write side registers the incoming word and packs two words into a lane word. The
+packing phase comes from the marker's beat-0 word, but only while the core is searching for
+alignment: a synchronized search flag from the core enables it, and once the lanes are locked
+the phase is held. Without that hold, a table entry equal to the marker word would shift the
+lane's phase in mid-frame, and every replay of that response would shift it again. Once locked,
+a marker-valued lane word on fewer than four lanes is data.
+
+A search starts after a core reset, while any lane is in reset, after a lane overflow and after
+a loss of lock. All four read sides restart at their synchronized write pointers, and each lane
+is popped alone until its head word is a marker. Once one lane holds a marker, the others must
+reach theirs within 32 lane words plus 8 for the synchronizer lag, or the search starts again
+from the write pointers. Then the four lanes are popped together, one word each, only when all
+four hold a word, and lock is confirmed at the next marker on all four lanes. Lock is lost on a
+lane overflow, a lane reset, or when no four-lane marker arrives within twice the marker interval
+plus 64 frames.
+
+A search can start just after a marker, so finding the first marker takes up to one interval,
+and confirming takes one more, plus the skew. Lock therefore comes within two marker intervals
+plus about 40 frames (two intervals plus 34 frames was the longest seen). ``MARKER_INTERVAL`` is
+at least 128, because with 32 words of skew and an interval of 64 two lanes can pair markers one
+interval apart and still confirm.
+
+Response pipeline
+~~~~~~~~~~~~~~~~~
+
+The in-flight lookup is addressed by the frame's own echo field as soon as the frame leaves the
+lane buffers. Frames can leave two cycles apart, so an address taken from ``expected``, which moves
+only when the frame ahead is accepted, would give a frame its predecessor's tags. The sequence
+check instead compares the frame's echo with ``expected`` forwarded from the frame ahead.
+
+.. list-table:: Response path, in core cycles from the lane-buffer read
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - the four lane buffers are read
+   * - 1
+     - lane words leave the macros and pass the lane-order map; the echo field addresses the
+       in-flight table; the frame is captured
+   * - 2
+     - CRC and sequence check, while the in-flight word is read
+   * - 3
+     - accept decision registered; slot 0 written to the response queue
+   * - 4
+     - slot 0 on the response port through the bypass; slot 1 written
+   * - 5
+     - slot 1 on the response port
+
+With the response queue empty, both results are on the port by cycle 5 against the 7-cycle
+bound, which leaves one cycle for wire pipelining. An assertion in the design checks every
+accepted frame against the bound, and another checks that the lookup address equals the echo of
+every accepted frame. A lane-buffer read can follow the previous one two cycles later at the
+earliest, so the single-port in-flight table serves one lookup every second cycle, and the
+framer's write waits a cycle when it meets a lookup.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+One frame per 2.656 core cycles with two commands gives 753 commands per 1000 cycles. Markers
+take one slot in 1024, which leaves 752.3. The target of 740 therefore needs 98.4% of the frame
+slots to carry two commands. The workload run measures the figure with uniform banks.
+
+Window floor
+~~~~~~~~~~~~
+
+A second slot fails only when every other command in the window shares slot 0's bank. With
+uniform banks and k other candidates, that happens with probability (1/16)^k. The window loses
+two entries per frame and refills one entry per cycle from the FIFO, so at one pick every 2.656
+cycles it holds at least ``WINDOW`` minus 2 old entries plus the refills. At ``WINDOW`` 4 a pick
+can see only two refilled candidates, the second slot stays empty about one time in 16 and the
+figure falls to between 731 and 744, against 740. From ``WINDOW`` 6 on, at least three
+candidates remain and the loss is below 1 in 4,000, so 6 is the floor whatever the cell count
+says.
+
+Lane buffers
+~~~~~~~~~~~~
+
+During a search the leading lane holds its marker while the others catch up, so it gathers up to
+32 lane words of skew, plus 8 for the synchronizer lag and the pop turnaround. Locked, the core
+pops one lane word every 2.656 cycles at most every second cycle, so each buffer holds the skew
+plus a few words. Forty-four words fit in the 64-word buffer with 20 to spare. At plus or minus
+200 ppm between a lane and the device's rate no slip is needed, because the buffers are read at
+the rate they are written.
+
+Timeout margin
+~~~~~~~~~~~~~~
+
+A response leaves the device ``LATENCY`` frame times after its request left us. At our pins
+the slowest lane can be 32 lane words late, the lane write side and the pointer synchronizer
+add about one frame, the receive pipeline adds three cycles (about one frame), and the device's
+backlog of our request frames adds at most 8 frames, which the credits bound. That sums to
+``LATENCY`` + 42 frame times against the timeout of ``LATENCY`` + 48, a margin of 6 frames.
+``LATENCY`` + 48 must stay below 255, so ``LATENCY`` is at most 206.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan estimated 48,000 cells. The first synthesis of the whole design gave 13,395 cells at
+``WINDOW`` 6 and 18,416 at ``WINDOW`` 16 (buffers and ties not counted), with about 1,000 cells for
+every four window entries. No allowed window comes near the estimate, so ``WINDOW`` is 16, the
+largest allowed, and the planned size is corrected to about 18,500 cells. Nothing was added to
+reach a size. The measurements are in the synthesis run record (runs, First synthesis).
+
+Outline
+~~~~~~~
+
+The macros cover 6,273 um2 by their layout views (four 64x64 at 8.36 by 28 um, four 128x64 at
+8.36 by 33.6 um and six 256x64 at 16.72 by 42 um). The standard cells take 2,819 um2 after
+synthesis. At 56% starting utilization and a 2:1 aspect ratio that gives a core of 180.04 by
+90.18 um and, with a 2.16 um margin that keeps the macros' M4 pins on track, a die of 184.36 by
+94.50 um. The outline is fixed at RTL freeze.
+
+Resets
+------
+
+Each clock domain has its own reset pin and synchronizer, and each can be reset alone. The
+synchronizer asserts asynchronously and releases synchronously, and two plain flops follow it,
+so the functional reset of the domain is synchronous on both edges. Without them an assertion
+just before a clock edge would reach the functional flops at different times, and a port such as
+``resp_valid`` could show partly cleared state for a cycle.
+
+The functional reset rises after the second clock edge that follows the pin's fall, and falls
+after the fourth edge that follows its rise. The flops behind ``req_ready``, ``resp_valid``,
+``tx_valid`` and ``ring_out_valid`` take a port reset that rises one cycle earlier and falls with
+the functional reset, so no port offers or takes a transfer in a cycle in which the logic behind
+it is in reset.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - ``rx_rst_nN``
+     - Lane N's write side clears its pointer and stops writing. The core sees a synchronized
+       lane-in-reset flag, loses lock and holds a deskew search until the lane is out of reset.
+       Frames lost meanwhile come back through our NAK or timeout and the device's replay, so no
+       command is lost.
+   * - ``core_rst_n``
+     - All core state goes, with queued and outstanding commands, which get no response, and
+       the registers return to their reset values. ``req_ready``, ``resp_valid`` and
+       ``tx_valid`` stay 0 during reset. After release the read sides restart at the
+       synchronized write pointers, the lanes deskew, and the restart exchange runs before any
+       request is sent.
+   * - ``ring_rst_n``
+     - The ring node clears, an access in progress is dropped, and ``ring_out_valid`` stays 0
+       during reset. Core registers keep their values. While the core is in reset, the node
+       answers accesses addressed to it with status 1 (core in reset). Ring packets are framed
+       by their byte count alone, so a node reset while a packet passes through it cuts that
+       packet short, and the next node stays misframed until it is reset too. The ring's nodes
+       are therefore meant to be reset together.
+
+Each side of the register handshake sees the other's reset through a synchronized flag. On its
+own reset a side reloads its toggle from the other side's synchronized toggle, so no access runs
+twice and none runs by accident. In the first cycle after its reset ends, a port may take a
+transfer.
+
+Clocks and test
+---------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - drives
+   * - ``core_clk``
+     - 0.941 ns (1.0625 GHz)
+     - every core flop, the lane buffers' read clocks, both clocks of the queues, every 256x64
+       RAM, the transmit flops
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1.2497 ns (800 MHz + 200 ppm)
+     - lane N's write side, its buffer's write clock, its half of the pointer crossing
+   * - ``ring_clk``
+     - 4.0 ns
+     - the ring node
+
+In ``shift`` all six clock pins carry the 10 ns tester clock. The SRAM clock pins hang on the
+register tree of their domain, not on a separate macro tree. Insertion delay is at most 350 ps
+and skew at most 80 ps in every domain at every corner.
+
+Functional flops reset synchronously, because ASAP7's scan flops have no reset pin. Only the
+first two flops of each reset synchronizer have an asynchronous clear, and they are the only
+flops left out of scan. With ``test_mode`` at 1 each functional reset comes straight from its
+pin. Every other flop becomes a scan flop after the floorplan and is stitched by placement into
+16 chains, each within one domain: four lane chains, one ring chain and eleven core chains, so no
+lockup latch is needed. No chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG
+cells behind ``smr_clock_gate`` with the test enable on ``scan_en``. In ``shift``, ``scan_en``
+and ``test_mode`` are 1 by case analysis, and in ``func`` both are 0.
+
+Crossings
+---------
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - crossing
+     - scheme
+     - bound
+   * - Gray write pointers (four 7-bit buses, ``rx_clkN`` to ``core_clk``) and Gray read
+       pointers (four back)
+     - two-flop synchronizer; source flop and both stages in the lane slice
+     - 600 ps from source flop to first stage, bits within 150 ps, at SS and FF
+   * - lane-buffer data
+     - inside the macro, read only behind the synchronized write pointer
+     - none outside the macro
+   * - lane overflow and lane-in-reset flags, search flag (core to lane)
+     - two-flop synchronizer
+     - 600 ps
+   * - core-in-reset and ring-in-reset flags, ring request and acknowledge toggles
+     - two-flop synchronizer
+     - 600 ps
+   * - ring address, write data, read data and status
+     - held stable from toggle to acknowledge, taken after the synchronized toggle
+     - one destination period
+   * - reset pins
+     - one synchronizer per domain
+     -
+
+The constraints bound every crossing with a maximum delay that ignores clock latency and a false
+path for hold. There are no clock groups. No combinational path crosses a domain boundary.
+
+Floorplan and power
+-------------------
+
+The die is a rectangle of about 2:1. The south band holds the four lane slices, west to east in
+PHY lane order. Each slice has its elastic buffer and its replay bank standing on the south edge
+with their pins towards the slice's logic, and contains its write side, its ``rx_clkN`` tree, its
+pointer synchronizers, its ``tx_data`` output flops and its pins. The centre band holds the
+receive datapath (aligner, CRC, check) and the framer. On the north edge the request-queue
+macros sit west at the request pins, the response-queue macros east at the response pins and the
+in-flight table in the middle, between the framer and the receive check. The ring node is at the
+west pins, and the reset, test and scan pins are on the east edge. A channel between macros is at
+least 14 um wide, because a shorter row beside a macro gets no tap cell, or it is closed by
+abutting the pinless backs of two macros. Channels carry soft blockages.
+
+Signals and clocks use M1 to M7. M8 and M9 carry power only, as the top mesh under the bumps.
+Pins are on M5 on the north and south edges and on M4 on the east and west edges. We assume the
+chip's bumps on a 50 um grid for each rail, VDD and VSS staggered, each a 16 um pad on M9, and the
+drop analysis feeds each rail at points spread across each pad, never from all straps. The drop
+budget is 3% per rail, with 3 mW for each 256x64 RAM and 2 mW for each 128x64 or 64x64 register
+file. The strap pitch is set by the drop analysis at the floorplan stage.
