@@ -1,6 +1,6 @@
 # Sign-off configuration of the flat SMR block. The limits are the specification's and
 # stand in the included file; what follows the implementation stands here.
-include = "signoff/smr.limits.toml"
+include = ["signoff/smr.limits.toml", "signoff/smr_power.toml"]
 design = "design.json"
 
 [files]

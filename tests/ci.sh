@@ -40,6 +40,7 @@ PY
 step function signoff_verdict build/signoff/function --only lock,design,bench,mutants
 step synthesis make synth
 step placement make place
+step drop make pnr-irdrop
 step gate make pnr-gate
 step gate-negative make pnr-gate-negative
 step eqcheck-synthesis make eqcheck
