@@ -47,7 +47,73 @@ proc snap {value grid} {
 
 proc put_macro {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  snap_pins_to_tracks $inst
   $inst setPlacementStatus FIRM
+}
+
+# Pin columns between routing tracks
+# The macros' M4 pins are 24 nm squares on the macro edge, 24 nm short of the
+# ends of the macro's own M4 supply stripes. A V4 whose M4 enclosure (23 nm each
+# way) reaches past a pin's inner edge comes within the 40 nm end-to-end and
+# corner spacing of those stripe ends, which the router cannot mend. Each macro
+# therefore moves towards its pin edge, by less than one M5 pitch, until its pin
+# column lies halfway between two M5 tracks. The via then sits on the track just
+# outside the pin, and its enclosure overlaps the pin by 11 nm and ends 37 nm
+# from the stripes. The pinless back stands off its neighbour by that move.
+proc pin_centres {inst} {
+  set centres {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} { continue }
+    set box [$iterm getBBox]
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $layer]
+  }
+  return $centres
+}
+
+proc track_above {layer} {
+  set tech [[ord::get_db] getTech]
+  return [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+}
+
+proc on_track {value tracks} {
+  return [expr {[lsearch -exact -integer -sorted $tracks $value] >= 0}]
+}
+
+proc snap_pins_to_tracks {inst} {
+  set block [ord::get_db_block]
+  set centres [pin_centres $inst]
+  lassign [lindex $centres 0] pin_x pin_y layer
+  if {[$layer getDirection] ne "HORIZONTAL"} {
+    error "[$inst getName]: pins on [$layer getName], which is not horizontal"
+  }
+  set tracks [lsort -integer -unique [[$block findTrackGrid [track_above $layer]] getGridX]]
+  set half_pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / 2}]
+  set midpoints [lmap track $tracks { expr {$track + $half_pitch} }]
+  set box [$inst getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set target [lindex $midpoints [lsearch -integer -sorted -bisect $midpoints $pin_x]]
+  } else {
+    set target [lindex $midpoints [expr {[lsearch -integer -sorted -bisect $midpoints [expr {$pin_x - 1}]] + 1}]]
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $target - $pin_x}] $y
+
+  # Every pin column between two tracks above, and every pin on a track of its own layer
+  set off 0
+  foreach centre [pin_centres $inst] {
+    lassign $centre pin_x pin_y layer
+    set tracks_y [lsort -integer -unique [[$block findTrackGrid $layer] getGridY]]
+    if {![on_track $pin_x $midpoints] || ![on_track $pin_y $tracks_y]} {
+      incr off
+    }
+  }
+  if {$off > 0} {
+    error "[$inst getName]: $off pins off the routing tracks"
+  }
+  puts [format "floorplan: %s moved %+.3f um, pins between M5 tracks" [$inst getName] \
+    [expr {double($target - [lindex $centres 0 0]) / [$block getDbUnitsPerMicron]}]]
 }
 
 proc macro_width {inst} {
@@ -135,8 +201,10 @@ put_north_pair $response_queue $response_center
 
 # Channels between macros
 # Two macros that face each other across a gap must leave at least 14 um, or
-# the rows between them get no tap cell. Abutted backs are closed.
+# the rows between them get no tap cell. Abutted backs are closed, and so are
+# backs that the track snap left less than 0.1 um apart.
 set channel_min 14.0
+set closed_gap 0.1
 set narrow 0
 set placed_macros [find_macros_by * *]
 foreach first $placed_macros {
@@ -146,11 +214,11 @@ foreach first $placed_macros {
     set b [$second getBBox]
     set gap_x [expr {double(max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])) / $dbu}]
     set gap_y [expr {double(max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])) / $dbu}]
-    if {$gap_x < 0 && $gap_y > 0 && $gap_y < $channel_min} {
+    if {$gap_x < 0 && $gap_y > $closed_gap && $gap_y < $channel_min} {
       puts [format "floorplan: channel of %.2f um between %s and %s" $gap_y [$first getName] [$second getName]]
       incr narrow
     }
-    if {$gap_y < 0 && $gap_x > 0 && $gap_x < $channel_min} {
+    if {$gap_y < 0 && $gap_x > $closed_gap && $gap_x < $channel_min} {
       puts [format "floorplan: channel of %.2f um between %s and %s" $gap_x [$first getName] [$second getName]]
       incr narrow
     }

@@ -171,7 +171,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # Channels: macros that face each other across a gap leave at least 14 um,
-# and macros that touch meet at pinless backs.
+# and macros that touch meet at pinless backs. The floorplan moves each macro
+# by less than a track pitch to put its pins on tracks, so backs under 0.1 um
+# apart count as touching.
+set closed_gap 0.1
 set channel_misses 0
 foreach first $macros {
   foreach second $macros {
@@ -187,10 +190,10 @@ foreach first $macros {
       set gap $gap_x
     }
     if {$gap eq ""} { continue }
-    if {$gap > 1e-3 && $gap < 14.0} {
+    if {$gap > $closed_gap && $gap < 14.0} {
       incr channel_misses
       puts [format "  channel of %.2f um between %s and %s" $gap [$first getName] [$second getName]]
-    } elseif {$gap <= 1e-3 && $gap_y < 0} {
+    } elseif {$gap <= $closed_gap && $gap_y < 0} {
       set west [expr {[$a xMin] < [$b xMin] ? $first : $second}]
       set east [expr {$west eq $first ? $second : $first}]
       if {[pin_edge $west] eq "east" || [pin_edge $east] eq "west"} {

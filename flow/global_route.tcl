@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] corners.tcl]
+read_constraints
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+global_route -congestion_report_file $pnr_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on global routes, with the routes updated for what moved
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Hold, removal and the scan_en tree in shift
+enter_shift_mode
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+repair_design
+repair_timing -hold -hold_margin 5
+
+detailed_placement
+global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+save_stage global_route
