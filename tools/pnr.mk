@@ -83,3 +83,37 @@ pnr-gate-negative: $(PNR_DIR)/repair.odb
 	  $(PNR_RUN) -log $(PNR_DIR)/gate_negative.log flow/gate_checks.tcl > /dev/null
 	grep -q "port 'no_such_port' not found" $(PNR_DIR)/gate_negative.log
 	@echo "gate: fails on a stray port, as it must"
+
+# Clock trees through routing. These stages time ss and ff together.
+$(PNR_DIR)/cts.odb: flow/cts.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/repair.odb
+	PNR_FROM=repair $(PNR_RUN) -log $(PNR_DIR)/cts.log flow/cts.tcl > /dev/null
+
+$(PNR_DIR)/cts_repair.odb: flow/cts_repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/cts.odb
+	PNR_FROM=cts $(PNR_RUN) -log $(PNR_DIR)/cts_repair.log flow/cts_repair.tcl > /dev/null
+
+$(PNR_DIR)/global_route.odb: flow/global_route.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/cts_repair.odb
+	PNR_FROM=cts_repair $(PNR_RUN) -log $(PNR_DIR)/global_route.log flow/global_route.tcl > /dev/null
+
+$(PNR_DIR)/detail_route.odb: flow/detail_route.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/global_route.odb
+	PNR_FROM=global_route $(PNR_RUN) -log $(PNR_DIR)/detail_route.log flow/detail_route.tcl > /dev/null
+
+$(PNR_DIR)/final.odb: flow/final.tcl flow/corners.tcl $(PNR_DIR)/detail_route.odb
+	PNR_FROM=detail_route $(PNR_RUN) -log $(PNR_DIR)/final.log flow/final.tcl > /dev/null
+
+# Routed timing, one corner a session
+$(PNR_DIR)/route_timing_%.rpt: flow/route_timing.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/final.odb
+	PNR_CORNERS=$* PNR_FROM=final $(PNR_RUN) -log $(PNR_DIR)/route_timing_$*.log flow/route_timing.tcl > /dev/null
+	grep '^route:' $@
+
+# The GDS merge runs in the open tools
+$(PNR_DIR)/final.gds: flow/stream_gds.py $(PNR_DIR)/final.odb
+	klayout -zz -rd routed_def=$(PNR_DIR)/final.def -rd gds=$@.tmp -rd platform=$(PNR_PLATFORM) -rd top=smr \
+	  -r flow/stream_gds.py > $(PNR_DIR)/stream_gds.log 2>&1 || { cat $(PNR_DIR)/stream_gds.log; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: pnr-cts pnr-route pnr-final pnr-route-timing pnr-gds
+pnr-cts: $(PNR_DIR)/cts_repair.odb
+pnr-route: $(PNR_DIR)/detail_route.odb
+pnr-final: $(PNR_DIR)/final.odb
+pnr-route-timing: $(PNR_DIR)/route_timing_ss.rpt $(PNR_DIR)/route_timing_ff.rpt
+pnr-gds: $(PNR_DIR)/final.gds
