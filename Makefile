@@ -17,6 +17,7 @@ endif
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eqcheck.mk
+include scripts/measure.mk
 
 SIGNOFF_CONFIG := signoff/smr.toml
 

@@ -1,0 +1,82 @@
+# Targets that sign-off does not measure
+
+MEASURE_DIR := build/smr/measure
+MEASURE_PNR_DIR ?= build/smr/pnr
+MEASURE_STAGE ?= repair
+MEASURE_NETLIST ?= $(MEASURE_PNR_DIR)/placed.v
+MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+MEASURE_CORNERS := ss ff
+MEASURE_STA = env PLATFORM_DIR=$(MEASURE_PLATFORM) PNR_DIR=$(MEASURE_PNR_DIR) MEASURE_SDC=constraints/smr_func.sdc \
+  openroad -no_splash -threads 2 -exit
+
+.PHONY: measure measure-gray measure-clocks measure-slvt measure-floorplan pin-order scan-shift measure-negative
+
+measure: measure-gray measure-clocks measure-slvt measure-floorplan pin-order scan-shift
+
+# Gray pointer buses at both corners, and the hand-off table
+measure-gray:
+	mkdir -p $(MEASURE_DIR)
+	for corner in $(MEASURE_CORNERS); do \
+	  base=$(MEASURE_DIR)/gray_$(MEASURE_STAGE)_$$corner; \
+	  rm -f $$base.csv; \
+	  MEASURE_STAGE=$(MEASURE_STAGE) MEASURE_CORNER=$$corner MEASURE_OUT=$$base.csv \
+	    $(MEASURE_STA) scripts/measure_gray.tcl > $$base.log 2>&1 \
+	    || { grep '^measure:' $$base.log; echo "gray: no figures at $$corner, see $$base.log"; exit 1; }; \
+	done
+	python3 scripts/gray_table.py $(MEASURE_STAGE) $(MEASURE_DIR)/gray_$(MEASURE_STAGE) \
+	  $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/gray_$(MEASURE_STAGE)_$(corner).csv)
+
+# Clock insertion and skew per domain, which needs a stage with a clock tree
+measure-clocks:
+	mkdir -p $(MEASURE_DIR)
+	status=0; \
+	for corner in $(MEASURE_CORNERS); do \
+	  base=$(MEASURE_DIR)/clocks_$(MEASURE_STAGE)_$$corner; \
+	  rm -f $$base.csv; \
+	  MEASURE_STAGE=$(MEASURE_STAGE) MEASURE_CORNER=$$corner MEASURE_OUT=$$base.csv \
+	    $(MEASURE_STA) scripts/measure_clocks.tcl > $$base.log 2>&1 || status=1; \
+	  grep -e '^clocks:' -e '^measure: no' $$base.log || echo "clocks: no figures at $$corner, see $$base.log"; \
+	done; \
+	exit $$status
+
+measure-slvt:
+	python3 scripts/slvt_share.py $(MEASURE_NETLIST)
+
+# The floorplan is held to the outline, and the later stage only reported
+measure-floorplan:
+	python3 scripts/floorplan_figures.py $(MEASURE_PLATFORM) $(MEASURE_PNR_DIR)/floorplan.def \
+	  $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def
+
+pin-order:
+	mkdir -p $(MEASURE_DIR)
+	python3 scripts/pin_order.py $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def $(MEASURE_DIR)/pin_order.csv
+
+scan-shift:
+	PLATFORM_DIR=$(MEASURE_PLATFORM) sh scripts/scan_shift.sh $(MEASURE_NETLIST) $(MEASURE_DIR)/scan
+
+# Each measurement must fail on a bad input
+measure-negative:
+	mkdir -p $(MEASURE_DIR)/negative
+	! python3 scripts/gray_table.py case $(MEASURE_DIR)/negative/gray \
+	  tests/cases/gray_slow_bit_ss.csv tests/cases/gray_slow_bit_ff.csv > $(MEASURE_DIR)/negative/gray.log
+	grep -q 'MISS: read_gray2 at ss: 640.0 ps' $(MEASURE_DIR)/negative/gray.log
+	! python3 scripts/slvt_share.py tests/cases/slvt_heavy.v > $(MEASURE_DIR)/negative/slvt.log
+	grep -q 'SLVT share 66.7%' $(MEASURE_DIR)/negative/slvt.log
+	! python3 scripts/floorplan_figures.py $(MEASURE_PLATFORM) tests/cases/floorplan_square.def \
+	  > $(MEASURE_DIR)/negative/floorplan.log
+	grep -q 'MISS: core aspect 1.000' $(MEASURE_DIR)/negative/floorplan.log
+	! python3 scripts/pin_order.py tests/cases/pin_off_edge.def $(MEASURE_DIR)/negative/pin_order.csv \
+	  > $(MEASURE_DIR)/negative/pins.log
+	grep -q 'tx_valid at (97.000, 50.000) is not on an edge' $(MEASURE_DIR)/negative/pins.log
+	! MEASURE_STAGE=floorplan MEASURE_CORNER=ss MEASURE_OUT=$(MEASURE_DIR)/negative/clocks.csv \
+	  $(MEASURE_STA) scripts/measure_clocks.tcl > $(MEASURE_DIR)/negative/clocks.log 2>&1
+	grep -q 'no clock tree yet' $(MEASURE_DIR)/negative/clocks.log
+	sed -f tests/cases/scan_broken_link.sed $(MEASURE_NETLIST) > $(MEASURE_DIR)/negative/scan_broken_link.v
+	! PLATFORM_DIR=$(MEASURE_PLATFORM) sh scripts/scan_shift.sh $(MEASURE_DIR)/negative/scan_broken_link.v \
+	  $(MEASURE_DIR)/negative/scan_broken_link > $(MEASURE_DIR)/negative/scan_broken_link.log
+	grep 'chain  2 FAIL  trace: broken' $(MEASURE_DIR)/negative/scan_broken_link.log
+	sed -f tests/cases/scan_enable_cut.sed $(MEASURE_NETLIST) > $(MEASURE_DIR)/negative/scan_enable_cut.v
+	! PLATFORM_DIR=$(MEASURE_PLATFORM) sh scripts/scan_shift.sh $(MEASURE_DIR)/negative/scan_enable_cut.v \
+	  $(MEASURE_DIR)/negative/scan_enable_cut > $(MEASURE_DIR)/negative/scan_enable_cut.log
+	grep 'chain  1 FAIL' $(MEASURE_DIR)/negative/scan_enable_cut.log
+	@echo "measure: every measurement fails on its bad input"
