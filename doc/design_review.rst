@@ -51,8 +51,9 @@ in the specification after both reviews. Bench runs are named by their ``+test``
        timeout replays requests from the oldest unanswered frame. (The plan's hold of the timer
        while a NAK is outstanding was itself a fault, S1.)
      - Link model (lost and corrupted frames both ways, lost NAKs, duplicates). ``faults``: one
-       response CRC error gives exactly 1 CRC error, 0 sequence errors and 1 NAK; a corrupted
-       device NAK recovers. The recovery time is not measured against its bound.
+       response CRC error gives exactly 1 CRC error, 0 sequence errors and 1 NAK; after each
+       fault, no pending command waits longer than 2 x ``LATENCY`` + 92 frame slots plus 7
+       cycles (591 cycles at ``LATENCY`` 64; the corrupted device NAK took 487).
    * - R5
      - serious
      - A core reset released between the lanes' markers with 32 words of skew paired lanes one
@@ -134,8 +135,10 @@ in the specification after both reviews. Bench runs are named by their ``+test``
        different times, so ports could show partly cleared state.
      - Two plain flops follow each synchronizer, so each domain's functional reset is
        synchronous on both edges.
-     - ``resets`` and ``offsets``: outputs checked to be 0 from the fourth core edge after a
-       reset asserted in mid-cycle; four-state run (``make xcheck``).
+     - ``resets`` and ``offsets``: ``req_ready``, ``resp_valid`` and ``tx_valid`` checked to be
+       0 from the second edge after a reset pin falls until the reset ends, ``ring_out_valid``
+       likewise, and the first access made in the first cycle the port allows; four-state run
+       (``make xcheck``).
    * - S4
      - serious
      - Clearing ``CTRL.link_enable`` with commands outstanding left their fate undefined.

@@ -161,7 +161,9 @@ reset, and it does not depend on ``req_valid`` in the same cycle. The core reset
 synchronizer and two more flops, so it is asserted after the second ``core_clk`` edge that
 follows the fall of ``core_rst_n`` and released after the fourth edge that follows its rise.
 ``req_ready``, ``resp_valid`` and ``tx_valid`` are 0 from that second edge until the reset is
-released, and ``req_ready`` can be 1 in the first cycle after that. While the link is disabled, commands are still
+released. ``req_ready`` is a flop, so it rises at the fifth edge after ``core_rst_n`` rises, and a
+command offered in that cycle is taken at the sixth. The pacer starts again with the restart
+exchange, and the first beat follows within about ten cycles of the release. While the link is disabled, commands are still
 taken until the queue is full.
 
 Tags are not checked. The processor keeps a tag unique among its outstanding commands if it wants

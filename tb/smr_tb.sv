@@ -10,9 +10,17 @@ module smr_tb;
   logic [3:0]   rx_clk;
   logic         ring_clk;
 
-  logic         core_rst_n = 1'b0;
-  logic [3:0]   rx_rst_n = 4'b0000;
-  logic         ring_rst_n = 1'b0;
+  // Every reset pin falls before the first clock edge, so the synchronizers see a real fall.
+  logic         core_rst_n = 1'b1;
+  logic [3:0]   rx_rst_n = 4'b1111;
+  logic         ring_rst_n = 1'b1;
+
+  initial begin
+    #0.5;
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'b0000;
+    ring_rst_n = 1'b0;
+  end
 
   logic [31:0]  rx_data0;
   logic [31:0]  rx_data1;
@@ -154,7 +162,6 @@ module smr_tb;
   longint  core_cycle = 0;
   int      scale_percent = 100;
   int      ring_gap_percent = -1;
-  int      ring_reset_wait = 0;
 
   always @(posedge core_clk) core_cycle++;
 
@@ -169,6 +176,26 @@ module smr_tb;
 
   task automatic cycles(input int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  // Reset pins change a quarter period after a rising edge of their own clock, away from
+  // every edge that samples them.
+  task automatic set_core_reset(input bit level);
+    @(posedge core_clk);
+    #0.23;
+    core_rst_n = level;
+  endtask
+
+  task automatic set_lane_reset(input int lane, input bit level);
+    @(posedge rx_clk[lane]);
+    #0.3;
+    rx_rst_n[lane] = level;
+  endtask
+
+  task automatic set_ring_reset(input bit level);
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = level;
   endtask
 
   function automatic int scaled(input int count);
@@ -282,10 +309,10 @@ module smr_tb;
   task automatic start_up();
     u_device.burst_left = 0;
     cycles(20);
-    rx_rst_n = 4'b1111;
-    ring_rst_n = 1'b1;
+    for (int lane = 0; lane < 4; lane++) set_lane_reset(lane, 1'b1);
+    set_ring_reset(1'b1);
     cycles(5);
-    core_rst_n = 1'b1;
+    set_core_reset(1'b1);
 
     // the device comes out of its own reset once the lanes listen
     cycles(40);
@@ -376,6 +403,25 @@ module smr_tb;
              u_device.naks_sent, u_device.link_naks_received, u_device.replays_started, u_device.bad_frames);
   endtask
 
+  // Longest wait for a response after one fault. Every accepted response restarts the
+  // response timer, which expires LATENCY + 48 frame slots later and replays from the expected
+  // echo. A NAK slot and the replayed slot go out first, the response to the replayed frame
+  // takes at most LATENCY + 42 frame times (the timeout margin), and the response port adds
+  // up to 7 cycles.
+  function automatic int recovery_cycles(input int latency);
+    return int'((2 * latency + 48 + 42 + 2) * FRAME_CYCLES) + 7;
+  endfunction
+
+  task automatic expect_recovery(input string what);
+    longint gap;
+    int     limit;
+    gap = u_scoreboard.gap_now();
+    limit = recovery_cycles(u_device.latency);
+    $display("%s: longest wait for a response %0d cycles, bound %0d", what, gap, limit);
+    check(gap <= limit, $sformatf("%s: no response for %0d cycles, bound %0d", what, gap, limit));
+    u_scoreboard.longest_gap = 0;
+  endtask
+
   task automatic run_faults();
     int fired;
     start_up();
@@ -383,11 +429,13 @@ module smr_tb;
     u_driver.valid_percent = 100;
     u_driver.enable = 1'b1;
     cycles(2000);
+    u_scoreboard.longest_gap = 0;
 
     // one response CRC error
     fired = u_device.faults_fired;
     u_device.corrupt_response_number = u_device.sent_total + 40;
     after_fault(fired, "response CRC error");
+    expect_recovery("response CRC error");
     expect_counter(REG_CRC_ERRORS, 1, 1, "CRC_ERRORS after one bad response");
     expect_counter(REG_SEQ_ERRORS, 0, 0, "SEQ_ERRORS after one bad response");
     expect_counter(REG_NAKS_SENT, 1, 1, "NAKS_SENT after one bad response");
@@ -398,6 +446,7 @@ module smr_tb;
     fired = u_device.faults_fired;
     u_device.lose_next_request = 1'b1;
     after_fault(fired, "lost request frame");
+    expect_recovery("lost request frame");
     expect_counter(REG_NAKS_RECEIVED, 1, 1, "NAKS_RECEIVED after a lost request");
     expect_counter(REG_REPLAYS, 1, 1, "REPLAYS after a lost request");
     expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS after a lost request");
@@ -409,6 +458,7 @@ module smr_tb;
     u_device.corrupt_next_request = 1'b1;
     u_device.corrupt_next_nak = 1'b1;
     after_fault(fired + 1, "corrupted device NAK");
+    expect_recovery("corrupted device NAK");
     expect_counter(REG_CRC_ERRORS, 1, 1, "CRC_ERRORS after a corrupted device NAK");
     expect_counter(REG_SEQ_ERRORS, 1, 2, "SEQ_ERRORS after a corrupted device NAK");
     expect_counter(REG_REPLAYS, 1, 3, "REPLAYS after a corrupted device NAK");
@@ -420,6 +470,7 @@ module smr_tb;
     u_device.corrupt_response_number = u_device.sent_total + 40;
     u_device.lose_next_link_nak = 1'b1;
     after_fault(fired + 1, "lost NAK");
+    expect_recovery("lost NAK");
     expect_counter(REG_CRC_ERRORS, 1, 1, "CRC_ERRORS after a lost NAK");
     expect_counter(REG_SEQ_ERRORS, 1, 3, "SEQ_ERRORS after a lost NAK");
     expect_counter(REG_NAKS_SENT, 2, 5, "NAKS_SENT after a lost NAK");
@@ -429,6 +480,7 @@ module smr_tb;
     fired = u_device.faults_fired;
     u_device.lose_response_number = u_device.sent_total + 40;
     after_fault(fired, "lost response");
+    expect_recovery("lost response");
     expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS after a lost response");
     expect_counter(REG_SEQ_ERRORS, 1, 2, "SEQ_ERRORS after a lost response");
     expect_counter(REG_NAKS_SENT, 1, 2, "NAKS_SENT after a lost response");
@@ -466,6 +518,7 @@ module smr_tb;
 
   task automatic run_resets();
     logic [31:0] data;
+    logic [15:0] first_tag;
     int          status;
     int          waited;
     u_device.marker_interval = 256;
@@ -495,10 +548,9 @@ module smr_tb;
       u_driver.enable = 1'b1;
       cycles(1500);
       odd_accesses();
-      #0.3;
-      rx_rst_n[lane] = 1'b0;
+      set_lane_reset(lane, 1'b0);
       cycles(300);
-      rx_rst_n[lane] = 1'b1;
+      set_lane_reset(lane, 1'b1);
       wait_status(32'h3, 4000, $sformatf("relock after lane %0d reset", lane), waited);
       cycles(2000);
       expect_configuration(32'h1, 32'd80, 32'd1024, $sformatf("after lane %0d reset", lane));
@@ -508,7 +560,7 @@ module smr_tb;
       expect_counter(REG_CRC_ERRORS, 0, 0, $sformatf("CRC_ERRORS after lane %0d reset", lane));
     end
 
-    // ring reset in the middle of an access, then an access in its first cycle out of reset
+    // ring reset in the middle of an access
     odd_accesses();
     fork
       begin
@@ -518,33 +570,68 @@ module smr_tb;
         u_ring.send_packet(packet);
       end
       begin
-        repeat (4) @(posedge ring_clk);
-        ring_rst_n = 1'b0;
+        repeat (3) @(posedge ring_clk);
+        set_ring_reset(1'b0);
       end
     join
     repeat (40) @(posedge ring_clk);
     check(u_ring.received.size() == 0, "a response came back for an access cut by a ring reset");
-    ring_rst_n = 1'b1;
-    repeat (ring_reset_wait) @(posedge ring_clk);
+
+    // The node is out of reset after the fourth edge that follows the rise of ring_rst_n and
+    // takes bytes from the fifth, so the first byte goes out in the cycle after the fourth.
+    set_ring_reset(1'b1);
+    repeat (4) @(posedge ring_clk);
     expect_register(REG_LATENCY, 32'd80, "LATENCY in the first cycle after ring reset");
+    check(u_ring.first_byte_edge == 5,
+          $sformatf("first ring byte after the ring reset taken at edge %0d after release, expected 5", u_ring.first_byte_edge));
+
+    // ring reset while a response leaves the node, which cuts it short
+    begin
+      logic [7:0] packet [7];
+      int         waited_edges;
+      packet = '{8'd0, 8'h01, REG_LATENCY, 8'd0, 8'd0, 8'd0, 8'd0};
+      u_ring.received.delete();
+      u_ring.send_packet(packet);
+      waited_edges = 0;
+      while (ring_out_valid !== 1'b1 && waited_edges < 200) begin
+        @(posedge ring_clk);
+        waited_edges++;
+      end
+      check(ring_out_valid === 1'b1, "no response to cut with a ring reset");
+      set_ring_reset(1'b0);
+      repeat (40) @(posedge ring_clk);
+      check(u_ring.received.size() < 7, $sformatf("%0d response bytes went out through a ring reset", u_ring.received.size()));
+    end
+    set_ring_reset(1'b1);
+    repeat (4) @(posedge ring_clk);
+    expect_register(REG_LATENCY, 32'd80, "LATENCY in the first cycle after a ring reset that cut a response");
+    check(u_ring.first_byte_edge == 5,
+          $sformatf("first ring byte after the second ring reset taken at edge %0d after release, expected 5", u_ring.first_byte_edge));
     expect_configuration(32'h1, 32'd80, 32'd1024, "after ring reset");
     expect_counter(REG_LOCKED_WRITES, 1, 1, "LOCKED_WRITES after ring reset");
 
-    // core reset: accesses during it are refused, registers return to reset values
+    // Core reset in mid-traffic: accesses during it get CORE_IN_RESET, registers return to
+    // their reset values, and the driver offers its first command after the release in the
+    // cycle after the fourth edge, the first in which req_ready can be 1.
     odd_accesses();
     u_driver.enable = 1'b1;
     cycles(1500);
-    u_driver.enable = 1'b0;
-    cycles(2);
-    #0.3;
-    core_rst_n = 1'b0;
+    set_core_reset(1'b0);
     cycles(20);
     u_ring.access(8'h02, REG_CTRL, 32'd0, RING_CORE_IN_RESET, RING_CORE_IN_RESET, data, status);
     u_ring.access(8'h01, REG_LATENCY, 32'd0, RING_CORE_IN_RESET, RING_CORE_IN_RESET, data, status);
-    u_driver.enable = 1'b1;
-    core_rst_n = 1'b1;
+    set_core_reset(1'b1);
     u_ring.access(8'h01, REG_CTRL, 32'd0, RING_OK, RING_CORE_IN_RESET, data, status);
     check(status != RING_OK || data == 32'h1, $sformatf("CTRL reads %h in the first ring access after core reset", data));
+    check(u_driver.first_offer_edge == 4,
+          $sformatf("first command after core reset offered after edge %0d of the release, expected 4", u_driver.first_offer_edge));
+    check(u_driver.first_take_edge == 5 || u_driver.first_take_edge == 6,
+          $sformatf("first command after core reset taken at edge %0d of the release, expected 5 or 6", u_driver.first_take_edge));
+    first_tag = u_driver.first_tag;
+    check(u_scoreboard.model.is_issued(first_tag),
+          $sformatf("the first command after core reset (tag %h) is not in flight", first_tag));
+    $display("core reset: first command (tag %h) offered after edge %0d, taken at edge %0d, first beat after edge %0d",
+             first_tag, u_driver.first_offer_edge, u_driver.first_take_edge, u_monitor.first_beat_edge);
     u_device.latency = 64;
     wait_status(32'h3, 6000, "link up after core reset", waited);
     expect_configuration(32'h1, 32'd64, 32'd1024, "after core reset");
@@ -553,6 +640,8 @@ module smr_tb;
     expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS after core reset");
     expect_counter(REG_ALIGN_LOSSES, 0, 0, "ALIGN_LOSSES after core reset");
     wait_drained(20000);
+    check(!u_scoreboard.model.is_issued(first_tag),
+          $sformatf("the first command after core reset (tag %h) was not answered", first_tag));
   endtask
 
   // Core reset released at offsets across the 32-word skew window, a corrupted
@@ -572,13 +661,12 @@ module smr_tb;
       if (i == 2) u_device.corrupt_next_restart = 1'b1;
       u_driver.enable = 1'b0;
       cycles(2);
-      #0.3;
-      core_rst_n = 1'b0;
+      set_core_reset(1'b0);
       cycles(30);
 
       // lane 0 sends the marker at device slot k*interval, lane 3 32 slots later
       while (((u_device.generated + offsets[i]) % interval) != 0) @(posedge rx_clk[0]);
-      core_rst_n = 1'b1;
+      set_core_reset(1'b1);
       u_driver.enable = 1'b1;
       u_device.latency = 64;
       wait_status(32'h3, int'(2.0 * interval * FRAME_CYCLES) + 2000,
@@ -595,10 +683,9 @@ module smr_tb;
     // lane 0 held in reset for 3,000 frames in mid-traffic
     u_driver.enable = 1'b1;
     cycles(1000);
-    #0.3;
-    rx_rst_n[0] = 1'b0;
+    set_lane_reset(0, 1'b0);
     cycles(int'(3000 * FRAME_CYCLES));
-    rx_rst_n[0] = 1'b1;
+    set_lane_reset(0, 1'b1);
     wait_status(32'h3, int'(2.0 * interval * FRAME_CYCLES) + 2000, "relock after the long lane 0 reset", waited);
     $display("lane 0 reset for 3000 frames: relocked after %0d cycles", waited);
     cycles(2000);
@@ -614,16 +701,23 @@ module smr_tb;
     logic [31:0] data;
     int          ring_status;
     int          waited;
+    int          outstanding;
+    int          flush_cycles;
+    longint      deadline;
+    longint      read_start;
     start_up();
 
-    // disable with commands outstanding: they complete normally
+    // Disable with commands outstanding, which then complete normally. Responses are held
+    // off around the disable, so frames are still outstanding when the LATENCY write is tried.
     u_driver.enable = 1'b1;
     cycles(2000);
+    u_monitor.ready_mode = 2;
     reg_write(REG_CTRL, 32'd0);
     reg_read(REG_STATUS, status);
-    check(status[23:16] != 8'd0, $sformatf("nothing outstanding when the link was disabled (STATUS %h)", status));
+    check(status[23:16] != 8'd0 && status[3] == 1'b1, $sformatf("not draining when the link was disabled (STATUS %h)", status));
     u_ring.access(8'h02, REG_LATENCY, 32'd100, RING_REFUSED, RING_REFUSED, data, ring_status);
     expect_counter(REG_LOCKED_WRITES, 1, 1, "LOCKED_WRITES after a write while draining");
+    u_monitor.ready_mode = 0;
     cycles(1500);
     reg_read(REG_STATUS, status);
     check(status[23:16] == 8'd0 && status[3] == 1'b0 && status[4] == 1'b0,
@@ -644,12 +738,38 @@ module smr_tb;
     u_driver.enable = 1'b0;
     u_scoreboard.unknown_allowed = 1'b1;
     reg_write(REG_CTRL, 32'd0);
-    wait_status(32'h10, 20000, "link dead", waited);
-    cycles(500);
     reg_read(REG_STATUS, status);
-    check(status[23:16] == 8'd0, $sformatf("commands still outstanding on a dead link (STATUS %h)", status));
-    check(u_scoreboard.answered_unknown > 0, "no UNKNOWN answers after the link died");
-    $display("dead link: %0d commands answered UNKNOWN", u_scoreboard.answered_unknown);
+    outstanding = int'(status[23:16]);
+    check(outstanding > 0, $sformatf("nothing outstanding when the link was disabled with the device silent (STATUS %h)", status));
+    wait_status(32'h10, 20000, "link dead", waited);
+
+    // No response is accepted after the disable, so the count read then is the count at the
+    // dead declaration. The flush writes one response a cycle, two for each outstanding frame,
+    // and the bound counts from the first UNKNOWN answer, which follows the declaration. The
+    // 8 cycles let the outstanding count follow the last write.
+    flush_cycles = 2 * outstanding + 8;
+    waited = 0;
+    while (u_scoreboard.first_unknown_cycle < 0 && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    check(u_scoreboard.first_unknown_cycle >= 0, "no UNKNOWN answer after the link died");
+    deadline = u_scoreboard.first_unknown_cycle + flush_cycles;
+    do begin
+      read_start = u_scoreboard.cycle;
+      reg_read(REG_STATUS, status);
+    end while (status[23:16] != 8'd0 && read_start <= deadline);
+    check(status[23:16] == 8'd0,
+          $sformatf("%0d frames still outstanding %0d cycles after the first UNKNOWN answer, %0d were outstanding at the dead declaration (bound %0d)",
+                    status[23:16], read_start - u_scoreboard.first_unknown_cycle, outstanding, flush_cycles));
+    check(u_scoreboard.answered_unknown >= outstanding && u_scoreboard.answered_unknown <= 2 * outstanding,
+          $sformatf("%0d UNKNOWN answers for %0d outstanding frames", u_scoreboard.answered_unknown, outstanding));
+    check(u_scoreboard.last_unknown_cycle - u_scoreboard.first_unknown_cycle + 1 <= flush_cycles,
+          $sformatf("UNKNOWN answers spread over %0d cycles, bound %0d",
+                    u_scoreboard.last_unknown_cycle - u_scoreboard.first_unknown_cycle + 1, flush_cycles));
+    $display("dead link: %0d frames outstanding, %0d commands answered UNKNOWN over %0d cycles, STATUS idle by a read started %0d cycles after the first (bound %0d)",
+             outstanding, u_scoreboard.answered_unknown, u_scoreboard.last_unknown_cycle - u_scoreboard.first_unknown_cycle + 1,
+             read_start - u_scoreboard.first_unknown_cycle, flush_cycles);
     u_scoreboard.unknown_allowed = 1'b0;
     u_device.silent = 1'b0;
     enable_link();
@@ -661,11 +781,27 @@ module smr_tb;
   endtask
 
   task automatic run_mixed();
+    logic [31:0] data;
+    int          status;
     ring_gaps(20);
     foreach (u_device.lane_delay[lane]) u_device.lane_delay[lane] = $urandom_range(20);
     foreach (u_clocks.lane_ppm[lane]) u_clocks.lane_ppm[lane] = real'($urandom_range(400)) - 200.0;
     start_up();
     disable_link();
+
+    // a marker interval below 128 is refused for its value alone, so it is not counted
+    reg_write(REG_LOCKED_WRITES, 32'd0);
+    u_ring.access(8'h02, REG_MARKER_INTERVAL, 32'd64, RING_REFUSED, RING_REFUSED, data, status);
+    expect_register(REG_MARKER_INTERVAL, 32'd1024, "MARKER_INTERVAL after a write of 64");
+    expect_counter(REG_LOCKED_WRITES, 0, 0, "LOCKED_WRITES after a marker interval refused for its value");
+
+    // slower pace and a shorter marker interval for the rest of the run
+    u_monitor.pace_hold();
+    reg_write(REG_PACE, 32'h5A40);
+    u_monitor.pace_restart(64, 90);
+    reg_write(REG_MARKER_INTERVAL, 32'd512);
+    expect_register(REG_PACE, 32'h5A40, "PACE");
+    expect_register(REG_MARKER_INTERVAL, 32'd512, "MARKER_INTERVAL");
     reg_write(REG_LANE_ORDER, 32'h1B);
     u_device.lane_order = 8'h1B;
     reg_write(REG_LATENCY, 32'd100);
@@ -686,6 +822,7 @@ module smr_tb;
     check(u_scoreboard.answered_out_of_range > 0, "no out-of-range answer seen");
     expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS in the mixed run");
     expect_counter(REG_ALIGN_LOSSES, 0, 0, "ALIGN_LOSSES in the mixed run");
+    check(u_device.marker_gap == 512, $sformatf("markers %0d frame slots apart with MARKER_INTERVAL 512", u_device.marker_gap));
   endtask
 
   task automatic run_xcheck();
@@ -700,6 +837,7 @@ module smr_tb;
   task automatic finish_run();
     string reason;
     cycles(20);
+    check(u_monitor.pace_windows > 0, "no transmit pacing window was checked");
     if (u_scoreboard.pending != 0) begin
       failures++;
       $error("%s: %0d commands never answered", test_name, u_scoreboard.pending);
@@ -711,9 +849,9 @@ module smr_tb;
     else if (u_monitor.port_errors > 0) reason = $sformatf("%0d port errors", u_monitor.port_errors);
     else if (u_ring.errors > 0) reason = $sformatf("%0d ring errors", u_ring.errors);
     else if (u_scoreboard.answered == 0) reason = "no command was answered";
-    $display("%s: %0d issued, %0d answered (%0d data checks, %0d UNKNOWN), %0d discarded by core reset, %0d ring accesses, %0d cycles",
+    $display("%s: %0d issued, %0d answered (%0d data checks, %0d UNKNOWN), %0d discarded by core reset, %0d ring accesses, %0d pacing windows, %0d cycles",
              test_name, u_scoreboard.issued, u_scoreboard.answered, u_scoreboard.data_checked,
-             u_scoreboard.answered_unknown, u_scoreboard.discarded, u_ring.accesses, core_cycle);
+             u_scoreboard.answered_unknown, u_scoreboard.discarded, u_ring.accesses, u_monitor.pace_windows, core_cycle);
     if (reason == "") $display("BENCH PASS");
     else $display("BENCH FAIL %s", reason);
     $finish;
@@ -725,7 +863,6 @@ module smr_tb;
     if ($value$plusargs("scale=%d", scale_percent)) ;
     if ($value$plusargs("ring_gap=%d", ring_gap_percent)) u_ring.gap_percent = ring_gap_percent;
     if ($value$plusargs("ring_gap_after=%d", u_ring.gap_after)) ;
-    if ($value$plusargs("ring_reset_wait=%d", ring_reset_wait)) ;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!crc_self_test()) begin
       failures++;

@@ -70,6 +70,11 @@ module smr_tb_device
   bit           have_beat0 = 1'b0;
   logic [127:0] beat0;
 
+  // frame slots between the last two markers from the requester
+  longint       rx_slots = 0;
+  longint       last_marker_slot = -1;
+  longint       marker_gap = -1;
+
   function automatic bit execute(input logic [88:0] slot, output logic [68:0] answer);
     logic [1:0]  op;
     logic [21:0] address;
@@ -219,6 +224,9 @@ module smr_tb_device
     if (tx_valid === 1'b1) begin
       beat = lanes_to_logical(tx_data, lane_order);
       if (tx_data == {4{MARKER_LO}}) begin
+        if (last_marker_slot >= 0) marker_gap = rx_slots - last_marker_slot;
+        last_marker_slot = rx_slots;
+        rx_slots++;
         link_aligned = 1'b1;
         have_beat0 = 1'b1;
         beat0 = beat;
@@ -226,6 +234,7 @@ module smr_tb_device
         if (!have_beat0) begin
           have_beat0 = 1'b1;
           beat0 = beat;
+          rx_slots++;
         end else begin
           have_beat0 = 1'b0;
           if (!(beat0 == {4{MARKER_LO}} && beat == {4{MARKER_HI}})) receive_frame({beat, beat0});
@@ -308,11 +317,13 @@ module smr_tb_device
   endfunction
 
   // Each lane walks the frame sequence on its own clock, lane N lane_delay[N] frames late.
+  // Words change on the falling edge of the lane clock, away from the rising edge that
+  // samples them, which shifts every lane by the same half cycle and keeps the skew.
 
   for (genvar lane = 0; lane < 4; lane++) begin : lane_tx
     longint      words = 0;
     logic [31:0] word = '0;
-    always @(posedge rx_clk[lane]) begin
+    always @(negedge rx_clk[lane]) begin
       longint slot;
       int     logical;
       logic [255:0] frame;
@@ -320,11 +331,11 @@ module smr_tb_device
       logical = 0;
       for (int l = 0; l < 4; l++) if (lane_order[2*l +: 2] == lane) logical = l;
       if (slot < 0) begin
-        word <= '0;
+        word = '0;
       end else begin
         generate_up_to(slot);
         frame = frames[slot % DEPTH];
-        word <= frame[128*(words % 2) + 32*logical +: 32];
+        word = frame[128*(words % 2) + 32*logical +: 32];
       end
       words++;
     end

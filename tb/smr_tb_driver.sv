@@ -24,6 +24,12 @@ module smr_tb_driver (
   int          accepted = 0;
   logic [15:0] next_tag = 16'd0;
 
+  // rising edges since core_rst_n rose, and the first offer and transfer after it
+  int          edges_since_release = 0;
+  int          first_offer_edge = -1;
+  int          first_take_edge = -1;
+  logic [15:0] first_tag;
+
   function automatic logic [103:0] new_command();
     logic [1:0]  op;
     logic [21:0] address;
@@ -44,26 +50,43 @@ module smr_tb_driver (
     return {op, next_tag - 16'd1, address, data};
   endfunction
 
+  // The handshake is judged at the rising edge and the next command is driven at the
+  // falling edge, so no input changes in the time step of the edge that samples it.
+  // The core reset is released after the fourth rising edge that follows the rise of
+  // core_rst_n, so the first command after a reset is offered in the cycle after that edge.
   initial begin
+    bit take;
     req_valid = 1'b0;
     req_op = '0;
     req_tag = '0;
     req_addr = '0;
     req_data = '0;
-  end
+    forever begin
+      @(posedge core_clk);
+      take = req_valid === 1'b1 && req_ready === 1'b1;
+      if (take) accepted++;
+      if (core_rst_n !== 1'b1) begin
+        edges_since_release = 0;
+        first_offer_edge = -1;
+        first_take_edge = -1;
+      end else begin
+        if (edges_since_release < 1000000) edges_since_release++;
+        if (take && first_take_edge < 0) first_take_edge = edges_since_release;
+      end
 
-  // A core reset ends a pending request, which is dropped.
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      req_valid <= 1'b0;
-    end else begin
-      if (req_valid && req_ready) accepted++;
-      if (!req_valid || req_ready) begin
+      @(negedge core_clk);
+      if (core_rst_n !== 1'b1) begin
+        req_valid = 1'b0;
+      end else if (edges_since_release >= 4 && (!req_valid || take)) begin
         if (enable && $urandom_range(99) < valid_percent) begin
-          {req_op, req_tag, req_addr, req_data} <= new_command();
-          req_valid <= 1'b1;
+          {req_op, req_tag, req_addr, req_data} = new_command();
+          req_valid = 1'b1;
+          if (first_offer_edge < 0) begin
+            first_offer_edge = edges_since_release;
+            first_tag = req_tag;
+          end
         end else begin
-          req_valid <= 1'b0;
+          req_valid = 1'b0;
         end
       end
     end

@@ -17,6 +17,10 @@ module smr_tb_ring (
 
   logic [7:0] received [$];
 
+  // rising edges since ring_rst_n rose, and the one that took the first byte after it
+  int  edges_since_release = 0;
+  int  first_byte_edge = -1;
+
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = '0;
@@ -24,6 +28,13 @@ module smr_tb_ring (
 
   always @(posedge ring_clk) begin
     if (ring_out_valid === 1'b1) received.push_back(ring_out_data);
+    if (ring_rst_n !== 1'b1) begin
+      edges_since_release = 0;
+      first_byte_edge = -1;
+    end else begin
+      if (edges_since_release < 1000000) edges_since_release++;
+      if (ring_in_valid === 1'b1 && first_byte_edge < 0) first_byte_edge = edges_since_release;
+    end
   end
 
   function automatic void fail(input string message);
@@ -31,23 +42,24 @@ module smr_tb_ring (
     $error("ring: %s", message);
   endfunction
 
+  // Bytes change on the falling edge, away from the rising edge that samples them.
   task automatic send_packet(input logic [7:0] packet [7]);
     for (int i = 0; i < 7; i++) begin
       while (i > 0 && $urandom_range(99) < gap_percent) begin
-        @(posedge ring_clk);
-        ring_in_valid <= 1'b0;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
       end
-      if (i == gap_after + 1) begin
-        @(posedge ring_clk);
-        ring_in_valid <= 1'b0;
+      if (gap_after >= 0 && i == gap_after + 1) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
       end
-      @(posedge ring_clk);
-      ring_in_valid <= 1'b1;
-      ring_in_data <= packet[i];
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = packet[i];
     end
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
   endtask
 
   // Returns 1 when a whole packet came back within the time-out.

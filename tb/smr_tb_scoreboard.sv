@@ -35,6 +35,11 @@ module smr_tb_scoreboard
   longint      last_answer_cycle = 0;
   longint      cycle = 0;
 
+  // longest wait for a response while commands were in flight, since the test cleared it
+  longint      longest_gap = 0;
+  longint      first_unknown_cycle = -1;
+  longint      last_unknown_cycle = -1;
+
   logic [15:0] bank_order [16][$];
 
   initial model = new();
@@ -57,6 +62,11 @@ module smr_tb_scoreboard
   endfunction
 
   always @(posedge core_rst_n) discard_all();
+
+  function automatic longint gap_now();
+    if (pending > 0 && cycle - last_answer_cycle > longest_gap) return cycle - last_answer_cycle;
+    return longest_gap;
+  endfunction
 
   function automatic void report_pending();
     int shown;
@@ -87,6 +97,7 @@ module smr_tb_scoreboard
     logic [3:0] bank;
     int position;
 
+    if (cycle - last_answer_cycle > longest_gap) longest_gap = cycle - last_answer_cycle;
     last_answer_cycle = cycle;
     if (!model.is_issued(tag)) begin
       fail($sformatf("response for tag %h, which is not in flight (status %0d data %h)", tag, status, data));
@@ -103,6 +114,8 @@ module smr_tb_scoreboard
 
     if (status == 4'd9) begin
       answered_unknown++;
+      if (first_unknown_cycle < 0) first_unknown_cycle = cycle;
+      last_unknown_cycle = cycle;
       if (!unknown_allowed) fail($sformatf("tag %h answered UNKNOWN while the link was up", tag));
       if (data != 64'd0) fail($sformatf("tag %h answered UNKNOWN with data %h", tag, data));
       model.answered_unknown(tag);

@@ -22,6 +22,7 @@ fi
 
 passed=0
 failed=0
+total=0
 for run in $runs; do
   log="$build/$run.log"
   start=$(date +%s.%N)
@@ -29,6 +30,7 @@ for run in $runs; do
   status=$?
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
@@ -40,5 +42,5 @@ for run in $runs; do
   grep -e '^FIGURE' -e '^throughput' "$log"
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $(printf '%.1f' "$total") s in the runs"
 [ $failed -eq 0 ]
