@@ -10,17 +10,26 @@ set limit_pct 3.0
 set_pdnsim_net_voltage -net VDD -voltage $supply -corner [[sta::cmd_corner] name]
 set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner [[sta::cmd_corner] name]
 
-# Macro power as the specification assumes it
+# Macro power
+# Each macro draws its Liberty power plus the figure that the specification adds
+# to it. Liberty's share is mostly clock power, so the assumed activity barely
+# moves it, and it was 3 to 6 mW a macro in the workload (as much as the added
+# figure or more).
+set_power_activity -input -activity 0.2
+set_power_activity -global -activity 0.2
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set corner [sta::cmd_corner]
 set macro_power 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   switch -glob $master {
-    fakeram_256x64 { set power 3.0e-3 }
-    fakeregfile_* { set power 2.0e-3 }
+    fakeram_256x64 { set added 3.0e-3 }
+    fakeregfile_* { set added 2.0e-3 }
     default { continue }
   }
+  set liberty [lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3]
+  set power [expr {$liberty + $added}]
   set_pdnsim_inst_power -inst [$inst getName] -power $power
   set macro_power [expr {$macro_power + $power}]
 }
@@ -29,9 +38,7 @@ foreach inst [$block getInsts] {
 # The logic is not placed yet, so its power is spread evenly over the tap
 # cells, which stand on a regular grid in every row. The estimate is the
 # larger of the library's figure at 20% activity and 1 W/mm2 of core.
-set_power_activity -input -activity 0.2
-set_power_activity -global -activity 0.2
-set groups [sta::design_power [sta::cmd_corner]]
+set groups [sta::design_power $corner]
 set library_power [expr {[lindex $groups 7] + [lindex $groups 11] + [lindex $groups 15]}]
 set core [$block getCoreArea]
 set core_mm2 [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu) * 1e-6}]
