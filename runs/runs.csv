@@ -1,0 +1,15 @@
+run,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+placement-1,18434,floorplan (stopped),not timed,not timed,not timed,not placed,not routed,9089.0,placement.rst
+placement-2,18434,repair,85.4,0.0,-37.5,0.0993,not routed,9648,placement.rst
+placement-3,18369,repair,45.4,0.0,-37.5,0.0995,not routed,9655,placement.rst
+placement-4,18480,repair,53.7,0.0,-37.5,0.0990,not routed,9669,placement.rst
+route-1 cts,18602,cts_repair (SS and FF),14.0,0.0,10.2,not routed,not routed,9929,route.rst
+route-1 global route,18602,global_route,59.9,0.0,11.4,1 track,not routed,9995,route.rst
+route-1 routed SS,18602,final (extracted SS),79.9,0.0,25.7,1 track,315,9995,route.rst
+route-1 routed FF,18602,final (extracted FF),315.3,0.0,8.4,1 track,315,9995,route.rst
+route-2 cts,18602,cts_repair (SS and FF; shift hold),29.5,0.0,10.0,not routed,not routed,not measured,route.rst
+route-2 global route,18602,global_route (func; shift hold),33.1,0.0,9.5,not measured,not routed,not measured,route.rst
+route-2 routed SS,18602,final (extracted SS),60.8,0.0,27.1,not measured,0,not measured,route.rst
+route-2 routed FF,18602,final (extracted FF),300.3,0.0,9.6,not measured,0,not measured,route.rst
+route-3 routed SS,18602,final (extracted SS),34.2,0.0,23.8,not measured,2,not measured,route.rst
+route-3 routed FF,18602,final (extracted FF),284.4,0.0,9.1,not measured,2,not measured,route.rst
