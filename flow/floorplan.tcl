@@ -99,8 +99,14 @@ proc snap_pins_to_tracks {inst} {
   lassign [$inst getLocation] x y
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x + $target - $pin_x}] $y
+  require_pins_on_tracks $inst $midpoints
+  puts [format "floorplan: %s moved %+.3f um, pins between M5 tracks" [$inst getName] \
+    [expr {double($target - [lindex $centres 0 0]) / [$block getDbUnitsPerMicron]}]]
+}
 
-  # Every pin column between two tracks above, and every pin on a track of its own layer
+# Every pin column between two tracks above, and every pin on a track of its own layer
+proc require_pins_on_tracks {inst midpoints} {
+  set block [ord::get_db_block]
   set off 0
   foreach centre [pin_centres $inst] {
     lassign $centre pin_x pin_y layer
@@ -112,8 +118,6 @@ proc snap_pins_to_tracks {inst} {
   if {$off > 0} {
     error "[$inst getName]: $off pins off the routing tracks"
   }
-  puts [format "floorplan: %s moved %+.3f um, pins between M5 tracks" [$inst getName] \
-    [expr {double($target - [lindex $centres 0 0]) / [$block getDbUnitsPerMicron]}]]
 }
 
 proc macro_width {inst} {
@@ -199,6 +203,37 @@ put_north_pair $request_queue $request_center
 put_north_pair $inflight_table $lane_boundary
 put_north_pair $response_queue $response_center
 
+# Backs under one M5 pitch apart
+# The track snap can leave two abutted backs closer than the M4 spacing between
+# the macros' full M4 obstructions (the in-flight pair came out 40 nm apart),
+# and the router cannot mend a marker between two obstructions. The east macro
+# of such a pair moves one more M5 pitch east, which keeps its pins between tracks.
+set m5_tracks [lsort -integer -unique [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+set m5_midpoints [lmap track $m5_tracks { expr {$track + $m5_pitch / 2} }]
+set placed_macros [find_macros_by * *]
+foreach first $placed_macros {
+  foreach second $placed_macros {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$b xMin] < [$a xMax] || [$b yMin] >= [$a yMax] || [$a yMin] >= [$b yMax]} { continue }
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    if {$gap >= $m5_pitch} { continue }
+    lassign [$second getLocation] x y
+    $second setPlacementStatus PLACED
+    $second setLocation [expr {$x + $m5_pitch}] $y
+    $second setPlacementStatus FIRM
+    require_pins_on_tracks $second $m5_midpoints
+    puts [format "floorplan: %s moved %+.3f um more, back %.3f um from %s" [$second getName] \
+      [expr {double($m5_pitch) / $dbu}] [expr {double($gap + $m5_pitch) / $dbu}] [$first getName]]
+  }
+}
+foreach inst $placed_macros {
+  if {[[$inst getBBox] xMax] > round($core_right * $dbu)} {
+    error "[$inst getName] moved past the core's east edge"
+  }
+}
+
 # Channels between macros
 # Two macros that face each other across a gap must leave at least 14 um, or
 # the rows between them get no tap cell. Abutted backs are closed, and so are
@@ -206,7 +241,6 @@ put_north_pair $response_queue $response_center
 set channel_min 14.0
 set closed_gap 0.1
 set narrow 0
-set placed_macros [find_macros_by * *]
 foreach first $placed_macros {
   foreach second $placed_macros {
     if {[string compare [$first getName] [$second getName]] >= 0} { continue }

@@ -554,3 +554,156 @@ Not done
 * The floorplan drop run still spreads its logic power over the taps, so it reads
   the lane 2 buffer at 2.23% and 1.98%, where sign-off finds 2.07% and 1.76% at the
   same macro.
+
+Router markers (route-4)
+------------------------
+
+Route-3 left two markers in ``final_drc.rpt``::
+
+   violation type: Metal Spacing
+       srcs: inst:u_inflight.u_slot0.u_mem inst:u_inflight.u_slot1.u_mem
+       bbox = (92.3920, 49.6800) - (92.4320, 91.6800) on Layer M4
+   violation type: Metal Spacing
+       srcs: net:_07910_ inst:u_replay.g_bank\[2\].u_bank.u_mem
+       bbox = (120.7310, 39.7260) - (120.7440, 39.7440) on Layer M2
+
+The M4 marker lies between the backs of the in-flight pair. Each SRAM's LEF
+obstructs M1 to M4 over the whole macro, and the track snap had moved the pair's
+west macro 2 nm west and its east macro 38 nm east, so the two obstructions stood
+40 nm apart over their full 42 um height. No router can mend a marker between two
+obstructions. The other abutted backs came out 48 or 56 nm apart and were clean.
+
+The floorplan now moves the east macro of any pair whose backs stand less than one
+M5 pitch (48 nm) apart a further pitch east. A whole pitch keeps its pins halfway
+between two M5 tracks, which is checked again after the move, and the stage stops
+if a macro leaves the core. Only the in-flight pair was that close::
+
+   floorplan: u_inflight.u_slot1.u_mem moved +0.048 um more, back 0.088 um from u_inflight.u_slot0.u_mem
+
+The M2 marker came from a VIA12 that the router dropped 27 nm west of the replay
+bank's pin edge on the way to ``wd_in[63]``. Its M2 enclosure ended 13 nm from the
+macro's M2 obstruction. With the in-flight move the whole chain was placed and
+routed again, and this via is gone, so the marker disappeared with the new route.
+We did not find a floorplan or grid cause for it, and it was not fixed at its cause.
+
+For a marker like it in a later run, a new stage (``route_eco.odb``, make target
+``pnr-route-eco``) sits between detailed routing and ``final.odb``. It checks the
+routed database, removes the wires of every net that a marker names, gives them
+new guides with an incremental global route, routes them again with
+``detailed_route`` and ``finish_route``, and stops if any marker is left. A marker
+that names no net (two obstructions, as above) stops it at once. Fill and the
+supply connections follow in the final stage as before. In route-4 the stage found
+no marker and rerouted nothing::
+
+   route_eco: 0 markers, 0 without a net, nets:
+   route_eco: 0 markers left
+
+We tried the stage on three scratch copies of route-4's ``detail_route.odb``:
+
+.. list-table:: Trials of the reroute stage (scratch copies)
+   :header-rows: 1
+
+   * - change to the copy
+     - markers before
+     - result
+   * - in-flight east macro moved 48 nm back west
+     - 1,248, one without a net
+     - stopped on the marker without a net
+   * - a cell of ``_07910_`` moved one site onto its neighbour
+     - 18 on 5 nets
+     - 7 left after the reroute, stopped
+   * - wires of ``_07910_``, ``_07909_`` and ``net1805`` removed
+     - 3 opens
+     - 3 opens left after the reroute, stopped
+
+The stop works, but the reroute itself has not been seen to mend anything. In the
+third trial the router reported "more nets than tracks" at the three nets' pins and
+left them open, with and without the incremental global route and with the nets
+routed first. The reroute is therefore unproven, and a marker in a later run will
+stop the build rather than be mended.
+
+.. list-table:: Route-3 and route-4
+   :header-rows: 1
+
+   * - item
+     - route-3
+     - route-4
+   * - markers in ``final_drc.rpt``
+     - 2 (M2 and M4)
+     - 0
+   * - violations at the end of ``detailed_route``
+     - 2
+     - 0 (337 before its last solver pass)
+   * - in-flight backs apart (nm)
+     - 40
+     - 88
+   * - flow setup WNS, routed SS (ps)
+     - +34.2
+     - +100.1
+   * - flow hold WNS, routed SS / FF (ps)
+     - +23.8 / +9.1
+     - +21.8 / +12.6
+   * - crossing and reset bounds, routed SS (ps)
+     - +48.7
+     - +114.2
+   * - ``core_clk`` skew, routed SS (ps)
+     - 40.8
+     - 68.2
+   * - ``core_clk`` insertion, routed SS (ps)
+     - 252.8
+     - 302.7
+
+Route-4 reran the chain from the floorplan (``make pnr-route-timing pnr-gds``, 3 min
+50 s). Setup improved and the ``core_clk`` skew grew. The 48 nm move and the run's new
+placement, tree and route were not separated, so we cannot say which one did it. The bump feed points did not change
+(``irdrop_VDD.src`` and ``irdrop_VSS.src`` are equal to route-3's), so
+``signoff/smr_power.toml`` stays as it is. The floorplan drop run still reads 2.23% and
+1.98%.
+
+``signoff run signoff/smr.toml --only
+routing,drc,lvs,slack,electrical,clocks,grid,ir,power,placement,macros --out
+build/signoff/eco`` on route-4 took 10 min 10 s and ended in SIGNOFF FAIL, on the
+clocks check alone::
+
+   fail port_skew/func/SS/core_clk: 0.055361 ns (at most 0.04705), u_reqq.req_ready$_DFF_P_/CLK at 0.2783, mean 0.223; 18 of 266 port registers over
+   figures: period_ns=0.941 setup_slack_ns=0.10792 hold_slack_ns=0.011685 power_mw=107.83
+
+.. list-table:: Sign-off checks on route-4
+   :header-rows: 1
+
+   * - check
+     - result
+   * - routing
+     - 6 of 6 passed
+   * - drc
+     - 3 of 3 passed
+   * - lvs
+     - 7 of 7 passed (SRAMs as black boxes, no devices extracted)
+   * - slack
+     - 45 of 45 passed, setup +107.9 ps, hold +11.7 ps
+   * - electrical
+     - 13 of 13 passed
+   * - clocks
+     - 39 of 40 passed, the port skew above
+   * - grid, macros, placement, power
+     - 7 of 7, 15 of 15, 4 of 4 and 8 of 8 passed
+   * - ir
+     - 2 of 2 passed, VDD 2.073% and VSS 1.755% at ``u_lane2.u_buffer.u_mem``
+
+The port skew of ``core_clk`` passes at TT (37.8 ps) and in ``shift``, and fails in
+``func`` at SS, where the request queue's ``req_ready`` register is clocked 55.4 ps
+after the mean of the 266 port registers. It follows the larger ``core_clk`` tree
+spread of this run (68.2 ps at SS in the flow, from 40.8 ps). Route-2 passed the same
+item, and route-3 did not run the clocks check.
+
+Not done
+--------
+
+* The ``core_clk`` port skew at SS fails sign-off and is not mended.
+* The M2 marker of route-3 was not fixed at its cause. It disappeared with the
+  new route after the in-flight move.
+* The reroute in ``route_eco.tcl`` has not mended a marker in any trial. Only its
+  stop was seen to work.
+* The sign-off ran on ``final.def`` before ``route_eco.tcl`` got its incremental
+  global route and ``-first_nets``. The stage was rerun with those changes, found no
+  marker, and ``final.def`` came out unchanged apart from its header.

@@ -13,3 +13,5 @@ route-2 routed SS,18602,final (extracted SS),60.8,0.0,27.1,not measured,0,not me
 route-2 routed FF,18602,final (extracted FF),300.3,0.0,9.6,not measured,0,not measured,route.rst
 route-3 routed SS,18602,final (extracted SS),34.2,0.0,23.8,not measured,2,not measured,route.rst
 route-3 routed FF,18602,final (extracted FF),284.4,0.0,9.1,not measured,2,not measured,route.rst
+route-4 routed SS,18602,final (extracted SS),100.1,0.0,21.8,not measured,0,not measured,route.rst
+route-4 routed FF,18602,final (extracted FF),310.6,0.0,12.6,not measured,0,not measured,route.rst

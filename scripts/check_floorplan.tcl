@@ -172,8 +172,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # Channels: macros that face each other across a gap leave at least 14 um,
 # and macros that touch meet at pinless backs. The floorplan moves each macro
-# by less than a track pitch to put its pins on tracks, so backs under 0.1 um
-# apart count as touching.
+# by up to two M5 pitches to put its pins between tracks and open its back, so
+# backs under 0.1 um apart count as touching.
 set closed_gap 0.1
 set channel_misses 0
 foreach first $macros {
