@@ -97,8 +97,13 @@ $(PNR_DIR)/global_route.odb: flow/global_route.tcl flow/corners.tcl $(wildcard c
 $(PNR_DIR)/detail_route.odb: flow/detail_route.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/global_route.odb
 	PNR_FROM=global_route $(PNR_RUN) -log $(PNR_DIR)/detail_route.log flow/detail_route.tcl > /dev/null
 
-$(PNR_DIR)/final.odb: flow/final.tcl flow/corners.tcl $(PNR_DIR)/detail_route.odb
-	PNR_FROM=detail_route $(PNR_RUN) -log $(PNR_DIR)/final.log flow/final.tcl > /dev/null
+# Reroutes the nets that the router's markers name, and stops on any marker left
+$(PNR_DIR)/route_eco.odb: flow/route_eco.tcl flow/corners.tcl $(PNR_DIR)/detail_route.odb
+	PNR_FROM=detail_route $(PNR_RUN) -log $(PNR_DIR)/route_eco.log flow/route_eco.tcl > /dev/null
+	grep '^route_eco:' $(PNR_DIR)/route_eco.log
+
+$(PNR_DIR)/final.odb: flow/final.tcl flow/corners.tcl $(PNR_DIR)/route_eco.odb
+	PNR_FROM=route_eco $(PNR_RUN) -log $(PNR_DIR)/final.log flow/final.tcl > /dev/null
 
 # Routed timing, one corner a session
 $(PNR_DIR)/route_timing_%.rpt: flow/route_timing.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/final.odb
@@ -111,9 +116,10 @@ $(PNR_DIR)/final.gds: flow/stream_gds.py $(PNR_DIR)/final.odb
 	  -r flow/stream_gds.py > $(PNR_DIR)/stream_gds.log 2>&1 || { cat $(PNR_DIR)/stream_gds.log; exit 1; }
 	mv $@.tmp $@
 
-.PHONY: pnr-cts pnr-route pnr-final pnr-route-timing pnr-gds
+.PHONY: pnr-cts pnr-route pnr-route-eco pnr-final pnr-route-timing pnr-gds
 pnr-cts: $(PNR_DIR)/cts_repair.odb
 pnr-route: $(PNR_DIR)/detail_route.odb
+pnr-route-eco: $(PNR_DIR)/route_eco.odb
 pnr-final: $(PNR_DIR)/final.odb
 pnr-route-timing: $(PNR_DIR)/route_timing_ss.rpt $(PNR_DIR)/route_timing_ff.rpt
 pnr-gds: $(PNR_DIR)/final.gds
