@@ -37,7 +37,7 @@ xcheck:
 
 # Bench, design description and lock through the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 place: $(PNR_DIR)/repair.odb
 
@@ -48,5 +48,11 @@ check-floorplan: pnr-check
 test:
 	sh tests/ci.sh
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr
+# From a clean checkout to GDS, then the whole sign-off run and the project's own
+# measurements on the routed layout. Every part runs; the target fails if any failed.
+signoff: pnr-route-timing pnr-gds pnr-irdrop
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) measure MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status

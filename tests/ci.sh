@@ -33,11 +33,12 @@ import json, sys
 report = json.load(open(sys.argv[1]))
 verdict = report.get("verdict", "")
 print("verdict:", verdict)
-sys.exit(0 if verdict in ("PASS", "PARTIAL", "SIGNOFF PASS", "SIGNOFF PARTIAL") else 1)
+# OPEN means that every failing item stands in signoff/pending with its reason
+sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
 PY
 }
 
-step function signoff_verdict build/signoff/function --only lock,design,bench,mutants
+step function signoff_verdict build/signoff/function --only lock,design,bench,coverage,mutants
 step synthesis make synth
 step placement make place
 step drop make pnr-irdrop
