@@ -218,6 +218,8 @@ Each frame is sent as two beats, beat 0 (frame bits 127 to 0) and then beat 1 (b
 each in a cycle with ``tx_valid`` at 1. The pacer sets ``tx_valid`` in 64 cycles of every 85 by
 default (``PACE``), so the beats of one frame need not be in consecutive cycles. Every frame slot
 carries a frame, idle when there is nothing else to send. ``tx_valid`` is 0 during a core reset.
+``tx_data`` changes only with a beat: in a cycle with ``tx_valid`` at 0 it holds the last beat
+sent, and it is 0 from a core reset until the first beat.
 Frame formats are given in the specification, section Frames.
 
 Receive lanes
@@ -332,7 +334,7 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
      - ``CRC_ERRORS``
      - counter
      - 0
-     - response-path frames with a CRC error
+     - received frames with a CRC error, whatever their type field holds
    * - 0x11
      - ``SEQ_ERRORS``
      - counter

@@ -262,6 +262,26 @@ module smr_tb;
     wait_status(32'h3, limit, "link up", waited);
   endtask
 
+  // A core reset clears the dead-link and draining flags with the rest of the core, and
+  // the restart exchange that follows must not set them. The answer that ends the exchange
+  // can only be received once the lanes have locked, so the link is never up before that.
+  task automatic wait_restart_after_reset(input int limit, input string what, output int waited);
+    logic [31:0] status;
+    longint start;
+    bit     locked_seen;
+    start = core_cycle;
+    status = '0;
+    locked_seen = 1'b0;
+    while ((status & 32'h3) != 32'h3 && core_cycle - start < limit) begin
+      reg_read(REG_STATUS, status);
+      check(status[4:3] == 2'b00, $sformatf("%s: STATUS %h shows a dead or draining link", what, status));
+      check(status[1] || locked_seen || !status[0], $sformatf("%s: STATUS %h shows the link up before the lanes locked", what, status));
+      if (status[1]) locked_seen = 1'b1;
+    end
+    waited = int'(core_cycle - start);
+    check((status & 32'h3) == 32'h3, $sformatf("%s not reached within %0d cycles (STATUS %h)", what, limit, status));
+  endtask
+
   task automatic wait_drained(input int limit);
     longint start;
     start = core_cycle;
@@ -294,6 +314,19 @@ module smr_tb;
     enable_link();
   endtask
 
+  // The device follows the new order once the register has it. Frames in between are
+  // mapped differently at the two ends, so the counters are cleared after the restart.
+  task automatic set_latency_and_order(input int latency, input logic [7:0] order);
+    disable_link();
+    reg_write(REG_LATENCY, 32'(latency));
+    u_device.latency = latency;
+    reg_write(REG_LANE_ORDER, 32'(order));
+    u_device.lane_order = order;
+    expect_register(REG_LATENCY, 32'(latency), "LATENCY");
+    expect_register(REG_LANE_ORDER, 32'(order), "LANE_ORDER");
+    enable_link();
+  endtask
+
   // Commands completed per 1000 core cycles at full load.
   task automatic measure(input int warm_up, input int window, output real per_kcycle);
     int first;
@@ -307,6 +340,7 @@ module smr_tb;
   endtask
 
   task automatic start_up();
+    int waited;
     u_device.burst_left = 0;
     cycles(20);
     for (int lane = 0; lane < 4; lane++) set_lane_reset(lane, 1'b1);
@@ -318,7 +352,7 @@ module smr_tb;
     cycles(40);
     u_device.burst_left = 4;
     u_device.marker_count = u_device.marker_interval;
-    wait_link_up(scaled(8000) + 8000);
+    wait_restart_after_reset(scaled(8000) + 8000, "link up after the first core reset", waited);
   endtask
 
   // idle ring cycles between packet bytes, unless given on the command line
@@ -352,15 +386,17 @@ module smr_tb;
     expect_counter(REG_ALIGN_LOSSES, 0, 0, "ALIGN_LOSSES after back-pressure");
   endtask
 
+  // The lane orders rotate the logical lanes, so every logical lane meets every physical one.
   task automatic run_latency();
-    int  latencies [4] = '{16, 192, 56, 128};
-    real figure;
+    int         latencies [4] = '{16, 192, 56, 128};
+    logic [7:0] orders [4] = '{8'h39, 8'h4E, 8'h93, 8'hE4};
+    real        figure;
     start_up();
     foreach (latencies[i]) begin
-      set_latency(latencies[i]);
+      set_latency_and_order(latencies[i], orders[i]);
       clear_counters();
       measure(1500 + 3 * latencies[i], scaled(6000), figure);
-      $display("throughput at LATENCY %0d: %.1f commands per 1000 cycles", latencies[i], figure);
+      $display("throughput at LATENCY %0d, LANE_ORDER %h: %.1f commands per 1000 cycles", latencies[i], orders[i], figure);
       check(figure >= 740.0, $sformatf("throughput %.1f at LATENCY %0d, goal 740", figure, latencies[i]));
       expect_clean_link($sformatf("LATENCY %0d", latencies[i]));
     end
@@ -380,8 +416,11 @@ module smr_tb;
     wait_drained(20000);
   endtask
 
+  // Lane 1 is a word behind lanes 0 and 2, so the lane buffers settle at odd and even fill
+  // levels alike.
   task automatic run_skew();
     real figure;
+    u_device.lane_delay[1] = 1;
     u_device.lane_delay[3] = 32;
     start_up();
     clear_counters();
@@ -495,6 +534,24 @@ module smr_tb;
     u_driver.marker_percent = 0;
     expect_clean_link("marker-valued responses");
     wait_drained(20000);
+
+    // An unknown type and an unknown link-control code, each with a good CRC and sent in an
+    // idle slot, so the frame itself is the only error. Traffic in between ends the drop state.
+    for (int i = 0; i < 2; i++) begin
+      logic [7:0] odd;
+      odd = i == 0 ? 8'h50 : 8'h37;
+      fired = u_device.faults_fired;
+      u_device.odd_frame = odd;
+      after_fault(fired, $sformatf("frame of type %0d code %0d", odd[7:4], odd[3:0]));
+      expect_counter(REG_SEQ_ERRORS, 1, 1, $sformatf("SEQ_ERRORS after a frame of type %0d code %0d", odd[7:4], odd[3:0]));
+      expect_counter(REG_NAKS_SENT, 1, 1, $sformatf("NAKS_SENT after a frame of type %0d code %0d", odd[7:4], odd[3:0]));
+      expect_counter(REG_CRC_ERRORS, 0, 0, $sformatf("CRC_ERRORS after a frame of type %0d code %0d", odd[7:4], odd[3:0]));
+      expect_counter(REG_REPLAYS, 0, 0, $sformatf("REPLAYS after a frame of type %0d code %0d", odd[7:4], odd[3:0]));
+      u_driver.enable = 1'b1;
+      cycles(1000);
+      wait_drained(20000);
+      expect_counter(REG_SEQ_ERRORS, 0, 0, $sformatf("SEQ_ERRORS in the traffic after a frame of type %0d", odd[7:4]));
+    end
   endtask
 
   // Three ring accesses, the last a refused write. A false access after a reset
@@ -610,6 +667,19 @@ module smr_tb;
     expect_configuration(32'h1, 32'd80, 32'd1024, "after ring reset");
     expect_counter(REG_LOCKED_WRITES, 1, 1, "LOCKED_WRITES after ring reset");
 
+    // A byte offered in any cycle of a ring reset, the one before the fourth edge after the
+    // release included, is not taken, so the next access is framed from its own first byte.
+    set_ring_reset(1'b0);
+    fork
+      begin
+        repeat (6) @(posedge ring_clk);
+        set_ring_reset(1'b1);
+      end
+      u_ring.offer_through_reset(8'h00);
+    join
+    expect_register(REG_LATENCY, 32'd80, "LATENCY after bytes offered through a ring reset");
+    expect_register(REG_CTRL, 32'h1, "CTRL after bytes offered through a ring reset");
+
     // Core reset in mid-traffic: accesses during it get CORE_IN_RESET, registers return to
     // their reset values, and the driver offers its first command after the release in the
     // cycle after the fourth edge, the first in which req_ready can be 1.
@@ -633,7 +703,7 @@ module smr_tb;
     $display("core reset: first command (tag %h) offered after edge %0d, taken at edge %0d, first beat after edge %0d",
              first_tag, u_driver.first_offer_edge, u_driver.first_take_edge, u_monitor.first_beat_edge);
     u_device.latency = 64;
-    wait_status(32'h3, 6000, "link up after core reset", waited);
+    wait_restart_after_reset(6000, "link up after core reset", waited);
     expect_configuration(32'h1, 32'd64, 32'd1024, "after core reset");
     expect_counter(REG_LOCKED_WRITES, 0, 0, "LOCKED_WRITES after core reset");
     cycles(3000);
@@ -669,8 +739,8 @@ module smr_tb;
       set_core_reset(1'b1);
       u_driver.enable = 1'b1;
       u_device.latency = 64;
-      wait_status(32'h3, int'(2.0 * interval * FRAME_CYCLES) + 2000,
-                  $sformatf("link up after core reset at offset %0d", offsets[i]), waited);
+      wait_restart_after_reset(int'(2.0 * interval * FRAME_CYCLES) + 2000,
+                               $sformatf("link up after core reset at offset %0d", offsets[i]), waited);
       $display("core reset at offset %0d: link up after %0d cycles", offsets[i], waited);
       cycles(1000);
       expect_counter(REG_CRC_ERRORS, 0, 0, $sformatf("CRC_ERRORS after reset at offset %0d", offsets[i]));
@@ -679,6 +749,32 @@ module smr_tb;
         expect_counter(REG_LANE_OVERFLOWS + 8'(lane), 0, 0, $sformatf("LANE_OVERFLOWS_%0d after reset at offset %0d", lane, offsets[i]));
     end
     check(u_device.corrupt_next_restart == 1'b0, "the corrupted restart frame was never sent");
+
+    // Core reset a few cycles after a restart answer reached the pins, stepped across the
+    // frame time in which that answer is the last frame received. The next exchange must
+    // still wait for its own answer.
+    for (int delay = 0; delay < 12; delay++) begin
+      int acks_before;
+      wait_drained(20000);
+      reg_write(REG_CTRL, 32'd0);
+      acks_before = u_device.acks_on_lanes;
+      reg_write(REG_CTRL, 32'd1);
+      waited = 0;
+      while (u_device.acks_on_lanes == acks_before && waited < 5000) begin
+        cycles(1);
+        waited++;
+      end
+      check(u_device.acks_on_lanes > acks_before, "no restart answer after CTRL.link_enable rose");
+      cycles(delay);
+      set_core_reset(1'b0);
+      cycles(10);
+      set_core_reset(1'b1);
+      u_driver.enable = 1'b1;
+      wait_restart_after_reset(int'(2.0 * interval * FRAME_CYCLES) + 2000,
+                               $sformatf("link up after core reset %0d cycles after a restart answer", delay), waited);
+      cycles(200);
+    end
+    u_driver.enable = 1'b0;
 
     // lane 0 held in reset for 3,000 frames in mid-traffic
     u_driver.enable = 1'b1;
@@ -800,6 +896,8 @@ module smr_tb;
     reg_write(REG_PACE, 32'h5A40);
     u_monitor.pace_restart(64, 90);
     reg_write(REG_MARKER_INTERVAL, 32'd512);
+    u_device.our_marker_interval = 512;
+    u_device.marker_check_on = 1'b0;
     expect_register(REG_PACE, 32'h5A40, "PACE");
     expect_register(REG_MARKER_INTERVAL, 32'd512, "MARKER_INTERVAL");
     reg_write(REG_LANE_ORDER, 32'h1B);
@@ -825,10 +923,11 @@ module smr_tb;
     check(u_device.marker_gap == 512, $sformatf("markers %0d frame slots apart with MARKER_INTERVAL 512", u_device.marker_gap));
   endtask
 
+  // long enough for one marker gap after the restart burst
   task automatic run_xcheck();
     start_up();
     u_driver.enable = 1'b1;
-    cycles(1500);
+    cycles(3500);
     wait_drained(10000);
   endtask
 
@@ -838,6 +937,7 @@ module smr_tb;
     string reason;
     cycles(20);
     check(u_monitor.pace_windows > 0, "no transmit pacing window was checked");
+    check(u_device.markers_judged > 0, "no marker spacing was checked");
     if (u_scoreboard.pending != 0) begin
       failures++;
       $error("%s: %0d commands never answered", test_name, u_scoreboard.pending);
@@ -848,10 +948,12 @@ module smr_tb;
     else if (u_scoreboard.errors > 0) reason = $sformatf("%0d scoreboard errors", u_scoreboard.errors);
     else if (u_monitor.port_errors > 0) reason = $sformatf("%0d port errors", u_monitor.port_errors);
     else if (u_ring.errors > 0) reason = $sformatf("%0d ring errors", u_ring.errors);
+    else if (u_device.marker_errors > 0) reason = $sformatf("%0d marker spacing errors", u_device.marker_errors);
     else if (u_scoreboard.answered == 0) reason = "no command was answered";
-    $display("%s: %0d issued, %0d answered (%0d data checks, %0d UNKNOWN), %0d discarded by core reset, %0d ring accesses, %0d pacing windows, %0d cycles",
+    $display("%s: %0d issued, %0d answered (%0d data checks, %0d UNKNOWN), %0d discarded by core reset, %0d ring accesses, %0d pacing windows, %0d marker gaps, %0d cycles",
              test_name, u_scoreboard.issued, u_scoreboard.answered, u_scoreboard.data_checked,
-             u_scoreboard.answered_unknown, u_scoreboard.discarded, u_ring.accesses, u_monitor.pace_windows, core_cycle);
+             u_scoreboard.answered_unknown, u_scoreboard.discarded, u_ring.accesses, u_monitor.pace_windows,
+             u_device.markers_judged, core_cycle);
     if (reason == "") $display("BENCH PASS");
     else $display("BENCH FAIL %s", reason);
     $finish;

@@ -33,6 +33,9 @@ module smr_tb_device
   bit       corrupt_next_restart = 1'b0;
   bit       lose_next_link_nak = 1'b0;
 
+  // Frame of this type and code, sent once in place of an idle frame; 0 sends none.
+  logic [7:0] odd_frame = 8'h00;
+
   // statistics for the test
   int       requests_executed = 0;
   int       bad_frames = 0;
@@ -44,6 +47,11 @@ module smr_tb_device
   int       responses_sent = 0;
   int       faults_fired = 0;
   int       slots_sent = 0;
+
+  // restart answers whose last word has left on all four lanes
+  int       acks_on_lanes = 0;
+  longint   ack_slot = -1;
+  int       lanes_with_ack = 0;
 
   logic [63:0]  memory [logic [21:0]];
 
@@ -74,6 +82,14 @@ module smr_tb_device
   longint       rx_slots = 0;
   longint       last_marker_slot = -1;
   longint       marker_gap = -1;
+
+  // MARKER_INTERVAL of the requester. The gap before a marker is judged at the next slot,
+  // because a marker followed by another starts a restart burst and may come early.
+  int           our_marker_interval = 1024;
+  bit           marker_check_on = 1'b1;
+  longint       unjudged_gap = -1;
+  int           marker_errors = 0;
+  int           markers_judged = 0;
 
   function automatic bit execute(input logic [88:0] slot, output logic [68:0] answer);
     logic [1:0]  op;
@@ -218,13 +234,31 @@ module smr_tb_device
     end
   endfunction
 
+  function automatic void judge_marker_gap();
+    if (unjudged_gap > 0 && marker_check_on) begin
+      markers_judged++;
+      if (unjudged_gap != our_marker_interval) begin
+        marker_errors++;
+        $error("device: requester markers %0d frame slots apart, MARKER_INTERVAL is %0d", unjudged_gap, our_marker_interval);
+      end
+    end
+    unjudged_gap = -1;
+  endfunction
+
   // receive our beats, framed by the markers
   always @(posedge core_clk) begin
     logic [127:0] beat;
     if (tx_valid === 1'b1) begin
       beat = lanes_to_logical(tx_data, lane_order);
       if (tx_data == {4{MARKER_LO}}) begin
-        if (last_marker_slot >= 0) marker_gap = rx_slots - last_marker_slot;
+        if (last_marker_slot >= 0) begin
+          marker_gap = rx_slots - last_marker_slot;
+          unjudged_gap = marker_gap;
+          if (marker_gap == 1) begin
+            unjudged_gap = -1;
+            marker_check_on = 1'b1;
+          end
+        end
         last_marker_slot = rx_slots;
         rx_slots++;
         link_aligned = 1'b1;
@@ -234,6 +268,7 @@ module smr_tb_device
         if (!have_beat0) begin
           have_beat0 = 1'b1;
           beat0 = beat;
+          judge_marker_gap();
           rx_slots++;
         end else begin
           have_beat0 = 1'b0;
@@ -261,6 +296,8 @@ module smr_tb_device
     if (ack_pending) begin
       ack_pending = 1'b0;
       acks_sent++;
+      ack_slot = generated;
+      lanes_with_ack = 0;
       return control_frame(CODE_RESTART_ACK, 8'd0);
     end
     if (nak_pending) begin
@@ -306,6 +343,14 @@ module smr_tb_device
       responses_sent++;
       return frame;
     end
+    if (odd_frame != 8'h00) begin
+      frame = '0;
+      frame[239:236] = odd_frame[7:4];
+      frame[227:224] = odd_frame[3:0];
+      odd_frame = 8'h00;
+      faults_fired++;
+      return seal(frame);
+    end
     return idle_frame();
   endfunction
 
@@ -336,6 +381,10 @@ module smr_tb_device
         generate_up_to(slot);
         frame = frames[slot % DEPTH];
         word = frame[128*(words % 2) + 32*logical +: 32];
+        if (slot == ack_slot && words % 2 == 1) begin
+          lanes_with_ack++;
+          if (lanes_with_ack == 4) acks_on_lanes++;
+        end
       end
       words++;
     end

@@ -62,6 +62,19 @@ module smr_tb_ring (
     ring_in_data = '0;
   endtask
 
+  // Offers a byte in every cycle until the node leaves its reset, after the fourth edge
+  // that follows the rise of ring_rst_n.
+  task automatic offer_through_reset(input logic [7:0] junk);
+    @(negedge ring_clk);
+    while (ring_rst_n !== 1'b1 || edges_since_release < 4) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = junk;
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
   // Returns 1 when a whole packet came back within the time-out.
   task automatic wait_packet(output logic [7:0] packet [7], output bit complete);
     int waited;
