@@ -46,7 +46,7 @@ early: pnr-early
 check-floorplan: pnr-check
 
 test:
-	sh tests/ci.sh
+	bash tests/ci.sh
 
 # From a clean checkout to GDS, then the whole sign-off run and the project's own
 # measurements on the routed layout. Every part runs; the target fails if any failed.
