@@ -427,9 +427,17 @@ Outline
 
 The macros cover 6,273 um2 by their layout views (four 64x64 at 8.36 by 28 um, four 128x64 at
 8.36 by 33.6 um and six 256x64 at 16.72 by 42 um). The standard cells take 2,819 um2 after
-synthesis. At 56% starting utilization and a 2:1 aspect ratio that gives a core of 180.04 by
-90.18 um and, with a 2.16 um margin that keeps the macros' M4 pins on track, a die of 184.36 by
-94.50 um. The outline is fixed at RTL freeze.
+synthesis. At 56% starting utilization and a 2:1 aspect ratio that gives a core of 180.47 by
+90.18 um and, with a 2.16 um margin that keeps the macros' M4 pins on track, a die of 184.79 by
+94.50 um (17,462 um2). The floorplan stage computes these figures from the synthesized netlist.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with ``WINDOW`` 16 at 18,584 standard cells (18,602 with buffers and ties),
+and the outline is frozen with it: a core of 180.47 by 90.18 um and a die of 184.79 by 94.50 um,
+from 56% starting utilization at 2:1. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 Resets
 ------

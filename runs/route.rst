@@ -707,3 +707,120 @@ Not done
 * The sign-off ran on ``final.def`` before ``route_eco.tcl`` got its incremental
   global route and ``-first_nets``. The stage was rerun with those changes, found no
   marker, and ``final.def`` came out unchanged apart from its header.
+
+Port register skew (route-5 trial)
+----------------------------------
+
+We read route-4's routed tree at SS to find the late port registers. All of them hang
+on six leaf buffers (``clkbuf_leaf_4_core_clk`` to ``clkbuf_leaf_9_core_clk``, BUFx8
+and BUFx12) below one branch, five levels from the clock port::
+
+   clkbuf_0_core_clk (BUFx12) > clkbuf_leaf_0_core_clk (BUFx12) > clkbuf_2_0_0_core_clk (BUFx4)
+     > clkbuf_3_0__f_core_clk (BUFx8) > clkbuf_leaf_7_core_clk (BUFx12, 25 registers at 52.8, 85.3 um)
+
+``clkbuf_leaf_7_core_clk`` clocks ``u_reqq.req_ready`` with the queue's counters and
+pointers, and ``clkbuf_leaf_9_core_clk`` clocks ``u_inflight.held_data``, all at a late
+arrival of about 301 ps. The leaves themselves are as deep and as strong as their
+neighbours. The delay comes from the BUFx4 above them. The tree builder sized it for
+one load, and the SRAM clock step then hung six SRAM buffers on its output (in-flight
+slot 0, the ``core_clk`` side of the lane 0 buffer, replay banks 0 and 1 and both
+request queue stores, all on feed level 1). Their net runs to the macro clock pins across the west half of the core::
+
+   NET clknet_2_0_0_core_clk drv clkbuf_2_0_0_core_clk:BUFx4 out_arrival 188.3 loads 7
+   NET clknet_2_1_0_core_clk drv clkbuf_2_1_0_core_clk:BUFx4 out_arrival 146.7 loads 1
+   NET clknet_3_0__f_core_clk drv clkbuf_3_0__f_core_clk:BUFx8 out_arrival 250.9 loads 6
+
+The other level-3 nets of ``core_clk`` reach 187.9 to 208.4 ps, so that branch runs
+42 to 63 ps late. The SRAM buffers are chosen against their own pins only, so the
+chooser never saw what its feed choice did to the registers below. Which branch gets
+loaded depends on where the SRAMs lie against the tree, and that is why a 48 nm macro
+move could turn a 40.8 ps tree into a 68.2 ps one.
+
+The trial fix was a step in the tree stage after the SRAM buffer choice. Every tree
+buffer that drives an SRAM buffer and lies more than 10 ps off its clock's mean
+(judged by the mean arrival of the registers below it) takes the size that brings that
+mean nearest, and the SRAM buffers are then sized again on their feeds. In the trial
+only two buffers changed::
+
+   cts: clkbuf_2_2_0_core_clk BUFx4_ASAP7_75t_L to BUFx6f_ASAP7_75t_L, 328 registers below 0.2 ps from the core_clk mean
+   cts: clkbuf_2_0_0_core_clk BUFx4_ASAP7_75t_L to BUFx16f_ASAP7_75t_L, 146 registers below 11.1 ps from the core_clk mean
+
+Every SRAM buffer then came within 10.2 ps of its register mean. An earlier version
+that also resized the rx clock roots and four level-3 buffers was dropped, because a
+root's registers follow their clock's mean at any size. We also tried
+``repair_clock_tree -no_timing`` on route-4's ``cts.odb``. It left the BUFx4 as it was
+and moved the largest port register deviation, placement estimate, only from 62.2 to
+55.7 ps. Sizing that one buffer to BUFx16f gave 28.1 ps.
+
+The trial ran the chain from the tree on (``make pnr-route-timing pnr-gds``).
+Detailed routing then left the M2 marker of route-3 again, at the same place
+(``_07910_`` at the ``wd_in[63]`` pin of ``u_replay.g_bank[2].u_bank.u_mem``), and
+``route_eco.tcl`` stopped the build::
+
+   route_eco: 1 markers, 0 without a net, nets: _07910_
+   route_eco: 1 markers left
+
+Two more reroutes of that net on a scratch copy, one with the wire kept and one with
+vias kept inside pins from M1 to M4, left the marker or an open. The router reports
+that the pin needs more room. For the figures below we took the trial's
+``detail_route.odb`` through ``final.tcl`` and ``route_timing.tcl`` in a scratch folder,
+without the reroute stage, and ran ``signoff run --only
+clocks,slack,routing,electrical --out build/signoff/port_skew`` on that ``final.def``
+(through a copy of the sign-off configuration that names it, 8 min)::
+
+   pass port_skew/func/SS/core_clk: 0.0094789 ns (at most 0.04705), u_framer.frame[218]$_DFF_P_/CLK at 0.2103, mean 0.2198; 0 of 266 port registers over
+   fail rules/Metal_Spacing/M2: 1 ... _07910_ and inst:u_replay.g_bank[2].u_bank.u_mem at 120.737 39.735 um
+   figures: period_ns=0.941 setup_slack_ns=0.042773 hold_slack_ns=0.008913
+
+.. list-table:: Route-4 and the route-5 trial (SS unless marked)
+   :header-rows: 1
+
+   * - item
+     - route-4
+     - route-5 trial
+   * - sign-off port skew, ``core_clk`` (ps, limit 47.05)
+     - 55.4, 18 of 266 over
+     - 9.5, 0 over
+   * - ``core_clk`` skew, flow (ps)
+     - 68.2
+     - 26.6
+   * - ``core_clk`` skew, FF, flow (ps)
+     - 39.1
+     - 17.6
+   * - ``core_clk`` insertion (ps)
+     - 302.7
+     - 253.7
+   * - flow setup WNS (ps)
+     - +100.1
+     - +39.4
+   * - flow hold WNS, SS / FF (ps)
+     - +21.8 / +12.6
+     - +15.7 / +12.2
+   * - crossing and reset bounds (ps)
+     - +114.2
+     - +77.0
+   * - sign-off setup / hold slack (ps)
+     - +107.9 / +11.7
+     - +42.8 / +8.9
+   * - router markers
+     - 0
+     - 1 (M2, ``_07910_``)
+   * - sign-off clocks, slack, electrical, routing
+     - 39, 45, 13, 6 passed
+     - 40, 45, 13, 5 passed
+
+Because the build must end with no markers, ``flow/cts.tcl`` was put back as route-4
+had it, and the chain was run again from the tree. It gave route-4's figures
+(``core_clk`` skew 68.2 ps at SS, 0 markers), so the build in the folder is route-4's
+and the port skew still fails there.
+
+Not done
+--------
+
+* The tree buffer sizing step is not in the flow. It mends the port skew, but the
+  route behind it hits the ``wd_in[63]`` marker of replay bank 2. That marker has to
+  be mended at the macro's pin access (floorplan or pin room) before the step can go in.
+* The trial's sign-off ran on a ``final.def`` that skipped the reroute stage and had no
+  GDS of its own. DRC, LVS and the other checks were not run on it.
+* Setup WNS at SS fell from +100.1 to +39.4 ps in the trial. We did not look into
+  which paths moved.

@@ -15,3 +15,5 @@ route-3 routed SS,18602,final (extracted SS),34.2,0.0,23.8,not measured,2,not me
 route-3 routed FF,18602,final (extracted FF),284.4,0.0,9.1,not measured,2,not measured,route.rst
 route-4 routed SS,18602,final (extracted SS),100.1,0.0,21.8,not measured,0,not measured,route.rst
 route-4 routed FF,18602,final (extracted FF),310.6,0.0,12.6,not measured,0,not measured,route.rst
+route-5 trial routed SS,18602,final (extracted SS; reroute stage skipped),39.4,0.0,15.7,not measured,1,not measured,route.rst
+route-5 trial routed FF,18602,final (extracted FF; reroute stage skipped),298.4,0.0,12.2,not measured,1,not measured,route.rst

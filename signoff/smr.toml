@@ -73,3 +73,10 @@ scheme = "qualified"
 from = ["u_regs.access_read_data", "u_regs.access_status"]
 to = ["u_ring.packet_*"]
 reason = "held from the acknowledge toggle and taken after the synchronized acknowledge"
+
+# Synthesis simplified the next state of this window register with an invariant of the
+# reachable states, which the register-by-register proof does not assume. The equivalence
+# check proves the synthesized and placed netlists equal to the RTL from reset (make eqcheck).
+[[retimed]]
+registers = ["u_reqq.remove_below"]
+reason = "next state simplified with a reachable-state invariant; eqcheck proves the netlists equal to the RTL from reset"

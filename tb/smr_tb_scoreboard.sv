@@ -76,9 +76,14 @@ module smr_tb_scoreboard
         if (shown++ < 8) $display("unanswered: tag %h, bank %0d, position %0d", bank_order[bank][i], bank, i);
   endfunction
 
+  // Ports are judged only once the first core reset has acted, which takes two edges
+  // with the pin low; before that a netlist from a random start may show anything.
+  int  reset_edges = 0;
+  bit  reset_acted = 1'b0;
+
   always @(posedge core_clk) begin
     cycle++;
-    if (req_valid === 1'b1 && req_ready === 1'b1) begin
+    if (reset_acted && req_valid === 1'b1 && req_ready === 1'b1) begin
       if (model.is_issued(req_tag)) fail($sformatf("tag %h issued while still in flight", req_tag));
       if (pending == 0) last_answer_cycle = cycle;
       model.issue(req_tag, req_op, req_addr, req_data);
@@ -87,9 +92,13 @@ module smr_tb_scoreboard
       pending++;
     end
 
-    if (resp_valid === 1'b1 && resp_ready === 1'b1) begin
+    if (reset_acted && resp_valid === 1'b1 && resp_ready === 1'b1) begin
       check_response(resp_tag, resp_status, resp_data);
     end
+
+    // counted after the checks, so the edge that completes the reset is not judged
+    if (core_rst_n !== 1'b1 && reset_edges < 2) reset_edges++;
+    if (reset_edges >= 2) reset_acted = 1'b1;
   end
 
   function automatic void check_response(input logic [15:0] tag, input logic [3:0] status, input logic [63:0] data);
