@@ -7,6 +7,7 @@
     "rtl/smr_sram_rf64.sv",
     "rtl/smr_sram_rf128.sv",
     "rtl/smr_sram_ram256.sv",
+    "rtl/smr_reset_bypass.sv",
     "rtl/smr_reset_sync.sv",
     "rtl/smr_lane.sv",
     "rtl/smr_rx_align.sv",

@@ -45,11 +45,24 @@ module smr_reset_sync (
     end
 
     // scan bypass
-    assign domain_rst[d] = test_mode ? ~domain_rst_n[d] : reset_stage[1];
+    smr_reset_bypass u_bypass (
+      .test_mode(test_mode),
+      .pin_rst_n(domain_rst_n[d]),
+      .synchronized_rst(reset_stage[1]),
+      .rst(domain_rst[d])
+    );
 
     // The port reset rises a cycle before the functional reset and falls with it, so a
     // port's valid or ready flop is already 0 in the first cycle of the reset.
-    assign domain_port_rst[d] = test_mode ? ~domain_rst_n[d] : (reset_stage[0] | reset_stage[1]);
+    logic port_stage;
+    assign port_stage = reset_stage[0] | reset_stage[1];
+
+    smr_reset_bypass u_port_bypass (
+      .test_mode(test_mode),
+      .pin_rst_n(domain_rst_n[d]),
+      .synchronized_rst(port_stage),
+      .rst(domain_port_rst[d])
+    );
   end
 
   assign core_rst = domain_rst[0];

@@ -10,7 +10,7 @@ mkdir -p "$build"
 cd "$root" || exit 1
 
 # packages first, then the bench top's parts
-files="macros/*.v tb/cells/ICGx1_ASAP7_75t_R.v rtl/smr_pkg.sv $(ls rtl/*.sv | grep -v '/smr_pkg.sv$') model/*.sv tb/*.sv"
+files="macros/*.v tb/cells/*.v rtl/smr_pkg.sv $(ls rtl/*.sv | grep -v '/smr_pkg.sv$') model/*.sv tb/*.sv"
 
 echo "building in $build"
 if ! verilator --binary --timing -Wno-fatal -j 2 --top-module smr_tb \
