@@ -10,7 +10,7 @@ cd "$root" || exit 1
 list="$build/files.f"
 {
   ls macros/*.v
-  echo tb/cells/ICGx1_ASAP7_75t_R.v
+  ls tb/cells/*.v
   echo rtl/smr_pkg.sv
   ls rtl/*.sv | grep -v '/smr_pkg.sv$'
   ls model/*.sv
