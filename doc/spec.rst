@@ -11,7 +11,7 @@ port. Both directions use go-back-N replay, so a frame lost or damaged on the li
 but never a command.
 
 The chip has four copies of the block. Each is flat, in ASAP7, with 14 SRAM macros and about
-18,500 standard cells (see Planned size). The core clock is 1.0625 GHz. The signal ports and
+18,600 standard cells (see Planned size). The core clock is 1.0625 GHz. The signal ports and
 registers are specified in the interface document (SMR interface); this document explains how
 the block works and derives its sizes and margins.
 
@@ -419,7 +419,7 @@ Planned size
 The plan estimated 48,000 cells. The first synthesis of the whole design gave 13,395 cells at
 ``WINDOW`` 6 and 18,416 at ``WINDOW`` 16 (buffers and ties not counted), with about 1,000 cells for
 every four window entries. No allowed window comes near the estimate, so ``WINDOW`` is 16, the
-largest allowed, and the planned size is corrected to about 18,500 cells. Nothing was added to
+largest allowed, and the planned size is corrected to about 18,600 cells. Nothing was added to
 reach a size. The measurements are in the synthesis run record (runs, First synthesis).
 
 Outline
@@ -427,15 +427,15 @@ Outline
 
 The macros cover 6,273 um2 by their layout views (four 64x64 at 8.36 by 28 um, four 128x64 at
 8.36 by 33.6 um and six 256x64 at 16.72 by 42 um). The standard cells take 2,819 um2 after
-synthesis. At 56% starting utilization and a 2:1 aspect ratio that gives a core of 180.47 by
-90.18 um and, with a 2.16 um margin that keeps the macros' M4 pins on track, a die of 184.79 by
-94.50 um (17,462 um2). The floorplan stage computes these figures from the synthesized netlist.
+synthesis. At 56% starting utilization and a 2:1 aspect ratio that gives a core of 180.63 by
+90.18 um and, with a 2.16 um margin that keeps the macros' M4 pins on track, a die of 184.95 by
+94.50 um (17,478 um2). The floorplan stage computes these figures from the synthesized netlist.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen with ``WINDOW`` 16 at 18,584 standard cells (18,602 with buffers and ties),
-and the outline is frozen with it: a core of 180.47 by 90.18 um and a die of 184.79 by 94.50 um,
+The RTL is frozen with ``WINDOW`` 16 at 18,636 standard cells (18,654 with buffers and ties),
+and the outline is frozen with it: a core of 180.63 by 90.18 um and a die of 184.95 by 94.50 um,
 from 56% starting utilization at 2:1. A later RTL change needs a reason from a report, a review
 or a failing test.
 
