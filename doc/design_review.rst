@@ -104,8 +104,10 @@ in the specification after both reviews. Bench runs are named by their ``+test``
        estimated at 3.3 to 4.4% against 3%, with no bump sites named.
      - Bumps assumed on a 50 um grid per rail, staggered, 16 um pads on M9 fed at points across
        the pad; strap pitch set by a drop run at the floorplan.
-     - Drop run at the floorplan (``make pnr-irdrop``): VDD 2.27%, VSS 1.84%. The sign-off power
-       and drop checks on a routed layout are not run yet.
+     - Drop run at the floorplan (``make pnr-irdrop``) with the macros' Liberty power, 2.23% and
+       1.98%. Sign-off's power and drop checks on the routed layout at the same feed points:
+       2.07% on the worst rail (the first routed grid read 3.64%, which led to per-macro straps
+       and a denser top mesh).
    * - R11
      - moderate
      - Channels of 10 um between macros leave rows under 14 um without taps.
