@@ -68,7 +68,9 @@ Closed:
   review or a failing test.
 - Hand-off tables: Gray buses (`doc/handoff/gray_buses.rst`) and pin order
   (`doc/handoff/pin_order.csv`), both generated from the final layout.
-- Whole sign-off: SIGNOFF PASS, nothing pending.
+- Whole sign-off: SIGNOFF PASS, nothing pending. `make signoff` in a fresh clone of commit
+  8a25e65 with an empty build folder rebuilt the block to GDS and passed again (SIGNOFF
+  PASS with the recorded figures matched, all own measurements passed) in 21 minutes.
 
 Open:
 
@@ -79,8 +81,7 @@ Open:
   in this layout but failed (55.4 ps) in the one before it, from one loaded branch buffer
   (runs/route.rst).
 - Skew and insertion are measured at SS and FF, not at TT.
-- `make signoff` was run on a kept build folder, which reran only the stages whose inputs changed;
-  a clean clone has been taken through synthesis and placement (the CI command), not yet to GDS.
+
 
 ## Running it
 
