@@ -2,9 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 48,000 cells; the ceiling is twice that, because
+# Planned size about 18,600 cells, as corrected after the first synthesis at
+# WINDOW 16 (the largest allowed); the ceiling is twice that, because
 # synthesis settings alone move the count by half.
-cells = 96000
+cells = 37200
 
 [limits]
 ir_drop_pct = 3
@@ -100,3 +101,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cmds_per_kcycle"
 min = 740
+
+# Outline, fixed at RTL freeze: 56% starting utilization at 2:1 gives a core of
+# 180.63 x 90.18 um and a die of 184.95 x 94.50 um.
+[[goal]]
+figure = "die_area_um2"
+max = 17478
