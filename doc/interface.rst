@@ -234,8 +234,9 @@ in reset is ignored until it comes out of reset and the lanes lock again.
 Register ring
 -------------
 
-A ring packet is seven bytes, each in a ``ring_clk`` cycle with ``ring_in_valid`` at 1. Invalid
-cycles may come between the bytes of a packet.
+A ring packet is seven bytes, each in a ``ring_clk`` cycle with ``ring_in_valid`` at 1. A sender
+may leave up to 7 invalid cycles between two bytes of one packet, and a node sends every packet on
+7 consecutive cycles.
 
 .. list-table:: Ring packet
    :header-rows: 1
@@ -262,6 +263,25 @@ every response unchanged. It takes a request whose hop count is 0 and sends a re
 its place. A node is store-and-forward: a packet leaves, on consecutive cycles, after its last
 byte has arrived. The ring master keeps at most one access outstanding, so forwarded packets and
 responses never meet. A ring reset drops an access in progress, which then gets no response.
+
+A node frames packets by their byte count, and 16 or more invalid cycles in a row end any
+packet. A node that holds part of a packet at that point drops it, and takes the next valid byte
+as the hop count of a new packet. This keeps the ring framed when one node is reset alone. A node
+reset while it sends a packet cuts the packet short, and a node whose reset ends while a packet
+arrives sees only the packet's tail. Either way the access gets no response.
+
+The master frames what it receives by the same rule, and it keeps an access outstanding until
+the response arrives or its response timeout expires, even when it knows that a reset has
+dropped the access. A write that timed out may or may not have been done. The timeout counts
+from the last byte of the request. A node sends byte 0 of a forwarded packet 4 cycles after it
+takes the packet's byte 6, and byte 0 of its response at most 12 cycles after, while
+``core_clk`` runs. On a ring of N nodes the response's last byte therefore reaches the master
+at most 10 N + 8 cycles after the request's last byte, and every partial packet ends before
+that. The timeout must be at least 10 N + 32 cycles, so that every node has dropped its partial
+packet before the next request reaches it. For example, on a ring of four nodes the timeout is
+at least 72 cycles. If node 1 is reset after it has sent bytes 0 to 2 of that request, node 2
+drops the three bytes 16 cycles later, the master times out, and its next request is answered
+as usual.
 
 .. list-table:: Ring status
    :header-rows: 1

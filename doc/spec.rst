@@ -474,10 +474,11 @@ it is in reset.
    * - ``ring_rst_n``
      - The ring node clears, an access in progress is dropped, and ``ring_out_valid`` stays 0
        during reset. Core registers keep their values. While the core is in reset, the node
-       answers accesses addressed to it with status 1 (core in reset). Ring packets are framed
-       by their byte count alone, so a node reset while a packet passes through it cuts that
-       packet short, and the next node stays misframed until it is reset too. The ring's nodes
-       are therefore meant to be reset together.
+       answers accesses addressed to it with status 1 (core in reset). A node reset while a
+       packet passes through it cuts that packet short at the next node, and a reset that
+       ends while a packet arrives leaves the node the packet's tail. A node drops such a
+       partial packet after 16 invalid cycles in a row (SMR interface, section Register ring), so every
+       node is framed again for the next access and each node can be reset alone.
 
 Each side of the register handshake sees the other's reset through a synchronized flag. On its
 own reset a side reloads its toggle from the other side's synchronized toggle, so no access runs
