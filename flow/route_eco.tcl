@@ -36,9 +36,10 @@ if {$unnamed > 0} {
 }
 
 # Reroute the marked nets
-# Removed nets get new guides from an incremental global route first. In trials on
-# scratch copies this reroute left fully removed nets open, so expect the check below
-# to stop the build rather than trust the reroute.
+# Removed nets get new guides from an incremental global route first. V1 vias are
+# kept inside the M1 pins, because a via set beside a pin and joined to it by a short
+# M1 stub broke M1 corner spacing against the pin's own foot (B2 of AOI221x1), and
+# without this the reroute only moved those markers to the nets' other such pins.
 if {$markers > 0} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
@@ -58,8 +59,9 @@ if {$markers > 0} {
   }
   global_route -end_incremental
   detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -first_nets $names \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
     -output_drc $pnr_dir/route_eco_drc.rpt -verbose 1
-  finish_route
+  finish_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 }
 
 detailed_route -check_only -output_drc $pnr_dir/route_eco_after.rpt
