@@ -16,7 +16,7 @@ endif
 
 include tools/synth.mk
 include tools/pnr.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include scripts/measure.mk
 
 SIGNOFF_CONFIG := signoff/smr.toml
@@ -33,7 +33,7 @@ model-negative:
 	$(MAKE) -C model model-negative
 
 xcheck:
-	sh tools/poppy_xcheck.sh
+	sh tools/xcheck.sh
 
 # Bench, design description and lock through the sign-off command
 function:

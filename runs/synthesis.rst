@@ -111,7 +111,7 @@ unconstrained apart from pins tied to constants, and no SDC line failed. The Ope
 same netlist found every path between two clocks under a ``set_max_delay`` bound and
 ``check_setup`` clean in ``func``.
 
-The synthesized netlist at WINDOW 16 was proved equal to the RTL by ``make eqcheck`` (exit 0, 14
+The synthesized netlist at WINDOW 16 was proved equal to the RTL by ``make equiv`` (exit 0, 14
 macros compared at their pins). The same job with one AND gate of the netlist changed to an OR
 gate ended in exit 1.
 

@@ -76,7 +76,7 @@ reason = "held from the acknowledge toggle and taken after the synchronized ackn
 
 # Synthesis simplified the next state of this window register with an invariant of the
 # reachable states, which the register-by-register proof does not assume. The equivalence
-# check proves the synthesized and placed netlists equal to the RTL from reset (make eqcheck).
+# check proves the synthesized and placed netlists equal to the RTL from reset (make equiv).
 [[retimed]]
 registers = ["u_reqq.remove_below"]
-reason = "next state simplified with a reachable-state invariant; eqcheck proves the netlists equal to the RTL from reset"
+reason = "next state simplified with a reachable-state invariant; the equivalence check proves the netlists equal to the RTL from reset"

@@ -44,8 +44,8 @@ step placement make place
 step drop make pnr-irdrop
 step gate make pnr-gate
 step gate-negative make pnr-gate-negative
-step eqcheck-synthesis make eqcheck
-step eqcheck-placed make eqcheck EQ_NETLIST=build/smr/pnr/placed.v EQ_NAME=placed EQ_SCAN=1
+step equiv-synthesis make equiv
+step equiv-placed make equiv EQ_NETLIST=build/smr/pnr/placed.v EQ_NAME=placed EQ_SCAN=1
 step early signoff_verdict build/signoff/early --early build/smr/pnr/repair.def
 step floorplan make check-floorplan
 
