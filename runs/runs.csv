@@ -7,13 +7,16 @@ route-1 cts,18602,cts_repair (SS and FF),14.0,0.0,10.2,not routed,not routed,992
 route-1 global route,18602,global_route,59.9,0.0,11.4,1 track,not routed,9995,route.rst
 route-1 routed SS,18602,final (extracted SS),79.9,0.0,25.7,1 track,315,9995,route.rst
 route-1 routed FF,18602,final (extracted FF),315.3,0.0,8.4,1 track,315,9995,route.rst
-route-2 cts,18602,cts_repair (SS and FF; shift hold),29.5,0.0,10.0,not routed,not routed,not measured,route.rst
-route-2 global route,18602,global_route (func; shift hold),33.1,0.0,9.5,not measured,not routed,not measured,route.rst
-route-2 routed SS,18602,final (extracted SS),60.8,0.0,27.1,not measured,0,not measured,route.rst
-route-2 routed FF,18602,final (extracted FF),300.3,0.0,9.6,not measured,0,not measured,route.rst
-route-3 routed SS,18602,final (extracted SS),34.2,0.0,23.8,not measured,2,not measured,route.rst
-route-3 routed FF,18602,final (extracted FF),284.4,0.0,9.1,not measured,2,not measured,route.rst
-route-4 routed SS,18602,final (extracted SS),100.1,0.0,21.8,not measured,0,not measured,route.rst
-route-4 routed FF,18602,final (extracted FF),310.6,0.0,12.6,not measured,0,not measured,route.rst
-route-5 trial routed SS,18602,final (extracted SS; reroute stage skipped),39.4,0.0,15.7,not measured,1,not measured,route.rst
-route-5 trial routed FF,18602,final (extracted FF; reroute stage skipped),298.4,0.0,12.2,not measured,1,not measured,route.rst
+route-2 cts,18602,cts_repair (SS and FF; shift hold),29.5,0.0,10.0,not routed,not routed,not kept,route.rst
+route-2 global route,18602,global_route (func; shift hold),33.1,0.0,9.5,not kept,not routed,not kept,route.rst
+route-2 routed SS,18602,final (extracted SS),60.8,0.0,27.1,not kept,0,9992,route.rst
+route-2 routed FF,18602,final (extracted FF),300.3,0.0,9.6,not kept,0,9992,route.rst
+route-3 routed SS,18602,final (extracted SS),34.2,0.0,23.8,not kept,2,not kept,route.rst
+route-3 routed FF,18602,final (extracted FF),284.4,0.0,9.1,not kept,2,not kept,route.rst
+route-4 routed SS,18602,final (extracted SS),100.1,0.0,21.8,not kept,0,10007,route.rst
+route-4 routed FF,18602,final (extracted FF),310.6,0.0,12.6,not kept,0,10007,route.rst
+route-5 trial routed SS,18602,final (extracted SS; reroute stage skipped),39.4,0.0,15.7,not kept,1,not kept,route.rst
+route-5 trial routed FF,18602,final (extracted FF; reroute stage skipped),298.4,0.0,12.2,not kept,1,not kept,route.rst
+final-1,18602,sign-off FAIL (func and shift at SS TT FF),107.9,not measured,11.7,not kept,0 (routing check passed),10007,signoff_final.rst
+final-2,18654,sign-off FAIL (func and shift at SS TT FF; pending rows only),59.7,not measured,10.6,not kept,0 (routing check passed),9993,signoff_final.rst
+final,18654,sign-off PASS (func and shift at SS TT FF),59.7,not measured,10.6,not kept,0 (routing check),9993,signoff_final.rst
