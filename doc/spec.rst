@@ -426,10 +426,16 @@ Outline
 ~~~~~~~
 
 The macros cover 6,273 um2 by their layout views (four 64x64 at 8.36 by 28 um, four 128x64 at
-8.36 by 33.6 um and six 256x64 at 16.72 by 42 um). The standard cells take 2,819 um2 after
-synthesis. At 56% starting utilization and a 2:1 aspect ratio that gives a core of 180.63 by
-90.18 um and, with a 2.16 um margin that keeps the macros' M4 pins on track, a die of 184.95 by
-94.50 um (17,478 um2). The floorplan stage computes these figures from the synthesized netlist.
+8.36 by 33.6 um and six 256x64 at 16.72 by 42 um). The standard cells of the netlist frozen at
+RTL freeze take 2,850 um2. At 56% starting utilization the core needs (2,850 + 6,273) / 0.56 =
+16,291 um2. A 2:1 rectangle of that area is 90.3 um high, which is 334 rows of 0.27 um, or
+90.18 um. The width is then 16,291 / 90.18 = 180.65 um, which is 3,345 sites of 0.054 um, or
+180.63 um. A margin of 2.16 um, a multiple of both the row height and the M4 pitch, keeps the
+macros' M4 pins on track, so the die is 184.95 by 94.50 um (17,478 um2).
+
+These figures are fixed in the floorplan script. The floorplan stage reports the starting
+utilization of the netlist that it places, and the floorplan check holds the die and core to
+the figures above and the utilization to 56% within one point.
 
 RTL freeze
 ~~~~~~~~~~

@@ -4,7 +4,24 @@ read_verilog $::env(SMR_NETLIST)
 link_design smr
 read_constraints
 
-# Core size from the netlist
+# Outline
+# The outline was fixed at RTL freeze (specification, Outline): the core is
+# 180.63 x 90.18 um (3,345 sites by 334 rows) inside a 2.16 um margin. The
+# margin is a multiple of both the row height and the M4 pitch, so macros that
+# stand on the core edge keep their pins on M4 tracks.
+set core_width 180.63
+set core_height 90.18
+set margin 2.16
+set row_height 0.27
+set site_width 0.054
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Starting utilization of this netlist in the frozen core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -18,24 +35,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-set utilization 0.56
-set aspect 2.0
-set row_height 0.27
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-# The margin is a multiple of both the row height and the M4 pitch, so
-# macros that stand on the core edge keep their pins on M4 tracks.
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

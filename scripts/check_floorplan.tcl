@@ -105,6 +105,23 @@ check {abs($utilization - 56.0) <= 1.0} [format "utilization at the floorplan %.
 set aspect [expr {$core_width / $core_height}]
 check {abs($aspect - 2.0) <= 0.1} [format "core %.2f x %.2f um, aspect %.2f (2.0 +/- 0.1)" $core_width $core_height $aspect]
 
+# The outline frozen at RTL freeze (specification, Outline)
+set frozen_core {180.63 90.18}
+set frozen_die {184.95 94.50}
+if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_x1 die_y1 die_x2 die_y2]} {
+  miss "no die area in $floorplan_def"
+  set die_x1 0
+  set die_y1 0
+  set die_x2 0
+  set die_y2 0
+}
+set die_width [expr {double($die_x2 - $die_x1) / $def_units}]
+set die_height [expr {double($die_y2 - $die_y1) / $def_units}]
+check {abs($core_width - [lindex $frozen_core 0]) < 0.0005 && abs($core_height - [lindex $frozen_core 1]) < 0.0005} \
+  [format "core %.3f x %.3f um, frozen at %s x %s" $core_width $core_height {*}$frozen_core]
+check {abs($die_width - [lindex $frozen_die 0]) < 0.0005 && abs($die_height - [lindex $frozen_die 1]) < 0.0005} \
+  [format "die %.3f x %.3f um, frozen at %s x %s" $die_width $die_height {*}$frozen_die]
+
 # Placed layout
 load_def $placed_def
 set block [ord::get_db_block]

@@ -9,6 +9,8 @@ UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.1
+FROZEN_CORE = (180.63, 90.18)
+FROZEN_DIE = (184.95, 94.50)
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 MACROS = ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")
 
@@ -102,6 +104,11 @@ def main():
         if abs(result["aspect"] - ASPECT) > ASPECT_TOLERANCE:
             print(f"floorplan MISS: core aspect {result['aspect']:.3f}, planned {ASPECT:.1f} +/- {ASPECT_TOLERANCE}")
             misses += 1
+        for name, frozen in (("core", FROZEN_CORE), ("die", FROZEN_DIE)):
+            if any(abs(have - want) > 0.0005 for have, want in zip(result[name], frozen)):
+                print(f"floorplan MISS: {name} {result[name][0]:.3f} x {result[name][1]:.3f} um, "
+                      f"frozen at {frozen[0]} x {frozen[1]}")
+                misses += 1
     if misses:
         return 1
     print("floorplan: PASS")
