@@ -398,6 +398,70 @@ the link is busy counts in ``LOCKED_WRITES`` even if its value is also out of ra
 refused for its value alone is not counted. Frames received during a restart exchange are not
 counted.
 
+Pin order
+---------
+
+Every signal pin has a fixed place, set by the floorplan script. The table gives the order of
+the pins along each edge, south and north from west to east, west and east from south to
+north. Each row is one group, and the groups of an edge follow each other in the order of the
+table. South and north pins are on M5, west and east pins on M4, each on a routing track. The
+hand-off file ``doc/handoff/pin_order.csv`` lists every pin with its place in the routed
+layout, and ``make pin-order`` compares it with this table.
+
+The south edge carries the lanes in the PHY's lane order, lane 0 at the west end, each lane
+centred on its slice of the floorplan with its pins 0.24 um apart. A lane's transmit bits sit
+next to its replay bank and its receive bits next to its lane buffer, with the lane clock and
+reset in the middle of the receive bits. Lanes 0 and 1 have the replay bank at the west end of
+their slice and lanes 2 and 3 at the east end, so the transmit and receive groups swap places
+between the two halves. ``tx_valid`` and ``core_clk`` stand between lanes 1 and 2. On the north
+edge the request pins are centred over the request queue and the response pins over the
+response queue, 0.288 um apart, and they leave 1.5 um clear on each side of a macro's pin edge.
+The ring pins (0.288 um apart) and the core reset and test
+pins (0.96 um apart) start 3 um above the replay banks on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - edge
+     - group
+     - pins in order
+   * - south
+     - lane 0
+     - ``tx_data[0]`` to ``tx_data[31]``, ``rx_data0[0]`` to ``rx_data0[15]``, ``rx_clk0``,
+       ``rx_rst_n0``, ``rx_data0[16]`` to ``rx_data0[31]``
+   * - south
+     - lane 1
+     - ``tx_data[32]`` to ``tx_data[63]``, ``rx_data1[0]`` to ``rx_data1[15]``, ``rx_clk1``,
+       ``rx_rst_n1``, ``rx_data1[16]`` to ``rx_data1[31]``
+   * - south
+     - core clock
+     - ``tx_valid``, ``core_clk``
+   * - south
+     - lane 2
+     - ``rx_data2[0]`` to ``rx_data2[15]``, ``rx_clk2``, ``rx_rst_n2``, ``rx_data2[16]`` to
+       ``rx_data2[31]``, ``tx_data[64]`` to ``tx_data[95]``
+   * - south
+     - lane 3
+     - ``rx_data3[0]`` to ``rx_data3[15]``, ``rx_clk3``, ``rx_rst_n3``, ``rx_data3[16]`` to
+       ``rx_data3[31]``, ``tx_data[96]`` to ``tx_data[127]``
+   * - north
+     - request
+     - ``req_valid``, ``req_ready``, ``req_op[0]`` to ``req_op[1]``, ``req_tag[0]`` to
+       ``req_tag[15]``, ``req_addr[0]`` to ``req_addr[21]``, ``req_data[0]`` to ``req_data[63]``
+   * - north
+     - response
+     - ``resp_valid``, ``resp_ready``, ``resp_tag[0]`` to ``resp_tag[15]``, ``resp_status[0]``
+       to ``resp_status[3]``, ``resp_data[0]`` to ``resp_data[63]``
+   * - west
+     - ring
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``ring_in_data[7]``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_out_valid``, ``ring_out_data[0]`` to ``ring_out_data[7]``
+   * - east
+     - reset and test
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``,
+       ``scan_out[0]`` to ``scan_out[15]``
+
 Where requests meet
 -------------------
 

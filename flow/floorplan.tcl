@@ -290,31 +290,118 @@ foreach inst [$block getInsts] {
 }
 
 # Pins
-proc port_names {patterns} {
+# Every signal pin has a fixed place, in the order that the interface gives
+# (SMR interface, Pin order). South and north pins are M5, on M5 tracks, and
+# east and west pins M4, on M4 tracks. Each group is centred on the logic that
+# it serves and laid out from its west or south end at a fixed pitch.
+proc bus {name low high} {
   set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend names "$name\[$bit\]"
   }
   return $names
 }
 
-for {set lane 0} {$lane < 4} {incr lane} {
-  lassign [lindex $slice_edges $lane] low high
-  set names [port_names [list rx_clk$lane rx_rst_n$lane rx_data$lane*]]
-  for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} {
-    lappend names "tx_data\[$bit\]"
-  }
-  set_io_pin_constraint -pin_names $names -region bottom:[expr {$low + 0.5}]-[expr {$high - 0.5}]
+proc track_after {value offset pitch} {
+  return [expr {$offset + ceil(($value - $offset) / $pitch - 1e-6) * $pitch}]
 }
-set_io_pin_constraint -pin_names {core_clk tx_valid} \
-  -region bottom:[expr {$lane_boundary - 3}]-[expr {$lane_boundary + 3}]
 
-set middle [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [port_names {req_*}] -region top:[expr {$core_left + 2}]-[expr {$middle - 1}]
-set_io_pin_constraint -pin_names [port_names {resp_*}] -region top:[expr {$middle + 1}]-[expr {$core_right - 2}]
-set_io_pin_constraint -pin_names [port_names {ring_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {core_rst_n test_mode scan_en scan_in* scan_out*}] -region right:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# Places the pins from the track at or after start, each pitch_tracks tracks apart
+proc put_pins {names edge start pitch_tracks} {
+  global die_width die_height
+  if {$edge in {south north}} {
+    set layer M5
+    set offset 0.012
+  } else {
+    set layer M4
+    set offset 0.012
+  }
+  set pitch [expr {0.048 * $pitch_tracks}]
+  set position [track_after $start $offset 0.048]
+  foreach name $names {
+    foreach keepout [dict get $::pin_keepouts $edge] {
+      lassign $keepout low high
+      if {$position > $low && $position < $high} {
+        set position [track_after $high $offset 0.048]
+      }
+    }
+    if {[get_ports -quiet $name] eq ""} {
+      error "pin order names $name, which the netlist lacks"
+    }
+    switch $edge {
+      south { set location [list $position 0] }
+      north { set location [list $position $die_height] }
+      west { set location [list 0 $position] }
+      east { set location [list $die_width $position] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+  return $position
+}
+
+proc group_start {center count pitch_tracks} {
+  return [expr {$center - 0.5 * ($count - 1) * 0.048 * $pitch_tracks}]
+}
+
+set pin_keepouts {south {} north {} west {} east {}}
+
+# South: the lanes west to east in the PHY's lane order. A lane's transmit bits
+# stand at its replay bank and its receive bits, with the lane clock and reset
+# in their middle, at its lane buffer. Lanes 0 and 1 have the bank at the west
+# end and lanes 2 and 3 at the east end, so the two halves mirror each other.
+set south_pitch 5
+for {set lane 0} {$lane < 4} {incr lane} {
+  set transmit [bus tx_data [expr {32 * $lane}] [expr {32 * $lane + 31}]]
+  set receive [concat [bus rx_data$lane 0 15] rx_clk$lane rx_rst_n$lane [bus rx_data$lane 16 31]]
+  if {$lane < 2} {
+    set names [concat $transmit $receive]
+  } else {
+    set names [concat $receive $transmit]
+  }
+  lassign [lindex $slice_edges $lane] low high
+  put_pins $names south [group_start [expr {0.5 * ($low + $high)}] [llength $names] $south_pitch] $south_pitch
+}
+put_pins {tx_valid core_clk} south [group_start $lane_boundary 2 10] 10
+
+# North: request pins over the request queue and response pins over the
+# response queue, each bus in bit order. The pins keep 1.5 um clear of each
+# north macro's pin edge, where the macro's own pin escapes use M5. With a
+# response pin over the east pin edge of the response queue, two V5 cuts there
+# broke the cut spacing and could not be rerouted.
+set north_keepouts {}
+foreach inst [concat $request_queue $inflight_table $response_queue] {
+  set box [$inst getBBox]
+  set edge_x [expr {double([$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]) / $dbu}]
+  lappend north_keepouts [list [expr {$edge_x - 1.5}] [expr {$edge_x + 1.5}]]
+}
+dict set pin_keepouts north [lsort -real -index 0 $north_keepouts]
+set north_pitch 6
+set request [concat req_valid req_ready [bus req_op 0 1] [bus req_tag 0 15] [bus req_addr 0 21] [bus req_data 0 63]]
+set response [concat resp_valid resp_ready [bus resp_tag 0 15] [bus resp_status 0 3] [bus resp_data 0 63]]
+put_pins $request north [group_start $request_center [llength $request] $north_pitch] $north_pitch
+put_pins $response north [group_start $response_center [llength $response] $north_pitch] $north_pitch
+
+# West: the ring, above replay bank 0. East: core reset and test pins, above
+# replay bank 3. Both run south to north.
+set side_bottom [expr {$core_bottom + [macro_height [lindex $replay_banks 0]] + 3.0}]
+set ring [concat ring_in_valid [bus ring_in_data 0 7] ring_clk ring_rst_n ring_out_valid [bus ring_out_data 0 7]]
+put_pins $ring west $side_bottom 6
+set test [concat core_rst_n test_mode scan_en [bus scan_in 0 15] [bus scan_out 0 15]]
+put_pins $test east $side_bottom 20
+
+# Every port has its pin
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    puts "floorplan: no pin for [$bterm getName]"
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  error "$unplaced ports without a pin"
+}
 
 # Power grid
 source [file join [file dirname [info script]] pdn.tcl]

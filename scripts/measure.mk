@@ -9,7 +9,7 @@ MEASURE_CORNERS := ss ff
 MEASURE_STA = env PLATFORM_DIR=$(MEASURE_PLATFORM) PNR_DIR=$(MEASURE_PNR_DIR) MEASURE_SDC=constraints/smr_func.sdc \
   openroad -no_splash -threads 2 -exit
 
-.PHONY: measure measure-gray measure-clocks measure-slvt measure-floorplan pin-order scan-shift measure-negative
+.PHONY: measure measure-gray measure-clocks measure-slvt measure-floorplan pin-order pin-order-negative scan-shift measure-negative
 
 measure: measure-gray measure-clocks measure-slvt measure-floorplan pin-order scan-shift
 
@@ -47,15 +47,27 @@ measure-floorplan:
 	python3 scripts/floorplan_figures.py $(MEASURE_PLATFORM) $(MEASURE_PNR_DIR)/floorplan.def \
 	  $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def
 
+# Pins of the layout against the order that the interface specifies
 pin-order:
 	mkdir -p $(MEASURE_DIR)
 	python3 scripts/pin_order.py $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def $(MEASURE_DIR)/pin_order.csv
+	python3 scripts/check_pin_order.py doc/interface.rst $(MEASURE_DIR)/pin_order.csv
 
 scan-shift:
 	PLATFORM_DIR=$(MEASURE_PLATFORM) sh scripts/scan_shift.sh $(MEASURE_NETLIST) $(MEASURE_DIR)/scan
 
+# The pin order check must fail with two pins swapped
+pin-order-negative:
+	mkdir -p $(MEASURE_DIR)/negative
+	python3 scripts/pin_order.py $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def $(MEASURE_DIR)/negative/pin_order.csv > /dev/null
+	sed -f tests/cases/pin_order_swap.sed $(MEASURE_DIR)/negative/pin_order.csv > $(MEASURE_DIR)/negative/pin_order_swap.csv
+	! python3 scripts/check_pin_order.py doc/interface.rst $(MEASURE_DIR)/negative/pin_order_swap.csv \
+	  > $(MEASURE_DIR)/negative/pin_order_swap.log
+	grep -q 'south place 5 holds tx_data\[5\], specified tx_data\[4\]' $(MEASURE_DIR)/negative/pin_order_swap.log
+	@echo "pin order: fails on two swapped pins, as it must"
+
 # Each measurement must fail on a bad input
-measure-negative:
+measure-negative: pin-order-negative
 	mkdir -p $(MEASURE_DIR)/negative
 	! python3 scripts/gray_table.py case $(MEASURE_DIR)/negative/gray \
 	  tests/cases/gray_slow_bit_ss.csv tests/cases/gray_slow_bit_ff.csv > $(MEASURE_DIR)/negative/gray.log

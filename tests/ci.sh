@@ -48,6 +48,8 @@ step equiv-synthesis make equiv
 step equiv-placed make equiv EQ_NETLIST=build/smr/pnr/placed.v EQ_NAME=placed EQ_SCAN=1
 step early signoff_verdict build/signoff/early --early build/smr/pnr/repair.def
 step floorplan make check-floorplan
+step pin-order make pin-order MEASURE_STAGE=repair
+step pin-order-negative make pin-order-negative MEASURE_STAGE=repair
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
