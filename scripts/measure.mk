@@ -6,6 +6,7 @@ MEASURE_STAGE ?= repair
 MEASURE_NETLIST ?= $(MEASURE_PNR_DIR)/placed.v
 MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 MEASURE_CORNERS := ss ff
+MEASURE_CLOCK_CORNERS := ss tt ff
 MEASURE_STA = env PLATFORM_DIR=$(MEASURE_PLATFORM) PNR_DIR=$(MEASURE_PNR_DIR) MEASURE_SDC=constraints/smr_func.sdc \
   openroad -no_splash -threads 2 -exit
 
@@ -26,11 +27,11 @@ measure-gray:
 	python3 scripts/gray_table.py $(MEASURE_STAGE) $(MEASURE_DIR)/gray_$(MEASURE_STAGE) \
 	  $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/gray_$(MEASURE_STAGE)_$(corner).csv)
 
-# Clock insertion and skew per domain, which needs a stage with a clock tree
+# Clock insertion and skew per domain at every corner, which needs a stage with a clock tree
 measure-clocks:
 	mkdir -p $(MEASURE_DIR)
 	status=0; \
-	for corner in $(MEASURE_CORNERS); do \
+	for corner in $(MEASURE_CLOCK_CORNERS); do \
 	  base=$(MEASURE_DIR)/clocks_$(MEASURE_STAGE)_$$corner; \
 	  rm -f $$base.csv; \
 	  MEASURE_STAGE=$(MEASURE_STAGE) MEASURE_CORNER=$$corner MEASURE_OUT=$$base.csv \

@@ -19,8 +19,8 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $def_file
 
-# The macros have a typical view only, which both corners read.
-set corner_names {ss SS ff FF}
+# The macros have a typical view only, which every corner reads.
+set corner_names {ss SS tt TT ff FF}
 if {![dict exists $corner_names $corner]} {
   puts "measure: unknown corner $corner"
   exit 1
