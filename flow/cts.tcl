@@ -118,19 +118,27 @@ dict for {key iterms} $groups {
 global_connect
 detailed_placement
 
-# SRAM clock buffers against the register mean
+# SRAM clock buffers and their branches against the register mean
 # A buffer on the feed of the nearest leaf still clocks some SRAMs up to 40 ps
 # after the registers, where it drives two clock pins and a wire along the macro
 # edge. Each buffer takes the size and the feed (that net or the one a tree level
 # above it) whose estimated arrival at its SRAM pins lies nearest the mean arrival
 # at its clock's registers. All buffers take each choice together, so that a
 # choice costs one estimate.
+#
+# The tree builder sized its buffers without these loads. One BUFx4 that took six
+# SRAM buffers and their wires made its 150 registers 40 to 60 ps late, which
+# set the skew of core_clk and the window of the port registers. So every tree
+# buffer that feeds an SRAM buffer is then sized again, to bring the registers
+# below it back to their clock's mean, and the SRAM buffers are chosen once more
+# against the new tree. Arrivals are the late ones at the slow corner, as skew
+# is measured.
 set_propagated_clock [all_clocks]
 
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -145,15 +153,19 @@ for {set index 0} {$index < $count} {incr index} {
     dict set sram_pin_names [get_full_name $pin] 1
   }
 }
-set register_mean {}
-foreach clock [all_clocks] {
-  set pins {}
-  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-    if {![dict exists $sram_pin_names [get_full_name $pin]]} {
-      lappend pins $pin
+
+proc register_means {} {
+  set means {}
+  foreach clock [all_clocks] {
+    set pins {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+      if {![dict exists $::sram_pin_names [get_full_name $pin]]} {
+        lappend pins $pin
+      }
     }
+    dict set means [get_name $clock] [mean_arrival $pins]
   }
-  dict set register_mean [get_name $clock] [mean_arrival $pins]
+  return $means
 }
 
 # Feeds: the leaf's input net and, through a tree buffer, the net above it
@@ -177,35 +189,107 @@ proc set_sram_buffer {index master feed} {
   $input connect $feed
 }
 
-set sram_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set best {}
-foreach level {0 1} {
-  foreach master $sram_masters {
-    for {set index 0} {$index < $count} {incr index} {
-      set_sram_buffer $index $master [lindex $feeds $index $level]
-    }
-    estimate_parasitics -placement
-    for {set index 0} {$index < $count} {incr index} {
-      set pins [sram_pins $index]
-      set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
-      set error [expr {abs([mean_arrival $pins] - [dict get $register_mean $clock])}]
-      if {![dict exists $best $index] || $error < [lindex [dict get $best $index] 0]} {
-        dict set best $index [list $error $master $level $clock]
+set buffer_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc choose_sram_buffers {} {
+  global count feeds buffer_masters
+  set means [register_means]
+  set best {}
+  foreach level {0 1} {
+    foreach master $buffer_masters {
+      for {set index 0} {$index < $count} {incr index} {
+        set_sram_buffer $index $master [lindex $feeds $index $level]
+      }
+      estimate_parasitics -placement
+      for {set index 0} {$index < $count} {incr index} {
+        set pins [sram_pins $index]
+        set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+        set error [expr {abs([mean_arrival $pins] - [dict get $means $clock])}]
+        if {![dict exists $best $index] || $error < [lindex [dict get $best $index] 0]} {
+          dict set best $index [list $error $master $level $clock]
+        }
       }
     }
   }
+  dict for {index choice} $best {
+    lassign $choice error master level clock
+    set_sram_buffer $index $master [lindex $feeds $index $level]
+  }
+  estimate_parasitics -placement
+  set means [register_means]
+  dict for {index choice} $best {
+    lassign $choice error master level clock
+    puts [format "cts: clkbuf_sram_%d %s on feed level %d, %+.1f ps against the %s register mean of %.1f ps" \
+      $index $master $level [expr {[mean_arrival [sram_pins $index]] - [dict get $means $clock]}] \
+      $clock [dict get $means $clock]]
+  }
 }
-dict for {index choice} $best {
-  lassign $choice error master level clock
-  set_sram_buffer $index $master [lindex $feeds $index $level]
+
+# Register clock pins below a net, through tree buffers and clock gates
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match clkbuf_sram_* [$inst getName]]} { continue }
+    if {[string match BUF* $name] || [string match ICG* $name]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pins {*}[registers_below [$out getNet]]
+        }
+      }
+    } elseif {[string match {*DFF*} $name] || [string match {SDF*} $name]} {
+      lappend pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
 }
-estimate_parasitics -placement
-dict for {index choice} $best {
-  lassign $choice error master level clock
-  puts [format "cts: clkbuf_sram_%d %s on feed level %d, %.1f ps against the %s register mean of %.1f ps" \
-    $index $master $level [expr {[mean_arrival [sram_pins $index]] - [dict get $register_mean $clock]}] \
-    $clock [dict get $register_mean $clock]]
+
+proc size_branch_drivers {} {
+  global count buffer_masters
+  set drivers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set feed [[[[ord::get_db_block] findInst clkbuf_sram_$index] findITerm A] getNet]
+    set driver [net_driver $feed]
+    if {$driver eq ""} { continue }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set registers [registers_below $feed]
+    if {[llength $registers] == 0} { continue }
+    dict set drivers [$inst getName] [list $inst $registers [[$inst getMaster] getName]]
+  }
+  set means [register_means]
+  set best {}
+  foreach master $buffer_masters {
+    dict for {name entry} $drivers {
+      [lindex $entry 0] swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    dict for {name entry} $drivers {
+      lassign $entry inst registers
+      set clock [get_name [lindex [get_property [lindex $registers 0] clocks] 0]]
+      set error [expr {abs([mean_arrival $registers] - [dict get $means $clock])}]
+      if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 0]} {
+        dict set best $name [list $error $master $clock]
+      }
+    }
+  }
+  dict for {name entry} $drivers {
+    [lindex $entry 0] swapMaster [[ord::get_db] findMaster [lindex [dict get $best $name] 1]]
+  }
+  estimate_parasitics -placement
+  dict for {name entry} $drivers {
+    lassign $entry inst registers old
+    lassign [dict get $best $name] error master clock
+    puts [format "cts: %s %s to %s, %d registers below %+.1f ps from the %s mean" $name $old $master \
+      [llength $registers] [expr {[mean_arrival $registers] - [dict get $means $clock]}] $clock]
+  }
 }
+
+choose_sram_buffers
+size_branch_drivers
+choose_sram_buffers
 
 # Legal places for the tree's buffers, then the tree as built
 detailed_placement
