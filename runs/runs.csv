@@ -20,3 +20,8 @@ route-5 trial routed FF,18602,final (extracted FF; reroute stage skipped),298.4,
 final-1,18602,sign-off FAIL (func and shift at SS TT FF),107.9,not measured,11.7,not kept,0 (routing check passed),10007,signoff_final.rst
 final-2,18654,sign-off FAIL (func and shift at SS TT FF; pending rows only),59.7,not measured,10.6,not kept,0 (routing check passed),9993,signoff_final.rst
 final,18654,sign-off PASS (func and shift at SS TT FF),59.7,not measured,10.6,not kept,0 (routing check),9993,signoff_final.rst
+pins-1 placed,18654,repair (ideal clocks SS),37.6,0.0,-7.7,not routed,not routed,not measured,pins_and_tree.rst
+pins-1 first route,18654,route_eco (stopped on 2 markers; pins over the response queue's pin edge),not timed,not timed,not timed,not kept,2,not measured,pins_and_tree.rst
+pins-1 routed SS,18654,final (extracted SS),36.3,0.0,14.6,0,0,9997,pins_and_tree.rst
+pins-1 routed FF,18654,final (extracted FF),290.7,0.0,5.8,0,0,9997,pins_and_tree.rst
+pins-1,18654,sign-off FAIL on record only (func and shift at SS TT FF),34.9,not measured,6.3,0,0 (routing check),9997,pins_and_tree.rst
