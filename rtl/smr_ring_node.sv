@@ -2,7 +2,8 @@
 // packet is stored whole and then forwarded with its hop count lowered, or, when
 // the hop count is 0, answered in place. Register accesses cross to the core by
 // a toggle handshake, with the packet register holding address and data stable
-// until the acknowledge is seen.
+// until the acknowledge is seen. A run of 16 invalid cycles ends any packet, and
+// a partial packet held at that point is dropped.
 module smr_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst,
@@ -47,6 +48,8 @@ module smr_ring_node (
   logic       ack_seen;
   logic       core_reset_seen;
   logic [2:0] byte_count;
+  logic [3:0] idle_count;
+  logic       idle_end;
   logic       keep;
   logic       byte_store;
   logic       packet_done;
@@ -99,6 +102,22 @@ module smr_ring_node (
       if (byte_count == 3'd0) begin
         keep <= state == IDLE;
       end
+    end else if (idle_end) begin
+      byte_count <= '0;
+    end
+  end
+
+  // idle counter
+  // We clear the byte count on the 16th invalid cycle in a row, because a reset
+  // upstream can cut a packet short. The counter wraps after that, which is harmless
+  // since the byte count stays 0 until the next valid byte.
+  assign idle_end = idle_count == 4'd15;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst || received_valid) begin
+      idle_count <= '0;
+    end else begin
+      idle_count <= idle_count + 4'd1;
     end
   end
 
