@@ -123,3 +123,67 @@ pnr-route-eco: $(PNR_DIR)/route_eco.odb
 pnr-final: $(PNR_DIR)/final.odb
 pnr-route-timing: $(PNR_DIR)/route_timing_ss.rpt $(PNR_DIR)/route_timing_ff.rpt
 pnr-gds: $(PNR_DIR)/final.gds
+
+# Hand-off views of the routed block, one laypnr session for the abstract and one a corner
+HANDOFF_DIR ?= build/smr/handoff
+HANDOFF_CORNERS := ss tt ff
+# No view comes from an optimization, so the thread count moves nothing here
+HANDOFF_THREADS := 4
+HANDOFF_SDC := $(PNR_DIR)/handoff_func.sdc
+HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(PNR_DIR)/final.v
+HANDOFF_VIEWS := $(HANDOFF_DIR)/smr.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_$(corner).lib $(HANDOFF_DIR)/smr_$(corner).spef) \
+  $(HANDOFF_DIR)/smr.gds $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_func.sdc $(HANDOFF_DIR)/smr_shift.sdc
+
+HANDOFF_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SMR_SDC=$(HANDOFF_SDC) \
+  PNR_FROM=final laypnr -threads $(HANDOFF_THREADS) -exit
+
+# Each mode's SDC with the files that it sources written in, so that it stands alone
+sdc_sources = $(1) $(addprefix constraints/,$(shell sed -n 's|^source \$$constraints/||p' $(1)))
+SDC_INLINE = awk '/^source \$$constraints\// { file = $$2; sub(/^\$$constraints/, "constraints", file); \
+  while ((status = (getline line < file)) > 0) print line; \
+  if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 }; close(file); next } { print }'
+
+$(HANDOFF_DIR)/smr_func.sdc: $(call sdc_sources,constraints/smr_func.sdc)
+$(HANDOFF_DIR)/smr_shift.sdc: $(call sdc_sources,constraints/smr_shift.sdc)
+$(HANDOFF_DIR)/smr_func.sdc $(HANDOFF_DIR)/smr_shift.sdc: $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	$(SDC_INLINE) $< > $@.tmp
+	mv $@.tmp $@
+
+# The top drives each input with its own cell, so the model is written without ours
+$(HANDOFF_SDC): $(HANDOFF_DIR)/smr_func.sdc
+	sed '/set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/smr.lef: flow/handoff.tcl scripts/check_handoff.py $(PNR_DIR)/final.odb
+	HANDOFF_VIEW=abstract $(HANDOFF_RUN) -log $(PNR_DIR)/handoff_abstract.log flow/handoff.tcl > /dev/null
+	$(HANDOFF_CHECK) --lef $@ || { rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/smr_%.lib $(HANDOFF_DIR)/smr_%.spef: flow/handoff.tcl flow/corners.tcl scripts/check_handoff.py \
+  $(HANDOFF_SDC) $(PNR_DIR)/final.odb
+	HANDOFF_VIEW=timing PNR_CORNERS=$* $(HANDOFF_RUN) -log $(PNR_DIR)/handoff_$*.log flow/handoff.tcl > /dev/null
+	$(HANDOFF_CHECK) --lib $(HANDOFF_DIR)/smr_$*.lib --spef $(HANDOFF_DIR)/smr_$*.spef \
+	  || { rm -f $(HANDOFF_DIR)/smr_$*.lib $(HANDOFF_DIR)/smr_$*.spef; exit 1; }
+
+$(HANDOFF_DIR)/smr.gds: $(PNR_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+	test -s $@
+
+$(HANDOFF_DIR)/smr.v: $(PNR_DIR)/final.odb
+	mkdir -p $(@D)
+	cp $(PNR_DIR)/final.v $@
+	test -s $@
+
+.PHONY: handoff handoff-negative
+handoff: $(HANDOFF_VIEWS)
+
+# The check must refuse an abstract that lacks one pin of the netlist
+handoff-negative: $(HANDOFF_DIR)/smr.lef
+	mkdir -p $(PNR_DIR)/handoff_negative
+	sed -f tests/cases/lef_pin_dropped.sed $< > $(PNR_DIR)/handoff_negative/smr.lef
+	! cmp -s $< $(PNR_DIR)/handoff_negative/smr.lef
+	! $(HANDOFF_CHECK) --lef $(PNR_DIR)/handoff_negative/smr.lef > $(PNR_DIR)/handoff_negative.log
+	cat $(PNR_DIR)/handoff_negative.log
+	grep -q 'missing pin req_valid' $(PNR_DIR)/handoff_negative.log
+	@echo "handoff: the check fails on an abstract without req_valid, as it must"
