@@ -238,7 +238,10 @@ module smr_rx_check
       count_nak_received <= judged & crc_good & is_control & (frame_code == CONTROL_NAK);
       device_nak_valid <= judged & crc_good & is_control & (frame_code == CONTROL_NAK) & ~link_dead;
       restart_ack <= rx_frame_valid & restarting & restart_outstanding & ~restart_answered & ~flushing & crc_good & is_control & (frame_code == CONTROL_RESTART_ACK);
-      restart_answered <= restarting & (restart_answered | restart_ack);
+      // A taken answer is remembered only while its restart frame is outstanding. A
+      // CTRL.link_enable rise in the cycle the answer is taken starts a new exchange,
+      // and its answer must not be refused.
+      restart_answered <= restarting & restart_outstanding & (restart_answered | restart_ack);
       slot1_turn <= accept_valid;
     end
   end

@@ -14,8 +14,10 @@ module smr_tx (
   logic data_load;
   logic data_clk;
 
-  // The gate stays open during reset so the data flops clear with tx_valid.
-  assign data_load = tx_load | core_rst;
+  // The gate stays open during reset so the data flops clear with tx_valid. The
+  // port reset leads the core reset by a cycle, and a beat loaded in that cycle
+  // would show on tx_data with tx_valid already 0, so it clears the data too.
+  assign data_load = tx_load | core_rst | port_rst;
 
   smr_clock_gate u_data_gate (
     .clk(core_clk),
@@ -25,7 +27,7 @@ module smr_tx (
   );
 
   always_ff @(posedge data_clk) begin
-    if (core_rst) begin
+    if (core_rst || port_rst) begin
       tx_data <= '0;
     end else if (tx_first) begin
       tx_data <= tx_frame[127:0];
