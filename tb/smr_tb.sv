@@ -116,6 +116,7 @@ module smr_tb;
     .resp_tag       (resp_tag),
     .resp_status    (resp_status),
     .resp_data      (resp_data),
+    .tx_data        (tx_data),
     .tx_valid       (tx_valid),
     .ring_out_valid (ring_out_valid),
     .resp_ready     (resp_ready)
@@ -938,6 +939,7 @@ module smr_tb;
     cycles(20);
     check(u_monitor.pace_windows > 0, "no transmit pacing window was checked");
     check(u_device.markers_judged > 0, "no marker spacing was checked");
+    check(u_monitor.hold_cycles > 0, "tx_data was checked in no cycle without a beat");
     if (u_scoreboard.pending != 0) begin
       failures++;
       $error("%s: %0d commands never answered", test_name, u_scoreboard.pending);

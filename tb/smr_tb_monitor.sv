@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Response port: resp_ready patterns, port rules in and after reset, transmit pacing
+// Response port: resp_ready patterns, port rules in and after reset, transmit pacing and data
 module smr_tb_monitor (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -10,6 +10,7 @@ module smr_tb_monitor (
   input  logic [15:0] resp_tag,
   input  logic [3:0]  resp_status,
   input  logic [63:0] resp_data,
+  input  logic [127:0] tx_data,
   input  logic        tx_valid,
   input  logic        ring_out_valid,
   output logic        resp_ready
@@ -45,6 +46,11 @@ module smr_tb_monitor (
   int   tx_beats = 0;
   longint pace_windows = 0;
   int   pace_errors = 0;
+
+  // transmit data between beats
+  logic [127:0] last_beat = '0;
+  bit     data_cleared = 1'b0;
+  longint hold_cycles = 0;
 
   function automatic void fail(input string message);
     port_errors++;
@@ -147,6 +153,29 @@ module smr_tb_monitor (
     end else begin
       tx_window.delete();
       tx_beats = 0;
+    end
+  end
+
+  // tx_data changes only with a beat. The data flops clear at the third edge after the fall
+  // of core_rst_n, a cycle after tx_valid, so in the cycle between tx_data may hold the last
+  // beat or 0, but never a beat that was not sent.
+  always @(negedge core_clk) begin
+    if (core_acted) begin
+      if (core_zero && core_rst_n !== 1'b1 && core_fall_edges == 2) begin
+        if (data_cleared && tx_data !== last_beat && tx_data !== '0)
+          fail($sformatf("tx_data %h in the first cycle of a core reset, last beat %h", tx_data, last_beat));
+        last_beat = '0;
+      end else if (core_zero && core_rst_n !== 1'b1) begin
+        if (tx_data !== '0) fail($sformatf("tx_data %h in core reset", tx_data));
+        last_beat = '0;
+        data_cleared = 1'b1;
+      end else if (tx_valid === 1'b1) begin
+        last_beat = tx_data;
+      end else begin
+        hold_cycles++;
+        if (tx_data !== last_beat)
+          fail($sformatf("tx_data changed to %h in a cycle without a beat, last beat %h", tx_data, last_beat));
+      end
     end
   end
 
