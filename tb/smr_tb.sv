@@ -574,6 +574,82 @@ module smr_tb;
     expect_register(REG_MARKER_INTERVAL, marker_interval, {when, " MARKER_INTERVAL"});
   endtask
 
+  // Partial ring packets. A node drops a partial packet after 16 invalid cycles in a row,
+  // so the access that follows them must be answered. LATENCY holds 80 here.
+  task automatic ring_framing();
+    logic [7:0] packet [7];
+    logic [7:0] part [$];
+    logic [31:0] data;
+    int         status;
+    int         waited;
+    int         cut;
+    packet = '{8'd1, 8'h01, REG_STATUS, 8'h12, 8'h34, 8'h56, 8'h78};
+
+    // heads, as a reset upstream in mid-forward leaves them, and tails
+    for (int tail = 0; tail < 2; tail++) begin
+      for (int length = 1; length < 7; length++) begin
+        part.delete();
+        for (int i = 0; i < length; i++) part.push_back(packet[tail ? 7 - length + i : i]);
+        u_ring.received.delete();
+        u_ring.send_bytes(part);
+        u_ring.idle(16);
+        check(u_ring.received.size() == 0,
+              $sformatf("%0d bytes came out after a packet %s of %0d bytes", u_ring.received.size(), tail ? "tail" : "head", length));
+        expect_register(REG_LATENCY, 32'd80,
+                        $sformatf("LATENCY read after a packet %s of %0d bytes and 16 idle cycles", tail ? "tail" : "head", length));
+      end
+    end
+
+    // our own ring reset ends while a packet arrives
+    for (int first_kept = 1; first_kept <= 4; first_kept++) begin
+      set_ring_reset(1'b0);
+      repeat (6) @(posedge ring_clk);
+      u_ring.received.delete();
+      fork
+        set_ring_reset(1'b1);
+        u_ring.send_across_release(packet, first_kept);
+      join
+      u_ring.idle(16);
+      check(u_ring.received.size() == 0,
+            $sformatf("%0d bytes came out after the ring reset ended at byte %0d of a packet", u_ring.received.size(), first_kept));
+      expect_register(REG_LATENCY, 32'd80, $sformatf("LATENCY read after the ring reset ended at byte %0d of a packet", first_kept));
+    end
+
+    // our own ring reset while a forwarded packet leaves the node
+    packet[0] = 8'd2;
+    u_ring.received.delete();
+    u_ring.send_packet(packet);
+    waited = 0;
+    while (ring_out_valid !== 1'b1 && waited < 200) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    check(ring_out_valid === 1'b1, "no forwarded packet to cut with a ring reset");
+    repeat (2) @(posedge ring_clk);
+    set_ring_reset(1'b0);
+    repeat (8) @(posedge ring_clk);
+    cut = u_ring.received.size();
+    check(cut > 0 && cut < 7, $sformatf("%0d bytes of the forwarded packet came out through a ring reset", cut));
+    if (cut > 0) check(u_ring.received[0] == 8'd1, $sformatf("cut packet has hop count %0d, expected 1", u_ring.received[0]));
+    $display("ring reset while forwarding: %0d of 7 bytes came out", cut);
+    set_ring_reset(1'b1);
+
+    // the master keeps the lost access outstanding until its timeout
+    repeat (40) @(posedge ring_clk);
+    u_ring.forward(8'd1, REG_CTRL);
+    expect_register(REG_LATENCY, 32'd80, "LATENCY read after a ring reset cut a forwarded packet");
+
+    // seven invalid cycles between every two bytes
+    u_ring.fixed_gap = 7;
+    reg_write(REG_LOCKED_WRITES, 32'd0);
+    expect_register(REG_LATENCY, 32'd80, "LATENCY read with 7 idle cycles between bytes");
+    u_ring.access(8'h02, REG_LATENCY, 32'd100, RING_REFUSED, RING_REFUSED, data, status);
+    u_ring.forward(8'd2, REG_STATUS);
+    u_ring.fixed_gap = -1;
+    expect_counter(REG_LOCKED_WRITES, 1, 1, "LOCKED_WRITES after a write with 7 idle cycles between bytes");
+    check(u_ring.cut_packets > 0, "no cut packet was seen at ring_out");
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [15:0] first_tag;
@@ -680,6 +756,7 @@ module smr_tb;
     join
     expect_register(REG_LATENCY, 32'd80, "LATENCY after bytes offered through a ring reset");
     expect_register(REG_CTRL, 32'h1, "CTRL after bytes offered through a ring reset");
+    ring_framing();
 
     // Core reset in mid-traffic: accesses during it get CORE_IN_RESET, registers return to
     // their reset values, and the driver offers its first command after the release in the

@@ -9,8 +9,11 @@ module smr_tb_ring (
   input  logic [7:0] ring_out_data
 );
 
+  // Invalid cycles between the bytes of a packet, at most 7 in a row: random with
+  // gap_percent, one more after byte gap_after, or exactly fixed_gap when that is set.
   int  gap_percent = 0;
   int  gap_after = -1;
+  int  fixed_gap = -1;
   int  timeout_cycles = 600;
   int  accesses = 0;
   int  errors = 0;
@@ -26,8 +29,43 @@ module smr_tb_ring (
     ring_in_data = '0;
   end
 
+  // bytes that the node sent on consecutive cycles, and packets cut by a ring reset
+  int  out_run = 0;
+  bit  out_run_cut = 1'b0;
+  int  cut_packets = 0;
+
+  // Received bytes are framed like a node's: 16 invalid cycles in a row drop a partial packet.
+  int  idle_run = 0;
+  int  dropped_parts = 0;
+
+  // edges that sampled the last byte sent and the first byte received
+  longint edges = 0;
+  longint last_sent_edge = -1;
+  longint first_received_edge = -1;
+
   always @(posedge ring_clk) begin
-    if (ring_out_valid === 1'b1) received.push_back(ring_out_data);
+    edges++;
+    if (ring_in_valid === 1'b1) last_sent_edge = edges;
+    if (ring_out_valid === 1'b1) begin
+      if (received.size() == 0) first_received_edge = edges;
+      received.push_back(ring_out_data);
+      idle_run = 0;
+    end else if (idle_run < 16) begin
+      idle_run++;
+      if (idle_run == 16 && received.size() % 7 != 0) begin
+        repeat (received.size() % 7) void'(received.pop_back());
+        dropped_parts++;
+      end
+    end
+    if (ring_rst_n !== 1'b1) out_run_cut = 1'b1;
+    if (ring_out_valid === 1'b1) begin
+      out_run++;
+    end else if (out_run > 0) begin
+      if (out_run_cut && out_run % 7 != 0) cut_packets++;
+      else if (out_run % 7 != 0) fail($sformatf("the node sent %0d bytes on consecutive cycles, a packet is 7", out_run));
+      out_run = 0;
+    end
+    if (ring_out_valid !== 1'b1) out_run_cut = 1'b0;
     if (ring_rst_n !== 1'b1) begin
       edges_since_release = 0;
       first_byte_edge = -1;
@@ -43,21 +81,51 @@ module smr_tb_ring (
   endfunction
 
   // Bytes change on the falling edge, away from the rising edge that samples them.
-  task automatic send_packet(input logic [7:0] packet [7]);
-    for (int i = 0; i < 7; i++) begin
-      while (i > 0 && $urandom_range(99) < gap_percent) begin
-        @(negedge ring_clk);
-        ring_in_valid = 1'b0;
+  task automatic send_bytes(input logic [7:0] bytes [$]);
+    int gap;
+    foreach (bytes[i]) begin
+      gap = 0;
+      if (i > 0 && fixed_gap >= 0) begin
+        gap = fixed_gap;
+      end else if (i > 0) begin
+        if (gap_after >= 0 && i == gap_after + 1) gap = 1;
+        while (gap < 7 && $urandom_range(99) < gap_percent) gap++;
       end
-      if (gap_after >= 0 && i == gap_after + 1) begin
+      repeat (gap) begin
         @(negedge ring_clk);
         ring_in_valid = 1'b0;
       end
       @(negedge ring_clk);
       ring_in_valid = 1'b1;
-      ring_in_data = packet[i];
+      ring_in_data = bytes[i];
     end
     @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  task automatic send_packet(input logic [7:0] packet [7]);
+    logic [7:0] bytes [$];
+    foreach (packet[i]) bytes.push_back(packet[i]);
+    send_bytes(bytes);
+  endtask
+
+  // Stretches the invalid cycles that follow the last byte sent to count in all, so the
+  // next byte comes in the cycle after them.
+  task automatic idle(input int count);
+    repeat (count - 1) @(negedge ring_clk);
+  endtask
+
+  // Sends a packet so that byte first_kept is the first one offered after the node leaves
+  // its reset, after the fourth edge that follows the rise of ring_rst_n.
+  task automatic send_across_release(input logic [7:0] packet [7], input int first_kept);
+    @(negedge ring_clk);
+    while (ring_rst_n !== 1'b1 || edges_since_release < 4 - first_kept) @(negedge ring_clk);
+    for (int i = 0; i < 7; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = packet[i];
+      @(negedge ring_clk);
+    end
     ring_in_valid = 1'b0;
     ring_in_data = '0;
   endtask
@@ -108,6 +176,9 @@ module smr_tb_ring (
     end
     status = answer[1][6:0];
     read_data = {answer[3], answer[4], answer[5], answer[6]};
+    if (first_received_edge - last_sent_edge > 12)
+      fail($sformatf("response to command %h at register %h began %0d cycles after the last request byte, at most 12",
+                     command, address, first_received_edge - last_sent_edge));
     if (answer[0] != 8'd0 || answer[1][7] != 1'b1 || answer[2] != address)
       fail($sformatf("malformed response %p to command %h at register %h", answer, command, address));
     if (status != status_a && status != status_b)
@@ -141,6 +212,8 @@ module smr_tb_ring (
     packet[0] = hops - 8'd1;
     if (!complete) fail($sformatf("packet with hop count %0d was not forwarded", hops));
     else if (answer != packet) fail($sformatf("forwarded %p, expected %p", answer, packet));
+    else if (first_received_edge - last_sent_edge != 4)
+      fail($sformatf("forwarded packet began %0d cycles after its last byte was taken, expected 4", first_received_edge - last_sent_edge));
   endtask
 
 endmodule
