@@ -112,6 +112,7 @@
       "+test=resets",
       "+test=offsets",
       "+test=drain",
+      "+test=restart",
       "+test=mixed",
       "+test=xcheck"
     ]

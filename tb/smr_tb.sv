@@ -870,6 +870,137 @@ module smr_tb;
     wait_drained(30000);
   endtask
 
+  // CTRL.link_enable rises around the cycle in which a restart answer is taken. The link is
+  // disabled during a restart exchange whose answer the device holds, and the hold ends a
+  // set number of cycles after the ring write that enables the link again starts. When the
+  // answer is taken first, it ends the exchange and the rise starts a new one, with a new
+  // restart frame. When the rise comes first, the held answer ends the exchange and no new
+  // restart frame is sent. Either way the link must come up and carry commands.
+  localparam int ANSWER_FIRST = 0;
+  localparam int RISE_FIRST = 1;
+  localparam int STUCK = 2;
+
+  task automatic restart_attempt(input int delay, output int outcome, output longint arrival);
+    int     restarts_before;
+    int     new_restarts;
+    int     waited;
+    longint write_start;
+    logic [31:0] status;
+    disable_link();
+    u_device.hold_answer = 1'b1;
+    restarts_before = u_device.restarts_received;
+    reg_write(REG_CTRL, 32'd1);
+    waited = 0;
+    while (u_device.restarts_received == restarts_before && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    check(u_device.restarts_received > restarts_before, "no restart frame after CTRL.link_enable rose");
+    reg_write(REG_CTRL, 32'd0);
+
+    restarts_before = u_device.restarts_received;
+    u_device.ack_cycles.delete();
+    u_device.restart_cycles.delete();
+    @(negedge ring_clk);
+    write_start = core_cycle;
+    fork
+      reg_write(REG_CTRL, 32'd1);
+      begin
+        cycles(delay);
+        u_device.hold_answer = 1'b0;
+      end
+    join
+    status = '0;
+    waited = 0;
+    while ((status & 32'h3) != 32'h3 && waited < 3000) begin
+      reg_read(REG_STATUS, status);
+      waited = int'(core_cycle - write_start);
+    end
+    new_restarts = u_device.restarts_received - restarts_before;
+    arrival = u_device.ack_cycles.size() > 0 ? u_device.ack_cycles[0] - write_start : -1;
+    if ((status & 32'h3) != 32'h3) outcome = STUCK;
+    else if (new_restarts > 0) outcome = ANSWER_FIRST;
+    else outcome = RISE_FIRST;
+    $display("restart answer released at cycle %0d of the CTRL write: on the lanes at %0d, our marker burst at %0d, next restart frame at %0d, %0d restart frames and %0d answers after it, %s",
+             delay, arrival, u_device.burst_cycle - write_start,
+             new_restarts > 0 ? u_device.restart_cycles[0] - write_start : -1, new_restarts, u_device.ack_cycles.size(),
+             outcome == ANSWER_FIRST ? "answer taken first" : outcome == RISE_FIRST ? "rise first" :
+             $sformatf("link still down at cycle %0d (STATUS %h)", waited, status));
+    check(outcome != STUCK,
+          $sformatf("link not up %0d cycles after the CTRL write began, answer on the lanes at cycle %0d of the write, %0d later restart frames answered (STATUS %h)",
+                    waited, arrival, new_restarts, status));
+    if (outcome != STUCK) begin
+      u_driver.enable = 1'b1;
+      cycles(200);
+      wait_drained(5000);
+    end
+  endtask
+
+  // The first pass steps the release by one cycle until the rise comes first four times in
+  // a row. The answer's arrival moves in device frame slots, so the second pass repeats the
+  // six steps around the change at other clock phases.
+  task automatic run_restart();
+    int     outcome;
+    longint arrival;
+    int     waited;
+    int     change;
+    int     in_row;
+    int     delay;
+    int     attempts;
+    longint latest_answer_first;
+    longint earliest_rise_first;
+    int     count [3] = '{0, 0, 0};
+    string  stuck_arrivals;
+    change = -1;
+    stuck_arrivals = "";
+    in_row = 0;
+    attempts = 0;
+    latest_answer_first = -1;
+    earliest_rise_first = 1000;
+    u_device.marker_interval = 256;
+    start_up();
+    delay = 20;
+    while (attempts < 70) begin
+      restart_attempt(delay, outcome, arrival);
+      attempts++;
+      count[outcome]++;
+      if (outcome == RISE_FIRST && arrival < earliest_rise_first) earliest_rise_first = arrival;
+      if (outcome == ANSWER_FIRST && arrival > latest_answer_first) latest_answer_first = arrival;
+      if (outcome == STUCK) begin
+        stuck_arrivals = $sformatf("%s %0d", stuck_arrivals, arrival);
+        set_core_reset(1'b0);
+        cycles(10);
+        set_core_reset(1'b1);
+        u_device.hold_answer = 1'b0;
+        wait_restart_after_reset(int'(2.0 * 256 * FRAME_CYCLES) + 2000, "link up after the core reset that ended a stuck restart", waited);
+      end
+
+      // next step
+      if (change < 0) begin
+        in_row = outcome == RISE_FIRST ? in_row + 1 : 0;
+        if (in_row == 4) begin
+          change = delay - 3;
+          delay = change - 3;
+        end else begin
+          delay++;
+        end
+      end else if (delay < change + 2) begin
+        delay++;
+      end else begin
+        break;
+      end
+    end
+    $display("restart sweep: answer taken first %0d times (latest on the lanes at cycle %0d), rise first %0d times (earliest at cycle %0d), link stuck %0d times (answers at cycles%s)",
+             count[ANSWER_FIRST], latest_answer_first, count[RISE_FIRST], earliest_rise_first, count[STUCK], stuck_arrivals);
+    check(change >= 0, "the rise never came before the restart answer four times in a row");
+    check(count[ANSWER_FIRST] > 0, "the restart answer was never taken before the rise");
+
+    // long enough for one marker gap after the last restart burst
+    u_driver.enable = 1'b1;
+    cycles(3500);
+    wait_drained(5000);
+  endtask
+
   task automatic run_drain();
     logic [31:0] status;
     logic [31:0] data;
@@ -1059,6 +1190,7 @@ module smr_tb;
       "resets":   run_resets();
       "offsets":  run_offsets();
       "drain":    run_drain();
+      "restart":  run_restart();
       "mixed":    run_mixed();
       "xcheck":   run_xcheck();
       default: begin

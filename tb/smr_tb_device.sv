@@ -22,6 +22,9 @@ module smr_tb_device
   logic [7:0] lane_order = 8'hE4;
   bit       silent = 1'b0;
 
+  // a restart answer waits while this is set
+  bit       hold_answer = 1'b0;
+
   // One-shot faults, each armed by the test and cleared when it fires. Response
   // numbers count first transmissions since the last restart, starting at 0.
   int       corrupt_response_number = -1;
@@ -52,6 +55,15 @@ module smr_tb_device
   int       acks_on_lanes = 0;
   longint   ack_slot = -1;
   int       lanes_with_ack = 0;
+
+  // core cycles at which answers left on all lanes and restart frames arrived, and the first
+  // marker of the last burst from the requester
+  longint   core_cycles = 0;
+  longint   ack_cycles [$];
+  longint   restart_cycles [$];
+  longint   burst_cycle = -1;
+  longint   marker_cycle = -1;
+  bit       in_burst = 1'b0;
 
   logic [63:0]  memory [logic [21:0]];
 
@@ -129,6 +141,7 @@ module smr_tb_device
 
   function automatic void restart_link();
     restarts_received++;
+    restart_cycles.push_back(core_cycles);
     expected_request = '0;
     nak_outstanding = 1'b0;
     nak_pending = 1'b0;
@@ -245,6 +258,8 @@ module smr_tb_device
     unjudged_gap = -1;
   endfunction
 
+  always @(posedge core_clk) core_cycles++;
+
   // receive our beats, framed by the markers
   always @(posedge core_clk) begin
     logic [127:0] beat;
@@ -257,8 +272,11 @@ module smr_tb_device
           if (marker_gap == 1) begin
             unjudged_gap = -1;
             marker_check_on = 1'b1;
+            if (!in_burst) burst_cycle = marker_cycle;
           end
+          in_burst = marker_gap == 1;
         end
+        marker_cycle = core_cycles;
         last_marker_slot = rx_slots;
         rx_slots++;
         link_aligned = 1'b1;
@@ -293,7 +311,7 @@ module smr_tb_device
     marker_count--;
     if (silent) return idle_frame();
 
-    if (ack_pending) begin
+    if (ack_pending && !hold_answer) begin
       ack_pending = 1'b0;
       acks_sent++;
       ack_slot = generated;
@@ -383,7 +401,10 @@ module smr_tb_device
         word = frame[128*(words % 2) + 32*logical +: 32];
         if (slot == ack_slot && words % 2 == 1) begin
           lanes_with_ack++;
-          if (lanes_with_ack == 4) acks_on_lanes++;
+          if (lanes_with_ack == 4) begin
+            acks_on_lanes++;
+            ack_cycles.push_back(core_cycles);
+          end
         end
       end
       words++;

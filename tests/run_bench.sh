@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/tb}
-runs=${BENCH_RUNS:-"workload latency slow skew faults resets offsets drain mixed xcheck"}
+runs=${BENCH_RUNS:-"workload latency slow skew faults resets offsets drain restart mixed xcheck"}
 
 mkdir -p "$build"
 cd "$root" || exit 1
