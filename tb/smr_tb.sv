@@ -380,8 +380,11 @@ module smr_tb;
     answered_before = u_scoreboard.answered;
     cycles(1000);
     check(u_scoreboard.answered == answered_before, "responses taken while resp_ready was low");
-    u_monitor.ready_mode = 0;
-    cycles(4000);
+
+    // line rate again once the full response queue has drained
+    measure(3000, scaled(4000), figure);
+    $display("throughput after 1000 cycles with resp_ready low: %.1f commands per 1000 cycles", figure);
+    check(figure >= 740.0, $sformatf("throughput %.1f after back-pressure, goal 740", figure));
     wait_drained(20000);
     expect_counter(REG_CRC_ERRORS, 0, 0, "CRC_ERRORS after back-pressure");
     expect_counter(REG_ALIGN_LOSSES, 0, 0, "ALIGN_LOSSES after back-pressure");
