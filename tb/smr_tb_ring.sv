@@ -156,37 +156,64 @@ module smr_tb_ring (
   endtask
 
   // One register access to this node. The response status must be one of the
-  // two given (pass the same value twice for one answer).
+  // two given (pass the same value twice for one answer). A single process runs every
+  // access, so its body is compiled once however many places call it.
+  logic [7:0]  job_command;
+  logic [7:0]  job_address;
+  logic [31:0] job_write_data;
+  int          job_status_a;
+  int          job_status_b;
+  logic [31:0] job_read_data;
+  int          job_status;
+  bit          job_pending = 1'b0;
+
   task automatic access(input logic [7:0] command, input logic [7:0] address, input logic [31:0] write_data,
                         input int status_a, input int status_b,
                         output logic [31:0] read_data, output int status);
+    job_command = command;
+    job_address = address;
+    job_write_data = write_data;
+    job_status_a = status_a;
+    job_status_b = status_b;
+    job_pending = 1'b1;
+    wait (!job_pending);
+    read_data = job_read_data;
+    status = job_status;
+  endtask
+
+  initial begin
     logic [7:0] packet [7];
     logic [7:0] answer [7];
     bit         complete;
-    packet = '{8'd0, command, address, write_data[31:24], write_data[23:16], write_data[15:8], write_data[7:0]};
-    received.delete();
-    send_packet(packet);
-    wait_packet(answer, complete);
-    accesses++;
-    read_data = 32'd0;
-    status = -1;
-    if (!complete) begin
-      fail($sformatf("no response to command %h at register %h", command, address));
-      return;
+    forever begin
+      wait (job_pending);
+      packet = '{8'd0, job_command, job_address, job_write_data[31:24], job_write_data[23:16], job_write_data[15:8],
+                 job_write_data[7:0]};
+      received.delete();
+      send_packet(packet);
+      wait_packet(answer, complete);
+      accesses++;
+      job_read_data = 32'd0;
+      job_status = -1;
+      if (!complete) begin
+        fail($sformatf("no response to command %h at register %h", job_command, job_address));
+      end else begin
+        job_status = answer[1][6:0];
+        job_read_data = {answer[3], answer[4], answer[5], answer[6]};
+        if (first_received_edge - last_sent_edge > 12)
+          fail($sformatf("response to command %h at register %h began %0d cycles after the last request byte, at most 12",
+                         job_command, job_address, first_received_edge - last_sent_edge));
+        if (answer[0] != 8'd0 || answer[1][7] != 1'b1 || answer[2] != job_address)
+          fail($sformatf("malformed response %p to command %h at register %h", answer, job_command, job_address));
+        if (job_status != job_status_a && job_status != job_status_b)
+          fail($sformatf("status %0d for command %h at register %h, expected %0d", job_status, job_command, job_address, job_status_a));
+        if (job_status != 0 && job_read_data != 32'd0)
+          fail($sformatf("status %0d with data %h at register %h", job_status, job_read_data, job_address));
+        repeat ($urandom_range(3)) @(posedge ring_clk);
+      end
+      job_pending = 1'b0;
     end
-    status = answer[1][6:0];
-    read_data = {answer[3], answer[4], answer[5], answer[6]};
-    if (first_received_edge - last_sent_edge > 12)
-      fail($sformatf("response to command %h at register %h began %0d cycles after the last request byte, at most 12",
-                     command, address, first_received_edge - last_sent_edge));
-    if (answer[0] != 8'd0 || answer[1][7] != 1'b1 || answer[2] != address)
-      fail($sformatf("malformed response %p to command %h at register %h", answer, command, address));
-    if (status != status_a && status != status_b)
-      fail($sformatf("status %0d for command %h at register %h, expected %0d", status, command, address, status_a));
-    if (status != 0 && read_data != 32'd0)
-      fail($sformatf("status %0d with data %h at register %h", status, read_data, address));
-    repeat ($urandom_range(3)) @(posedge ring_clk);
-  endtask
+  end
 
   task automatic read(input logic [7:0] address, output logic [31:0] data);
     int status;
