@@ -35,7 +35,8 @@ in the specification after both reviews. Bench runs are named by their ``+test``
      - No reservation. A response frame that finds fewer than two free entries is refused
        without an error count and the device replays it.
      - ``latency``: ``LATENCY`` 16, 56, 128 and 192, each at least 740. ``workload``:
-       ``resp_ready`` low for 1,000 cycles in mid-traffic, no response lost or repeated.
+       ``resp_ready`` low for 1,000 cycles in mid-traffic, no response lost or repeated, and
+       at least 740 again 3,000 cycles later.
    * - R3
      - serious
      - With lane 3 32 words behind lane 0 the response arrived after a timeout of ``LATENCY``
@@ -140,7 +141,10 @@ in the specification after both reviews. Bench runs are named by their ``+test``
      - ``resets`` and ``offsets``: ``req_ready``, ``resp_valid`` and ``tx_valid`` checked to be
        0 from the second edge after a reset pin falls until the reset ends, ``ring_out_valid``
        likewise, and the first access made in the first cycle the port allows; four-state run
-       (``make xcheck``).
+       (``make xcheck``). Every run checks that ``tx_data`` holds the last beat in cycles
+       without a beat and is 0 in core reset. That check fails in ``resets``, ``offsets`` and
+       ``restart``, because a beat loaded at the second edge of a core reset shows on
+       ``tx_data`` for a cycle with ``tx_valid`` at 0.
    * - S4
      - serious
      - Clearing ``CTRL.link_enable`` with commands outstanding left their fate undefined.
@@ -176,3 +180,32 @@ in the specification after both reviews. Bench runs are named by their ``+test``
      - The outstanding test uses the next sequence as it stood when the frame left the lane
        buffers.
      - Pipeline model, and its negative run with the live next sequence.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant draw leaves three mutants that no run catches. The transmit data register
+loading in every cycle, which survived before, is caught by the ``tx_data`` check of every run.
+
+The first is ``!skid_valid`` held at 0 in the response queue's move from the macro stage to
+the output register, so every stored entry passes through the skid register. A backlog then
+leaves the response port in three cycles out of four instead of every cycle. That is just under
+the line rate of 0.753 responses a cycle, so at full load a backlog does not drain by itself. The
+interface gives no rate for the response port, and ``workload`` measured 750.0
+commands per 1000 cycles after its 1,000 cycles of back-pressure with the mutant, against 752.5
+without it, both above the 740 target. A check needs a stated rate, for example one response in
+every cycle while ``resp_ready`` is 1 and a response is queued.
+
+The second is ``!ring_rst`` held at 1 in the ring node's byte store. The node can then store
+the byte that it registered just before a ring reset, in the first cycle of that reset. The
+reset returns the byte count to 0, so all seven bytes of the packet register are written again
+before the node decides on another packet. The core reads the register only between a request
+toggle and its acknowledge, and no byte is stored while a request is outstanding.
+``ring_out_data`` is loaded from the old value in that cycle and not again during the reset. No
+port can show the stored byte, and ``resets`` fails with the mutant only where it fails without
+it.
+
+The third is ``restarting`` held at 0 where the receive check remembers a restart answer. It
+removes the term that keeps the exchange refusing answers when ``CTRL.link_enable`` rises in the
+cycle that an answer is taken, so the ``restart`` run passes with the mutant and fails without
+it. It has to be judged again once the receive check is corrected.
