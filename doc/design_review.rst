@@ -5,7 +5,11 @@ The plan was reviewed twice before design work, by reviewers who had only the re
 the plan and worked concrete cases through it. Every fault they showed is listed here with its
 fix and the test or run in this repository that covers it. Findings R1 to R11 come from the
 first review and S1 to S5 from the second. M1 to M3 are faults that the protocol models found
-in the specification after both reviews. Bench runs are named by their ``+test`` value
+in the specification after both reviews. D1 to D9 were found after RTL freeze. D1 is a fault
+of the ring's framing, and D2 to D7 come from a review of its fix, made against the
+requirements before the fix was built, by a reviewer who had no part in the fix. D8 and D9 were
+found by bench checks written for two earlier findings, the ``tx_data`` hold rule and a case
+that a surviving mutant pointed to. Bench runs are named by their ``+test`` value
 (``tests/run_bench.sh``), and the protocol models are run by ``make model`` and
 ``make model-negative``.
 
@@ -180,6 +184,69 @@ in the specification after both reviews. Bench runs are named by their ``+test``
      - The outstanding test uses the next sequence as it stood when the frame left the lane
        buffers.
      - Pipeline model, and its negative run with the live next sequence.
+   * - D1
+     - serious
+     - Ring packets were framed by byte count alone. A node reset while it forwarded a packet
+       sent a truncated packet, and the next node stayed misframed until it was reset too, so
+       a ring reset did not work alone.
+     - 16 or more invalid cycles in a row end any packet, and a partial packet is dropped. A
+       sender leaves at most 7 invalid cycles between bytes (SMR interface, Register ring).
+     - ``resets``: heads and tails of 1 to 6 bytes, each followed by exactly 16 invalid cycles
+       and an access that must be answered; our ring reset ending at bytes 1 to 4 of an
+       arriving packet; our ring reset cutting a forwarded packet; 7 invalid cycles between
+       every two bytes.
+   * - D2
+     - serious
+     - With the rule alone, a master that sent its next access right after a reset, as the
+       first-cycle access after a reset allows, reached a node within 16 cycles of a partial
+       packet. The node joined them into a write of ``CTRL`` that cleared ``link_enable``.
+     - The master keeps an access outstanding until its response or its timeout, even when it
+       knows a reset dropped it.
+     - Interface rule. The bench's master waits for the timeout after a cut access.
+   * - D3
+     - moderate
+     - A cut response can reach the master itself, which would then stay misframed.
+     - The master frames what it receives by the same 16-cycle rule.
+     - ``resets``: the bench's master drops a partial packet after 16 invalid cycles.
+   * - D4
+     - moderate
+     - "Longest round trip" could not be worked out from the documents.
+     - Forwarding takes 4 cycles from byte 6 in to byte 0 out, an answer at most 12, so a ring
+       of N nodes returns the last byte within 10 N + 8 cycles, and the timeout is at least
+       10 N + 32 cycles from the request's last byte.
+     - The bench's ring master checks on every access that a forwarded packet starts exactly
+       4 cycles, and a response at most 12 cycles, after the request's last byte.
+   * - D5
+     - minor
+     - After a timeout a write may have been done, so a retried counter clear can lose events.
+     - The interface says that a write that timed out may or may not have been done.
+     - None needed.
+   * - D6
+     - minor
+     - The bench's ring master could leave more than 7 invalid cycles between bytes.
+     - Its gaps are capped at 7.
+     - Every run.
+   * - D7
+     - minor
+     - The specification cited the interface by file rather than by title and section.
+     - Cited by title and section.
+     - None needed.
+   * - D8
+     - serious
+     - A beat loaded in the cycle between the port reset and the core reset showed on
+       ``tx_data`` for a cycle with ``tx_valid`` at 0, at every core reset in mid-traffic.
+     - The port reset clears the ``tx_data`` flops too.
+     - Every run checks that ``tx_data`` holds the last beat in cycles without a beat and is 0
+       in core reset; ``resets``, ``offsets`` and ``restart`` failed before the fix.
+   * - D9
+     - serious
+     - ``CTRL.link_enable`` rising in the cycle that a restart answer was taken started a new
+       exchange, while the receive check kept the old answer remembered and refused every
+       later one. The link stayed down until a core reset.
+     - The answer is remembered only while its restart frame is outstanding.
+     - ``restart``: the answer's release is swept across the ``CTRL`` write until both orders
+       and the same-cycle case occur, and every attempt must bring the link up with traffic.
+       Before the fix, attempts with the answer on the lanes at cycle 36 stayed down.
 
 Surviving mutants
 -----------------
