@@ -445,7 +445,7 @@ and the outline is frozen with it: a core of 180.63 by 90.18 um and a die of 184
 from 56% starting utilization at 2:1. A later RTL change needs a reason from a report, a review
 or a failing test.
 
-Three changes have followed, each with its reason in the review table (SMR design review, D1,
+Three changes have followed, each with its reason in the review table (Design review, D1,
 D8 and D9): the ring's 16-cycle framing rule, the port reset clearing ``tx_data``, and the
 restart answer remembered only while its restart frame is outstanding. With them synthesis
 gives 18,576 standard cells (18,594 with buffers and ties), which the frozen core holds at
