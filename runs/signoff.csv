@@ -1,15 +1,15 @@
 name,figure,value
 smr,bench_cmds_per_kcycle,752
-smr,cell_area_um2,3719.66
+smr,cell_area_um2,3715.13
 smr,core_area_um2,16289.2
 smr,die_area_um2,17477.8
 smr,excepted_endpoints,564
 smr,exceptions,18
-smr,hold_slack_ns,0.010626
+smr,hold_slack_ns,0.010779
 smr,max_delays_ns,9.121
 smr,period_ns,0.941
-smr,power_mw,107.446
-smr,setup_slack_ns,0.059738
-smr,synth_cells,18654
-smr,timed_endpoints,20412
-smr,wire_length_um,230168
+smr,power_mw,107.752
+smr,setup_slack_ns,0.064337
+smr,synth_cells,18594
+smr,timed_endpoints,20428
+smr,wire_length_um,231349
