@@ -177,6 +177,9 @@ A response is taken at a rising edge where ``resp_valid`` and ``resp_ready`` are
 may be held low for any time: the response queue then fills, later response frames are refused
 and replayed by the device, and no response is lost or repeated.
 
+While ``resp_ready`` is 1 and responses are queued, ``resp_valid`` stays 1 and one response is
+taken in every cycle until the queue is empty.
+
 .. list-table:: Response status
    :header-rows: 1
    :widths: 10 90

@@ -47,6 +47,14 @@ module smr_tb_monitor (
   longint pace_windows = 0;
   int   pace_errors = 0;
 
+  // response drain after a hold-off
+  bit   held_off = 1'b0;
+  int   held_cycles = 0;
+  int   naks_at_hold = 0;
+  bit   hold_clean = 1'b0;
+  int   queued_known = 0;
+  longint drain_checked = 0;
+
   // transmit data between beats
   logic [127:0] last_beat = '0;
   bit     data_cleared = 1'b0;
@@ -109,6 +117,36 @@ module smr_tb_monitor (
         fail($sformatf("stalled response tag %h changed before it was taken", stalled_response[83:68]));
       stalled = (resp_valid === 1'b1) && (resp_ready !== 1'b1);
       stalled_response = {resp_tag, resp_status, resp_data};
+    end
+
+    // A NAK seen by the device while resp_ready is held low, with no fault injected and the
+    // device answering, means a response frame was refused for want of two free entries, so
+    // the queue holds at least 127 responses and loses one per pop from then on. While that
+    // count is above 0 and resp_ready is 1, resp_valid must be 1 in every cycle. NAKs in the
+    // first 200 cycles of a hold are not counted, because their refusal may predate the hold.
+    if (core_rst_n !== 1'b1) begin
+      held_off = 1'b0;
+      queued_known = 0;
+    end else if (resp_ready !== 1'b1) begin
+      if (!held_off) begin
+        held_off = 1'b1;
+        held_cycles = 0;
+        hold_clean = smr_tb.u_device.faults_fired == 0;
+      end
+      held_cycles++;
+      if (smr_tb.u_device.silent || smr_tb.u_device.hold_answer) hold_clean = 1'b0;
+      if (held_cycles == 200) naks_at_hold = smr_tb.u_device.link_naks_received;
+      if (held_cycles > 200 && hold_clean && smr_tb.u_device.link_naks_received > naks_at_hold)
+        queued_known = 127;
+    end else begin
+      held_off = 1'b0;
+      if (queued_known > 0) begin
+        drain_checked++;
+        if (resp_valid !== 1'b1)
+          fail($sformatf("resp_valid 0 with resp_ready 1 and at least %0d responses queued", queued_known));
+        else
+          queued_known--;
+      end
     end
   end
 
@@ -178,6 +216,8 @@ module smr_tb_monitor (
       end
     end
   end
+
+  final $display("- response drain: %0d cycles checked with queued responses known", drain_checked);
 
   always @(posedge ring_clk) begin
     if (ring_rst_n !== 1'b1) begin
