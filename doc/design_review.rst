@@ -251,17 +251,18 @@ that a surviving mutant pointed to. Bench runs are named by their ``+test`` valu
 Surviving mutants
 -----------------
 
-The sign-off mutant draw leaves three mutants that no run catches. The transmit data register
-loading in every cycle, which survived before, is caught by the ``tx_data`` check of every run.
+The sign-off mutant draw left three mutants that no run caught, and the first is now caught.
+The transmit data register loading in every cycle, which survived before, is caught by the
+``tx_data`` check of every run.
 
-The first is ``!skid_valid`` held at 0 in the response queue's move from the macro stage to
+The first was ``!skid_valid`` held at 0 in the response queue's move from the macro stage to
 the output register, so every stored entry passes through the skid register. A backlog then
-leaves the response port in three cycles out of four instead of every cycle. That is just under
-the line rate of 0.753 responses a cycle, so at full load a backlog does not drain by itself. The
-interface gives no rate for the response port, and ``workload`` measured 750.0
-commands per 1000 cycles after its 1,000 cycles of back-pressure with the mutant, against 752.5
-without it, both above the 740 target. A check needs a stated rate, for example one response in
-every cycle while ``resp_ready`` is 1 and a response is queued.
+leaves the response port in three cycles out of four instead of every cycle, just under the line
+rate of 0.753 responses a cycle. The interface now requires one response a cycle while
+``resp_ready`` is 1 and responses are queued. The monitor checks this after a hold-off in which
+the device saw a NAK for a refused frame, for the 127 responses the queue must then hold, and
+``workload`` fails with the mutant ("resp_valid 0 with resp_ready 1 and at least 124 responses
+queued").
 
 The second is ``!ring_rst`` held at 1 in the ring node's byte store. The node can then store
 the byte that it registered just before a ring reset, in the first cycle of that reset. The
