@@ -53,6 +53,10 @@ pin-order:
 	mkdir -p $(MEASURE_DIR)
 	python3 scripts/pin_order.py $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def $(MEASURE_DIR)/pin_order.csv
 	python3 scripts/check_pin_order.py doc/interface.rst $(MEASURE_DIR)/pin_order.csv
+	python3 scripts/check_pin_order.py doc/interface.rst doc/handoff/pin_order.csv
+	grep -v '^#' doc/handoff/pin_order.csv | diff -q - $(MEASURE_DIR)/pin_order.csv > /dev/null \
+	  || { echo "pin order MISS: doc/handoff/pin_order.csv differs from the layout's pins"; exit 1; }
+	@echo "pin order: the layout and the hand-off file match the specified order"
 
 scan-shift:
 	PLATFORM_DIR=$(MEASURE_PLATFORM) sh scripts/scan_shift.sh $(MEASURE_NETLIST) $(MEASURE_DIR)/scan
