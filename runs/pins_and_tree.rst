@@ -152,3 +152,71 @@ Not checked
 * Whether the SRAM buffers' choice holds at FF and TT was judged only by the routed
   measurements above, not inside the tree stage, which estimates at SS.
 * Moving the clock gates was not tried.
+
+Run pins-2: the RTL changes, and a trial that did not route
+-----------------------------------------------------------
+
+Three RTL changes followed pins-1 (Design review, D1, D8 and D9): the ring node's 16-cycle
+framing rule, the port reset clearing ``tx_data``, and the restart answer remembered only
+while its restart frame is outstanding. Synthesis then gave 18,576 standard cells. Run pins-2
+is ``make signoff SIGNOFF_FLAGS=--record`` on that RTL, from synthesis to the GDS with the
+flow of pins-1 (19 min 1 s). It ended in SIGNOFF PASS with 28 checks passed, and it renewed
+``runs/signoff.csv``. The own measurements and the four-state run passed on the same layout.
+
+Between the two runs, a rebuild of the ring change alone (synthesis through routing, no
+sign-off) read 57.3 ps of ``core_clk`` skew at SS. Its SRAM chooser had ended with three SRAM
+buffers 25 to 30 ps off the register mean, because the feed nearest each SRAM was too late and
+the net above it too early. We tried a wider choice, the input nets of the four nearest leaves
+and the nets above them, with a second round of branch sizing and a last round of sizes alone.
+At the tree stage every SRAM buffer then came within 17 ps of the mean, but detailed routing
+left four markers at the east pin edge of ``u_respq.u_store_low.u_mem``::
+
+   route_eco: 4 markers, 0 without a net, nets: VSS _04551_
+   route_eco: 1 markers left
+
+The router had reached a pin at y = 62.268 um from the M5 track inside the macro edge, since
+its neighbours 0.144 um above and below left on M4, and its M4 end touched the macro's VSS
+stripe. Rerouting the net alone, the nets of the macro's pins within 2 um, or every net whose
+wires came within 0.3 um of the marker left the pin open or made more markers (up to 166). The
+wider choice was therefore not kept, and pins-2 was built with the flow of pins-1. The pin
+access at that macro edge remains a weak point: a change that moves the wires there can bring
+the marker back, and the reroute stage will then stop the build.
+
+.. list-table:: Rebuilds with the designed pins and tree (routed; limits 80 ps skew, 47.05 ps port window)
+   :header-rows: 1
+
+   * - figure
+     - pins-1 (frozen RTL)
+     - ring change only
+     - pins-2 (all three changes)
+   * - ``core_clk`` skew, SS / TT / FF (ps)
+     - 37.4 / 28.7 / 23.2
+     - 57.3 / 44.7 / 38.9
+     - 36.2 / 28.2 / 24.8
+   * - largest skew of the other clocks (ps)
+     - 12.2
+     - 13.7
+     - 6.5
+   * - insertion, worst clock, SS (ps)
+     - 243.1
+     - 260.3
+     - 246.0
+   * - sign-off port-register window (ps)
+     - 20.7
+     - not run
+     - 17.0
+   * - sign-off setup / hold slack (ps)
+     - +34.9 / +6.3
+     - not run
+     - +64.3 / +10.8
+   * - router markers
+     - 0
+     - 0
+     - 0
+
+Every rebuild kept the skew at least 22.7 ps under 80 ps in every domain, and the two signed
+runs kept the port-register window 26.4 and 30.0 ps under its bound. pins-2 also passed the
+Gray buses (worst 137.3 ps, spread 16.2 ps, ``write_gray3`` at SS), the SLVT share (5.2%), the
+outline (56.0% at the floorplan, 61.3% routed), the pin order and 16 scan chains through 4,511
+flops. Mutants: 29 of 30 and 19 of 20 caught; the survivors are listed in the review table's
+section Surviving mutants.
