@@ -149,7 +149,7 @@ Ports
      - tester
      - scan chain outputs; 0 in the RTL, which has no chains
 
-The block has one parameter, ``WINDOW`` (6 to 16, default 8), the number of queued commands that
+The block has one parameter, ``WINDOW`` (6 to 16, default 16), the number of queued commands that
 the framer looks at. It never changes the behaviour at the ports beyond throughput.
 
 Request port
