@@ -220,3 +220,19 @@ Gray buses (worst 137.3 ps, spread 16.2 ps, ``write_gray3`` at SS), the SLVT sha
 outline (56.0% at the floorplan, 61.3% routed), the pin order and 16 scan chains through 4,511
 flops. Mutants: 29 of 30 and 19 of 20 caught; the survivors are listed in the review table's
 section Surviving mutants.
+
+Run release-1: a clean clone
+----------------------------
+
+Run release-1 is ``make signoff`` in a fresh clone of commit a759492 with an empty build
+folder and an empty home folder (19 min 6 s), after ``.ci/run`` had passed in another fresh
+clone of the commit before it (12 of 12 steps, 4 min 48 s). It rebuilt the block from
+synthesis to the GDS and ended in SIGNOFF PASS with 28 checks passed. The lock check had
+nothing to judge there, because the clone has no locked limits beside it; in the working
+checkout ``signoff lock`` passes. Its figures equal those of pins-2 (setup +64.3 ps, hold
++10.8 ps, port-register window 17.0 ps, ``core_clk`` skew 36.2, 28.2 and 24.8 ps at SS, TT and
+FF), and its pin order and Gray table equal the committed hand-off files. The bench had gained
+the response port's rate check since pins-2, so the mutants came out at 30 of 30 and 19 of 20.
+The own measurements and the four-state run passed. ``make handoff`` then wrote the LEF, the
+Liberty and SPEF views at SS, TT and FF and the other hand-off files in 49 s, and its checks
+passed.

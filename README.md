@@ -17,16 +17,18 @@ The picture shows the placed block (die 184.95 x 94.50 um, pins in red): the fou
 with their elastic buffers and replay banks along the south edge, and the request queue,
 in-flight table and response queue along the north edge.
 
-**Signed off.** The whole sign-off run `pins-2` (`make signoff`, runs/pins_and_tree.rst) on
-commit e4856ae ended in SIGNOFF PASS: 28 checks passed in both modes at the SS, TT and FF
-corners, nothing is pending, and the project's own measurements all passed. The SRAM timing and
+**Signed off.** The whole sign-off run `release-1` (`make signoff` in a fresh clone of commit
+a759492 with an empty build folder, runs/pins_and_tree.rst) ended in SIGNOFF PASS: 28 checks
+passed in both modes at the SS, TT and FF corners, nothing is pending, and the project's own
+measurements all passed. The SRAM timing and
 power rest on the kit's typical-only, abstract macro views, so those parts are estimates.
 
 ## Targets and results
 
-Every figure comes from run `pins-2` (`make signoff` on commit e4856ae) and the own
+Every figure comes from run `release-1` (`make signoff` on commit a759492) and the own
 measurements that it runs, except the placed timing, which comes from `make pnr-timing` on the
-same build. Paths through the SRAMs rest on their typical-only timing views, so those slacks are
+same layout built in the working checkout (run `pins-2`, whose layout and figures release-1
+reproduced exactly). Paths through the SRAMs rest on their typical-only timing views, so those slacks are
 estimates.
 
 | target | specification | measured | run |
@@ -35,23 +37,23 @@ estimates.
 | throughput at `LATENCY` 16, 56, 128, 192 | at least 740 | 752.2, 752.2, 752.0, 751.7 | bench `latency` |
 | device and lanes 200 ppm slow, `LATENCY` 192, 300,000 cycles | at least 740, no sequence error | 751.9, none | bench `slow` |
 | response latency, response queue empty | at most 7 core cycles | slot 0 in cycle 4, slot 1 in cycle 5; assertion on every run | every bench run |
-| cells, `WINDOW` 16 | planned 48,000, corrected to about 18,600 (specification, Planned size); limit 37,200 | 18,576 without buffers and ties (18,594 in all) | `pins-2`; choice in runs/synthesis.rst |
+| cells, `WINDOW` 16 | planned 48,000, corrected to about 18,600 (specification, Planned size); limit 37,200 | 18,576 without buffers and ties (18,594 in all) | `release-1`; choice in runs/synthesis.rst |
 | placed setup at SS, core_clk | WNS within 47 ps of 0 | WNS +42.6 ps, TNS 0 | `make pnr-timing` |
 | placed setup at SS, rx_clk0 to rx_clk3 | within 5% | WNS +397.2 to +435.6 ps, TNS 0 | `make pnr-timing` |
 | placed setup at SS, ring_clk | within 5% | WNS +1429.5 ps, TNS 0 | `make pnr-timing` |
-| routed setup and hold, both modes, SS, TT, FF | 0 or better | setup +64.3 ps (SS), hold +10.8 ps (FF); slack 45 of 45 | `pins-2` |
-| clock skew per domain, SS, TT and FF | at most 80 ps | core_clk 36.2 ps at SS, 28.2 at TT, 24.8 at FF; other domains at most 6.5 ps | `make measure` on `pins-2` |
-| clock insertion per domain, SS, TT and FF | at most 350 ps | at most 246.0 ps (core_clk, SS), 179.5 at TT, 142.6 at FF | `make measure` on `pins-2` |
-| port registers near the mean clock arrival (sign-off) | within 47.05 ps | 17.0 ps worst | `pins-2` |
+| routed setup and hold, both modes, SS, TT, FF | 0 or better | setup +64.3 ps (SS), hold +10.8 ps (FF); slack 45 of 45 | `release-1` |
+| clock skew per domain, SS, TT and FF | at most 80 ps | core_clk 36.2 ps at SS, 28.2 at TT, 24.8 at FF; other domains at most 6.5 ps | `make measure` on `release-1` |
+| clock insertion per domain, SS, TT and FF | at most 350 ps | at most 246.0 ps (core_clk, SS), 179.5 at TT, 142.6 at FF | `make measure` on `release-1` |
+| port registers near the mean clock arrival (sign-off) | within 47.05 ps | 17.0 ps worst | `release-1` |
 | Gray pointer buses, SS and FF | at most 600 ps, bits within 150 ps | worst 137.3 ps, spread 16.2 ps (write_gray3, SS) | doc/handoff/gray_buses.rst |
 | pin order | as the interface specifies (Pin order) | every pin in order, hand-off file equal | `make pin-order` |
-| utilization and outline | 56% at about 2:1, outline frozen | 56.0% at the floorplan, 61.3% routed; core 180.63 x 90.18 um (2.003:1), die 17,478 um2 | `make measure` on `pins-2` |
-| static IR drop per rail | at most 3% | 2.07% worst, at the assumed bumps | `pins-2` |
-| SLVT share | at most 32% of cells | 5.2% | `make measure` on `pins-2` |
-| layers | signals M1 to M7, power M8 and M9 | as specified; DRC and LVS pass | `pins-2` |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | `pins-2` |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | `pins-2` |
-| scan | 16 chains within their domains | 16 chains, 4,511 flops, shift simulation passes | `make measure` on `pins-2` |
+| utilization and outline | 56% at about 2:1, outline frozen | 56.0% at the floorplan, 61.3% routed; core 180.63 x 90.18 um (2.003:1), die 17,478 um2 | `make measure` on `release-1` |
+| static IR drop per rail | at most 3% | 2.07% worst, at the assumed bumps | `release-1` |
+| SLVT share | at most 32% of cells | 5.2% | `make measure` on `release-1` |
+| layers | signals M1 to M7, power M8 and M9 | as specified; DRC and LVS pass | `release-1` |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | `release-1` |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `release-1` |
+| scan | 16 chains within their domains | 16 chains, 4,511 flops, shift simulation passes | `make measure` on `release-1` |
 
 ## Status
 
@@ -69,8 +71,9 @@ Closed:
 - Designed pin order: every signal pin is placed by script in the order of the interface's
   table, and `make pin-order` compares the layout and `doc/handoff/pin_order.csv` with it.
 - Clock trees: the tree buffers that feed SRAM clock buffers are sized back to their clock's
-  mean. Three rebuilds kept skew at least 22.7 ps under 80 ps and two signed runs kept the
-  port-register window at least 26.4 ps under its bound (runs/pins_and_tree.rst).
+  mean. Four rebuilds kept skew at least 22.7 ps under 80 ps in every domain and the three
+  signed runs kept the port-register window at least 26.4 ps under its bound
+  (runs/pins_and_tree.rst).
 - Three RTL changes after freeze, each with its reason in the review table: the ring's 16-cycle
   framing rule after one node's reset (D1, reviewed before it was built), the port reset
   clearing `tx_data` (D8) and a restart begun in the cycle its answer is taken (D9).
