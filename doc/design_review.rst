@@ -251,9 +251,10 @@ that a surviving mutant pointed to. Bench runs are named by their ``+test`` valu
 Surviving mutants
 -----------------
 
-The sign-off mutant draw left three mutants that no run caught, and the first is now caught.
-The transmit data register loading in every cycle, which survived before, is caught by the
-``tx_data`` check of every run.
+The last whole sign-off run (release-1) leaves one mutant that no run catches, the second
+below. Three others survived earlier draws. The transmit data register loading in every cycle
+is now caught by the ``tx_data`` check of every run, and the first and third below are
+answered as they say.
 
 The first was ``!skid_valid`` held at 0 in the response queue's move from the macro stage to
 the output register, so every stored entry passes through the skid register. A backlog then
@@ -273,7 +274,8 @@ toggle and its acknowledge, and no byte is stored while a request is outstanding
 port can show the stored byte, and ``resets`` fails with the mutant only where it fails without
 it.
 
-The third is ``restarting`` held at 0 where the receive check remembers a restart answer. It
-removes the term that keeps the exchange refusing answers when ``CTRL.link_enable`` rises in the
-cycle that an answer is taken, so the ``restart`` run passes with the mutant and fails without
-it. It has to be judged again once the receive check is corrected.
+The third was ``restarting`` held at 0 where the receive check remembers a restart answer. It
+pointed to a real fault (D9): the term kept the exchange refusing answers when
+``CTRL.link_enable`` rose in the cycle that an answer was taken. The ``restart`` run confirmed
+the fault, the term now also needs the restart frame to be outstanding, and the draw of
+release-1 has no survivor in that expression.

@@ -87,7 +87,7 @@ Open:
 - The reroute stage does not mend a marker at an SRAM's pin edge: twice, at the east pin edge of
   the response queue, it left the net open and stopped the build (runs/pins_and_tree.rst). The
   layouts that were signed off had no marker.
-- Mutant 93 (a byte stored during a ring reset) survives; no port can show it, as the review
+- Mutant 93 (a byte stored during a ring reset) survives. No port can show it, as the review
   table's section Surviving mutants explains.
 - The hand-off timing views were not tried at a top level, and there is no shift-mode view.
 
