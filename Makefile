@@ -3,7 +3,7 @@
 #   make test       what CI runs (bench, sign-off function checks, flow through placement,
 #                   equivalence, early sign-off, floorplan checks)
 #   make model      protocol model checks (outside CI)
-#   make signoff    the whole sign-off run on the layout
+#   make signoff    the whole sign-off run on the layout, measurements and hand-off views
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
@@ -48,11 +48,14 @@ check-floorplan: pnr-check
 test:
 	bash tests/ci.sh
 
-# From a clean checkout to GDS, then the whole sign-off run and the project's own
-# measurements on the routed layout. Every part runs; the target fails if any failed.
+# From a clean checkout to GDS, then the whole sign-off run, the project's own
+# measurements on the routed layout, and the hand-off views with their checks. Every part
+# runs, each own check also on its bad input; the target fails if any failed.
 signoff: pnr-route-timing pnr-gds pnr-irdrop
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) measure MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
+	$(MAKE) measure-negative MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) handoff handoff-negative || status=1; \
 	exit $$status

@@ -8,8 +8,10 @@ import sys
 # without metal, such as unused outputs.
 SPEF_NET_SHARE = 0.95
 
-# Routing layers that the abstract must block over the die
+# Routing layers that the abstract must block over the die, and the supply layers,
+# which must hold the supply pins and no blockage
 BLOCKED_LAYERS = [f"M{index}" for index in range(1, 8)]
+SUPPLY_LAYERS = ["M8", "M9"]
 
 
 def read_netlist(path, top):
@@ -52,6 +54,7 @@ def check_lef(path, top, ports):
     size = None
     in_macro = False
     pin = None
+    layer = None
     in_obs = False
     with open(path) as handle:
         for line in handle:
@@ -69,15 +72,18 @@ def check_lef(path, top, ports):
                 size = f"{words[1]} x {words[3]} um"
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"direction": None, "use": None, "shapes": 0}
+                pins[pin] = {"direction": None, "use": None, "shapes": 0, "layers": set()}
             elif pin and words[:2] == ["END", pin]:
                 pin = None
             elif pin and words[0] == "DIRECTION":
                 pins[pin]["direction"] = words[1].lower()
             elif pin and words[0] == "USE":
                 pins[pin]["use"] = words[1]
+            elif pin and words[0] == "LAYER":
+                layer = words[1]
             elif pin and words[0] in ("RECT", "POLYGON"):
                 pins[pin]["shapes"] += 1
+                pins[pin]["layers"].add(layer)
             elif words[0] == "OBS":
                 in_obs = True
             elif in_obs and words[0] == "END":
@@ -102,12 +108,20 @@ def check_lef(path, top, ports):
     for use in ("POWER", "GROUND"):
         if not any(pins[name]["use"] == use for name in supplies):
             faults.append(f"no {use.lower()} pin")
+    for name in supplies:
+        for layer in SUPPLY_LAYERS:
+            if layer not in pins[name]["layers"]:
+                faults.append(f"supply pin {name} has no shape on {layer}")
     for layer in BLOCKED_LAYERS:
         if layer not in obstructed:
             faults.append(f"{layer} not blocked")
+    for layer in SUPPLY_LAYERS:
+        if layer in obstructed:
+            faults.append(f"{layer} blocked, though it holds only supply pins")
     found = sum(1 for port in ports if port in pins)
+    supply_text = ", ".join(f"{name} on {' '.join(sorted(pins[name]['layers']))}" for name in supplies)
     summary = (f"MACRO {top} {size}, {found} of {len(ports)} signal pins, "
-               f"supply {' '.join(supplies)}, blocked {' '.join(sorted(obstructed & set(BLOCKED_LAYERS)))}")
+               f"supply {supply_text}, blocked {' '.join(sorted(obstructed & set(BLOCKED_LAYERS + SUPPLY_LAYERS)))}")
     return faults, summary
 
 
