@@ -124,19 +124,28 @@ pnr-final: $(PNR_DIR)/final.odb
 pnr-route-timing: $(PNR_DIR)/route_timing_ss.rpt $(PNR_DIR)/route_timing_ff.rpt
 pnr-gds: $(PNR_DIR)/final.gds
 
-# Hand-off views of the routed block, one laypnr session for the abstract and one a corner
+# Hand-off views of the routed block, one laypnr session for the abstract and netlists,
+# one for each mode's constraints and one a corner for the timing views
 HANDOFF_DIR ?= build/smr/handoff
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 # No view comes from an optimization, so the thread count moves nothing here
 HANDOFF_THREADS := 4
 HANDOFF_SDC := $(PNR_DIR)/handoff_func.sdc
 HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(PNR_DIR)/final.v
-HANDOFF_VIEWS := $(HANDOFF_DIR)/smr.lef \
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/smr.lef $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_$(corner).lib $(HANDOFF_DIR)/smr_$(corner).spef) \
-  $(HANDOFF_DIR)/smr.gds $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_func.sdc $(HANDOFF_DIR)/smr_shift.sdc
+  $(HANDOFF_DIR)/smr.gds $(HANDOFF_SDCS)
 
 HANDOFF_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SMR_SDC=$(HANDOFF_SDC) \
   PNR_FROM=final laypnr -threads $(HANDOFF_THREADS) -exit
+VIEWS_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) laypnr -threads $(HANDOFF_THREADS) -exit
+
+# One read-back session, logged to $(1): its verdict is printed and its exit status kept
+views_check = { $(VIEWS_RUN) -log $(1) scripts/check_views.tcl > /dev/null; status=$$?; grep '^views:' $(1); test $$status -eq 0; }
+HANDOFF_PORTS = $$(python3 -c "import sys; sys.path.insert(0, 'scripts'); import check_handoff; \
+  print(len(check_handoff.read_netlist('$(PNR_DIR)/final.v', 'smr')[0]))")
 
 # Each mode's SDC with the files that it sources written in, so that it stands alone
 sdc_sources = $(1) $(addprefix constraints/,$(shell sed -n 's|^source \$$constraints/||p' $(1)))
@@ -144,46 +153,153 @@ SDC_INLINE = awk '/^source \$$constraints\// { file = $$2; sub(/^\$$constraints/
   while ((status = (getline line < file)) > 0) print line; \
   if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 }; close(file); next } { print }'
 
-$(HANDOFF_DIR)/smr_func.sdc: $(call sdc_sources,constraints/smr_func.sdc)
-$(HANDOFF_DIR)/smr_shift.sdc: $(call sdc_sources,constraints/smr_shift.sdc)
-$(HANDOFF_DIR)/smr_func.sdc $(HANDOFF_DIR)/smr_shift.sdc: $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+$(PNR_DIR)/handoff_source_func.sdc: $(call sdc_sources,constraints/smr_func.sdc)
+$(PNR_DIR)/handoff_source_shift.sdc: $(call sdc_sources,constraints/smr_shift.sdc)
+$(PNR_DIR)/handoff_source_func.sdc $(PNR_DIR)/handoff_source_shift.sdc: $(PNR_DIR)/handoff_source_%.sdc: constraints/smr_%.sdc
 	mkdir -p $(@D)
 	$(SDC_INLINE) $< > $@.tmp
 	mv $@.tmp $@
 
 # The top drives each input with its own cell, so the model is written without ours
-$(HANDOFF_SDC): $(HANDOFF_DIR)/smr_func.sdc
+$(HANDOFF_SDC): $(PNR_DIR)/handoff_source_func.sdc
 	sed '/set_driving_cell/d' $< > $@
 
-$(HANDOFF_DIR)/smr.lef: flow/handoff.tcl scripts/check_handoff.py $(PNR_DIR)/final.odb
+# Constraints for the chip level, without our drivers and loads, written by the timer one
+# corner a session. The helper picks the register nearest the mean clock arrival at the
+# corner that is loaded, so each corner gets its own file.
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(PNR_DIR)/handoff_chip_$(mode).sdc)
+$(PNR_DIR)/handoff_chip_%.sdc: $(PNR_DIR)/handoff_source_%.sdc
+	sed -e '/set_driving_cell/d' -e '/set_load/d' $< > $@
+
+define handoff_sdc_rule
+$(HANDOFF_DIR)/smr_$(1)_%.sdc: $(PNR_DIR)/handoff_chip_$(1).sdc flow/handoff.tcl flow/corners.tcl $(PNR_DIR)/final.odb
+	HANDOFF_VIEW=constraints PNR_CORNERS=$$* HANDOFF_SDC_SOURCE=$$< HANDOFF_SDC_OUT=$$@ \
+	  $$(HANDOFF_RUN) -log $(PNR_DIR)/handoff_sdc_$(1)_$$*.log flow/handoff.tcl > /dev/null
+	test -s $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+
+$(HANDOFF_DIR)/smr.lef $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_physical.v &: flow/handoff.tcl scripts/check_handoff.py \
+  scripts/check_views.tcl $(PNR_DIR)/final.odb
 	HANDOFF_VIEW=abstract $(HANDOFF_RUN) -log $(PNR_DIR)/handoff_abstract.log flow/handoff.tcl > /dev/null
-	$(HANDOFF_CHECK) --lef $@ || { rm -f $@; exit 1; }
+	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/smr.lef || { rm -f $(HANDOFF_DIR)/smr.lef; exit 1; }
+	export VIEW=abstract VIEW_LEF=$(HANDOFF_DIR)/smr.lef; \
+	  $(call views_check,$(PNR_DIR)/views_abstract.log) || { rm -f $(HANDOFF_DIR)/smr.lef; exit 1; }
+	test -s $(HANDOFF_DIR)/smr.v && test -s $(HANDOFF_DIR)/smr_physical.v
 
 $(HANDOFF_DIR)/smr_%.lib $(HANDOFF_DIR)/smr_%.spef: flow/handoff.tcl flow/corners.tcl scripts/check_handoff.py \
-  $(HANDOFF_SDC) $(PNR_DIR)/final.odb
+  scripts/check_views.tcl $(HANDOFF_SDC) $(PNR_DIR)/final.odb
 	HANDOFF_VIEW=timing PNR_CORNERS=$* $(HANDOFF_RUN) -log $(PNR_DIR)/handoff_$*.log flow/handoff.tcl > /dev/null
 	$(HANDOFF_CHECK) --lib $(HANDOFF_DIR)/smr_$*.lib --spef $(HANDOFF_DIR)/smr_$*.spef \
 	  || { rm -f $(HANDOFF_DIR)/smr_$*.lib $(HANDOFF_DIR)/smr_$*.spef; exit 1; }
+	export VIEW=model VIEW_CORNER=$* VIEW_PORTS=$(HANDOFF_PORTS); \
+	  $(call views_check,$(PNR_DIR)/views_model_$*.log) || { rm -f $(HANDOFF_DIR)/smr_$*.lib $(HANDOFF_DIR)/smr_$*.spef; exit 1; }
 
 $(HANDOFF_DIR)/smr.gds: $(PNR_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 	test -s $@
 
-$(HANDOFF_DIR)/smr.v: $(PNR_DIR)/final.odb
+# The netlist with each corner's parasitics and each mode's constraints in the timer.
+# Every loaded net must be annotated, and the written constraints must time every
+# clock and port exactly as their source does at that corner.
+VIEWS_NETLIST = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(PNR_DIR)/views_netlist_$(mode)_$(corner).csv))
+define views_netlist_rule
+$(PNR_DIR)/views_netlist_$(1)_%.csv: scripts/check_views.tcl $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_%.spef \
+  $(HANDOFF_DIR)/smr_$(1)_%.sdc $(PNR_DIR)/handoff_chip_$(1).sdc
+	for sdc in written source; do \
+	  file=$(HANDOFF_DIR)/smr_$(1)_$$*.sdc; \
+	  if [ $$$$sdc = source ]; then file=$(PNR_DIR)/handoff_chip_$(1).sdc; fi; \
+	  export VIEW=netlist VIEW_CORNER=$$* VIEW_SDC=$$$$file VIEW_SLACK=$(PNR_DIR)/views_netlist_$(1)_$$*_$$$$sdc.csv; \
+	  $$(call views_check,$(PNR_DIR)/views_netlist_$(1)_$$*_$$$$sdc.log) || exit 1; \
+	done
+	diff $(PNR_DIR)/views_netlist_$(1)_$$*_source.csv $(PNR_DIR)/views_netlist_$(1)_$$*_written.csv \
+	  > $(PNR_DIR)/views_netlist_$(1)_$$*.diff \
+	  || { head -4 $(PNR_DIR)/views_netlist_$(1)_$$*.diff; echo "views: FAIL smr_$(1)_$$*.sdc times otherwise than its source"; exit 1; }
+	echo "views: PASS smr_$(1)_$$*.sdc times $$$$(wc -l < $(PNR_DIR)/views_netlist_$(1)_$$*_written.csv) clock and port slacks as its source"
+	cp $(PNR_DIR)/views_netlist_$(1)_$$*_written.csv $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call views_netlist_rule,$(mode))))
+
+# Timing models against flat timing of the routed layout, one corner a session
+MODEL_CHECK_DIR ?= $(PNR_DIR)/model_check
+MODEL_CHECK_CORNERS := ss tt ff
+MODEL_CHECK_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$(PNR_DIR) SMR_SDC=$(HANDOFF_SDC) PNR_FROM=final \
+  laypnr -threads $(HANDOFF_THREADS) -exit
+MODEL_CHECK_TABLES := $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_$(corner).txt $(MODEL_CHECK_DIR)/model_$(corner).txt)
+
+# The routed layout with the corner's SPEF and the model's constraints
+$(MODEL_CHECK_DIR)/flat_%.txt: scripts/check_model.tcl flow/corners.tcl $(HANDOFF_SDC) $(HANDOFF_DIR)/smr_%.spef \
+  $(PNR_DIR)/final.odb
 	mkdir -p $(@D)
-	cp $(PNR_DIR)/final.v $@
-	test -s $@
+	PNR_CORNERS=$* MODEL_CHECK_SIDE=flat MODEL_CHECK_CORNER=$* MODEL_CHECK_TABLE=$@.tmp \
+	  MODEL_CHECK_SPEF=$(HANDOFF_DIR)/smr_$*.spef \
+	  $(MODEL_CHECK_RUN) -log $(MODEL_CHECK_DIR)/flat_$*.log scripts/check_model.tcl > /dev/null
+	mv $@.tmp $@
+
+# The corner's model alone, in a wrapper of one instance
+$(MODEL_CHECK_DIR)/model_%.txt: scripts/check_model.tcl constraints/clocks_func.sdc $(HANDOFF_DIR)/smr_%.lib
+	mkdir -p $(@D)
+	MODEL_CHECK_SIDE=model MODEL_CHECK_CORNER=$* MODEL_CHECK_TABLE=$@.tmp MODEL_CHECK_LIB=$(HANDOFF_DIR)/smr_$*.lib \
+	  $(MODEL_CHECK_RUN) -log $(MODEL_CHECK_DIR)/model_$*.log scripts/check_model.tcl > /dev/null
+	mv $@.tmp $@
+
+.PHONY: model-check model-check-negative
+model-check: $(MODEL_CHECK_TABLES) scripts/check_model.py
+	python3 scripts/check_model.py $(MODEL_CHECK_TABLES) > $(MODEL_CHECK_DIR)/model_check.log; \
+	  status=$$?; cat $(MODEL_CHECK_DIR)/model_check.log; exit $$status
+
+# The check must fail on a model whose setup table of req_valid is shifted, and name
+# that arc alone
+model-check-negative: $(MODEL_CHECK_DIR)/flat_ss.txt $(HANDOFF_DIR)/smr_ss.lib scripts/check_model.py
+	mkdir -p $(MODEL_CHECK_DIR)/negative
+	rm -f $(MODEL_CHECK_DIR)/negative/model_ss.txt
+	sed -f tests/cases/model_arc_changed.sed $(HANDOFF_DIR)/smr_ss.lib > $(MODEL_CHECK_DIR)/negative/smr_ss.lib
+	! cmp -s $(HANDOFF_DIR)/smr_ss.lib $(MODEL_CHECK_DIR)/negative/smr_ss.lib
+	MODEL_CHECK_SIDE=model MODEL_CHECK_CORNER=ss MODEL_CHECK_TABLE=$(MODEL_CHECK_DIR)/negative/model_ss.txt \
+	  MODEL_CHECK_LIB=$(MODEL_CHECK_DIR)/negative/smr_ss.lib \
+	  $(MODEL_CHECK_RUN) -log $(MODEL_CHECK_DIR)/negative/model_ss.log scripts/check_model.tcl > /dev/null
+	! python3 scripts/check_model.py $(MODEL_CHECK_DIR)/flat_ss.txt $(MODEL_CHECK_DIR)/negative/model_ss.txt \
+	  > $(MODEL_CHECK_DIR)/negative.log
+	cat $(MODEL_CHECK_DIR)/negative.log
+	grep -q '^model check: MISS ss req_valid setup rise:' $(MODEL_CHECK_DIR)/negative.log
+	test "$$(grep -c -e ' MISS ' -e ' FAULT ' $(MODEL_CHECK_DIR)/negative.log)" = 1
+	@echo "model check: fails on a model with the setup of req_valid changed, as it must"
 
 .PHONY: handoff handoff-negative
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(VIEWS_NETLIST) model-check
 
-# The check must refuse an abstract that lacks one pin of the netlist
-handoff-negative: $(HANDOFF_DIR)/smr.lef
-	mkdir -p $(PNR_DIR)/handoff_negative
-	sed -f tests/cases/lef_pin_dropped.sed $< > $(PNR_DIR)/handoff_negative/smr.lef
-	! cmp -s $< $(PNR_DIR)/handoff_negative/smr.lef
-	! $(HANDOFF_CHECK) --lef $(PNR_DIR)/handoff_negative/smr.lef > $(PNR_DIR)/handoff_negative.log
-	cat $(PNR_DIR)/handoff_negative.log
-	grep -q 'missing pin req_valid' $(PNR_DIR)/handoff_negative.log
-	@echo "handoff: the check fails on an abstract without req_valid, as it must"
+# The checks must refuse an abstract that lacks one pin of the netlist, an abstract
+# whose pin the router can't reach, a SPEF without one loaded net, and constraints
+# that time one port otherwise than their source
+HANDOFF_NEGATIVE := $(PNR_DIR)/handoff_negative
+handoff-negative: $(HANDOFF_VIEWS) $(PNR_DIR)/views_netlist_func_ss.csv model-check-negative
+	rm -rf $(HANDOFF_NEGATIVE)
+	mkdir -p $(HANDOFF_NEGATIVE)
+	sed -f tests/cases/lef_pin_dropped.sed $(HANDOFF_DIR)/smr.lef > $(HANDOFF_NEGATIVE)/smr.lef
+	! cmp -s $(HANDOFF_DIR)/smr.lef $(HANDOFF_NEGATIVE)/smr.lef
+	! $(HANDOFF_CHECK) --lef $(HANDOFF_NEGATIVE)/smr.lef > $(HANDOFF_NEGATIVE)/lef.log
+	cat $(HANDOFF_NEGATIVE)/lef.log
+	grep -q 'missing pin req_valid' $(HANDOFF_NEGATIVE)/lef.log
+	sed -f tests/cases/lef_pin_buried.sed $(HANDOFF_DIR)/smr.lef > $(HANDOFF_NEGATIVE)/smr_buried.lef
+	! cmp -s $(HANDOFF_DIR)/smr.lef $(HANDOFF_NEGATIVE)/smr_buried.lef
+	! VIEW=abstract VIEW_LEF=$(HANDOFF_NEGATIVE)/smr_buried.lef $(VIEWS_RUN) -log $(HANDOFF_NEGATIVE)/abstract.log \
+	  scripts/check_views.tcl > /dev/null
+	grep '^views:' $(HANDOFF_NEGATIVE)/abstract.log
+	grep -q 'pin core_clk has no access point' $(HANDOFF_NEGATIVE)/abstract.log
+	mkdir -p $(HANDOFF_NEGATIVE)/spef
+	cp $(HANDOFF_DIR)/smr.v $(HANDOFF_NEGATIVE)/spef/
+	sed -f tests/cases/spef_net_dropped.sed $(HANDOFF_DIR)/smr_ss.spef > $(HANDOFF_NEGATIVE)/spef/smr_ss.spef
+	! cmp -s $(HANDOFF_DIR)/smr_ss.spef $(HANDOFF_NEGATIVE)/spef/smr_ss.spef
+	! VIEW=netlist VIEW_CORNER=ss VIEW_SDC=$(HANDOFF_DIR)/smr_func_ss.sdc VIEW_SLACK=$(HANDOFF_NEGATIVE)/slack.csv \
+	  env PLATFORM_DIR=$(PNR_PLATFORM) HANDOFF_DIR=$(HANDOFF_NEGATIVE)/spef laypnr -threads $(HANDOFF_THREADS) -exit \
+	  -log $(HANDOFF_NEGATIVE)/spef.log scripts/check_views.tcl > /dev/null
+	grep '^views:' $(HANDOFF_NEGATIVE)/spef.log
+	grep -q 'loads and no parasitics' $(HANDOFF_NEGATIVE)/spef.log
+	sed -f tests/cases/sdc_budget_changed.sed $(HANDOFF_DIR)/smr_func_ss.sdc > $(HANDOFF_NEGATIVE)/smr_func_ss.sdc
+	! cmp -s $(HANDOFF_DIR)/smr_func_ss.sdc $(HANDOFF_NEGATIVE)/smr_func_ss.sdc
+	VIEW=netlist VIEW_CORNER=ss VIEW_SDC=$(HANDOFF_NEGATIVE)/smr_func_ss.sdc VIEW_SLACK=$(HANDOFF_NEGATIVE)/slack_sdc.csv \
+	  $(VIEWS_RUN) -log $(HANDOFF_NEGATIVE)/sdc.log scripts/check_views.tcl > /dev/null
+	! diff $(PNR_DIR)/views_netlist_func_ss_source.csv $(HANDOFF_NEGATIVE)/slack_sdc.csv > $(HANDOFF_NEGATIVE)/sdc.diff
+	cat $(HANDOFF_NEGATIVE)/sdc.diff
+	@echo "handoff: the checks fail on a dropped pin, a buried pin, a dropped net and a changed budget, as they must"
