@@ -43,12 +43,17 @@ $(PNR_DIR)/timing.rpt: flow/timing_report.tcl $(PNR_COMMON) $(PNR_DIR)/repair.od
 doc/smr_placed.png: flow/picture.py $(PNR_DIR)/repair.odb
 	PLATFORM_DIR=$(PNR_PLATFORM) $(PYTHON_EXE) flow/picture.py $(PNR_DIR)/repair.def $@
 
+doc/smr_routed.png: flow/picture_routed.tcl $(PNR_DIR)/final.odb
+	PLATFORM_DIR=$(PNR_PLATFORM) PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture_routed.tcl > $(PNR_DIR)/picture_routed.log
+	test -s $@
+
 .PHONY: pnr-floorplan pnr-irdrop pnr-place pnr-timing pnr-check pnr-picture pnr-early
 pnr-floorplan: $(PNR_DIR)/floorplan.odb
 pnr-irdrop: $(PNR_DIR)/irdrop.log
 pnr-place: $(PNR_DIR)/repair.odb
 pnr-timing: $(PNR_DIR)/timing.rpt
-pnr-picture: doc/smr_placed.png
+pnr-picture: doc/smr_placed.png doc/smr_routed.png
 pnr-check: $(PNR_DIR)/repair.odb
 	PLATFORM_DIR=$(PNR_PLATFORM) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/floorplan.def CHECK_PLACED_DEF=$(PNR_DIR)/repair.def \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
