@@ -1,180 +1,229 @@
 Hand-off views
 ==============
 
-Chip integration places smr as one hard macro, 184.95 um by 94.5 um, and times it from
-a Liberty model at each corner. ``make handoff`` writes every view from the final routed
-database into ``build/smr/handoff/``, and remakes only the views whose inputs changed.
+Chip integration places smr as one hard macro, 184.95 um by 94.5 um, times it from a
+Liberty model or from its netlist and parasitics, and connects its supply on M8 and M9.
+``make handoff`` writes every view from the final routed database into
+``build/smr/handoff/``, reads each one back into the program that consumes it, and
+remakes only the views whose inputs changed. ``make signoff`` runs it after the sign-off
+run.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-     - made by
+     - read back by
    * - ``smr.gds``
-     - the layout
-     - the GDS merge of the final DEF
+     - the layout, the GDS merge of the final DEF
+     - sign-off (DRC and LVS)
    * - ``smr.v``
-     - the routed netlist, without tap and filler cells
-     - the final layout stage
+     - the routed netlist without tap and filler cells
+     - the timer, with each corner's SPEF
+   * - ``smr_physical.v``
+     - the routed netlist with its tap and filler cells
+     -
    * - ``smr.lef``
-     - the abstract: outline, pins and blockages
-     - ``flow/handoff.tcl``
+     - the abstract: outline, signal pins, supply pins on M8 and M9, blockages on M1 to M7
+     - the router's pin access
    * - ``smr_ss.lib``, ``smr_tt.lib``, ``smr_ff.lib``
-     - the timing model in func mode, one file a corner
-     - ``flow/handoff.tcl``, one session a corner
+     - the timing model in func, one file a corner
+     - the timer, and the comparison with flat timing
    * - ``smr_ss.spef``, ``smr_tt.spef``, ``smr_ff.spef``
      - the extracted parasitics
-     - the same sessions as the models
-   * - ``smr_func.sdc``, ``smr_shift.sdc``
-     - the constraints by mode, each with the files that it sources written in
-     - a copy of ``constraints/``
+     - the timer, with the netlist
+   * - ``smr_func_ss.sdc`` to ``smr_shift_ff.sdc``
+     - the constraints of each mode for each corner, as plain SDC
+     - the timer, with the netlist and the SPEF
 
-The figures below come from ``make handoff`` on the layout of run pins-1.
+The figures below come from ``make handoff`` on the layout of run pins-2, which run
+release-1 reproduced exactly.
 
 Abstract
 --------
 
 Every signal port of the netlist is a pin of the abstract, on the layer and at the place
-that the pin placement gave it: 266 pins on the south edge and 192 on the north edge on
-M5, 20 on the west edge and 35 on the east edge on M4. VDD and VSS are the block's own M9
-straps, 1.6 um wide at a pitch of 5.4 um (33 for VDD from x = 5.96 um, 34 for VSS from
-x = 3.36 um), running from y = 2.151 um to 92.349 um.
+that the floorplan gave it: 266 pins on the south edge and 192 on the north edge on M5,
+20 on the west edge and 35 on the east edge on M4. The interface gives their order (SMR
+interface, Pin order).
 
-The block routes signals on M1 to M7 all over the core, and its grid takes M8 and M9, so
-every layer that holds a shape is blocked over the whole outline. An abstract that
-blocks only around the shapes, grown by the default amount, would still have covered 82% to 89%
-of the outline on M1 to M4, 51% on M5, 71% on M6 and 27% on M7, and the gaps would lead
-top wires through the block's channels. The top therefore routes nothing across the
-block and reaches its supply only through the M9 pin shapes, so a top grid on M9 must
-run its straps over the block's.
+The block routes signals on M1 to M7 all over the core, so each of those layers is
+blocked over the whole outline, and the top routes nothing across the block. An abstract
+that blocked only around the shapes would still have covered 82% to 89% of the outline on
+M1 to M4, 51% on M5, 71% on M6 and 27% on M7, and its gaps would lead top wires through
+the block's channels.
+
+M8 and M9 hold only the supply mesh, and their straps are the VDD and VSS pins. The M9
+straps run upright, 1.6 um wide at a pitch of 5.4 um (33 for VDD from x = 5.96 um and 34
+for VSS from x = 3.36 um), from y = 2.151 um to 92.349 um. The M8 straps run across at
+the same width and pitch (16 for VDD and 17 for VSS). The abstract writer blocks every
+layer that holds a shape, so the hand-off stage takes its M8 and M9 blockages out again,
+and a top mesh on either layer can run over the block and land on the straps.
+
+The router reads the abstract back in a top of one instance and finds an access point for
+each of the 513 signal pins. The pins stand on the block's own routing tracks, so the
+instance must sit where the top's tracks meet them. In the check its origin lies on a
+multiple of 0.576 um, which is a multiple of every routing pitch (36, 48 and 64 nm).
+Placed at 10 um instead, 58 of the 513 pins, all of the M4 pins among them, had no access
+point.
 
 Timing models
 -------------
 
-Each corner's model is written in a session that has loaded only that corner's
-libraries, because with two corners loaded the fast model takes figures of the slow one.
-In a trial with ss and ff loaded together, the ff model got the ss minimum period on all
-six clocks (883.1 ps for ``core_clk`` against 633.3 ps alone), and one other table moved
-by 0.02 ps. The model reads the func constraints with the routed parasitics of the same
-session, so the clocks are propagated through the built trees, and ``scan_en`` and
-``test_mode`` are held at 0.
+Each corner's model is written in a session that has loaded only that corner's libraries,
+because with two corners loaded the fast model takes figures of the slow one. In a trial
+on the layout of run pins-1 with ss and ff loaded together, the ff model got the ss
+minimum period on all six clocks (883.1 ps for ``core_clk`` against 633.3 ps alone). The
+model reads the func constraints with the routed parasitics of the same session, so the
+clocks are propagated through the built trees, and ``scan_en`` and ``test_mode`` are held
+at 0. The constraints for the model are a copy of ``smr_func.sdc`` without the
+``set_driving_cell`` lines, so that no driver of ours is counted into the arcs.
 
-The constraints for the model are a copy of ``smr_func.sdc`` without the
-``set_driving_cell`` lines, written under ``build/`` when the constraints change, so that
-no driver of ours is counted into the arcs. The top adds its own. In this run the ss
-model came out the same with and without those lines.
+Each model holds 1,028 timing arc sets over its 513 signal ports. The early
+clock-to-output stands in a second group of each output arc.
 
-.. list-table:: Arcs of the models, at a clock slew of 40 ps, a data slew of 20 ps and a load of 5 fF (late table, rise and fall)
+The setup and hold tables of the model already hold the 5% on-chip variation derates,
+and no clock uncertainty. Its clock-to-output tables hold no derate. A top that derates
+every cell delay by 5%, as the specification's on-chip variation asks, therefore derates
+the model's output arcs correctly and leaves its checks alone, since checks are not cell
+delays. Without that derate the block's outputs come out 17 to 28 ps optimistic at SS.
+
+Model check
+~~~~~~~~~~~
+
+``make model-check`` (part of ``make handoff``) compares each corner's model with flat
+timing of the final database, its SPEF and the model's constraints. Both sides use the same
+clocks and uncertainty, 40 ps slews at the clocks and 20 ps at the data, no output load
+and a port delay of 0, all on the model's table indices, and the model side derates cell
+delays by 5% as a top would. Every data port of ``req_*``, ``resp_*``, ``tx_*``,
+``rx_data*`` and ``ring_*`` gives its setup and hold slack, or its late and early arrival,
+for a rising and a falling port. A difference over 2 ps, a missing port or path, or a line
+that cannot be read fails the check.
+
+.. list-table:: Model check on the layout of run pins-2
    :header-rows: 1
 
-   * - arc
-     - ss (0.63 V, 100 C)
-     - tt (0.70 V, 25 C)
-     - ff (0.77 V, 0 C)
-   * - ``core_clk`` to ``tx_data[0]``
-     - 378.9, 370.9 ps
-     - 263.0, 260.3 ps
-     - 197.5, 196.9 ps
-   * - ``core_clk`` to ``tx_valid``
-     - 486.1, 480.6 ps
-     - 336.8, 335.0 ps
-     - 249.3, 248.6 ps
-   * - ``core_clk`` to ``resp_valid``
-     - 427.4, 420.9 ps
-     - 293.6, 292.0 ps
-     - 219.0, 218.4 ps
-   * - setup of ``req_valid`` to ``core_clk``
-     - 255.6, 284.4 ps
-     - 159.4, 170.9 ps
-     - 109.6, 115.5 ps
-   * - hold of ``req_valid`` to ``core_clk``
-     - 80.3, 81.4 ps
-     - 66.6, 69.3 ps
-     - 59.0, 60.1 ps
-   * - setup of ``rx_data0[0]`` to ``rx_clk0``
-     - 186.3, 212.0 ps
-     - 121.5, 128.9 ps
-     - 87.1, 87.0 ps
-   * - minimum period of ``core_clk``
-     - 883.1 ps
-     - 713.0 ps
-     - 633.3 ps
+   * - corner
+     - arcs
+     - worst difference
+     - arc
+   * - ss
+     - 1,868
+     - +0.57 ps
+     - ``tx_data[95]`` late, falling
+   * - tt
+     - 1,868
+     - +0.44 ps
+     - ``req_addr[18]`` setup, rising
+   * - ff
+     - 1,868
+     - +0.45 ps
+     - ``req_addr[18]`` setup, falling
 
-Each model holds 1,028 timing groups over its 513 signal ports. The early clock-to-output
-stands in a second group of each output arc, for example 361.0 ps against the late
-378.9 ps for ``tx_data[0]`` at ss.
-
-We wrote the ss model twice more to see what the constraints put into it. Without the
-clock uncertainty only the minimum periods fell (883.1 to 855.1 ps for ``core_clk``).
-Without the on-chip variation derates the setup and hold checks fell (the setup of
-``req_valid`` from 255.6 to 226.1 ps), while the clock-to-output and clock tree arcs stayed
-the same. A top that derates cell delays but not timing checks should then count the
-block's derate once on each arc.
+Hold arcs agree within 0.01 ps. Both sides read the same SPEF in the same timer, so the
+check tests the model writer and not the extraction. It reads each table at one point,
+and reset, scan and test pins, the minimum periods and shift mode are not compared.
 
 What the models leave out
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Shift mode has no model. Scan paths through the block are timed on the netlist and the
-  SPEF with ``smr_shift.sdc``.
+  SPEF with the shift constraints.
 - The SRAMs have a typical view only, which serves every corner with a 10% derate. Arcs
-  that pass through an SRAM are estimates at ss and ff.
+  that pass through an SRAM are estimates at ss and ff, and a top should derate them by
+  10% and not 5%. The compared arcs agree within 0.6 ps under a uniform 5% derate, so
+  none of them seems to pass through an SRAM, but their paths were not traced one by one.
 - A max-delay bound cannot be written into Liberty. The six reset pins get a setup check
   to their clock and no hold check in the model, and the top must carry their bounds
-  (budget plus 600 ps from the pin) from ``smr_func.sdc``.
+  (budget plus 600 ps from the pin) from the constraints.
 - The model writer leaves out exceptions with ``-to`` or ``-through``. In this block those
   are the crossing bounds between registers, which touch no port.
 - The couplings of the SPEF count as grounded capacitance, so the arcs hold no crosstalk
   delay.
-- There are no power tables. The Liberty area (9,869.7 um2) is not the outline's
+- There are no power tables, and the Liberty area is the cells' sum, not the outline's
   17,478 um2, which only the abstract gives.
 
 Parasitics
 ----------
 
-The three SPEF files are extracted from the routed metal with the kit's only set of RC
-rules, which holds a single model. They therefore hold the same wires: 26,154 nets, a
-total of 39.062 pF, and the same total resistance to within 0.03 ohm. The files differ in
-14 nets, by the last digit of a resistance or the numbering of internal nodes. The 377
-nets of the netlist that have no entry each reach one pin only, an unused output of an
-SRAM or of a full adder, and have no metal.
+The kit has one set of RC extraction rules, with a single model, and sign-off uses the
+same set at every corner. An SS view at maximum RC and an FF view at minimum RC therefore
+cannot be built here. ``smr_ss.spef`` and ``smr_ff.spef`` are extracted with that set in
+each corner's session and hold the same wires: 26,283 nets with a total of 38.884 pF. The
+files differ in 972 lines, by the last digit of a value or the numbering of internal
+nodes. A top that needs RC corners must scale these.
+
+The netlist leaves 461 driver pins without parasitics. Each drives no load, such as an
+unused read bit of an SRAM or the unused carry of a full adder, and has no metal.
 
 Constraints
 -----------
 
-``smr_func.sdc`` and ``smr_shift.sdc`` are the block's own constraints, for timing the
-flat netlist with the SPEF. Each copy has the clock, port, reset and crossing files that
-it sources written in, so that it stands alone. Both still source the SDC helper of the
-sign-off command, whose ``at_mean_arrival`` sets the port budgets against the mean clock
-arrival at the registers.
+The block's constraints set the port budgets through the sign-off command's SDC helper,
+against the register whose clock arrival is nearest the mean at the corner that is loaded.
+The hand-off constraints are those budgets written back by the timer as plain SDC, one
+file for each mode and corner, with the clock pin of the chosen register named as the
+reference pin. They need no helper file, and a top applies them to the block's netlist.
+The drivers and loads of the block's own constraints are left out, since the top has its
+real ones.
+
+The helper picks another register at each corner, so a single file cannot serve all
+three. With the file of ss timed at tt or ff, the slack of a port moved by up to 12 ps
+(``scan_out[6]``), because both the register's distance from the mean and its common clock
+path with the port's own register change.
 
 Checks
 ------
-
-``scripts/check_handoff.py`` checks each view against the routed netlist as the rule that
-wrote it finishes, and the rule fails and removes the view when a check fails.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - must hold
-   * - abstract
-     - ``MACRO smr`` with a size, a pin with a shape and the netlist's direction for
-       every signal port, no pin that the netlist lacks, a power and a ground pin, and
-       blockages on M1 to M7
-   * - timing model
+   * - abstract (file)
+     - ``MACRO smr`` with a size, a pin with a shape and the netlist's direction for every
+       signal port, no pin that the netlist lacks, VDD and VSS pins with shapes on M8 and
+       M9, blockages on M1 to M7 and none on M8 or M9
+   * - abstract (router)
+     - an access point for every signal pin
+   * - timing model (file)
      - ``cell smr`` with every port in the netlist's direction, no other port, and at
        least one timing group
-   * - parasitics
+   * - timing model (timer)
+     - the cell and as many pins as the netlist has ports, with timing arcs
+   * - timing model (flat timing)
+     - every compared arc within 2 ps of flat timing
+   * - parasitics (file)
      - design ``smr``, a ``*D_NET`` for at least 95% of the netlist's nets, and no net that
        the netlist lacks
+   * - netlist, parasitics and constraints (timer)
+     - every driver with a load annotated, and, for each mode and corner, the slack of
+       every clock and port equal to the one from the block's own constraints (1,038
+       figures a file)
 
-``make handoff-negative`` drops the ``req_valid`` pin from a copy of the abstract with
-``tests/cases/lef_pin_dropped.sed`` and must see the check fail on it::
+Each check fails on a case in ``tests/cases``, in ``make handoff-negative``:
 
-    handoff: build/smr/pnr/handoff_negative/smr.lef: missing pin req_valid
-    handoff: FAIL build/smr/pnr/handoff_negative/smr.lef MACRO smr 184.95 x 94.5 um, 512 of 513 signal pins, supply VDD VSS, blocked M1 M2 M3 M4 M5 M6 M7
+.. list-table::
+   :header-rows: 1
 
-OpenROAD reads the abstract and the three models back without a warning. No top has used
-these views yet, so placement, timing and extraction with them at a top are untested.
+   * - case
+     - what it breaks
+     - the check reports
+   * - ``lef_pin_dropped.sed``
+     - the ``req_valid`` pin of the abstract
+     - ``missing pin req_valid``
+   * - ``lef_pin_buried.sed``
+     - the ``core_clk`` pin moved into the middle of the block
+     - ``pin core_clk has no access point``
+   * - ``spef_net_dropped.sed``
+     - the parasitics of one net with three loads
+     - ``driver ... has 3 loads and no parasitics``
+   * - ``sdc_budget_changed.sed``
+     - the output budget of ``resp_valid`` in ``smr_func_ss.sdc``, 100 ps more
+     - the ``resp_valid`` slack 100 ps lower than the source's
+   * - ``model_arc_changed.sed``
+     - the setup table of ``req_valid`` in ``smr_ss.lib``
+     - ``MISS ss req_valid setup rise``, by 43.65 ps, and no other arc
+
+No top has used these views yet, so placement, timing and extraction with them at a top
+level are untested.
