@@ -9,10 +9,10 @@ on its east edge. These notes give what the chip needs to place, connect, clock,
 time and test one copy. The ports and registers are specified in the interface document (SMR
 interface), and the specification (SMR serial memory requester) explains how the block works.
 
-Unless the text names another run, every figure here comes from run release-1. That run is
-``make signoff`` in a fresh clone of commit a759492, and it ended in SIGNOFF PASS in both modes
-at the SS, TT and FF corners. The figures are kept in a few tables, which the next release run
-will replace.
+Unless the text names another run, every figure here comes from run release-1.0. That run is
+``make signoff`` in a fresh clone of commit 76f05cb, which is release 1.0, and it ended in
+SIGNOFF PASS in both modes at the SS, TT and FF corners. The figures are kept in a few
+tables, which the next release run will replace.
 
 Outline and pins
 ----------------
@@ -71,7 +71,7 @@ The order of the pins within each group is given in the interface document (SMR 
 section Pin order). The hand-off file ``doc/handoff/pin_order.csv`` lists every pin of the
 routed layout with its edge, place in the order, layer, position and direction. ``make
 pin-order`` compares both the layout and that file with the interface's table. The file was
-written from run pins-2, and run release-1 gave the same file.
+written from run release-1.0.
 
 Clocks
 ------
@@ -129,7 +129,7 @@ chains need no lockup latch.
 The block's clock trees reach its registers some time after the pin. Port budgets count from
 the mean of those arrivals (see Port budgets), so the chip needs these figures.
 
-.. list-table:: Clock figures of run release-1, in ps (SS / TT / FF)
+.. list-table:: Clock figures of run release-1.0, in ps (SS / TT / FF)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -286,7 +286,7 @@ is not counted. The macros draw their typical Liberty power at that activity, an
 the power that the specification assumes for each macro (3 mW per 256x64 RAM and 2 mW per
 128x64 or 64x64 register file, 34 mW in all). The drop analysis uses the same power.
 
-.. list-table:: Power and drop of run release-1
+.. list-table:: Power and drop of run release-1.0
    :header-rows: 1
    :widths: 60 40
 
@@ -410,7 +410,7 @@ clock, on the 10 ns tester clock. In both modes the block's own constraints driv
 ``BUFx2_ASAP7_75t_L`` and load every output with 5 fF. The hand-off constraints leave those
 out, since the chip has its real drivers and loads.
 
-.. list-table:: Worst slacks of run release-1, in ps (SS / TT / FF)
+.. list-table:: Worst slacks of run release-1.0, in ps (SS / TT / FF)
    :header-rows: 1
    :widths: 40 60
 
@@ -439,7 +439,7 @@ synchronizers is a scan flop, which makes 4,511 of the 4,523 registers. They are
 16 chains, and each chain stays within one domain. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``.
 
-.. list-table:: Scan chains of run release-1
+.. list-table:: Scan chains of run release-1.0
    :header-rows: 1
    :widths: 28 22 16 34
 
@@ -470,7 +470,7 @@ A full load takes 365 shift cycles, which is 3.65 us at 100 MHz. For shift the c
 ``scan_en`` also serves as the test enable of every clock gate. In func both pins must be 0.
 ``scan_out`` toggles in func, because the last flop of each chain is a functional flop.
 
-The shift simulation of run release-1 ran the final netlist with the six clock pins on one
+The shift simulation of run release-1.0 ran the final netlist with the six clock pins on one
 100 MHz clock, every reset pin high and the data inputs low. All 16 chains gave a random
 pattern back after exactly their traced length, with the polarity above, over 4,767 shift
 cycles. That simulation has no delays, so the shift timing rests on sign-off's shift mode.
@@ -518,5 +518,4 @@ are these:
 - No top has read these views yet, so placement, timing and extraction with them are untested.
 
 The Gray-bus table of the hand-off (Gray pointer buses, final layout) was written from run
-pins-2, and run release-1 gave the same figures, with the worst bus at 137.3 ps and a spread of
-16.2 ps (``write_gray3`` at SS).
+release-1.0, with the worst bus at 137.3 ps and a spread of 16.2 ps (``write_gray3`` at SS).

@@ -29,3 +29,4 @@ ring change routed SS,18603,final (extracted SS; no sign-off),32.3,0.0,not kept,
 wider SRAM feeds trial,18603,route_eco (stopped on 4 markers at the response queue's pin edge),not timed,not timed,not timed,not kept,4,not measured,pins_and_tree.rst
 pins-2,18594,sign-off PASS (func and shift at SS TT FF),64.3,not measured,10.8,0,0 (routing check),9988,pins_and_tree.rst
 release-1,18594,sign-off PASS in a clean clone (func and shift at SS TT FF),64.3,not measured,10.8,0,0 (routing check),9988,pins_and_tree.rst
+release-1.0,18594,sign-off PASS in a clean clone and with --release (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,release.rst

@@ -36,8 +36,8 @@ run.
      - the constraints of each mode for each corner, as plain SDC
      - the timer, with the netlist and the SPEF
 
-The figures below come from ``make handoff`` on the layout of run pins-2, which run
-release-1 reproduced exactly.
+The figures below come from ``make handoff`` in run release-1.0 (commit 76f05cb, release
+1.0).
 
 Abstract
 --------
@@ -100,7 +100,7 @@ delays by 5% as a top would. Every data port of ``req_*``, ``resp_*``, ``tx_*``,
 for a rising and a falling port. A difference over 2 ps, a missing port or path, or a line
 that cannot be read fails the check.
 
-.. list-table:: Model check on the layout of run pins-2
+.. list-table:: Model check in run release-1.0
    :header-rows: 1
 
    * - corner

@@ -11,49 +11,62 @@ configuration and the error counters. The block is flat, in ASAP7, with a 1.0625
 14 SRAM macros and 18,576 standard cells after synthesis, and it is signed off in a functional
 and a scan-shift mode.
 
-![Placed layout](doc/smr_placed.png)
+![Routed layout](doc/smr_routed.png)
 
-The picture shows the placed block (die 184.95 x 94.50 um, pins in red): the four lane slices
-with their elastic buffers and replay banks along the south edge, and the request queue,
-in-flight table and response queue along the north edge.
+The picture shows the routed block (die 184.95 x 94.50 um) with its signal wires on M1 to M7
+and the supply nets hidden: the four lane slices with their elastic buffers and replay banks
+along the south edge, the request queue, in-flight table and response queue along the north
+edge, and the register ring's pins on the west edge. It was drawn by `make pnr-picture` from
+the layout of run pins-2, which the release run reproduced exactly.
 
-**Signed off.** The whole sign-off run `release-1` (`make signoff` in a fresh clone of commit
-a759492 with an empty build folder, runs/pins_and_tree.rst) ended in SIGNOFF PASS: 28 checks
-passed in both modes at the SS, TT and FF corners, nothing is pending, and the project's own
-measurements all passed. The SRAM timing and
-power rest on the kit's typical-only, abstract macro views, so those parts are estimates.
+## Release 1.0
+
+Release 1.0 is commit 76f05cb. On that commit:
+
+- `make signoff` in a fresh clone with an empty build folder and an empty home folder (run
+  `release-1.0`) rebuilt the block from synthesis to the GDS and ended in SIGNOFF PASS, with
+  28 checks passed in both modes at the SS, TT and FF corners and nothing pending. The
+  project's own measurements, their negative cases, the four-state run, `make handoff` with
+  every read-back check and the model check, and `make handoff-negative` all passed.
+- `signoff run signoff/smr.toml --release` on the same build ended in SIGNOFF PASS with
+  nothing open.
+- `.ci/run` passed in another fresh clone (12 of 12 steps).
+
+The record is in runs/release.rst. The SRAM timing and power rest on the kit's typical-only,
+abstract macro views, so those parts are estimates. Chip integration starts from the
+integration notes (`doc/integration.rst`) and the hand-off views (`doc/handoff/views.rst`).
 
 ## Targets and results
 
-Every figure comes from run `release-1` (`make signoff` on commit a759492) and the own
+Every figure comes from run `release-1.0` (`make signoff` on commit 76f05cb) and the own
 measurements that it runs, except the placed timing, which comes from `make pnr-timing` on the
-same layout built in the working checkout (run `pins-2`, whose layout and figures release-1
-reproduced exactly). Paths through the SRAMs rest on their typical-only timing views, so those slacks are
-estimates.
+placed layout of the same build. Paths through the SRAMs rest on their typical-only timing
+views, so those slacks are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput at line rate, uniform banks | at least 740 commands per 1000 cycles | 752 | bench `workload` |
-| throughput at `LATENCY` 16, 56, 128, 192 | at least 740 | 752.2, 752.2, 752.0, 751.7 | bench `latency` |
-| device and lanes 200 ppm slow, `LATENCY` 192, 300,000 cycles | at least 740, no sequence error | 751.9, none | bench `slow` |
+| throughput at line rate, uniform banks | at least 740 commands per 1000 cycles | 752 | bench `workload` in `release-1.0` |
+| throughput at `LATENCY` 16, 56, 128, 192 | at least 740 | 752.2, 752.3, 751.5, 751.8 | bench `latency` in `release-1.0` |
+| device and lanes 200 ppm slow, `LATENCY` 192, 300,000 cycles | at least 740, no sequence error | 751.9, none | bench `slow` in `release-1.0` |
 | response latency, response queue empty | at most 7 core cycles | slot 0 in cycle 4, slot 1 in cycle 5; assertion on every run | every bench run |
-| cells, `WINDOW` 16 | planned 48,000, corrected to about 18,600 (specification, Planned size); limit 37,200 | 18,576 without buffers and ties (18,594 in all) | `release-1`; choice in runs/synthesis.rst |
-| placed setup at SS, core_clk | WNS within 47 ps of 0 | WNS +42.6 ps, TNS 0 | `make pnr-timing` |
-| placed setup at SS, rx_clk0 to rx_clk3 | within 5% | WNS +397.2 to +435.6 ps, TNS 0 | `make pnr-timing` |
-| placed setup at SS, ring_clk | within 5% | WNS +1429.5 ps, TNS 0 | `make pnr-timing` |
-| routed setup and hold, both modes, SS, TT, FF | 0 or better | setup +64.3 ps (SS), hold +10.8 ps (FF); slack 45 of 45 | `release-1` |
-| clock skew per domain, SS, TT and FF | at most 80 ps | core_clk 36.2 ps at SS, 28.2 at TT, 24.8 at FF; other domains at most 6.5 ps | `make measure` on `release-1` |
-| clock insertion per domain, SS, TT and FF | at most 350 ps | at most 246.0 ps (core_clk, SS), 179.5 at TT, 142.6 at FF | `make measure` on `release-1` |
-| port registers near the mean clock arrival (sign-off) | within 47.05 ps | 17.0 ps worst | `release-1` |
-| Gray pointer buses, SS and FF | at most 600 ps, bits within 150 ps | worst 137.3 ps, spread 16.2 ps (write_gray3, SS) | doc/handoff/gray_buses.rst |
-| pin order | as the interface specifies (Pin order) | every pin in order, hand-off file equal | `make pin-order` |
-| utilization and outline | 56% at about 2:1, outline frozen | 56.0% at the floorplan, 61.3% routed; core 180.63 x 90.18 um (2.003:1), die 17,478 um2 | `make measure` on `release-1` |
-| static IR drop per rail | at most 3% | 2.07% worst, at the assumed bumps | `release-1` |
-| SLVT share | at most 32% of cells | 5.2% | `make measure` on `release-1` |
-| layers | signals M1 to M7, power M8 and M9 | as specified; DRC and LVS pass | `release-1` |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | `release-1` |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `release-1` |
-| scan | 16 chains within their domains | 16 chains, 4,511 flops, shift simulation passes | `make measure` on `release-1` |
+| cells, `WINDOW` 16 | planned 48,000, corrected to about 18,600 (specification, Planned size); limit 37,200 | 18,576 without buffers and ties (18,594 in all) | `release-1.0`; choice in runs/synthesis.rst |
+| placed setup at SS, core_clk | WNS within 47 ps of 0 | WNS +42.6 ps, TNS 0 | `make pnr-timing` on `release-1.0` |
+| placed setup at SS, rx_clk0 to rx_clk3 | within 5% | WNS +397.2 to +435.6 ps, TNS 0 | `make pnr-timing` on `release-1.0` |
+| placed setup at SS, ring_clk | within 5% | WNS +1429.5 ps, TNS 0 | `make pnr-timing` on `release-1.0` |
+| routed setup and hold, both modes, SS, TT, FF | 0 or better | setup +64.3 ps (SS), hold +10.8 ps (FF); slack 45 of 45 | `release-1.0` |
+| clock skew per domain, SS, TT and FF | at most 80 ps | core_clk 36.2 ps at SS, 28.2 at TT, 24.8 at FF; other domains at most 6.5 ps | `make measure` on `release-1.0` |
+| clock insertion per domain, SS, TT and FF | at most 350 ps | at most 246.0 ps (core_clk, SS), 179.5 at TT, 142.6 at FF | `make measure` on `release-1.0` |
+| port registers near the mean clock arrival (sign-off) | within 47.05 ps | 17.0 ps worst | `release-1.0` |
+| Gray pointer buses, SS and FF | at most 600 ps, bits within 150 ps | worst 137.3 ps, spread 16.2 ps (write_gray3, SS) | `make measure` on `release-1.0`; doc/handoff/gray_buses.rst |
+| pin order | as the interface specifies (Pin order) | every pin in order, hand-off file equal | `make measure` on `release-1.0`; doc/handoff/pin_order.csv |
+| utilization and outline | 56% at about 2:1, outline frozen | 56.0% at the floorplan, 61.3% routed; core 180.63 x 90.18 um (2.003:1), die 17,478 um2 | `make measure` on `release-1.0` |
+| static IR drop per rail | at most 3% | 2.07% worst, at the assumed bumps | `release-1.0` |
+| SLVT share | at most 32% of cells | 5.2% | `make measure` on `release-1.0` |
+| layers | signals M1 to M7, power M8 and M9 | as specified; DRC and LVS pass | `release-1.0` |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | `release-1.0` |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `release-1.0` |
+| scan | 16 chains within their domains | 16 chains, 4,511 flops, shift simulation passes | `make measure` on `release-1.0` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for both modes | all built and read back; models within 0.57 ps of flat timing; SS and FF SPEF from the kit's one RC set | `make handoff` on `release-1.0` |
 
 ## Status
 
@@ -79,17 +92,27 @@ Closed:
   clearing `tx_data` (D8) and a restart begun in the cycle its answer is taken (D9).
 - The reroute stage after detailed routing has mended router markers of one kind (M1 corner
   spacing at cell pins) on a trial layout (runs/route_eco.rst).
-- Hand-off: GDS, netlist, constraints, LEF, Liberty and SPEF at SS, TT and FF (`make handoff`,
-  doc/handoff/views.rst), the pin order and the Gray-bus table.
+- Hand-off (`make handoff`, doc/handoff/views.rst): the GDS; the netlist with and without
+  physical-only cells; the abstract with supply pins on M8 and M9; a Liberty model and SPEF at
+  SS, TT and FF; plain constraints for `func` and `shift` at each corner; the pin order and
+  the Gray-bus table. Each view is read back by the program that consumes it, each model is
+  compared with flat timing of the layout, and each check fails on its case in `tests/cases`.
+- Integration notes for the chip team (`doc/integration.rst`).
+- Release 1.0 (above), with both release runs on one commit.
 
 Open:
 
+- The kit has one set of RC rules, so the SS view at maximum RC and the FF view at minimum RC
+  cannot be built. The SS and FF SPEF files hold the same extraction, which sign-off also
+  uses at every corner, and stand in for them.
+- The timing models' clock-to-output arcs carry no on-chip-variation derate, unlike their
+  checks. The chip must derate the model's cell delays by 5%, as the hand-off document says.
+- The hand-off views were not tried at a top level, and there is no shift-mode timing model.
 - The reroute stage does not mend a marker at an SRAM's pin edge: twice, at the east pin edge of
   the response queue, it left the net open and stopped the build (runs/pins_and_tree.rst). The
   layouts that were signed off had no marker.
 - Mutant 93 (a byte stored during a ring reset) survives. No port can show it, as the review
   table's section Surviving mutants explains.
-- The hand-off timing views were not tried at a top level, and there is no shift-mode view.
 
 ## Running it
 
@@ -106,9 +129,11 @@ case. It ends with `N passed, M failed`.
 
 Other targets: `make bench` (the testbench runs alone), `make model`, `make xcheck` (four-state
 run), `make equiv` (equivalence with the RTL), `make place`, `make measure` (the project's own
-figures), `make handoff` (LEF, Liberty and SPEF at SS, TT and FF, with the GDS, netlist and
-constraints, in build/smr/handoff), and `make signoff`, which builds the layout through the
-GDS, runs the whole sign-off, the own measurements and the four-state run.
+figures), `make handoff` (every hand-off view in build/smr/handoff, read back and checked,
+with `make handoff-negative` for the checks' bad inputs), `make pnr-picture` (the layout
+pictures), and `make signoff`, which builds the layout through the
+GDS, runs the whole sign-off, the own measurements with their negative cases, the four-state
+run and the hand-off with its checks.
 
 The project needs the `signoff` command, which is its sign-off and is required; the synthesis,
 placement and routing, simulation and equivalence tools described in `tools/README.rst`;
