@@ -477,6 +477,23 @@ cycles. That simulation has no delays, so the shift timing rests on sign-off's s
 The block is signed off in func and shift only. No capture mode was constrained or timed, and
 no test patterns or fault coverage have been produced.
 
+Left to the chip
+----------------
+
+The interface and the specification do not cover these cases, and no test runs them. The
+chip should keep the block out of them, as follows.
+
+- A lane clock that stops, or a PHY that loses lock, while ``rx_rst_nN`` is high. The lane
+  buffer then stops being written while the core keeps reading it. The PHY should hold
+  ``rx_rst_nN`` low while its lane is not locked.
+- A stopped ``core_clk`` while ``core_rst_n`` is high. The ring node then answers no access
+  to this copy, and the ring master sees a timeout. The node's answer is bounded only while
+  ``core_clk`` runs.
+- Clocks other than a 50% duty cycle, or jitter beyond the uncertainties above.
+- Ring nodes that are not SMR copies. The timeout rule (at least 10 N + 32 cycles) counts N
+  nodes that each store a whole packet and answer within 12 cycles, as an SMR node does. A
+  slower node needs a longer timeout.
+
 Estimates
 ---------
 
