@@ -49,8 +49,9 @@ test:
 	bash tests/ci.sh
 
 # From a clean checkout to GDS, then the whole sign-off run, the project's own
-# measurements on the routed layout, and the hand-off views with their checks. Every part
-# runs, each own check also on its bad input; the target fails if any failed.
+# measurements on the routed layout, the hand-off views with their checks and the trial
+# top built from them. Every part runs, each own check also on its bad input; the target
+# fails if any failed.
 signoff: pnr-route-timing pnr-gds pnr-irdrop
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr $(SIGNOFF_FLAGS) || status=1; \
@@ -58,4 +59,5 @@ signoff: pnr-route-timing pnr-gds pnr-irdrop
 	$(MAKE) measure-negative MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) handoff handoff-negative || status=1; \
+	$(MAKE) top-trial top-trial-negative || status=1; \
 	exit $$status

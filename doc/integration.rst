@@ -258,7 +258,10 @@ signals. On both top layers VDD and VSS straps alternate, each 1.6 um wide, with
 runs vertically from y = 2.151 to 92.349 um, with 33 VDD straps from x = 5.96 um and 34 VSS
 straps from x = 3.36 um (left edges). The straps of both layers are the abstract's VDD and
 VSS pins and the only way into the block's supply, so the chip's bumps or its own M8 or M9
-straps must land on them.
+straps must land on them. In a trial top (runs/top_trial.rst) the grid generator stopped the
+top's M8 and M9 straps at the block's outline and left the block unpowered. The straps were
+then joined across the block by script, at the block's own width and pitch, and the grid
+check connected both rails.
 
 The block's drop was analysed with assumed bumps, and the same feed points serve the floorplan
 drop run and sign-off (``signoff/smr_power.toml``, written by ``scripts/power_sources.py``).
@@ -532,7 +535,10 @@ are these:
 - The reset pins' bounds cannot be written into Liberty, so the chip's constraints must carry
   them (see Port budgets).
 - The three SRAM cells are empty in ``smr.gds``, and the stream-out of the chip must fill them.
-- No top has read these views yet, so placement, timing and extraction with them are untested.
+- A trial top (runs/top_trial.rst) placed, routed and powered one copy from the abstract
+  with no router marker, and timed it from the models within 1.5 ps of flat timing across
+  the hierarchy at SS and FF. A merged top GDS with DRC and LVS across the boundary, IR drop
+  at the top and shift mode were not tried.
 
 The Gray-bus table of the hand-off (Gray pointer buses, final layout) was written from run
 release-1.0, with the worst bus at 137.3 ps and a spread of 16.2 ps (``write_gray3`` at SS).

@@ -225,5 +225,13 @@ Each check fails on a case in ``tests/cases``, in ``make handoff-negative``:
      - the setup table of ``req_valid`` in ``smr_ss.lib``
      - ``MISS ss req_valid setup rise``, by 43.65 ps, and no other arc
 
-No top has used these views yet, so placement, timing and extraction with them at a top
-level are untested.
+Trial top
+---------
+
+``make top-trial`` places one copy in a small top, routes and powers it from the abstract,
+and times the top's registers against the block at SS and FF from the models and flat, with
+``smr.v`` and its SPEF under the instance (runs/top_trial.rst). The router left no marker,
+every block pin was connected, and the two timings agreed within 1.5 ps over all 467 data
+ports, against 5 ps allowed. The top's M8 and M9 straps had to be joined across the block
+by script, because the grid generator stopped them at its outline. A merged GDS with DRC and
+LVS across the boundary, IR drop at the top and shift mode were not tried.

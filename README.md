@@ -99,6 +99,10 @@ Closed:
   compared with flat timing of the layout, and each check fails on its case in `tests/cases`.
 - Integration notes for the chip team (`doc/integration.rst`).
 - Release 1.0 (above), with both release runs on one commit.
+- After the release, a trial top (`make top-trial`, runs/top_trial.rst, run `top-trial-1`):
+  one copy placed in R0 on the track grid, routed with no router marker, its supply joined on
+  M8 and M9, and its interface timed from the models within 1.5 ps of flat timing across the
+  hierarchy at SS and FF over all 467 data ports.
 
 Open:
 
@@ -107,7 +111,12 @@ Open:
   uses at every corner, and stand in for them.
 - The timing models' clock-to-output arcs carry no on-chip-variation derate, unlike their
   checks. The chip must derate the model's cell delays by 5%, as the hand-off document says.
-- The hand-off views were not tried at a top level, and there is no shift-mode timing model.
+- A trial top placed, routed, powered and timed one copy from the hand-off views (below), but
+  no merged top GDS was checked by DRC and LVS across the boundary, the drop was not computed
+  at a top, and there is no shift-mode timing model.
+- In the trial top the grid generator stopped the top's M8 and M9 straps at the block's
+  outline, so the block was unpowered until a script joined them across it. A chip grid must
+  do the same (integration notes, Power).
 - The reroute stage does not mend a marker at an SRAM's pin edge: twice, at the east pin edge of
   the response queue, it left the net open and stopped the build (runs/pins_and_tree.rst). The
   layouts that were signed off had no marker.
@@ -130,10 +139,11 @@ case. It ends with `N passed, M failed`.
 Other targets: `make bench` (the testbench runs alone), `make model`, `make xcheck` (four-state
 run), `make equiv` (equivalence with the RTL), `make place`, `make measure` (the project's own
 figures), `make handoff` (every hand-off view in build/smr/handoff, read back and checked,
-with `make handoff-negative` for the checks' bad inputs), `make pnr-picture` (the layout
+with `make handoff-negative` for the checks' bad inputs), `make top-trial` (a small top
+built and timed from those views, with `make top-trial-negative`), `make pnr-picture` (the layout
 pictures), and `make signoff`, which builds the layout through the
 GDS, runs the whole sign-off, the own measurements with their negative cases, the four-state
-run and the hand-off with its checks.
+run, the hand-off with its checks, and the trial top.
 
 The project needs the `signoff` command, which is its sign-off and is required; the synthesis,
 placement and routing, simulation and equivalence tools described in `tools/README.rst`;
