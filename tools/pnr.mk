@@ -308,3 +308,82 @@ handoff-negative: $(HANDOFF_VIEWS) $(PNR_DIR)/views_netlist_func_ss.csv model-ch
 	! diff $(PNR_DIR)/views_netlist_func_ss_source.csv $(HANDOFF_NEGATIVE)/slack_sdc.csv > $(HANDOFF_NEGATIVE)/sdc.diff
 	cat $(HANDOFF_NEGATIVE)/sdc.diff
 	@echo "handoff: the checks fail on a dropped pin, a buried pin, a dropped net and a changed budget, as they must"
+
+# Trial top: the block as a hard macro from its hand-off views, placed, routed and timed
+# from its timing model and flat, one corner a session
+TOP_TRIAL_DIR ?= build/smr/top_trial
+TOP_TRIAL_CORNERS := ss ff
+# Fixed, because placement and routing results move with the thread count
+TOP_TRIAL_THREADS := 8
+TOP_TRIAL_NEGATIVE := $(TOP_TRIAL_DIR)/negative
+TOP_TRIAL_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) TOP_TRIAL_DIR=$(TOP_TRIAL_DIR) \
+  laypnr -threads $(TOP_TRIAL_THREADS) -exit
+TOP_TRIAL_TABLES := $(foreach corner,$(TOP_TRIAL_CORNERS),$(TOP_TRIAL_DIR)/model_$(corner).txt $(TOP_TRIAL_DIR)/flat_$(corner).txt)
+
+$(TOP_TRIAL_DIR)/smr_top.v: scripts/top_trial_netlist.py $(HANDOFF_DIR)/smr.v
+	mkdir -p $(@D)
+	python3 scripts/top_trial_netlist.py --block $(HANDOFF_DIR)/smr.v --out $@
+
+# Layout, with its supply, marker and unrouted-net checks, then the open-net check on its parasitics
+$(TOP_TRIAL_DIR)/smr_top.odb $(TOP_TRIAL_DIR)/smr_top_routed.v $(TOP_TRIAL_DIR)/smr_top.spef &: flow/top_trial/layout.tcl \
+  flow/top_trial/clocks.tcl flow/top_trial/opens.tcl $(TOP_TRIAL_DIR)/smr_top.v $(HANDOFF_DIR)/smr.lef $(HANDOFF_DIR)/smr_ss.lib
+	rm -f $(TOP_TRIAL_DIR)/smr_top.odb $(TOP_TRIAL_DIR)/smr_top_routed.v $(TOP_TRIAL_DIR)/smr_top.spef
+	$(TOP_TRIAL_RUN) -log $(TOP_TRIAL_DIR)/layout.log flow/top_trial/layout.tcl > /dev/null; status=$$?; \
+	  grep '^top_trial:' $(TOP_TRIAL_DIR)/layout.log; test $$status -eq 0 || { rm -f $(TOP_TRIAL_DIR)/smr_top.spef; exit 1; }
+	$(TOP_TRIAL_RUN) -log $(TOP_TRIAL_DIR)/opens.log flow/top_trial/opens.tcl > /dev/null; status=$$?; \
+	  grep '^top_trial:' $(TOP_TRIAL_DIR)/opens.log; test $$status -eq 0 || { rm -f $(TOP_TRIAL_DIR)/smr_top.spef; exit 1; }
+
+# Interface slacks of one side at one corner
+define top_trial_timing_rule
+$(TOP_TRIAL_DIR)/$(1)_%.txt: flow/top_trial/timing.tcl flow/top_trial/clocks.tcl constraints/derates.sdc \
+  $(TOP_TRIAL_DIR)/smr_top_routed.v $(TOP_TRIAL_DIR)/smr_top.spef $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_%.lib \
+  $(HANDOFF_DIR)/smr_%.spef
+	TOP_TRIAL_SIDE=$(1) TOP_TRIAL_CORNER=$$* TOP_TRIAL_TABLE=$$@.tmp \
+	  $$(TOP_TRIAL_RUN) -log $(TOP_TRIAL_DIR)/timing_$(1)_$$*.log flow/top_trial/timing.tcl > /dev/null
+	mv $$@.tmp $$@
+endef
+$(foreach side,model flat,$(eval $(call top_trial_timing_rule,$(side))))
+
+.PHONY: top-trial top-trial-negative
+top-trial: $(TOP_TRIAL_TABLES) scripts/top_trial_compare.py
+	status=0; \
+	for corner in $(TOP_TRIAL_CORNERS); do \
+	  python3 scripts/top_trial_compare.py $(TOP_TRIAL_DIR)/model_$$corner.txt $(TOP_TRIAL_DIR)/flat_$$corner.txt \
+	    > $(TOP_TRIAL_DIR)/compare_$$corner.log || status=1; \
+	  cat $(TOP_TRIAL_DIR)/compare_$$corner.log; \
+	done; \
+	exit $$status
+
+# The comparison must fail on a model with the setup of req_valid changed, naming that
+# port alone, and on a top SPEF without its core_clk port net; the open-net check must
+# fail on a top SPEF with the first wire of that net cut
+top-trial-negative: $(TOP_TRIAL_DIR)/flat_ss.txt $(TOP_TRIAL_DIR)/smr_top.spef $(TOP_TRIAL_DIR)/smr_top.odb \
+  $(HANDOFF_DIR)/smr_ss.lib scripts/top_trial_compare.py flow/top_trial/timing.tcl flow/top_trial/opens.tcl
+	rm -rf $(TOP_TRIAL_NEGATIVE)
+	mkdir -p $(TOP_TRIAL_NEGATIVE)
+	sed -f tests/cases/model_arc_changed.sed $(HANDOFF_DIR)/smr_ss.lib > $(TOP_TRIAL_NEGATIVE)/smr_ss.lib
+	! cmp -s $(HANDOFF_DIR)/smr_ss.lib $(TOP_TRIAL_NEGATIVE)/smr_ss.lib
+	TOP_TRIAL_SIDE=model TOP_TRIAL_CORNER=ss TOP_TRIAL_MODEL=$(TOP_TRIAL_NEGATIVE)/smr_ss.lib \
+	  TOP_TRIAL_TABLE=$(TOP_TRIAL_NEGATIVE)/model_arc.txt \
+	  $(TOP_TRIAL_RUN) -log $(TOP_TRIAL_NEGATIVE)/model_arc.log flow/top_trial/timing.tcl > /dev/null
+	! python3 scripts/top_trial_compare.py $(TOP_TRIAL_NEGATIVE)/model_arc.txt $(TOP_TRIAL_DIR)/flat_ss.txt \
+	  > $(TOP_TRIAL_NEGATIVE)/arc.log
+	grep -e ' MISS ' -e ' FAULT ' -e ' FAIL ' $(TOP_TRIAL_NEGATIVE)/arc.log
+	grep -q '^top trial: MISS ss req_valid setup:' $(TOP_TRIAL_NEGATIVE)/arc.log
+	test "$$(grep -c -e ' MISS ' -e ' FAULT ' $(TOP_TRIAL_NEGATIVE)/arc.log)" = 1
+	sed -f tests/cases/top_spef_net_dropped.sed $(TOP_TRIAL_DIR)/smr_top.spef > $(TOP_TRIAL_NEGATIVE)/smr_top.spef
+	! cmp -s $(TOP_TRIAL_DIR)/smr_top.spef $(TOP_TRIAL_NEGATIVE)/smr_top.spef
+	TOP_TRIAL_SIDE=model TOP_TRIAL_CORNER=ss TOP_TRIAL_SPEF=$(TOP_TRIAL_NEGATIVE)/smr_top.spef \
+	  TOP_TRIAL_TABLE=$(TOP_TRIAL_NEGATIVE)/model_spef.txt \
+	  $(TOP_TRIAL_RUN) -log $(TOP_TRIAL_NEGATIVE)/model_spef.log flow/top_trial/timing.tcl > /dev/null
+	! python3 scripts/top_trial_compare.py $(TOP_TRIAL_NEGATIVE)/model_spef.txt $(TOP_TRIAL_DIR)/flat_ss.txt \
+	  > $(TOP_TRIAL_NEGATIVE)/spef.log
+	grep -e ' MISS ' -e ' FAULT ' -e ' FAIL ' $(TOP_TRIAL_NEGATIVE)/spef.log
+	grep -q 'FAULT model: driver core_clk has 1 loads and no parasitics' $(TOP_TRIAL_NEGATIVE)/spef.log
+	sed -f tests/cases/top_spef_wire_cut.sed $(TOP_TRIAL_DIR)/smr_top.spef > $(TOP_TRIAL_NEGATIVE)/smr_top_cut.spef
+	! cmp -s $(TOP_TRIAL_DIR)/smr_top.spef $(TOP_TRIAL_NEGATIVE)/smr_top_cut.spef
+	! TOP_TRIAL_SPEF=$(TOP_TRIAL_NEGATIVE)/smr_top_cut.spef \
+	  $(TOP_TRIAL_RUN) -log $(TOP_TRIAL_NEGATIVE)/opens.log flow/top_trial/opens.tcl > /dev/null
+	grep '^top_trial:' $(TOP_TRIAL_NEGATIVE)/opens.log
+	grep -q 'FAULT net core_clk is open' $(TOP_TRIAL_NEGATIVE)/opens.log
+	@echo "top trial: the checks fail on a changed arc, a dropped net and a cut wire, as they must"
