@@ -81,6 +81,16 @@ setup 52.18 ps lower, and no other port) and on a top SPEF without the ``core_cl
 net (``top_spef_net_dropped.sed``), and the open-net check fail on a top SPEF with the
 first wire of that net cut (``top_spef_wire_cut.sed``). The whole trial takes about 13 s.
 
+Clean clone
+-----------
+
+Run top-trial-2 is ``make signoff`` in a fresh clone of commit 9c8b3ee, with an empty build
+folder and an empty home folder, after the trial joined ``make signoff`` (25 min 39 s). It
+ended in SIGNOFF PASS with 28 checks passed, its final DEF equals that of release-1.0 byte for
+byte, and every own measurement, negative case, hand-off check and the trial top passed with
+the figures above (1.48 ps at SS and 1.07 ps at FF). ``.ci/run`` passed in another fresh
+clone of the same commit (12 of 12 steps).
+
 Not checked
 -----------
 

@@ -102,7 +102,9 @@ Closed:
 - After the release, a trial top (`make top-trial`, runs/top_trial.rst, run `top-trial-1`):
   one copy placed in R0 on the track grid, routed with no router marker, its supply joined on
   M8 and M9, and its interface timed from the models within 1.5 ps of flat timing across the
-  hierarchy at SS and FF over all 467 data ports.
+  hierarchy at SS and FF over all 467 data ports. `make signoff` in a fresh clone of commit
+  9c8b3ee, which adds the trial to it (run `top-trial-2`), again ended in SIGNOFF PASS on the
+  same layout, with every own check and the trial passing.
 
 Open:
 
