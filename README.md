@@ -32,7 +32,8 @@ Release 1.0 is commit 76f05cb. On that commit:
   nothing open.
 - `.ci/run` passed in another fresh clone (12 of 12 steps).
 
-The record is in runs/release.rst. The SRAM timing and power rest on the kit's typical-only,
+The record is in runs/release.rst, and what is closed and what stays open at this release
+is listed under Status below. The SRAM timing and power rest on the kit's typical-only,
 abstract macro views, so those parts are estimates. Chip integration starts from the
 integration notes (`doc/integration.rst`) and the hand-off views (`doc/handoff/views.rst`).
 
