@@ -477,6 +477,36 @@ The shift simulation of run release-1.0 ran the final netlist with the six clock
 100 MHz clock, every reset pin high and the data inputs low. All 16 chains gave a random
 pattern back after exactly their traced length, with the polarity above, over 4,767 shift
 cycles. That simulation has no delays, so the shift timing rests on sign-off's shift mode.
+
+The shift timing models (Hand-off views) give the scan ports against the clock pin of each
+chain's domain. The inputs must hold well after the edge at the pin, because the path from
+``scan_in`` to the first flop of a chain is shorter than the clock tree, and ``scan_out``
+follows the edge by the tree's insertion and its last flop.
+
+.. list-table:: Scan ports in the shift models of run shift-model-1, in ps after the clock edge at the pin
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``scan_in`` must not change before (worst port)
+     - 130.9
+     - 101.4
+     - 85.3
+   * - ``scan_out`` changes at the earliest
+     - 223.7
+     - 158.7
+     - 120.1
+   * - ``scan_out`` settles at the latest
+     - 512.0
+     - 362.3
+     - 278.0
+
+A ``scan_out`` pin that drives a ``scan_in`` pin of another copy on the same tester clock
+therefore meets hold with at least 34 ps to spare at each corner, before the chip's own
+skew between the two clock pins. The worst input is ``scan_in[14]`` at every corner.
+
 The block is signed off in func and shift only. No capture mode was constrained or timed, and
 no test patterns or fault coverage have been produced.
 
@@ -518,8 +548,8 @@ Hand-off views
 
 ``make handoff`` writes the views from the final routed database into ``build/smr/handoff/``:
 the GDS, the routed netlist with and without its physical-only cells, the abstract
-(``smr.lef``), a Liberty model and SPEF at SS, TT and FF, and the func and shift constraints
-for each corner. It reads each view back into the program that consumes it. The hand-off
+(``smr.lef``), a Liberty model in func and one in shift and SPEF at SS, TT and FF, and the
+func and shift constraints for each corner. It reads each view back into the program that consumes it. The hand-off
 document (Hand-off views) describes each view and its checks. For the chip, the main points
 are these:
 
@@ -530,15 +560,15 @@ are these:
 - The constraints are plain SDC, one file for each mode and corner, because the register
   that the port budgets count from is chosen at each corner. They name that register's
   clock pin and need no other file.
-- There is no timing model for shift. Scan timing at the top uses ``smr.v`` and the SPEF with
-  the shift constraints.
+- The shift models serve the chip's scan paths through ``scan_in`` and ``scan_out``. Their
+  clock-to-output arcs need the same 5% derate as the func models'.
 - The reset pins' bounds cannot be written into Liberty, so the chip's constraints must carry
   them (see Port budgets).
 - The three SRAM cells are empty in ``smr.gds``, and the stream-out of the chip must fill them.
 - A trial top (runs/top_trial.rst) placed, routed and powered one copy from the abstract
   with no router marker, and timed it from the models within 1.5 ps of flat timing across
   the hierarchy at SS and FF. A merged top GDS with DRC and LVS across the boundary, IR drop
-  at the top and shift mode were not tried.
+  at the top and shift timing at the top were not tried.
 
 The Gray-bus table of the hand-off (Gray pointer buses, final layout) was written from run
 release-1.0, with the worst bus at 137.3 ps and a spread of 16.2 ps (``write_gray3`` at SS).

@@ -71,15 +71,29 @@ if {$::env(HANDOFF_VIEW) eq "abstract"} {
     error "handoff: one corner a session, not $corners"
   }
   set corner [lindex $corners 0]
+  set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 
-  # Parasitics
-  # Read once more after the constraints, as in the routed timing stage, because
-  # loads that the SDC sets after a read are timed wrongly until the next one.
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $handoff_dir/smr_$corner.spef
-  read_constraints
-  read_spef $handoff_dir/smr_$corner.spef
+  if {$mode eq "func"} {
+    # Parasitics
+    # Read once more after the constraints, as in the routed timing stage, because
+    # loads that the SDC sets after a read are timed wrongly until the next one.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $handoff_dir/smr_$corner.spef
+    read_constraints
+    read_spef $handoff_dir/smr_$corner.spef
+    set model smr_$corner
+
+  } elseif {$mode eq "shift"} {
+    # The shift model times the same layout, so it reads the parasitics that the
+    # corner's func session wrote, after the shift constraints.
+    read_constraints
+    read_spef $handoff_dir/smr_$corner.spef
+    set model smr_shift_$corner
+
+  } else {
+    error "handoff: no timing model for mode $mode"
+  }
 
   # Timing model
-  write_timing_model -corner $corner -library_name smr_$corner $handoff_dir/smr_$corner.lib
+  write_timing_model -corner $corner -library_name $model $handoff_dir/$model.lib
 }

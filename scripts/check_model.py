@@ -9,12 +9,15 @@ import sys
 # entry moved by a few ps.
 TOLERANCE_PS = 2.0
 
-# Port groups that every corner must compare
-REQUIRED_GROUPS = ["req_", "resp_", "tx_", "rx_data0", "rx_data1", "rx_data2", "rx_data3", "ring_in_", "ring_out_"]
+# Port groups that every corner of each mode must compare
+REQUIRED_GROUPS = {
+    "func": ["req_", "resp_", "tx_", "rx_data0", "rx_data1", "rx_data2", "rx_data3", "ring_in_", "ring_out_"],
+    "shift": ["scan_in[", "scan_out["],
+}
 
 ARC_LINE = re.compile(
-    r"arc (flat|model) (\w+) (\S+) (setup|hold|late|early) (rise|fall) (-?\d+\.\d+|none) (\w+) (\w+|-)$")
-END_LINE = re.compile(r"end (flat|model) (\w+) (\d+) ports$")
+    r"arc (flat|model) (func|shift) (\w+) (\S+) (setup|hold|late|early) (rise|fall) (-?\d+\.\d+|none) (\w+) (\w+|-)$")
+END_LINE = re.compile(r"end (flat|model) (func|shift) (\w+) (\d+) ports$")
 
 
 def read_table(path, side):
@@ -32,18 +35,20 @@ def read_table(path, side):
             arc = ARC_LINE.match(line)
             closing = END_LINE.match(line)
             if arc:
-                line_side, line_corner, port, check, edge, value, clock, other_clock = arc.groups()
+                line_side, line_mode, line_corner, port, check, edge, value, clock, other_clock = arc.groups()
             elif closing:
-                line_side, line_corner, count = closing.groups()
+                line_side, line_mode, line_corner, count = closing.groups()
             else:
                 faults.append(f"{path}:{number}: cannot parse '{line}'")
                 continue
             if line_side != side:
                 faults.append(f"{path}:{number}: a {line_side} line in the {side} table")
+            # A table's corner is its mode and corner together
+            line_corner = (line_mode, line_corner)
             if corner is None:
                 corner = line_corner
             elif line_corner != corner:
-                faults.append(f"{path}:{number}: corner {line_corner} in a table of {corner}")
+                faults.append(f"{path}:{number}: {' '.join(line_corner)} in a table of {' '.join(corner)}")
             if closing:
                 if end is not None:
                     faults.append(f"{path}:{number}: a second end line")
@@ -68,9 +73,12 @@ def compare(flat_path, model_path):
     flat_corner, flat, faults = read_table(flat_path, "flat")
     model_corner, model, model_faults = read_table(model_path, "model")
     faults += model_faults
-    corner = flat_corner or model_corner or "?"
+    mode, corner = flat_corner or model_corner or ("?", "?")
     if flat_corner and model_corner and flat_corner != model_corner:
-        faults.append(f"flat table of {flat_corner} against a model table of {model_corner}")
+        faults.append(f"flat table of {' '.join(flat_corner)} against a model table of {' '.join(model_corner)}")
+    # The func mode is named by its corner alone, shift by mode and corner
+    if mode != "func":
+        corner = f"{mode} {corner}"
 
     # Ports are listed one by one only when both tables hold arcs
     flat_ports = {port for port, _, _ in flat}
@@ -80,7 +88,7 @@ def compare(flat_path, model_path):
             faults.append(f"{corner} {port}: port missing from the model")
         for port in sorted(model_ports - flat_ports):
             faults.append(f"{corner} {port}: port missing from the flat netlist")
-    for group in REQUIRED_GROUPS:
+    for group in REQUIRED_GROUPS.get(mode, [f"(ports of mode {mode})"]):
         if not any(port.startswith(group) for port in flat_ports & model_ports):
             faults.append(f"{corner}: no {group}* port compared")
 

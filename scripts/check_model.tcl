@@ -1,18 +1,35 @@
 # Port arcs of one corner, timed on the routed layout or on the block's timing model
 
 set side $::env(MODEL_CHECK_SIDE)
+set check_mode $::env(MODEL_CHECK_MODE)
 set check_corner $::env(MODEL_CHECK_CORNER)
 set table_path $::env(MODEL_CHECK_TABLE)
 file mkdir [file dirname $table_path]
 
 # Compared ports by clock
-set compared_ports {
-  core_clk {req_* resp_* tx_*}
-  rx_clk0 {rx_data0*}
-  rx_clk1 {rx_data1*}
-  rx_clk2 {rx_data2*}
-  rx_clk3 {rx_data3*}
-  ring_clk {ring_in_* ring_out_*}
+if {$check_mode eq "func"} {
+  set compared_ports {
+    core_clk {req_* resp_* tx_*}
+    rx_clk0 {rx_data0*}
+    rx_clk1 {rx_data1*}
+    rx_clk2 {rx_data2*}
+    rx_clk3 {rx_data3*}
+    ring_clk {ring_in_* ring_out_*}
+  }
+} elseif {$check_mode eq "shift"} {
+  # Each chain's ports with the clock of its domain, in the order in which the shift
+  # constraints list them: the four lanes, the ring, then eleven core chains. A port
+  # given the wrong clock here is timed against another clock and fails the comparison.
+  set chain_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}
+  lappend chain_clocks {*}[lrepeat 11 core_clk]
+  set compared_ports {}
+  set chain 0
+  foreach clock $chain_clocks {
+    dict lappend compared_ports $clock "scan_in\[$chain\]" "scan_out\[$chain\]"
+    incr chain
+  }
+} else {
+  error "model check: MODEL_CHECK_MODE must be func or shift, not $check_mode"
 }
 
 if {$side eq "flat"} {
@@ -55,9 +72,10 @@ if {$side eq "flat"} {
   link_design smr_model
 
   # Clocks, uncertainty and test pins as in the flat session
-  source [file join [file dirname [info script]] .. constraints clocks_func.sdc]
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  source [file join [file dirname [info script]] .. constraints clocks_$check_mode.sdc]
+  set test_value [expr {$check_mode eq "shift" ? 1 : 0}]
+  set_case_analysis $test_value [get_ports test_mode]
+  set_case_analysis $test_value [get_ports scan_en]
 
   # The numbers at SS showed that the model's setup and hold tables hold the 5% derates
   # (flat without them gave 15 to 29 ps more slack) but no uncertainty, and that its
@@ -128,7 +146,7 @@ foreach entry [lsort -index 0 $compared] {
         set path_ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $name] -path_delay $delay]
       }
       if {![llength $path_ends]} {
-        puts $table "arc $side $check_corner $name $check $edge none $clock -"
+        puts $table "arc $side $check_mode $check_corner $name $check $edge none $clock -"
         continue
       }
       set worst [lindex $path_ends 0]
@@ -148,11 +166,11 @@ foreach entry [lsort -index 0 $compared] {
         set value [picoseconds [$worst data_arrival_time]]
         set other_clock [get_name [$worst source_clk]]
       }
-      puts $table "arc $side $check_corner $name $check $edge $value $clock $other_clock"
+      puts $table "arc $side $check_mode $check_corner $name $check $edge $value $clock $other_clock"
       incr arcs
     }
   }
 }
-puts $table "end $side $check_corner [llength $compared] ports"
+puts $table "end $side $check_mode $check_corner [llength $compared] ports"
 close $table
-puts "model check: $side $check_corner, [llength $compared] ports, $arcs arcs timed"
+puts "model check: $side $check_mode $check_corner, [llength $compared] ports, $arcs arcs timed"

@@ -81,15 +81,16 @@ if {$view eq "abstract"} {
   finish "$abstract $reached of $pins signal pins reached by the router"
 
 } elseif {$view eq "model"} {
-  set corner $::env(VIEW_CORNER)
-  set model $handoff_dir/smr_$corner.lib
+  # The func model of a corner is smr_CORNER, its shift model smr_shift_CORNER
+  set library $::env(VIEW_MODEL)
+  set model $handoff_dir/$library.lib
   read_liberty $model
-  set cell [get_lib_cells -quiet smr_$corner/smr]
+  set cell [get_lib_cells -quiet $library/smr]
   if {$cell eq ""} {
     fault "$model has no cell smr"
     finish $model
   }
-  set pins [llength [get_lib_pins smr_$corner/smr/*]]
+  set pins [llength [get_lib_pins $library/smr/*]]
   set arcs [llength [$cell timing_arc_sets]]
   if {$pins != $::env(VIEW_PORTS)} {
     fault "$model has $pins pins, the netlist $::env(VIEW_PORTS) ports"

@@ -29,6 +29,9 @@ run.
    * - ``smr_ss.lib``, ``smr_tt.lib``, ``smr_ff.lib``
      - the timing model in func, one file a corner
      - the timer, and the comparison with flat timing
+   * - ``smr_shift_ss.lib``, ``smr_shift_tt.lib``, ``smr_shift_ff.lib``
+     - the timing model in scan shift, one file a corner
+     - the timer, and the comparison with flat timing
    * - ``smr_ss.spef``, ``smr_tt.spef``, ``smr_ff.spef``
      - the extracted parasitics
      - the timer, with the netlist
@@ -37,7 +40,8 @@ run.
      - the timer, with the netlist and the SPEF
 
 The figures below come from ``make handoff`` in run release-1.0 (commit 76f05cb, release
-1.0).
+1.0), except those of the shift models, which were added after the release and come from
+run shift-model-1 on the same layout.
 
 Abstract
 --------
@@ -82,6 +86,15 @@ at 0. The constraints for the model are a copy of ``smr_func.sdc`` without the
 Each model holds 1,028 timing arc sets over its 513 signal ports. The early
 clock-to-output stands in a second group of each output arc.
 
+The shift models are written the same way, one corner a session, from ``smr_shift.sdc``
+without its ``set_driving_cell`` lines, with the parasitics that the corner's func session
+extracted. All six clocks then have the 10 ns tester waveform, ``scan_en`` and
+``test_mode`` are held at 1, and each ``scan_in`` pin reaches its chain's first flop through
+the scan input. Each shift model holds 1,034 timing arc sets. The chip's scan paths use
+its ``scan_in`` and ``scan_out`` arcs, and those are the ones compared below. The other
+ports keep arcs too, because the shift constraints give them budgets, but no pattern passes
+through them.
+
 The setup and hold tables of the model already hold the 5% on-chip variation derates,
 and no clock uncertainty. Its clock-to-output tables hold no derate. A top that derates
 every cell delay by 5%, as the specification's on-chip variation asks, therefore derates
@@ -97,7 +110,10 @@ clocks and uncertainty, 40 ps slews at the clocks and 20 ps at the data, no outp
 and a port delay of 0, all on the model's table indices, and the model side derates cell
 delays by 5% as a top would. Every data port of ``req_*``, ``resp_*``, ``tx_*``,
 ``rx_data*`` and ``ring_*`` gives its setup and hold slack, or its late and early arrival,
-for a rising and a falling port. A difference over 2 ps, a missing port or path, or a line
+for a rising and a falling port. The shift models are compared in the same way on their
+``scan_in`` and ``scan_out`` ports, each against the clock of its chain's domain, with the
+shift constraints on the flat side and ``scan_en`` and ``test_mode`` at 1 on both. A
+difference over 2 ps, a missing port or path, a port timed against another clock, or a line
 that cannot be read fails the check.
 
 .. list-table:: Model check in run release-1.0
@@ -120,15 +136,34 @@ that cannot be read fails the check.
      - +0.45 ps
      - ``req_addr[18]`` setup, falling
 
-Hold arcs agree within 0.01 ps. Both sides read the same SPEF in the same timer, so the
-check tests the model writer and not the extraction. It reads each table at one point,
-and reset, scan and test pins, the minimum periods and shift mode are not compared.
+.. list-table:: Model check of the shift models in run shift-model-1
+   :header-rows: 1
+
+   * - corner
+     - arcs
+     - worst difference
+     - arc
+   * - ss
+     - 128
+     - +0.70 ps
+     - ``scan_out[0]`` late, rising
+   * - tt
+     - 128
+     - +0.49 ps
+     - ``scan_out[0]`` late, falling
+   * - ff
+     - 128
+     - +0.39 ps
+     - ``scan_out[5]`` late, falling
+
+In the func models the hold arcs agree within 0.01 ps. Both sides read the same SPEF in the
+same timer, so the check tests the model writer and not the extraction. It reads each table
+at one point. Reset and test pins and the minimum periods are not compared, nor are the
+scan ports in func or the data ports in shift.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Shift mode has no model. Scan paths through the block are timed on the netlist and the
-  SPEF with the shift constraints.
 - The SRAMs have a typical view only, which serves every corner with a 10% derate. Arcs
   that pass through an SRAM are estimates at ss and ff, and a top should derate them by
   10% and not 5%. The compared arcs agree within 0.6 ps under a uniform 5% derate, so
@@ -224,6 +259,9 @@ Each check fails on a case in ``tests/cases``, in ``make handoff-negative``:
    * - ``model_arc_changed.sed``
      - the setup table of ``req_valid`` in ``smr_ss.lib``
      - ``MISS ss req_valid setup rise``, by 43.65 ps, and no other arc
+   * - ``model_shift_arc_changed.sed``
+     - the hold table of ``scan_in[3]`` in ``smr_shift_ss.lib``
+     - ``MISS shift ss scan_in[3] hold rise``, by 30.74 ps, and no other arc
 
 Trial top
 ---------
@@ -234,4 +272,4 @@ and times the top's registers against the block at SS and FF from the models and
 every block pin was connected, and the two timings agreed within 1.5 ps over all 467 data
 ports, against 5 ps allowed. The top's M8 and M9 straps had to be joined across the block
 by script, because the grid generator stopped them at its outline. A merged GDS with DRC and
-LVS across the boundary, IR drop at the top and shift mode were not tried.
+LVS across the boundary, IR drop at the top and shift timing at the top were not tried.

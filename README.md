@@ -116,7 +116,7 @@ Open:
   checks. The chip must derate the model's cell delays by 5%, as the hand-off document says.
 - A trial top placed, routed, powered and timed one copy from the hand-off views (below), but
   no merged top GDS was checked by DRC and LVS across the boundary, the drop was not computed
-  at a top, and there is no shift-mode timing model.
+  at a top, and scan shift was not timed at a top.
 - In the trial top the grid generator stopped the top's M8 and M9 straps at the block's
   outline, so the block was unpowered until a script joined them across it. A chip grid must
   do the same (integration notes, Power).
