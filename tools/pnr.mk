@@ -137,13 +137,17 @@ HANDOFF_MODES := func shift
 # No view comes from an optimization, so the thread count moves nothing here
 HANDOFF_THREADS := 4
 HANDOFF_SDC := $(PNR_DIR)/handoff_func.sdc
+HANDOFF_SHIFT_SDC := $(PNR_DIR)/handoff_shift.sdc
+HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_shift_$(corner).lib)
 HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(PNR_DIR)/final.v
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/smr.lef $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_$(corner).lib $(HANDOFF_DIR)/smr_$(corner).spef) \
-  $(HANDOFF_DIR)/smr.gds $(HANDOFF_SDCS)
+  $(HANDOFF_SHIFT_LIBS) $(HANDOFF_DIR)/smr.gds $(HANDOFF_SDCS)
 
 HANDOFF_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SMR_SDC=$(HANDOFF_SDC) \
+  PNR_FROM=final laypnr -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SHIFT_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SMR_SDC=$(HANDOFF_SHIFT_SDC) \
   PNR_FROM=final laypnr -threads $(HANDOFF_THREADS) -exit
 VIEWS_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) laypnr -threads $(HANDOFF_THREADS) -exit
 
@@ -165,8 +169,8 @@ $(PNR_DIR)/handoff_source_func.sdc $(PNR_DIR)/handoff_source_shift.sdc: $(PNR_DI
 	$(SDC_INLINE) $< > $@.tmp
 	mv $@.tmp $@
 
-# The top drives each input with its own cell, so the model is written without ours
-$(HANDOFF_SDC): $(PNR_DIR)/handoff_source_func.sdc
+# The top drives each input with its own cell, so the models are written without ours
+$(HANDOFF_SDC) $(HANDOFF_SHIFT_SDC): $(PNR_DIR)/handoff_%.sdc: $(PNR_DIR)/handoff_source_%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
 # Constraints for the chip level, without our drivers and loads, written by the timer one
@@ -197,8 +201,17 @@ $(HANDOFF_DIR)/smr_%.lib $(HANDOFF_DIR)/smr_%.spef: flow/handoff.tcl flow/corner
 	HANDOFF_VIEW=timing PNR_CORNERS=$* $(HANDOFF_RUN) -log $(PNR_DIR)/handoff_$*.log flow/handoff.tcl > /dev/null
 	$(HANDOFF_CHECK) --lib $(HANDOFF_DIR)/smr_$*.lib --spef $(HANDOFF_DIR)/smr_$*.spef \
 	  || { rm -f $(HANDOFF_DIR)/smr_$*.lib $(HANDOFF_DIR)/smr_$*.spef; exit 1; }
-	export VIEW=model VIEW_CORNER=$* VIEW_PORTS=$(HANDOFF_PORTS); \
+	export VIEW=model VIEW_MODEL=smr_$* VIEW_PORTS=$(HANDOFF_PORTS); \
 	  $(call views_check,$(PNR_DIR)/views_model_$*.log) || { rm -f $(HANDOFF_DIR)/smr_$*.lib $(HANDOFF_DIR)/smr_$*.spef; exit 1; }
+
+# The shift model of a corner times the parasitics that its func session wrote
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/smr_shift_%.lib: flow/handoff.tcl flow/corners.tcl scripts/check_handoff.py \
+  scripts/check_views.tcl $(HANDOFF_SHIFT_SDC) $(HANDOFF_DIR)/smr_%.spef $(PNR_DIR)/final.odb
+	HANDOFF_VIEW=timing HANDOFF_MODE=shift PNR_CORNERS=$* \
+	  $(HANDOFF_SHIFT_RUN) -log $(PNR_DIR)/handoff_shift_$*.log flow/handoff.tcl > /dev/null
+	$(HANDOFF_CHECK) --lib $@ || { rm -f $@; exit 1; }
+	export VIEW=model VIEW_MODEL=smr_shift_$* VIEW_PORTS=$(HANDOFF_PORTS); \
+	  $(call views_check,$(PNR_DIR)/views_model_shift_$*.log) || { rm -f $@; exit 1; }
 
 $(HANDOFF_DIR)/smr.gds: $(PNR_DIR)/final.gds
 	mkdir -p $(@D)
@@ -226,27 +239,55 @@ $(PNR_DIR)/views_netlist_$(1)_%.csv: scripts/check_views.tcl $(HANDOFF_DIR)/smr.
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call views_netlist_rule,$(mode))))
 
-# Timing models against flat timing of the routed layout, one corner a session
+# Timing models against flat timing of the routed layout, one corner a session, the
+# func models on the data ports and the shift models on the scan ports
 MODEL_CHECK_DIR ?= $(PNR_DIR)/model_check
 MODEL_CHECK_CORNERS := ss tt ff
-MODEL_CHECK_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$(PNR_DIR) SMR_SDC=$(HANDOFF_SDC) PNR_FROM=final \
+model_check_run = env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$(PNR_DIR) SMR_SDC=$(1) PNR_FROM=final \
   laypnr -threads $(HANDOFF_THREADS) -exit
-MODEL_CHECK_TABLES := $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_$(corner).txt $(MODEL_CHECK_DIR)/model_$(corner).txt)
+MODEL_CHECK_RUN = $(call model_check_run,$(HANDOFF_SDC))
+MODEL_CHECK_FUNC_FLAT := $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_$(corner).txt)
+MODEL_CHECK_FUNC_MODEL := $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).txt)
+MODEL_CHECK_SHIFT_FLAT := $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_shift_$(corner).txt)
+MODEL_CHECK_SHIFT_MODEL := $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/model_shift_$(corner).txt)
+MODEL_CHECK_TABLES := $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_$(corner).txt \
+  $(MODEL_CHECK_DIR)/model_$(corner).txt) \
+  $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_shift_$(corner).txt \
+  $(MODEL_CHECK_DIR)/model_shift_$(corner).txt)
 
 # The routed layout with the corner's SPEF and the model's constraints
-$(MODEL_CHECK_DIR)/flat_%.txt: scripts/check_model.tcl flow/corners.tcl $(HANDOFF_SDC) $(HANDOFF_DIR)/smr_%.spef \
-  $(PNR_DIR)/final.odb
+$(MODEL_CHECK_FUNC_FLAT): $(MODEL_CHECK_DIR)/flat_%.txt: scripts/check_model.tcl flow/corners.tcl $(HANDOFF_SDC) \
+  $(HANDOFF_DIR)/smr_%.spef $(PNR_DIR)/final.odb
 	mkdir -p $(@D)
-	PNR_CORNERS=$* MODEL_CHECK_SIDE=flat MODEL_CHECK_CORNER=$* MODEL_CHECK_TABLE=$@.tmp \
+	PNR_CORNERS=$* MODEL_CHECK_SIDE=flat MODEL_CHECK_MODE=func MODEL_CHECK_CORNER=$* MODEL_CHECK_TABLE=$@.tmp \
 	  MODEL_CHECK_SPEF=$(HANDOFF_DIR)/smr_$*.spef \
 	  $(MODEL_CHECK_RUN) -log $(MODEL_CHECK_DIR)/flat_$*.log scripts/check_model.tcl > /dev/null
 	mv $@.tmp $@
 
-# The corner's model alone, in a wrapper of one instance
-$(MODEL_CHECK_DIR)/model_%.txt: scripts/check_model.tcl constraints/clocks_func.sdc $(HANDOFF_DIR)/smr_%.lib
+$(MODEL_CHECK_SHIFT_FLAT): $(MODEL_CHECK_DIR)/flat_shift_%.txt: scripts/check_model.tcl flow/corners.tcl \
+  $(HANDOFF_SHIFT_SDC) $(HANDOFF_DIR)/smr_%.spef $(PNR_DIR)/final.odb
 	mkdir -p $(@D)
-	MODEL_CHECK_SIDE=model MODEL_CHECK_CORNER=$* MODEL_CHECK_TABLE=$@.tmp MODEL_CHECK_LIB=$(HANDOFF_DIR)/smr_$*.lib \
+	PNR_CORNERS=$* MODEL_CHECK_SIDE=flat MODEL_CHECK_MODE=shift MODEL_CHECK_CORNER=$* MODEL_CHECK_TABLE=$@.tmp \
+	  MODEL_CHECK_SPEF=$(HANDOFF_DIR)/smr_$*.spef \
+	  $(call model_check_run,$(HANDOFF_SHIFT_SDC)) -log $(MODEL_CHECK_DIR)/flat_shift_$*.log scripts/check_model.tcl \
+	  > /dev/null
+	mv $@.tmp $@
+
+# The corner's model alone, in a wrapper of one instance
+$(MODEL_CHECK_FUNC_MODEL): $(MODEL_CHECK_DIR)/model_%.txt: scripts/check_model.tcl constraints/clocks_func.sdc \
+  $(HANDOFF_DIR)/smr_%.lib
+	mkdir -p $(@D)
+	MODEL_CHECK_SIDE=model MODEL_CHECK_MODE=func MODEL_CHECK_CORNER=$* MODEL_CHECK_TABLE=$@.tmp \
+	  MODEL_CHECK_LIB=$(HANDOFF_DIR)/smr_$*.lib \
 	  $(MODEL_CHECK_RUN) -log $(MODEL_CHECK_DIR)/model_$*.log scripts/check_model.tcl > /dev/null
+	mv $@.tmp $@
+
+$(MODEL_CHECK_SHIFT_MODEL): $(MODEL_CHECK_DIR)/model_shift_%.txt: scripts/check_model.tcl constraints/clocks_shift.sdc \
+  $(HANDOFF_DIR)/smr_shift_%.lib
+	mkdir -p $(@D)
+	MODEL_CHECK_SIDE=model MODEL_CHECK_MODE=shift MODEL_CHECK_CORNER=$* MODEL_CHECK_TABLE=$@.tmp \
+	  MODEL_CHECK_LIB=$(HANDOFF_DIR)/smr_shift_$*.lib \
+	  $(MODEL_CHECK_RUN) -log $(MODEL_CHECK_DIR)/model_shift_$*.log scripts/check_model.tcl > /dev/null
 	mv $@.tmp $@
 
 .PHONY: model-check model-check-negative
@@ -254,22 +295,35 @@ model-check: $(MODEL_CHECK_TABLES) scripts/check_model.py
 	python3 scripts/check_model.py $(MODEL_CHECK_TABLES) > $(MODEL_CHECK_DIR)/model_check.log; \
 	  status=$$?; cat $(MODEL_CHECK_DIR)/model_check.log; exit $$status
 
-# The check must fail on a model whose setup table of req_valid is shifted, and name
-# that arc alone
-model-check-negative: $(MODEL_CHECK_DIR)/flat_ss.txt $(HANDOFF_DIR)/smr_ss.lib scripts/check_model.py
-	mkdir -p $(MODEL_CHECK_DIR)/negative
-	rm -f $(MODEL_CHECK_DIR)/negative/model_ss.txt
-	sed -f tests/cases/model_arc_changed.sed $(HANDOFF_DIR)/smr_ss.lib > $(MODEL_CHECK_DIR)/negative/smr_ss.lib
-	! cmp -s $(HANDOFF_DIR)/smr_ss.lib $(MODEL_CHECK_DIR)/negative/smr_ss.lib
-	MODEL_CHECK_SIDE=model MODEL_CHECK_CORNER=ss MODEL_CHECK_TABLE=$(MODEL_CHECK_DIR)/negative/model_ss.txt \
-	  MODEL_CHECK_LIB=$(MODEL_CHECK_DIR)/negative/smr_ss.lib \
-	  $(MODEL_CHECK_RUN) -log $(MODEL_CHECK_DIR)/negative/model_ss.log scripts/check_model.tcl > /dev/null
-	! python3 scripts/check_model.py $(MODEL_CHECK_DIR)/flat_ss.txt $(MODEL_CHECK_DIR)/negative/model_ss.txt \
-	  > $(MODEL_CHECK_DIR)/negative.log
-	cat $(MODEL_CHECK_DIR)/negative.log
-	grep -q '^model check: MISS ss req_valid setup rise:' $(MODEL_CHECK_DIR)/negative.log
-	test "$$(grep -c -e ' MISS ' -e ' FAULT ' $(MODEL_CHECK_DIR)/negative.log)" = 1
-	@echo "model check: fails on a model with the setup of req_valid changed, as it must"
+# The check must fail on a func model whose setup table of req_valid is shifted, and
+# on a shift model whose hold table of scan_in[3] is shifted, and name that arc alone
+MODEL_CHECK_NEGATIVE := $(MODEL_CHECK_DIR)/negative
+model-check-negative: $(MODEL_CHECK_DIR)/flat_ss.txt $(MODEL_CHECK_DIR)/flat_shift_ss.txt $(HANDOFF_DIR)/smr_ss.lib \
+  $(HANDOFF_DIR)/smr_shift_ss.lib scripts/check_model.py tests/cases/model_arc_changed.sed \
+  tests/cases/model_shift_arc_changed.sed
+	rm -rf $(MODEL_CHECK_NEGATIVE)
+	mkdir -p $(MODEL_CHECK_NEGATIVE)
+	sed -f tests/cases/model_arc_changed.sed $(HANDOFF_DIR)/smr_ss.lib > $(MODEL_CHECK_NEGATIVE)/smr_ss.lib
+	! cmp -s $(HANDOFF_DIR)/smr_ss.lib $(MODEL_CHECK_NEGATIVE)/smr_ss.lib
+	MODEL_CHECK_SIDE=model MODEL_CHECK_MODE=func MODEL_CHECK_CORNER=ss MODEL_CHECK_TABLE=$(MODEL_CHECK_NEGATIVE)/model_ss.txt \
+	  MODEL_CHECK_LIB=$(MODEL_CHECK_NEGATIVE)/smr_ss.lib \
+	  $(MODEL_CHECK_RUN) -log $(MODEL_CHECK_NEGATIVE)/model_ss.log scripts/check_model.tcl > /dev/null
+	! python3 scripts/check_model.py $(MODEL_CHECK_DIR)/flat_ss.txt $(MODEL_CHECK_NEGATIVE)/model_ss.txt \
+	  > $(MODEL_CHECK_NEGATIVE)/func.log
+	cat $(MODEL_CHECK_NEGATIVE)/func.log
+	grep -q '^model check: MISS ss req_valid setup rise:' $(MODEL_CHECK_NEGATIVE)/func.log
+	test "$$(grep -c -e ' MISS ' -e ' FAULT ' $(MODEL_CHECK_NEGATIVE)/func.log)" = 1
+	sed -f tests/cases/model_shift_arc_changed.sed $(HANDOFF_DIR)/smr_shift_ss.lib > $(MODEL_CHECK_NEGATIVE)/smr_shift_ss.lib
+	! cmp -s $(HANDOFF_DIR)/smr_shift_ss.lib $(MODEL_CHECK_NEGATIVE)/smr_shift_ss.lib
+	MODEL_CHECK_SIDE=model MODEL_CHECK_MODE=shift MODEL_CHECK_CORNER=ss \
+	  MODEL_CHECK_TABLE=$(MODEL_CHECK_NEGATIVE)/model_shift_ss.txt MODEL_CHECK_LIB=$(MODEL_CHECK_NEGATIVE)/smr_shift_ss.lib \
+	  $(MODEL_CHECK_RUN) -log $(MODEL_CHECK_NEGATIVE)/model_shift_ss.log scripts/check_model.tcl > /dev/null
+	! python3 scripts/check_model.py $(MODEL_CHECK_DIR)/flat_shift_ss.txt $(MODEL_CHECK_NEGATIVE)/model_shift_ss.txt \
+	  > $(MODEL_CHECK_NEGATIVE)/shift.log
+	cat $(MODEL_CHECK_NEGATIVE)/shift.log
+	grep -q '^model check: MISS shift ss scan_in\[3\] hold rise:' $(MODEL_CHECK_NEGATIVE)/shift.log
+	test "$$(grep -c -e ' MISS ' -e ' FAULT ' $(MODEL_CHECK_NEGATIVE)/shift.log)" = 1
+	@echo "model check: fails on a func model with the setup of req_valid changed and on a shift model with the hold of scan_in[3] changed, as it must"
 
 .PHONY: handoff handoff-negative
 handoff: $(HANDOFF_VIEWS) $(VIEWS_NETLIST) model-check
