@@ -123,3 +123,53 @@ Not run or not shown
 - ``make test`` was not run in the release clone. ``.ci/run`` ran it in its own clone of the
   same commit.
 - The commits after 76f05cb change documents and records only.
+
+Runs after the release
+----------------------
+
+Two more fresh clones were built on the same machine, each beside the locked limits and with
+an empty build folder and an empty home folder. The sign-off command was version 1.6d, as it
+was for ``release-1.0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what was run
+     - time
+     - outcome
+   * - ``recheck-1``
+     - 4b6fcbb (release 1.0 with the trial top and later documents)
+     - ``make signoff``
+     - 26 min 23 s
+     - SIGNOFF PASS with 29 checks, and every own measurement, negative case, hand-off
+       check and the trial top passed (exit 0)
+   * - ``recheck-1 --release``
+     - 4b6fcbb
+     - ``signoff run signoff/smr.toml --release`` on the build of ``recheck-1``
+     - 10 min 56 s
+     - SIGNOFF PASS with nothing open
+   * - ``shift-model-1``
+     - 70509d1 (adds the timing models in scan shift)
+     - ``make signoff``
+     - 27 min 18 s
+     - SIGNOFF PASS with 29 checks, and every own check passed (exit 0)
+
+Both builds wrote the same final DEF as ``release-1.0`` (md5 40e32664…). Every figure in
+their sign-off reports equals that of ``release-1.0``, except the bench's simulation time
+(15.9 s and 18.4 s, against 20.4 s). The verdict of each::
+
+    SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In ``shift-model-1`` the shift models were written at SS, TT and FF, one corner a session, and
+read back with 513 pins and 1,034 timing arc sets each. Their model check against flat timing
+in shift, over the ``scan_in`` setup and hold and the ``scan_out`` clock-to-output arcs::
+
+    model check: shift ss 128 arcs, worst difference +0.70 ps at scan_out[0] late rise, tolerance 2.0 ps, PASS
+    model check: shift tt 128 arcs, worst difference +0.49 ps at scan_out[0] late fall, tolerance 2.0 ps, PASS
+    model check: shift ff 128 arcs, worst difference +0.39 ps at scan_out[5] late fall, tolerance 2.0 ps, PASS
+
+With the hold table of ``scan_in[3]`` changed, the check failed on that arc alone
+(``MISS shift ss scan_in[3] hold rise``, by 30.74 ps). The func models' checks gave the
+figures of ``release-1.0``. ``.ci/run`` was not run by hand on either commit.

@@ -32,3 +32,5 @@ release-1,18594,sign-off PASS in a clean clone (func and shift at SS TT FF),64.3
 release-1.0,18594,sign-off PASS in a clean clone and with --release (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,release.rst
 top-trial-1,547 (trial top without taps),trial top routed and timed from the models and flat (SS FF),390.85 (flat SS),0.0,12.20 (flat FF),not reported,0,not measured,top_trial.rst
 top-trial-2,18594,sign-off PASS in a clean clone with the trial top (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,top_trial.rst
+recheck-1,18594,sign-off PASS in a clean clone and with --release (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,release.rst
+shift-model-1,18594,sign-off PASS in a clean clone with the shift timing models (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,release.rst

@@ -106,6 +106,11 @@ Closed:
   hierarchy at SS and FF over all 467 data ports. `make signoff` in a fresh clone of commit
   9c8b3ee, which adds the trial to it (run `top-trial-2`), again ended in SIGNOFF PASS on the
   same layout, with every own check and the trial passing.
+- After the release, timing models in scan shift at SS, TT and FF (`smr_shift_*.lib`), read
+  back by the timer and within 0.70 ps of flat timing on every `scan_in` and `scan_out` arc.
+  `make signoff` in a fresh clone of commit 70509d1, which adds them (run `shift-model-1`),
+  ended in SIGNOFF PASS on the same layout, with every own check passing
+  (runs/release.rst, Runs after the release).
 
 Open:
 
