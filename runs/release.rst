@@ -119,10 +119,11 @@ their header lines changed.
 Not run or not shown
 --------------------
 
-- No top level has read the views.
+- No top level had read the views at the release. The trial top came after it
+  (runs/top_trial.rst).
 - ``make test`` was not run in the release clone. ``.ci/run`` ran it in its own clone of the
   same commit.
-- The commits after 76f05cb change documents and records only.
+- The commits between 76f05cb and this record changed documents and records only.
 
 Runs after the release
 ----------------------
