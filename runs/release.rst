@@ -173,4 +173,5 @@ in shift, over the ``scan_in`` setup and hold and the ``scan_out`` clock-to-outp
 
 With the hold table of ``scan_in[3]`` changed, the check failed on that arc alone
 (``MISS shift ss scan_in[3] hold rise``, by 30.74 ps). The func models' checks gave the
-figures of ``release-1.0``. ``.ci/run`` was not run by hand on either commit.
+figures of ``release-1.0``. ``.ci/run`` passed in a fresh clone of 3c4b9b9, which adds only
+these records to 70509d1 (12 of 12 steps, 6 min 26 s).
