@@ -13,11 +13,16 @@ and a scan-shift mode.
 
 ![Routed layout](doc/smr_routed.png)
 
-The picture shows the routed block (die 184.95 x 94.50 um) with its signal wires on M1 to M7
-and the supply nets hidden: the four lane slices with their elastic buffers and replay banks
-along the south edge, the request queue, in-flight table and response queue along the north
-edge, and the register ring's pins on the west edge. It was drawn by `make pnr-picture` from
-the layout of run pins-2, which the release run reproduced exactly.
+The picture shows the routed block (die 184.95 x 94.50 um) with its 14 SRAM macros outlined
+and named by function. The four lane slices stand along the south edge, each with its elastic
+buffer (lane) and its replay bank, and the request queue, the in-flight table and the response
+queue stand along the north edge. Standard cells are tinted by unit as in the legend. The
+signal and clock wires are drawn faintly in three layer groups (M1 to M3, M4 and M5, M6 and
+M7), and the supply nets are left out. The coloured marks at the die edge are the signal pins.
+Each lane's transmit (tx) and receive (rx) pins sit on the south edge, with the core clock and
+the transmit valid in the middle. The request and response ports are on the north edge, the
+register ring on the west edge, and the scan pins and the core reset on the east edge. The
+picture was drawn by `make pnr-picture` from the release-1.0 layout.
 
 ## Release 1.0
 
