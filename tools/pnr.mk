@@ -39,14 +39,12 @@ $(PNR_DIR)/timing.rpt: flow/timing_report.tcl $(PNR_COMMON) $(PNR_DIR)/repair.od
 	PNR_FROM=repair $(PNR_RUN) -log $(PNR_DIR)/timing.log flow/timing_report.tcl > /dev/null
 	grep '^timing:' $@
 
-# The picture comes from the open tools, since laypnr draws none
+# The pictures come from the open tools, since laypnr draws none
 doc/smr_placed.png: flow/picture.py $(PNR_DIR)/repair.odb
 	PLATFORM_DIR=$(PNR_PLATFORM) $(PYTHON_EXE) flow/picture.py $(PNR_DIR)/repair.def $@
 
-doc/smr_routed.png: flow/picture_routed.tcl $(PNR_DIR)/final.odb
-	PLATFORM_DIR=$(PNR_PLATFORM) PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture_routed.tcl > $(PNR_DIR)/picture_routed.log
-	test -s $@
+doc/smr_routed.png: flow/picture_routed.py $(PNR_DIR)/final.odb
+	PLATFORM_DIR=$(PNR_PLATFORM) $(PYTHON_EXE) flow/picture_routed.py $(PNR_DIR)/final.def $@
 
 .PHONY: pnr-floorplan pnr-irdrop pnr-place pnr-timing pnr-check pnr-picture pnr-early
 pnr-floorplan: $(PNR_DIR)/floorplan.odb
