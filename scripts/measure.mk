@@ -11,8 +11,9 @@ MEASURE_STA = env PLATFORM_DIR=$(MEASURE_PLATFORM) PNR_DIR=$(MEASURE_PNR_DIR) ME
   openroad -no_splash -threads 2 -exit
 
 .PHONY: measure measure-gray measure-clocks measure-slvt measure-floorplan pin-order pin-order-negative scan-shift measure-negative
+.PHONY: measure-classes measure-leakage
 
-measure: measure-gray measure-clocks measure-slvt measure-floorplan pin-order scan-shift
+measure: measure-gray measure-clocks measure-slvt measure-floorplan pin-order scan-shift measure-classes measure-leakage
 
 # Gray pointer buses at both corners, and the hand-off table
 measure-gray:
@@ -42,6 +43,20 @@ measure-clocks:
 
 measure-slvt:
 	python3 scripts/slvt_share.py $(MEASURE_NETLIST)
+
+# Hold buffers by the endpoint they serve, rebuffers, tie cells, area by class and Vt mix
+measure-classes:
+	mkdir -p $(MEASURE_DIR)
+	python3 scripts/cell_classes.py $(MEASURE_PLATFORM) $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def \
+	  $(MEASURE_DIR)/classes_$(MEASURE_STAGE).csv | tee $(MEASURE_DIR)/classes_$(MEASURE_STAGE).txt
+
+# Standard-cell leakage at the slow corner
+measure-leakage:
+	mkdir -p $(MEASURE_DIR)
+	base=$(MEASURE_DIR)/leakage_$(MEASURE_STAGE)_ss; rm -f $$base.csv; \
+	MEASURE_STAGE=$(MEASURE_STAGE) MEASURE_CORNER=ss MEASURE_OUT=$$base.csv \
+	  $(MEASURE_STA) scripts/measure_leakage.tcl > $$base.log 2>&1 || { grep -e '^measure:' -e '^leakage:' $$base.log; exit 1; }; \
+	grep '^leakage:' $$base.log
 
 # The floorplan is held to the outline, and the later stage only reported
 measure-floorplan:
@@ -96,4 +111,8 @@ measure-negative: pin-order-negative
 	! PLATFORM_DIR=$(MEASURE_PLATFORM) sh scripts/scan_shift.sh $(MEASURE_DIR)/negative/scan_enable_cut.v \
 	  $(MEASURE_DIR)/negative/scan_enable_cut > $(MEASURE_DIR)/negative/scan_enable_cut.log
 	grep 'chain  1 FAIL' $(MEASURE_DIR)/negative/scan_enable_cut.log
+	sed -f tests/cases/classes_cut_nets.sed $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def > $(MEASURE_DIR)/negative/classes_cut_nets.def
+	! python3 scripts/cell_classes.py $(MEASURE_PLATFORM) $(MEASURE_DIR)/negative/classes_cut_nets.def \
+	  > $(MEASURE_DIR)/negative/classes.log
+	grep -q 'classes: FAIL .*no NETS section' $(MEASURE_DIR)/negative/classes.log
 	@echo "measure: every measurement fails on its bad input"

@@ -1,0 +1,2 @@
+# A layout cut off inside its NETS section
+/^END NETS/,$d
