@@ -26,6 +26,152 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off their nets"
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -max_skew 50
 
+# Receive clocks, two levels
+# Receive data is timed from the rx_clk pin with a hold of 0, so the whole
+# insertion at the capture registers is paid in hold buffers at SS. The tree
+# builder gives each lane three levels (110 to 140 ps at SS). Each lane instead
+# gets one buffer at its pin and below it one buffer for the capture registers,
+# one for the rest of the slice, one for the synchronizer stages that placement
+# put by the core, and the clock gate with one buffer behind it. The lane's SRAM is hung on this tree below with the
+# other SRAMs.
+set rx_pin_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set rx_leaf_masters [list capture [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+  slice [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] far [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]]
+set rx_far_distance [expr {30 * [$block getDbUnitsPerMicron]}]
+
+proc tree_below {net} {
+  set sinks {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lassign [tree_below [[$inst findITerm Y] getNet]] below_sinks below_buffers
+      lappend sinks {*}$below_sinks
+      lappend buffers {*}$below_buffers
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+proc place_at_centroid {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc new_clock_buffer {master name input} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+foreach lane {0 1 2 3} {
+  set port [$block findBTerm rx_clk$lane]
+  set pin_net [$port getNet]
+  lassign [tree_below $pin_net] sinks buffers
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+    }
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+
+  # Capture registers, the rest of the slice and the far synchronizer stages
+  set groups {capture {} slice {} far {} gate {}}
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    if {[string match "u_lane$lane.word*" [[$iterm getInst] getName]]} {
+      dict lappend groups capture $iterm
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set center_x [median $xs]
+  set center_y [median $ys]
+  foreach iterm $sinks {
+    if {[string match "u_lane$lane.word*" [[$iterm getInst] getName]]} { continue }
+    lassign [[$iterm getInst] getLocation] x y
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend groups gate $iterm
+    } elseif {abs($x - $center_x) + abs($y - $center_y) > $rx_far_distance} {
+      dict lappend groups far $iterm
+    } else {
+      dict lappend groups slice $iterm
+    }
+  }
+
+  set pin_buffer [new_clock_buffer $rx_pin_master clkbuf_rx${lane}_pin $pin_net]
+  set pin_box [$port getBBox]
+  $pin_buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $pin_buffer setPlacementStatus PLACED
+  set trunk [[$pin_buffer findITerm Y] getNet]
+  foreach iterm [dict get $groups gate] {
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+  dict for {group iterms} $groups {
+    if {[llength $iterms] == 0 || $group eq "gate"} { continue }
+    set buffer [new_clock_buffer [dict get $rx_leaf_masters $group] clkbuf_rx${lane}_$group $trunk]
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centroid $buffer $iterms
+  }
+  # The gated branch below the lane's clock gate gets one buffer too
+  foreach iterm [dict get $groups gate] {
+    set gate [$iterm getInst]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    lassign [tree_below $gated_net] gated_sinks gated_buffers
+    foreach buffer $gated_buffers {
+      set output [[$buffer findITerm Y] getNet]
+      foreach sink [$output getITerms] {
+        $sink disconnect
+      }
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    set buffer [new_clock_buffer [dict get $rx_leaf_masters slice] clkbuf_rx${lane}_gated $gated_net]
+    set net [[$buffer findITerm Y] getNet]
+    foreach sink $gated_sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+    place_at_centroid $buffer $gated_sinks
+    lappend buffers {*}$gated_buffers
+  }
+  puts "cts: rx_clk$lane on two levels, [llength $buffers] tree buffers taken out,\
+    [llength [dict get $groups capture]] capture, [llength [dict get $groups slice]] slice,\
+    [llength [dict get $groups far]] far, [llength [dict get $groups gate]] clock gate"
+}
+
 # Leaf nets below a net, through the tree's buffers only, so that no SRAM lands
 # behind a clock gate that its flops do not share
 proc leaf_nets {net} {
@@ -168,17 +314,21 @@ proc register_means {} {
   return $means
 }
 
-# Feeds: the leaf's input net and, through a tree buffer, the net above it
+# Feeds: the leaf's input net and the one above it. A feed higher up loads the
+# trunk with the SRAM buffer and its wire, which made every register 50 ps later.
+set feed_levels 2
 set feeds {}
 for {set index 0} {$index < $count} {incr index} {
   set buffer [$block findInst clkbuf_sram_$index]
   set feed [[$buffer findITerm A] getNet]
-  set above $feed
-  set driver [net_driver $feed]
-  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set above [[[$driver getInst] findITerm A] getNet]
+  set chain [list $feed]
+  while {[llength $chain] < $feed_levels} {
+    set driver [net_driver $feed]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { break }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    lappend chain $feed
   }
-  lappend feeds [list $feed $above]
+  lappend feeds $chain
 }
 
 proc set_sram_buffer {index master feed} {
@@ -191,22 +341,37 @@ proc set_sram_buffer {index master feed} {
 
 set buffer_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+# SRAM clock arrival on purpose
+# An SRAM input holds 50 ps after the clock, 55 with the derate of its typical-only
+# view, while a flop's clock-to-output at FF is about 50 ps. With the macro clocked
+# at its flops' mean, each input then needs two or three hold buffers at FF. So the
+# macros are clocked ahead of the register mean, by sram_early ps late at SS (about
+# 0.6 of that at FF), which the setup paths into the macros can spare.
+set sram_early 45.0
+
 proc choose_sram_buffers {} {
-  global count feeds buffer_masters
+  global count feeds buffer_masters sram_early
   set means [register_means]
   set best {}
-  foreach level {0 1} {
+  set levels 0
+  foreach chain $feeds {
+    set levels [expr {max($levels, [llength $chain])}]
+  }
+  for {set level 0} {$level < $levels} {incr level} {
     foreach master $buffer_masters {
       for {set index 0} {$index < $count} {incr index} {
-        set_sram_buffer $index $master [lindex $feeds $index $level]
+        set chain [lindex $feeds $index]
+        set_sram_buffer $index $master [lindex $chain [expr {min($level, [llength $chain] - 1)}]]
       }
       estimate_parasitics -placement
       for {set index 0} {$index < $count} {incr index} {
         set pins [sram_pins $index]
         set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
-        set error [expr {abs([mean_arrival $pins] - [dict get $means $clock])}]
+        set target [expr {[dict get $means $clock] - $sram_early}]
+        set error [expr {abs([mean_arrival $pins] - $target)}]
         if {![dict exists $best $index] || $error < [lindex [dict get $best $index] 0]} {
-          dict set best $index [list $error $master $level $clock]
+          set chain [lindex $feeds $index]
+          dict set best $index [list $error $master [expr {min($level, [llength $chain] - 1)}] $clock]
         }
       }
     }
@@ -257,6 +422,9 @@ proc size_branch_drivers {} {
     if {![string match BUF* [[$inst getMaster] getName]]} { continue }
     set registers [registers_below $feed]
     if {[llength $registers] == 0} { continue }
+    # The root and the trunk set the mean itself
+    set clock [lindex [get_property [lindex $registers 0] clocks] 0]
+    if {[llength $registers] > [llength [all_registers -clock $clock -clock_pins]] / 4} { continue }
     dict set drivers [$inst getName] [list $inst $registers [[$inst getMaster] getName]]
   }
   set means [register_means]

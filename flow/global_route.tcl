@@ -12,8 +12,8 @@ report_worst_slack -min -digits 1
 # Repair on global routes, with the routes updated for what moved
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 45
+repair_timing -hold -hold_margin 12 -hold_missed_only
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -23,7 +23,7 @@ enter_shift_mode
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 repair_design
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12 -hold_missed_only
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repaired.rpt

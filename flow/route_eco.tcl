@@ -2,45 +2,66 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set block [ord::get_db_block]
 
-# Markers of the routed database
-detailed_route -check_only -output_drc $pnr_dir/route_eco_before.rpt
-
-# Nets named by a marker
+# Nets named by a marker, with the nets of pins beside it
 # A marker between two obstructions names no net, and no reroute can mend it,
-# so the stage stops on one rather than hand it on to fill and the GDS.
+# so the stage stops on one rather than hand it on to fill and the GDS. At an
+# SRAM's pin edge the two marked nets alone found no other way in, so the nets
+# of every pin within 1.5 um of a marker are rerouted with them.
 proc marked_nets {report} {
+  set block [ord::get_db_block]
+  set reach [expr {int(1.5 * [$block getDbUnitsPerMicron])}]
   set nets {}
   set unnamed 0
   set markers 0
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} { continue }
-    incr markers
-    set named 0
-    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-      lappend nets $name
-      set named 1
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      incr markers
+      set named 0
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets $name
+        set named 1
+      }
+      if {!$named} {
+        incr unnamed
+      }
+      continue
     }
-    if {!$named} {
-      incr unnamed
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} { continue }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {int(($x0 + $x1) / 2 * $dbu)}]
+    set y [expr {int(($y0 + $y1) / 2 * $dbu)}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {$x < [$box xMin] - $reach || $x > [$box xMax] + $reach || $y < [$box yMin] - $reach || $y > [$box yMax] + $reach} { continue }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} { continue }
+        set pin [$iterm getBBox]
+        if {$x < [$pin xMin] - $reach || $x > [$pin xMax] + $reach || $y < [$pin yMin] - $reach || $y > [$pin yMax] + $reach} { continue }
+        lappend nets [$net getName]
+      }
     }
   }
   close $file
   return [list $markers $unnamed [lsort -unique $nets]]
 }
 
-lassign [marked_nets $pnr_dir/route_eco_before.rpt] markers unnamed names
-puts "route_eco: $markers markers, $unnamed without a net, nets: $names"
-if {$unnamed > 0} {
-  error "$unnamed markers lie between obstructions only"
-}
-
-# Reroute the marked nets
+# Reroute the marked nets, up to three rounds
 # Removed nets get new guides from an incremental global route first. V1 vias are
 # kept inside the M1 pins, because a via set beside a pin and joined to it by a short
 # M1 stub broke M1 corner spacing against the pin's own foot (B2 of AOI221x1), and
 # without this the reroute only moved those markers to the nets' other such pins.
-if {$markers > 0} {
+# Markers of the routed database
+set report $pnr_dir/route_eco_before.rpt
+detailed_route -check_only -output_drc $report
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [marked_nets $report] markers unnamed names
+  puts "route_eco: round $round, $markers markers, $unnamed without a net, nets: $names"
+  if {$markers == 0} { break }
+  if {$unnamed > 0} {
+    error "$unnamed markers lie between obstructions only"
+  }
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -start_incremental
@@ -62,10 +83,12 @@ if {$markers > 0} {
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
     -output_drc $pnr_dir/route_eco_drc.rpt -verbose 1
   finish_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+  set report $pnr_dir/route_eco_after_$round.rpt
+  detailed_route -check_only -output_drc $report
 }
 
-detailed_route -check_only -output_drc $pnr_dir/route_eco_after.rpt
-lassign [marked_nets $pnr_dir/route_eco_after.rpt] left unnamed names
+file copy -force $report $pnr_dir/route_eco_after.rpt
+lassign [marked_nets $report] left unnamed names
 puts "route_eco: $left markers left"
 if {$left > 0} {
   error "$left router markers left after the reroute"
