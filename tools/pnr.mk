@@ -91,8 +91,12 @@ pnr-gate-negative: $(PNR_DIR)/repair.odb
 $(PNR_DIR)/cts.odb: flow/cts.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/repair.odb
 	PNR_FROM=repair $(PNR_RUN) -log $(PNR_DIR)/cts.log flow/cts.tcl > /dev/null
 
-$(PNR_DIR)/cts_repair.odb: flow/cts_repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/cts.odb
-	PNR_FROM=cts $(PNR_RUN) -log $(PNR_DIR)/cts_repair.log flow/cts_repair.tcl > /dev/null
+# Chains stitched again in the order of their flops' clock arrivals
+$(PNR_DIR)/scan_order.odb: flow/scan_order.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/cts.odb
+	PNR_FROM=cts $(PNR_RUN) -log $(PNR_DIR)/scan_order.log flow/scan_order.tcl > /dev/null
+
+$(PNR_DIR)/cts_repair.odb: flow/cts_repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/scan_order.odb
+	PNR_FROM=scan_order $(PNR_RUN) -log $(PNR_DIR)/cts_repair.log flow/cts_repair.tcl > /dev/null
 
 $(PNR_DIR)/global_route.odb: flow/global_route.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/cts_repair.odb
 	PNR_FROM=cts_repair $(PNR_RUN) -log $(PNR_DIR)/global_route.log flow/global_route.tcl > /dev/null
