@@ -1,7 +1,7 @@
 """Standard cells of a routed layout by class: hold buffers by the endpoint they serve,
 rebuffers, tie cells and what they drive, area by class and the Vt mix.
 
-    python3 scripts/cell_classes.py PLATFORM_DIR LAYOUT.def [OUT.csv]
+    python3 scripts/cell_classes.py PLATFORM_DIR LAYOUT.def [OUT.csv] [--max-hold-buffers N]
 """
 import collections
 import glob
@@ -143,10 +143,16 @@ def area_class(name, master, masters):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    args = sys.argv[1:]
+    max_holds = None
+    if "--max-hold-buffers" in args:
+        at = args.index("--max-hold-buffers")
+        max_holds = int(args[at + 1])
+        del args[at:at + 2]
+    if len(args) not in (2, 3):
         sys.exit(__doc__)
-    platform, def_path = sys.argv[1], sys.argv[2]
-    out_path = sys.argv[3] if len(sys.argv) == 4 else None
+    platform, def_path = args[0], args[1]
+    out_path = args[2] if len(args) == 3 else None
     try:
         masters = read_lefs(platform)
         components, ports, nets = read_def(def_path, masters)
@@ -333,6 +339,11 @@ def main():
             handle.write("kind,class,count,area_um2\n")
             for row in rows:
                 handle.write(",".join(str(field) for field in row) + "\n")
+    if max_holds is not None:
+        verdict = "PASS" if total_holds <= max_holds else "MISS"
+        print(f"classes: {verdict} {total_holds} hold buffers, at most {max_holds}")
+        if verdict == "MISS":
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -44,11 +44,15 @@ measure-clocks:
 measure-slvt:
 	python3 scripts/slvt_share.py $(MEASURE_NETLIST)
 
+# Release 1.1 target for the routed layout
+MAX_HOLD_BUFFERS := 1850
+
 # Hold buffers by the endpoint they serve, rebuffers, tie cells, area by class and Vt mix
 measure-classes:
 	mkdir -p $(MEASURE_DIR)
 	python3 scripts/cell_classes.py $(MEASURE_PLATFORM) $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def \
-	  $(MEASURE_DIR)/classes_$(MEASURE_STAGE).csv | tee $(MEASURE_DIR)/classes_$(MEASURE_STAGE).txt
+	  $(MEASURE_DIR)/classes_$(MEASURE_STAGE).csv $(if $(filter final,$(MEASURE_STAGE)),--max-hold-buffers $(MAX_HOLD_BUFFERS)) \
+	  > $(MEASURE_DIR)/classes_$(MEASURE_STAGE).txt; status=$$?; cat $(MEASURE_DIR)/classes_$(MEASURE_STAGE).txt; exit $$status
 
 # Standard-cell leakage at the slow corner
 measure-leakage:

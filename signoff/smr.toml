@@ -33,7 +33,7 @@ sdc = ["constraints/smr_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again in clock order after the tree"
 
 # Crossings
 [[crossing]]
@@ -80,3 +80,22 @@ reason = "held from the acknowledge toggle and taken after the synchronized ackn
 [[retimed]]
 registers = ["u_reqq.remove_below"]
 reason = "next state simplified with a reachable-state invariant; the equivalence check proves the netlists equal to the RTL from reset"
+
+# Release 1.1 targets that the sign-off report measures. The hold-buffer count and the
+# leakage at SS come from the project's own measurements (make measure).
+[[goal]]
+figure = "cell_area_um2"
+max = 3550
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.047
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.45
