@@ -76,7 +76,7 @@ proc median {values} {
 
 proc new_clock_buffer {master name input} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $input

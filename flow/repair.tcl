@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
       set group [lrange $pins $first [expr {$first + $tie_group - 1}]]
       set name tie_sram_$tie_count
       set tie [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block tienet_sram_$tie_count]
       [lindex [$tie getITerms] [lsearch -exact [lmap term [$tie getITerms] {$term isOutputSignal}] 1]] connect $net
       set sum_x 0
       set sum_y 0
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
       }
       $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $tie setPlacementStatus PLACED
-      set_dont_touch [get_nets $name]
+      set_dont_touch [get_nets tienet_sram_$tie_count]
       incr tie_count
     }
   }
