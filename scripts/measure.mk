@@ -11,9 +11,10 @@ MEASURE_STA = env PLATFORM_DIR=$(MEASURE_PLATFORM) PNR_DIR=$(MEASURE_PNR_DIR) ME
   openroad -no_splash -threads 2 -exit
 
 .PHONY: measure measure-gray measure-clocks measure-slvt measure-floorplan pin-order pin-order-negative scan-shift measure-negative
-.PHONY: measure-classes measure-leakage
+.PHONY: measure-classes measure-leakage measure-sram
 
-measure: measure-gray measure-clocks measure-slvt measure-floorplan pin-order scan-shift measure-classes measure-leakage
+measure: measure-gray measure-clocks measure-slvt measure-floorplan pin-order scan-shift measure-classes measure-leakage \
+  measure-sram
 
 # Gray pointer buses at both corners, and the hand-off table
 measure-gray:
@@ -53,6 +54,16 @@ measure-classes:
 	python3 scripts/cell_classes.py $(MEASURE_PLATFORM) $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def \
 	  $(MEASURE_DIR)/classes_$(MEASURE_STAGE).csv $(if $(filter final,$(MEASURE_STAGE)),--max-hold-buffers $(MAX_HOLD_BUFFERS)) \
 	  > $(MEASURE_DIR)/classes_$(MEASURE_STAGE).txt; status=$$?; cat $(MEASURE_DIR)/classes_$(MEASURE_STAGE).txt; exit $$status
+
+# SRAM clock arrival against the register mean, with the register paths into and out of each SRAM
+measure-sram:
+	mkdir -p $(MEASURE_DIR)
+	for corner in $(MEASURE_CORNERS); do \
+	  base=$(MEASURE_DIR)/sram_$(MEASURE_STAGE)_$$corner; rm -f $$base.csv; \
+	  MEASURE_STAGE=$(MEASURE_STAGE) MEASURE_CORNER=$$corner MEASURE_OUT=$$base.csv \
+	    $(MEASURE_STA) scripts/measure_sram.tcl > $$base.log 2>&1 || { grep -e '^measure:' -e '^sram:' $$base.log; exit 1; }; \
+	  grep '^sram:' $$base.log; \
+	done
 
 # Standard-cell leakage at the slow corner
 measure-leakage:
@@ -115,6 +126,9 @@ measure-negative: pin-order-negative
 	! PLATFORM_DIR=$(MEASURE_PLATFORM) sh scripts/scan_shift.sh $(MEASURE_DIR)/negative/scan_enable_cut.v \
 	  $(MEASURE_DIR)/negative/scan_enable_cut > $(MEASURE_DIR)/negative/scan_enable_cut.log
 	grep 'chain  1 FAIL' $(MEASURE_DIR)/negative/scan_enable_cut.log
+	! MEASURE_STAGE=floorplan MEASURE_CORNER=ss MEASURE_OUT=$(MEASURE_DIR)/negative/sram.csv \
+	  $(MEASURE_STA) scripts/measure_sram.tcl > $(MEASURE_DIR)/negative/sram.log 2>&1
+	grep -q 'no clock tree yet' $(MEASURE_DIR)/negative/sram.log
 	sed -f tests/cases/classes_cut_nets.sed $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def > $(MEASURE_DIR)/negative/classes_cut_nets.def
 	! python3 scripts/cell_classes.py $(MEASURE_PLATFORM) $(MEASURE_DIR)/negative/classes_cut_nets.def \
 	  > $(MEASURE_DIR)/negative/classes.log
