@@ -517,16 +517,35 @@ Clocks and test
      - 4.0 ns
      - the ring node
 
-In ``shift`` all six clock pins carry the 10 ns tester clock. The SRAM clock pins hang on the
-register tree of their domain, not on a separate macro tree. Insertion delay is at most 350 ps
+In ``shift`` all six clock pins carry the 10 ns tester clock. Insertion delay is at most 350 ps
 and skew at most 80 ps in every domain at every corner.
+
+The ``core_clk`` and ``ring_clk`` trees are built by the tree builder. Each lane's ``rx_clkN``
+tree is built by script in two levels, because receive data is timed from the ``rx_clkN`` pin
+with a hold of 0 and every picosecond of insertion at the capture registers costs hold buffers
+at SS. A buffer at the pin feeds one buffer for the 32 capture registers (``word``), one for the
+rest of the write side, one for any synchronizer stage placed far from the slice, and the
+clock gate of ``beat0_word`` with one buffer behind it. The capture registers stand at the
+receive pins.
+
+The SRAM clock pins hang on the register tree of their domain, not on a separate macro tree.
+Each has its own buffer on the net one level above a leaf near the macro, sized so that the
+macro is clocked about 45 ps ahead of the mean arrival at its domain's registers at SS (about
+25 ps at FF). An SRAM input holds 50 ps after the clock, 55 ps with the derate of its
+typical-only view, which is more than a flop's clock-to-output at FF, so with the macros on
+the mean each of their inputs needed two or three hold buffers. The early clock costs the
+paths into the macros 45 ps of setup at SS and gives the same to the paths out of them, where
+the worst path of the block starts (lane buffer read data to the in-flight address).
 
 Functional flops reset synchronously, because ASAP7's scan flops have no reset pin. Only the
 first two flops of each reset synchronizer have an asynchronous clear, and they are the only
 flops left out of scan. With ``test_mode`` at 1 each functional reset comes straight from its
 pin. Every other flop becomes a scan flop after the floorplan and is stitched by placement into
-16 chains, each within one domain: four lane chains, one ring chain and eleven core chains, so no
-lockup latch is needed. No chain ends on a synchronizer's first stage. Clock gates are ASAP7 ICG
+16 chains, each within one domain: four lane chains, one ring chain and eleven core chains. No
+chain ends on a synchronizer's first stage. After the clock tree each chain keeps its flops but
+is stitched again in the order of their clock arrival, latest first, leaf by leaf and by place
+within a leaf. Each shift then passes from a flop to one clocked no later, so shift hold is met
+by the flop's clock-to-output and no lockup latch is needed. Clock gates are ASAP7 ICG
 cells behind ``smr_clock_gate`` with the test enable on ``scan_en``. In ``shift``, ``scan_en``
 and ``test_mode`` are 1 by case analysis, and in ``func`` both are 0.
 
@@ -569,7 +588,8 @@ Floorplan and power
 The die is a rectangle of about 2:1. The south band holds the four lane slices, west to east in
 PHY lane order. Each slice has its elastic buffer and its replay bank standing on the south edge
 with their pins towards the slice's logic, and contains its write side, its ``rx_clkN`` tree, its
-pointer synchronizers, its ``tx_data`` output flops and its pins. The centre band holds the
+pointer synchronizers, its ``tx_data`` output flops and its pins. The capture registers of
+``rx_dataN`` stand within 16 um of the receive pins, beside the ``rx_clkN`` pin buffer. The centre band holds the
 receive datapath (aligner, CRC, check) and the framer. On the north edge the request-queue
 macros sit west at the request pins, the response-queue macros east at the response pins and the
 in-flight table in the middle, between the framer and the receive check. The ring node is at the
