@@ -10,6 +10,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global routes, with the routes updated for what moved
+# The routed layouts came within 3 ps of the hold estimated here and above the
+# setup estimated here, so hold is repaired to 8 ps plus 4 and setup to 45 ps,
+# again only at ends that miss.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 45
@@ -18,7 +21,7 @@ report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Hold, removal and the scan_en tree in shift
+# Hold, removal and the scan_en tree in shift, with the same hold margin
 enter_shift_mode
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
