@@ -1,15 +1,16 @@
 name,figure,value
 smr,bench_cmds_per_kcycle,752
-smr,cell_area_um2,3715.13
+smr,cell_area_um2,3526.54
 smr,core_area_um2,16289.2
 smr,die_area_um2,17477.8
 smr,excepted_endpoints,564
 smr,exceptions,18
-smr,hold_slack_ns,0.010779
+smr,hold_slack_ns,0.012692
 smr,max_delays_ns,9.121
 smr,period_ns,0.941
-smr,power_mw,107.752
-smr,setup_slack_ns,0.064337
+smr,power_mw,107.331
+smr,setup_slack_ns,0.133188
+smr,standard_cell_power_mw,11.0299
 smr,synth_cells,18594
 smr,timed_endpoints,20428
-smr,wire_length_um,231349
+smr,wire_length_um,226971
