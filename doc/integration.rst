@@ -9,10 +9,11 @@ on its east edge. These notes give what the chip needs to place, connect, clock,
 time and test one copy. The ports and registers are specified in the interface document (SMR
 interface), and the specification (SMR serial memory requester) explains how the block works.
 
-Unless the text names another run, every figure here comes from run release-1.0. That run is
-``make signoff`` in a fresh clone of commit 76f05cb, which is release 1.0, and it ended in
-SIGNOFF PASS in both modes at the SS, TT and FF corners. The figures are kept in a few
-tables, which the next release run will replace.
+Unless the text names another run, every figure here comes from run recovery-1. That run is
+``make signoff`` on a checkout of commit 518bf54, and it ended in SIGNOFF PASS in both modes
+at the SS, TT and FF corners. Its layout keeps the floorplan and placement of release 1.0,
+and the stages from the clock tree on were built again with fewer hold buffers and tie cells.
+The figures are kept in a few tables, which the next release run will replace.
 
 Outline and pins
 ----------------
@@ -26,8 +27,9 @@ block's supply mesh, whose straps are the VDD and VSS pins (see Power).
 Each copy is placed in R0 with its origin on a multiple of 0.576 um from the origin of the
 chip's routing tracks, which is a multiple of every routing pitch. Its pins then stand on
 the chip's tracks, and the router reaches all 513 of them. Placed off that grid, the router
-found no access point for 58 pins. A mirrored copy moves its pins and its supply straps, and
-the drop figures below hold for R0 only.
+found no access point for 58 pins (run release-1.0, whose abstract is the same file). A
+mirrored copy moves its pins and its supply straps, and the drop figures below hold for R0
+only.
 
 Every signal pin has a fixed place on a routing track, set by the floorplan script.
 
@@ -71,7 +73,7 @@ The order of the pins within each group is given in the interface document (SMR 
 section Pin order). The hand-off file ``doc/handoff/pin_order.csv`` lists every pin of the
 routed layout with its edge, place in the order, layer, position and direction. ``make
 pin-order`` compares both the layout and that file with the interface's table. The file was
-written from run release-1.0.
+written from run release-1.0, and the layout of run recovery-1 has the same pins.
 
 Clocks
 ------
@@ -129,7 +131,7 @@ chains need no lockup latch.
 The block's clock trees reach its registers some time after the pin. Port budgets count from
 the mean of those arrivals (see Port budgets), so the chip needs these figures.
 
-.. list-table:: Clock figures of run release-1.0, in ps (SS / TT / FF)
+.. list-table:: Clock figures of run recovery-1, in ps (SS / TT / FF)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -138,34 +140,41 @@ the mean of those arrivals (see Port budgets), so the chip needs these figures.
      - latest insertion (limit 350)
      - skew (limit 80)
    * - ``core_clk``
-     - 214.4 / 155.3 / 121.7
-     - 246.0 / 179.5 / 142.6
-     - 36.2 / 28.2 / 24.8
+     - 213.9 / 155.5 / 122.3
+     - 245.3 / 183.3 / 148.7
+     - 63.5 / 52.2 / 46.6
    * - ``rx_clk0``
-     - 131.0 / 95.0 / 74.3
-     - 142.3 / 103.2 / 81.2
-     - 4.5 / 3.3 / 4.8
+     - 103.1 / 74.1 / 57.9
+     - 128.7 / 90.9 / 73.7
+     - 60.1 / 42.2 / 36.5
    * - ``rx_clk1``
-     - 102.9 / 75.0 / 58.9
-     - 113.9 / 81.5 / 64.6
-     - 6.0 / 2.0 / 3.6
+     - 96.3 / 69.3 / 54.0
+     - 123.0 / 87.1 / 66.7
+     - 57.1 / 41.1 / 31.9
    * - ``rx_clk2``
-     - 100.0 / 72.8 / 57.0
-     - 110.3 / 79.3 / 62.3
-     - 4.9 / 1.9 / 3.1
+     - 100.7 / 72.2 / 56.1
+     - 127.5 / 90.0 / 68.6
+     - 59.3 / 42.5 / 32.8
    * - ``rx_clk3``
-     - 121.9 / 88.0 / 68.7
-     - 133.6 / 95.4 / 75.0
-     - 6.5 / 3.7 / 4.9
+     - 107.6 / 77.6 / 60.7
+     - 134.1 / 94.2 / 71.7
+     - 62.9 / 44.1 / 33.6
    * - ``ring_clk``
-     - 118.1 / 91.3 / 75.7
-     - 126.9 / 98.0 / 81.1
-     - 1.0 / 0.9 / 1.1
+     - 121.9 / 94.4 / 78.4
+     - 131.2 / 101.6 / 84.3
+     - 1.3 / 1.3 / 1.3
 
 The mean arrivals come from the sign-off report, and insertion and skew come from ``make
 measure`` on the same layout. The SRAM clock pins are among the sinks (18 on ``core_clk`` and
-one on each lane clock). At SS the port registers of ``core_clk`` lie within 17.0 ps of the
-mean, against the sign-off bound of 47.05 ps.
+one on each lane clock). The SRAMs are clocked ahead of the mean of their domain's registers,
+which saves hold buffers at their inputs (specification, Clocks and test). Twelve of the 14
+macros lead by 39 to 50 ps at SS (14 to 30 ps at FF) and the other two by 9 and 18 ps at SS.
+An SRAM clock pin is the earliest sink of every clock but ``ring_clk``, so the skew over all
+sinks is wider than among the registers alone. Each lane clock is a two-level
+tree built by script, with the capture registers on their own buffer beside the receive pins,
+and its latest sink at SS is a ``beat0_word`` register. At SS the port registers of
+``core_clk`` lie within 13.6 ps of the mean, against the sign-off bound of 47.05 ps, and
+those of the lane clocks within 16.4 ps, against 62.485 ps.
 
 Resets
 ------
@@ -289,26 +298,26 @@ is not counted. The macros draw their typical Liberty power at that activity, an
 the power that the specification assumes for each macro (3 mW per 256x64 RAM and 2 mW per
 128x64 or 64x64 register file, 34 mW in all). The drop analysis uses the same power.
 
-.. list-table:: Power and drop of run release-1.0
+.. list-table:: Power and drop of run recovery-1
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
    * - total power, TT, ``workload`` run
-     - 107.8 mW
+     - 107.3 mW
    * - macros: 62.3 mW of typical Liberty power plus the assumed 34.0 mW
      - 96.3 mW
    * - sequential cells
-     - 5.3 mW
+     - 5.2 mW
    * - combinational cells
-     - 3.6 mW
+     - 3.4 mW
    * - clock tree
-     - 2.6 mW
+     - 2.4 mW
    * - leakage, within the figures above
      - 1.8 mW
    * - length and energy of the ``workload`` run
-     - 33,989 ns, 3,662 nJ
+     - 33,989 ns, 3,648 nJ
    * - static drop, VDD, worst (limit 3%)
      - 2.07% (14.5 mV), at the lane 2 buffer ``u_lane2.u_buffer.u_mem``
    * - static drop, VSS, worst (limit 3%)
@@ -391,9 +400,9 @@ each lane's data together with its recovered clock.
      -
      - mean arrival
 
-For example, at SS the ``core_clk`` registers see an edge 214.4 ps after it reaches the pin, on
-average. A request input may then reach its pin up to 380 ps after that, or 594.4 ps after the
-edge at the pin. At FF, the fastest corner for hold, the mean arrival is 121.7 ps,
+For example, at SS the ``core_clk`` registers see an edge 213.9 ps after it reaches the pin, on
+average. A request input may then reach its pin up to 380 ps after that, or 593.9 ps after the
+edge at the pin. At FF, the fastest corner for hold, the mean arrival is 122.3 ps,
 and the input must not change before that time. For the packet processor and the block to
 clock their registers on the same edge, the chip's tree must reach the block's ``core_clk``
 pin earlier than the packet processor's registers, by the block's insertion. The Liberty models
@@ -413,26 +422,26 @@ clock, on the 10 ns tester clock. In both modes the block's own constraints driv
 ``BUFx2_ASAP7_75t_L`` and load every output with 5 fF. The hand-off constraints leave those
 out, since the chip has its real drivers and loads.
 
-.. list-table:: Worst slacks of run release-1.0, in ps (SS / TT / FF)
+.. list-table:: Worst slacks of run recovery-1, in ps (SS / TT / FF)
    :header-rows: 1
    :widths: 40 60
 
    * - check
      - slack
    * - setup, func
-     - +64.3 / +213.2 / +290.4
+     - +133.2 / +255.6 / +310.9
    * - hold, func
-     - +28.5 / +16.4 / +10.8
+     - +22.7 / +16.8 / +12.7
    * - output setup, func
-     - +158.1 / +262.3 / +318.6
+     - +191.9 / +282.7 / +331.2
    * - output hold, func
-     - +125.7 / +80.3 / +52.0
+     - +121.9 / +77.0 / +50.6
    * - reset recovery, func
-     - +193.8 / +309.1 / +377.6
+     - +250.8 / +347.3 / +404.8
    * - setup, shift
-     - +344.6 / +426.5 / +472.8
+     - +337.8 / +429.3 / +478.0
    * - hold, shift
-     - +28.5 / +16.4 / +10.8
+     - +22.7 / +16.8 / +12.7
 
 Scan and test
 -------------
@@ -442,7 +451,7 @@ synchronizers is a scan flop, which makes 4,511 of the 4,523 registers. They are
 16 chains, and each chain stays within one domain. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``.
 
-.. list-table:: Scan chains of run release-1.0
+.. list-table:: Scan chains of run recovery-1
    :header-rows: 1
    :widths: 28 22 16 34
 
@@ -473,7 +482,7 @@ A full load takes 365 shift cycles, which is 3.65 us at 100 MHz. For shift the c
 ``scan_en`` also serves as the test enable of every clock gate. In func both pins must be 0.
 ``scan_out`` toggles in func, because the last flop of each chain is a functional flop.
 
-The shift simulation of run release-1.0 ran the final netlist with the six clock pins on one
+The shift simulation of run recovery-1 ran the final netlist with the six clock pins on one
 100 MHz clock, every reset pin high and the data inputs low. All 16 chains gave a random
 pattern back after exactly their traced length, with the polarity above, over 4,767 shift
 cycles. That simulation has no delays, so the shift timing rests on sign-off's shift mode.
@@ -483,7 +492,7 @@ chain's domain. The inputs must hold well after the edge at the pin, because the
 ``scan_in`` to the first flop of a chain is shorter than the clock tree, and ``scan_out``
 follows the edge by the tree's insertion and its last flop.
 
-.. list-table:: Scan ports in the shift models of run shift-model-1, in ps after the clock edge at the pin
+.. list-table:: Scan ports in the shift models of run recovery-1, in ps after the clock edge at the pin
    :header-rows: 1
 
    * - figure
@@ -491,21 +500,22 @@ follows the edge by the tree's insertion and its last flop.
      - TT
      - FF
    * - ``scan_in`` must not change before (worst port)
-     - 130.9
-     - 101.4
-     - 85.3
+     - 131.4
+     - 104.1
+     - 89.5
    * - ``scan_out`` changes at the earliest
-     - 223.7
-     - 158.7
-     - 120.1
+     - 258.3
+     - 179.8
+     - 134.2
    * - ``scan_out`` settles at the latest
-     - 512.0
-     - 362.3
-     - 278.0
+     - 491.3
+     - 342.8
+     - 257.5
 
 A ``scan_out`` pin that drives a ``scan_in`` pin of another copy on the same tester clock
-therefore meets hold with at least 34 ps to spare at each corner, before the chip's own
-skew between the two clock pins. The worst input is ``scan_in[14]`` at every corner.
+therefore meets hold with at least 44 ps to spare at each corner, before the chip's own
+skew between the two clock pins. The worst input is ``scan_in[14]`` at SS and TT and
+``scan_in[10]`` at FF.
 
 The block is signed off in func and shift only. No capture mode was constrained or timed, and
 no test patterns or fault coverage have been produced.
@@ -534,11 +544,12 @@ The kit's SRAM macros have abstract views with a typical corner only. Their timi
 and FF with a 10% derate on the macro delays, and their power is the typical Liberty power.
 These figures therefore are estimates:
 
-- every slack of a path through an SRAM, such as the worst setup slack of +64.3 ps at SS, which
-  runs from the lane 0 buffer's read data to the in-flight table's address
+- every slack of a path through an SRAM, such as the worst of them at SS, +139.8 ps from
+  ``u_framer.body`` to the write data of replay bank 3 (the worst setup slack of the block,
+  +133.2 ps at SS, runs from ``req_valid`` to the request queue's count and meets no SRAM)
 - the arcs of the hand-off timing models that pass through an SRAM, at SS and FF
 - the macros' power, of which 62.3 mW comes from their typical view and 34.0 mW is assumed,
-  and with it the total of 107.8 mW and the static drop that rests on it
+  and with it the total of 107.3 mW and the static drop that rests on it
 
 The GDS, DRC and LVS see the SRAMs as black boxes, with their LEF pins only, because the kit has
 no layout for them.
@@ -566,9 +577,9 @@ are these:
   them (see Port budgets).
 - The three SRAM cells are empty in ``smr.gds``, and the stream-out of the chip must fill them.
 - A trial top (runs/top_trial.rst) placed, routed and powered one copy from the abstract
-  with no router marker, and timed it from the models within 1.5 ps of flat timing across
+  with no router marker, and timed it from the models within 0.93 ps of flat timing across
   the hierarchy at SS and FF. A merged top GDS with DRC and LVS across the boundary, IR drop
   at the top and shift timing at the top were not tried.
 
 The Gray-bus table of the hand-off (Gray pointer buses, final layout) was written from run
-release-1.0, with the worst bus at 137.3 ps and a spread of 16.2 ps (``write_gray3`` at SS).
+recovery-1, with the worst bus at 137.4 ps and a spread of 16.6 ps (``write_gray3`` at SS).

@@ -531,11 +531,12 @@ receive pins.
 The SRAM clock pins hang on the register tree of their domain, not on a separate macro tree.
 Each has its own buffer on the net one level above a leaf near the macro, sized so that the
 macro is clocked about 45 ps ahead of the mean arrival at its domain's registers at SS (about
-25 ps at FF). An SRAM input holds 50 ps after the clock, 55 ps with the derate of its
+25 ps at FF). Repair after the tree resizes branches, so a macro can end nearer the mean (two
+of the 14 in release 1.1, by 9 and 18 ps). An SRAM input holds 50 ps after the clock, 55 ps with the derate of its
 typical-only view, which is more than a flop's clock-to-output at FF, so with the macros on
 the mean each of their inputs needed two or three hold buffers. The early clock costs the
 paths into the macros 45 ps of setup at SS and gives the same to the paths out of them, where
-the worst path of the block starts (lane buffer read data to the in-flight address).
+the worst path of release 1.0 started (lane buffer read data to the in-flight address).
 
 Functional flops reset synchronously, because ASAP7's scan flops have no reset pin. Only the
 first two flops of each reset synchronizer have an asynchronous clear, and they are the only

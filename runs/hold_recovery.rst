@@ -7,8 +7,12 @@ each class in the paths and the logs, and changed the flow at that cause. Outlin
 limits, clocks, constraints, RTL and testbench are as in 1.0. Every trial ran the flow from
 the placed 1.0 netlist (stages ``cts`` to ``final``, about three minutes each) and was judged
 on the global-route database and the routed timing report of ``make pnr-route-timing``.
-Run ``recovery-1`` is ``make signoff`` with ``--record`` on the checkout of commit 518bf54:
-SIGNOFF PASS, 28 checks, with every own measurement.
+Run ``recovery-1`` is ``make signoff`` with ``--record`` on the checkout of commit 518bf54,
+reusing the 1.0 floorplan and placement, which are unchanged: SIGNOFF PASS, 28 checks, with
+every own measurement. Its SRAM figures come from ``scripts/measure_sram.tcl``, which was added
+during the run (commit 2121a9f). Comments were added to two stage scripts during the run, so
+``make handoff`` rebuilt the layout from the tree on, and the rebuilt ``final.def`` was equal
+byte for byte to the one that sign-off had checked.
 
 Classes
 -------
@@ -182,6 +186,12 @@ late; the flop's clock-to-output still covers it, so no lockup latch is needed. 
 link of each chain now goes from ``scan_in`` to the latest leaf, and six of those links start
 below 0 ps of hold slack before repair, which accounts for most of the 22 buffers left.
 ``make measure`` shifts all 16 chains in simulation.
+
+Hold repair in ``shift`` now pads nothing that meets its margin, so it works on ends that
+miss in shift alone. In recovery-1 these were 8 ends after the tree and 2 on global routes, all
+removal checks at the asynchronous pins of the reset synchronizers, which sign-off times in
+``shift`` with the raw reset pins selected, and they took 18 buffers. In 1.0 the shift repair
+added 362.
 
 Tie cells and rebuffers
 -----------------------

@@ -39,9 +39,9 @@ run.
      - the constraints of each mode for each corner, as plain SDC
      - the timer, with the netlist and the SPEF
 
-The figures below come from ``make handoff`` in run release-1.0 (commit 76f05cb, release
-1.0), except those of the shift models, which were added after the release and come from
-run shift-model-1 on the same layout.
+Unless the text names another run, the figures below come from ``make handoff`` in run
+recovery-1. That run is ``make signoff`` on a checkout of commit 518bf54, and it ended in
+SIGNOFF PASS in both modes at SS, TT and FF.
 
 Abstract
 --------
@@ -52,10 +52,10 @@ that the floorplan gave it: 266 pins on the south edge and 192 on the north edge
 interface, Pin order).
 
 The block routes signals on M1 to M7 all over the core, so each of those layers is
-blocked over the whole outline, and the top routes nothing across the block. An abstract
-that blocked only around the shapes would still have covered 82% to 89% of the outline on
-M1 to M4, 51% on M5, 71% on M6 and 27% on M7, and its gaps would lead top wires through
-the block's channels.
+blocked over the whole outline, and the top routes nothing across the block. On the layout
+of run pins-1, an abstract that blocked only around the shapes would still have covered 82%
+to 89% of the outline on M1 to M4, 51% on M5, 71% on M6 and 27% on M7, and its gaps would
+lead top wires through the block's channels.
 
 M8 and M9 hold only the supply mesh, and their straps are the VDD and VSS pins. The M9
 straps run upright, 1.6 um wide at a pitch of 5.4 um (33 for VDD from x = 5.96 um and 34
@@ -69,7 +69,7 @@ each of the 513 signal pins. The pins stand on the block's own routing tracks, s
 instance must sit where the top's tracks meet them. In the check its origin lies on a
 multiple of 0.576 um, which is a multiple of every routing pitch (36, 48 and 64 nm).
 Placed at 10 um instead, 58 of the 513 pins, all of the M4 pins among them, had no access
-point.
+point (run release-1.0, whose abstract is the same file as that of recovery-1).
 
 Timing models
 -------------
@@ -99,7 +99,7 @@ The setup and hold tables of the model already hold the 5% on-chip variation der
 and no clock uncertainty. Its clock-to-output tables hold no derate. A top that derates
 every cell delay by 5%, as the specification's on-chip variation asks, therefore derates
 the model's output arcs correctly and leaves its checks alone, since checks are not cell
-delays. Without that derate the block's outputs come out 17 to 28 ps optimistic at SS.
+delays. Without that derate the block's outputs come out 16.5 to 27.5 ps optimistic at SS.
 
 Model check
 ~~~~~~~~~~~
@@ -116,7 +116,7 @@ shift constraints on the flat side and ``scan_en`` and ``test_mode`` at 1 on bot
 difference over 2 ps, a missing port or path, a port timed against another clock, or a line
 that cannot be read fails the check.
 
-.. list-table:: Model check in run release-1.0
+.. list-table:: Model check in run recovery-1
    :header-rows: 1
 
    * - corner
@@ -125,18 +125,18 @@ that cannot be read fails the check.
      - arc
    * - ss
      - 1,868
-     - +0.57 ps
-     - ``tx_data[95]`` late, falling
+     - +0.60 ps
+     - ``resp_data[6]`` late, rising
    * - tt
      - 1,868
-     - +0.44 ps
-     - ``req_addr[18]`` setup, rising
+     - +0.37 ps
+     - ``ring_out_data[7]`` late, falling
    * - ff
      - 1,868
-     - +0.45 ps
-     - ``req_addr[18]`` setup, falling
+     - +0.36 ps
+     - ``resp_status[1]`` late, falling
 
-.. list-table:: Model check of the shift models in run shift-model-1
+.. list-table:: Model check of the shift models in run recovery-1
    :header-rows: 1
 
    * - corner
@@ -145,16 +145,16 @@ that cannot be read fails the check.
      - arc
    * - ss
      - 128
-     - +0.70 ps
-     - ``scan_out[0]`` late, rising
+     - +0.62 ps
+     - ``scan_out[6]`` late, falling
    * - tt
      - 128
-     - +0.49 ps
-     - ``scan_out[0]`` late, falling
+     - +0.37 ps
+     - ``scan_out[7]`` late, rising
    * - ff
      - 128
-     - +0.39 ps
-     - ``scan_out[5]`` late, falling
+     - +0.37 ps
+     - ``scan_out[5]`` late, rising
 
 In the func models the hold arcs agree within 0.01 ps. Both sides read the same SPEF in the
 same timer, so the check tests the model writer and not the extraction. It reads each table
@@ -166,7 +166,7 @@ What the models leave out
 
 - The SRAMs have a typical view only, which serves every corner with a 10% derate. Arcs
   that pass through an SRAM are estimates at ss and ff, and a top should derate them by
-  10% and not 5%. The compared arcs agree within 0.6 ps under a uniform 5% derate, so
+  10% and not 5%. The compared arcs agree within 0.62 ps under a uniform 5% derate, so
   none of them seems to pass through an SRAM, but their paths were not traced one by one.
 - A max-delay bound cannot be written into Liberty. The six reset pins get a setup check
   to their clock and no hold check in the model, and the top must carry their bounds
@@ -184,11 +184,11 @@ Parasitics
 The kit has one set of RC extraction rules, with a single model, and sign-off uses the
 same set at every corner. An SS view at maximum RC and an FF view at minimum RC therefore
 cannot be built here. ``smr_ss.spef`` and ``smr_ff.spef`` are extracted with that set in
-each corner's session and hold the same wires: 26,283 nets with a total of 38.884 pF. The
-files differ in 972 lines, by the last digit of a value or the numbering of internal
+each corner's session and hold the same wires: 23,765 nets with a total of 37.715 pF. The
+files differ in 138 lines, by the last digit of a value or the numbering of internal
 nodes. A top that needs RC corners must scale these.
 
-The netlist leaves 461 driver pins without parasitics. Each drives no load, such as an
+The netlist leaves 457 driver pins without parasitics. Each drives no load, such as an
 unused read bit of an SRAM or the unused carry of a full adder, and has no metal.
 
 Constraints
@@ -203,9 +203,10 @@ The drivers and loads of the block's own constraints are left out, since the top
 real ones.
 
 The helper picks another register at each corner, so a single file cannot serve all
-three. With the file of ss timed at tt or ff, the slack of a port moved by up to 12 ps
-(``scan_out[6]``), because both the register's distance from the mean and its common clock
-path with the port's own register change.
+three. Timed at tt or ff with the file of ss, the views of run recovery-1 gave port slacks
+up to 16.8 ps away from those of the corner's own file (the hold slack of ``resp_tag[0]`` at
+ff), because both the register's distance from the mean and its common clock path with the
+port's own register change.
 
 Checks
 ------
@@ -258,10 +259,10 @@ Each check fails on a case in ``tests/cases``, in ``make handoff-negative``:
      - the ``resp_valid`` slack 100 ps lower than the source's
    * - ``model_arc_changed.sed``
      - the setup table of ``req_valid`` in ``smr_ss.lib``
-     - ``MISS ss req_valid setup rise``, by 43.65 ps, and no other arc
+     - ``MISS ss req_valid setup rise``, by 34.74 ps, and no other arc
    * - ``model_shift_arc_changed.sed``
      - the hold table of ``scan_in[3]`` in ``smr_shift_ss.lib``
-     - ``MISS shift ss scan_in[3] hold rise``, by 30.74 ps, and no other arc
+     - ``MISS shift ss scan_in[3] hold rise``, by 31.24 ps, and no other arc
 
 Trial top
 ---------
@@ -269,7 +270,8 @@ Trial top
 ``make top-trial`` places one copy in a small top, routes and powers it from the abstract,
 and times the top's registers against the block at SS and FF from the models and flat, with
 ``smr.v`` and its SPEF under the instance (runs/top_trial.rst). The router left no marker,
-every block pin was connected, and the two timings agreed within 1.5 ps over all 467 data
-ports, against 5 ps allowed. The top's M8 and M9 straps had to be joined across the block
-by script, because the grid generator stopped them at its outline. A merged GDS with DRC and
-LVS across the boundary, IR drop at the top and shift timing at the top were not tried.
+every block pin was connected, and the two timings agreed within 0.93 ps over all 467 data
+ports (``resp_data[28]`` setup at SS), against 5 ps allowed. The top's M8 and M9 straps had
+to be joined across the block by script, because the grid generator stopped them at its
+outline. A merged GDS with DRC and LVS across the boundary, IR drop at the top and shift
+timing at the top were not tried.

@@ -13,16 +13,31 @@ and a scan-shift mode.
 
 ![Routed layout](doc/smr_routed.png)
 
-The picture shows the routed block (die 184.95 x 94.50 um) with its 14 SRAM macros outlined
-and named by function. The four lane slices stand along the south edge, each with its elastic
-buffer (lane) and its replay bank, and the request queue, the in-flight table and the response
-queue stand along the north edge. Standard cells are tinted by unit as in the legend. The
-signal and clock wires are drawn faintly in three layer groups (M1 to M3, M4 and M5, M6 and
-M7), and the supply nets are left out. The coloured marks at the die edge are the signal pins.
-Each lane's transmit (tx) and receive (rx) pins sit on the south edge, with the core clock and
-the transmit valid in the middle. The request and response ports are on the north edge, the
-register ring on the west edge, and the scan pins and the core reset on the east edge. The
-picture was drawn by `make pnr-picture` from the release-1.0 layout.
+The picture shows the routed block (die 184.95 x 94.50 um) with its 14 SRAM macros named by
+function. The four lane slices stand along the south edge, each with its elastic buffer (lane)
+and its replay bank, and the request queue, the in-flight table and the response queue stand
+along the north edge. Standard cells are tinted by unit, the signal and clock wires are drawn
+faintly in three layer groups, and the coloured marks at the die edge are the signal pins. It
+was drawn by `make pnr-picture` from the layout of run `recovery-1`.
+
+## Release 1.1
+
+Release 1.1 takes the 1.0 design through the layout again with the hold buffers and tie cells
+cut at their causes. RTL, testbench, constraints, outline, pins and limits are as in 1.0.
+
+- The SRAMs are clocked about 45 ps ahead of their registers at SS, because an SRAM input's
+  hold of 50 ps is longer than a flop's clock-to-output at FF.
+- Each lane's receive clock is a two-level tree built by script, with the capture registers
+  at the receive pins.
+- The scan chains are stitched again after the clock tree in falling order of clock arrival.
+- Hold is repaired only at ends that miss the stage's margin, and each margin has its reason.
+- The SRAMs' constant pins share one tie cell per 16 pins.
+
+Hold buffers fell from 3,699 to 1,549, standard-cell area from 3,715.1 to 3,526.5 um2 and
+standard-cell power at the workload from 11.45 to 11.03 mW, and setup at SS rose from +64.3 to
++133.2 ps (run `recovery-1`, `make signoff` on commit 518bf54, SIGNOFF PASS with every own
+check). The causes, the trials and the class counts before and after are in
+runs/hold_recovery.rst.
 
 ## Release 1.0
 
@@ -44,35 +59,38 @@ integration notes (`doc/integration.rst`) and the hand-off views (`doc/handoff/v
 
 ## Targets and results
 
-Every figure comes from run `release-1.0` (`make signoff` on commit 76f05cb) and the own
+Every figure comes from run `recovery-1` (`make signoff` on commit 518bf54) and the own
 measurements that it runs, except the placed timing, which comes from `make pnr-timing` on the
-placed layout of the same build. Paths through the SRAMs rest on their typical-only timing
-views, so those slacks are estimates.
+placed layout of the same build, and the 1.0 column, which is run `release-1.0`. Paths through
+the SRAMs rest on their typical-only timing views, so those slacks are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput at line rate, uniform banks | at least 740 commands per 1000 cycles | 752 | bench `workload` in `release-1.0` |
-| throughput at `LATENCY` 16, 56, 128, 192 | at least 740 | 752.2, 752.3, 751.5, 751.8 | bench `latency` in `release-1.0` |
-| device and lanes 200 ppm slow, `LATENCY` 192, 300,000 cycles | at least 740, no sequence error | 751.9, none | bench `slow` in `release-1.0` |
+| throughput at line rate, uniform banks | at least 740 commands per 1000 cycles | 752 | bench `workload` in `recovery-1` |
+| throughput at `LATENCY` 16, 56, 128, 192 | at least 740 | 752.2, 752.3, 751.5, 751.8 | bench `latency` in `recovery-1` |
+| device and lanes 200 ppm slow, `LATENCY` 192, 300,000 cycles | at least 740, no sequence error | 751.9, none | bench `slow` in `recovery-1` |
 | response latency, response queue empty | at most 7 core cycles | slot 0 in cycle 4, slot 1 in cycle 5; assertion on every run | every bench run |
-| cells, `WINDOW` 16 | planned 48,000, corrected to about 18,600 (specification, Planned size); limit 37,200 | 18,576 without buffers and ties (18,594 in all) | `release-1.0`; choice in runs/synthesis.rst |
-| placed setup at SS, core_clk | WNS within 47 ps of 0 | WNS +42.6 ps, TNS 0 | `make pnr-timing` on `release-1.0` |
-| placed setup at SS, rx_clk0 to rx_clk3 | within 5% | WNS +397.2 to +435.6 ps, TNS 0 | `make pnr-timing` on `release-1.0` |
-| placed setup at SS, ring_clk | within 5% | WNS +1429.5 ps, TNS 0 | `make pnr-timing` on `release-1.0` |
-| routed setup and hold, both modes, SS, TT, FF | 0 or better | setup +64.3 ps (SS), hold +10.8 ps (FF); slack 45 of 45 | `release-1.0` |
-| clock skew per domain, SS, TT and FF | at most 80 ps | core_clk 36.2 ps at SS, 28.2 at TT, 24.8 at FF; other domains at most 6.5 ps | `make measure` on `release-1.0` |
-| clock insertion per domain, SS, TT and FF | at most 350 ps | at most 246.0 ps (core_clk, SS), 179.5 at TT, 142.6 at FF | `make measure` on `release-1.0` |
-| port registers near the mean clock arrival (sign-off) | within 47.05 ps | 17.0 ps worst | `release-1.0` |
-| Gray pointer buses, SS and FF | at most 600 ps, bits within 150 ps | worst 137.3 ps, spread 16.2 ps (write_gray3, SS) | `make measure` on `release-1.0`; doc/handoff/gray_buses.rst |
-| pin order | as the interface specifies (Pin order) | every pin in order, hand-off file equal | `make measure` on `release-1.0`; doc/handoff/pin_order.csv |
-| utilization and outline | 56% at about 2:1, outline frozen | 56.0% at the floorplan, 61.3% routed; core 180.63 x 90.18 um (2.003:1), die 17,478 um2 | `make measure` on `release-1.0` |
-| static IR drop per rail | at most 3% | 2.07% worst, at the assumed bumps | `release-1.0` |
-| SLVT share | at most 32% of cells | 5.2% | `make measure` on `release-1.0` |
-| layers | signals M1 to M7, power M8 and M9 | as specified; DRC and LVS pass | `release-1.0` |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | `release-1.0` |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `release-1.0` |
-| scan | 16 chains within their domains | 16 chains, 4,511 flops, shift simulation passes | `make measure` on `release-1.0` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for both modes | all built and read back; models within 0.57 ps of flat timing; SS and FF SPEF from the kit's one RC set | `make handoff` on `release-1.0` |
+| cells, `WINDOW` 16 | planned 48,000, corrected to about 18,600 (specification, Planned size); limit 37,200 | 18,576 without buffers and ties (18,594 in all) | `recovery-1`; choice in runs/synthesis.rst |
+| placed setup at SS, core_clk | WNS within 47 ps of 0 | WNS +57.4 ps, TNS 0 | `make pnr-timing` on `recovery-1` |
+| placed setup at SS, rx_clk0 to rx_clk3 | within 5% | WNS +362.2 to +435.6 ps, TNS 0 | `make pnr-timing` on `recovery-1` |
+| placed setup at SS, ring_clk | within 5% | WNS +1593.7 ps, TNS 0 | `make pnr-timing` on `recovery-1` |
+| routed setup and hold, both modes, SS, TT, FF | 0 or better; for 1.1 setup at least +47 ps at SS and hold at least +8 ps | setup +133.2 ps (SS), hold +12.7 ps (FF) and +22.7 ps (SS); slack 45 of 45 (1.0: +64.3 and +10.8 ps) | `recovery-1` |
+| hold buffers in the routed layout | 1.1: at most 1,850 | 1,549 (1.0: 3,699) | `make measure` on `recovery-1` |
+| standard-cell area (cell_area_um2) | 1.1: at most 3,550 um2 | 3,526.5 um2 (1.0: 3,715.1) | `recovery-1` |
+| standard-cell power at the workload, TT | 1.1: at most 11.45 mW | 11.03 mW (1.0: 11.45); leakage at SS 0.123 mW (1.0: 0.130) | `recovery-1`; leakage by `make measure` |
+| clock skew per domain, SS, TT and FF | at most 80 ps | core_clk 63.5 ps at SS, 52.2 at TT, 46.6 at FF; lanes at most 62.9 ps; ring 1.3 ps; SRAM clocks included, which are about 45 ps early at SS on purpose (among registers alone at most 30.3 ps in the lanes, `make pnr-route-timing`) | `make measure` on `recovery-1` |
+| clock insertion per domain, SS, TT and FF | at most 350 ps | at most 245.3 ps (core_clk, SS), 183.3 at TT, 148.7 at FF | `make measure` on `recovery-1` |
+| port registers near the mean clock arrival (sign-off) | within 47.05 ps | 16.4 ps worst | `recovery-1` |
+| Gray pointer buses, SS and FF | at most 600 ps, bits within 150 ps | worst 137.4 ps, spread 16.6 ps (write_gray3, SS) | `make measure` on `recovery-1`; doc/handoff/gray_buses.rst |
+| pin order | as the interface specifies (Pin order) | every pin in order, hand-off file equal | `make measure` on `recovery-1`; doc/handoff/pin_order.csv |
+| utilization and outline | 56% at about 2:1, outline frozen | 56.0% at the floorplan, 60.2% routed; core 180.63 x 90.18 um (2.003:1), die 17,478 um2 | `make measure` on `recovery-1` |
+| static IR drop per rail | at most 3% | 2.07% worst, at the assumed bumps | `recovery-1` |
+| SLVT share | at most 32% of cells | 5.6% | `make measure` on `recovery-1` |
+| layers | signals M1 to M7, power M8 and M9 | as specified; DRC and LVS pass | `recovery-1` |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | `recovery-1` |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `recovery-1` |
+| scan | 16 chains within their domains | 16 chains, 4,511 flops, shift simulation passes | `make measure` on `recovery-1` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for both modes | all built and read back; models within 0.62 ps of flat timing; SS and FF SPEF from the kit's one RC set | `make handoff` on `recovery-1` |
 
 ## Status
 
@@ -92,12 +110,19 @@ Closed:
 - Clock trees: the tree buffers that feed SRAM clock buffers are sized back to their clock's
   mean. Four rebuilds kept skew at least 22.7 ps under 80 ps in every domain and the three
   signed runs kept the port-register window at least 26.4 ps under its bound
-  (runs/pins_and_tree.rst).
+  (runs/pins_and_tree.rst). Since 1.1 the SRAMs are clocked ahead of that mean on purpose and
+  each lane's receive clock is a two-level tree built by script (specification, Clocks and
+  test).
+- Hold buffers and cells of 1.1 (runs/hold_recovery.rst): each class of hold buffer counted
+  by `make measure-classes` and cut at its cause, from 3,699 to 1,549, with the area, power
+  and slack targets of 1.1 held as goals in `signoff/smr.toml`.
 - Three RTL changes after freeze, each with its reason in the review table: the ring's 16-cycle
   framing rule after one node's reset (D1, reviewed before it was built), the port reset
   clearing `tx_data` (D8) and a restart begun in the cycle its answer is taken (D9).
 - The reroute stage after detailed routing has mended router markers of one kind (M1 corner
-  spacing at cell pins) on a trial layout (runs/route_eco.rst).
+  spacing at cell pins) on a trial layout (runs/route_eco.rst). Since 1.1 it reroutes the nets
+  of every pin within 1.5 um of a marker too, and on a trial layout it so mended two markers at
+  the request queue's pin edge in one round (runs/hold_recovery.rst).
 - Hand-off (`make handoff`, doc/handoff/views.rst): the GDS; the netlist with and without
   physical-only cells; the abstract with supply pins on M8 and M9; a Liberty model and SPEF at
   SS, TT and FF; plain constraints for `func` and `shift` at each corner; the pin order and
@@ -130,9 +155,16 @@ Open:
 - In the trial top the grid generator stopped the top's M8 and M9 straps at the block's
   outline, so the block was unpowered until a script joined them across it. A chip grid must
   do the same (integration notes, Power).
-- The reroute stage does not mend a marker at an SRAM's pin edge: twice, at the east pin edge of
-  the response queue, it left the net open and stopped the build (runs/pins_and_tree.rst). The
-  layouts that were signed off had no marker.
+- Before 1.1 the reroute stage twice left a net open at the response queue's east pin edge and
+  stopped the build (runs/pins_and_tree.rst). That layout was not tried again with the 1.1
+  reroute, which mended one such case at the request queue. The layouts that were signed off
+  had no marker left.
+- The receive inputs keep 736 hold buffers, the largest class in 1.1, and two SRAMs (in-flight
+  slot 1, response queue high) came out 18 and 9 ps ahead of their register mean at SS rather
+  than 45 (runs/hold_recovery.rst).
+- Global routing of 1.1 ends with 107 tracks of overflow by the router's count, one gcell edge
+  in its congestion report, against one track in 1.0. Detailed routing and the reroute ended
+  with no marker.
 - Mutant 93 (a byte stored during a ring reset) survives. No port can show it, as the review
   table's section Surviving mutants explains.
 
