@@ -9,10 +9,11 @@ on its east edge. These notes give what the chip needs to place, connect, clock,
 time and test one copy. The ports and registers are specified in the interface document (SMR
 interface), and the specification (SMR serial memory requester) explains how the block works.
 
-Unless the text names another run, every figure here comes from run recovery-1. That run is
-``make signoff`` on a checkout of commit 518bf54, and it ended in SIGNOFF PASS in both modes
-at the SS, TT and FF corners. Its layout keeps the floorplan and placement of release 1.0,
-and the stages from the clock tree on were built again with fewer hold buffers and tie cells.
+Unless the text names another run, every figure here comes from run release-1.1. That run is
+``make signoff`` in a fresh clone of commit e8eea50, which is release 1.1, and it ended in
+SIGNOFF PASS in both modes at the SS, TT and FF corners. Its layout keeps the floorplan and
+placement of release 1.0, and the stages from the clock tree on were built again with fewer
+hold buffers and tie cells.
 The figures are kept in a few tables, which the next release run will replace.
 
 Outline and pins
@@ -73,7 +74,7 @@ The order of the pins within each group is given in the interface document (SMR 
 section Pin order). The hand-off file ``doc/handoff/pin_order.csv`` lists every pin of the
 routed layout with its edge, place in the order, layer, position and direction. ``make
 pin-order`` compares both the layout and that file with the interface's table. The file was
-written from run release-1.0, and the layout of run recovery-1 has the same pins.
+written from run release-1.0, and the layout of run release-1.1 has the same pins.
 
 Clocks
 ------
@@ -131,7 +132,7 @@ chains need no lockup latch.
 The block's clock trees reach its registers some time after the pin. Port budgets count from
 the mean of those arrivals (see Port budgets), so the chip needs these figures.
 
-.. list-table:: Clock figures of run recovery-1, in ps (SS / TT / FF)
+.. list-table:: Clock figures of run release-1.1, in ps (SS / TT / FF)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -298,7 +299,7 @@ is not counted. The macros draw their typical Liberty power at that activity, an
 the power that the specification assumes for each macro (3 mW per 256x64 RAM and 2 mW per
 128x64 or 64x64 register file, 34 mW in all). The drop analysis uses the same power.
 
-.. list-table:: Power and drop of run recovery-1
+.. list-table:: Power and drop of run release-1.1
    :header-rows: 1
    :widths: 60 40
 
@@ -422,7 +423,7 @@ clock, on the 10 ns tester clock. In both modes the block's own constraints driv
 ``BUFx2_ASAP7_75t_L`` and load every output with 5 fF. The hand-off constraints leave those
 out, since the chip has its real drivers and loads.
 
-.. list-table:: Worst slacks of run recovery-1, in ps (SS / TT / FF)
+.. list-table:: Worst slacks of run release-1.1, in ps (SS / TT / FF)
    :header-rows: 1
    :widths: 40 60
 
@@ -451,7 +452,7 @@ synchronizers is a scan flop, which makes 4,511 of the 4,523 registers. They are
 16 chains, and each chain stays within one domain. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``.
 
-.. list-table:: Scan chains of run recovery-1
+.. list-table:: Scan chains of run release-1.1
    :header-rows: 1
    :widths: 28 22 16 34
 
@@ -482,7 +483,7 @@ A full load takes 365 shift cycles, which is 3.65 us at 100 MHz. For shift the c
 ``scan_en`` also serves as the test enable of every clock gate. In func both pins must be 0.
 ``scan_out`` toggles in func, because the last flop of each chain is a functional flop.
 
-The shift simulation of run recovery-1 ran the final netlist with the six clock pins on one
+The shift simulation of run release-1.1 ran the final netlist with the six clock pins on one
 100 MHz clock, every reset pin high and the data inputs low. All 16 chains gave a random
 pattern back after exactly their traced length, with the polarity above, over 4,767 shift
 cycles. That simulation has no delays, so the shift timing rests on sign-off's shift mode.
@@ -492,7 +493,7 @@ chain's domain. The inputs must hold well after the edge at the pin, because the
 ``scan_in`` to the first flop of a chain is shorter than the clock tree, and ``scan_out``
 follows the edge by the tree's insertion and its last flop.
 
-.. list-table:: Scan ports in the shift models of run recovery-1, in ps after the clock edge at the pin
+.. list-table:: Scan ports in the shift models of run release-1.1, in ps after the clock edge at the pin
    :header-rows: 1
 
    * - figure
@@ -582,4 +583,4 @@ are these:
   at the top and shift timing at the top were not tried.
 
 The Gray-bus table of the hand-off (Gray pointer buses, final layout) was written from run
-recovery-1, with the worst bus at 137.4 ps and a spread of 16.6 ps (``write_gray3`` at SS).
+release-1.1, with the worst bus at 137.4 ps and a spread of 16.6 ps (``write_gray3`` at SS).

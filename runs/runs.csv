@@ -35,3 +35,4 @@ top-trial-2,18594,sign-off PASS in a clean clone with the trial top (func and sh
 recheck-1,18594,sign-off PASS in a clean clone and with --release (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,release.rst
 shift-model-1,18594,sign-off PASS in a clean clone with the shift timing models (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,release.rst
 recovery-1,18594,sign-off PASS (func and shift at SS TT FF) with every own check,133.2,0.0,12.7,107 tracks (1 gcell edge),0 (routing check),9800,hold_recovery.rst
+release-1.1,18594,sign-off PASS in a clean clone and with --release (func and shift at SS TT FF),133.2,0.0,12.7,107 tracks (1 gcell edge),0 (routing check),9800,release_1_1.rst

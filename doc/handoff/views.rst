@@ -40,8 +40,8 @@ run.
      - the timer, with the netlist and the SPEF
 
 Unless the text names another run, the figures below come from ``make handoff`` in run
-recovery-1. That run is ``make signoff`` on a checkout of commit 518bf54, and it ended in
-SIGNOFF PASS in both modes at SS, TT and FF.
+release-1.1. That run is ``make signoff`` in a fresh clone of commit e8eea50, which is release
+1.1, and it ended in SIGNOFF PASS in both modes at SS, TT and FF.
 
 Abstract
 --------
@@ -69,7 +69,7 @@ each of the 513 signal pins. The pins stand on the block's own routing tracks, s
 instance must sit where the top's tracks meet them. In the check its origin lies on a
 multiple of 0.576 um, which is a multiple of every routing pitch (36, 48 and 64 nm).
 Placed at 10 um instead, 58 of the 513 pins, all of the M4 pins among them, had no access
-point (run release-1.0, whose abstract is the same file as that of recovery-1).
+point (run release-1.0, whose abstract is the same file as that of release-1.1).
 
 Timing models
 -------------
@@ -116,7 +116,7 @@ shift constraints on the flat side and ``scan_en`` and ``test_mode`` at 1 on bot
 difference over 2 ps, a missing port or path, a port timed against another clock, or a line
 that cannot be read fails the check.
 
-.. list-table:: Model check in run recovery-1
+.. list-table:: Model check in run release-1.1
    :header-rows: 1
 
    * - corner
@@ -136,7 +136,7 @@ that cannot be read fails the check.
      - +0.36 ps
      - ``resp_status[1]`` late, falling
 
-.. list-table:: Model check of the shift models in run recovery-1
+.. list-table:: Model check of the shift models in run release-1.1
    :header-rows: 1
 
    * - corner
@@ -203,7 +203,7 @@ The drivers and loads of the block's own constraints are left out, since the top
 real ones.
 
 The helper picks another register at each corner, so a single file cannot serve all
-three. Timed at tt or ff with the file of ss, the views of run recovery-1 gave port slacks
+three. Timed at tt or ff with the file of ss, the views of run release-1.1 gave port slacks
 up to 16.8 ps away from those of the corner's own file (the hold slack of ``resp_tag[0]`` at
 ff), because both the register's distance from the mean and its common clock path with the
 port's own register change.

@@ -18,12 +18,26 @@ function. The four lane slices stand along the south edge, each with its elastic
 and its replay bank, and the request queue, the in-flight table and the response queue stand
 along the north edge. Standard cells are tinted by unit, the signal and clock wires are drawn
 faintly in three layer groups, and the coloured marks at the die edge are the signal pins. It
-was drawn by `make pnr-picture` from the layout of run `recovery-1`.
+was drawn by `make pnr-picture` from the layout of run `recovery-1`, which `release-1.1`
+rebuilt byte for byte.
 
 ## Release 1.1
 
-Release 1.1 takes the 1.0 design through the layout again with the hold buffers and tie cells
-cut at their causes. RTL, testbench, constraints, outline, pins and limits are as in 1.0.
+Release 1.1 is commit e8eea50. It takes the 1.0 design through the layout again with the hold
+buffers and tie cells cut at their causes. RTL, testbench, constraints, outline, pins and
+limits are as in 1.0. On that commit:
+
+- `make signoff` in a fresh clone beside the locked files, with an empty build folder and an
+  empty home folder (run `release-1.1`), rebuilt the block from synthesis to the GDS and ended
+  in SIGNOFF PASS, with 29 checks passed in both modes at the SS, TT and FF corners and nothing
+  pending. The project's own measurements with their negative cases, the four-state run,
+  `make handoff` with every read-back check and the model check, `make handoff-negative` and
+  the trial top all passed.
+- `signoff run signoff/smr.toml --release` on the same build ended in SIGNOFF PASS with
+  nothing open.
+- `.ci/run` passed in another fresh clone (12 of 12 steps).
+
+The changes are these:
 
 - The SRAMs are clocked about 45 ps ahead of their registers at SS, because an SRAM input's
   hold of 50 ps is longer than a flop's clock-to-output at FF.
@@ -35,9 +49,10 @@ cut at their causes. RTL, testbench, constraints, outline, pins and limits are a
 
 Hold buffers fell from 3,699 to 1,549, standard-cell area from 3,715.1 to 3,526.5 um2 and
 standard-cell power at the workload from 11.45 to 11.03 mW, and setup at SS rose from +64.3 to
-+133.2 ps (run `recovery-1`, `make signoff` on commit 518bf54, SIGNOFF PASS with every own
-check). The causes, the trials and the class counts before and after are in
-runs/hold_recovery.rst.
++133.2 ps. The causes, the trials and the class counts before and after are in
+runs/hold_recovery.rst (run `recovery-1`, whose layout `release-1.1` rebuilt byte for byte),
+and the release runs in runs/release_1_1.rst. Release 1.0 (below) stays buildable from its
+own commit.
 
 ## Release 1.0
 
@@ -59,38 +74,38 @@ integration notes (`doc/integration.rst`) and the hand-off views (`doc/handoff/v
 
 ## Targets and results
 
-Every figure comes from run `recovery-1` (`make signoff` on commit 518bf54) and the own
-measurements that it runs, except the placed timing, which comes from `make pnr-timing` on the
+Every figure comes from run `release-1.1` (`make signoff` in a fresh clone of commit e8eea50)
+and the own measurements that it runs, except the placed timing, which comes from `make pnr-timing` on the
 placed layout of the same build, and the 1.0 column, which is run `release-1.0`. Paths through
 the SRAMs rest on their typical-only timing views, so those slacks are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput at line rate, uniform banks | at least 740 commands per 1000 cycles | 752 | bench `workload` in `recovery-1` |
-| throughput at `LATENCY` 16, 56, 128, 192 | at least 740 | 752.2, 752.3, 751.5, 751.8 | bench `latency` in `recovery-1` |
-| device and lanes 200 ppm slow, `LATENCY` 192, 300,000 cycles | at least 740, no sequence error | 751.9, none | bench `slow` in `recovery-1` |
+| throughput at line rate, uniform banks | at least 740 commands per 1000 cycles | 752 | bench `workload` in `release-1.1` |
+| throughput at `LATENCY` 16, 56, 128, 192 | at least 740 | 752.2, 752.3, 751.5, 751.8 | bench `latency` in `release-1.1` |
+| device and lanes 200 ppm slow, `LATENCY` 192, 300,000 cycles | at least 740, no sequence error | 751.9, none | bench `slow` in `release-1.1` |
 | response latency, response queue empty | at most 7 core cycles | slot 0 in cycle 4, slot 1 in cycle 5; assertion on every run | every bench run |
-| cells, `WINDOW` 16 | planned 48,000, corrected to about 18,600 (specification, Planned size); limit 37,200 | 18,576 without buffers and ties (18,594 in all) | `recovery-1`; choice in runs/synthesis.rst |
-| placed setup at SS, core_clk | WNS within 47 ps of 0 | WNS +57.4 ps, TNS 0 | `make pnr-timing` on `recovery-1` |
-| placed setup at SS, rx_clk0 to rx_clk3 | within 5% | WNS +362.2 to +435.6 ps, TNS 0 | `make pnr-timing` on `recovery-1` |
-| placed setup at SS, ring_clk | within 5% | WNS +1593.7 ps, TNS 0 | `make pnr-timing` on `recovery-1` |
-| routed setup and hold, both modes, SS, TT, FF | 0 or better; for 1.1 setup at least +47 ps at SS and hold at least +8 ps | setup +133.2 ps (SS), hold +12.7 ps (FF) and +22.7 ps (SS); slack 45 of 45 (1.0: +64.3 and +10.8 ps) | `recovery-1` |
-| hold buffers in the routed layout | 1.1: at most 1,850 | 1,549 (1.0: 3,699) | `make measure` on `recovery-1` |
-| standard-cell area (cell_area_um2) | 1.1: at most 3,550 um2 | 3,526.5 um2 (1.0: 3,715.1) | `recovery-1` |
-| standard-cell power at the workload, TT | 1.1: at most 11.45 mW | 11.03 mW (1.0: 11.45); leakage at SS 0.123 mW (1.0: 0.130) | `recovery-1`; leakage by `make measure` |
-| clock skew per domain, SS, TT and FF | at most 80 ps | core_clk 63.5 ps at SS, 52.2 at TT, 46.6 at FF; lanes at most 62.9 ps; ring 1.3 ps; SRAM clocks included, which are about 45 ps early at SS on purpose (among registers alone at most 30.3 ps in the lanes, `make pnr-route-timing`) | `make measure` on `recovery-1` |
-| clock insertion per domain, SS, TT and FF | at most 350 ps | at most 245.3 ps (core_clk, SS), 183.3 at TT, 148.7 at FF | `make measure` on `recovery-1` |
-| port registers near the mean clock arrival (sign-off) | within 47.05 ps | 16.4 ps worst | `recovery-1` |
-| Gray pointer buses, SS and FF | at most 600 ps, bits within 150 ps | worst 137.4 ps, spread 16.6 ps (write_gray3, SS) | `make measure` on `recovery-1`; doc/handoff/gray_buses.rst |
-| pin order | as the interface specifies (Pin order) | every pin in order, hand-off file equal | `make measure` on `recovery-1`; doc/handoff/pin_order.csv |
-| utilization and outline | 56% at about 2:1, outline frozen | 56.0% at the floorplan, 60.2% routed; core 180.63 x 90.18 um (2.003:1), die 17,478 um2 | `make measure` on `recovery-1` |
-| static IR drop per rail | at most 3% | 2.07% worst, at the assumed bumps | `recovery-1` |
-| SLVT share | at most 32% of cells | 5.6% | `make measure` on `recovery-1` |
-| layers | signals M1 to M7, power M8 and M9 | as specified; DRC and LVS pass | `recovery-1` |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | `recovery-1` |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `recovery-1` |
-| scan | 16 chains within their domains | 16 chains, 4,511 flops, shift simulation passes | `make measure` on `recovery-1` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for both modes | all built and read back; models within 0.62 ps of flat timing; SS and FF SPEF from the kit's one RC set | `make handoff` on `recovery-1` |
+| cells, `WINDOW` 16 | planned 48,000, corrected to about 18,600 (specification, Planned size); limit 37,200 | 18,576 without buffers and ties (18,594 in all) | `release-1.1`; choice in runs/synthesis.rst |
+| placed setup at SS, core_clk | WNS within 47 ps of 0 | WNS +57.4 ps, TNS 0 | `make pnr-timing` on `release-1.1` |
+| placed setup at SS, rx_clk0 to rx_clk3 | within 5% | WNS +362.2 to +435.6 ps, TNS 0 | `make pnr-timing` on `release-1.1` |
+| placed setup at SS, ring_clk | within 5% | WNS +1593.7 ps, TNS 0 | `make pnr-timing` on `release-1.1` |
+| routed setup and hold, both modes, SS, TT, FF | 0 or better; for 1.1 setup at least +47 ps at SS and hold at least +8 ps | setup +133.2 ps (SS), hold +12.7 ps (FF) and +22.7 ps (SS); slack 45 of 45 (1.0: +64.3 and +10.8 ps) | `release-1.1` |
+| hold buffers in the routed layout | 1.1: at most 1,850 | 1,549 (1.0: 3,699) | `make measure` on `release-1.1` |
+| standard-cell area (cell_area_um2) | 1.1: at most 3,550 um2 | 3,526.5 um2 (1.0: 3,715.1) | `release-1.1` |
+| standard-cell power at the workload, TT | 1.1: at most 11.45 mW | 11.03 mW (1.0: 11.45); leakage at SS 0.123 mW (1.0: 0.130) | `release-1.1`; leakage by `make measure` |
+| clock skew per domain, SS, TT and FF | at most 80 ps | core_clk 63.5 ps at SS, 52.2 at TT, 46.6 at FF; lanes at most 62.9 ps; ring 1.3 ps; SRAM clocks included, which are about 45 ps early at SS on purpose (among registers alone at most 30.3 ps in the lanes, `make pnr-route-timing`) | `make measure` on `release-1.1` |
+| clock insertion per domain, SS, TT and FF | at most 350 ps | at most 245.3 ps (core_clk, SS), 183.3 at TT, 148.7 at FF | `make measure` on `release-1.1` |
+| port registers near the mean clock arrival (sign-off) | within 47.05 ps | 16.4 ps worst | `release-1.1` |
+| Gray pointer buses, SS and FF | at most 600 ps, bits within 150 ps | worst 137.4 ps, spread 16.6 ps (write_gray3, SS) | `make measure` on `release-1.1`; doc/handoff/gray_buses.rst |
+| pin order | as the interface specifies (Pin order) | every pin in order, hand-off file equal | `make measure` on `release-1.1`; doc/handoff/pin_order.csv |
+| utilization and outline | 56% at about 2:1, outline frozen | 56.0% at the floorplan, 60.2% routed; core 180.63 x 90.18 um (2.003:1), die 17,478 um2 | `make measure` on `release-1.1` |
+| static IR drop per rail | at most 3% | 2.07% worst, at the assumed bumps | `release-1.1` |
+| SLVT share | at most 32% of cells | 5.6% | `make measure` on `release-1.1` |
+| layers | signals M1 to M7, power M8 and M9 | as specified; DRC and LVS pass | `release-1.1` |
+| coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | `release-1.1` |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `release-1.1` |
+| scan | 16 chains within their domains | 16 chains, 4,511 flops, shift simulation passes | `make measure` on `release-1.1` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for both modes | all built and read back; models within 0.62 ps of flat timing; SS and FF SPEF from the kit's one RC set | `make handoff` on `release-1.1` |
 
 ## Status
 
@@ -129,7 +144,8 @@ Closed:
   the Gray-bus table. Each view is read back by the program that consumes it, each model is
   compared with flat timing of the layout, and each check fails on its case in `tests/cases`.
 - Integration notes for the chip team (`doc/integration.rst`).
-- Release 1.0 (above), with both release runs on one commit.
+- Release 1.0 (below), with both release runs on one commit.
+- Release 1.1 (above), with both release runs on one commit.
 - After the release, a trial top (`make top-trial`, runs/top_trial.rst, run `top-trial-1`):
   one copy placed in R0 on the track grid, routed with no router marker, its supply joined on
   M8 and M9, and its interface timed from the models within 1.5 ps of flat timing across the
