@@ -74,7 +74,7 @@ The order of the pins within each group is given in the interface document (SMR 
 section Pin order). The hand-off file ``doc/handoff/pin_order.csv`` lists every pin of the
 routed layout with its edge, place in the order, layer, position and direction. ``make
 pin-order`` compares both the layout and that file with the interface's table. The file was
-written from run release-1.0, and the layout of run release-1.1 has the same pins.
+written from run release-1.1, whose pins are those of release 1.0.
 
 Clocks
 ------
