@@ -18,6 +18,8 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
 include scripts/measure.mk
+include eco/eco.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/smr.toml
 
