@@ -21,7 +21,7 @@ ECO_HOLD = python3 eco/hold_wires.py
 ECO_TECH_LEF := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 $(ECO_PNR_DIR)/eco_route.odb: eco/hold_wires.py eco/route_held.tcl eco/load_routed.tcl $(ECO_PNR_DIR)/eco_place.odb
-	rm -f $(ECO_PNR_DIR)/release.txt
+	rm -f $(ECO_PNR_DIR)/release.txt $(ECO_PNR_DIR)/route_held_*.log
 	touch $(ECO_PNR_DIR)/release.txt
 	for pass in 1 2 3; do \
 	  $(ECO_HOLD) hold --def $(ECO_PNR_DIR)/eco_place.def --tech-lef $(ECO_TECH_LEF) --out $(ECO_PNR_DIR)/held.def \
@@ -61,3 +61,21 @@ eco-route: $(ECO_PNR_DIR)/route_eco.odb
 eco-final: $(ECO_PNR_DIR)/final.odb
 eco-route-timing: $(ECO_PNR_DIR)/route_timing_ss.rpt $(ECO_PNR_DIR)/route_timing_ff.rpt
 eco-gds: $(ECO_PNR_DIR)/final.gds
+
+# Global-route overflow of the ECO's routing, from the router's final congestion table
+# of the last pass, against the 107 tracks that the 1.1 run records gave. The check must
+# fail on a table over the limit.
+ECO_MAX_OVERFLOW := 107
+eco_overflow = awk -v limit=$(ECO_MAX_OVERFLOW) '/GRT-0096\] Final congestion report/ { table = 1 } \
+  table && $$1 == "Total" { tracks = $$NF; found = 1; table = 0 } \
+  END { if (!found) { print "overflow: FAIL no final congestion table in the log"; exit 1 } \
+  if (tracks > limit) { print "overflow: FAIL " tracks " tracks, over " limit; exit 1 } \
+  print "overflow: PASS " tracks " tracks at the end of the ECO global route, limit " limit }'
+
+.PHONY: eco-overflow
+eco-overflow: $(ECO_PNR_DIR)/eco_route.odb
+	$(eco_overflow) $$(ls $(ECO_PNR_DIR)/route_held_*.log | sort -V | tail -n 1)
+	printf '%s\n' '[INFO GRT-0096] Final congestion report:' 'Total 1540487 9342 0.61% 0 / 0 / 108' \
+	  > $(ECO_PNR_DIR)/overflow_negative.log
+	! $(eco_overflow) $(ECO_PNR_DIR)/overflow_negative.log
+	@echo "overflow: fails on 108 tracks, as it must"
