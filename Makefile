@@ -3,7 +3,8 @@
 #   make test       what CI runs (bench, sign-off function checks, flow through placement,
 #                   equivalence, early sign-off, floorplan checks)
 #   make model      protocol model checks (outside CI)
-#   make signoff    the whole sign-off run on the layout, measurements and hand-off views
+#   make signoff    the whole sign-off run on the layout, measurements and hand-off views, for
+#                   release 1.1 and then for the 1.2 ECO on its routed database
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
@@ -52,8 +53,8 @@ test:
 
 # From a clean checkout to GDS, then the whole sign-off run, the project's own
 # measurements on the routed layout, the hand-off views with their checks and the trial
-# top built from them. Every part runs, each own check also on its bad input; the target
-# fails if any failed.
+# top built from them; then the same for the ECO of release 1.2 on that layout. Every part
+# runs, each own check also on its bad input; the target fails if any failed.
 signoff: pnr-route-timing pnr-gds pnr-irdrop
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr $(SIGNOFF_FLAGS) || status=1; \
@@ -62,4 +63,5 @@ signoff: pnr-route-timing pnr-gds pnr-irdrop
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) handoff handoff-negative || status=1; \
 	$(MAKE) top-trial top-trial-negative || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -257,6 +257,35 @@ the packet short, a node whose reset ends while a packet arrives sees only its t
 both cases the access gets no response. A core reset alone leaves the node working, and an
 access to it is answered with status 1, with nothing read or written.
 
+Release 1.2 adds one register, ``RESP_TIMEOUTS`` at 0x17, and changes what ``SEQ_ERRORS`` at 0x11
+counts. Nothing else in the register map, the ports or the timing changes. Software sees this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - access
+     - release 1.1
+     - release 1.2
+   * - read of 0x17
+     - status 2 (no register), data 0
+     - status 0, the count of response timeouts
+   * - write to 0x17
+     - status 2, ignored
+     - status 0, clears the count
+   * - ``SEQ_ERRORS`` after a response timeout
+     - one more
+     - unchanged
+   * - ``SEQ_ERRORS`` after a late echo or an unknown type or code
+     - one more
+     - one more
+
+A driver written for 1.1 that adds ``SEQ_ERRORS`` up as its link-error figure now sees only
+frame errors there, and should read ``RESP_TIMEOUTS`` as well where it wants the old sum. A
+driver can tell the releases apart by a read of 0x17, which returns status 2 on 1.1 only. A
+rising ``RESP_TIMEOUTS`` with a quiet ``SEQ_ERRORS`` and ``CRC_ERRORS`` points at a slow or
+stalled device, and rising frame-error counters at the lanes.
+
 Power
 -----
 

@@ -362,7 +362,7 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
      - ``SEQ_ERRORS``
      - counter
      - 0
-     - later echoes, unknown types or codes, and response timeouts
+     - later echoes and unknown types or codes
    * - 0x12
      - ``NAKS_SENT``
      - counter
@@ -388,11 +388,21 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
      - counter
      - 0
      - losses of receive lock
+   * - 0x17
+     - ``RESP_TIMEOUTS``
+     - counter
+     - 0
+     - expiries of the response timer, each one, the expiry that declares the link dead included
    * - 0x18 to 0x1B
      - ``LANE_OVERFLOWS0`` to ``3``
      - counter
      - 0
      - lane-buffer overflows of lane 0 to 3
+
+``RESP_TIMEOUTS`` is new in release 1.2. In release 1.1 address 0x17 held no register (status 2),
+and each response timeout was counted in ``SEQ_ERRORS``. A lane reset or a stalled device shows in
+``RESP_TIMEOUTS``, while ``SEQ_ERRORS`` rises only on frames that the link delivered out of order
+or with a type or code that we don't know.
 
 A read of any other address returns 0 with status 2, and a write there is ignored with status 2.
 A write to ``STATUS`` is refused (status 3) and not counted. A value check looks only at the

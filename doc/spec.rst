@@ -237,9 +237,13 @@ Response timeout
 
 A timer counts frame slots while any request frame is outstanding. It restarts when a response
 is accepted, when a request frame is sent with none outstanding, when we send a NAK and when a
-replay starts. When it reaches ``LATENCY`` + 48, we count a sequence error, send a NAK naming
-``expected`` (again, if one is already outstanding), and the framer replays our request frames
-from ``expected``. The timer then starts again.
+replay starts. When it reaches ``LATENCY`` + 48, we count a response timeout in
+``RESP_TIMEOUTS``, send a NAK naming ``expected`` (again, if one is already outstanding), and the
+framer replays our request frames from ``expected``. The timer then starts again. Release 1.1
+counted each expiry in ``SEQ_ERRORS`` instead, together with late echoes and unknown types or
+codes. Release 1.2 gives the expiries a counter of their own, because a timeout points at a slow
+or stalled device and the other two at a link that corrupts frames, and software answers the two
+differently (it resets the device in the first case and retrains the lanes in the second).
 
 The timer is never held while our NAK is outstanding. A NAK has no sequence number and is not
 replayed, so if our NAK is lost and the device's NAK in answer is lost too, only the timer can

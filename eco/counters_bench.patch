@@ -6,7 +6,7 @@
        "+test=mixed",
 -      "+test=xcheck"
 +      "+test=xcheck",
-+      "+test=timeouts"
++      "+test=counters"
      ]
    },
    "spec": "doc/spec.rst",
@@ -217,7 +217,7 @@
        expect_counter(REG_REPLAYS, 0, 0, $sformatf("REPLAYS after a frame of type %0d code %0d", odd[7:4], odd[3:0]));
        u_driver.enable = 1'b1;
        cycles(1000);
-@@ -1143,6 +1209,365 @@
+@@ -1143,6 +1209,385 @@
      wait_drained(10000);
    endtask
  
@@ -451,10 +451,10 @@
 +    join
 +  endtask
 +
-+  // Timeouts after a late echo and unknown frames, a sweep of the clear across an expiry, and
-+  // the first ring reads after a ring reset and a core reset. RESP_TIMEOUTS stops at 0xFFFF by
-+  // the same counter logic as every other counter, which no run takes that far.
-+  task automatic run_timeouts();
++  // Timeouts after a later echo and unknown frames, a sweep of the clear across an expiry, the
++  // first ring reads after a ring reset and a core reset, and lane overflows. RESP_TIMEOUTS
++  // stops at 0xFFFF by the same counter logic as every other counter, which no run takes that far.
++  task automatic run_counters();
 +    int          fired;
 +    int          waited;
 +    int          nak;
@@ -494,14 +494,13 @@
 +    expect_model_counter(REG_RESP_TIMEOUTS, expected_timeouts, "RESP_TIMEOUTS after a later echo and two unknown frames");
 +    expect_model_counter(REG_NAKS_SENT, expected_naks, "NAKS_SENT after a later echo and two unknown frames");
 +
-+    // Lane 0 reset in mid-traffic with the device silent: every NAK from here until the link
-+    // has recovered is a timeout's.
++    // Lane 0 reset in mid-traffic: every NAK from here until the link has recovered is a
++    // timeout's.
 +    u_driver.enable = 1'b1;
 +    cycles(1500);
 +    naks_are_timeouts = 1'b1;
 +    set_lane_reset(0, 1'b0);
 +    cycles(100);
-+    u_device.silent = 1'b1;
 +    u_driver.enable = 1'b0;
 +    nak = nak_frames.size();
 +    wait_nak(nak + 1, 2000);
@@ -515,7 +514,6 @@
 +    reg_write(REG_RESP_TIMEOUTS, 32'd0);
 +    expected_timeouts.clear(1'b0);
 +    wait_nak(nak + 2, 2000);
-+    u_device.silent = 1'b0;
 +    set_lane_reset(0, 1'b1);
 +    wait_status(32'h3, 4000, "relock after the lane 0 reset", waited);
 +    u_driver.enable = 1'b1;
@@ -578,22 +576,44 @@
 +    cycles(1000);
 +    wait_drained(20000);
 +    expect_model_counter(REG_RESP_TIMEOUTS, expected_timeouts, "RESP_TIMEOUTS after the core reset");
++
++    // One lane clock stopped for 80 frames with the link idle. The stopped lane holds every
++    // four-lane pop, so the others fill and overflow. Each entry dropped before the search flag
++    // reaches a lane counts again. That takes about 8 ns, and three entries were seen in every
++    // case, so up to four are allowed. The device then sends the stopped lane 80 frames ahead
++    // to restore the skew.
++    for (int stopped = 0; stopped < 2; stopped++) begin
++      u_clocks.lane_skipped_edges[stopped] = 4 * 80;
++      wait (u_clocks.lane_skipped_edges[stopped] == 0);
++      u_device.lane_delay[stopped] -= 80;
++      wait_status(32'h3, 4000, $sformatf("relock after lane %0d stopped", stopped), waited);
++      expect_counter(REG_ALIGN_LOSSES, 1, 1, $sformatf("ALIGN_LOSSES after lane %0d stopped", stopped));
++      expect_counter(REG_CRC_ERRORS, 0, 0, $sformatf("CRC_ERRORS after lane %0d stopped", stopped));
++      for (int lane = 0; lane < 4; lane++)
++        expect_counter(REG_LANE_OVERFLOWS + 8'(lane), lane == stopped ? 0 : 1, lane == stopped ? 0 : 4,
++                       $sformatf("LANE_OVERFLOWS_%0d after lane %0d stopped", lane, stopped));
++    end
++    for (int lane = 0; lane < 4; lane++)
++      expect_register(REG_LANE_OVERFLOWS + 8'(lane), 32'd0, $sformatf("LANE_OVERFLOWS_%0d after its clear", lane));
++    u_driver.enable = 1'b1;
++    cycles(1000);
++    wait_drained(20000);
 +  endtask
 +
    // end of run
  
    task automatic finish_run();
-@@ -1196,6 +1621,7 @@
+@@ -1196,6 +1641,7 @@
        "restart":  run_restart();
        "mixed":    run_mixed();
        "xcheck":   run_xcheck();
-+      "timeouts": run_timeouts();
++      "counters": run_counters();
        default: begin
          failures++;
          $error("unknown test %s", test_name);
 --- a/tb/smr_tb_clocks.sv
 +++ b/tb/smr_tb_clocks.sv
-@@ -10,6 +10,9 @@
+@@ -10,10 +10,16 @@
    real lane_period_ns = 1.25;
    real ring_period_ns = 4.0;
  
@@ -603,7 +623,14 @@
    // set at time zero by the test, read once the clocks start
    real lane_ppm [4] = '{0.0, 0.0, 0.0, 0.0};
    real lane_phase_ns [4] = '{0.11, 0.47, 0.83, 0.29};
-@@ -33,10 +36,16 @@
+ 
++  // edges that a lane clock leaves out, as when the PHY loses the lane for a while
++  int  lane_skipped_edges [4] = '{0, 0, 0, 0};
++
+   initial begin
+     core_clk = 1'b0;
+     rx_clk = 4'b0000;
+@@ -33,10 +39,16 @@
      end
    end
  
@@ -622,6 +649,17 @@
      end
    end
  
+@@ -51,7 +63,9 @@
+       next_edge = $realtime + lane_phase_ns[lane];
+       forever begin
+         next_edge = next_edge + half_period;
+-        #(next_edge - $realtime) rx_clk[lane] = ~rx_clk[lane];
++        #(next_edge - $realtime);
++        if (lane_skipped_edges[lane] > 0) lane_skipped_edges[lane]--;
++        else rx_clk[lane] = ~rx_clk[lane];
+       end
+     end
+   end
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
 @@ -4,7 +4,7 @@
@@ -629,7 +667,7 @@
  root=$(cd "$(dirname "$0")/.." && pwd)
  build=${BENCH_BUILD:-$root/build/tb}
 -runs=${BENCH_RUNS:-"workload latency slow skew faults resets offsets drain restart mixed xcheck"}
-+runs=${BENCH_RUNS:-"workload latency slow skew faults resets offsets drain restart mixed xcheck timeouts"}
++runs=${BENCH_RUNS:-"workload latency slow skew faults resets offsets drain restart mixed xcheck counters"}
  
  mkdir -p "$build"
  cd "$root" || exit 1

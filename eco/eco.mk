@@ -5,13 +5,14 @@
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model macros tests/run_bench.sh design.json
+ECO_COPIED := rtl tb model macros tests/run_bench.sh tools/xcheck.sh design.json
 
 $(ECO_SRC)/design.json: $(ECO_PATCHES) eco/design_json.py $(shell find $(ECO_COPIED) -type f)
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/tools
 	cp -r rtl tb model macros design.json $(ECO_SRC)/
 	cp tests/run_bench.sh $(ECO_SRC)/tests/
+	cp tools/xcheck.sh $(ECO_SRC)/tools/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
@@ -37,13 +38,19 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/smr.v
 eco-synth: eco-source
 	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_FILES="$(ECO_SYNTH_FILES)"
 
-# The functional patch, from the synthesized netlists before and after the change and
-# the routed database's netlist
+# The functional patch, from the synthesized netlist of the changed sources and the
+# routed database's netlist
 ECO_PNR_DIR := build/smr/eco
 
-$(ECO_PNR_DIR)/patch.tcl: eco/patch_netlist.py $(ECO_NETLIST) $(SYNTH_NETLIST) $(PNR_DIR)/final.v
+# Synthesis rebuilt the frame decision of the receive check (its CRC comparison) in another
+# form than 1.1's, and the sign-off equivalence check could not decide these eight registers
+# against the 1.1 gates. Their next state is unchanged; copying the top of their cones (20
+# gates) gives the proof common points.
+ECO_ALSO := u_rxchk\.(accept_valid|apply_later|apply_refuse|apply_unknown|count_crc_error|count_nak_received|device_nak_valid|restart_ack)
+
+$(ECO_PNR_DIR)/patch.tcl: eco/patch_netlist.py $(ECO_NETLIST) $(PNR_DIR)/final.v
 	mkdir -p $(@D)
-	python3 eco/patch_netlist.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --layout $(PNR_DIR)/final.v \
+	python3 eco/patch_netlist.py --new $(ECO_NETLIST) --layout $(PNR_DIR)/final.v --also '$(ECO_ALSO)' \
 	  --liberty $(SYNTH_LIBS) --tcl $@.tmp --report $(ECO_PNR_DIR)/patch.txt
 	mv $@.tmp $@
 
@@ -65,3 +72,44 @@ $(ECO_PNR_DIR)/wire_boxes.tcl: eco/wire_blockages.py $(PNR_DIR)/final.odb
 	mkdir -p $(@D)
 	python3 eco/wire_blockages.py --def $(PNR_DIR)/final.def --lef $(ECO_LEFS) --tcl $@.tmp
 	mv $@.tmp $@
+
+# Sign-off of the ECO layout: the command with the ECO's configuration, then the 1.1
+# measurements, views and trial top pointed at the ECO's folder. The ECO's final
+# database and GDS are taken as built there, so that no 1.1 stage runs in that folder.
+ECO_HANDOFF_DIR := build/smr/eco_handoff
+ECO_AS_LAYOUT = PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) TOP_TRIAL_DIR=build/smr/eco_top_trial \
+  MEASURE_PNR_DIR=$(ECO_PNR_DIR) MEASURE_DIR=build/smr/eco_measure MEASURE_STAGE=final \
+  MEASURE_NETLIST=$(ECO_PNR_DIR)/final.v -o $(ECO_PNR_DIR)/final.odb -o $(ECO_PNR_DIR)/final.gds
+
+# The ECO keeps the floorplan, which the floorplan measurement reads
+$(ECO_PNR_DIR)/floorplan.def: $(PNR_DIR)/floorplan.def
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco-layout eco-xcheck eco-lef-pins eco-signoff
+eco-layout: eco-synth
+	$(MAKE) eco-final eco-gds eco-route-timing eco-overflow $(ECO_PNR_DIR)/floorplan.def
+
+eco-xcheck: eco-source
+	XCHECK_BUILD=$(abspath $(ECO_DIR)/xcheck) sh $(ECO_SRC)/tools/xcheck.sh
+
+# The ECO's abstract must have the pins of 1.1's, and the comparison must fail on a moved pin
+eco-lef-pins:
+	$(MAKE) $(HANDOFF_DIR)/smr.lef
+	$(MAKE) $(ECO_HANDOFF_DIR)/smr.lef $(ECO_AS_LAYOUT)
+	python3 scripts/compare_lef_pins.py $(HANDOFF_DIR)/smr.lef $(ECO_HANDOFF_DIR)/smr.lef
+	sed -f tests/cases/lef_pin_buried.sed $(ECO_HANDOFF_DIR)/smr.lef > $(ECO_DIR)/smr_pin_moved.lef
+	! python3 scripts/compare_lef_pins.py $(HANDOFF_DIR)/smr.lef $(ECO_DIR)/smr_pin_moved.lef > $(ECO_DIR)/lef_pins_negative.log
+	grep -q 'MISS pin core_clk differs' $(ECO_DIR)/lef_pins_negative.log
+	@echo "lef pins: fails on a moved pin, as it must"
+
+eco-signoff:
+	$(MAKE) eco-layout
+	status=0; \
+	signoff run signoff/smr_eco.toml --out build/signoff/smr_eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) measure measure-negative $(ECO_AS_LAYOUT) || status=1; \
+	$(MAKE) eco-xcheck || status=1; \
+	$(MAKE) handoff handoff-negative $(ECO_AS_LAYOUT) || status=1; \
+	$(MAKE) eco-lef-pins || status=1; \
+	$(MAKE) top-trial top-trial-negative $(ECO_AS_LAYOUT) || status=1; \
+	exit $$status

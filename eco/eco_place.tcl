@@ -217,15 +217,25 @@ foreach box $m1_wire_boxes {
   lappend wire_blockages [odb::dbBlockage_create $block {*}$box]
 }
 
+# New cells keep one site free on either side, because two new cells side by side walled
+# in a pin that the router then could not reach
 proc legalize_new_cells {} {
   set statuses {}
+  set new_names {}
   foreach inst $::start_insts {
     lappend statuses [$inst getPlacementStatus]
     if {![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
     }
   }
+  foreach inst [$::block getInsts] {
+    if {![info exists ::start_names([$inst getName])]} {
+      lappend new_names [$inst getName]
+    }
+  }
+  set_placement_padding -instances $new_names -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances $new_names -left 0 -right 0
   foreach inst $::start_insts status $statuses {
     $inst setPlacementStatus $status
   }
@@ -361,8 +371,9 @@ proc route_touched {} {
 route_touched
 
 # Repair of what the change disturbs
-# Every cell and net of the start is held, so that only the patch's own cells may be
-# sized or buffered. What was already held keeps its flag at the end.
+# Every cell of the start and every net that the patch left alone is held, so that only
+# the patch's own cells may be sized and only its own nets and the old nets that gained
+# loads buffered. What was already held keeps its flag at the end.
 set held_insts {}
 foreach inst $start_insts {
   if {![$inst isDoNotTouch]} {
@@ -370,8 +381,13 @@ foreach inst $start_insts {
     lappend held_insts [$inst getName]
   }
 }
+array set touched_names {}
+foreach name $touched {
+  set touched_names($name) 1
+}
 set held_nets {}
 foreach name $start_nets {
+  if {[info exists touched_names($name)]} { continue }
   set net [$block findNet $name]
   if {$net ne "NULL" && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Functional patch of the routed database from the resynthesized netlist.
 
-The old and new synthesized netlists are simulated together on random words, with every
-register output, macro output and input port given the same values in both. A register
-whose next state differs, or that only the new netlist has, is changed. Its fan-in cone
-in the new netlist is then walked back until it meets a net whose value equals that of a
-net of the old netlist, which the routed database still has (the router kept the
-synthesized gates' names, and only sized, buffered or cloned them). The gates above those
-cut points are the patch. It is written as a Tcl script of database edits, with a report.
+The routed database's netlist and the new synthesized netlist are simulated together on
+random words, with every register output, macro output and input port given the same
+values in both. A register whose next state differs, or that only the new netlist has, is
+changed. Its fan-in cone in the new netlist is then walked back until it meets a net whose
+value equals that of a net of the routed netlist. The gates above those cut points are the
+patch. Nets are matched by value, not by name, because the repair after synthesis rebuilt
+some gates under their old names. The patch is written as a Tcl script of database edits,
+with a report.
 """
 import argparse
 import gzip
@@ -350,7 +351,7 @@ class Simulation:
         """Next-state values: each flop's D, and each macro input pin."""
         found = {}
         for name, (cell, pins) in self.netlist.instances.items():
-            if cell.startswith("DFF"):
+            if cell.startswith(("DFF", "SDF")):
                 found[("register", FLOP_SUFFIX.sub("", name))] = (name, pins["D"][0])
             elif cell not in self.library.functions and cell != "assign":
                 for pin, bits in pins.items():
@@ -358,8 +359,9 @@ class Simulation:
                         continue
                     for index, bit in enumerate(bits):
                         found[("macro", name, pin, index)] = (name, bit)
+        # Scan outputs are tied low in the RTL and driven by the chains in the layout
         for port, direction in self.netlist.ports.items():
-            if direction == "output":
+            if direction == "output" and not port.startswith("scan_out"):
                 found[("port", port)] = (None, port)
         return found
 
@@ -375,18 +377,18 @@ def odb_name(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="synthesized netlist of the routed design")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--layout", required=True, help="netlist of the routed database")
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--also", help="registers whose cones are copied though their next state is unchanged")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     library = Library(args.liberty)
-    old = Netlist(args.old)
     new = Netlist(args.new)
     layout = Netlist(args.layout)
+    old = layout
     old_sim = Simulation(old, library)
     new_sim = Simulation(new, library)
 
@@ -404,26 +406,29 @@ def main():
             if key[0] != "register":
                 sys.exit(f"patch: {key} changes, and only registers may")
             changed.append((name, bit, "changed"))
+    if args.also:
+        pattern = re.compile(args.also)
+        for key, (name, bit) in sorted(new_inputs.items(), key=lambda item: repr(item[0])):
+            if key[0] == "register" and pattern.fullmatch(key[1]) and all(name != c[0] for c in changed):
+                changed.append((name, bit, "changed"))
     removed = sorted(set(key for key in old_inputs if key[0] == "register") - set(new_inputs))
     if removed:
         sys.exit(f"patch: registers removed {removed}")
 
-    # Old nets by value, where the routed database has their driver
-    layout_drivers = {}
-    for name, (cell, pins) in layout.instances.items():
-        for pin, bits in pins.items():
-            for index, bit in enumerate(bits):
-                layout_drivers[(name, pin, index)] = bit
+    # Nets of the routed database by value. Where several carry one value, such as a
+    # signal and its buffered copies, the patch takes the one with the fewest loads, so that
+    # its new loads slow no busy net.
     by_value = {}
     for bit, (name, pin, index) in old_sim.driver.items():
-        if (name, pin, index) not in layout_drivers:
-            continue
         cell = old.instances[name][0]
-        if cell not in library.functions and cell != "assign":
+        if cell not in library.functions or cell in library.sequential or cell == "assign":
             continue
         value = old_sim.value(bit)
-        if balanced(value):
-            by_value.setdefault(value, (name, pin))
+        if not balanced(value):
+            continue
+        loads = len(old_sim.loads[bit])
+        if value not in by_value or loads < by_value[value][2]:
+            by_value[value] = (name, pin, loads)
 
     # Registers of the routed database by name
     layout_registers = {}
@@ -465,7 +470,7 @@ def main():
             sys.exit(f"patch: {name} ({cell}) is not in the routed database")
         value = new_sim.value(bit)
         if value in by_value:
-            cut[bit] = ("pin",) + by_value[value]
+            cut[bit] = ("pin",) + by_value[value][:2]
             return
         gates[name] = cell
         for input_pin in library.inputs[cell]:

@@ -16,5 +16,10 @@ global_route -verbose
 
 # Without timing, since the scratch design has no libraries
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -no_timing \
-  -output_drc $::env(ECO_ROUTED_DEF).drc -verbose 1
+  -output_drc $::env(ECO_ROUTED_DEF).route.drc -verbose 1
+
+# Markers that the route leaves, mended as the 1.1 reroute stage mends them, with vias kept
+# inside the M1 pins
+puts "route_held: [finish_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1] markers left"
+detailed_route -check_only -output_drc $::env(ECO_ROUTED_DEF).drc
 write_def $::env(ECO_ROUTED_DEF)

@@ -115,13 +115,13 @@ figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 11.45
 
-# The routed 1.1 layout is the start. Only the gates that the patch's sweep removed (its
-# report lists them) and the 17 new flops, which are new sinks of the core_clk tree, may
-# differ in placement and clock tree.
+# The routed 1.1 layout is the start. Only the gates that the patch's sweep removed (the
+# ECO stage's report lists them) and the 17 new flops, which are new sinks of the core_clk
+# tree, may differ in placement and clock tree.
 [frozen]
 start = "build/smr/pnr/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the removed gates drove only the changed registers' old next states; the new flops are the RESP_TIMEOUTS counter and its event register, clocked from existing core_clk leaves"
+reason = "the removed gates drove only the old next states of the registers whose cones the patch replaced; the new flops are the RESP_TIMEOUTS counter and its event register, clocked from existing core_clk leaves"
 except = [
   "u_regs.counter[11]*", "u_rxchk.count_timeout*",
   "_20419_", "_22831_", "_22832_", "_22862_", "_22863_", "_22864_", "_22865_", "_22869_",
@@ -137,5 +137,7 @@ except = [
   "_23023_", "_23024_", "_23025_", "_23028_", "_23029_", "_23030_", "_23031_", "_23032_",
   "_23035_", "_23036_", "_23037_", "_23038_", "_23039_", "_23042_", "_23043_", "_23044_",
   "_23045_", "_23046_", "_23049_", "_23050_", "_23051_", "_23052_", "_23080_", "_23081_",
-  "_33478_", "rebuffer296", "rebuffer3278",
+  "_33421_", "_33422_", "_33474_", "_33478_", "_33508_", "_33509_", "_33512_", "_33513_",
+  "_33514_", "_33590_", "_33591_", "_33592_", "_33593_", "_33595_", "_33600_", "rebuffer296",
+  "rebuffer3278", "remap3841", "remap3847", "remap3848",
 ]

@@ -25,9 +25,10 @@ step() {
 }
 
 signoff_verdict() {
-  local out=$1
-  shift
-  signoff run signoff/smr.toml "$@" --out "$out" || return 1
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" --out "$out" || return 1
   python3 - "$out/report.json" <<'PY'
 import json, sys
 report = json.load(open(sys.argv[1]))
@@ -38,7 +39,14 @@ sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
 PY
 }
 
-step function signoff_verdict build/signoff/function --only lock,design,bench,coverage,mutants
+# The ECO's sources are the frozen ones with the patches in eco/ applied to a copy
+eco_function() {
+  make eco-source || return 1
+  signoff_verdict signoff/smr_eco.toml build/signoff/eco_function --only lock,design,bench
+}
+
+step function signoff_verdict signoff/smr.toml build/signoff/function --only lock,design,bench,coverage,mutants
+step eco-function eco_function
 step synthesis make synth
 step placement make place
 step drop make pnr-irdrop
@@ -46,7 +54,7 @@ step gate make pnr-gate
 step gate-negative make pnr-gate-negative
 step equiv-synthesis make equiv
 step equiv-placed make equiv EQ_NETLIST=build/smr/pnr/placed.v EQ_NAME=placed EQ_SCAN=1
-step early signoff_verdict build/signoff/early --early build/smr/pnr/repair.def
+step early signoff_verdict signoff/smr.toml build/signoff/early --early build/smr/pnr/repair.def
 step floorplan make check-floorplan
 step pin-order make pin-order MEASURE_STAGE=repair
 step pin-order-negative make pin-order-negative MEASURE_STAGE=repair
