@@ -42,15 +42,9 @@ eco-synth: eco-source
 # routed database's netlist
 ECO_PNR_DIR := build/smr/eco
 
-# Synthesis rebuilt the frame decision of the receive check (its CRC comparison) in another
-# form than 1.1's, and the sign-off equivalence check could not decide these eight registers
-# against the 1.1 gates. Their next state is unchanged; copying the top of their cones (20
-# gates) gives the proof common points.
-ECO_ALSO := u_rxchk\.(accept_valid|apply_later|apply_refuse|apply_unknown|count_crc_error|count_nak_received|device_nak_valid|restart_ack)
-
 $(ECO_PNR_DIR)/patch.tcl: eco/patch_netlist.py $(ECO_NETLIST) $(PNR_DIR)/final.v
 	mkdir -p $(@D)
-	python3 eco/patch_netlist.py --new $(ECO_NETLIST) --layout $(PNR_DIR)/final.v --also '$(ECO_ALSO)' \
+	python3 eco/patch_netlist.py --new $(ECO_NETLIST) --layout $(PNR_DIR)/final.v \
 	  --liberty $(SYNTH_LIBS) --tcl $@.tmp --report $(ECO_PNR_DIR)/patch.txt
 	mv $@.tmp $@
 
@@ -107,9 +101,24 @@ eco-signoff:
 	$(MAKE) eco-layout
 	status=0; \
 	signoff run signoff/smr_eco.toml --out build/signoff/smr_eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-next-states || status=1; \
 	$(MAKE) measure measure-negative $(ECO_AS_LAYOUT) || status=1; \
 	$(MAKE) eco-xcheck || status=1; \
 	$(MAKE) handoff handoff-negative $(ECO_AS_LAYOUT) || status=1; \
 	$(MAKE) eco-lef-pins || status=1; \
 	$(MAKE) top-trial top-trial-negative $(ECO_AS_LAYOUT) || status=1; \
 	exit $$status
+
+# Next states of the ECO's final netlist against the resynthesized netlist on random words.
+# It stands in for the sign-off equivalence check where that check leaves registers
+# undecided, and must fail on a netlist with one patch gate changed.
+.PHONY: eco-next-states
+eco-next-states:
+	cd eco && python3 compare_next_states.py --reference ../$(ECO_NETLIST) --netlist ../$(ECO_PNR_DIR)/final.v \
+	  --liberty $(SYNTH_LIBS)
+	sed -f tests/cases/eco_gate_swapped.sed $(ECO_PNR_DIR)/final.v > $(ECO_DIR)/final_gate_swapped.v
+	! cmp -s $(ECO_PNR_DIR)/final.v $(ECO_DIR)/final_gate_swapped.v
+	! (cd eco && python3 compare_next_states.py --reference ../$(ECO_NETLIST) \
+	  --netlist ../$(ECO_DIR)/final_gate_swapped.v --liberty $(SYNTH_LIBS)) > $(ECO_DIR)/next_states_negative.log
+	grep -q 'next states: FAIL' $(ECO_DIR)/next_states_negative.log
+	@echo "next states: fails on a changed patch gate, as it must"

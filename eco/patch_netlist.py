@@ -380,7 +380,6 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--layout", required=True, help="netlist of the routed database")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--also", help="registers whose cones are copied though their next state is unchanged")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -406,11 +405,6 @@ def main():
             if key[0] != "register":
                 sys.exit(f"patch: {key} changes, and only registers may")
             changed.append((name, bit, "changed"))
-    if args.also:
-        pattern = re.compile(args.also)
-        for key, (name, bit) in sorted(new_inputs.items(), key=lambda item: repr(item[0])):
-            if key[0] == "register" and pattern.fullmatch(key[1]) and all(name != c[0] for c in changed):
-                changed.append((name, bit, "changed"))
     removed = sorted(set(key for key in old_inputs if key[0] == "register") - set(new_inputs))
     if removed:
         sys.exit(f"patch: registers removed {removed}")

@@ -137,7 +137,5 @@ except = [
   "_23023_", "_23024_", "_23025_", "_23028_", "_23029_", "_23030_", "_23031_", "_23032_",
   "_23035_", "_23036_", "_23037_", "_23038_", "_23039_", "_23042_", "_23043_", "_23044_",
   "_23045_", "_23046_", "_23049_", "_23050_", "_23051_", "_23052_", "_23080_", "_23081_",
-  "_33421_", "_33422_", "_33474_", "_33478_", "_33508_", "_33509_", "_33512_", "_33513_",
-  "_33514_", "_33590_", "_33591_", "_33592_", "_33593_", "_33595_", "_33600_", "rebuffer296",
-  "rebuffer3278", "remap3841", "remap3847", "remap3848",
+  "_33478_", "rebuffer296", "rebuffer3278",
 ]
