@@ -109,9 +109,10 @@ eco-signoff:
 	$(MAKE) top-trial top-trial-negative $(ECO_AS_LAYOUT) || status=1; \
 	exit $$status
 
-# Next states of the ECO's final netlist against the resynthesized netlist on random words.
-# It stands in for the sign-off equivalence check where that check leaves registers
-# undecided, and must fail on a netlist with one patch gate changed.
+# Next states of the ECO's final netlist against the resynthesized netlist on random words,
+# once with every value drawn and once with good CRCs in the received frame. It stands in for
+# the sign-off equivalence check where that check leaves registers undecided, and must fail
+# on a netlist with one patch gate changed, and with a wrong CRC polynomial.
 .PHONY: eco-next-states
 eco-next-states:
 	cd eco && python3 compare_next_states.py --reference ../$(ECO_NETLIST) --netlist ../$(ECO_PNR_DIR)/final.v \
@@ -120,5 +121,10 @@ eco-next-states:
 	! cmp -s $(ECO_PNR_DIR)/final.v $(ECO_DIR)/final_gate_swapped.v
 	! (cd eco && python3 compare_next_states.py --reference ../$(ECO_NETLIST) \
 	  --netlist ../$(ECO_DIR)/final_gate_swapped.v --liberty $(SYNTH_LIBS)) > $(ECO_DIR)/next_states_negative.log
+	grep -q 'MISS drawn words' $(ECO_DIR)/next_states_negative.log
 	grep -q 'next states: FAIL' $(ECO_DIR)/next_states_negative.log
 	@echo "next states: fails on a changed patch gate, as it must"
+	! (cd eco && python3 compare_next_states.py --reference ../$(ECO_NETLIST) \
+	  --netlist ../$(ECO_PNR_DIR)/final.v --liberty $(SYNTH_LIBS) --polynomial 0x1023) > $(ECO_DIR)/next_states_crc_negative.log
+	grep -q 'do not read as good CRC' $(ECO_DIR)/next_states_crc_negative.log
+	@echo "next states: fails with a wrong CRC polynomial, as it must"

@@ -278,9 +278,11 @@ def leaf_value(key):
 class Simulation:
     """Values of every net bit, with flops given the value of Q (QN is its inverse)."""
 
-    def __init__(self, netlist, library):
+    def __init__(self, netlist, library, overrides=None):
         self.netlist = netlist
         self.library = library
+        # Leaf values given by the caller in place of the drawn ones, by leaf key
+        self.overrides = overrides or {}
         self.driver = {}
         self.loads = defaultdict(list)
         self.compiled = {}
@@ -331,7 +333,8 @@ class Simulation:
                 stack.pop()
                 continue
             if cell not in self.library.functions or cell in self.library.sequential:
-                value = leaf_value(leaf_key(self.netlist, name, pin, index))
+                key = leaf_key(self.netlist, name, pin, index)
+                value = self.overrides[key] if key in self.overrides else leaf_value(key)
                 self.values[current] = value ^ MASK if pin == "QN" else value
                 stack.pop()
                 continue
