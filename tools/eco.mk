@@ -62,20 +62,54 @@ eco-final: $(ECO_PNR_DIR)/final.odb
 eco-route-timing: $(ECO_PNR_DIR)/route_timing_ss.rpt $(ECO_PNR_DIR)/route_timing_ff.rpt
 eco-gds: $(ECO_PNR_DIR)/final.gds
 
-# Global-route overflow of the ECO's routing, from the router's final congestion table
-# of the last pass, against the 107 tracks that the 1.1 run records gave. The check must
-# fail on a table over the limit.
-ECO_MAX_OVERFLOW := 107
-eco_overflow = awk -v limit=$(ECO_MAX_OVERFLOW) '/GRT-0096\] Final congestion report/ { table = 1 } \
-  table && $$1 == "Total" { tracks = $$NF; found = 1; table = 0 } \
-  END { if (!found) { print "overflow: FAIL no final congestion table in the log"; exit 1 } \
-  if (tracks > limit) { print "overflow: FAIL " tracks " tracks, over " limit; exit 1 } \
-  print "overflow: PASS " tracks " tracks at the end of the ECO global route, limit " limit }'
+# Global-route overflow, measured as the 1.1 run records counted it: the global_route
+# stage's settings, stopped after the first extra iteration (tools/overflow_map.tcl). For
+# 1.1 on the database that entered its global route, and for 1.1 and the ECO on their final
+# databases with the signal wires taken off in the session.
+OVERFLOW_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) SMR_SDC=$(PNR_SDC) laypnr -threads $(PNR_THREADS) -exit
 
-.PHONY: eco-overflow
-eco-overflow: $(ECO_PNR_DIR)/eco_route.odb
-	$(eco_overflow) $$(ls $(ECO_PNR_DIR)/route_held_*.log | sort -V | tail -n 1)
+$(PNR_DIR)/overflow_global_route.rpt: tools/overflow_map.tcl flow/corners.tcl $(PNR_DIR)/cts_repair.odb
+	PNR_DIR=$(PNR_DIR) PNR_FROM=cts_repair OVERFLOW_REPORT=$@.tmp $(OVERFLOW_RUN) \
+	  -log $(PNR_DIR)/overflow_global_route.log tools/overflow_map.tcl > /dev/null
+	mv $@.tmp $@
+
+$(PNR_DIR)/overflow_final.rpt: tools/overflow_map.tcl flow/corners.tcl $(PNR_DIR)/final.odb
+	PNR_DIR=$(PNR_DIR) PNR_FROM=final OVERFLOW_REPORT=$@.tmp $(OVERFLOW_RUN) \
+	  -log $(PNR_DIR)/overflow_final.log tools/overflow_map.tcl > /dev/null
+	mv $@.tmp $@
+
+$(ECO_PNR_DIR)/overflow_final.rpt: tools/overflow_map.tcl flow/corners.tcl $(ECO_PNR_DIR)/final.odb
+	PNR_DIR=$(ECO_PNR_DIR) PNR_FROM=final OVERFLOW_REPORT=$@.tmp $(OVERFLOW_RUN) \
+	  -log $(ECO_PNR_DIR)/overflow_final.log tools/overflow_map.tcl > /dev/null
+	mv $@.tmp $@
+
+# The total of the router's congestion table in a log, against a limit
+ECO_MAX_OVERFLOW := 107
+overflow_total = awk -v limit=$(1) -v what=$(2) '/GRT-0096\] Final congestion report/ { table = 1 } \
+  table && $$1 == "Total" { tracks = $$NF; found = 1; table = 0 } \
+  END { if (!found) { print "overflow: FAIL no congestion table in the log"; exit 1 } \
+  if (tracks > limit) { print "overflow: FAIL " what " " tracks " tracks, over " limit; exit 1 } \
+  print "overflow: " what " " tracks " tracks, limit " limit }'
+
+# 1.1 located, then the ECO against 1.1's 107 tracks, with no new cell near an overflowing
+# edge and no net that the ECO routed through one. Each check fails on its bad input.
+.PHONY: eco-overflow pnr-overflow-map
+pnr-overflow-map: $(PNR_DIR)/overflow_global_route.rpt $(PNR_DIR)/overflow_final.rpt
+	$(call overflow_total,1000000,1.1-global-route) $(PNR_DIR)/overflow_global_route.log
+	grep -A 11 'GRT-0096' $(PNR_DIR)/overflow_global_route.log | tail -n 10
+	python3 scripts/overflow_where.py --expect-overflow --report $(PNR_DIR)/overflow_global_route.rpt --def $(PNR_DIR)/cts_repair.def
+	$(call overflow_total,1000000,1.1-final) $(PNR_DIR)/overflow_final.log
+
+eco-overflow: pnr-overflow-map $(ECO_PNR_DIR)/overflow_final.rpt $(ECO_PNR_DIR)/eco_route.odb
+	$(call overflow_total,$(ECO_MAX_OVERFLOW),ECO-final) $(ECO_PNR_DIR)/overflow_final.log
+	python3 scripts/overflow_where.py --report $(ECO_PNR_DIR)/overflow_final.rpt --def $(ECO_PNR_DIR)/final.def \
+	  --start $(PNR_DIR)/final.def --nets $(ECO_PNR_DIR)/route_nets.txt --keep-out
 	printf '%s\n' '[INFO GRT-0096] Final congestion report:' 'Total 1540487 9342 0.61% 0 / 0 / 108' \
 	  > $(ECO_PNR_DIR)/overflow_negative.log
-	! $(eco_overflow) $(ECO_PNR_DIR)/overflow_negative.log
+	! $(call overflow_total,$(ECO_MAX_OVERFLOW),negative) $(ECO_PNR_DIR)/overflow_negative.log
 	@echo "overflow: fails on 108 tracks, as it must"
+	grep -o -m 1 'net:[^ ]*' $(PNR_DIR)/overflow_global_route.rpt | cut -c 5- > $(ECO_PNR_DIR)/overflow_net_negative.txt
+	! python3 scripts/overflow_where.py --report $(PNR_DIR)/overflow_global_route.rpt --def $(PNR_DIR)/cts_repair.def \
+	  --nets $(ECO_PNR_DIR)/overflow_net_negative.txt --keep-out > $(ECO_PNR_DIR)/overflow_net_negative.log 2>&1
+	grep -q 'FAIL new cells or named nets' $(ECO_PNR_DIR)/overflow_net_negative.log
+	@echo "overflow: fails on a net through an overflowing edge, as it must"
