@@ -28,6 +28,20 @@ eco-source: $(ECO_DIR)/design.json
 eco-bench: eco-source
 	BENCH_BUILD=$(abspath $(ECO_DIR)/tb) sh $(ECO_SRC)/tests/run_bench.sh
 
+# The patched bench must fail on the 1.1 RTL: a copy of the patched sources with rtl/ as
+# frozen. A build that fails does not count, only failing runs.
+ECO_OLD_RTL := $(ECO_DIR)/old_rtl
+.PHONY: eco-bench-old-rtl
+eco-bench-old-rtl: eco-source
+	rm -rf $(ECO_OLD_RTL)
+	cp -r $(ECO_SRC) $(ECO_OLD_RTL)
+	rm -rf $(ECO_OLD_RTL)/rtl
+	cp -r rtl $(ECO_OLD_RTL)/rtl
+	! BENCH_BUILD=$(abspath $(ECO_DIR)/old_rtl_tb) sh $(ECO_OLD_RTL)/tests/run_bench.sh > $(ECO_DIR)/old_rtl_bench.log 2>&1
+	grep ' FAIL ' $(ECO_DIR)/old_rtl_bench.log | cut -c 1-240
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed' $(ECO_DIR)/old_rtl_bench.log
+	@echo "patched bench: fails on the 1.1 RTL, as it must"
+
 # The patched copy synthesized with the frozen design's script and settings
 ECO_SYNTH_DIR := build/smr/eco_synth
 ECO_SYNTH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')

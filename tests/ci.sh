@@ -47,6 +47,7 @@ eco_function() {
 
 step function signoff_verdict signoff/smr.toml build/signoff/function --only lock,design,bench,coverage,mutants
 step eco-function eco_function
+step eco-bench-old-rtl make eco-bench-old-rtl
 step synthesis make synth
 step placement make place
 step drop make pnr-irdrop
