@@ -42,6 +42,34 @@ eco-bench-old-rtl: eco-source
 	grep -E '^[0-9]+ passed, [1-9][0-9]* failed' $(ECO_DIR)/old_rtl_bench.log
 	@echo "patched bench: fails on the 1.1 RTL, as it must"
 
+# Unit bench of the patched register file's error counters, through its ring access port
+ECO_COUNTERS_UNIT := $(ECO_DIR)/counters_unit
+COUNTERS_UNIT_BUILD := verilator --binary --timing --timescale 1ns/1ps -j 2 --top-module counters_unit_tb \
+  -o counters_unit_tb
+
+.PHONY: eco-counters-unit eco-counters-unit-negative
+eco-counters-unit: eco-source
+	mkdir -p $(ECO_COUNTERS_UNIT)
+	$(COUNTERS_UNIT_BUILD) --Mdir $(ECO_COUNTERS_UNIT)/obj $(ECO_SRC)/rtl/smr_sync.sv $(ECO_SRC)/rtl/smr_regs.sv \
+	  eco/counters_unit_tb.sv > $(ECO_COUNTERS_UNIT)/build.log 2>&1 || (tail -20 $(ECO_COUNTERS_UNIT)/build.log; exit 1)
+	$(ECO_COUNTERS_UNIT)/obj/counters_unit_tb > $(ECO_COUNTERS_UNIT)/run.log 2>&1 || \
+	  (grep -e '^MISS' -e '^counters unit' -e '%Error' -e '%Fatal' $(ECO_COUNTERS_UNIT)/run.log; exit 1)
+	grep '^counters unit: PASS' $(ECO_COUNTERS_UNIT)/run.log
+
+# The unit bench must fail on a register file whose counters wrap. A build that fails
+# does not count, only a failing run.
+ECO_COUNTERS_WRAP := $(ECO_DIR)/counters_wrap
+eco-counters-unit-negative: eco-source
+	mkdir -p $(ECO_COUNTERS_WRAP)
+	sed -f tests/cases/counter_wraps.sed $(ECO_SRC)/rtl/smr_regs.sv > $(ECO_COUNTERS_WRAP)/smr_regs.sv
+	! cmp -s $(ECO_SRC)/rtl/smr_regs.sv $(ECO_COUNTERS_WRAP)/smr_regs.sv
+	$(COUNTERS_UNIT_BUILD) --Mdir $(ECO_COUNTERS_WRAP)/obj $(ECO_SRC)/rtl/smr_sync.sv $(ECO_COUNTERS_WRAP)/smr_regs.sv \
+	  eco/counters_unit_tb.sv > $(ECO_COUNTERS_WRAP)/build.log 2>&1 || (tail -20 $(ECO_COUNTERS_WRAP)/build.log; exit 1)
+	! $(ECO_COUNTERS_WRAP)/obj/counters_unit_tb > $(ECO_COUNTERS_WRAP)/run.log 2>&1
+	grep -m 3 '^MISS .* at 0xFFFF' $(ECO_COUNTERS_WRAP)/run.log
+	grep '^counters unit: FAIL' $(ECO_COUNTERS_WRAP)/run.log
+	@echo "counters unit: fails on wrapping counters, as it must"
+
 # The patched copy synthesized with the frozen design's script and settings
 ECO_SYNTH_DIR := build/smr/eco_synth
 ECO_SYNTH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')

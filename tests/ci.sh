@@ -48,6 +48,8 @@ eco_function() {
 step function signoff_verdict signoff/smr.toml build/signoff/function --only lock,design,bench,coverage,mutants
 step eco-function eco_function
 step eco-bench-old-rtl make eco-bench-old-rtl
+step eco-counters-unit make eco-counters-unit
+step eco-counters-unit-negative make eco-counters-unit-negative
 step synthesis make synth
 step placement make place
 step drop make pnr-irdrop
