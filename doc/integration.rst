@@ -9,12 +9,17 @@ on its east edge. These notes give what the chip needs to place, connect, clock,
 time and test one copy. The ports and registers are specified in the interface document (SMR
 interface), and the specification (SMR serial memory requester) explains how the block works.
 
-Unless the text names another run, every figure here comes from run release-1.1. That run is
-``make signoff`` in a fresh clone of commit e8eea50, which is release 1.1, and it ended in
-SIGNOFF PASS in both modes at the SS, TT and FF corners. Its layout keeps the floorplan and
-placement of release 1.0, and the stages from the clock tree on were built again with fewer
-hold buffers and tie cells.
-The figures are kept in a few tables, which the next release run will replace.
+Release 1.1 is the signed-off layout. Release 1.2 adds one register (see Register ring) by an
+ECO on that layout, which keeps every 1.1 cell and wire in place and adds 242 cells. Its
+sign-off has one item open, an equivalence proof that the sign-off tool leaves undecided, so
+release 1.2 is not signed off; the README says what stands in for it. At the ports the two
+releases differ only in what the register ring returns.
+
+Unless the text names another run, every figure here comes from the ECO layout of release 1.2
+in run release-1.2, which is ``make signoff`` in a fresh clone of the release commit. That run
+built 1.1 and signed it off again (SIGNOFF PASS in both modes at SS, TT and FF), then built the
+ECO and ran its sign-off and every own check. Where a figure of 1.1 differs, it is given in
+parentheses. The figures are kept in a few tables, which the next release run will replace.
 
 Outline and pins
 ----------------
@@ -74,7 +79,7 @@ The order of the pins within each group is given in the interface document (SMR 
 section Pin order). The hand-off file ``doc/handoff/pin_order.csv`` lists every pin of the
 routed layout with its edge, place in the order, layer, position and direction. ``make
 pin-order`` compares both the layout and that file with the interface's table. The file was
-written from run release-1.1, whose pins are those of release 1.0.
+written from run release-1.2, whose pins are those of release 1.0 and 1.1.
 
 Clocks
 ------
@@ -132,7 +137,7 @@ chains need no lockup latch.
 The block's clock trees reach its registers some time after the pin. Port budgets count from
 the mean of those arrivals (see Port budgets), so the chip needs these figures.
 
-.. list-table:: Clock figures of run release-1.1, in ps (SS / TT / FF)
+.. list-table:: Clock figures of run release-1.2, in ps (SS / TT / FF)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -141,9 +146,9 @@ the mean of those arrivals (see Port budgets), so the chip needs these figures.
      - latest insertion (limit 350)
      - skew (limit 80)
    * - ``core_clk``
-     - 213.9 / 155.5 / 122.3
-     - 245.3 / 183.3 / 148.7
-     - 63.5 / 52.2 / 46.6
+     - 214.1 / 155.7 / 122.5 (1.1: 213.9 / 155.5 / 122.3)
+     - 245.4 / 183.4 / 148.8 (1.1: 245.3 / 183.3 / 148.7)
+     - 63.4 / 52.0 / 46.4 (1.1: 63.5 / 52.2 / 46.6)
    * - ``rx_clk0``
      - 103.1 / 74.1 / 57.9
      - 128.7 / 90.9 / 73.7
@@ -157,11 +162,11 @@ the mean of those arrivals (see Port budgets), so the chip needs these figures.
      - 127.5 / 90.0 / 68.6
      - 59.3 / 42.5 / 32.8
    * - ``rx_clk3``
-     - 107.6 / 77.6 / 60.7
-     - 134.1 / 94.2 / 71.7
+     - 107.8 / 77.7 / 60.7 (1.1: 107.6 / 77.6 / 60.7)
+     - 134.3 / 94.3 / 71.8 (1.1: 134.1 / 94.2 / 71.7)
      - 62.9 / 44.1 / 33.6
    * - ``ring_clk``
-     - 121.9 / 94.4 / 78.4
+     - 122.0 / 94.4 / 78.4
      - 131.2 / 101.6 / 84.3
      - 1.3 / 1.3 / 1.3
 
@@ -328,7 +333,7 @@ is not counted. The macros draw their typical Liberty power at that activity, an
 the power that the specification assumes for each macro (3 mW per 256x64 RAM and 2 mW per
 128x64 or 64x64 register file, 34 mW in all). The drop analysis uses the same power.
 
-.. list-table:: Power and drop of run release-1.1
+.. list-table:: Power and drop of run release-1.2
    :header-rows: 1
    :widths: 60 40
 
@@ -347,7 +352,7 @@ the power that the specification assumes for each macro (3 mW per 256x64 RAM and
    * - leakage, within the figures above
      - 1.8 mW
    * - length and energy of the ``workload`` run
-     - 33,989 ns, 3,648 nJ
+     - 34,338 ns, 3,685 nJ (1.1 bench: 33,989 ns, 3,648 nJ)
    * - static drop, VDD, worst (limit 3%)
      - 2.07% (14.5 mV), at the lane 2 buffer ``u_lane2.u_buffer.u_mem``
    * - static drop, VSS, worst (limit 3%)
@@ -452,22 +457,22 @@ clock, on the 10 ns tester clock. In both modes the block's own constraints driv
 ``BUFx2_ASAP7_75t_L`` and load every output with 5 fF. The hand-off constraints leave those
 out, since the chip has its real drivers and loads.
 
-.. list-table:: Worst slacks of run release-1.1, in ps (SS / TT / FF)
+.. list-table:: Worst slacks of run release-1.2, in ps (SS / TT / FF)
    :header-rows: 1
    :widths: 40 60
 
    * - check
      - slack
    * - setup, func
-     - +133.2 / +255.6 / +310.9
+     - +96.2 / +257.1 / +311.4 (1.1: +133.2 / +255.6 / +310.9)
    * - hold, func
      - +22.7 / +16.8 / +12.7
    * - output setup, func
-     - +191.9 / +282.7 / +331.2
+     - +192.7 / +281.3 / +330.9 (1.1: +191.9 / +282.7 / +331.2)
    * - output hold, func
-     - +121.9 / +77.0 / +50.6
+     - +122.7 / +75.5 / +50.1 (1.1: +121.9 / +77.0 / +50.6)
    * - reset recovery, func
-     - +250.8 / +347.3 / +404.8
+     - +249.8 / +348.6 / +405.1 (1.1: +250.8 / +347.3 / +404.8)
    * - setup, shift
      - +337.8 / +429.3 / +478.0
    * - hold, shift
@@ -477,11 +482,11 @@ Scan and test
 -------------
 
 The block has full scan. Every flop except the first two of each of the six reset
-synchronizers is a scan flop, which makes 4,511 of the 4,523 registers. They are stitched into
+synchronizers is a scan flop, which makes 4,528 of the 4,540 registers (1.1: 4,511 of 4,523). They are stitched into
 16 chains, and each chain stays within one domain. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``.
 
-.. list-table:: Scan chains of run release-1.1
+.. list-table:: Scan chains of run release-1.2
    :header-rows: 1
    :widths: 28 22 16 34
 
@@ -497,7 +502,7 @@ synchronizers is a scan flop, which makes 4,511 of the 4,523 registers. They are
      - ``ring_clk``
      - 95
      - inverted
-   * - 5, 6, 8, 9, 11, 12, 14
+   * - 5, 6, 8, 9, 11, 14
      - ``core_clk``
      - 364
      - as shifted in
@@ -505,16 +510,21 @@ synchronizers is a scan flop, which makes 4,511 of the 4,523 registers. They are
      - ``core_clk``
      - 365
      - inverted
+   * - 12
+     - ``core_clk``
+     - 381 (1.1: 364, as shifted in)
+     - inverted
 
-A full load takes 365 shift cycles, which is 3.65 us at 100 MHz. For shift the chip sets
+Chain 12 holds the 17 flops that the 1.2 ECO added. A full load takes 381 shift cycles, which
+is 3.81 us at 100 MHz (365 cycles on 1.1). For shift the chip sets
 ``test_mode`` and ``scan_en`` to 1 and drives all six clock pins from the tester clock.
 ``test_mode`` is static, and with it at 1 every functional reset comes from its pin.
 ``scan_en`` also serves as the test enable of every clock gate. In func both pins must be 0.
 ``scan_out`` toggles in func, because the last flop of each chain is a functional flop.
 
-The shift simulation of run release-1.1 ran the final netlist with the six clock pins on one
+The shift simulation of run release-1.2 ran the final netlist with the six clock pins on one
 100 MHz clock, every reset pin high and the data inputs low. All 16 chains gave a random
-pattern back after exactly their traced length, with the polarity above, over 4,767 shift
+pattern back after exactly their traced length, with the polarity above, over 4,784 shift
 cycles. That simulation has no delays, so the shift timing rests on sign-off's shift mode.
 
 The shift timing models (Hand-off views) give the scan ports against the clock pin of each
@@ -611,5 +621,5 @@ are these:
   the hierarchy at SS and FF. A merged top GDS with DRC and LVS across the boundary, IR drop
   at the top and shift timing at the top were not tried.
 
-The Gray-bus table of the hand-off (Gray pointer buses, final layout) was written from run
-release-1.1, with the worst bus at 137.4 ps and a spread of 16.6 ps (``write_gray3`` at SS).
+The Gray-bus table of the hand-off (Gray pointer buses, final layout) was written from the ECO
+layout in run release-1.2, with the worst bus at 137.4 ps and a spread of 16.6 ps (``write_gray3`` at SS).

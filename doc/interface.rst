@@ -402,7 +402,7 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
 ``RESP_TIMEOUTS`` is new in release 1.2. In release 1.1 address 0x17 held no register (status 2),
 and each response timeout was counted in ``SEQ_ERRORS``. A lane reset or a stalled device shows in
 ``RESP_TIMEOUTS``, while ``SEQ_ERRORS`` rises only on frames that the link delivered out of order
-or with a type or code that we don't know.
+or with a type or code that the block does not know.
 
 A read of any other address returns 0 with status 2, and a write there is ignored with status 2.
 A write to ``STATUS`` is refused (status 3) and not counted. A value check looks only at the

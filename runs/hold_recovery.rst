@@ -220,8 +220,10 @@ where the reroute of the two marked nets alone found no other way in::
 The reroute stage now also takes the nets of every pin within 1.5 um of a marker, for up to
 three rounds. On the same database it rerouted 21 nets of the macro's pins and ended with no
 marker after one round. The runs after it had no marker to mend. Global routing in recovery-1
-ends with 107 tracks of overflow by the router's count and one gcell edge in its congestion
-report (1.0: one track), and detailed routing left no marker.
+overflows by 107 tracks after its first extra iteration against congestion and ends with none
+in its final congestion table (1.0: 8 tracks at the same point), and detailed routing left no
+marker. This record first said that the global route ends with 107 tracks, which misread the
+router's log; the overflow is located in runs/eco_1_2.rst, section Global-route overflow.
 
 Power and leakage
 -----------------

@@ -34,5 +34,5 @@ top-trial-1,547 (trial top without taps),trial top routed and timed from the mod
 top-trial-2,18594,sign-off PASS in a clean clone with the trial top (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,top_trial.rst
 recheck-1,18594,sign-off PASS in a clean clone and with --release (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,release.rst
 shift-model-1,18594,sign-off PASS in a clean clone with the shift timing models (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,release.rst
-recovery-1,18594,sign-off PASS (func and shift at SS TT FF) with every own check,133.2,0.0,12.7,107 tracks (1 gcell edge),0 (routing check),9800,hold_recovery.rst
-release-1.1,18594,sign-off PASS in a clean clone and with --release (func and shift at SS TT FF),133.2,0.0,12.7,107 tracks (1 gcell edge),0 (routing check),9800,release_1_1.rst
+recovery-1,18594,sign-off PASS (func and shift at SS TT FF) with every own check,133.2,0.0,12.7,0 at the end (107 tracks after the first extra iteration),0 (routing check),9800,hold_recovery.rst
+release-1.1,18594,sign-off PASS in a clean clone and with --release (func and shift at SS TT FF),133.2,0.0,12.7,0 at the end (107 tracks after the first extra iteration),0 (routing check),9800,release_1_1.rst

@@ -9,7 +9,8 @@ through an in-flight table and returns data, tag and status on the response port
 directions use go-back-N replay. A byte-wide register ring on its own 250 MHz clock holds the
 configuration and the error counters. The block is flat, in ASAP7, with a 1.0625 GHz core clock,
 14 SRAM macros and 18,576 standard cells after synthesis, and it is signed off in a functional
-and a scan-shift mode.
+and a scan-shift mode. Release 1.1 is the signed-off layout. Release 1.2 adds one error counter
+by an ECO on that layout, and its sign-off is open on one equivalence item (below).
 
 ![Routed layout](doc/smr_routed.png)
 
@@ -19,7 +20,33 @@ and its replay bank, and the request queue, the in-flight table and the response
 along the north edge. Standard cells are tinted by unit, the signal and clock wires are drawn
 faintly in three layer groups, and the coloured marks at the die edge are the signal pins. It
 was drawn by `make pnr-picture` from the layout of run `recovery-1`, which `release-1.1`
-rebuilt byte for byte.
+rebuilt byte for byte. It shows the 1.1 layout. The 1.2 ECO keeps every cell and wire of it in
+place and adds 242 small cells between the register file and the receive check (x 115 to 176 um,
+y 35 to 87 um), 1% of the cells, which would not show at this scale.
+
+## Release 1.2
+
+Release 1.2 counts response timeouts in a register of their own, `RESP_TIMEOUTS` at 0x17, and
+`SEQ_ERRORS` at 0x11 then counts only late echoes and unknown types or codes (SMR interface,
+section Registers; integration notes, section Register ring). The change is an ECO on the
+routed 1.1 database: the RTL and bench patches in `eco/` are applied to a copy of the sources,
+the copy is synthesized again, and the cones of the changed and new registers are copied into
+the 1.1 layout by a scripted stage that places only the new cells, repairs only what the patch
+touched and routes only its nets. rtl/, tb/, constraints/ and flow/ are those of 1.1, and
+`make` still builds 1.1 from them. The record is runs/eco_1_2.rst.
+
+Release 1.2 is not signed off. The ECO's sign-off (`signoff/smr_eco.toml`) ends in SIGNOFF
+OPEN: 29 checks pass, `[frozen]`, the record and the nine 1.2 goals included, and `equiv`
+leaves eight unchanged registers of the receive check undecided, so `signoff run --release` on
+the ECO configuration cannot pass. 1.1 is signed off again by the same `make signoff`. The
+release runs of this commit are recorded in runs/eco_1_2.rst, section Runs.
+
+The open item stands in `signoff/pending` as a tool row. The eight registers depend on the frame
+CRC, a network of XOR gates that the resynthesis grouped otherwise than the 1.1 gates that the
+ECO keeps, and the check's prover finds no common point between the two groupings. Three
+attempts did not close it (runs/eco_1_2.rst, section Equivalence). `rtl` passes on the same
+netlist, and `make eco-next-states` compares every next state with the resynthesized netlist on
+random words and on words with good CRCs.
 
 ## Release 1.1
 
@@ -74,38 +101,47 @@ integration notes (`doc/integration.rst`) and the hand-off views (`doc/handoff/v
 
 ## Targets and results
 
-Every figure comes from run `release-1.1` (`make signoff` in a fresh clone of commit e8eea50)
-and the own measurements that it runs, except the placed timing, which comes from `make pnr-timing` on the
-placed layout of the same build, and the 1.0 column, which is run `release-1.0`. Paths through
-the SRAMs rest on their typical-only timing views, so those slacks are estimates.
+Every figure in the measured column comes from the ECO layout of release 1.2 in run
+`release-1.2` (`make signoff` in a fresh clone of the release commit) and the own
+measurements that it runs on that layout, with 1.1's figure from the same run in parentheses
+where it differs. The placed timing is that of the 1.1 placement, which the ECO keeps, from
+`make pnr-timing` in the same build. Paths through the SRAMs rest on their typical-only timing
+views, so those slacks are estimates. The 1.0 and 1.1 results are in runs/release.rst and
+runs/release_1_1.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput at line rate, uniform banks | at least 740 commands per 1000 cycles | 752 | bench `workload` in `release-1.1` |
-| throughput at `LATENCY` 16, 56, 128, 192 | at least 740 | 752.2, 752.3, 751.5, 751.8 | bench `latency` in `release-1.1` |
-| device and lanes 200 ppm slow, `LATENCY` 192, 300,000 cycles | at least 740, no sequence error | 751.9, none | bench `slow` in `release-1.1` |
+| throughput at line rate, uniform banks | at least 740 commands per 1000 cycles | 752 | bench `workload` of the patched bench in `release-1.2` |
+| throughput at `LATENCY` 16, 56, 128, 192 | at least 740 | 752.2 at each (1.1 bench: 752.2, 752.3, 751.5, 751.8) | bench `latency` in `release-1.2` |
+| device and lanes 200 ppm slow, `LATENCY` 192, 300,000 cycles | at least 740, no sequence error | 751.9, none | bench `slow` in `release-1.2` |
 | response latency, response queue empty | at most 7 core cycles | slot 0 in cycle 4, slot 1 in cycle 5; assertion on every run | every bench run |
-| cells, `WINDOW` 16 | planned 48,000, corrected to about 18,600 (specification, Planned size); limit 37,200 | 18,576 without buffers and ties (18,594 in all) | `release-1.1`; choice in runs/synthesis.rst |
-| placed setup at SS, core_clk | WNS within 47 ps of 0 | WNS +57.4 ps, TNS 0 | `make pnr-timing` on `release-1.1` |
-| placed setup at SS, rx_clk0 to rx_clk3 | within 5% | WNS +362.2 to +435.6 ps, TNS 0 | `make pnr-timing` on `release-1.1` |
-| placed setup at SS, ring_clk | within 5% | WNS +1593.7 ps, TNS 0 | `make pnr-timing` on `release-1.1` |
-| routed setup and hold, both modes, SS, TT, FF | 0 or better; for 1.1 setup at least +47 ps at SS and hold at least +8 ps | setup +133.2 ps (SS), hold +12.7 ps (FF) and +22.7 ps (SS); slack 45 of 45 (1.0: +64.3 and +10.8 ps) | `release-1.1` |
-| hold buffers in the routed layout | 1.1: at most 1,850 | 1,549 (1.0: 3,699) | `make measure` on `release-1.1` |
-| standard-cell area (cell_area_um2) | 1.1: at most 3,550 um2 | 3,526.5 um2 (1.0: 3,715.1) | `release-1.1` |
-| standard-cell power at the workload, TT | 1.1: at most 11.45 mW | 11.03 mW (1.0: 11.45); leakage at SS 0.123 mW (1.0: 0.130) | `release-1.1`; leakage by `make measure` |
-| clock skew per domain, SS, TT and FF | at most 80 ps | core_clk 63.5 ps at SS, 52.2 at TT, 46.6 at FF; lanes at most 62.9 ps; ring 1.3 ps; SRAM clocks included, which are about 45 ps early at SS on purpose (among registers alone at most 30.3 ps in the lanes, `make pnr-route-timing`) | `make measure` on `release-1.1` |
-| clock insertion per domain, SS, TT and FF | at most 350 ps | at most 245.3 ps (core_clk, SS), 183.3 at TT, 148.7 at FF | `make measure` on `release-1.1` |
-| port registers near the mean clock arrival (sign-off) | within 47.05 ps | 16.4 ps worst | `release-1.1` |
-| Gray pointer buses, SS and FF | at most 600 ps, bits within 150 ps | worst 137.4 ps, spread 16.6 ps (write_gray3, SS) | `make measure` on `release-1.1`; doc/handoff/gray_buses.rst |
-| pin order | as the interface specifies (Pin order) | every pin in order, hand-off file equal | `make measure` on `release-1.1`; doc/handoff/pin_order.csv |
-| utilization and outline | 56% at about 2:1, outline frozen | 56.0% at the floorplan, 60.2% routed; core 180.63 x 90.18 um (2.003:1), die 17,478 um2 | `make measure` on `release-1.1` |
-| static IR drop per rail | at most 3% | 2.07% worst, at the assumed bumps | `release-1.1` |
-| SLVT share | at most 32% of cells | 5.6% | `make measure` on `release-1.1` |
-| layers | signals M1 to M7, power M8 and M9 | as specified; DRC and LVS pass | `release-1.1` |
-| coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | `release-1.1` |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `release-1.1` |
-| scan | 16 chains within their domains | 16 chains, 4,511 flops, shift simulation passes | `make measure` on `release-1.1` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for both modes | all built and read back; models within 0.62 ps of flat timing; SS and FF SPEF from the kit's one RC set | `make handoff` on `release-1.1` |
+| cells, `WINDOW` 16 | planned 48,000, corrected to about 18,600 (specification, Planned size); limit 37,200 | 18,702 without buffers and ties, 18,720 in all, for the patched copy (1.1: 18,576 and 18,594) | `release-1.2`; choice in runs/synthesis.rst |
+| placed setup at SS, core_clk | WNS within 47 ps of 0 | WNS +57.4 ps, TNS 0 (1.1 placement) | `make pnr-timing` in `release-1.2` |
+| placed setup at SS, rx_clk0 to rx_clk3 | within 5% | WNS +362.2 to +435.6 ps, TNS 0 (1.1 placement) | `make pnr-timing` in `release-1.2` |
+| placed setup at SS, ring_clk | within 5% | WNS +1593.7 ps, TNS 0 (1.1 placement) | `make pnr-timing` in `release-1.2` |
+| routed setup and hold, both modes, SS, TT, FF | 0 or better; for 1.1 and 1.2 setup at least +47 ps at SS and hold at least +8 ps | setup +96.2 ps (SS, the new 0x17 read path), hold +12.7 ps (FF) and +22.7 ps (SS); slack 45 of 45 (1.1: setup +133.2 ps) | `release-1.2` |
+| hold buffers in the routed layout | 1.1 and 1.2: at most 1,850 | 1,549 | `make measure` in `release-1.2` |
+| standard-cell area (cell_area_um2) | 1.1: at most 3,550 um2; 1.2: at most 3,600 um2 | 3,543.6 um2 (1.1: 3,526.5) | `release-1.2` |
+| standard-cell power at the workload, TT | 1.1 and 1.2: at most 11.45 mW | 11.02 mW (1.1: 11.03); leakage at SS 0.126 mW (1.1: 0.123) | `release-1.2`; leakage by `make measure` |
+| clock skew per domain, SS, TT and FF | at most 80 ps | core_clk 63.4 ps at SS, 52.0 at TT, 46.4 at FF (1.1: 63.5, 52.2, 46.6); lanes at most 62.9 ps; ring 1.3 ps; SRAM clocks included, which are about 45 ps early at SS on purpose | `make measure` in `release-1.2` |
+| clock insertion per domain, SS, TT and FF | at most 350 ps | at most 245.4 ps (core_clk, SS), 183.4 at TT, 148.8 at FF | `make measure` in `release-1.2` |
+| port registers near the mean clock arrival (sign-off) | within 47.05 ps | 16.4 ps worst | `release-1.2` |
+| Gray pointer buses, SS and FF | at most 600 ps, bits within 150 ps | worst 137.4 ps, spread 16.6 ps (write_gray3, SS) | `make measure` in `release-1.2`; doc/handoff/gray_buses.rst |
+| pin order | as the interface specifies (Pin order) | every pin in order, hand-off file equal, LEF pins equal to 1.1's | `make measure` and `make eco-lef-pins` in `release-1.2`; doc/handoff/pin_order.csv |
+| utilization and outline | 56% at about 2:1, outline frozen | 56.0% at the floorplan, 60.3% routed; core 180.63 x 90.18 um (2.003:1), die 17,478 um2 | `make measure` in `release-1.2` |
+| static IR drop per rail | at most 3% | 2.07% worst, at the assumed bumps | `release-1.2` |
+| SLVT share | at most 32% of cells | 5.8% (1.1: 5.6%) | `make measure` in `release-1.2` |
+| layers | signals M1 to M7, power M8 and M9 | as specified; DRC and LVS pass | `release-1.2` |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches (patched RTL and bench) | `release-1.2` |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (patched RTL) | `release-1.2` |
+| scan | 16 chains within their domains | 16 chains, 4,528 flops with the 17 new ones, shift simulation passes | `make measure` in `release-1.2` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for both modes | all built from the ECO database and read back, and each model compared with flat timing (doc/handoff/views.rst) | `make handoff` in `release-1.2` |
+| sign-off of the ECO configuration | 1.2: SIGNOFF PASS, `[frozen]` included | SIGNOFF OPEN: 29 checks pass, `[frozen]` included; `equiv` leaves 8 registers undecided (tool row) | `release-1.2` |
+| equivalence of the ECO netlist | 1.2: equal to the resynthesized netlist (`equiv`) and to the patched RTL (`rtl`) | `rtl` passes; `equiv` open on 8 of 4,540 registers; random comparison of every next state passes | `release-1.2`; `make eco-next-states` |
+| start cells moved (cells_moved) | 1.2: 0 | 0 | `release-1.2` |
+| cells added (cells_added) | 1.2: at most 400, estimate stated before the first ECO run | 242 (estimate 236: 219 gates and 17 flops); 107 removed, none resized | `release-1.2` |
+| nets rerouted (nets_rerouted) | 1.2: at most 5% of the signal nets (1,129) | 689 (3.1%): 579 whose pins the patch changed, 3 old nets around new pins, 107 removed | `release-1.2` |
+| global-route overflow after the ECO | 1.2: no more than 1.1's 107 tracks | 51 tracks, none at a new cell or net (1.1 final database by the same measure: 21) | `make eco-overflow` in `release-1.2` |
 
 ## Status
 
@@ -145,7 +181,22 @@ Closed:
   compared with flat timing of the layout, and each check fails on its case in `tests/cases`.
 - Integration notes for the chip team (`doc/integration.rst`).
 - Release 1.0 (below), with both release runs on one commit.
-- Release 1.1 (above), with both release runs on one commit.
+- Release 1.1 (above), with both release runs on one commit, and signed off again in the same
+  `make signoff` as release 1.2.
+- The 1.2 function change (`RESP_TIMEOUTS` at 0x17, `SEQ_ERRORS` without timeouts) as patches
+  in `eco/` on a copy of the sources, with a twelfth bench run that checks both counters apart
+  against the reference model, at a clear in the cycle of a timeout, after core and ring resets
+  and during a lane reset. The patched bench fails on the 1.1 RTL (`make eco-bench-old-rtl`,
+  in CI). A unit bench of the register file takes every counter to 0xFFFF and past it, which
+  no test had done before (`make eco-counters-unit`, with its negative case, in CI). The interface, the specification and the integration notes describe the 1.2
+  registers and what 1.1 did.
+- The 1.2 ECO stage on the routed 1.1 database (runs/eco_1_2.rst): the patch computed from the
+  resynthesized netlist by value, the dead gates swept, the new flops clocked from the nearest
+  core_clk leaf and stitched into a scan chain, repair limited to the patch, and the patch's
+  nets routed with every other net held in place. Every 1.2 target but sign-off's `equiv`
+  is met on it, and the hand-off views are built from it.
+- The global-route overflow of 1.1 is located (runs/eco_1_2.rst, section Global-route
+  overflow) by `make pnr-overflow-map`.
 - After the release, a trial top (`make top-trial`, runs/top_trial.rst, run `top-trial-1`):
   one copy placed in R0 on the track grid, routed with no router marker, its supply joined on
   M8 and M9, and its interface timed from the models within 1.5 ps of flat timing across the
@@ -178,11 +229,20 @@ Open:
 - The receive inputs keep 736 hold buffers, the largest class in 1.1, and two SRAMs (in-flight
   slot 1, response queue high) came out 18 and 9 ps ahead of their register mean at SS rather
   than 45 (runs/hold_recovery.rst).
-- Global routing of 1.1 ends with 107 tracks of overflow by the router's count, one gcell edge
-  in its congestion report, against one track in 1.0. Detailed routing and the reroute ended
-  with no marker.
+- Release 1.2 is not signed off. Sign-off's `equiv` leaves eight registers of the receive check
+  undecided on the ECO netlist, a tool row in `signoff/pending`, so `signoff run --release` on
+  the ECO configuration fails. `make eco-next-states` stands in, by simulation and not by proof.
+- Global routing of 1.1 overflows by 107 tracks after its first extra iteration (1.0: 8), over
+  replay bank 2 and lane 3's elastic buffer on M6, where lanes 0 to 2 send their read data to
+  the frame assembly. It ends with none, and detailed routing left no marker. Earlier records
+  read the 107 tracks as the final count. Mending it needs a new base layout, so the ECO kept
+  out of the band instead.
 - Mutant 93 (a byte stored during a ring reset) survives. No port can show it, as the review
   table's section Surviving mutants explains.
+- The 1.2 bench's own weaknesses (runs/eco_1_2.rst, section What failed or went unchecked):
+  the clear sweep around a timer expiry runs only while no frame is received, a
+  `count_timeout` one cycle late would still pass, and the exact counts were seen over 8 to
+  10 seeds only.
 
 ## Running it
 
@@ -204,7 +264,10 @@ with `make handoff-negative` for the checks' bad inputs), `make top-trial` (a sm
 built and timed from those views, with `make top-trial-negative`), `make pnr-picture` (the layout
 pictures), and `make signoff`, which builds the layout through the
 GDS, runs the whole sign-off, the own measurements with their negative cases, the four-state
-run, the hand-off with its checks, and the trial top.
+run, the hand-off with its checks, and the trial top, for 1.1 and then for the 1.2 ECO
+(`make eco-signoff` alone). The ECO's parts can also run one by one: `make eco-source`,
+`make eco-bench`, `make eco-bench-old-rtl`, `make eco-synth`, `make eco-layout`,
+`make eco-counters-unit`, `make eco-next-states`, `make eco-overflow` and `make eco-lef-pins`.
 
 The project needs the `signoff` command, which is its sign-off and is required; the synthesis,
 placement and routing, simulation and equivalence tools described in `tools/README.rst`;
@@ -216,6 +279,7 @@ packages that the checks use and stops if a tool is missing.
 | folder | contents |
 |---|---|
 | `rtl/` | one module per file; `smr.sv` is the top |
+| `eco/` | the 1.2 patches to the sources, and the scripts that compute, place and route the ECO |
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/`, `model/` | testbench, reference model, protocol models |
 | `constraints/` | SDC by clock and interface for `func` and `shift` |
