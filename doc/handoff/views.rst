@@ -252,8 +252,9 @@ Each check fails on a case in ``tests/cases``, in ``make handoff-negative``:
      - the ``core_clk`` pin moved into the middle of the block
      - ``pin core_clk has no access point``
    * - ``spef_net_dropped.sed``
-     - the parasitics of one net with three loads
-     - ``driver ... has 3 loads and no parasitics``
+     - the parasitics of the first net in the file (a net with three loads in 1.1, the
+       ``core_clk`` port net in the 1.2 ECO, whose net numbering differs)
+     - ``driver ... has N loads and no parasitics``
    * - ``sdc_budget_changed.sed``
      - the output budget of ``resp_valid`` in ``smr_func_ss.sdc``, 100 ps more
      - the ``resp_valid`` slack 100 ps lower than the source's

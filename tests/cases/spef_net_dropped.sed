@@ -1,2 +1,2 @@
-# Drop the parasitics of net *1, which has a driver and three loads
-/^\*D_NET \*1 /,/^\*END$/d
+# Drop the parasitics of the first net in the file, which has a driver and loads
+0,/^\*END$/{/^\*D_NET /,/^\*END$/d}
