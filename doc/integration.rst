@@ -532,7 +532,7 @@ chain's domain. The inputs must hold well after the edge at the pin, because the
 ``scan_in`` to the first flop of a chain is shorter than the clock tree, and ``scan_out``
 follows the edge by the tree's insertion and its last flop.
 
-.. list-table:: Scan ports in the shift models of run release-1.1, in ps after the clock edge at the pin
+.. list-table:: Scan ports in the shift models of run release-1.2, in ps after the clock edge at the pin (1.1 in parentheses)
    :header-rows: 1
 
    * - figure
@@ -540,21 +540,23 @@ follows the edge by the tree's insertion and its last flop.
      - TT
      - FF
    * - ``scan_in`` must not change before (worst port)
-     - 131.4
-     - 104.1
-     - 89.5
+     - 134.3 (131.4)
+     - 106.6 (104.1)
+     - 94.6 (89.5)
    * - ``scan_out`` changes at the earliest
-     - 258.3
-     - 179.8
-     - 134.2
+     - 260.2 (258.3)
+     - 181.6 (179.8)
+     - 136.1 (134.2)
    * - ``scan_out`` settles at the latest
-     - 491.3
-     - 342.8
-     - 257.5
+     - 495.9 (491.3)
+     - 347.2 (342.8)
+     - 261.9 (257.5)
 
-A ``scan_out`` pin that drives a ``scan_in`` pin of another copy on the same tester clock
-therefore meets hold with at least 44 ps to spare at each corner, before the chip's own
-skew between the two clock pins. The worst input is ``scan_in[14]`` at SS and TT and
+The figures are the worst hold slack of the ``scan_in`` ports and the earliest and latest
+``scan_out`` arrivals in the model check (``model_check/model_shift_*.txt``), with each port
+at a delay of 0. A ``scan_out`` pin that drives a ``scan_in`` pin of another copy on the same
+tester clock therefore meets hold with at least 41 ps to spare at each corner (44 ps on 1.1),
+before the chip's own skew between the two clock pins. The worst input is ``scan_in[14]`` at SS and TT and
 ``scan_in[10]`` at FF.
 
 The block is signed off in func and shift only. No capture mode was constrained or timed, and

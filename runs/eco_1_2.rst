@@ -332,10 +332,45 @@ of this ECO.
 Runs
 ----
 
-The release runs are made on the commit that adds this record: ``make signoff`` in a fresh
-clone beside the locked limits, with an empty build folder and an empty home folder (run
-``release-1.2``), ``signoff run signoff/smr_eco.toml --release`` on that build, and
-``.ci/run`` in another fresh clone. Their outcomes are added here once they have ended.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - time
+     - outcome
+   * - ``release-1.2``
+     - ``make signoff`` in a fresh clone of commit 6a5df38 beside the locked limits, with an
+       empty build folder and an empty home folder
+     - 93 min 37 s
+     - exit 0. 1.1: SIGNOFF PASS with 29 checks, and every own check passed. ECO: SIGNOFF OPEN
+       (29 passed, ``equiv`` open), and every own check of the ECO passed
+   * - ``release-1.2 --release``
+     - ``signoff run signoff/smr_eco.toml --release`` on the build of ``release-1.2``
+     - 15 min 18 s
+     - SIGNOFF FAIL: 29 passed, ``equiv`` failed, since a release allows nothing open
+   * - ``.ci/run``
+     - ``.ci/run`` in a fresh clone of 6a5df38, with an empty home folder
+     - 12 min 30 s
+     - 16 passed, 0 failed
+
+The final DEFs of 1.1 and of the ECO in ``release-1.2`` are byte for byte those of the work
+checkout and of a fresh clone of the earlier commit 774ef8f, and of the sign-off figures only
+the bench's simulation time differs. That earlier clone's ``make signoff`` failed in the ECO's
+hand-off negative case: its SPEF edit dropped net ``*1``, which the ECO's SPEF numbers
+otherwise, so the edit changed nothing and the check stopped there, as it must. Commit 6a5df38
+drops the first net of the file instead, which is the same net for 1.1. A ``make signoff`` of
+the commit before was stopped when that was found.
+
+The last lines of the ECO's sign-off in ``release-1.2``::
+
+    PASS  rtl          7 of 7 items passed, 774 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_cmds_per_kcycle=752 synth_cells=18720 die_area_um2=17478 core_area_um2=16289 cell_area_um2=3543.6 wire_length_um=2.2813e+05 power_mw=107.32 period_ns=0.941 setup_slack_ns=0.096239 hold_slack_ns=0.012692 timed_endpoints=20496 exceptions=18 excepted_endpoints=564 max_delays_ns=9.121 standard_cell_power_mw=11.021
+    SIGNOFF OPEN smr-eco (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
 
 What failed or went unchecked
 -----------------------------

@@ -36,3 +36,5 @@ recheck-1,18594,sign-off PASS in a clean clone and with --release (func and shif
 shift-model-1,18594,sign-off PASS in a clean clone with the shift timing models (func and shift at SS TT FF),64.3,0.0,10.8,0,0 (routing check),9988,release.rst
 recovery-1,18594,sign-off PASS (func and shift at SS TT FF) with every own check,133.2,0.0,12.7,0 at the end (107 tracks after the first extra iteration),0 (routing check),9800,hold_recovery.rst
 release-1.1,18594,sign-off PASS in a clean clone and with --release (func and shift at SS TT FF),133.2,0.0,12.7,0 at the end (107 tracks after the first extra iteration),0 (routing check),9800,release_1_1.rst
+release-1.2 (1.1),18594,sign-off PASS of 1.1 rebuilt in a clean clone by the make signoff of release 1.2 (func and shift at SS TT FF),133.2,0.0,12.7,0 at the end (107 tracks after the first extra iteration),0 (routing check),9800,eco_1_2.rst
+release-1.2,18720,ECO sign-off OPEN in a clean clone (equiv pending) and FAIL with --release (func and shift at SS TT FF),96.2,0.0,12.7,51 tracks by the 1.1 measure after the first extra iteration (limit 107),0 (routing check),9817,eco_1_2.rst

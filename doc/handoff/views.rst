@@ -43,6 +43,58 @@ Unless the text names another run, the figures below come from ``make handoff`` 
 release-1.1. That run is ``make signoff`` in a fresh clone of commit e8eea50, which is release
 1.1, and it ended in SIGNOFF PASS in both modes at SS, TT and FF.
 
+Views of release 1.2
+--------------------
+
+Release 1.2 is an ECO on the routed 1.1 database. ``make signoff`` builds every view above
+from the ECO's final database as well, into ``build/smr/eco_handoff/``, and runs the same
+read-back checks, model checks, negative cases and trial top on them (``make eco-signoff``).
+In run release-1.2 every one of them passed:
+
+- The abstract's 515 pins (513 signal pins with VDD and VSS) equal those of 1.1 in name,
+  direction, use, layer and shape (``make eco-lef-pins``, which fails on a moved pin), and the
+  router reaches all 513 signal pins.
+- Each Liberty model has 513 ports and 1,028 timing arc sets (1,034 in shift), and each SPEF
+  holds 23,900 nets, 98.1% of the netlist's 24,357 (the others drive no load).
+- Each mode's constraints time 1,038 clock and port slacks as their source at each corner.
+- The trial top agreed with flat timing within 0.92 ps at SS and 0.74 ps at FF over all 467
+  data ports.
+
+.. list-table:: Model check of the 1.2 views in run release-1.2
+   :header-rows: 1
+
+   * - model
+     - arcs
+     - worst difference
+     - arc
+   * - func, ss
+     - 1,868
+     - +0.60 ps
+     - ``resp_data[5]`` late, rising
+   * - func, tt
+     - 1,868
+     - +0.38 ps
+     - ``resp_status[3]`` late, falling
+   * - func, ff
+     - 1,868
+     - +0.38 ps
+     - ``resp_status[1]`` late, falling
+   * - shift, ss
+     - 128
+     - +0.62 ps
+     - ``scan_out[6]`` late, falling
+   * - shift, tt
+     - 128
+     - +0.38 ps
+     - ``scan_out[5]`` late, rising
+   * - shift, ff
+     - 128
+     - +0.38 ps
+     - ``scan_out[5]`` late, rising
+
+The sections below describe the views as built for 1.1; the 1.2 views are built the same way
+from the ECO's database and differ in the 242 added and 107 removed cells.
+
 Abstract
 --------
 

@@ -35,11 +35,21 @@ the 1.1 layout by a scripted stage that places only the new cells, repairs only 
 touched and routes only its nets. rtl/, tb/, constraints/ and flow/ are those of 1.1, and
 `make` still builds 1.1 from them. The record is runs/eco_1_2.rst.
 
-Release 1.2 is not signed off. The ECO's sign-off (`signoff/smr_eco.toml`) ends in SIGNOFF
-OPEN: 29 checks pass, `[frozen]`, the record and the nine 1.2 goals included, and `equiv`
-leaves eight unchanged registers of the receive check undecided, so `signoff run --release` on
-the ECO configuration cannot pass. 1.1 is signed off again by the same `make signoff`. The
-release runs of this commit are recorded in runs/eco_1_2.rst, section Runs.
+Release 1.2 is commit 6a5df38, and it is not signed off. On that commit:
+
+- `make signoff` in a fresh clone beside the locked files, with an empty build folder and an
+  empty home folder (run `release-1.2`, 93 min 37 s, exit 0), rebuilt 1.1, which ended in
+  SIGNOFF PASS with 29 checks and every own check passing, and then the ECO. The ECO's sign-off
+  (`signoff/smr_eco.toml`) ended in SIGNOFF OPEN: 29 checks passed, `[frozen]`, the record and
+  the nine 1.2 goals included, and `equiv` left eight unchanged registers of the receive check
+  undecided. Every own check of the ECO passed: the measurements and their negative cases, the
+  next-state comparison that stands in for `equiv`, the four-state run, the overflow check,
+  the hand-off views with the LEF pins compared with 1.1's, and the trial top.
+- `signoff run signoff/smr_eco.toml --release` on that build ended in SIGNOFF FAIL (29 passed,
+  `equiv` failed), because a release allows nothing open.
+- `.ci/run` passed in another fresh clone with an empty home folder (16 of 16 steps, 12 min
+  30 s), with the ECO's function checks, the patched bench's failure on the 1.1 RTL and the
+  counter bench among them.
 
 The open item stands in `signoff/pending` as a tool row. The eight registers depend on the frame
 CRC, a network of XOR gates that the resynthesis grouped otherwise than the 1.1 gates that the
@@ -102,7 +112,7 @@ integration notes (`doc/integration.rst`) and the hand-off views (`doc/handoff/v
 ## Targets and results
 
 Every figure in the measured column comes from the ECO layout of release 1.2 in run
-`release-1.2` (`make signoff` in a fresh clone of the release commit) and the own
+`release-1.2` (`make signoff` in a fresh clone of commit 6a5df38) and the own
 measurements that it runs on that layout, with 1.1's figure from the same run in parentheses
 where it differs. The placed timing is that of the 1.1 placement, which the ECO keeps, from
 `make pnr-timing` in the same build. Paths through the SRAMs rest on their typical-only timing
@@ -250,8 +260,9 @@ The test command is
 
     make test
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants),
-synthesis, the flow through placement, the drop run at the floorplan, a gate on the placed layout
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the
+same checks on the 1.2 patched copy (lock, design, bench), the patched bench on the 1.1 RTL,
+where it must fail, the register file's counter bench with its negative case, synthesis, the flow through placement, the drop run at the floorplan, a gate on the placed layout
 (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies)
 and its negative case, equivalence of the synthesized and placed netlists with the RTL, early
 sign-off on the placed layout, the floorplan checks, and the pin order check with its negative
