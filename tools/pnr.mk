@@ -443,3 +443,33 @@ top-trial-negative: $(TOP_TRIAL_DIR)/flat_ss.txt $(TOP_TRIAL_DIR)/smr_top.spef $
 	grep '^top_trial:' $(TOP_TRIAL_NEGATIVE)/opens.log
 	grep -q 'FAULT net core_clk is open' $(TOP_TRIAL_NEGATIVE)/opens.log
 	@echo "top trial: the checks fail on a changed arc, a dropped net and a cut wire, as they must"
+
+# Global-route overflow as the run records count it: the global_route stage's settings,
+# stopped after the first extra iteration (tools/overflow_map.tcl), on the database that
+# enters global routing and on the final one with the signal wires taken off in the session.
+OVERFLOW_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) SMR_SDC=$(PNR_SDC) laypnr -threads $(PNR_THREADS) -exit
+
+$(PNR_DIR)/overflow_global_route.rpt: tools/overflow_map.tcl flow/corners.tcl $(PNR_DIR)/cts_repair.odb
+	PNR_DIR=$(PNR_DIR) PNR_FROM=cts_repair OVERFLOW_REPORT=$@.tmp $(OVERFLOW_RUN) \
+	  -log $(PNR_DIR)/overflow_global_route.log tools/overflow_map.tcl > /dev/null
+	mv $@.tmp $@
+
+$(PNR_DIR)/overflow_final.rpt: tools/overflow_map.tcl flow/corners.tcl $(PNR_DIR)/final.odb
+	PNR_DIR=$(PNR_DIR) PNR_FROM=final OVERFLOW_REPORT=$@.tmp $(OVERFLOW_RUN) \
+	  -log $(PNR_DIR)/overflow_final.log tools/overflow_map.tcl > /dev/null
+	mv $@.tmp $@
+
+# The total of the router's congestion table in a log, against a limit
+overflow_total = awk -v limit=$(1) -v what=$(2) '/GRT-0096\] Final congestion report/ { table = 1 } \
+  table && $$1 == "Total" { tracks = $$NF; found = 1; table = 0 } \
+  END { if (!found) { print "overflow: FAIL no congestion table in the log"; exit 1 } \
+  if (tracks > limit) { print "overflow: FAIL " what " " tracks " tracks, over " limit; exit 1 } \
+  print "overflow: " what " " tracks " tracks, limit " limit }'
+
+# Where the overflow lies at the first extra iteration, and the totals
+.PHONY: pnr-overflow-map
+pnr-overflow-map: $(PNR_DIR)/overflow_global_route.rpt $(PNR_DIR)/overflow_final.rpt
+	$(call overflow_total,1000000,global-route) $(PNR_DIR)/overflow_global_route.log
+	grep -A 11 'GRT-0096' $(PNR_DIR)/overflow_global_route.log | tail -n 10
+	python3 scripts/overflow_where.py --expect-overflow --report $(PNR_DIR)/overflow_global_route.rpt --def $(PNR_DIR)/cts_repair.def
+	$(call overflow_total,1000000,final) $(PNR_DIR)/overflow_final.log
