@@ -3,8 +3,7 @@
 #   make test       what CI runs (bench, sign-off function checks, flow through placement,
 #                   equivalence, early sign-off, floorplan checks)
 #   make model      protocol model checks (outside CI)
-#   make signoff    the whole sign-off run on the layout, measurements and hand-off views, for
-#                   release 1.1 and then for the 1.2 ECO on its routed database
+#   make signoff    the whole sign-off run on the layout, measurements and hand-off views
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
@@ -19,15 +18,56 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
 include scripts/measure.mk
-include eco/eco.mk
-include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/smr.toml
 
-.PHONY: test bench model model-negative xcheck function early place check-floorplan signoff
+.PHONY: test bench bench-negative counters-unit counters-unit-negative model model-negative xcheck function \
+  early place check-floorplan signoff
 
 bench:
 	sh tests/run_bench.sh
+
+# The bench must fail on the response-timeout count of release 1.1, in which a timeout was
+# also counted as a sequence error. A build that fails does not count, only failing runs.
+BENCH_NEGATIVE := build/bench_negative
+bench-negative:
+	rm -rf $(BENCH_NEGATIVE)
+	mkdir -p $(BENCH_NEGATIVE)/src/tests
+	cp -r rtl tb model macros $(BENCH_NEGATIVE)/src/
+	cp tests/run_bench.sh $(BENCH_NEGATIVE)/src/tests/
+	sed -f tests/cases/timeout_as_seq_error.sed rtl/smr_rx_check.sv > $(BENCH_NEGATIVE)/src/rtl/smr_rx_check.sv
+	! cmp -s rtl/smr_rx_check.sv $(BENCH_NEGATIVE)/src/rtl/smr_rx_check.sv
+	! BENCH_BUILD=$(abspath $(BENCH_NEGATIVE)/tb) sh $(BENCH_NEGATIVE)/src/tests/run_bench.sh > $(BENCH_NEGATIVE)/bench.log 2>&1
+	grep ' FAIL ' $(BENCH_NEGATIVE)/bench.log | cut -c 1-240
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed' $(BENCH_NEGATIVE)/bench.log
+	@echo "bench: fails on the 1.1 timeout count, as it must"
+
+# Unit bench of the register file's error counters, through its ring access port
+COUNTERS_UNIT := build/counters_unit
+COUNTERS_UNIT_BUILD := verilator --binary --timing --timescale 1ns/1ps -j 2 --top-module counters_unit_tb \
+  -o counters_unit_tb
+
+counters-unit:
+	mkdir -p $(COUNTERS_UNIT)
+	$(COUNTERS_UNIT_BUILD) --Mdir $(COUNTERS_UNIT)/obj rtl/smr_sync.sv rtl/smr_regs.sv tb/counters_unit_tb.sv \
+	  > $(COUNTERS_UNIT)/build.log 2>&1 || (tail -20 $(COUNTERS_UNIT)/build.log; exit 1)
+	$(COUNTERS_UNIT)/obj/counters_unit_tb > $(COUNTERS_UNIT)/run.log 2>&1 || \
+	  (grep -e '^MISS' -e '^counters unit' -e '%Error' -e '%Fatal' $(COUNTERS_UNIT)/run.log; exit 1)
+	grep '^counters unit: PASS' $(COUNTERS_UNIT)/run.log
+
+# The unit bench must fail on a register file whose counters wrap. A build that fails
+# does not count, only a failing run.
+COUNTERS_WRAP := build/counters_wrap
+counters-unit-negative:
+	mkdir -p $(COUNTERS_WRAP)
+	sed -f tests/cases/counter_wraps.sed rtl/smr_regs.sv > $(COUNTERS_WRAP)/smr_regs.sv
+	! cmp -s rtl/smr_regs.sv $(COUNTERS_WRAP)/smr_regs.sv
+	$(COUNTERS_UNIT_BUILD) --Mdir $(COUNTERS_WRAP)/obj rtl/smr_sync.sv $(COUNTERS_WRAP)/smr_regs.sv tb/counters_unit_tb.sv \
+	  > $(COUNTERS_WRAP)/build.log 2>&1 || (tail -20 $(COUNTERS_WRAP)/build.log; exit 1)
+	! $(COUNTERS_WRAP)/obj/counters_unit_tb > $(COUNTERS_WRAP)/run.log 2>&1
+	grep -m 3 '^MISS .* at 0xFFFF' $(COUNTERS_WRAP)/run.log
+	grep '^counters unit: FAIL' $(COUNTERS_WRAP)/run.log
+	@echo "counters unit: fails on wrapping counters, as it must"
 
 model:
 	$(MAKE) -C model model
@@ -53,8 +93,8 @@ test:
 
 # From a clean checkout to GDS, then the whole sign-off run, the project's own
 # measurements on the routed layout, the hand-off views with their checks and the trial
-# top built from them; then the same for the ECO of release 1.2 on that layout. Every part
-# runs, each own check also on its bad input; the target fails if any failed.
+# top built from them. Every part runs, each own check also on its bad input; the target
+# fails if any failed.
 signoff: pnr-route-timing pnr-gds pnr-irdrop
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr $(SIGNOFF_FLAGS) || status=1; \
@@ -63,5 +103,4 @@ signoff: pnr-route-timing pnr-gds pnr-irdrop
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) handoff handoff-negative || status=1; \
 	$(MAKE) top-trial top-trial-negative || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -114,7 +114,8 @@
       "+test=drain",
       "+test=restart",
       "+test=mixed",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

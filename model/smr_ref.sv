@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Reference model of the memory behind the link, used by the testbench scoreboard
+// Reference model of the memory behind the link and of the error counters
 package smr_ref;
 
   typedef struct {
@@ -90,6 +90,26 @@ package smr_ref;
     // an UNKNOWN answer or a discard leaves the outcome open
     function void answered_unknown(logic [15:0] tag);
       forget(tag);
+    endfunction
+
+  endclass
+
+  // One error counter of the register file: 16 bits, stops at 0xFFFF, cleared by a write.
+  // A clear in the cycle of an event leaves 1.
+  class smr_ref_counter;
+
+    int unsigned value = 0;
+
+    function void count();
+      if (value != 16'hFFFF) value++;
+    endfunction
+
+    function void clear(bit with_event);
+      value = with_event ? 1 : 0;
+    endfunction
+
+    function void reset();
+      value = 0;
     endfunction
 
   endclass

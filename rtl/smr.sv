@@ -141,6 +141,7 @@ module smr #(
   logic [7:0]   outstanding;
   logic         count_crc_error;
   logic         count_seq_error;
+  logic         count_timeout;
   logic         count_nak_sent;
   logic         count_nak_received;
   logic         count_replay;
@@ -298,6 +299,7 @@ module smr #(
     .cfg_latency(cfg_latency),
     .count_crc_error(count_crc_error),
     .count_seq_error(count_seq_error),
+    .count_timeout(count_timeout),
     .count_nak_received(count_nak_received),
     .draining(draining),
     .outstanding(outstanding),
@@ -444,6 +446,7 @@ module smr #(
     .outstanding(outstanding),
     .count_crc_error(count_crc_error),
     .count_seq_error(count_seq_error),
+    .count_timeout(count_timeout),
     .count_nak_sent(count_nak_sent),
     .count_nak_received(count_nak_received),
     .count_replay(count_replay),

@@ -20,6 +20,7 @@ module smr_regs (
   input  logic [7:0]  outstanding,
   input  logic        count_crc_error,
   input  logic        count_seq_error,
+  input  logic        count_timeout,
   input  logic        count_nak_sent,
   input  logic        count_nak_received,
   input  logic        count_replay,
@@ -59,10 +60,11 @@ module smr_regs (
   localparam logic [7:0] ADDRESS_MARKER_INTERVAL = 8'h04;
   localparam logic [7:0] ADDRESS_STATUS = 8'h05;
 
-  // counters, in address order
-  localparam int COUNTERS = 11;
+  // counters, in address order but for the response timeouts at 0x17, which were added
+  // last so that the others kept their register names
+  localparam int COUNTERS = 12;
   localparam logic [7:0] COUNTER_ADDRESS [COUNTERS] = '{
-    8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h18, 8'h19, 8'h1A, 8'h1B
+    8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h18, 8'h19, 8'h1A, 8'h1B, 8'h17
   };
 
   logic request_seen;
@@ -245,7 +247,7 @@ module smr_regs (
   end
 
   // counters
-  assign counter_event = {lane_overflow, align_loss, locked_write, count_replay, count_nak_received, count_nak_sent, count_seq_error, count_crc_error};
+  assign counter_event = {count_timeout, lane_overflow, align_loss, locked_write, count_replay, count_nak_received, count_nak_sent, count_seq_error, count_crc_error};
 
   // A clear in the same cycle as an event leaves a count of 1, so the event is not lost.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter

@@ -42,6 +42,7 @@ module smr_rx_check
   input  logic [7:0]   cfg_latency,
   output logic         count_crc_error,
   output logic         count_seq_error,
+  output logic         count_timeout,
   output logic         count_nak_received,
   output logic         draining,
   output logic [7:0]   outstanding,
@@ -301,16 +302,18 @@ module smr_rx_check
   assign frame_nak = ((count_crc_error | apply_unknown | apply_later) & ~drop_state) | apply_refuse;
   assign frame_seq_error = apply_unknown | (apply_later & ~drop_state);
 
-  // NAK, replay and sequence-error requests
+  // NAK, replay, sequence-error and timeout requests
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       nak_request <= 1'b0;
       timeout_replay <= 1'b0;
       count_seq_error <= 1'b0;
+      count_timeout <= 1'b0;
     end else begin
       nak_request <= (frame_nak & ~link_dead) | (timeout_fire & ~dead_now);
       timeout_replay <= timeout_fire & ~dead_now;
-      count_seq_error <= frame_seq_error | timeout_fire;
+      count_seq_error <= frame_seq_error;
+      count_timeout <= timeout_fire;
     end
     nak_seq <= expected;
   end

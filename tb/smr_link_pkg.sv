@@ -40,6 +40,7 @@ package smr_link_pkg;
   localparam logic [7:0] REG_REPLAYS         = 8'h14;
   localparam logic [7:0] REG_LOCKED_WRITES   = 8'h15;
   localparam logic [7:0] REG_ALIGN_LOSSES    = 8'h16;
+  localparam logic [7:0] REG_RESP_TIMEOUTS   = 8'h17;
   localparam logic [7:0] REG_LANE_OVERFLOWS  = 8'h18;
 
   function automatic logic [255:0] marker_frame();

@@ -39,17 +39,10 @@ sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
 PY
 }
 
-# The ECO's sources are the frozen ones with the patches in eco/ applied to a copy
-eco_function() {
-  make eco-source || return 1
-  signoff_verdict signoff/smr_eco.toml build/signoff/eco_function --only lock,design,bench
-}
-
 step function signoff_verdict signoff/smr.toml build/signoff/function --only lock,design,bench,coverage,mutants
-step eco-function eco_function
-step eco-bench-old-rtl make eco-bench-old-rtl
-step eco-counters-unit make eco-counters-unit
-step eco-counters-unit-negative make eco-counters-unit-negative
+step bench-negative make bench-negative
+step counters-unit make counters-unit
+step counters-unit-negative make counters-unit-negative
 step synthesis make synth
 step placement make place
 step drop make pnr-irdrop

@@ -4,7 +4,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/tb}
-runs=${BENCH_RUNS:-"workload latency slow skew faults resets offsets drain restart mixed xcheck"}
+runs=${BENCH_RUNS:-"workload latency slow skew faults resets offsets drain restart mixed xcheck counters"}
+period=${BENCH_PERIOD_NS:-0.941}
 
 mkdir -p "$build"
 cd "$root" || exit 1
@@ -26,7 +27,7 @@ total=0
 for run in $runs; do
   log="$build/$run.log"
   start=$(date +%s.%N)
-  "$build/obj/smr_tb" +test="$run" +verilator+error+limit+50 +period_ns=0.941 > "$log" 2>&1
+  "$build/obj/smr_tb" +test="$run" +verilator+error+limit+50 +period_ns="$period" > "$log" 2>&1
   status=$?
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
