@@ -21,6 +21,20 @@ include scripts/measure.mk
 
 SIGNOFF_CONFIG := signoff/smr.toml
 
+# One layout serves both speed grades. It is built for the 1,250 MHz grade, and the
+# constraints take the grade from this variable.
+export SMR_GRADE ?= 1250
+
+# The 1,250 MHz grade's design description, with its clock periods
+GRADE_DESIGN := build/grades/design-1250.json
+$(GRADE_DESIGN): design.json constraints/grades.sdc scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py --grade 1250 > $@.tmp
+	mv $@.tmp $@
+
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)
+
 .PHONY: test bench bench-negative counters-unit counters-unit-negative model model-negative xcheck function \
   early place check-floorplan signoff
 

@@ -1,10 +1,10 @@
 # Functional clocks, in ps
 
-create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name core_clk -period [dict get $grade core] [get_ports core_clk]
 
-# 800 MHz plus the 200 ppm that the recovered clocks may run fast
+# The lane rate plus the 200 ppm that the recovered clocks may run fast
 foreach lane {0 1 2 3} {
-    create_clock -name rx_clk$lane -period 1249.7 [get_ports rx_clk$lane]
+    create_clock -name rx_clk$lane -period [dict get $grade lane] [get_ports rx_clk$lane]
 }
 
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]

@@ -49,7 +49,7 @@ set_false_path -hold \
 # Address and write data stay in the ring's packet register from the request
 # toggle until the acknowledge, and the core captures them only after it has
 # synchronized the toggle. One core period bounds their skew against the toggle.
-set_max_delay -ignore_clock_latency 941 \
+set_max_delay -ignore_clock_latency [dict get $grade core] \
     -from [get_cells {u_ring.packet_address* u_ring.packet_command* u_ring.packet_data*}] \
     -to [get_pins {u_regs.held_address*/D u_regs.held_write*/D u_regs.held_data*/D}]
 # Held data has no hold requirement at the capturing flops.

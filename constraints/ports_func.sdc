@@ -10,21 +10,21 @@ set_load 5 [all_outputs]
 # The PHY sends each lane's data with its recovered clock, so the budget counts
 # from the edge at the rx_clkN pin and not from the registers' mean arrival.
 foreach lane {0 1 2 3} {
-    set_input_delay -clock rx_clk$lane -max 500 [get_ports rx_data$lane*]
+    set_input_delay -clock rx_clk$lane -max [dict get $grade rx_input] [get_ports rx_data$lane*]
     set_input_delay -clock rx_clk$lane -min 0 [get_ports rx_data$lane*]
 }
 
 # South, transmit lanes
 set core [at_mean_arrival core_clk]
-set_output_delay {*}$core -max 470 [get_ports {tx_data* tx_valid}]
+set_output_delay {*}$core -max [dict get $grade tx_output] [get_ports {tx_data* tx_valid}]
 set_output_delay {*}$core -min 0 [get_ports {tx_data* tx_valid}]
 
 # North, request and response ports
 set north_in [get_ports {req_valid req_op* req_tag* req_addr* req_data* resp_ready}]
 set north_out [get_ports {req_ready resp_valid resp_tag* resp_status* resp_data*}]
-set_input_delay {*}$core -max 380 $north_in
+set_input_delay {*}$core -max [dict get $grade north_input] $north_in
 set_input_delay {*}$core -min 0 $north_in
-set_output_delay {*}$core -max 425 $north_out
+set_output_delay {*}$core -max [dict get $grade north_output] $north_out
 set_output_delay {*}$core -min 0 $north_out
 
 # West, register ring
@@ -42,11 +42,11 @@ lappend chain_clocks {*}[lrepeat 11 core_clk]
 set chain 0
 foreach clock $chain_clocks {
     set domain [at_mean_arrival $clock]
-    set_input_delay {*}$domain -max 380 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$domain -max [dict get $grade north_input] [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$domain -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$domain -max 425 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$domain -max [dict get $grade north_output] [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$domain -min 0 [get_ports "scan_out\[$chain\]"]
     incr chain
 }
-set_input_delay {*}$core -max 380 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -max [dict get $grade north_input] [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]

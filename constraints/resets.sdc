@@ -1,13 +1,14 @@
 # Reset pins in func, in ps
 
-set reset_budgets {
-    core_rst_n core_clk 380
-    rx_rst_n0 rx_clk0 380
-    rx_rst_n1 rx_clk1 380
-    rx_rst_n2 rx_clk2 380
-    rx_rst_n3 rx_clk3 380
-    ring_rst_n ring_clk 2000
-}
+# The reset pins other than the ring's take the north input budget.
+set north [dict get $grade north_input]
+set reset_budgets [list \
+    core_rst_n core_clk $north \
+    rx_rst_n0 rx_clk0 $north \
+    rx_rst_n1 rx_clk1 $north \
+    rx_rst_n2 rx_clk2 $north \
+    rx_rst_n3 rx_clk3 $north \
+    ring_rst_n ring_clk 2000]
 foreach {port clock budget} $reset_budgets {
     set domain [at_mean_arrival $clock]
     set_input_delay {*}$domain -max $budget [get_ports $port]

@@ -1,6 +1,7 @@
 # smr, functional mode
 
 set constraints [file dirname [info script]]
+source $constraints/grades.sdc
 source $constraints/clocks_func.sdc
 
 # Test pins held at their functional values

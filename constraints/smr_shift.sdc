@@ -1,6 +1,7 @@
 # smr, scan shift mode
 
 set constraints [file dirname [info script]]
+source $constraints/grades.sdc
 source $constraints/clocks_shift.sdc
 
 # Test pins held at their shift values

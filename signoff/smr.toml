@@ -1,92 +1,20 @@
-# Sign-off configuration of the flat SMR block. The limits are the specification's and
-# stand in the included file; what follows the implementation stands here.
-include = ["signoff/smr.limits.toml", "signoff/smr_power.toml"]
+# Sign-off of the SMR block's layout against the standard grade's clocks and budgets.
+# The limits are the specification's and stand in the included file.
+include = ["signoff/smr.limits.toml", "signoff/smr_power.toml", "signoff/smr_common.toml"]
 design = "design.json"
-
-[files]
-synth = "build/smr/synth/smr.v"
-def = "build/smr/pnr/final.def"
-gds = "build/smr/pnr/final.gds"
-
-# Our own models, because the kit's have other ports than the LEF and Liberty views
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
 
 [[mode]]
 name = "func"
 sdc = ["constraints/smr_func.sdc"]
+vars = { SMR_GRADE = "standard" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/smr_shift.sdc"]
+vars = { SMR_GRADE = "standard" }
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again in clock order after the tree"
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.write_gray", "u_lane*.read_gray"]
-reason = "Gray pointers of the lane elastic buffers, one bit changes per step"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.overflow_toggle", "u_lane*.lane_hold", "u_align.align_search"]
-reason = "lane overflow toggle, lane-in-reset flag and the core's search flag"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.access_toggle", "u_regs.access_ack_toggle"]
-reason = "request and acknowledge toggles of the register handshake"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_regs.core_in_reset", "u_ring.ring_in_reset"]
-reason = "each side of the register handshake sees the other's reset through a synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "rx_rst_n*"]
-modes = ["func"]
-reason = "one asynchronous-assert, synchronous-release synchronizer per domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.packet_address", "u_ring.packet_data", "u_ring.packet_command*"]
-to = ["u_regs.held_*"]
-reason = "held from the request toggle until the acknowledge and taken after the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.access_read_data", "u_regs.access_status"]
-to = ["u_ring.packet_*"]
-reason = "held from the acknowledge toggle and taken after the synchronized acknowledge"
-
-# Synthesis simplified the next state of this window register with an invariant of the
-# reachable states, which the register-by-register proof does not assume. The equivalence
-# check proves the synthesized and placed netlists equal to the RTL from reset (make equiv).
-[[retimed]]
-registers = ["u_reqq.remove_below"]
-reason = "next state simplified with a reachable-state invariant; the equivalence check proves the netlists equal to the RTL from reset"
-
-# Release 1.1 targets that the sign-off report measures. The hold-buffer count and the
-# leakage at SS come from the project's own measurements (make measure).
-[[goal]]
-figure = "cell_area_um2"
-max = 3550
-
+# Release 2.0 targets at the standard clocks that the sign-off report measures. Area and
+# power are recorded here and bounded by the 1,250 MHz grade's configuration.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.047
@@ -96,6 +24,8 @@ figure = "hold_slack_ns"
 min = 0.008
 
 [[goal]]
+figure = "cell_area_um2"
+
+[[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 11.45

@@ -39,7 +39,14 @@ sys.exit(0 if verdict in ("PASS", "PARTIAL", "OPEN") else 1)
 PY
 }
 
+# The bench again at the 1,250 MHz grade's clocks
+grade_function() {
+  make grade-design || return 1
+  signoff_verdict signoff/smr-1250.toml build/signoff/function-1250 --only lock,design,bench
+}
+
 step function signoff_verdict signoff/smr.toml build/signoff/function --only lock,design,bench,coverage,mutants
+step function-1250 grade_function
 step bench-negative make bench-negative
 step counters-unit make counters-unit
 step counters-unit-negative make counters-unit-negative
@@ -51,6 +58,7 @@ step gate-negative make pnr-gate-negative
 step equiv-synthesis make equiv
 step equiv-placed make equiv EQ_NETLIST=build/smr/pnr/placed.v EQ_NAME=placed EQ_SCAN=1
 step early signoff_verdict signoff/smr.toml build/signoff/early --early build/smr/pnr/repair.def
+step early-1250 signoff_verdict signoff/smr-1250.toml build/signoff/early-1250 --early build/smr/pnr/repair.def
 step floorplan make check-floorplan
 step pin-order make pin-order MEASURE_STAGE=repair
 step pin-order-negative make pin-order-negative MEASURE_STAGE=repair
