@@ -347,7 +347,8 @@ set buffer_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 # at its flops' mean, each input then needs two or three hold buffers at FF. So the
 # macros are clocked ahead of the register mean, by sram_early ps late at SS (about
 # 0.6 of that at FF), which the setup paths into the macros can spare.
-set sram_early 45.0
+source [file join [file dirname [info script]] sram_lead.tcl]
+set sram_early $sram_lead
 
 proc choose_sram_buffers {} {
   global count feeds buffer_masters sram_early

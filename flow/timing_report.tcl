@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_constraints
+source [file join [file dirname [info script]] sram_lead.tcl]
+set_sram_leads
 estimate_parasitics -placement
 
 # Cells of a path after its startpoint, which is the launching pin
