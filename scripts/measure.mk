@@ -112,6 +112,10 @@ measure-negative: pin-order-negative
 	! python3 scripts/floorplan_figures.py $(MEASURE_PLATFORM) tests/cases/floorplan_square.def \
 	  > $(MEASURE_DIR)/negative/floorplan.log
 	grep -q 'MISS: core aspect 1.000' $(MEASURE_DIR)/negative/floorplan.log
+	sed -f tests/cases/floorplan_crowded.sed $(MEASURE_PNR_DIR)/floorplan.def > $(MEASURE_DIR)/negative/floorplan_crowded.def
+	! python3 scripts/floorplan_figures.py $(MEASURE_PLATFORM) $(MEASURE_DIR)/negative/floorplan_crowded.def \
+	  > $(MEASURE_DIR)/negative/floorplan_crowded.log
+	grep -q 'MISS: utilization .*at most 58%' $(MEASURE_DIR)/negative/floorplan_crowded.log
 	! python3 scripts/pin_order.py tests/cases/pin_off_edge.def $(MEASURE_DIR)/negative/pin_order.csv \
 	  > $(MEASURE_DIR)/negative/pins.log
 	grep -q 'tx_valid at (97.000, 50.000) is not on an edge' $(MEASURE_DIR)/negative/pins.log
