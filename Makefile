@@ -18,6 +18,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
 include scripts/measure.mk
+include tests/latency.mk
 
 SIGNOFF_CONFIG := signoff/smr.toml
 
@@ -115,6 +116,7 @@ signoff: pnr-route-timing pnr-gds pnr-irdrop
 	$(MAKE) measure MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) measure-negative MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) latency-negative || status=1; \
 	$(MAKE) handoff handoff-negative || status=1; \
 	$(MAKE) top-trial top-trial-negative || status=1; \
 	exit $$status

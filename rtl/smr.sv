@@ -72,6 +72,8 @@ module smr #(
   logic [7:0]   rx_echo_early;
   logic         rx_frame_valid;
   logic [255:0] rx_frame;
+  logic [31:0]  rx_frame_stamp;
+  logic [31:0]  core_cycle;
   logic         rx_locked;
   logic         align_loss;
   logic [3:0]   lane_overflow;
@@ -94,7 +96,6 @@ module smr #(
   logic         request_sent;
   logic         nak_sent;
   logic         replay_start;
-  logic         accept_valid;
 
   // in-flight table
   logic         inflight_lookup_valid;
@@ -126,6 +127,8 @@ module smr #(
   logic [15:0]  resp_write_tag;
   logic [3:0]   resp_write_status;
   logic [63:0]  resp_write_data;
+  logic [1:0]   resp_write_slot;
+  logic [31:0]  resp_write_stamp;
   logic [7:0]   resp_free;
   logic         resp_empty;
 
@@ -259,6 +262,7 @@ module smr #(
     .lane_level(lane_level),
     .lane_overflow_event(lane_overflow_event),
     .lane_reset_flag(lane_reset_flag),
+    .core_cycle(core_cycle),
     .lane_pop(lane_pop),
     .lane_restart(lane_restart),
     .align_search(align_search),
@@ -266,6 +270,7 @@ module smr #(
     .rx_echo_early(rx_echo_early),
     .rx_frame_valid(rx_frame_valid),
     .rx_frame(rx_frame),
+    .rx_frame_stamp(rx_frame_stamp),
     .rx_locked(rx_locked),
     .align_loss(align_loss),
     .lane_overflow(lane_overflow),
@@ -279,6 +284,7 @@ module smr #(
     .rx_echo_early(rx_echo_early),
     .rx_frame_valid(rx_frame_valid),
     .rx_frame(rx_frame),
+    .rx_frame_stamp(rx_frame_stamp),
     .next_seq(next_seq),
     .restarting(restarting),
     .restart_outstanding(restart_outstanding),
@@ -311,7 +317,8 @@ module smr #(
     .resp_write_tag(resp_write_tag),
     .resp_write_status(resp_write_status),
     .resp_write_data(resp_write_data),
-    .accept_valid(accept_valid)
+    .resp_write_slot(resp_write_slot),
+    .resp_write_stamp(resp_write_stamp)
   );
 
   smr_inflight u_inflight (
@@ -487,49 +494,112 @@ module smr #(
   );
 
   // response latency bound
-  // An accepted frame is in cycle 3 of its response path, counted from the lane-buffer read in
-  // cycle 0. With the response queue empty, slot 0 must be on the port by cycle 7, and slot 1 by
-  // cycle 7 too when the processor took slot 0 at once.
-  logic [2:0] slot0_age;
-  logic       slot0_pending;
-  logic [2:0] slot1_age;
-  logic       slot1_pending;
+  // Every frame carries the core cycle of its lane-buffer read (cycle 0) through each receive
+  // stage into the response queue write, so a stage added anywhere on that path shows in the
+  // count. With the response queue empty, slot 0 must be on the port by cycle 7, and slot 1 by
+  // cycle 7 too when the processor took slot 0 at once. Nothing in the logic reads these
+  // registers, so synthesis removes them.
+  logic [31:0] slot0_stamp;
+  logic [31:0] slot0_cycle;
+  logic        slot0_pending;
+  logic        slot0_arrives;
+  logic [31:0] slot1_stamp;
+  logic [31:0] slot1_cycle;
+  logic        slot1_pending;
+  logic        slot1_behind;
+  logic        slot1_arrives;
+  logic        slot1_start;
+  logic        slot1_start_behind;
+  logic [31:0] slot0_latest;
+  logic [31:0] slot0_results;
+  logic [31:0] slot1_latest;
+  logic [31:0] slot1_results;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
+      core_cycle <= '0;
+    end else begin
+      core_cycle <= core_cycle + 32'd1;
+    end
+  end
+
+  assign slot0_cycle = core_cycle - slot0_stamp;
+  assign slot1_cycle = core_cycle - slot1_stamp;
+  assign slot0_arrives = slot0_pending && resp_valid;
+  assign slot1_arrives = slot1_pending && !slot1_behind && resp_valid;
+
+  // slot 0 written into an empty queue
+  always_ff @(posedge core_clk) begin
+    if (core_rst || core_port_rst) begin
       slot0_pending <= 1'b0;
-      slot0_age <= 3'd0;
-    end else if (accept_valid && resp_empty) begin
+    end else if (resp_write_slot[0] && resp_empty) begin
       slot0_pending <= 1'b1;
-      slot0_age <= 3'd4;
-    end else if (slot0_pending) begin
-      slot0_pending <= !resp_valid;
-      slot0_age <= slot0_age + 3'd1;
+      slot0_stamp <= resp_write_stamp;
+    end else if (slot0_arrives) begin
+      slot0_pending <= 1'b0;
     end
   end
 
+  // Slot 1 is checked when it finds the queue empty, or holding only its own slot 0, which went
+  // into an empty queue and is taken in its first cycle on the port. Slot 0 is recognized by its
+  // stamp, so the check still holds if a stage is added between the two writes.
+  assign slot1_start = resp_write_slot[1] &&
+    (resp_empty || (slot0_pending && slot0_stamp == resp_write_stamp && (!resp_valid || resp_ready)));
+  assign slot1_start_behind = !resp_empty && !resp_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || core_port_rst) begin
+      slot1_pending <= 1'b0;
+      slot1_behind <= 1'b0;
+    end else if (slot1_start) begin
+      slot1_pending <= 1'b1;
+      slot1_behind <= slot1_start_behind;
+      slot1_stamp <= resp_write_stamp;
+    end else if (slot1_pending && resp_valid) begin
+      slot1_pending <= slot1_behind && resp_ready;
+      slot1_behind <= 1'b0;
+    end
+  end
+
+  // figures since the last core reset
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      slot1_pending <= 1'b0;
-      slot1_age <= 3'd0;
-    end else if (slot0_pending && resp_valid && resp_ready && resp_write_valid) begin
-      slot1_pending <= 1'b1;
-      slot1_age <= slot0_age + 3'd1;
-    end else if (slot1_pending) begin
-      slot1_pending <= !resp_valid;
-      slot1_age <= slot1_age + 3'd1;
+      slot0_latest <= '0;
+      slot0_results <= '0;
+      slot1_latest <= '0;
+      slot1_results <= '0;
+    end else begin
+      if (slot0_arrives) begin
+        slot0_results <= slot0_results + 32'd1;
+        slot0_latest <= (slot0_cycle > slot0_latest) ? slot0_cycle : slot0_latest;
+      end
+      if (slot1_arrives) begin
+        slot1_results <= slot1_results + 32'd1;
+        slot1_latest <= (slot1_cycle > slot1_latest) ? slot1_cycle : slot1_latest;
+      end
     end
   end
 
+  // A result may arrive in cycle 7, so a slot still missing from the port in that cycle is late.
   always_ff @(posedge core_clk) begin
-    if (!core_rst && slot0_pending && !resp_valid) begin
-      assert (slot0_age < 3'd7)
-        else $error("response slot 0 later than 7 cycles after its lane-buffer read");
+    if (!core_rst && slot0_pending) begin
+      assert (slot0_arrives ? slot0_cycle <= 32'd7 : slot0_cycle < 32'd7)
+        else $error("response slot 0 later than 7 cycles after its lane-buffer read (cycle %0d)", slot0_cycle);
     end
-    if (!core_rst && slot1_pending && !resp_valid) begin
-      assert (slot1_age < 3'd7)
-        else $error("response slot 1 later than 7 cycles after its lane-buffer read");
+    if (!core_rst && slot1_pending) begin
+      assert (slot1_arrives ? slot1_cycle <= 32'd7 : slot1_cycle < 32'd7)
+        else $error("response slot 1 later than 7 cycles after its lane-buffer read (cycle %0d)", slot1_cycle);
     end
+  end
+
+  // The figures are printed as the pass or fail action of a final check on them.
+  final begin
+    latency_figures: assert (slot0_latest <= 32'd7 && slot1_latest <= 32'd7)
+      $display("- response latency: slot 0 max cycle %0d in %0d results, slot 1 max cycle %0d in %0d results",
+               slot0_latest, slot0_results, slot1_latest, slot1_results);
+    else
+      $error("response latency: slot 0 max cycle %0d in %0d results, slot 1 max cycle %0d in %0d results",
+             slot0_latest, slot0_results, slot1_latest, slot1_results);
   end
 
 endmodule

@@ -15,6 +15,7 @@ module smr_rx_align (
   input  logic [27:0]  lane_level,
   input  logic [3:0]   lane_overflow_event,
   input  logic [3:0]   lane_reset_flag,
+  input  logic [31:0]  core_cycle,
   output logic [3:0]   lane_pop,
   output logic         lane_restart,
   output logic         align_search,
@@ -22,6 +23,7 @@ module smr_rx_align (
   output logic [7:0]   rx_echo_early,
   output logic         rx_frame_valid,
   output logic [255:0] rx_frame,
+  output logic [31:0]  rx_frame_stamp,
   output logic         rx_locked,
   output logic         align_loss,
   output logic [3:0]   lane_overflow,
@@ -54,6 +56,7 @@ module smr_rx_align (
   logic         window_expired;
   logic         group_pop;
   logic         group_popped;
+  logic [31:0]  popped_stamp;
   logic         marker_group;
   logic         marker_partial;
   logic         frame_done;
@@ -120,6 +123,14 @@ module smr_rx_align (
     end else begin
       search_popped <= search_pop;
       group_popped <= group_pop;
+    end
+  end
+
+  // The core cycle of each four-lane read travels with the frame for the response latency
+  // assertion. Nothing in the logic reads it, so synthesis removes it.
+  always_ff @(posedge core_clk) begin
+    if (group_pop) begin
+      popped_stamp <= core_cycle;
     end
   end
 
@@ -205,6 +216,7 @@ module smr_rx_align (
 
   always_ff @(posedge frame_clk) begin
     rx_frame <= frame_next;
+    rx_frame_stamp <= popped_stamp;
   end
 
   always_ff @(posedge core_clk) begin

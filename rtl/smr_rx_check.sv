@@ -14,6 +14,7 @@ module smr_rx_check
   input  logic [7:0]   rx_echo_early,
   input  logic         rx_frame_valid,
   input  logic [255:0] rx_frame,
+  input  logic [31:0]  rx_frame_stamp,
 
   // framer
   input  logic [7:0]   next_seq,
@@ -61,7 +62,9 @@ module smr_rx_check
   output logic [3:0]   resp_write_status,
   output logic [63:0]  resp_write_data,
 
-  output logic         accept_valid
+  // lane-buffer read cycle of the frame whose slot is written, for the latency assertion
+  output logic [1:0]   resp_write_slot,
+  output logic [31:0]  resp_write_stamp
 );
 
   // CRC check as one XOR tree per syndrome bit
@@ -122,6 +125,7 @@ module smr_rx_check
 
   // registered decision
   logic               apply_frame;
+  logic               accept_valid;
   logic               apply_refuse;
   logic               apply_later;
   logic               apply_unknown;
@@ -133,6 +137,7 @@ module smr_rx_check
   logic [1:0][15:0]   entry_tag;
   logic [1:0][3:0]    slot_status;
   logic [1:0][63:0]   slot_data;
+  logic [31:0]        frame_stamp;
 
   // cycle 3 actions
   logic               frame_nak;
@@ -263,6 +268,7 @@ module smr_rx_check
       slot_status[1] <= rx_frame[136:133];
       slot_data[0] <= rx_frame[63:0];
       slot_data[1] <= rx_frame[132:69];
+      frame_stamp <= rx_frame_stamp;
     end
   end
 
@@ -428,6 +434,8 @@ module smr_rx_check
   assign slot0_write = accept_valid & entry_valid[0];
   assign slot1_write = slot1_turn & entry_valid[1];
   assign resp_write_valid = slot0_write | slot1_write | flush_write;
+  assign resp_write_slot = {slot1_write, slot0_write};
+  assign resp_write_stamp = frame_stamp;
 
   always_comb begin
     if (accept_valid) begin
