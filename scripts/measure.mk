@@ -11,10 +11,10 @@ MEASURE_STA = env PLATFORM_DIR=$(MEASURE_PLATFORM) PNR_DIR=$(MEASURE_PNR_DIR) ME
   openroad -no_splash -threads 2 -exit
 
 .PHONY: measure measure-gray measure-clocks measure-slvt measure-floorplan pin-order pin-order-negative scan-shift measure-negative
-.PHONY: measure-classes measure-leakage measure-sram
+.PHONY: measure-classes measure-leakage measure-sram measure-sram-placed
 
 measure: measure-gray measure-clocks measure-slvt measure-floorplan pin-order scan-shift measure-classes measure-leakage \
-  measure-sram
+  measure-sram measure-sram-placed
 
 # Gray pointer buses at both corners, and the hand-off table
 measure-gray:
@@ -64,6 +64,12 @@ measure-sram:
 	    $(MEASURE_STA) scripts/measure_sram.tcl > $$base.log 2>&1 || { grep -e '^measure:' -e '^sram:' $$base.log; exit 1; }; \
 	  grep '^sram:' $$base.log; \
 	done
+
+# Placed (ideal clocks, SRAMs at their aimed lead) and routed slack into and out of each SRAM
+measure-sram-placed: measure-sram
+	$(MAKE) measure-sram MEASURE_STAGE=repair MEASURE_CORNERS=ss
+	python3 scripts/sram_placed_routed.py $(MEASURE_DIR)/sram_repair_ss.csv $(MEASURE_DIR)/sram_$(MEASURE_STAGE)_ss.csv \
+	  | tee $(MEASURE_DIR)/sram_placed_routed.txt
 
 # Standard-cell leakage at the slow corner
 measure-leakage:
@@ -116,6 +122,10 @@ measure-negative: pin-order-negative
 	! python3 scripts/floorplan_figures.py $(MEASURE_PLATFORM) $(MEASURE_DIR)/negative/floorplan_crowded.def \
 	  > $(MEASURE_DIR)/negative/floorplan_crowded.log
 	grep -q 'MISS: utilization .*at most 58%' $(MEASURE_DIR)/negative/floorplan_crowded.log
+	sed -f tests/cases/sram_row_dropped.sed $(MEASURE_DIR)/sram_$(MEASURE_STAGE)_ss.csv > $(MEASURE_DIR)/negative/sram_dropped.csv
+	! python3 scripts/sram_placed_routed.py $(MEASURE_DIR)/sram_repair_ss.csv $(MEASURE_DIR)/negative/sram_dropped.csv \
+	  > $(MEASURE_DIR)/negative/sram_dropped.log
+	grep -q 'FAIL the tables name other SRAMs' $(MEASURE_DIR)/negative/sram_dropped.log
 	! python3 scripts/pin_order.py tests/cases/pin_off_edge.def $(MEASURE_DIR)/negative/pin_order.csv \
 	  > $(MEASURE_DIR)/negative/pins.log
 	grep -q 'tx_valid at (97.000, 50.000) is not on an edge' $(MEASURE_DIR)/negative/pins.log
@@ -138,3 +148,25 @@ measure-negative: pin-order-negative
 	  > $(MEASURE_DIR)/negative/classes.log
 	grep -q 'classes: FAIL .*no NETS section' $(MEASURE_DIR)/negative/classes.log
 	@echo "measure: every measurement fails on its bad input"
+
+# Pins of the hand-off abstract against those of release 1.1, around which the chip's
+# top is built: names, direction, use, layers and shapes must be equal
+LEF_PINS_REFERENCE := doc/handoff/pins_1_1.txt
+LEF_PINS_NEGATIVE := $(PNR_DIR)/lef_pins_negative
+
+.PHONY: lef-pins lef-pins-negative
+lef-pins: $(HANDOFF_DIR)/smr.lef $(LEF_PINS_REFERENCE) scripts/compare_lef_pins.py
+	python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF_DIR)/smr.lef
+
+# The comparison must fail on an abstract with core_clk moved into the block, and name
+# that pin alone
+lef-pins-negative: $(HANDOFF_DIR)/smr.lef $(LEF_PINS_REFERENCE) scripts/compare_lef_pins.py tests/cases/lef_pin_buried.sed
+	rm -rf $(LEF_PINS_NEGATIVE)
+	mkdir -p $(LEF_PINS_NEGATIVE)
+	sed -f tests/cases/lef_pin_buried.sed $(HANDOFF_DIR)/smr.lef > $(LEF_PINS_NEGATIVE)/smr.lef
+	! cmp -s $(HANDOFF_DIR)/smr.lef $(LEF_PINS_NEGATIVE)/smr.lef
+	! python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(LEF_PINS_NEGATIVE)/smr.lef > $(LEF_PINS_NEGATIVE)/compare.log
+	cat $(LEF_PINS_NEGATIVE)/compare.log
+	grep -q '^lef pins: MISS pin core_clk differs' $(LEF_PINS_NEGATIVE)/compare.log
+	test "$$(grep -c ' MISS ' $(LEF_PINS_NEGATIVE)/compare.log)" = 1
+	@echo "lef pins: fails on a moved pin, as it must"

@@ -1,10 +1,22 @@
 # SRAM clock arrival against the register mean, and the worst register paths into and out
 # of each SRAM. Port paths are left to sign-off, since their budgets follow the tree.
 
-set require_tree 1
+# Placed timing has ideal clocks, with each SRAM clock pin at the tree's aimed lead as latency,
+# so that placed and routed slacks into and out of each macro can stand side by side.
+if {$::env(MEASURE_STAGE) ne "repair"} {
+  set require_tree 1
+}
 source [file join [file dirname [info script]] measure_setup.tcl]
+if {!$tree} {
+  source [file join [file dirname [info script]] .. flow sram_lead.tcl]
+  set_sram_leads
+}
 
 proc arrival_ps {pin} {
+  # ideal clocks: the registers at 0 and each SRAM clock pin at its lead
+  if {!$::tree} {
+    return [expr {[dict exists $::sram_pins [get_full_name $pin]] ? -$::sram_lead : 0.0}]
+  }
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   if {$path eq "NULL" || $path eq ""} {
@@ -26,6 +38,12 @@ set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend srams [string map {\\ {}} [$inst getName]]
+  }
+}
+set sram_pins {}
+foreach sram $srams {
+  foreach pin [get_pins -of_objects [get_cells $sram] -filter "direction == input"] {
+    dict set sram_pins [get_full_name $pin] 1
   }
 }
 set means {}
