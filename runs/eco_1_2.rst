@@ -294,6 +294,91 @@ itself: the reference's ``count_crc_error`` next state must be 0 in every good-C
 in some others. Both passes agree on all 6,374 points; the check fails on a netlist with one
 patch gate changed and with a wrong CRC polynomial. This is simulation, not proof.
 
+Equivalence by a second engine
+------------------------------
+
+The sign-off check's prover leaves eight receive-check registers undecided (section
+Equivalence), so we proved the ECO netlist of commit 6a5df38 (``build/smr/eco/final.v``)
+against the patched RTL again with the project's equivalence check. It runs the way
+``make equiv`` runs for a netlist with scan chains: shift held off (``scan_en`` at 0), the
+scan outputs taken off both designs, registers free to be matched, all six clocks listed and
+the patched copy's synthesis stages given as hints. It ends EQUIVALENT with no point left
+open, so the eight registers are decided as well. The same check proves the resynthesized
+netlist (``build/smr/eco_synth/smr.v``) equal to the patched RTL.
+
+As a second route that does not depend on that check, ABC compares the ECO netlist with the
+resynthesized netlist. Yosys reads both with the functions of the ASAP7 cells, cuts them at
+every register, clock gate and macro, and writes each as AIGER. At the cut, each flop is
+replaced by a black box of its next state, and a scan flop keeps its scan multiplexer, so
+``scan_en`` at 0 must reach that multiplexer as 0 for the check to pass. Each cut point
+becomes inputs and outputs named after its instance. Both netlists have the same 4,565
+instance names at the cut (4,540 flops, 11 clock gates and 14 macros), because the routed
+database keeps the synthesized names and the ECO's 17 new flops carry the names they have in
+the resynthesized netlist. ABC's ``cec`` pairs inputs and outputs by these names and refuses
+to compare when they differ (a copy with one flop renamed was refused). All 10,971 outputs are
+proved equal, including the next states of the eight registers. This is register-for-register
+combinational equivalence, so it assumes equal register states and says nothing about reset or
+power-up. Those are covered by the first check. We did not run ``dsec``. With the netlists cut
+at matched registers, a sequential comparison would add nothing, and with six clocks and gated
+clocks it would need one common clock.
+
+Both checks must fail on a bad input. ``tests/cases/eco12_crc_gate_inverted.sed`` turns one
+XOR of the CRC network (instance ``_20038_``, in the cones of all eight registers) into an
+XNOR. ABC finds the difference in under a second at ``u_rxchk.apply_unknown`` and
+``u_rxchk.count_crc_error``. The RTL check does not pass the bad copy, but it does not find
+the difference either. After 11 minutes it ends with no answer (exit 2), which counts as a
+failure because only exit 0 passes. This means the RTL check cannot be counted on to show
+a fault in this network as a counterexample.
+
+The commands are in ``tools/eco12_equiv.sh``. It takes the build folder of a 1.2 checkout
+and an output folder, and it fails on a missing input, when either proof is incomplete, and
+when either bad copy passes::
+
+    tools/eco12_equiv.sh BUILD OUT
+
+    ECO netlist against the patched RTL: exit 0, EQUIVALENT
+    resynthesized netlist against the patched RTL: exit 0, EQUIVALENT
+    bad ECO netlist against the patched RTL: exit 2, INCONCLUSIVE
+    ECO netlist against the resynthesized netlist: Networks are equivalent.  Time =   317.05 sec
+    bad ECO netlist against the resynthesized netlist: Networks are NOT EQUIVALENT.  Time =     0.81 sec
+    eco12 equiv: PASS
+
+.. list-table:: Equivalence of the 1.2 netlists (one run of ``tools/eco12_equiv.sh``, 19 minutes in all)
+   :header-rows: 1
+
+   * - compared
+     - engine
+     - result
+     - time
+   * - ECO netlist against the patched RTL
+     - equivalence check
+     - equivalent, 1,867 points, none open
+     - 26 s
+   * - resynthesized netlist against the patched RTL
+     - equivalence check
+     - equivalent, 1,867 points, none open
+     - 18 s
+   * - ECO netlist against the resynthesized netlist
+     - ABC ``cec``, cut at 4,565 matched instances
+     - equivalent, 10,971 outputs
+     - 317 s
+   * - bad copy against the patched RTL
+     - equivalence check
+     - no answer (exit 2), a failure
+     - 684 s
+   * - bad copy against the resynthesized netlist
+     - ABC ``cec``
+     - not equivalent
+     - 0.8 s
+
+The netlists came from a build of the ECO inputs of 6a5df38 on the same machine (sha256 of
+``final.v`` starts ba9bf24265eb, of ``eco_synth/smr.v`` 41696f85ac7d). A later
+``make signoff`` of 6a5df38 in a clean clone rebuilt both byte for byte, along with the
+patched sources and the synthesis stages (compared with ``cmp`` and ``diff``). The sign-off
+command's ``equiv`` item is unchanged by this work. Its prover still leaves the eight
+registers undecided, so the ECO configuration still ends in SIGNOFF OPEN and
+``signoff/pending`` keeps its row.
+
 Global-route overflow
 ---------------------
 
