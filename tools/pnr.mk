@@ -138,11 +138,25 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 # No view comes from an optimization, so the thread count moves nothing here
 HANDOFF_THREADS := 4
-HANDOFF_SDC := $(PNR_DIR)/handoff_func.sdc
-HANDOFF_SHIFT_SDC := $(PNR_DIR)/handoff_shift.sdc
+
+# Grades
+# Every view is written at the grade that the layout is built for. The other grade
+# differs only in its periods and port budgets, so it adds constraint files of its own
+# (smr_MODE_CORNER_GRADE.sdc) and shares the rest. Each grade's intermediate files stand
+# in a folder of their own.
+HANDOFF_GRADE := 1250
+HANDOFF_OTHER_GRADES := standard
+HANDOFF_GRADES := $(HANDOFF_GRADE) $(HANDOFF_OTHER_GRADES)
+handoff_work = $(PNR_DIR)/handoff_$(1)
+handoff_suffix = $(if $(filter $(HANDOFF_GRADE),$(1)),,_$(1))
+handoff_sdcs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_$(2)_$(corner)$(call handoff_suffix,$(1)).sdc)
+HANDOFF_WORK := $(call handoff_work,$(HANDOFF_GRADE))
+
+HANDOFF_SDC := $(HANDOFF_WORK)/model_func.sdc
+HANDOFF_SHIFT_SDC := $(HANDOFF_WORK)/model_shift.sdc
 HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_shift_$(corner).lib)
 HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(PNR_DIR)/final.v
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_$(mode)_$(corner).sdc))
+HANDOFF_SDCS := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdcs,$(grade),$(mode))))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/smr.lef $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_$(corner).lib $(HANDOFF_DIR)/smr_$(corner).spef) \
   $(HANDOFF_SHIFT_LIBS) $(HANDOFF_DIR)/smr.gds $(HANDOFF_SDCS)
@@ -158,37 +172,39 @@ views_check = { $(VIEWS_RUN) -log $(1) scripts/check_views.tcl > /dev/null; stat
 HANDOFF_PORTS = $$(python3 -c "import sys; sys.path.insert(0, 'scripts'); import check_handoff; \
   print(len(check_handoff.read_netlist('$(PNR_DIR)/final.v', 'smr')[0]))")
 
-# Each mode's SDC with the files that it sources written in, so that it stands alone
+# Each mode's SDC with the files that it sources written in, so that it stands alone.
+# The constraints have no default grade, so the first line sets it.
 sdc_sources = $(1) $(addprefix constraints/,$(shell sed -n 's|^source \$$constraints/||p' $(1)))
 SDC_INLINE = awk '/^source \$$constraints\// { file = $$2; sub(/^\$$constraints/, "constraints", file); \
   while ((status = (getline line < file)) > 0) print line; \
   if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 }; close(file); next } { print }'
 
-$(PNR_DIR)/handoff_source_func.sdc: $(call sdc_sources,constraints/smr_func.sdc)
-$(PNR_DIR)/handoff_source_shift.sdc: $(call sdc_sources,constraints/smr_shift.sdc)
-$(PNR_DIR)/handoff_source_func.sdc $(PNR_DIR)/handoff_source_shift.sdc: $(PNR_DIR)/handoff_source_%.sdc: constraints/smr_%.sdc
-	mkdir -p $(@D)
-	$(SDC_INLINE) $< > $@.tmp
-	mv $@.tmp $@
+# Constraints of one grade and mode: the inlined source, the same for the chip level
+# without our drivers and loads, and the files that the timer writes from it, one corner
+# a session. The helper picks the register nearest the mean clock arrival at the corner
+# that is loaded, so each corner gets its own file.
+# Arguments: grade, mode, the grade's folder, the suffix of its file names
+define handoff_constraint_rules
+$(3)/source_$(2).sdc: $(call sdc_sources,constraints/smr_$(2).sdc)
+	mkdir -p $$(@D)
+	{ echo "set SMR_GRADE $(1)"; $$(SDC_INLINE) $$<; } > $$@.tmp
+	mv $$@.tmp $$@
 
-# The top drives each input with its own cell, so the models are written without ours
-$(HANDOFF_SDC) $(HANDOFF_SHIFT_SDC): $(PNR_DIR)/handoff_%.sdc: $(PNR_DIR)/handoff_source_%.sdc
-	sed '/set_driving_cell/d' $< > $@
+$(3)/chip_$(2).sdc: $(3)/source_$(2).sdc
+	sed -e '/set_driving_cell/d' -e '/set_load/d' $$< > $$@
 
-# Constraints for the chip level, without our drivers and loads, written by the timer one
-# corner a session. The helper picks the register nearest the mean clock arrival at the
-# corner that is loaded, so each corner gets its own file.
-.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(PNR_DIR)/handoff_chip_$(mode).sdc)
-$(PNR_DIR)/handoff_chip_%.sdc: $(PNR_DIR)/handoff_source_%.sdc
-	sed -e '/set_driving_cell/d' -e '/set_load/d' $< > $@
-
-define handoff_sdc_rule
-$(HANDOFF_DIR)/smr_$(1)_%.sdc: $(PNR_DIR)/handoff_chip_$(1).sdc flow/handoff.tcl flow/corners.tcl $(PNR_DIR)/final.odb
+$(call handoff_sdcs,$(1),$(2)): $(HANDOFF_DIR)/smr_$(2)_%$(4).sdc: $(3)/chip_$(2).sdc flow/handoff.tcl flow/corners.tcl \
+  $(PNR_DIR)/final.odb
 	HANDOFF_VIEW=constraints PNR_CORNERS=$$* HANDOFF_SDC_SOURCE=$$< HANDOFF_SDC_OUT=$$@ \
-	  $$(HANDOFF_RUN) -log $(PNR_DIR)/handoff_sdc_$(1)_$$*.log flow/handoff.tcl > /dev/null
+	  $$(HANDOFF_RUN) -log $(3)/sdc_$(2)_$$*.log flow/handoff.tcl > /dev/null
 	test -s $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_constraint_rules,$(grade),$(mode),$(call handoff_work,$(grade)),$(call handoff_suffix,$(grade))))))
+
+# The top drives each input with its own cell, so the models are written without ours
+$(HANDOFF_SDC) $(HANDOFF_SHIFT_SDC): $(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_WORK)/source_%.sdc
+	sed '/set_driving_cell/d' $< > $@
 
 $(HANDOFF_DIR)/smr.lef $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_physical.v &: flow/handoff.tcl scripts/check_handoff.py \
   scripts/check_views.tcl $(PNR_DIR)/final.odb
@@ -222,31 +238,36 @@ $(HANDOFF_DIR)/smr.gds: $(PNR_DIR)/final.gds
 
 # The netlist with each corner's parasitics and each mode's constraints in the timer.
 # Every loaded net must be annotated, and the written constraints must time every
-# clock and port exactly as their source does at that corner.
-VIEWS_NETLIST = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(PNR_DIR)/views_netlist_$(mode)_$(corner).csv))
+# clock and port exactly as their source does at that corner. The parasitics are those of
+# the layout, whatever the grade.
+VIEWS_NETLIST = $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(call handoff_work,$(grade))/views_netlist_$(mode)_$(corner).csv)))
+# Arguments: mode, the grade's folder, the suffix of its file names
 define views_netlist_rule
-$(PNR_DIR)/views_netlist_$(1)_%.csv: scripts/check_views.tcl $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_%.spef \
-  $(HANDOFF_DIR)/smr_$(1)_%.sdc $(PNR_DIR)/handoff_chip_$(1).sdc
+$(2)/views_netlist_$(1)_%.csv: scripts/check_views.tcl $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_%.spef \
+  $(HANDOFF_DIR)/smr_$(1)_%$(3).sdc $(2)/chip_$(1).sdc
 	for sdc in written source; do \
-	  file=$(HANDOFF_DIR)/smr_$(1)_$$*.sdc; \
-	  if [ $$$$sdc = source ]; then file=$(PNR_DIR)/handoff_chip_$(1).sdc; fi; \
-	  export VIEW=netlist VIEW_CORNER=$$* VIEW_SDC=$$$$file VIEW_SLACK=$(PNR_DIR)/views_netlist_$(1)_$$*_$$$$sdc.csv; \
-	  $$(call views_check,$(PNR_DIR)/views_netlist_$(1)_$$*_$$$$sdc.log) || exit 1; \
+	  file=$(HANDOFF_DIR)/smr_$(1)_$$*$(3).sdc; \
+	  if [ $$$$sdc = source ]; then file=$(2)/chip_$(1).sdc; fi; \
+	  export VIEW=netlist VIEW_CORNER=$$* VIEW_SDC=$$$$file VIEW_SLACK=$(2)/views_netlist_$(1)_$$*_$$$$sdc.csv; \
+	  $$(call views_check,$(2)/views_netlist_$(1)_$$*_$$$$sdc.log) || exit 1; \
 	done
-	diff $(PNR_DIR)/views_netlist_$(1)_$$*_source.csv $(PNR_DIR)/views_netlist_$(1)_$$*_written.csv \
-	  > $(PNR_DIR)/views_netlist_$(1)_$$*.diff \
-	  || { head -4 $(PNR_DIR)/views_netlist_$(1)_$$*.diff; echo "views: FAIL smr_$(1)_$$*.sdc times otherwise than its source"; exit 1; }
-	echo "views: PASS smr_$(1)_$$*.sdc times $$$$(wc -l < $(PNR_DIR)/views_netlist_$(1)_$$*_written.csv) clock and port slacks as its source"
-	cp $(PNR_DIR)/views_netlist_$(1)_$$*_written.csv $$@
+	diff $(2)/views_netlist_$(1)_$$*_source.csv $(2)/views_netlist_$(1)_$$*_written.csv \
+	  > $(2)/views_netlist_$(1)_$$*.diff \
+	  || { head -4 $(2)/views_netlist_$(1)_$$*.diff; echo "views: FAIL smr_$(1)_$$*$(3).sdc times otherwise than its source"; exit 1; }
+	echo "views: PASS smr_$(1)_$$*$(3).sdc times $$$$(wc -l < $(2)/views_netlist_$(1)_$$*_written.csv) clock and port slacks as its source"
+	cp $(2)/views_netlist_$(1)_$$*_written.csv $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call views_netlist_rule,$(mode))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call views_netlist_rule,$(mode),$(call handoff_work,$(grade)),$(call handoff_suffix,$(grade))))))
 
 # Timing models against flat timing of the routed layout, one corner a session, the
-# func models on the data ports and the shift models on the scan ports
+# func models on the data ports and the shift models on the scan ports. The model side
+# sets up the clocks of the models' grade from the environment.
 MODEL_CHECK_DIR ?= $(PNR_DIR)/model_check
 MODEL_CHECK_CORNERS := ss tt ff
 model_check_run = env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$(PNR_DIR) SMR_SDC=$(1) PNR_FROM=final \
-  laypnr -threads $(HANDOFF_THREADS) -exit
+  SMR_GRADE=$(HANDOFF_GRADE) laypnr -threads $(HANDOFF_THREADS) -exit
 MODEL_CHECK_RUN = $(call model_check_run,$(HANDOFF_SDC))
 MODEL_CHECK_FUNC_FLAT := $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_$(corner).txt)
 MODEL_CHECK_FUNC_MODEL := $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).txt)
@@ -332,9 +353,10 @@ handoff: $(HANDOFF_VIEWS) $(VIEWS_NETLIST) model-check
 
 # The checks must refuse an abstract that lacks one pin of the netlist, an abstract
 # whose pin the router can't reach, a SPEF without one loaded net, and constraints
-# that time one port otherwise than their source
+# that time one port otherwise than their source, at each grade
 HANDOFF_NEGATIVE := $(PNR_DIR)/handoff_negative
-handoff-negative: $(HANDOFF_VIEWS) $(PNR_DIR)/views_netlist_func_ss.csv model-check-negative
+handoff-negative: $(HANDOFF_VIEWS) $(foreach grade,$(HANDOFF_GRADES),$(call handoff_work,$(grade))/views_netlist_func_ss.csv) \
+  model-check-negative
 	rm -rf $(HANDOFF_NEGATIVE)
 	mkdir -p $(HANDOFF_NEGATIVE)
 	sed -f tests/cases/lef_pin_dropped.sed $(HANDOFF_DIR)/smr.lef > $(HANDOFF_NEGATIVE)/smr.lef
@@ -357,13 +379,20 @@ handoff-negative: $(HANDOFF_VIEWS) $(PNR_DIR)/views_netlist_func_ss.csv model-ch
 	  -log $(HANDOFF_NEGATIVE)/spef.log scripts/check_views.tcl > /dev/null
 	grep '^views:' $(HANDOFF_NEGATIVE)/spef.log
 	grep -q 'loads and no parasitics' $(HANDOFF_NEGATIVE)/spef.log
-	sed -f tests/cases/sdc_budget_changed.sed $(HANDOFF_DIR)/smr_func_ss.sdc > $(HANDOFF_NEGATIVE)/smr_func_ss.sdc
-	! cmp -s $(HANDOFF_DIR)/smr_func_ss.sdc $(HANDOFF_NEGATIVE)/smr_func_ss.sdc
-	VIEW=netlist VIEW_CORNER=ss VIEW_SDC=$(HANDOFF_NEGATIVE)/smr_func_ss.sdc VIEW_SLACK=$(HANDOFF_NEGATIVE)/slack_sdc.csv \
-	  $(VIEWS_RUN) -log $(HANDOFF_NEGATIVE)/sdc.log scripts/check_views.tcl > /dev/null
-	! diff $(PNR_DIR)/views_netlist_func_ss_source.csv $(HANDOFF_NEGATIVE)/slack_sdc.csv > $(HANDOFF_NEGATIVE)/sdc.diff
-	cat $(HANDOFF_NEGATIVE)/sdc.diff
-	@echo "handoff: the checks fail on a dropped pin, a buried pin, a dropped net and a changed budget, as they must"
+	for grade in $(HANDOFF_GRADES); do \
+	  suffix=$$([ $$grade = $(HANDOFF_GRADE) ] || echo _$$grade); \
+	  written=$(HANDOFF_DIR)/smr_func_ss$$suffix.sdc; \
+	  changed=$(HANDOFF_NEGATIVE)/smr_func_ss$$suffix.sdc; \
+	  sed -f tests/cases/sdc_budget_changed.sed $$written > $$changed; \
+	  ! cmp -s $$written $$changed || exit 1; \
+	  VIEW=netlist VIEW_CORNER=ss VIEW_SDC=$$changed VIEW_SLACK=$(HANDOFF_NEGATIVE)/slack_sdc_$$grade.csv \
+	    $(VIEWS_RUN) -log $(HANDOFF_NEGATIVE)/sdc_$$grade.log scripts/check_views.tcl > /dev/null || exit 1; \
+	  ! diff $(call handoff_work,$$grade)/views_netlist_func_ss_source.csv $(HANDOFF_NEGATIVE)/slack_sdc_$$grade.csv \
+	    > $(HANDOFF_NEGATIVE)/sdc_$$grade.diff || exit 1; \
+	  cat $(HANDOFF_NEGATIVE)/sdc_$$grade.diff; \
+	  grep -q '^> port,resp_valid,max,' $(HANDOFF_NEGATIVE)/sdc_$$grade.diff || exit 1; \
+	done
+	@echo "handoff: the checks fail on a dropped pin, a buried pin, a dropped net and a changed budget at each grade, as they must"
 
 # Trial top: the block as a hard macro from its hand-off views, placed, routed and timed
 # from its timing model and flat, one corner a session
