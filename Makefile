@@ -117,6 +117,6 @@ signoff: pnr-route-timing pnr-gds pnr-irdrop
 	$(MAKE) measure-negative MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) latency-negative || status=1; \
-	$(MAKE) handoff handoff-negative || status=1; \
+	$(MAKE) handoff handoff-negative lef-pins lef-pins-negative || status=1; \
 	$(MAKE) top-trial top-trial-negative || status=1; \
 	exit $$status

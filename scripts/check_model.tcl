@@ -72,6 +72,7 @@ if {$side eq "flat"} {
   link_design smr_model
 
   # Clocks, uncertainty and test pins as in the flat session
+  source [file join [file dirname [info script]] .. constraints grades.sdc]
   source [file join [file dirname [info script]] .. constraints clocks_$check_mode.sdc]
   set test_value [expr {$check_mode eq "shift" ? 1 : 0}]
   set_case_analysis $test_value [get_ports test_mode]

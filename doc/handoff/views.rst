@@ -8,6 +8,11 @@ Liberty model or from its netlist and parasitics, and connects its supply on M8 
 remakes only the views whose inputs changed. ``make signoff`` runs it after the sign-off
 run.
 
+From release 2.0 one layout serves both speed grades (specification, section Speed grades).
+It is built for the 1,250 MHz grade. Every view but the constraints is written once, at
+that grade, and serves both. The constraints are written for each grade (section
+Constraints, Speed grades).
+
 .. list-table::
    :header-rows: 1
 
@@ -36,7 +41,10 @@ run.
      - the extracted parasitics
      - the timer, with the netlist
    * - ``smr_func_ss.sdc`` to ``smr_shift_ff.sdc``
-     - the constraints of each mode for each corner, as plain SDC
+     - the constraints of each mode for each corner at the 1,250 MHz grade, as plain SDC
+     - the timer, with the netlist and the SPEF
+   * - ``smr_func_ss_standard.sdc`` to ``smr_shift_ff_standard.sdc``
+     - the same at the standard grade
      - the timer, with the netlist and the SPEF
 
 Unless the text names another run, the figures below come from ``make handoff`` in run
@@ -103,6 +111,15 @@ that the floorplan gave it: 266 pins on the south edge and 192 on the north edge
 20 on the west edge and 35 on the east edge on M4. The interface gives their order (SMR
 interface, Pin order).
 
+The chip's top is built around the pins of release 1.1, so no later layout may move one.
+``doc/handoff/pins_1_1.txt`` holds the pin blocks of the 1.1 abstract, written by
+``scripts/compare_lef_pins.py --extract`` from ``build/smr/handoff/smr.lef`` of ``make
+handoff`` at commit 6a5df38, whose 1.1 layout is that of release 1.1. ``make lef-pins``
+compares the abstract with it and fails on any pin that is missing, new, or different in
+direction, use, layer or shape. The abstract of the 2.0 layout (``make lef-pins`` after
+``make handoff`` on the routed database of commit 35e73c9) has all 515 pins of 1.1, 513
+signal pins with VDD and VSS, unchanged.
+
 The block routes signals on M1 to M7 all over the core, so each of those layers is
 blocked over the whole outline, and the top routes nothing across the block. On the layout
 of run pins-1, an abstract that blocked only around the shapes would still have covered 82%
@@ -132,8 +149,14 @@ on the layout of run pins-1 with ss and ff loaded together, the ff model got the
 minimum period on all six clocks (883.1 ps for ``core_clk`` against 633.3 ps alone). The
 model reads the func constraints with the routed parasitics of the same session, so the
 clocks are propagated through the built trees, and ``scan_en`` and ``test_mode`` are held
-at 0. The constraints for the model are a copy of ``smr_func.sdc`` without the
-``set_driving_cell`` lines, so that no driver of ours is counted into the arcs.
+at 0. The constraints for the model are a copy of ``smr_func.sdc`` at the 1,250 MHz grade
+without the ``set_driving_cell`` lines, so that no driver of ours is counted into the arcs.
+
+The same models serve the standard grade, because their arcs do not depend on the period
+or the port budgets. In a trial on the routed layout of commit 35e73c9, the SS models
+written from the standard grade's constraints differed from those of the 1,250 MHz grade
+only in the minimum periods of ``core_clk`` and the four lane clocks, by less than
+0.0001 ps, and the shift model did not differ at all.
 
 Each model holds 1,028 timing arc sets over its 513 signal ports. The early
 clock-to-output stands in a second group of each output arc.
@@ -260,6 +283,23 @@ up to 16.8 ps away from those of the corner's own file (the hold slack of ``resp
 ff), because both the register's distance from the mean and its common clock path with the
 port's own register change.
 
+Speed grades
+~~~~~~~~~~~~
+
+The two grades differ only in their periods and port budgets, so each grade gets its own
+set of six files and shares the netlist and SPEF. The files of the 1,250 MHz grade keep
+the plain names (``smr_func_ss.sdc``), and those of the standard grade carry the grade in
+their name (``smr_func_ss_standard.sdc``). They stand in the same folder, so that the
+hand-off is one folder, and a file copied out of it still says which grade it times.
+
+The block's constraints take the grade from ``SMR_GRADE`` and have no default. Before
+the timer reads them, each mode's constraints are written out as one file with the files
+that they source, and that file sets the grade on its first line (``set SMR_GRADE
+standard``). The intermediate files of each grade stand in a folder of their own
+(``handoff_1250`` and ``handoff_standard`` in the layout's build folder), so that the two
+grades never overwrite each other. Each written file is checked against its own grade's
+source, in the same way for both grades.
+
 Checks
 ------
 
@@ -274,6 +314,9 @@ Checks
        M9, blockages on M1 to M7 and none on M8 or M9
    * - abstract (router)
      - an access point for every signal pin
+   * - abstract (pins)
+     - every pin of release 1.1 in the same name, direction, use, layers and shapes, and
+       no other pin
    * - timing model (file)
      - ``cell smr`` with every port in the netlist's direction, no other port, and at
        least one timing group
@@ -285,11 +328,12 @@ Checks
      - design ``smr``, a ``*D_NET`` for at least 95% of the netlist's nets, and no net that
        the netlist lacks
    * - netlist, parasitics and constraints (timer)
-     - every driver with a load annotated, and, for each mode and corner, the slack of
-       every clock and port equal to the one from the block's own constraints (1,038
+     - every driver with a load annotated, and, for each grade, mode and corner, the slack
+       of every clock and port equal to the one from the block's own constraints (1,038
        figures a file)
 
-Each check fails on a case in ``tests/cases``, in ``make handoff-negative``:
+Each check fails on a case in ``tests/cases``, in ``make handoff-negative`` and, for the
+pins of release 1.1, in ``make lef-pins-negative``:
 
 .. list-table::
    :header-rows: 1
@@ -302,14 +346,16 @@ Each check fails on a case in ``tests/cases``, in ``make handoff-negative``:
      - ``missing pin req_valid``
    * - ``lef_pin_buried.sed``
      - the ``core_clk`` pin moved into the middle of the block
-     - ``pin core_clk has no access point``
+     - ``pin core_clk has no access point``, and ``MISS pin core_clk differs`` as the
+       only difference from release 1.1
    * - ``spef_net_dropped.sed``
      - the parasitics of the first net in the file (a net with three loads in 1.1, the
        ``core_clk`` port net in the 1.2 ECO, whose net numbering differs)
      - ``driver ... has N loads and no parasitics``
    * - ``sdc_budget_changed.sed``
-     - the output budget of ``resp_valid`` in ``smr_func_ss.sdc``, 100 ps more
-     - the ``resp_valid`` slack 100 ps lower than the source's
+     - the output budget of ``resp_valid`` in ``smr_func_ss.sdc`` and in
+       ``smr_func_ss_standard.sdc``, set to 600 ps (the grades give 360 ps and 425 ps)
+     - the ``resp_valid`` slack lower than the source's, at each grade
    * - ``model_arc_changed.sed``
      - the setup table of ``req_valid`` in ``smr_ss.lib``
      - ``MISS ss req_valid setup rise``, by 34.74 ps, and no other arc

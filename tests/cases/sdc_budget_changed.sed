@@ -1,2 +1,2 @@
-# Give resp_valid 100 ps more of the cycle outside the block than the specification allows
-/\[get_ports {resp_valid}\]$/s/^set_output_delay 425\.0000 \(.* -max \)/set_output_delay 525.0000 \1/
+# Give resp_valid 600 ps of the cycle outside the block, more than either grade's budget allows
+/\[get_ports {resp_valid}\]$/s/^set_output_delay [0-9.]* \(.* -max \)/set_output_delay 600.0000 \1/
