@@ -1,8 +1,9 @@
-# Functional clocks of the trial top, in ps
+# Functional clocks of the trial top, in ps, at the grade that SMR_GRADE names
 
-create_clock -name core_clk -period 941 [get_ports core_clk]
+source [file join [file dirname [info script]] .. .. constraints grades.sdc]
+create_clock -name core_clk -period [dict get $grade core] [get_ports core_clk]
 foreach lane {0 1 2 3} {
-  create_clock -name rx_clk$lane -period 1249.7 [get_ports rx_clk$lane]
+  create_clock -name rx_clk$lane -period [dict get $grade lane] [get_ports rx_clk$lane]
 }
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_groups -asynchronous -group core_clk -group rx_clk0 -group rx_clk1 -group rx_clk2 \
