@@ -88,8 +88,13 @@ pnr-gate-negative: $(PNR_DIR)/repair.odb
 	@echo "gate: fails on a stray port, as it must"
 
 # Clock trees through routing. These stages time ss and ff together.
-$(PNR_DIR)/cts.odb: flow/cts.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/repair.odb
-	PNR_FROM=repair $(PNR_RUN) -log $(PNR_DIR)/cts.log flow/cts.tcl > /dev/null
+# Spare groups for metal-only changes, placed after repair and before the clock tree
+$(PNR_DIR)/spares.odb: flow/spares.tcl $(PNR_COMMON) $(PNR_DIR)/repair.odb
+	PNR_FROM=repair $(PNR_RUN) -log $(PNR_DIR)/spares.log flow/spares.tcl > /dev/null
+	grep '^spares:' $(PNR_DIR)/spares.log
+
+$(PNR_DIR)/cts.odb: flow/cts.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/spares.odb
+	PNR_FROM=spares $(PNR_RUN) -log $(PNR_DIR)/cts.log flow/cts.tcl > /dev/null
 
 # Chains stitched again in the order of their flops' clock arrivals
 $(PNR_DIR)/scan_order.odb: flow/scan_order.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/cts.odb
@@ -159,7 +164,7 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(PNR_DIR)/final.v
 HANDOFF_SDCS := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdcs,$(grade),$(mode))))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/smr.lef $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_$(corner).lib $(HANDOFF_DIR)/smr_$(corner).spef) \
-  $(HANDOFF_SHIFT_LIBS) $(HANDOFF_DIR)/smr.gds $(HANDOFF_SDCS)
+  $(HANDOFF_SHIFT_LIBS) $(HANDOFF_DIR)/smr.gds $(HANDOFF_SDCS) $(HANDOFF_DIR)/spares.csv
 
 HANDOFF_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SMR_SDC=$(HANDOFF_SDC) \
   PNR_FROM=final laypnr -threads $(HANDOFF_THREADS) -exit
@@ -394,6 +399,38 @@ handoff-negative: $(HANDOFF_VIEWS) $(foreach grade,$(HANDOFF_GRADES),$(call hand
 	done
 	@echo "handoff: the checks fail on a dropped pin, a buried pin, a dropped net and a changed budget at each grade, as they must"
 
+SPARE_LEFS := $(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PNR_PLATFORM)/lef/$(macro).lef)
+SPARE_CHECK = python3 scripts/check_spares.py $(foreach lef,$(SPARE_LEFS),--lef $(lef))
+SPARE_NEGATIVE := $(PNR_DIR)/spares_negative
+
+# Map of the spare cells, one of the hand-off views
+$(HANDOFF_DIR)/spares.csv: scripts/spare_map.py $(PNR_DIR)/final.odb
+	mkdir -p $(@D)
+	python3 scripts/spare_map.py --def $(PNR_DIR)/final.def --out $@
+
+.PHONY: spares-check spares-check-negative
+spares-check: scripts/check_spares.py scripts/spare_map.py $(PNR_DIR)/final.odb
+	$(SPARE_CHECK) --def $(PNR_DIR)/final.def
+
+# The check must fail on the layout with its spare cells renamed away, and on one
+# spare input taken off its tie
+spares-check-negative: scripts/check_spares.py scripts/spare_map.py $(PNR_DIR)/final.odb \
+  tests/cases/spares_renamed.sed tests/cases/spare_input_cut.sed
+	rm -rf $(SPARE_NEGATIVE)
+	mkdir -p $(SPARE_NEGATIVE)
+	sed -f tests/cases/spares_renamed.sed $(PNR_DIR)/final.def > $(SPARE_NEGATIVE)/renamed.def
+	! cmp -s $(PNR_DIR)/final.def $(SPARE_NEGATIVE)/renamed.def
+	! $(SPARE_CHECK) --def $(SPARE_NEGATIVE)/renamed.def > $(SPARE_NEGATIVE)/renamed.log
+	cat $(SPARE_NEGATIVE)/renamed.log
+	grep -q '^spares: FAIL no spare groups' $(SPARE_NEGATIVE)/renamed.log
+	sed -f tests/cases/spare_input_cut.sed $(PNR_DIR)/final.def > $(SPARE_NEGATIVE)/input_cut.def
+	! cmp -s $(PNR_DIR)/final.def $(SPARE_NEGATIVE)/input_cut.def
+	! $(SPARE_CHECK) --def $(SPARE_NEGATIVE)/input_cut.def > $(SPARE_NEGATIVE)/input_cut.log
+	cat $(SPARE_NEGATIVE)/input_cut.log
+	grep -q '^spares: FAIL untied spare inputs: 1, such as spare_00_nand2_0/A$$' $(SPARE_NEGATIVE)/input_cut.log
+	@echo "spares: the check fails on a layout without spare groups and on an open spare input, as it must"
+
 # Trial top: the block as a hard macro from its hand-off views, placed, routed and timed
 # from its timing model and flat, one corner a session
 TOP_TRIAL_DIR ?= build/smr/top_trial
@@ -494,6 +531,23 @@ overflow_total = awk -v limit=$(1) -v what=$(2) '/GRT-0096\] Final congestion re
   END { if (!found) { print "overflow: FAIL no congestion table in the log"; exit 1 } \
   if (tracks > limit) { print "overflow: FAIL " what " " tracks " tracks, over " limit; exit 1 } \
   print "overflow: " what " " tracks " tracks, limit " limit }'
+
+# The overflow targets: at most 8 tracks after the first extra iteration (release 1.0's
+# figure), none at the end of global routing and none in the final table; each limit must
+# also refuse a table one track over it
+OVERFLOW_NEGATIVE := $(PNR_DIR)/overflow_negative
+.PHONY: overflow-check
+overflow-check: pnr-overflow-map $(PNR_DIR)/global_route.odb
+	status=0; \
+	$(call overflow_total,8,after-the-first-extra-iteration) $(PNR_DIR)/overflow_global_route.log || status=1; \
+	$(call overflow_total,0,end-of-global-routing) $(PNR_DIR)/global_route.log || status=1; \
+	$(call overflow_total,0,final) $(PNR_DIR)/overflow_final.log || status=1; \
+	mkdir -p $(OVERFLOW_NEGATIVE); \
+	printf '%s\n' '[INFO GRT-0096] Final congestion report:' 'Total 1913488 394151 20.60% 0 / 0 / 9' \
+	  > $(OVERFLOW_NEGATIVE)/nine.log; \
+	if $(call overflow_total,8,negative) $(OVERFLOW_NEGATIVE)/nine.log; then status=1; \
+	else echo "overflow: fails on 9 tracks against 8, as it must"; fi; \
+	exit $$status
 
 # Where the overflow lies at the first extra iteration, and the totals
 .PHONY: pnr-overflow-map
