@@ -3,7 +3,8 @@
 #   make test       what CI runs (bench, sign-off function checks, flow through placement,
 #                   equivalence, early sign-off, floorplan checks)
 #   make model      protocol model checks (outside CI)
-#   make signoff    the whole sign-off run on the layout, measurements and hand-off views
+#   make signoff    the whole sign-off run for both grades on the layout, measurements and
+#                   hand-off views
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
@@ -106,17 +107,19 @@ check-floorplan: pnr-check
 test:
 	bash tests/ci.sh
 
-# From a clean checkout to GDS, then the whole sign-off run, the project's own
-# measurements on the routed layout, the hand-off views with their checks and the trial
-# top built from them. Every part runs, each own check also on its bad input; the target
-# fails if any failed.
-signoff: pnr-route-timing pnr-gds pnr-irdrop
+# From a clean checkout to GDS, then the whole sign-off run against each grade's limits, the
+# project's own measurements on the routed layout, the hand-off views with their checks and
+# the trial top built from them. Every part runs, each own check also on its bad input; the
+# target fails if any failed.
+signoff: pnr-route-timing pnr-gds pnr-irdrop grade-design
 	status=0; \
+	signoff run signoff/smr-1250.toml --out build/signoff/smr-1250 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) measure MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) measure-negative MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
+	$(MAKE) overflow-check || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) latency-negative || status=1; \
-	$(MAKE) handoff handoff-negative lef-pins lef-pins-negative || status=1; \
+	$(MAKE) handoff handoff-negative lef-pins lef-pins-negative spares-check spares-check-negative || status=1; \
 	$(MAKE) top-trial top-trial-negative || status=1; \
 	exit $$status

@@ -130,9 +130,11 @@ for {set index 0} {$index < 16} {incr index} {
   dict set chains $index [list $flops $head $tail]
 }
 
+# Spare flops stay off the chains, since their scan inputs are tied like their
+# other inputs until a metal change puts them to use
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -82,7 +82,10 @@ class Netlist:
 
 def trace(netlist_path, out_path):
     netlist = Netlist(netlist_path)
-    scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDFH")}
+    # Spare flops stay off the chains, since their scan inputs are tied like their
+    # other inputs until a metal change puts them to use
+    scan_flops = {name for name, master in netlist.masters.items()
+                  if master.startswith("SDFH") and not name.startswith("spare_")}
     chains = []
     stitched = set()
     for index in range(CHAINS):
