@@ -107,7 +107,7 @@ def pin_group(name):
 
 # Frame of the picture, 5 pixels a micron
 scale = 5
-frame = db.DBox(die[0] - 8, die[1] - 22, die[0] + 192, die[1] + 100)
+frame = db.DBox(die[0] - 8, die[1] - 26.5, die[0] + 192, die[1] + 100)
 width, height = round(frame.width() * scale), round(frame.height() * scale)
 
 
@@ -197,6 +197,20 @@ for name, master, x, y, orient in placed:
     top.shapes(macro_layer).insert(box(x1, y1, x1 + macro_width, y1 + macro_height))
     label(macro_name(name), x1 + macro_width / 2, y1 + macro_height / 2, 3.0, room=macro_width - 2.0)
 
+# Spare groups, each marked by a ring around its cells
+spare_layer = layout.layer(4, 0)
+spare_groups = {}
+for name, master, x, y, orient in placed:
+    found = re.match(r"spare_(\d+)_", name)
+    if found and master in sizes:
+        x1, y1 = int(x) / units, int(y) / units
+        spare_groups.setdefault(found.group(1), []).append((x1, y1, x1 + sizes[master][0], y1 + sizes[master][1]))
+for cells in spare_groups.values():
+    x1, y1 = min(c[0] for c in cells) - 0.6, min(c[1] for c in cells) - 0.6
+    x2, y2 = max(c[2] for c in cells) + 0.6, max(c[3] for c in cells) + 0.6
+    ring = db.Region(box(x1, y1, x2, y2)) - db.Region(box(x1 + 0.35, y1 + 0.35, x2 - 0.35, y2 - 0.35))
+    top.shapes(spare_layer).insert(ring)
+
 # Pin marks outside the die edge, one label a group
 mark = 1.6
 groups = {}
@@ -230,10 +244,16 @@ for (title, side), places in groups.items():
 legend = [(title, mix(colour, cell_tint)) for title, _, colour in units_of_design]
 legend += [(title, mix(colour, strength)) for title, _, colour, strength in wire_groups]
 legend_y = die[1] - 10.0
+if spare_groups:
+    spare_index = len(legend)
+    legend.append((f"spare cell groups ({len(spare_groups)})", 0x000000))
 for index, (title, _) in enumerate(legend):
     column_x = die[0] + (index % 3) * (die[2] - die[0]) / 3
     row_y = legend_y - (index // 3) * 4.5
-    if index < len(units_of_design):
+    if spare_groups and index == spare_index:
+        top.shapes(spare_layer).insert(db.Region(box(column_x, row_y - 1.5, column_x + 3.0, row_y + 1.5))
+                                       - db.Region(box(column_x + 0.35, row_y - 1.15, column_x + 2.65, row_y + 1.15)))
+    elif index < len(units_of_design):
         top.shapes(swatch_layers[index]).insert(box(column_x, row_y - 1.5, column_x + 3.0, row_y + 1.5))
     else:
         for step in (0.0, 0.7, 1.4, 2.1, 2.8):
@@ -269,7 +289,10 @@ def style(layer_index, frame_colour, fill, dither, line_width=1):
 
 view.clear_layers()
 for index, (_, colour) in enumerate(legend):
+    if spare_groups and index == spare_index:
+        continue
     style(swatch_layers[index], as_int(colour), as_int(colour), 0)
+style(spare_layer, 0x000000, 0x000000, 0)
 for index, colour in enumerate(pin_colours):
     style(pin_layers[index], colour, colour, 0)
 style(macro_layer, 0x303030, 0xe6e6e6, 0, 2)
