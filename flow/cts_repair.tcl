@@ -58,7 +58,7 @@ detailed_placement
 puts "cts_repair: $delay_cells $delay_master cells at [llength $capture_pins] receive capture registers"
 
 repair_timing -setup -setup_margin 50
-repair_timing -hold -hold_margin 15 -hold_missed_only
+repair_timing -hold -hold_margin 15 -hold_missed_only -setup_margin 50
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
