@@ -11,7 +11,8 @@ requirements before the fix was built, by a reviewer who had no part in the fix.
 found by bench checks written for two earlier findings, the ``tx_data`` hold rule and a case
 that a surviving mutant pointed to. Bench runs are named by their ``+test`` value
 (``tests/run_bench.sh``), and the protocol models are run by ``make model`` and
-``make model-negative``.
+``make model-negative``. R12 to R16 come from the review of the 1,250 MHz grade's plan, in the
+last section.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +280,73 @@ pointed to a real fault (D9): the term kept the exchange refusing answers when
 ``CTRL.link_enable`` rose in the cycle that an answer was taken. The ``restart`` run confirmed
 the fault, the term now also needs the restart frame to be outstanding, and the draw of
 release-1 has no survivor in that expression.
+
+Review of the 1,250 MHz grade plan
+----------------------------------
+
+The plan for the 1,250 MHz grade (specification, section Speed grades) was reviewed once by
+reading, across operation, mode changes and budgets, before the work on it started. Every
+finding below was fixed in the plan before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R12
+     - serious
+     - The specification's locked files now hold the 2.0 bench and the grade's limits. A
+       checkout without the grade's limits file fails the lock check, and a rebuild of
+       release 1.1 or 1.2 beside the new locked files fails it too (1.1 would end in SIGNOFF
+       FAIL instead of its recorded PASS).
+     - The RTL of record holds the 1.2 function, and the grade's limits are copied. Older
+       releases are rebuilt from their own commits, which hold the files locked at their
+       release, in a clone where no locked files stand beside it.
+     - CI on the commit that folds the 1.2 function in. The README's rebuild commands:
+       the one for release 1.2 was run once (``make signoff`` of 6a5df38 in a clone with no
+       locked files beside it, 154 minutes, exit 0: 1.1 SIGNOFF PASS with the lock check not
+       applicable, the ECO SIGNOFF OPEN on its ``equiv`` row, every own check passing). The
+       commands for 1.0 and 1.1 have not been run in this form yet.
+   * - R13
+     - serious
+     - The bench's lane clocks were fixed at 1.25 ns. At a core period of 0.800 ns the link
+       would be 15% slow (at most 640 commands in 1000 cycles), and the sign-off's bench and
+       power checks, which want each clock at its stated period within 1%, could not pass or
+       would judge a light workload.
+     - The lane periods follow the core period at 85/64, and the grade's configuration
+       states its own clocks in a design description generated from ``design.json``.
+     - The grade's bench at 0.800 and 1.0623 ns: every run passes and ``workload`` gives 752
+       commands per 1000 cycles (in CI), and the grade's power check runs on that workload (run
+       ``candidate-2.0``).
+   * - R14
+     - serious
+     - Placed timing used ideal clocks, so the SRAMs' 45 ps early clocks were not seen. Paths
+       into the replay banks would read about 40 ps better at placement than after the tree,
+       and paths out of the macros about 45 ps worse.
+     - Before the tree, each SRAM clock pin gets the tree's aimed lead as clock latency
+       (``flow/sram_lead.tcl``) in global placement, repair and the placed report.
+     - ``make measure-sram-placed``: placed and routed slack into and out of each macro side
+       by side (runs/release_2_0.rst, run ``candidate-2.0``).
+   * - R15
+     - serious
+     - The latency assertion preset a frame's age at acceptance, so a stage added before
+       acceptance, even two, would pass unseen.
+     - The assertion counts from the lane-buffer read of the frame's last words, carried with
+       the frame, before any stage is added.
+     - ``make latency-negative``: the design puts slot 0 in cycle 4 and slot 1 in cycle 5,
+       and a copy with one more receive stage 5 and 6 (run ``candidate-2.0``).
+   * - R16
+     - moderate
+     - The floorplan check held starting utilization to 56% plus or minus 1, about 3,011 um2 of
+       synthesized cells, which two 256-bit stages would pass. The 13.5 mW budget leaves about
+       0.5 mW over 1.2's power scaled to 0.800 ns, about one ungated 256-bit stage.
+     - The outline stays frozen. For the grade the utilization bound is the 58% that the
+       3,900 um2 area budget gives, and each added stage is costed in area and power first,
+       with wide stages behind clock gates.
+     - The floorplan checks at 58% with a crowded floorplan as their bad input
+       (``make measure-negative``). The 2.0 netlist starts at 56.2%. No stage was added, so none
+       needed costing (runs/release_2_0.rst).

@@ -370,7 +370,13 @@ check instead compares the frame's echo with ``expected`` forwarded from the fra
 
 With the response queue empty, both results are on the port by cycle 5 against the 7-cycle
 bound, which leaves one cycle for wire pipelining. An assertion in the design checks every
-accepted frame against the bound, and another checks that the lookup address equals the echo of
+accepted frame against the bound. It does not assume the table above: the aligner stamps each
+frame with the core cycle of its lane-buffer read, the stamp moves with the frame through every
+receive stage into the response queue write, and the check subtracts it from the cycle in which
+the result reaches the port. A stage added anywhere on that path therefore shows in the count,
+and each run ends with a line that gives the largest cycle seen for each slot (4 and 5).
+``make latency-negative`` adds one receive stage to a copy of the RTL and requires both figures
+one cycle later. Another assertion checks and that the lookup address equals the echo of
 every accepted frame. A lane-buffer read can follow the previous one two cycles later at the
 earliest, so the single-port in-flight table serves one lookup every second cycle, and the
 framer's write waits a cycle when it meets a lookup.
@@ -511,11 +517,11 @@ Clocks and test
      - period in ``func``
      - drives
    * - ``core_clk``
-     - 0.941 ns (1.0625 GHz)
+     - 0.941 ns (1.0625 GHz); 0.800 ns in the 1,250 MHz grade
      - every core flop, the lane buffers' read clocks, both clocks of the queues, every 256x64
        RAM, the transmit flops
    * - ``rx_clk0`` to ``rx_clk3``
-     - 1.2497 ns (800 MHz + 200 ppm)
+     - 1.2497 ns (800 MHz + 200 ppm); 1.0623 ns in the 1,250 MHz grade
      - lane N's write side, its buffer's write clock, its half of the pointer crossing
    * - ``ring_clk``
      - 4.0 ns
@@ -524,18 +530,66 @@ Clocks and test
 In ``shift`` all six clock pins carry the 10 ns tester clock. Insertion delay is at most 350 ps
 and skew at most 80 ps in every domain at every corner.
 
+Speed grades
+~~~~~~~~~~~~
+
+The chip's faster bin runs the core at 1.25 GHz and the link 20/17 faster, so a frame still
+takes 2.66 core cycles and every figure counted in cycles (throughput, latency, ``LATENCY``, the
+timers) keeps its meaning. From release 2.0 one layout serves both grades: it is built for the
+1,250 MHz grade and signed off against each grade's limits, in the same outline, pins and pin
+order. The constraints take the grade from the variable ``SMR_GRADE`` (``constraints/grades.sdc``),
+which has no default.
+
+.. list-table:: Grades
+   :header-rows: 1
+
+   * - item
+     - 1,250 MHz grade (``1250``)
+     - standard grade (``standard``)
+   * - ``core_clk``
+     - 0.800 ns
+     - 0.941 ns
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1.0623 ns (941.18 MHz + 200 ppm)
+     - 1.2497 ns
+   * - receive input delay against the ``rx_clkN`` pin
+     - 0 to 425 ps
+     - 0 to 500 ps
+   * - transmit output delay
+     - 0 to 400 ps
+     - 0 to 470 ps
+   * - north inputs (and resets and test inputs), north outputs
+     - 0 to 325 ps, 0 to 360 ps
+     - 0 to 380 ps, 0 to 425 ps
+   * - macro power assumed by the drop check
+     - 3.6 mW a 256x64 RAM, 2.4 mW a register file
+     - 3 mW, 2 mW
+
+Each port keeps its share of the period. The ring (4.0 ns, five core cycles in the faster
+grade against 4.25), scan shift, uncertainty, derates, drivers and loads are the same in both.
+The testbench's lane clocks follow its core clock at 85/64, so each grade runs the bench and
+the power workload at its own clocks. At 0.800 ns the budgets of the grade are 24 ps of setup
+at SS after routing (3%), 40 ps of placed setup before the tree (5%), a 40 ps window for the
+port registers, 3,900 um2 of standard cells, which allow 58% utilization at the floorplan in the
+frozen outline, 13.5 mW of standard-cell power at the workload and 1,850 hold buffers.
+
 The ``core_clk`` and ``ring_clk`` trees are built by the tree builder. Each lane's ``rx_clkN``
 tree is built by script in two levels, because receive data is timed from the ``rx_clkN`` pin
-with a hold of 0 and every picosecond of insertion at the capture registers costs hold buffers
+with a hold of 0 and every picosecond of insertion at the capture registers costs hold delay
 at SS. A buffer at the pin feeds one buffer for the 32 capture registers (``word``), one for the
 rest of the write side, one for any synchronizer stage placed far from the slice, and the
 clock gate of ``beat0_word`` with one buffer behind it. The capture registers stand at the
-receive pins.
+receive pins. Their clock still arrives about 90 ps after the pin at SS, so each receive input
+needs that much data delay. From release 2.0 it gets it from two of the kit's largest delay
+cells (HB4xp67, about 70 ps each at SS) placed before the general hold repair, where the repair
+alone had put about six buffers a bit.
 
 The SRAM clock pins hang on the register tree of their domain, not on a separate macro tree.
 Each has its own buffer on the net one level above a leaf near the macro, sized so that the
 macro is clocked about 45 ps ahead of the mean arrival at its domain's registers at SS (about
-25 ps at FF). Repair after the tree resizes branches, so a macro can end nearer the mean (two
+25 ps at FF). Before the tree, placement and its timing give each macro clock pin that lead as
+clock latency (``flow/sram_lead.tcl``), so that paths into and out of the macros are judged as
+the tree will clock them. Repair after the tree resizes branches, so a macro can end nearer the mean (two
 of the 14 in release 1.1, by 9 and 18 ps). An SRAM input holds 50 ps after the clock, 55 ps with the derate of its
 typical-only view, which is more than a flop's clock-to-output at FF, so with the macros on
 the mean each of their inputs needed two or three hold buffers. The early clock costs the
