@@ -124,7 +124,7 @@ measure-negative: pin-order-negative
 	grep -q 'MISS: utilization .*at most 58%' $(MEASURE_DIR)/negative/floorplan_crowded.log
 	sed -f tests/cases/sram_row_dropped.sed $(MEASURE_DIR)/sram_$(MEASURE_STAGE)_ss.csv > $(MEASURE_DIR)/negative/sram_dropped.csv
 	! python3 scripts/sram_placed_routed.py $(MEASURE_DIR)/sram_repair_ss.csv $(MEASURE_DIR)/negative/sram_dropped.csv \
-	  > $(MEASURE_DIR)/negative/sram_dropped.log
+	  > $(MEASURE_DIR)/negative/sram_dropped.log 2>&1
 	grep -q 'FAIL the tables name other SRAMs' $(MEASURE_DIR)/negative/sram_dropped.log
 	! python3 scripts/pin_order.py tests/cases/pin_off_edge.def $(MEASURE_DIR)/negative/pin_order.csv \
 	  > $(MEASURE_DIR)/negative/pins.log
