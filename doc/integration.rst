@@ -9,17 +9,23 @@ on its east edge. These notes give what the chip needs to place, connect, clock,
 time and test one copy. The ports and registers are specified in the interface document (SMR
 interface), and the specification (SMR serial memory requester) explains how the block works.
 
-Release 1.1 is the signed-off layout. Release 1.2 adds one register (see Register ring) by an
-ECO on that layout, which keeps every 1.1 cell and wire in place and adds 242 cells. Its
-sign-off has one item open, an equivalence proof that the sign-off tool leaves undecided, so
-release 1.2 is not signed off; the README says what stands in for it. At the ports the two
-releases differ only in what the register ring returns.
+Release 2.0 is a new layout of the RTL of record, which has the function and register map of
+release 1.2. It is built for the 1,250 MHz grade and signed off against the limits of both
+speed grades, in the outline, pins and pin order of the standard grade, so one place in the
+chip's floorplan takes either grade. The grades differ in their clock periods and port
+budgets, and with them in their slacks, their power and their static drop. Everything else
+is one layout and holds for both: the cells and wires, the clock trees with their insertion
+and skew, the Gray buses, the scan chains, the spare cells and every hand-off view but the
+constraints.
 
-Unless the text names another run, every figure here comes from the ECO layout of release 1.2
-in run release-1.2, which is ``make signoff`` in a fresh clone of the release commit. That run
-built 1.1 and signed it off again (SIGNOFF PASS in both modes at SS, TT and FF), then built the
-ECO and ran its sign-off and every own check. Where a figure of 1.1 differs, it is given in
-parentheses. The figures are kept in a few tables, which the next release run will replace.
+Unless the text names another run, every figure here comes from run candidate-2.0. That run
+built the layout with the flow of commit c39e9cb in the working build, signed it off against the
+limits of each grade and ran the project's own checks on it. Both sign-off runs ended in SIGNOFF
+PASS, in func and shift at SS, TT and FF. It is not a release run, since ``make signoff`` in a
+fresh clone and the release check of both configurations have not been run on one commit. Of the
+project's own checks, only the global-route overflow target is missed (32 tracks after the first
+extra iteration against 8), and the routed layout has no router marker. Where a figure depends
+on the grade, both are given, the 1,250 MHz grade first.
 
 Outline and pins
 ----------------
@@ -33,9 +39,9 @@ block's supply mesh, whose straps are the VDD and VSS pins (see Power).
 Each copy is placed in R0 with its origin on a multiple of 0.576 um from the origin of the
 chip's routing tracks, which is a multiple of every routing pitch. Its pins then stand on
 the chip's tracks, and the router reaches all 513 of them. Placed off that grid, the router
-found no access point for 58 pins (run release-1.0, whose abstract is the same file). A
-mirrored copy moves its pins and its supply straps, and the drop figures below hold for R0
-only.
+found no access point for 58 pins (run release-1.0, whose pins are those of every later
+release). A mirrored copy moves its pins and its supply straps, and the drop figures below
+hold for R0 only.
 
 Every signal pin has a fixed place on a routing track, set by the floorplan script.
 
@@ -75,40 +81,93 @@ Every signal pin has a fixed place on a routing track, set by the floorplan scri
      - y = 47.196 to 79.836 um
      - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-The order of the pins within each group is given in the interface document (SMR interface,
-section Pin order). The hand-off file ``doc/handoff/pin_order.csv`` lists every pin of the
-routed layout with its edge, place in the order, layer, position and direction. ``make
-pin-order`` compares both the layout and that file with the interface's table. The file was
-written from run release-1.2, whose pins are those of release 1.0 and 1.1.
+The pins of release 2.0 are those of release 1.1 in name, direction, layer, shape and order, so
+a chip built around 1.1 or 1.2 takes 2.0 without a change to its pin access. In run
+candidate-2.0 ``make lef-pins`` found all 515 pins of the abstract (513 signal pins with VDD and
+VSS) equal to those of 1.1 in name, direction, use, layer and shape. The order of the pins
+within each group is given in the interface document (SMR interface, section Pin order). The
+hand-off file ``doc/handoff/pin_order.csv`` lists every pin of the routed layout with its edge,
+place in the order, layer, position and direction. ``make pin-order`` compares both the layout
+and that file with the interface's table. The file was written from run candidate-2.0, and both
+match the table.
+
+Speed grades
+------------
+
+The chip's faster bin runs the core at 1.25 GHz and the lanes 20/17 faster, so a frame still
+takes 2.66 core cycles and every figure counted in cycles (throughput, response latency, the
+``LATENCY`` register, the timers) is the same in both grades. Each port keeps its share of the
+period. The ring, scan shift, clock uncertainty, on-chip variation and the drop limit do not
+change with the grade.
+
+.. list-table:: Clocks and port budgets of the two grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1,250 MHz grade
+     - standard grade
+   * - ``core_clk`` period
+     - 0.800 ns (1.25 GHz)
+     - 0.941 ns (1.0625 GHz)
+   * - ``rx_clk0`` to ``rx_clk3`` period
+     - 1.0623 ns (941.18 MHz plus 200 ppm)
+     - 1.2497 ns (800 MHz plus 200 ppm)
+   * - ``ring_clk`` period, tester clock in shift
+     - 4.0 ns, 10 ns
+     - 4.0 ns, 10 ns
+   * - south, receive inputs, from the ``rx_clkN`` pin
+     - 0 to 425 ps
+     - 0 to 500 ps
+   * - south, transmit outputs
+     - 0 to 400 ps
+     - 0 to 470 ps
+   * - north inputs, and the reset, test and scan inputs of the core and lane domains
+     - 0 to 325 ps
+     - 0 to 380 ps
+   * - north outputs, and the scan outputs
+     - 0 to 360 ps
+     - 0 to 425 ps
+   * - west, ring inputs and outputs, and ``ring_rst_n``
+     - 0 to 2,000 ps
+     - 0 to 2,000 ps
+   * - power assumed per macro in the drop check
+     - 3.6 mW a 256x64 RAM, 2.4 mW a register file
+     - 3 mW a 256x64 RAM, 2 mW a register file
+
+Both grades are constrained by one set of files, which read the grade from the variable
+``SMR_GRADE`` (``1250`` or ``standard``). The variable has no default, so every run must name
+its grade. The hand-off holds one set of constraints for each grade (see Hand-off views).
+Every other view is written once, from the layout at the 1,250 MHz grade, and serves both,
+because the timing models do not depend on the periods or the budgets. In a trial on an
+earlier 2.0 layout (commit 35e73c9), the func models written from the standard grade's
+constraints differed only in the minimum periods of the clocks, by less than 0.0001 ps of
+rounding, and the shift models did not differ at all.
 
 Clocks
 ------
 
-.. list-table:: Clocks in func
+.. list-table:: Clocks in func (periods in Speed grades)
    :header-rows: 1
-   :widths: 14 24 30 14 18
+   :widths: 14 28 36 22
 
    * - clock
      - pin
      - driven by
-     - period
      - relation
    * - ``core_clk``
      - south, x = 92.700 um, between lanes 1 and 2
      - the chip's core clock, which also clocks the packet-processor pipelines and the PHY
        gearbox's transmit side
-     - 941 ps (1.0625 GHz)
      - asynchronous to the other five
    * - ``rx_clk0`` to ``rx_clk3``
      - south, in the middle of lane N's receive pins (x = 32.652, 77.820, 106.908 and
        152.076 um)
      - the PHY, recovered from receive lane N
-     - 1249.7 ps (800 MHz plus 200 ppm)
      - asynchronous to every other clock, the other lane clocks included
    * - ``ring_clk``
      - west, y = 49.788 um
      - the chip's register ring
-     - 4.0 ns (250 MHz)
      - asynchronous to the other five
 
 ``core_clk`` enters on the south edge because it launches ``tx_data`` and ``tx_valid`` into the
@@ -119,15 +178,16 @@ no slip at either end (specification, Lane buffers). Every clock is constrained 
 duty cycle.
 
 The block is signed off with a setup uncertainty of 28 ps on ``core_clk`` and the lane clocks
-and 100 ps on ``ring_clk``, and a hold uncertainty of 8 ps on every clock. These figures are
-the block's allowance for clock jitter, so the clock sources on the chip must stay within them.
+and 100 ps on ``ring_clk``, and a hold uncertainty of 8 ps on every clock, in both grades.
+These figures are the block's allowance for clock jitter, so the clock sources on the chip
+must stay within them.
 
 No path between two of these clocks is timed. Every signal port is either synchronous to one
 clock or the asynchronous reset of one domain (SMR interface, Ports), and ``test_mode`` and
-``scan_en`` are static in func. Every crossing inside
-the block passes a two-flop synchronizer or a held-data handshake, and the block's own
-constraints bound it. The chip can therefore declare the six clocks asynchronous to each other
-in func without any exception for the block.
+``scan_en`` are static in func. Every crossing inside the block passes a two-flop synchronizer
+or a held-data handshake, and the block's own constraints bound it. The chip can therefore
+declare the six clocks asynchronous to each other in func without any exception for the
+block.
 
 In scan shift, all six clock pins must be driven from the 100 MHz tester clock (10 ns). The
 shift constraints give the six clocks one waveform at the pins and time them together. Every
@@ -135,9 +195,10 @@ scan chain stays within one domain, so no shift path crosses between two of the 
 chains need no lockup latch.
 
 The block's clock trees reach its registers some time after the pin. Port budgets count from
-the mean of those arrivals (see Port budgets), so the chip needs these figures.
+the mean of those arrivals (see Port budgets), so the chip needs these figures. They belong to
+the layout and hold for both grades.
 
-.. list-table:: Clock figures of run release-1.2, in ps (SS / TT / FF)
+.. list-table:: Clock figures of run candidate-2.0, in ps (SS / TT / FF)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -146,41 +207,45 @@ the mean of those arrivals (see Port budgets), so the chip needs these figures.
      - latest insertion (limit 350)
      - skew (limit 80)
    * - ``core_clk``
-     - 214.1 / 155.7 / 122.5 (1.1: 213.9 / 155.5 / 122.3)
-     - 245.4 / 183.4 / 148.8 (1.1: 245.3 / 183.3 / 148.7)
-     - 63.4 / 52.0 / 46.4 (1.1: 63.5 / 52.2 / 46.6)
+     - 218.2 / 161.6 / 129.2
+     - 251.9 / 192.1 / 157.9
+     - 67.4 / 52.6 / 47.3
    * - ``rx_clk0``
-     - 103.1 / 74.1 / 57.9
-     - 128.7 / 90.9 / 73.7
-     - 60.1 / 42.2 / 36.5
+     - 101.0 / 72.4 / 56.3
+     - 126.8 / 89.5 / 68.4
+     - 57.4 / 40.3 / 30.7
    * - ``rx_clk1``
-     - 96.3 / 69.3 / 54.0
-     - 123.0 / 87.1 / 66.7
-     - 57.1 / 41.1 / 31.9
+     - 98.6 / 70.7 / 54.9
+     - 127.0 / 89.7 / 68.5
+     - 60.6 / 42.6 / 32.1
    * - ``rx_clk2``
-     - 100.7 / 72.2 / 56.1
-     - 127.5 / 90.0 / 68.6
-     - 59.3 / 42.5 / 32.8
+     - 97.3 / 69.6 / 54.0
+     - 125.9 / 88.8 / 67.9
+     - 62.5 / 43.2 / 32.5
    * - ``rx_clk3``
-     - 107.8 / 77.7 / 60.7 (1.1: 107.6 / 77.6 / 60.7)
-     - 134.3 / 94.3 / 71.8 (1.1: 134.1 / 94.2 / 71.7)
-     - 62.9 / 44.1 / 33.6
+     - 104.7 / 75.2 / 58.7
+     - 130.5 / 92.0 / 70.2
+     - 58.3 / 41.2 / 31.7
    * - ``ring_clk``
-     - 122.0 / 94.4 / 78.4
-     - 131.2 / 101.6 / 84.3
-     - 1.3 / 1.3 / 1.3
+     - 118.3 / 91.0 / 75.1
+     - 127.4 / 98.0 / 80.8
+     - 1.4 / 1.4 / 1.5
 
 The mean arrivals come from the sign-off report, and insertion and skew come from ``make
 measure`` on the same layout. The SRAM clock pins are among the sinks (18 on ``core_clk`` and
-one on each lane clock). The SRAMs are clocked ahead of the mean of their domain's registers,
-which saves hold buffers at their inputs (specification, Clocks and test). Twelve of the 14
-macros lead by 39 to 50 ps at SS (14 to 30 ps at FF) and the other two by 9 and 18 ps at SS.
-An SRAM clock pin is the earliest sink of every clock but ``ring_clk``, so the skew over all
-sinks is wider than among the registers alone. Each lane clock is a two-level
-tree built by script, with the capture registers on their own buffer beside the receive pins,
-and its latest sink at SS is a ``beat0_word`` register. At SS the port registers of
-``core_clk`` lie within 13.6 ps of the mean, against the sign-off bound of 47.05 ps, and
-those of the lane clocks within 16.4 ps, against 62.485 ps.
+one on each lane clock). Each is clocked about 45 ps ahead of the mean arrival at its domain's
+registers at SS, which saves hold buffers at the macro inputs (specification, Clocks and test).
+In run candidate-2.0 the 22 SRAM clock pins of the 14 macros lead by 36.5 to 51.7 ps at SS,
+within 8.5 ps of the aim, and by 13.1 to 28.6 ps at FF. An SRAM clock pin is the earliest sink
+of every clock but ``ring_clk``, so the skew over all sinks is wider than among the registers
+alone. Each lane clock is a two-level tree built by script, with the capture registers on their
+own buffer beside the receive pins, and its latest sink at SS is a ``beat0_word`` register.
+
+The sign-off bounds the distance of the port registers from the mean arrival by 5% of the
+period, which is tighter in the faster grade. Over the three corners the port registers of
+``core_clk`` lie within 21.0 ps of the mean (at FF) and those of the lane clocks within
+17.7 ps (``rx_clk1`` at SS). The bounds are 40.0 ps and 53.1 ps in the 1,250 MHz grade and
+47.05 ps and 62.5 ps in the standard grade.
 
 Resets
 ------
@@ -262,8 +327,9 @@ the packet short, a node whose reset ends while a packet arrives sees only its t
 both cases the access gets no response. A core reset alone leaves the node working, and an
 access to it is answered with status 1, with nothing read or written.
 
-Release 1.2 adds one register, ``RESP_TIMEOUTS`` at 0x17, and changes what ``SEQ_ERRORS`` at 0x11
-counts. Nothing else in the register map, the ports or the timing changes. Software sees this:
+Release 1.2 added one register, ``RESP_TIMEOUTS`` at 0x17, and changed what ``SEQ_ERRORS`` at
+0x11 counts. Release 2.0 keeps the register map of 1.2 exactly, in both grades. Software sees
+this:
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +337,7 @@ counts. Nothing else in the register map, the ports or the timing changes. Softw
 
    * - access
      - release 1.1
-     - release 1.2
+     - releases 1.2 and 2.0
    * - read of 0x17
      - status 2 (no register), data 0
      - status 0, the count of response timeouts
@@ -287,9 +353,10 @@ counts. Nothing else in the register map, the ports or the timing changes. Softw
 
 A driver written for 1.1 that adds ``SEQ_ERRORS`` up as its link-error figure now sees only
 frame errors there, and should read ``RESP_TIMEOUTS`` as well where it wants the old sum. A
-driver can tell the releases apart by a read of 0x17, which returns status 2 on 1.1 only. A
-rising ``RESP_TIMEOUTS`` with a quiet ``SEQ_ERRORS`` and ``CRC_ERRORS`` points at a slow or
-stalled device, and rising frame-error counters at the lanes.
+driver can tell 1.1 from the later releases by a read of 0x17, which returns status 2 on 1.1
+only. Nothing in the register map tells 1.2 from 2.0 or one grade from the other. A rising
+``RESP_TIMEOUTS`` with a quiet ``SEQ_ERRORS`` and ``CRC_ERRORS`` points at a slow or stalled
+device, and rising frame-error counters at the lanes.
 
 Power
 -----
@@ -298,20 +365,20 @@ The block has one supply domain, VDD and VSS, which feeds the standard cells and
 macros alike. The supply is 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. The grid runs from
 the M1 and M2 row rails through straps on M5, M6 and M7 to a mesh on M8 and M9 that carries no
 signals. On both top layers VDD and VSS straps alternate, each 1.6 um wide, with each rail at a
-5.4 um pitch. M8 runs horizontally (16 VDD and 17 VSS straps). M9
-runs vertically from y = 2.151 to 92.349 um, with 33 VDD straps from x = 5.96 um and 34 VSS
-straps from x = 3.36 um (left edges). The straps of both layers are the abstract's VDD and
-VSS pins and the only way into the block's supply, so the chip's bumps or its own M8 or M9
-straps must land on them. In a trial top (runs/top_trial.rst) the grid generator stopped the
+5.4 um pitch. M8 runs horizontally (16 VDD and 17 VSS straps). M9 runs vertically from
+y = 2.151 to 92.349 um, with 33 VDD straps from x = 5.96 um and 34 VSS straps from x = 3.36 um
+(left edges). The straps of both layers are the abstract's VDD and VSS pins and the only way
+into the block's supply, so the chip's bumps or its own M8 or M9 straps must land on them. In
+a trial top (run record Top-level trial of the hand-off views) the grid generator stopped the
 top's M8 and M9 straps at the block's outline and left the block unpowered. The straps were
 then joined across the block by script, at the block's own width and pitch, and the grid
 check connected both rails.
 
 The block's drop was analysed with assumed bumps, and the same feed points serve the floorplan
-drop run and sign-off (``signoff/smr_power.toml``, written by ``scripts/power_sources.py``).
-Each rail has a 16 um square pad on M9 every 50 um. The pads are fed at points 2 um apart along
-every M9 strap of their rail under the pad. In the block's own coordinates the pads are centred
-as follows:
+drop run and both grades' sign-off (``signoff/smr_power.toml``, written by
+``scripts/power_sources.py``). Each rail has a 16 um square pad on M9 every 50 um. The pads are
+fed at points 2 um apart along every M9 strap of their rail under the pad. In the block's own
+coordinates the pads are centred as follows:
 
 - VDD at x = 25, 75, 125 and 175 um and y = 25 and 75 um, eight pads with 216 feed points.
 - VSS at x = 0, 50, 100 and 150 um and y = 0, 50 and 100 um, twelve pads with 117 feed points.
@@ -326,167 +393,193 @@ points. The chip's own drop from its supply to those bumps adds to it. The speci
 the block's share, 3% per rail, so the chip's budget for the drop up to the bumps is its total
 budget less that share.
 
-Power is computed at TT (0.70 V, 25 C) on the final netlist with its extracted parasitics. The
-activity comes from the testbench's ``workload`` run, sustained traffic at line rate with
-uniform banks (752 commands per 1000 cycles), simulated without cell delays, so glitch power
-is not counted. The macros draw their typical Liberty power at that activity, and sign-off adds
-the power that the specification assumes for each macro (3 mW per 256x64 RAM and 2 mW per
-128x64 or 64x64 register file, 34 mW in all). The drop analysis uses the same power.
+Power is computed at TT (0.70 V, 25 C) on the final netlist with its extracted parasitics, at
+the grade's own clocks. The activity comes from the testbench's ``workload`` run, sustained
+traffic at line rate with uniform banks (752 commands per 1000 cycles in both grades),
+simulated without cell delays, so glitch power is not counted. The macros draw their typical
+Liberty power at that activity, and sign-off adds the power assumed for each macro (see Speed
+grades), 40.8 mW in all in the faster grade and 34 mW in the standard grade. The drop analysis
+uses the same power.
 
-.. list-table:: Power and drop of run release-1.2
+.. list-table:: Power and drop of run candidate-2.0, TT, ``workload`` run
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - figure
-     - value
-   * - total power, TT, ``workload`` run
-     - 107.3 mW
-   * - macros: 62.3 mW of typical Liberty power plus the assumed 34.0 mW
-     - 96.3 mW
+     - 1,250 MHz grade
+     - standard grade
+   * - total power
+     - 127.0 mW
+     - 107.6 mW
+   * - macros, typical Liberty power plus the assumed power
+     - 113.7 mW (72.9 plus 40.8)
+     - 96.3 mW (62.3 plus 34.0)
    * - sequential cells
-     - 5.2 mW
+     - 6.3 mW
+     - 5.4 mW
    * - combinational cells
-     - 3.4 mW
+     - 3.9 mW
+     - 3.3 mW
    * - clock tree
-     - 2.4 mW
+     - 3.1 mW
+     - 2.6 mW
    * - leakage, within the figures above
      - 1.8 mW
+     - 1.8 mW
+   * - standard cells, the total less the macros
+     - 13.3 mW (budget 13.5 mW)
+     - 11.3 mW
    * - length and energy of the ``workload`` run
-     - 34,338 ns, 3,685 nJ (1.1 bench: 33,989 ns, 3,648 nJ)
+     - 29,651 ns, 3,767 nJ
+     - 34,325 ns, 3,692 nJ
    * - static drop, VDD, worst (limit 3%)
-     - 2.07% (14.5 mV), at the lane 2 buffer ``u_lane2.u_buffer.u_mem``
+     - 2.44% (17.1 mV)
+     - 2.07% (14.5 mV)
    * - static drop, VSS, worst (limit 3%)
-     - 1.75% (12.2 mV), at the same macro
+     - 2.06% (14.4 mV)
+     - 1.75% (12.2 mV)
 
-The macros' 62.3 mW is the sum of their rows in the power report's instance table. Power was
-not measured at SS or FF, and the hand-off timing models carry no power tables.
+The worst drop of both rails and both grades is at the lane 2 buffer
+(``u_lane2.u_buffer.u_mem``).
+
+The macros' typical Liberty power is their figure in the power report less the assumed power.
+Power was not measured at SS or FF, and the hand-off timing models carry no power tables.
 
 Port budgets
 ------------
 
-A port budget is the time the chip's logic may use outside the block. The block's
-constraints set it as an input or output delay, with a minimum of 0 everywhere. Every budget
-except that of ``rx_data`` counts from the mean arrival of the port's clock at the block's
-registers. The receive data counts from the ``rx_clkN`` edge at its pin, because the PHY sends
-each lane's data together with its recovered clock.
+A port budget is the time the chip's logic may use outside the block. The block's constraints
+set it as an input or output delay, with a minimum of 0 everywhere, and each grade's budgets are
+given in Speed grades. Every budget except that of ``rx_data`` counts from the mean arrival of
+the port's clock at the block's registers. The receive data counts from the ``rx_clkN`` edge at
+its pin, because the PHY sends each lane's data together with its recovered clock.
 
-.. list-table:: Budgets in func, in ps
+.. list-table:: Budgets in func
    :header-rows: 1
-   :widths: 14 36 14 9 9 18
+   :widths: 14 36 14 18 18
 
    * - interface
      - ports
      - clock
-     - input
-     - output
+     - budget
      - counted from
    * - south, receive
      - ``rx_data0`` to ``rx_data3``
      - ``rx_clkN``
-     - 500
-     -
+     - receive input
      - the ``rx_clkN`` pin
    * - south, transmit
      - ``tx_data``, ``tx_valid``
      - ``core_clk``
-     -
-     - 470
+     - transmit output
      - mean arrival
    * - north, inputs
      - ``req_valid``, ``req_op``, ``req_tag``, ``req_addr``, ``req_data``, ``resp_ready``
      - ``core_clk``
-     - 380
-     -
+     - north input
      - mean arrival
    * - north, outputs
      - ``req_ready``, ``resp_valid``, ``resp_tag``, ``resp_status``, ``resp_data``
      - ``core_clk``
-     -
-     - 425
+     - north output
      - mean arrival
    * - west
      - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
-     - 2000
-     - 2000
+     - ring, in and out
      - mean arrival
    * - east, scan
      - ``scan_in[N]``, ``scan_out[N]``
      - clock of chain N
-     - 380
-     - 425
+     - north input, north output
      - mean arrival
    * - east, test
      - ``test_mode``, ``scan_en`` (held at 0 in func)
      - ``core_clk``
-     - 380
-     -
+     - north input
      - mean arrival
    * - resets
      - ``core_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3``
      - own domain
-     - 380
-     -
+     - north input
      - mean arrival
    * - resets
      - ``ring_rst_n``
      - ``ring_clk``
-     - 2000
-     -
+     - ring
      - mean arrival
 
-For example, at SS the ``core_clk`` registers see an edge 213.9 ps after it reaches the pin, on
-average. A request input may then reach its pin up to 380 ps after that, or 593.9 ps after the
-edge at the pin. At FF, the fastest corner for hold, the mean arrival is 122.3 ps,
-and the input must not change before that time. For the packet processor and the block to
-clock their registers on the same edge, the chip's tree must reach the block's ``core_clk``
-pin earlier than the packet processor's registers, by the block's insertion. The Liberty models
-hold the block's trees in their arcs, so a top timed with them sees this directly.
+For example, at SS the ``core_clk`` registers see an edge 218.2 ps after it reaches the pin, on
+average. In the 1,250 MHz grade a request input may then reach its pin up to 325 ps after that,
+or 543.2 ps after the edge at the pin (598.2 ps in the standard grade). At FF, the fastest
+corner for hold, the mean arrival is 129.2 ps, and the input must not change before that time.
+For the packet processor and the block to clock their registers on the same edge, the chip's
+tree must reach the block's ``core_clk`` pin earlier than the packet processor's registers, by
+the block's insertion. The Liberty models hold the block's trees in their arcs, so a top timed
+with them sees this directly.
 
-The receive data must reach its pin within 500 ps after the ``rx_clkN`` edge reaches the
+The receive data must reach its pin within its budget after the ``rx_clkN`` edge reaches the
 ``rx_clkN`` pin, and must not change before that edge. The PHY must therefore match the delays
 of each lane's clock and data up to the block's pins.
 
 A reset pin's path is bounded by a maximum delay from the pin that ignores clock latency. The
-bound is 980 ps for ``core_rst_n`` and the lane resets and 2,600 ps for ``ring_rst_n``, which
-is the budget plus 600 ps inside the block. The path has no hold requirement, because the release
-is synchronized.
+bound is the budget plus 600 ps inside the block. For ``core_rst_n`` and the lane resets it is
+925 ps in the 1,250 MHz grade and 980 ps in the standard grade, and for ``ring_rst_n`` it is
+2,600 ps in both. The path has no hold requirement, because the
+release is synchronized.
 
 In scan shift every port has 3,000 ps in and out against the mean arrival of its domain's
-clock, on the 10 ns tester clock. In both modes the block's own constraints drive every input by a
-``BUFx2_ASAP7_75t_L`` and load every output with 5 fF. The hand-off constraints leave those
-out, since the chip has its real drivers and loads.
+clock, on the 10 ns tester clock, in both grades. In both modes the block's own constraints
+drive every input by a ``BUFx2_ASAP7_75t_L`` and load every output with 5 fF. The hand-off
+constraints leave those out, since the chip has its real drivers and loads.
 
-.. list-table:: Worst slacks of run release-1.2, in ps (SS / TT / FF)
+.. list-table:: Worst slacks of run candidate-2.0, in ps (SS / TT / FF)
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 36 36
 
    * - check
-     - slack
+     - 1,250 MHz grade
+     - standard grade
    * - setup, func
-     - +96.2 / +257.1 / +311.4 (1.1: +133.2 / +255.6 / +310.9)
+     - +63.3 / +176.7 / +238.7
+     - +119.5 / +262.7 / +324.7
    * - hold, func
-     - +22.7 / +16.8 / +12.7
+     - +29.0 / +18.5 / +10.0
+     - the same
    * - output setup, func
-     - +192.7 / +281.3 / +330.9 (1.1: +191.9 / +282.7 / +331.2)
+     - +152.1 / +222.7 / +257.3
+     - +228.1 / +293.7 / +328.3
    * - output hold, func
-     - +122.7 / +75.5 / +50.1 (1.1: +121.9 / +77.0 / +50.6)
+     - +80.5 / +46.3 / +27.5
+     - the same
    * - reset recovery, func
-     - +249.8 / +348.6 / +405.1 (1.1: +250.8 / +347.3 / +404.8)
+     - +213.6 / +318.6 / +381.3
+     - the same
    * - setup, shift
-     - +337.8 / +429.3 / +478.0
+     - +380.8 / +455.4 / +495.8
+     - the same
    * - hold, shift
-     - +22.7 / +16.8 / +12.7
+     - +29.0 / +18.5 / +10.0
+     - the same
+
+The release targets are at least +24 ps of setup at SS in the 1,250 MHz grade, +47 ps in the
+standard grade and +8 ps of hold in both. Hold depends on neither the periods nor the maximum
+budgets, so it is the same in both grades, and so is every shift figure. Reset recovery is the
+same as well, because each reset pin's bound leaves 600 ps inside the block in both grades. The
+worst setup path at SS runs from ``resp_ready`` to the clock gate of the response queue in the
+faster grade and from ``core_rst_n`` to the test bypass of its synchronizer in the standard
+grade.
 
 Scan and test
 -------------
 
 The block has full scan. Every flop except the first two of each of the six reset
-synchronizers is a scan flop, which makes 4,528 of the 4,540 registers (1.1: 4,511 of 4,523). They are stitched into
-16 chains, and each chain stays within one domain. Chain N runs from ``scan_in[N]`` to
-``scan_out[N]``.
+synchronizers and the 42 spare flops is a scan flop, which makes 4,528 of the 4,582 flops.
+They are stitched into 16 chains, and each chain stays within one domain. Chain N runs from
+``scan_in[N]`` to ``scan_out[N]``. The spare flops stay off the chains because their inputs
+are tied until a metal-only change puts one to use (see Spare cells).
 
-.. list-table:: Scan chains of run release-1.2
+.. list-table:: Scan chains of run candidate-2.0
    :header-rows: 1
    :widths: 28 22 16 34
 
@@ -502,27 +595,25 @@ synchronizers is a scan flop, which makes 4,528 of the 4,540 registers (1.1: 4,5
      - ``ring_clk``
      - 95
      - inverted
-   * - 5, 6, 8, 9, 11, 14
-     - ``core_clk``
-     - 364
-     - as shifted in
-   * - 7, 10, 13, 15
+   * - 5
      - ``core_clk``
      - 365
      - inverted
-   * - 12
+   * - 6 to 15
      - ``core_clk``
-     - 381 (1.1: 364, as shifted in)
-     - inverted
+     - 366
+     - as shifted in
 
-Chain 12 holds the 17 flops that the 1.2 ECO added. A full load takes 381 shift cycles, which
-is 3.81 us at 100 MHz (365 cycles on 1.1). For shift the chip sets
-``test_mode`` and ``scan_en`` to 1 and drives all six clock pins from the tester clock.
-``test_mode`` is static, and with it at 1 every functional reset comes from its pin.
-``scan_en`` also serves as the test enable of every clock gate. In func both pins must be 0.
-``scan_out`` toggles in func, because the last flop of each chain is a functional flop.
+A full load takes 366 shift cycles, which is 3.66 us at 100 MHz (381 cycles on 1.2). The
+chains were stitched anew for this layout, so their lengths and polarities differ from those
+of 1.2.
 
-The shift simulation of run release-1.2 ran the final netlist with the six clock pins on one
+For shift the chip sets ``test_mode`` and ``scan_en`` to 1 and drives all six clock pins from
+the tester clock. ``test_mode`` is static, and with it at 1 every functional reset comes from
+its pin. ``scan_en`` also serves as the test enable of every clock gate. In func both pins must
+be 0. ``scan_out`` toggles in func, because the last flop of each chain is a functional flop.
+
+The shift simulation of run candidate-2.0 ran the final netlist with the six clock pins on one
 100 MHz clock, every reset pin high and the data inputs low. All 16 chains gave a random
 pattern back after exactly their traced length, with the polarity above, over 4,784 shift
 cycles. That simulation has no delays, so the shift timing rests on sign-off's shift mode.
@@ -532,7 +623,7 @@ chain's domain. The inputs must hold well after the edge at the pin, because the
 ``scan_in`` to the first flop of a chain is shorter than the clock tree, and ``scan_out``
 follows the edge by the tree's insertion and its last flop.
 
-.. list-table:: Scan ports in the shift models of run release-1.2, in ps after the clock edge at the pin (1.1 in parentheses)
+.. list-table:: Scan ports in the shift models of run candidate-2.0, in ps after the clock edge at the pin
    :header-rows: 1
 
    * - figure
@@ -540,27 +631,99 @@ follows the edge by the tree's insertion and its last flop.
      - TT
      - FF
    * - ``scan_in`` must not change before (worst port)
-     - 134.3 (131.4)
-     - 106.6 (104.1)
-     - 94.6 (89.5)
+     - 131.6
+     - 110.8
+     - 100.2
    * - ``scan_out`` changes at the earliest
-     - 260.2 (258.3)
-     - 181.6 (179.8)
-     - 136.1 (134.2)
+     - 266.6
+     - 184.8
+     - 137.1
    * - ``scan_out`` settles at the latest
-     - 495.9 (491.3)
-     - 347.2 (342.8)
-     - 261.9 (257.5)
+     - 479.3
+     - 346.0
+     - 268.6
 
 The figures are the worst hold slack of the ``scan_in`` ports and the earliest and latest
-``scan_out`` arrivals in the model check (``model_check/model_shift_*.txt``), with each port
-at a delay of 0. A ``scan_out`` pin that drives a ``scan_in`` pin of another copy on the same
-tester clock therefore meets hold with at least 41 ps to spare at each corner (44 ps on 1.1),
-before the chip's own skew between the two clock pins. The worst input is ``scan_in[14]`` at SS and TT and
-``scan_in[10]`` at FF.
+``scan_out`` arrivals in the model check of ``make handoff``, with each port at a delay of 0.
+They hold for both grades. A ``scan_out`` pin that drives a ``scan_in`` pin of another copy on
+the same tester clock therefore meets hold with at least 36.9 ps to spare (at FF), before the
+chip's own skew between the two clock pins. The worst input is ``scan_in[9]`` at every corner.
 
 The block is signed off in func and shift only. No capture mode was constrained or timed, and
 no test patterns or fault coverage have been produced.
+
+Spare cells
+-----------
+
+The layout holds 42 groups of spare cells for metal-only changes, 420 cells in all (2.0% of
+the cells at placement). Every group contains the same cells, all RVT:
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - cell
+     - count
+     - use
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     -
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     -
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - one of them gives the multiplexer its inverted select
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     -
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - the multiplexer, since the kit has no 2:1 multiplexer
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - the AND-OR
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     -
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a scan flop with an inverted output (QN) only
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds the group's inputs low
+
+Each instance is named ``spare_NN_kind`` after its group ``NN``. Every input of a group is tied
+low to the net ``spare_NN_low`` of the group's own tie cell, and every output is left open. The
+flop's clock pin is on ``core_clk``, where the tree builder gave it a leaf like any other
+register, so a change can use it at once. Its data, scan input and scan enable are tied low
+like the other inputs, and it is on no scan chain.
+
+The groups were spread by placement over the standard-cell rows so that every register lies
+within 13.9 um of a group's centre (Euclidean, from the register's centre to the mean of the
+group's cell centres). They are placed FIRM so that later stages keep them where their reach
+was measured. The gates and tie cells are also marked don't-touch, so that repair and the
+tree builder leave them alone. The flops are not, because the tree builder must connect them.
+``make spares-check`` found every group complete, every spare input tied and every output
+open in the final layout, where the 420 spare cells are 1.85% of the 22,736 other cells. The
+farthest register (``u_framer.frame[111]``) lies 13.9 um from a group centre, against an aim of
+25 um.
+
+The hand-off view ``spares.csv`` maps the 462 cells of the groups, tie cells included. It gives
+each cell's instance, cell, place (the lower-left corner in the block's coordinates, in um),
+orientation and group.
+
+A metal-only change uses the spare cells as follows. Each input that the change needs is
+disconnected from its group's tie net and connected by metal to its new driver, and the
+output is connected by metal to its loads. Inputs that the change does not need stay on the
+tie net. Every base layer stays as it is. The sign-off of such a change must list a frozen
+table against the released database, which keeps the cells, their places and the base
+layers, with the ``spare_*`` cells as the only exception and the reason written beside it.
+
+Only ``core_clk`` has spare flops. A change in a lane domain or the ring domain needs a spare
+flop rewired to that clock, and such a flop hangs on no balanced leaf of its new tree, so its
+clock arrival must be timed and its skew against that domain's registers accepted or mended
+in the change.
 
 Left to the chip
 ----------------
@@ -575,6 +738,8 @@ chip should keep the block out of them, as follows.
   to this copy, and the ring master sees a timeout. The node's answer is bounded only while
   ``core_clk`` runs.
 - Clocks other than a 50% duty cycle, or jitter beyond the uncertainties above.
+- Clocks of one grade with the port budgets of the other. Each grade is signed off only with
+  its own periods and budgets.
 - Ring nodes that are not SMR copies. The timeout rule (at least 10 N + 32 cycles) counts N
   nodes that each store a whole packet and answer within 12 cycles, as an SMR node does. A
   slower node needs a longer timeout.
@@ -586,12 +751,14 @@ The kit's SRAM macros have abstract views with a typical corner only. Their timi
 and FF with a 10% derate on the macro delays, and their power is the typical Liberty power.
 These figures therefore are estimates:
 
-- every slack of a path through an SRAM, such as the worst of them at SS, +139.8 ps from
-  ``u_framer.body`` to the write data of replay bank 3 (the worst setup slack of the block,
-  +133.2 ps at SS, runs from ``req_valid`` to the request queue's count and meets no SRAM)
+- every slack of a path through an SRAM, such as the worst register path into or out of one at
+  SS in the 1,250 MHz grade, +87.4 ps into replay bank 3 (the worst setup slack of the block,
+  +63.3 ps at SS, runs from ``resp_ready`` to the response queue's clock gate and meets no
+  SRAM)
 - the arcs of the hand-off timing models that pass through an SRAM, at SS and FF
-- the macros' power, of which 62.3 mW comes from their typical view and 34.0 mW is assumed,
-  and with it the total of 107.3 mW and the static drop that rests on it
+- the macros' power, of which 72.9 mW (62.3 mW in the standard grade) comes from their
+  typical view and 40.8 mW (34.0 mW) is assumed, and with it the totals and the static drop
+  that rest on them
 
 The GDS, DRC and LVS see the SRAMs as black boxes, with their LEF pins only, because the kit has
 no layout for them.
@@ -601,27 +768,66 @@ Hand-off views
 
 ``make handoff`` writes the views from the final routed database into ``build/smr/handoff/``:
 the GDS, the routed netlist with and without its physical-only cells, the abstract
-(``smr.lef``), a Liberty model in func and one in shift and SPEF at SS, TT and FF, and the
-func and shift constraints for each corner. It reads each view back into the program that consumes it. The hand-off
-document (Hand-off views) describes each view and its checks. For the chip, the main points
-are these:
+(``smr.lef``), a Liberty model in func and one in shift and SPEF at SS, TT and FF, the spare
+map (``spares.csv``), and the func and shift constraints for each corner and grade. It reads
+each view back into the program that consumes it. The hand-off document (Hand-off views)
+describes each view and its checks. For the chip, the main points are these:
 
-- The Liberty models hold the 5% on-chip variation in their setup and hold checks but not in
-  their clock-to-output arcs. The chip must derate the model's cell delays by 5%, as it does
-  its own cells.
+- The constraints of the 1,250 MHz grade are ``smr_func_ss.sdc`` to ``smr_shift_ff.sdc``,
+  and those of the standard grade carry the grade in their name (``smr_func_ss_standard.sdc``
+  to ``smr_shift_ff_standard.sdc``). Inside a file the grade shows only in its clock periods
+  (``core_clk`` at 800 or 941 ps), so a file copied out of the folder should keep its name.
+- The constraints are plain SDC, one file for each mode, corner and grade, because the
+  register that the port budgets count from is chosen at each corner. They name that
+  register's clock pin and need no other file.
+- The Liberty models serve both grades. They hold the 5% on-chip variation in their setup and
+  hold checks but not in their clock-to-output arcs, so the chip must derate the model's cell
+  delays by 5%, as it does its own cells.
 - The kit has one set of RC rules, so the SS and FF SPEF files hold the same parasitics.
-- The constraints are plain SDC, one file for each mode and corner, because the register
-  that the port budgets count from is chosen at each corner. They name that register's
-  clock pin and need no other file.
 - The shift models serve the chip's scan paths through ``scan_in`` and ``scan_out``. Their
   clock-to-output arcs need the same 5% derate as the func models'.
 - The reset pins' bounds cannot be written into Liberty, so the chip's constraints must carry
   them (see Port budgets).
 - The three SRAM cells are empty in ``smr.gds``, and the stream-out of the chip must fill them.
-- A trial top (runs/top_trial.rst) placed, routed and powered one copy from the abstract
-  with no router marker, and timed it from the models within 0.93 ps of flat timing across
-  the hierarchy at SS and FF. A merged top GDS with DRC and LVS across the boundary, IR drop
-  at the top and shift timing at the top were not tried.
 
-The Gray-bus table of the hand-off (Gray pointer buses, final layout) was written from the ECO
-layout in run release-1.2, with the worst bus at 137.4 ps and a spread of 16.6 ps (``write_gray3`` at SS).
+In run candidate-2.0 every read-back check of ``make handoff`` passed. Each Liberty model has
+513 ports and 1,028 timing arc sets (1,034 in shift), each SPEF holds 23,843 nets (98.5% of the
+netlist's 24,202, the others drive no load), and each of the twelve constraint files times the
+same 1,038 clock and port slacks as its source. Compared with flat timing at the 1,250 MHz
+grade's constraints, the func models agree within 0.44 ps over 1,868 arcs and the shift models
+within 0.48 ps over 128 arcs, at every corner.
+
+A trial top (run record Top-level trial of the hand-off views) placed, routed and powered one
+copy from the views of run candidate-2.0 with no router marker, and timed it from the models
+within 0.76 ps of flat timing across the hierarchy at SS (``resp_data[1]`` setup) and 0.53 ps
+at FF over all 467 data ports. The trial ran at one grade only. A merged top GDS with DRC and
+LVS across the boundary, IR drop at the top and shift timing at the top were not tried.
+
+The Gray-bus table of the hand-off (Gray pointer buses, final layout) was written from run
+candidate-2.0. All eight buses meet their bounds at SS and FF, the worst at 155.5 ps with a
+spread of 33.8 ps (``write_gray1`` at SS).
+
+What changed since 1.2
+----------------------
+
+Release 1.2 was an ECO on the layout of 1.1. Release 2.0 replaces both with a new layout of the
+same function, and the chip sees these differences:
+
+- A new layout, built for the 1,250 MHz grade and signed off against both grades, in the same
+  outline. Every figure of the layout (slacks, clock arrivals, power, drop, the timing models
+  and parasitics) is new, and 1.2's views must not be mixed with 2.0's.
+- The 1,250 MHz grade, with its own periods, port budgets and hand-off constraints (see Speed
+  grades). The standard grade keeps the budgets of 1.1 and 1.2.
+- Hold delay at the receive inputs. Each receive bit passes two ``HB4xp67`` delay cells in
+  front of its capture register, placed before the general hold repair, where the repair
+  alone had put about six buffers a bit. The receive budgets count from the ``rx_clkN`` pin
+  as before.
+- Spare cells for metal-only changes, with their map as a new hand-off view (see Spare
+  cells).
+- The SRAM clock leads are given to placement and its timing as clock latency, so the paths
+  into and out of the macros are placed as the tree will clock them. All 14 macros now end
+  near the aimed lead (see Clocks), where in 1.2 two of them led by only 9 and 18 ps.
+- The design's response-latency check now counts from the lane-buffer read of each frame
+  through every receive stage. It adds registers that nothing in the logic reads, so it has no
+  effect on the ports or the netlist.
+- The pins, their order, the function and the register map are those of 1.2.

@@ -38,3 +38,11 @@ recovery-1,18594,sign-off PASS (func and shift at SS TT FF) with every own check
 release-1.1,18594,sign-off PASS in a clean clone and with --release (func and shift at SS TT FF),133.2,0.0,12.7,0 at the end (107 tracks after the first extra iteration),0 (routing check),9800,release_1_1.rst
 release-1.2 (1.1),18594,sign-off PASS of 1.1 rebuilt in a clean clone by the make signoff of release 1.2 (func and shift at SS TT FF),133.2,0.0,12.7,0 at the end (107 tracks after the first extra iteration),0 (routing check),9800,eco_1_2.rst
 release-1.2,18720,ECO sign-off OPEN in a clean clone (equiv pending) and FAIL with --release (func and shift at SS TT FF),96.2,0.0,12.7,51 tracks by the 1.1 measure after the first extra iteration (limit 107),0 (routing check),9817,eco_1_2.rst
+layout-2.0-a,18946,detailed route at 0.800 ns; the reroute stage stopped on 206 markers,+37.8 placed,0.0,not timed after routing,11 tracks after the first extra iteration and 0 at the end of global routing,206 markers,not routed,release_2_0.rst
+layout-2.0-b,18946,routed at 0.800 ns with the receive-input delay cells; sign-off timing groups only,77.1,0.0,9.7,not measured,0 (routing check),9782.2,release_2_0.rst
+region-1,18946,global route (frame-assembly registers in a region),not timed,not timed,not timed,557 tracks after the first extra iteration,not routed,not routed,release_2_0.rst
+region-2,18946,global route (regions for the frame assembly and the receive check),not timed,not timed,not timed,936 tracks after the first extra iteration,not routed,not routed,release_2_0.rst
+seed-1,18946,global route (frame-assembly registers seeded and held in the centre channel),not timed,not timed,not timed,438 tracks after the first extra iteration,not routed,not routed,release_2_0.rst
+layout-2.0-c,18946,sign-off FAIL at the 1250 MHz grade on the setup goal (func and shift at SS TT FF),20.3,0.0,9.6,34 tracks after the first extra iteration and 2 at the end of global routing,0 (routing check),9873.3,release_2_0.rst
+candidate-2.0,18946,sign-off PASS at both grades in the working build (func and shift at SS TT FF) with every own check but the overflow target,63.3 (1250 MHz) and 119.5 (standard),0.0,10.0,32 after the first extra iteration; 1 at the end of global routing; 54 in the final table,0 (routing check),9872.2,release_2_0.rst
+rebuild-1.2,18720,make signoff of 6a5df38 in a clone with no locked files beside it: 1.1 PASS and the ECO OPEN (equiv) with every own check passing,96.2,0.0,12.7,51 tracks by the 1.1 measure,0 (routing check),9817,eco_1_2.rst
