@@ -57,13 +57,14 @@ Run `candidate-2.0` is the layout built in the working folder from the flow of c
 with these runs on it:
 
 - `signoff run signoff/smr-1250.toml --record`: SIGNOFF PASS, 28 checks passed in both modes
-  at SS, TT and FF, nothing pending.
-- `signoff run signoff/smr.toml --record`: SIGNOFF PASS, 28 checks passed, nothing pending, with setup +119.5 ps and hold +10.0 ps at the
-  standard clocks.
-- Every own check of `make signoff` after the two sign-off runs: every one passed but the overflow check, which fails on its target: the
-  measurements with their negative cases (skew, insertion, Gray buses, SLVT share, floorplan,
-  pin order, scan shift through all 16 chains, hold-buffer classes, leakage, SRAM leads with
-  the placed-against-routed table), the four-state run, `make latency-negative`, the hand-off
+  at SS, TT and FF, with setup +63.3 ps and hold +10.0 ps at the grade's clocks.
+- `signoff run signoff/smr.toml --record`: SIGNOFF PASS, 28 checks passed, with setup
+  +119.5 ps and hold +10.0 ps at the standard clocks.
+- The own checks of `make signoff` after the two sign-off runs: every one passed but the
+  overflow check, which fails on its target. They are the measurements with their negative
+  cases (skew, insertion, Gray buses, SLVT share, floorplan, pin order, scan shift through all
+  16 chains, hold-buffer classes, leakage, SRAM leads with the placed-against-routed table),
+  the four-state run, `make latency-negative`, the hand-off
   with every read-back and model check and `make handoff-negative`, `make lef-pins`,
   `make spares-check` and the trial top, each with its bad inputs. One negative case of the
   measurements first failed because it read the wrong output stream of its script, and passed
