@@ -306,7 +306,8 @@ finding below was fixed in the plan before it was built.
      - The RTL of record holds the 1.2 function, and the grade's limits are copied. Older
        releases are rebuilt from their own commits, which hold the files locked at their
        release, in a clone where no locked files stand beside it.
-     - CI on the commit that folds the 1.2 function in. The README's rebuild commands:
+     - CI from the commit that folds the 1.2 function in (17 of 17 steps on 58e232b, with the
+       lock check passing). The README's rebuild commands:
        the one for release 1.2 was run once (``make signoff`` of 6a5df38 in a clone with no
        locked files beside it, 154 minutes, exit 0: 1.1 SIGNOFF PASS with the lock check not
        applicable, the ECO SIGNOFF OPEN on its ``equiv`` row, every own check passing). The

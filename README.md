@@ -70,6 +70,10 @@ with these runs on it:
   measurements first failed because it read the wrong output stream of its script, and passed
   once that was mended.
 
+`.ci/run` passed in a fresh clone of commit 58e232b with an empty home folder (17 of 17
+steps, about 13 minutes), the bench at the grade's clocks and the early check against both
+grades among them. The commits after it change documents and pictures only.
+
 Still open for release 2.0:
 
 - The release runs: `make signoff` in a fresh clone with empty build and home folders, and
