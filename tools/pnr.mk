@@ -187,7 +187,7 @@ SDC_INLINE = awk '/^source \$$constraints\// { file = $$2; sub(/^\$$constraints/
 # Constraints of one grade and mode: the inlined source, the same for the chip level
 # without our drivers and loads, and the files that the timer writes from it, one corner
 # a session. The helper picks the register nearest the mean clock arrival at the corner
-# that is loaded, so each corner gets its own file.
+# that is loaded, on that corner's parasitics, so each corner gets its own file.
 # Arguments: grade, mode, the grade's folder, the suffix of its file names
 define handoff_constraint_rules
 $(3)/source_$(2).sdc: $(call sdc_sources,constraints/smr_$(2).sdc)
@@ -199,7 +199,7 @@ $(3)/chip_$(2).sdc: $(3)/source_$(2).sdc
 	sed -e '/set_driving_cell/d' -e '/set_load/d' $$< > $$@
 
 $(call handoff_sdcs,$(1),$(2)): $(HANDOFF_DIR)/smr_$(2)_%$(4).sdc: $(3)/chip_$(2).sdc flow/handoff.tcl flow/corners.tcl \
-  $(PNR_DIR)/final.odb
+  $(PNR_DIR)/final.odb $(HANDOFF_DIR)/smr_%.spef
 	HANDOFF_VIEW=constraints PNR_CORNERS=$$* HANDOFF_SDC_SOURCE=$$< HANDOFF_SDC_OUT=$$@ \
 	  $$(HANDOFF_RUN) -log $(3)/sdc_$(2)_$$*.log flow/handoff.tcl > /dev/null
 	test -s $$@
