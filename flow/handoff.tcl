@@ -59,6 +59,14 @@ if {$::env(HANDOFF_VIEW) eq "abstract"} {
   # The block's SDC sets its port budgets through the sign-off helper, against the
   # register nearest the mean clock arrival. The timer writes them back as plain SDC
   # with that register's clock pin named, so that the top needs no helper.
+  # The helper picks the register nearest the mean clock arrival as the timer sees the
+  # tree when the SDC is read. Without parasitics it saw the tree without its wires and
+  # named another register than sign-off does (u_tx.tx_data[101] at SS, 11 ps early at
+  # FF), so the corner's parasitics are read first, as sign-off times the layout.
+  if {[llength $corners] != 1} {
+    error "handoff: one corner a session, not $corners"
+  }
+  read_spef $handoff_dir/smr_[lindex $corners 0].spef
   read_constraints 1 $::env(HANDOFF_SDC_SOURCE)
   write_sdc -no_timestamp $::env(HANDOFF_SDC_OUT)
 
@@ -75,17 +83,22 @@ if {$::env(HANDOFF_VIEW) eq "abstract"} {
 
   if {$mode eq "func"} {
     # Parasitics
-    # Read once more after the constraints, as in the routed timing stage, because
-    # loads that the SDC sets after a read are timed wrongly until the next one.
+    # The extraction feeds the written file only: the timer sees the wires once the
+    # file is read, which comes before the constraints, so that the port budgets count
+    # from the register that sign-off names. Read once more after the constraints, as
+    # in the routed timing stage, because loads that the SDC sets after a read are
+    # timed wrongly until the next one.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $handoff_dir/smr_$corner.spef
+    read_spef $handoff_dir/smr_$corner.spef
     read_constraints
     read_spef $handoff_dir/smr_$corner.spef
     set model smr_$corner
 
   } elseif {$mode eq "shift"} {
     # The shift model times the same layout, so it reads the parasitics that the
-    # corner's func session wrote, after the shift constraints.
+    # corner's func session wrote, before and after the shift constraints.
+    read_spef $handoff_dir/smr_$corner.spef
     read_constraints
     read_spef $handoff_dir/smr_$corner.spef
     set model smr_shift_$corner

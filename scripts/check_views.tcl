@@ -107,7 +107,10 @@ if {$view eq "abstract"} {
   read_verilog $handoff_dir/smr.v
   link_design smr
 
-  # A port budget against the mean clock arrival needs the built tree
+  # A port budget against the mean clock arrival needs the built tree, and its wires
+  # read first, as sign-off times the layout; the parasitics are read again after the
+  # constraints for the loads that they set
+  read_spef $handoff_dir/smr_$corner.spef
   set ::clock_tree_built 1
   read_sdc $sdc
   read_spef $handoff_dir/smr_$corner.spef
