@@ -61,8 +61,8 @@ if {$::env(HANDOFF_VIEW) eq "abstract"} {
   # with that register's clock pin named, so that the top needs no helper.
   # The helper picks the register nearest the mean clock arrival as the timer sees the
   # tree when the SDC is read. Without parasitics it saw the tree without its wires and
-  # named another register than sign-off does (u_tx.tx_data[101] at SS, 11 ps early at
-  # FF), so the corner's parasitics are read first, as sign-off times the layout.
+  # named another register than sign-off does (u_tx.tx_data[101] at SS, 11.2 ps before
+  # the mean), so the corner's parasitics are read first, as sign-off times the layout.
   if {[llength $corners] != 1} {
     error "handoff: one corner a session, not $corners"
   }

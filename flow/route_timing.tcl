@@ -8,7 +8,7 @@ set corner [lindex $corners 0]
 # extraction feeds the written file only, and the timer sees the wires once the file
 # is read. Read before the constraints, it lets the port budgets count from the
 # register that sign-off names: without it the budgets of the FF report counted from
-# one 11 ps earlier, and scan_in[9] read 2.3 ps of hold where sign-off reads 13.8.
+# one 12.6 ps earlier, and scan_in[9] read 2.3 ps of hold where sign-off reads 13.8.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $pnr_dir/final_$corner.spef
 read_spef $pnr_dir/final_$corner.spef
