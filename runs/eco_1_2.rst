@@ -379,6 +379,11 @@ command's ``equiv`` item is unchanged by this work. Its prover still leaves the 
 registers undecided, so the ECO configuration still ends in SIGNOFF OPEN and
 ``signoff/pending`` keeps its row.
 
+The tool row was tried again on 2026-12-21, on the build of run ``rebuild-1.2`` with the
+sign-off command as installed then (1.6d): ``signoff run signoff/smr_eco.toml --only equiv``
+with an output folder of its own ended OPEN after 133 s, 5 of 6 items passed and the same
+eight registers undecided. The row stays.
+
 Global-route overflow
 ---------------------
 

@@ -277,6 +277,13 @@ reference pin. They need no helper file, and a top applies them to the block's n
 The drivers and loads of the block's own constraints are left out, since the top has its
 real ones.
 
+Each file is written after the corner's parasitics are read, so that the helper sees the tree
+with its wires, as sign-off does. Written without them, as until commit 4cf17a3, the files
+named a register behind a clock gate for ``core_clk`` (``u_tx.tx_data[101]`` at SS), whose
+routed arrival lies 11.2 ps before the mean, and so shifted every ``core_clk`` budget by that
+much against sign-off's. Now the named register lies within 0.8 ps of the one that sign-off
+names at each corner (measured on the layout of run candidate-2.0).
+
 The helper picks another register at each corner, so a single file cannot serve all
 three. Timed at tt or ff with the file of ss, the views of run release-1.1 gave port slacks
 up to 16.8 ps away from those of the corner's own file (the hold slack of ``resp_tag[0]`` at
