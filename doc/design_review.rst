@@ -321,8 +321,8 @@ finding below was fixed in the plan before it was built.
      - The lane periods follow the core period at 85/64, and the grade's configuration
        states its own clocks in a design description generated from ``design.json``.
      - The grade's bench at 0.800 and 1.0623 ns: every run passes and ``workload`` gives 752
-       commands per 1000 cycles (in CI), and the grade's power check runs on that workload (run
-       ``candidate-2.0``).
+       commands per 1000 cycles (in CI), and the grade's power check runs on that workload (runs
+       ``candidate-2.0`` and ``release-2.0``).
    * - R14
      - serious
      - Placed timing used ideal clocks, so the SRAMs' 45 ps early clocks were not seen. Paths
@@ -331,7 +331,7 @@ finding below was fixed in the plan before it was built.
      - Before the tree, each SRAM clock pin gets the tree's aimed lead as clock latency
        (``flow/sram_lead.tcl``) in global placement, repair and the placed report.
      - ``make measure-sram-placed``: placed and routed slack into and out of each macro side
-       by side (runs/release_2_0.rst, run ``candidate-2.0``).
+       by side (runs/release_2_0.rst, runs ``candidate-2.0`` and ``release-2.0``).
    * - R15
      - serious
      - The latency assertion preset a frame's age at acceptance, so a stage added before
@@ -339,7 +339,7 @@ finding below was fixed in the plan before it was built.
      - The assertion counts from the lane-buffer read of the frame's last words, carried with
        the frame, before any stage is added.
      - ``make latency-negative``: the design puts slot 0 in cycle 4 and slot 1 in cycle 5,
-       and a copy with one more receive stage 5 and 6 (run ``candidate-2.0``).
+       and a copy with one more receive stage 5 and 6 (runs ``candidate-2.0`` and ``release-2.0``).
    * - R16
      - moderate
      - The floorplan check held starting utilization to 56% plus or minus 1, about 3,011 um2 of

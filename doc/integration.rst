@@ -21,10 +21,12 @@ constraints.
 Unless the text names another run, every figure here comes from run candidate-2.0. That run
 built the layout with the flow of commit c39e9cb in the working build, signed it off against the
 limits of each grade and ran the project's own checks on it. Both sign-off runs ended in SIGNOFF
-PASS, in func and shift at SS, TT and FF. It is not a release run, since ``make signoff`` in a
-fresh clone and the release check of both configurations have not been run on one commit. Of the
-project's own checks, only the global-route overflow target is missed (32 tracks after the first
-extra iteration against 8), and the routed layout has no router marker. Where a figure depends
+PASS, in func and shift at SS, TT and FF. Run release-2.0 rebuilt that layout byte for byte
+from commit 59e86e4 in a fresh clone (the GDS but for its header dates), with the same hand-off
+views, and ``signoff run --release`` ended in SIGNOFF PASS for both configurations, so every
+figure of candidate-2.0 is the release's. Of the project's own checks, only the global-route
+overflow target is missed (32 tracks after the first extra iteration against 8), and the
+routed layout has no router marker. Where a figure depends
 on the grade, both are given, the 1,250 MHz grade first.
 
 Outline and pins
@@ -830,4 +832,9 @@ same function, and the chip sees these differences:
 - The design's response-latency check now counts from the lane-buffer read of each frame
   through every receive stage. It adds registers that nothing in the logic reads, so it has no
   effect on the ports or the netlist.
+- The hand-off constraints name, for each clock and corner, the register that lies nearest the
+  mean clock arrival on the routed wires, within 0.8 ps of the one that sign-off names. The
+  files are written after the corner's parasitics are read; written before, as a first 2.0
+  hand-off was, they counted the ``core_clk`` budgets from a register 11.2 ps before the mean
+  at SS (hand-off views, section Constraints).
 - The pins, their order, the function and the register map are those of 1.2.

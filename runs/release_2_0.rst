@@ -1,13 +1,13 @@
-Release 2.0: the 1,250 MHz grade (run candidate-2.0)
-====================================================
+Release 2.0: the 1,250 MHz grade (runs candidate-2.0 and release-2.0)
+=====================================================================
 
 Release 2.0 lays out the RTL of record, which now holds the 1.2 function, again for the
 1,250 MHz grade (``core_clk`` at 0.800 ns, lanes at 1.0623 ns) in the outline, pins and pin
 order of release 1.1, and signs the one layout off against both grades' limits. Run
 ``candidate-2.0`` is that layout as built in the working folder from the flow of commit
-c39e9cb, with both sign-off runs (``--record``) and every own check on it. It is not a
-release run: ``make signoff`` in a fresh clone and ``signoff run --release`` for both grades
-have not been run on one commit yet.
+c39e9cb, with both sign-off runs (``--record``) and every own check on it. Run
+``release-2.0`` made the release runs on commit 59e86e4 and rebuilt that layout byte for byte
+(section Release runs).
 
 RTL of record and the grade's constraints
 -----------------------------------------
@@ -160,6 +160,65 @@ all fail on their bad inputs. The hand-off checks, ``make lef-pins`` (515 of 515
 1.1's), ``make spares-check``, ``make latency-negative`` (4 and 5 against 5 and 6) and the
 trial top passed, each with its bad inputs.
 
+Release runs
+------------
+
+Run ``release-2.0`` took commit 59e86e4 into a fresh clone beside the locked files, with an
+empty build folder and an empty home folder, and ran ``make signoff`` there (74 minutes),
+then ``signoff run signoff/smr-1250.toml --release`` (13 minutes) and ``signoff run
+signoff/smr.toml --release`` (15 minutes) on that build, one after the other.
+
+The build equals that of ``candidate-2.0``, whose hand-off had been written again with the
+reading order of commit 4cf17a3: the synthesized and final netlists, the DEF, the database
+and all 25 other hand-off files (netlists, abstract, timing models, SPEF, constraints of both
+grades and the spare map) compared equal with ``cmp``, and the GDS holds the same records but
+for the dates in its library and cell headers (245 records). Every figure of ``candidate-2.0`` is
+therefore also the release's. The commits between c39e9cb and 59e86e4 change documents, the
+hand-off constraints' and the routed report's reading order (below) and no layout stage.
+
+::
+
+   SIGNOFF PASS smr-1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=3598.9 ... power_mw=127.04 period_ns=0.8 setup_slack_ns=0.06333
+            hold_slack_ns=0.010012 ... standard_cell_power_mw=13.306
+   SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=107.56 period_ns=0.941 setup_slack_ns=0.11955 hold_slack_ns=0.010012
+            ... standard_cell_power_mw=11.29
+
+These four lines stand in each of the four sign-off runs, the two of ``make signoff`` and the
+two with ``--release``; the record check passed in each (17 of 17 figures within 2% of
+``runs/signoff.csv``), and the lock check passed, since the clone stood beside the locked
+files. ``make signoff`` ended with exit 2, because ``make overflow-check`` fails on its
+target::
+
+   overflow: FAIL after-the-first-extra-iteration 32 tracks, over 8
+   overflow: FAIL end-of-global-routing 1 tracks, over 0
+   overflow: FAIL final 54 tracks, over 0
+
+Every other own check passed, each with its bad inputs, as listed in the section Sign-off.
+
+Port budgets in the hand-off constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's routed report at FF read 2.3 ps of hold at ``scan_in[9]`` into
+``u_inflight.held_data[47]``, where sign-off reads 13.8 ps on that path. A session on the
+candidate's database showed the cause: the extraction writes the SPEF but does not give the
+timer its wires, which it gets only when the file is read. The report read its constraints
+before the file, so the SDC helper chose the register nearest the mean clock arrival on a
+tree without wires, ``u_tx.tx_data[102]``, which routed lies 12.6 ps before the mean at FF.
+With the SPEF read first, the same report reads 13.3 ps on the path, and 13.9 ps with
+sign-off's register named (sign-off 13.8). Its worst FF hold is now 12.7 ps at
+``u_framer.frame[193]/SI`` (sign-off 12.0 ps on it).
+
+The hand-off constraints were written the same way, with no parasitics at all, and named
+``u_tx.tx_data[101]`` for ``core_clk`` at SS, 11.2 ps before the mean, so every ``core_clk``
+budget given to the chip was 11.2 ps off sign-off's. Since commit 4cf17a3 each file is written
+after its corner's SPEF is read, and the registers it names lie within 0.8 ps of sign-off's
+at SS, TT and FF (219.3 against 220.1 ps at SS, 128.5 against 127.9 ps at FF, the same at TT,
+midway between early and late arrival). The views check reads both its files the same way and
+still finds them timing equally, and the model checks still pass within 0.48 ps, since a
+timing model holds no port budget.
+
 Runs
 ----
 
@@ -185,16 +244,15 @@ Runs
 What failed or went unchecked
 -----------------------------
 
-- The release runs (``make signoff`` in a fresh clone and ``signoff run --release`` with each
-  configuration, on one commit) were not made.
 - The overflow target (8, 0 and 0) is missed: 32, 1 and 54 tracks. The trials above were left.
 - On layout-2.0-a the reroute stage after detailed routing turned 3 markers at the response
   queue's east pin edge (``rdata_out`` pins of the low store) into 19, 11 and then 206, and a
   second detailed route started from the routed wires ended with the same 3 markers. The next
   layouts had no marker there, so the stage was not changed.
-- The flow's own routed report at FF read 2.3 ps of hold at ``scan_in[9]`` into the first flop
-  of its chain, where sign-off read 10.0 ps as the worst hold of the layout. The hold ECO
-  written for it was left, and the two reports were not reconciled.
+- The layout stages after the clock tree (tree repair, global and detailed routing) read
+  their constraints before their wires are estimated, as the routed report did, so their
+  repairs counted the port budgets from registers chosen on a tree without wires. Sign-off
+  passes on the result, and those stages were not changed.
 - The spare cells took about 420 hold buffers more, and only ``core_clk`` has spare flops.
 - The rebuild commands of releases 1.0 and 1.1 were not run in the form the README gives;
   that of 1.2 was (run ``rebuild-1.2``, 154 minutes, exit 0).

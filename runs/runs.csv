@@ -46,3 +46,4 @@ seed-1,18946,global route (frame-assembly registers seeded and held in the centr
 layout-2.0-c,18946,sign-off FAIL at the 1250 MHz grade on the setup goal (func and shift at SS TT FF),20.3,0.0,9.6,34 tracks after the first extra iteration and 2 at the end of global routing,0 (routing check),9873.3,release_2_0.rst
 candidate-2.0,18946,sign-off PASS at both grades in the working build (func and shift at SS TT FF) with every own check but the overflow target,63.3 (1250 MHz) and 119.5 (standard),0.0,10.0,32 after the first extra iteration; 1 at the end of global routing; 54 in the final table,0 (routing check),9872.2,release_2_0.rst
 rebuild-1.2,18720,make signoff of 6a5df38 in a clone with no locked files beside it: 1.1 PASS and the ECO OPEN (equiv) with every own check passing,96.2,0.0,12.7,51 tracks by the 1.1 measure,0 (routing check),9817,eco_1_2.rst
+release-2.0,18946,make signoff of 59e86e4 in a fresh clone then signoff run --release with both configurations: SIGNOFF PASS in all four runs; the layout of candidate-2.0 byte for byte,63.3 (1250 MHz) and 119.5 (standard),0.0,10.0,32 after the first extra iteration; 1 at the end of global routing; 54 in the final table,0 (routing check),9872.2,release_2_0.rst
