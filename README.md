@@ -128,7 +128,10 @@ included (26 s), and equal to the resynthesized netlist by ABC's `cec` at 4,565 
 points (317 s). On a copy with one CRC gate inverted, ABC finds the difference and the
 equivalence check gives no answer, which counts as a failure (`tools/eco12_equiv.sh BUILD OUT`
 on the build folder of a 1.2 checkout; runs/eco_1_2.rst, section Equivalence by a second
-engine). That proof now stands in for the open item, whose verdict stays SIGNOFF OPEN. Run
+engine). That proof now stands in for the open item, whose verdict stays SIGNOFF OPEN. The
+tool row was tried again with the sign-off command as installed on 2026-12-21 (1.6d), by
+`signoff run signoff/smr_eco.toml --only equiv` on the build of run `rebuild-1.2`: OPEN, with
+the same eight registers undecided. Run
 `rebuild-1.2` (section Rebuilding a release) rebuilt both netlists byte for byte.
 
 ## Release 1.1
