@@ -83,6 +83,10 @@ release runs on commit 59e86e4, one after the other, on one build:
 - `signoff run signoff/smr.toml --release` on that build: SIGNOFF PASS, 29 checks (15
   minutes).
 
+`.ci/run` passed in a fresh clone of commit bd6f097 beside the locked files with an empty home
+folder (17 of 17 steps, 14 minutes), the bench at the grade's clocks and the early check
+against both grades among them. The commits after it change documents only.
+
 Still open for release 2.0:
 
 - Global-route overflow: 32 tracks after the first extra iteration (target 8), 1 at the end of
