@@ -217,7 +217,11 @@ after its corner's SPEF is read, and the registers it names lie within 0.8 ps of
 at SS, TT and FF (219.3 against 220.1 ps at SS, 128.5 against 127.9 ps at FF, the same at TT,
 midway between early and late arrival). The views check reads both its files the same way and
 still finds them timing equally, and the model checks still pass within 0.48 ps, since a
-timing model holds no port budget.
+timing model holds no port budget. On the 1.1 layout as rebuilt by run ``rebuild-1.1``, the
+registers that its hand-off named the old way lie within 1.0 ps of those that its sign-off
+names at SS and FF (216.7 against 216.6 ps, 122.2 against 123.2 ps), so 1.1's hand-off
+budgets were within 1.0 ps of sign-off's there. On 2.0 the register chosen without wires sits
+behind the clock gate of the transmit data (``u_tx.u_data_gate``).
 
 Runs
 ----
