@@ -311,7 +311,9 @@ finding below was fixed in the plan before it was built.
        the one for release 1.2 was run once (``make signoff`` of 6a5df38 in a clone with no
        locked files beside it, 154 minutes, exit 0: 1.1 SIGNOFF PASS with the lock check not
        applicable, the ECO SIGNOFF OPEN on its ``equiv`` row, every own check passing). The
-       commands for 1.0 and 1.1 have not been run in this form yet.
+       commands for 1.1 and 1.0 were run once as well (runs ``rebuild-1.1`` and ``rebuild-1.0``,
+       exit 0 each: SIGNOFF PASS with 28 checks, the lock check not applicable, and every own
+       check passing).
    * - R13
      - serious
      - The bench's lane clocks were fixed at 1.25 ns. At a core period of 0.800 ns the link

@@ -258,5 +258,8 @@ What failed or went unchecked
   repairs counted the port budgets from registers chosen on a tree without wires. Sign-off
   passes on the result, and those stages were not changed.
 - The spare cells took about 420 hold buffers more, and only ``core_clk`` has spare flops.
-- The rebuild commands of releases 1.0 and 1.1 were not run in the form the README gives;
-  that of 1.2 was (run ``rebuild-1.2``, 154 minutes, exit 0).
+- The rebuild commands of releases 1.0 and 1.1 were run with their layout stages built first
+  (``make pnr-route-timing pnr-gds pnr-irdrop``) and ``make signoff`` after the 2.0 release
+  runs, so that one whole sign-off ran at a time; both ended with exit 0 and SIGNOFF PASS
+  (runs ``rebuild-1.1`` and ``rebuild-1.0``, README section Rebuilding a release). That of
+  1.2 ran in one go (run ``rebuild-1.2``, 154 minutes, exit 0).

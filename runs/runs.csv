@@ -47,3 +47,5 @@ layout-2.0-c,18946,sign-off FAIL at the 1250 MHz grade on the setup goal (func a
 candidate-2.0,18946,sign-off PASS at both grades in the working build (func and shift at SS TT FF) with every own check but the overflow target,63.3 (1250 MHz) and 119.5 (standard),0.0,10.0,32 after the first extra iteration; 1 at the end of global routing; 54 in the final table,0 (routing check),9872.2,release_2_0.rst
 rebuild-1.2,18720,make signoff of 6a5df38 in a clone with no locked files beside it: 1.1 PASS and the ECO OPEN (equiv) with every own check passing,96.2,0.0,12.7,51 tracks by the 1.1 measure,0 (routing check),9817,eco_1_2.rst
 release-2.0,18946,make signoff of 59e86e4 in a fresh clone then signoff run --release with both configurations: SIGNOFF PASS in all four runs; the layout of candidate-2.0 byte for byte,63.3 (1250 MHz) and 119.5 (standard),0.0,10.0,32 after the first extra iteration; 1 at the end of global routing; 54 in the final table,0 (routing check),9872.2,release_2_0.rst
+rebuild-1.1,18594,make signoff of e8eea50 in a clone with no locked files beside it (layout stages built first): SIGNOFF PASS with every own check passing,133.2,0.0,12.7,not measured,0 (routing check),not kept,release_2_0.rst
+rebuild-1.0,18594,make signoff of 76f05cb in a clone with no locked files beside it (layout stages built first): SIGNOFF PASS with every own check passing,64.3,0.0,10.8,not measured,0 (routing check),not kept,release_2_0.rst

@@ -202,8 +202,15 @@ which holds the bench, model and limits that were locked at its release:
 | release | commit | `make signoff` rebuilds and signs off | run once in this form |
 |---|---|---|---|
 | 1.2 | 6a5df38 | 1.1 from synthesis to the GDS, then the ECO on it | yes: run `rebuild-1.2`, 154 minutes, exit 0; 1.1 SIGNOFF PASS (28 checks, the lock check not applicable), the ECO SIGNOFF OPEN on its `equiv` row, every own check passing |
-| 1.1 | e8eea50 | the 1.1 layout | not yet |
-| 1.0 | 76f05cb | the 1.0 layout | not yet |
+| 1.1 | e8eea50 | the 1.1 layout | yes: run `rebuild-1.1`, exit 0; SIGNOFF PASS (28 checks, the lock check not applicable, the record check within 2%), setup +133.2 ps, hold +12.7 ps, 3,526.5 um2, every own check passing |
+| 1.0 | 76f05cb | the 1.0 layout | yes: run `rebuild-1.0`, exit 0; SIGNOFF PASS (28 checks, the lock check not applicable, the record check within 2%), setup +64.3 ps, hold +10.8 ps, 3,715.1 um2, every own check passing |
+
+Runs `rebuild-1.1` and `rebuild-1.0` ran in clones with empty home folders and no locked files
+beside them. So that one whole sign-off ran at a time, their layout stages were built first by
+`make pnr-route-timing pnr-gds pnr-irdrop` (3 to 4 minutes each) while the 2.0 release runs
+were going, and `make signoff` ran once those had ended (39 and 26 minutes), finding the
+layout up to date. Each gave its release's recorded slacks and area, and 1.1 its 1,549 hold
+buffers.
 
 The sign-off command compares a checkout with the specification's locked files when they
 stand beside it. Those files now hold the 2.0 bench and the 1,250 MHz grade's limits, so a
@@ -287,6 +294,8 @@ Closed:
   consumes it, each model is compared with flat timing of the layout, and each check fails on
   its case in `tests/cases`.
 - Integration notes for the chip team (`doc/integration.rst`), for both grades.
+- The rebuild commands of releases 1.0 to 1.2, each run once from its own commit (section
+  Rebuilding a release).
 - Releases 1.0 and 1.1, each with both release runs on one commit, and release 1.2 with its
   runs (sections above).
 
@@ -295,7 +304,6 @@ Open:
 - Global-route overflow of 2.0 (32 tracks after the first extra iteration against 8, 1 at the
   end of global routing and 54 in the final table against 0), with three attempts recorded in
   runs/release_2_0.rst. It stands in `signoff/pending`.
-- The rebuild commands of releases 1.0 and 1.1 have not been run in the form given below.
 - The spare cells cost about 420 hold buffers around the changed clock tree (853 before them,
   1,264 after), and only `core_clk` has spare flops. A change in a lane or ring domain needs a
   spare flop rewired to that clock by metal, on a leaf that was not balanced for it.
