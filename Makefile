@@ -20,6 +20,7 @@ include tools/pnr.mk
 include tools/equiv.mk
 include scripts/measure.mk
 include tests/latency.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/smr.toml
 
