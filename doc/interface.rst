@@ -326,7 +326,8 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
      - read, write
      - 0x1
      - [0] ``link_enable``; a rising edge starts a restart exchange when no request frame is
-       outstanding, and otherwise the link resumes
+       outstanding, and otherwise the link resumes. [1] ``counters_hold`` (release 2.1, reset 0);
+       while 1, no counter at 0x10 to 0x1B counts
    * - 0x01
      - ``LATENCY``
      - idle only
@@ -403,6 +404,34 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
 and each response timeout was counted in ``SEQ_ERRORS``. A lane reset or a stalled device shows in
 ``RESP_TIMEOUTS``, while ``SEQ_ERRORS`` rises only on frames that the link delivered out of order
 or with a type or code that the block does not know.
+
+``CTRL.counters_hold`` is new in release 2.1. While it is 1, none of the twelve counters at 0x10
+to 0x1B counts, and the events of those cycles are lost for good. A write to a counter still
+clears it, and while the hold is set it clears to 0 even with an event in the same cycle. A write
+of ``CTRL`` sets both bits at once, so software that only wants to hold or release the counters
+writes ``link_enable`` back with its current value (a write of 0x3 holds them with the link
+enabled). In release 2.0 and earlier bit 1 reads 0 and a write to it is ignored.
+
+The hold takes effect at the register file's own access cycle, the core cycle in which a ring
+write is applied (the cycle in which a counter write clears its counter). An event in that cycle
+still sees the old value of ``counters_hold``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - write of ``CTRL``
+     - events counted
+   * - ``counters_hold`` set to 1
+     - the last one counted is in the write's own cycle; none from the next cycle on
+   * - ``counters_hold`` cleared to 0
+     - none up to and including the write's own cycle; the first one counted is in the next
+       cycle
+   * - ``counters_hold`` written with its current value
+     - no change
+
+A core reset clears ``counters_hold``, so counting starts again with the cycle after the reset
+ends, as it does for the counters themselves.
 
 A read of any other address returns 0 with status 2, and a write there is ignored with status 2.
 A write to ``STATUS`` is refused (status 3) and not counted. A value check looks only at the
@@ -481,7 +510,7 @@ Where requests meet
 - A ring write to an idle-only register while frames are in flight is refused rather than applied
   late, so a setting never changes under an outstanding frame.
 - A clearing write and a counted event in the same cycle leave the counter at 1, so no event is
-  lost. A read in the same cycle as an event may return the count before or after it.
+  lost. With ``CTRL.counters_hold`` at 1 the event is not counted, and the write leaves 0. A read in the same cycle as an event may return the count before or after it.
 - A ring access during a core reset gets status 1 and changes nothing.
 - A request taken in the same cycle as ``CTRL.link_enable`` falls stays queued until the link is
   enabled again.

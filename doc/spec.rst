@@ -312,6 +312,23 @@ response a cycle while the response queue has room, and nothing is left outstand
 ends. ``STATUS.link_dead`` stays 1 until the next restart, and a rising ``CTRL.link_enable``
 after a dead link always starts a restart exchange.
 
+Holding the counters
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds ``CTRL.counters_hold`` (bit 1, reset 0). While it is 1, none of the twelve error
+counters counts, so software can read a consistent set of counts or keep a known fault from
+filling them. The events of those cycles are lost, not deferred. The hold acts on each event
+before both its uses, the clear and the increment: a clearing write while the hold is set leaves
+0 even with an event in the same cycle, where an unheld one leaves 1. The new value applies from
+the core cycle after the access that writes ``CTRL``, so an event in the write's own cycle is
+judged by the old value (SMR interface, section Registers). The bit changes nothing else: no
+port, no other register, and while it is 0 every event is counted in the same cycle as in
+release 2.0.
+
+The bit was added as a metal-only change of the 2.0 layout in its spare cells. The RTL of record
+is still that of release 2.0, and the change stands as a patch beside it until the next base
+layout takes it in.
+
 Receive path
 ------------
 
