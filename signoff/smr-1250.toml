@@ -5,6 +5,11 @@ name = "smr-1250"
 include = ["signoff/smr-1250.limits.toml", "signoff/smr_power.toml", "signoff/smr_common.toml"]
 design = "build/grades/design-1250.json"
 
+[files]
+synth = "build/smr/synth/smr.v"
+def = "build/smr/pnr/final.def"
+gds = "build/smr/pnr/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/smr_func.sdc"]

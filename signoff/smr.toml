@@ -3,6 +3,11 @@
 include = ["signoff/smr.limits.toml", "signoff/smr_power.toml", "signoff/smr_common.toml"]
 design = "design.json"
 
+[files]
+synth = "build/smr/synth/smr.v"
+def = "build/smr/pnr/final.def"
+gds = "build/smr/pnr/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/smr_func.sdc"]

@@ -1,9 +1,5 @@
-# What the layout of the SMR block gives both grades' sign-off configurations: its files,
-# macro models, inserted scan ports, crossings and retimed registers.
-[files]
-synth = "build/smr/synth/smr.v"
-def = "build/smr/pnr/final.def"
-gds = "build/smr/pnr/final.gds"
+# What every sign-off configuration of the SMR block shares: macro models, inserted scan
+# ports, crossings and retimed registers.
 
 # Our own models, because the kit's have other ports than the LEF and Liberty views
 [[macro]]
