@@ -22,6 +22,7 @@ include scripts/measure.mk
 include tests/latency.mk
 include eco/eco.mk
 include eco/function.mk
+include eco/reference.mk
 
 SIGNOFF_CONFIG := signoff/smr.toml
 
