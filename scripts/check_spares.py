@@ -3,45 +3,23 @@
 
 Every group must hold the eight kinds of cell, the spare cells must make 1.5% to 3% of
 the other cells, and every register must lie within the reach of a group's centre
-(Euclidean, from the register's centre to the mean of the group's cell centres). Each
-spare input is tied, except the flop's clock pin, which must reach the clock port
-through the tree. No spare output may drive anything.
+(Euclidean, from the register's centre to the mean of the group's cell centres).
+
+A spare whose output drives a net is used, and the others are free. Each input of a
+used spare must be driven, by a cell output, a tie or an input port, and its output must
+be the only driver of its net. Each input of a free spare stays on its own group's tie,
+except the flop's clock pin, which must reach the clock port through the tree, and its
+output drives nothing. A used list, when given, must name exactly the used spares.
 """
 import argparse
 import math
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
-from spare_map import read_def, read_lef, spare_group
+from spare_map import (KINDS, TIES, center, def_statements, disagreements, kind_of, read_def, read_lef,
+                       read_used, spare_group, spare_use)
 
-# The kit has no 2:1 multiplexer, so an AO22 stands for it. Each master takes the first
-# kind that it matches.
-KINDS = [
-    ("NAND", ("NAND",)),
-    ("NOR", ("NOR",)),
-    ("inverter", ("INV",)),
-    ("XOR", ("XOR", "XNOR")),
-    ("multiplexer", ("AO22x",)),
-    ("AND-OR", ("AO",)),
-    ("buffer", ("BUF",)),
-    ("scan flop", ("SDF",)),
-]
 REGISTERS = ("SDF", "DFF")
-TIES = ("CORE TIEHIGH", "CORE TIELOW")
-
-
-def kind_of(master):
-    for kind, prefixes in KINDS:
-        if master.startswith(prefixes):
-            return kind
-    return None
-
-
-def center(component, masters):
-    width, height = masters[component["master"]]["size"]
-    if component["orient"] in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return component["x"] + width / 2, component["y"] + height / 2
 
 
 def main():
@@ -51,6 +29,7 @@ def main():
     parser.add_argument("--reach", type=float, default=25.0, help="um from a register to a group centre")
     parser.add_argument("--clock", default="core_clk", help="port that the spare flops' clock pins reach")
     parser.add_argument("--share", type=float, nargs=2, default=(1.5, 3.0), help="percent of the other cells")
+    parser.add_argument("--used", help="list of the used spare instances, one a line")
     args = parser.parse_args()
 
     faults = []
@@ -130,6 +109,7 @@ def main():
     # Connections
     pin_net = {}
     drivers = {}
+    all_drivers = []
     for net, pins in nets.items():
         for instance, pin in pins:
             pin_net[(instance, pin)] = net
@@ -141,6 +121,7 @@ def main():
                 continue
             if masters[component["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
                 drivers[net] = (instance, pin)
+                all_drivers.append(net)
     ports = {net: pin for net, pins in nets.items() for instance, pin in pins if instance == "PIN"}
 
     def reaches_clock(net):
@@ -160,33 +141,77 @@ def main():
             net = pin_net[(instance, source[0])]
         return False
 
+    # Used and free spares
+    use = spare_use(components, nets, masters)
+    if args.used:
+        faults += disagreements(use, read_used(args.used))
+    input_ports = set()
+    for words in def_statements(args.def_path, "PINS"):
+        if words[0] == "-" and "DIRECTION" in words and words[words.index("DIRECTION") + 1] == "INPUT":
+            input_ports.add(words[1])
+    output_count = Counter(all_drivers)
+    tie_of = {}
+    for group, names in groups.items():
+        for name in names:
+            if masters[components[name]["master"]]["class"] in TIES:
+                tie_of[group] = name
+
     untied = []
     driving = []
+    undriven = []
+    idle = []
+    shared = []
     for name in spare_cells:
         pins = masters[components[name]["master"]]["pins"]
+        used = use[name] == "used"
+        outputs = []
+        tied = True
         for pin, entry in pins.items():
             if entry["use"] not in ("SIGNAL", "CLOCK"):
                 continue
             net = pin_net.get((name, pin))
+            driver = drivers.get(net) if net is not None else None
             if entry["direction"] == "OUTPUT":
-                if net is not None and len(nets[net]) > 1:
-                    driving.append(f"{name}/{pin}")
+                outputs.append(f"{name}/{pin}")
+                if used and net is not None and output_count[net] > 1:
+                    shared.append(f"{name}/{pin}")
+                elif used and (net is None or len(nets[net]) < 2):
+                    idle.append(f"{name}/{pin}")
+            elif used:
+                if driver is None and ports.get(net) not in input_ports:
+                    undriven.append(f"{name}/{pin}")
+                elif entry["use"] != "CLOCK" and (driver is None or driver[0] != tie_of.get(spare_group(name))):
+                    tied = False
             elif entry["use"] == "CLOCK":
                 if net is None or not reaches_clock(net):
                     untied.append(f"{name}/{pin} (not on {args.clock})")
-            else:
-                driver = drivers.get(net) if net is not None else None
-                if driver is None or masters[components[driver[0]]["master"]]["class"] not in TIES:
-                    untied.append(f"{name}/{pin}")
+            elif driver is None or driver[0] != tie_of.get(spare_group(name)):
+                untied.append(f"{name}/{pin}")
+
+        # Without a used list, a spare that drives a net from its group's tie alone is
+        # taken for a stray connection rather than a use, as on a layout without changes.
+        if used and tied and not args.used:
+            driving += [output for output in outputs if output not in idle]
     if untied:
         faults.append(f"untied spare inputs: {len(untied)}, such as {untied[0]}")
     if driving:
         faults.append(f"connected spare outputs: {len(driving)}, such as {driving[0]}")
+    if undriven:
+        faults.append(f"undriven inputs of used spares: {len(undriven)}, such as {undriven[0]}")
+    if idle:
+        faults.append(f"used spares that drive nothing: {len(idle)}, such as {idle[0]}")
+    if shared:
+        faults.append(f"used spares that share their net with another driver: {len(shared)}, such as {shared[0]}")
 
     for fault in faults:
         print(f"spares: FAIL {fault}")
+    used_kinds = Counter(kind_of(components[name]["master"]) for name in spare_cells if use[name] == "used")
     print(f"spares: {len(groups)} groups, {len(spare_cells)} cells, {share:.2f}% of {others} cells, "
           f"farthest register {farthest:.1f} um from a group centre ({farthest_name})")
+    used_count = sum(used_kinds.values())
+    print(f"spares: {used_count} used, {len(spare_cells) - used_count} free"
+          + "".join(f", {used_kinds[kind]} {kind}" for kind, prefixes in KINDS if used_kinds[kind])
+          + (f", checked against the used list {args.used}" if args.used else ", with no used list"))
     if faults:
         sys.exit(1)
     print("spares: PASS")
