@@ -164,7 +164,7 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(PNR_DIR)/final.v
 HANDOFF_SDCS := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdcs,$(grade),$(mode))))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/smr.lef $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/smr_$(corner).lib $(HANDOFF_DIR)/smr_$(corner).spef) \
-  $(HANDOFF_SHIFT_LIBS) $(HANDOFF_DIR)/smr.gds $(HANDOFF_SDCS) $(HANDOFF_DIR)/spares.csv
+  $(HANDOFF_SHIFT_LIBS) $(HANDOFF_DIR)/smr.gds $(HANDOFF_SDCS) $(HANDOFF_DIR)/spares.csv $(HANDOFF_DIR)/spares_summary.txt
 
 HANDOFF_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) SMR_SDC=$(HANDOFF_SDC) \
   PNR_FROM=final laypnr -threads $(HANDOFF_THREADS) -exit
@@ -401,22 +401,30 @@ handoff-negative: $(HANDOFF_VIEWS) $(foreach grade,$(HANDOFF_GRADES),$(call hand
 
 SPARE_LEFS := $(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PNR_PLATFORM)/lef/$(macro).lef)
-SPARE_CHECK = python3 scripts/check_spares.py $(foreach lef,$(SPARE_LEFS),--lef $(lef))
+SPARE_LEF_ARGS := $(foreach lef,$(SPARE_LEFS),--lef $(lef))
+SPARE_CHECK = python3 scripts/check_spares.py $(SPARE_LEF_ARGS)
 SPARE_NEGATIVE := $(PNR_DIR)/spares_negative
 
-# Map of the spare cells, one of the hand-off views
-$(HANDOFF_DIR)/spares.csv: scripts/spare_map.py $(PNR_DIR)/final.odb
+# A layout made by a metal-only change lists its used spare instances beside its DEF
+SPARES_USED ?= $(wildcard $(PNR_DIR)/spares_used.txt)
+SPARE_USED_ARGS = $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# Map of the spare cells, one of the hand-off views, with the used and free counts
+$(HANDOFF_DIR)/spares.csv $(HANDOFF_DIR)/spares_summary.txt &: scripts/spare_map.py $(PNR_DIR)/final.odb $(SPARES_USED)
 	mkdir -p $(@D)
-	python3 scripts/spare_map.py --def $(PNR_DIR)/final.def --out $@
+	python3 scripts/spare_map.py --def $(PNR_DIR)/final.def $(SPARE_LEF_ARGS) $(SPARE_USED_ARGS) \
+	  --out $(HANDOFF_DIR)/spares.csv --summary $(HANDOFF_DIR)/spares_summary.txt > /dev/null
 
 .PHONY: spares-check spares-check-negative
-spares-check: scripts/check_spares.py scripts/spare_map.py $(PNR_DIR)/final.odb
-	$(SPARE_CHECK) --def $(PNR_DIR)/final.def
+spares-check: scripts/check_spares.py scripts/spare_map.py $(PNR_DIR)/final.odb $(SPARES_USED)
+	$(SPARE_CHECK) --def $(PNR_DIR)/final.def $(SPARE_USED_ARGS)
 
-# The check must fail on the layout with its spare cells renamed away, and on one
-# spare input taken off its tie
-spares-check-negative: scripts/check_spares.py scripts/spare_map.py $(PNR_DIR)/final.odb \
-  tests/cases/spares_renamed.sed tests/cases/spare_input_cut.sed
+# The check must fail on the layout with its spare cells renamed away, on one free spare
+# input taken off its tie, on a used spare that the used list leaves out and on a used
+# spare with an open input. The used spare is first seen to pass when listed.
+spares-check-negative: scripts/check_spares.py scripts/spare_map.py $(PNR_DIR)/final.odb $(SPARES_USED) \
+  tests/cases/spares_renamed.sed tests/cases/spare_input_cut.sed tests/cases/spare_used.sed \
+  tests/cases/spare_used_input_open.sed
 	rm -rf $(SPARE_NEGATIVE)
 	mkdir -p $(SPARE_NEGATIVE)
 	sed -f tests/cases/spares_renamed.sed $(PNR_DIR)/final.def > $(SPARE_NEGATIVE)/renamed.def
@@ -426,10 +434,26 @@ spares-check-negative: scripts/check_spares.py scripts/spare_map.py $(PNR_DIR)/f
 	grep -q '^spares: FAIL no spare groups' $(SPARE_NEGATIVE)/renamed.log
 	sed -f tests/cases/spare_input_cut.sed $(PNR_DIR)/final.def > $(SPARE_NEGATIVE)/input_cut.def
 	! cmp -s $(PNR_DIR)/final.def $(SPARE_NEGATIVE)/input_cut.def
-	! $(SPARE_CHECK) --def $(SPARE_NEGATIVE)/input_cut.def > $(SPARE_NEGATIVE)/input_cut.log
+	! $(SPARE_CHECK) --def $(SPARE_NEGATIVE)/input_cut.def $(SPARE_USED_ARGS) > $(SPARE_NEGATIVE)/input_cut.log
 	cat $(SPARE_NEGATIVE)/input_cut.log
 	grep -q '^spares: FAIL untied spare inputs: 1, such as spare_00_nand2_0/A$$' $(SPARE_NEGATIVE)/input_cut.log
-	@echo "spares: the check fails on a layout without spare groups and on an open spare input, as it must"
+	sed -f tests/cases/spare_used.sed $(PNR_DIR)/final.def > $(SPARE_NEGATIVE)/used.def
+	! cmp -s $(PNR_DIR)/final.def $(SPARE_NEGATIVE)/used.def
+	$(if $(SPARES_USED),cat $(SPARES_USED),true) > $(SPARE_NEGATIVE)/unlisted.txt
+	{ cat $(SPARE_NEGATIVE)/unlisted.txt; echo spare_03_buf; } > $(SPARE_NEGATIVE)/used.txt
+	$(SPARE_CHECK) --def $(SPARE_NEGATIVE)/used.def --used $(SPARE_NEGATIVE)/used.txt > $(SPARE_NEGATIVE)/used.log || \
+	  { cat $(SPARE_NEGATIVE)/used.log; exit 1; }
+	grep -q '^spares: PASS' $(SPARE_NEGATIVE)/used.log
+	! $(SPARE_CHECK) --def $(SPARE_NEGATIVE)/used.def --used $(SPARE_NEGATIVE)/unlisted.txt > $(SPARE_NEGATIVE)/unlisted.log
+	cat $(SPARE_NEGATIVE)/unlisted.log
+	grep -q '^spares: FAIL 1 spares drive a net but are not in the used list, such as spare_03_buf$$' \
+	  $(SPARE_NEGATIVE)/unlisted.log
+	sed -f tests/cases/spare_used_input_open.sed $(SPARE_NEGATIVE)/used.def > $(SPARE_NEGATIVE)/input_open.def
+	! cmp -s $(SPARE_NEGATIVE)/used.def $(SPARE_NEGATIVE)/input_open.def
+	! $(SPARE_CHECK) --def $(SPARE_NEGATIVE)/input_open.def --used $(SPARE_NEGATIVE)/used.txt > $(SPARE_NEGATIVE)/input_open.log
+	cat $(SPARE_NEGATIVE)/input_open.log
+	grep -q '^spares: FAIL undriven inputs of used spares: 1, such as spare_03_buf/A$$' $(SPARE_NEGATIVE)/input_open.log
+	@echo "spares: the check fails on a layout without spare groups, on an open free spare input, on an unlisted used spare and on an open used spare input, as it must"
 
 # Trial top: the block as a hard macro from its hand-off views, placed, routed and timed
 # from its timing model and flat, one corner a session
