@@ -50,6 +50,12 @@ step function-1250 grade_function
 step bench-negative make bench-negative
 step counters-unit make counters-unit
 step counters-unit-negative make counters-unit-negative
+
+# Release 2.1 on the patched copy. Each step runs a check beside its negative case (the bench
+# on the 2.0 RTL, the unit bench on a hold that misses a counter), two at a time to save time.
+step eco-bench make -j 2 eco-bench eco-bench-old-rtl
+step eco-counters-unit make -j 2 eco-counters-unit eco-counters-unit-negative
+
 step synthesis make synth
 step placement make place
 step drop make pnr-irdrop
