@@ -21,6 +21,7 @@ include tools/equiv.mk
 include scripts/measure.mk
 include tests/latency.mk
 include eco/eco.mk
+include eco/layers.mk
 include eco/function.mk
 include eco/reference.mk
 
