@@ -39,3 +39,15 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/smr.v
 .PHONY: eco-synth
 eco-synth: eco-source
 	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_FILES="$(ECO_SYNTH_FILES)"
+
+# The substitution patch on the routed 2.0 netlist, in its spare cells
+ECO_PNR_DIR := build/smr/eco
+
+$(ECO_PNR_DIR)/patch.tcl: eco/hold_patch.py eco/netlist_sim.py $(ECO_NETLIST) $(PNR_DIR)/final.v $(PNR_DIR)/final.def
+	mkdir -p $(@D)
+	cd eco && python3 hold_patch.py --layout ../$(PNR_DIR)/final.v --def ../$(PNR_DIR)/final.def --new ../$(ECO_NETLIST) \
+	  --liberty $(SYNTH_LIBS) --tcl ../$@.tmp --report ../$(ECO_PNR_DIR)/patch.txt --used ../$(ECO_PNR_DIR)/spares_used.txt
+	mv $@.tmp $@
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PNR_DIR)/patch.tcl
