@@ -10,6 +10,10 @@ from collections import Counter
 import klayout.db as db
 
 
+# Differences, above which a layer is compared over the whole layout in tiles
+MANY = 20000
+
+
 class CompareError(Exception):
     pass
 
@@ -66,17 +70,18 @@ def used_layers(layout, top):
 
 
 def changed_areas(first, second, keys):
-    """For every layer, the region outside which both flattened layouts are the same.
+    """For every layer, the region outside which both flattened layouts are the same, or
+    None where the whole layout must be compared.
 
     The cells of both files are compared shape by shape and instance by instance. Outside
     the boxes of what only one top cell holds, both layouts are made of the same shapes,
     so only the region inside needs comparing. A layer that differs below the top cell,
-    or that one file lacks, is compared over the whole layout."""
+    that one file lacks or that differs in many places is compared over the whole layout."""
     first_layout, first_top, first_layers = first
     second_layout, second_top, second_layers = second
-    whole = first_top.bbox() + second_top.bbox()
     boxes = {key: [] for key in keys}
     wholly = {key for key in keys if key not in first_layers or key not in second_layers}
+    moved = []
     where = {}
 
     def begin_cell(first_cell, second_cell):
@@ -97,8 +102,7 @@ def changed_areas(first, second, keys):
             if not where["top"]:
                 wholly.update(keys)
                 return
-            for key, index in layers.items():
-                boxes[key].append(instance.bbox_per_layer(layout, index))
+            moved.append((layout, layers, instance.dup()))
         return record
 
     comparison = db.LayoutDiff()
@@ -111,11 +115,21 @@ def changed_areas(first, second, keys):
     comparison.on_instance_in_b_only = instance_only(second_layout, second_layers)
     comparison.compare(first_top, second_top, db.LayoutDiff.Verbose | db.LayoutDiff.NoProperties)
 
+    if len(moved) > MANY:
+        wholly.update(keys)
+    else:
+        for layout, layers, instance in moved:
+            for key, index in layers.items():
+                boxes[key].append(instance.bbox_per_layer(layout, index))
+
     # One database unit more on every side, so that a text or a line is inside
     areas = {}
     for key in keys:
+        if key in wholly or len(boxes[key]) > MANY:
+            areas[key] = None
+            continue
         region = db.Region()
-        for box in [whole] if key in wholly else boxes[key]:
+        for box in boxes[key]:
             if not box.empty():
                 region.insert(box.enlarged(1, 1))
         areas[key] = region.merged()
@@ -217,17 +231,16 @@ def main():
     second_side = (second, second_top, second_layers)
 
     # Flattened differences of each layer
-    if args.full:
-        areas = dict.fromkeys(keys)
-        differences = full_differences(first_side, second_side, keys, args.threads, args.tile)
-    else:
-        areas = changed_areas(first_side, second_side, keys)
-        differences = {}
-        for key in keys:
-            if areas[key].is_empty():
-                differences[key] = db.Region()
-            else:
-                differences[key] = area_difference(first_side, second_side, key, areas[key], args.threads)
+    areas = dict.fromkeys(keys) if args.full else changed_areas(first_side, second_side, keys)
+    whole = [key for key in keys if areas[key] is None]
+    differences = full_differences(first_side, second_side, whole, args.threads, args.tile) if whole else {}
+    for key in keys:
+        if areas[key] is None:
+            continue
+        if areas[key].is_empty():
+            differences[key] = db.Region()
+        else:
+            differences[key] = area_difference(first_side, second_side, key, areas[key], args.threads)
 
     # Layers that differ
     rows = []
