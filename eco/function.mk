@@ -62,4 +62,4 @@ eco-mutants: eco-source
 
 # Line, branch, expression and toggle coverage of the patch's lines over every bench run
 eco-coverage: eco-source
-	sh eco/hold_coverage.sh $(ECO_SRC) eco/counters_hold_rtl.patch $(HOLD_COVERAGE)
+	bash eco/hold_coverage.sh $(ECO_SRC) eco/counters_hold_rtl.patch $(HOLD_COVERAGE)
