@@ -412,9 +412,9 @@ of ``CTRL`` sets both bits at once, so software that only wants to hold or relea
 writes ``link_enable`` back with its current value (a write of 0x3 holds them with the link
 enabled). In release 2.0 and earlier bit 1 reads 0 and a write to it is ignored.
 
-The hold takes effect at the register file's own access cycle, the core cycle in which a ring
-write is applied (the cycle in which a counter write clears its counter). An event in that cycle
-still sees the old value of ``counters_hold``:
+A write of ``CTRL`` is applied in the register file's access cycle, the core cycle in which a
+counter write clears its counter, and the new ``counters_hold`` acts from the cycle after it. An
+event in the access cycle itself is still judged by the old value:
 
 .. list-table::
    :header-rows: 1

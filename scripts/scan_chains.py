@@ -83,9 +83,10 @@ class Netlist:
 def trace(netlist_path, out_path):
     netlist = Netlist(netlist_path)
     # Spare flops stay off the chains, since their scan inputs are tied like their
-    # other inputs until a metal change puts them to use
+    # other inputs until a metal change puts them to use. A spare flop whose output is
+    # wired is in use and belongs on a chain.
     scan_flops = {name for name, master in netlist.masters.items()
-                  if master.startswith("SDFH") and not name.startswith("spare_")}
+                  if master.startswith("SDFH") and (not name.startswith("spare_") or netlist.pins[name].get("QN"))}
     chains = []
     stitched = set()
     for index in range(CHAINS):
