@@ -35,14 +35,35 @@ def register(netlist, base):
     fail(f"no register {base} in {netlist.path}")
 
 
-def biased_overrides():
-    """Held address bits mostly 0, so that CTRL accesses are frequent in the drawn words."""
+def address_draws(high_bits):
+    """Held addresses with the given high bits fixed, so that accesses to one group of
+    registers are frequent in the drawn words."""
     overrides = {}
     for bit in range(8):
-        draw = random.Random(f"address{bit}")
-        overrides[("register", f"u_regs.held_address[{bit}]", "Q")] = (
-            draw.getrandbits(WORDS) & draw.getrandbits(WORDS) & draw.getrandbits(WORDS))
+        draw = random.Random(f"address{bit}{high_bits}")
+        if bit >= 4 and high_bits is not None:
+            value = MASK if (high_bits >> (bit - 4)) & 1 else 0
+        else:
+            value = draw.getrandbits(WORDS) & draw.getrandbits(WORDS) & draw.getrandbits(WORDS)
+        overrides[("register", f"u_regs.held_address[{bit}]", "Q")] = value
     return overrides
+
+
+def saturated_draws():
+    """Counters mostly at or near 0xFFFF, so that their stop is exercised."""
+    overrides = {}
+    for counter in range(COUNTERS):
+        for bit in range(16):
+            draw = random.Random(f"counter{counter}.{bit}")
+            overrides[("register", f"u_regs.counter[{counter}][{bit}]", "Q")] = (
+                draw.getrandbits(WORDS) | draw.getrandbits(WORDS) | draw.getrandbits(WORDS) | draw.getrandbits(WORDS))
+    return overrides
+
+
+# Every equality below must hold under each of these draws: uniform, CTRL and the
+# idle-only registers frequent, the counters' addresses frequent, and counters near
+# their stop. A rare net can otherwise match another rare net by chance.
+DRAWS = [{}, address_draws(None), address_draws(0), address_draws(1), saturated_draws()]
 
 
 def read_components(path):
@@ -130,10 +151,10 @@ def main():
     old = Netlist(args.layout)
     new = Netlist(args.new)
     places = read_components(args.def_file)
-    overrides = biased_overrides()
     hold = leaf_value(HOLD_KEY)
-    old_sim = Simulation(old, library, dict(overrides))
-    new_sim = Simulation(new, library, dict(overrides))
+    old_sims = [Simulation(old, library, dict(draw)) for draw in DRAWS]
+    new_sims = [Simulation(new, library, dict(draw)) for draw in DRAWS]
+    old_sim = old_sims[1]
     report = []
 
     # Events
@@ -157,15 +178,16 @@ def main():
     events = []
     for counter in range(COUNTERS):
         roots = [old.instances[counter_flops[counter][bit]][1]["D"][0] for bit in range(16)]
-        want = [new_sim.value(new_counter[(counter, bit)]) for bit in range(16)]
-        cone = Cone(old_sim, roots)
+        cones = [Cone(sim, roots) for sim in old_sims]
+        wants = [[sim.value(new_counter[(counter, bit)]) for bit in range(16)] for sim in new_sims]
+        cone = cones[0]
         found = []
         for net in sorted(cone.nets):
             loads = [(name, pin) for name, pin, _ in old_sim.loads[net] if name in cone.gates]
             if not loads:
                 continue
-            gated = old_sim.value(net) & (MASK ^ hold)
-            if cone.evaluate({load: gated for load in loads}, roots) == want:
+            if all(each.evaluate({load: each.sim.value(net) & (MASK ^ hold) for load in loads}, roots) == want
+                   for each, want in zip(cones, wants)):
                 found.append((net, loads))
         if not found:
             fail(f"counter {counter}: no net of its cone can be gated")
@@ -184,38 +206,52 @@ def main():
             continue
         by_value[old_sim.value(net)].append(net)
 
-    def lookup(value, what):
-        """A net carrying the value or its complement, the one with the fewest loads."""
-        for polarity, word in (("true", value), ("complement", MASK ^ value)):
-            nets = sorted(by_value.get(word, []), key=lambda net: (len(old_sim.loads[net]), net))
-            if nets:
-                return polarity, nets[0]
-        return None, None
-
     hold_name = register(new, "u_regs.counters_hold")
     hold_d = new.instances[hold_name][1]["D"][0]
     read_name = register(new, "u_regs.access_read_data[1]")
     read_d = new.instances[read_name][1]["D"][0]
 
-    def new_value(net, extra):
-        sim = Simulation(new, library, {**overrides, **extra})
-        return sim.value(net)
+    def new_value(net, draw, extra):
+        return Simulation(new, library, {**draw, **extra}).value(net)
 
-    write_ctrl = new_value(hold_d, {HOLD_KEY: 0, HELD_DATA1_KEY: MASK})
-    keep = new_value(hold_d, {HOLD_KEY: MASK, HELD_DATA1_KEY: 0})
-    if write_ctrl & keep:
-        fail("a CTRL write and a kept hold overlap")
-    reset = MASK ^ (keep | write_ctrl)
-    read_ctrl = new_value(read_d, {HOLD_KEY: MASK}) & (MASK ^ new_value(read_d, {HOLD_KEY: 0}))
-    data1 = leaf_value(HELD_DATA1_KEY)
-    for name, value in (("CTRL write", write_ctrl), ("reset", reset), ("CTRL read", read_ctrl)):
-        ones = bin(value).count("1")
+    # The terms in every draw: a CTRL write, the hold kept, the reset, a CTRL read, and
+    # held_data[1]
+    terms = []
+    for draw in DRAWS:
+        write_ctrl = new_value(hold_d, draw, {HOLD_KEY: 0, HELD_DATA1_KEY: MASK})
+        keep = new_value(hold_d, draw, {HOLD_KEY: MASK, HELD_DATA1_KEY: 0})
+        if write_ctrl & keep:
+            fail("a CTRL write and a kept hold overlap")
+        read_ctrl = (new_value(read_d, draw, {HOLD_KEY: MASK})
+                     & (MASK ^ new_value(read_d, draw, {HOLD_KEY: 0})))
+        data1 = draw.get(HELD_DATA1_KEY, leaf_value(HELD_DATA1_KEY))
+        terms.append({"write": write_ctrl, "reset": MASK ^ (keep | write_ctrl), "read": read_ctrl,
+                      "data1": data1})
+    for name in ("write", "reset", "read"):
+        ones = bin(terms[1][name]).count("1")
         if ones < 256 or ones > WORDS - 256:
-            fail(f"{name} is too rare in the drawn words ({ones} of {WORDS})")
+            fail(f"the {name} term is too rare in the drawn words ({ones} of {WORDS})")
+
+    def agrees(net, name, polarity):
+        for sim, term in zip(old_sims, terms):
+            word = term[name] if polarity == "true" else MASK ^ term[name]
+            if sim.value(net) != word:
+                return False
+        return True
+
+    def lookup(name):
+        """A net carrying the term or its complement in every draw, with the fewest loads."""
+        for polarity in ("true", "complement"):
+            word = terms[1][name] if polarity == "true" else MASK ^ terms[1][name]
+            nets = sorted(by_value.get(word, []), key=lambda net: (len(old_sim.loads[net]), net))
+            nets = [net for net in nets if agrees(net, name, polarity)]
+            if nets:
+                return polarity, nets[0]
+        return None, None
 
     found = {}
-    for name, value in (("write", write_ctrl), ("reset", reset), ("data1", data1)):
-        polarity, net = lookup(value, name)
+    for name in ("write", "reset", "data1"):
+        polarity, net = lookup(name)
         if net is None:
             fail(f"no net carries the {name} term")
         found[name] = (polarity, net)
@@ -223,32 +259,35 @@ def main():
 
     old_read = register(old, "u_regs.access_read_data[1]")
     old_read_d = old.instances[old_read][1]["D"][0]
-    if old_sim.value(old_read_d) != new_value(read_d, {HOLD_KEY: 0}):
-        fail("the read register's next state differs with the hold at 0")
+    for sim, draw in zip(old_sims, DRAWS):
+        if sim.value(old_read_d) != new_value(read_d, draw, {HOLD_KEY: 0}):
+            fail("the read register's next state differs with the hold at 0")
 
-    # The CTRL read as one net, or as two nets whose AND it is
-    read_polarity, read_net = lookup(read_ctrl, "read")
+    # The CTRL read as one net, or as two nets whose AND it is in every draw
+    read_polarity, read_net = lookup("read")
     read_pair = None
     if read_net is None:
+        read_ctrl = terms[1]["read"]
         covers = []
         for value, nets in by_value.items():
-            for polarity, word in (("true", value), ("complement", MASK ^ value)):
-                if word & read_ctrl == read_ctrl and word != MASK:
-                    net = sorted(nets, key=lambda net: (len(old_sim.loads[net]), net))[0]
-                    covers.append((polarity, net, word))
+            if value & read_ctrl == read_ctrl and value != MASK:
+                net = sorted(nets, key=lambda net: (len(old_sim.loads[net]), net))[0]
+                covers.append((net, value))
         best = None
         for first in range(len(covers)):
             for second in range(first + 1, len(covers)):
-                if covers[first][2] & covers[second][2] == read_ctrl:
-                    pair = (covers[first], covers[second])
-                    if pair[0][0] != "true" or pair[1][0] != "true":
-                        continue
-                    cost = len(old_sim.loads[pair[0][1]]) + len(old_sim.loads[pair[1][1]])
-                    if best is None or cost < best[0]:
-                        best = (cost, pair)
+                if covers[first][1] & covers[second][1] != read_ctrl:
+                    continue
+                pair = (covers[first][0], covers[second][0])
+                if not all(sim.value(pair[0]) & sim.value(pair[1]) == term["read"]
+                           for sim, term in zip(old_sims, terms)):
+                    continue
+                cost = len(old_sim.loads[pair[0]]) + len(old_sim.loads[pair[1]])
+                if best is None or (cost, pair) < best:
+                    best = (cost, pair)
         if best is None:
             fail("the CTRL read is no net, nor the AND of two")
-        read_pair = [item[1] for item in best[1]]
+        read_pair = list(best[1])
         report.append(f"term read: AND of {read_pair[0]} and {read_pair[1]}")
     else:
         report.append(f"term read: {read_polarity} on {read_net}")
@@ -345,10 +384,12 @@ def main():
     for event in events:
         point = centroid([name for name, _ in event["loads"]])
         # An AND-OR cell on the event and NOT hold, or a NOR on their complements
-        # The complement must come from outside the counter's cone, or the NOR would
-        # close a loop through the gates that it feeds.
-        polarity, complement = lookup(MASK ^ old_sim.value(event["net"]), "event complement")
-        usable = (complement and polarity == "true" and complement in old_sim.driver
+        # The complement is taken only where an inverter makes the event from it, and
+        # it lies outside the counter's cone, or the NOR would close a loop through the
+        # gates that it feeds.
+        driver = old.instances[old_sim.driver[event["net"]][0]]
+        complement = driver[1]["A"][0] if re.match(r"INVx", driver[0]) else None
+        usable = (complement is not None and complement in old_sim.driver
                   and old_sim.driver[complement][0] not in event["cone"])
         kinds = ("ao21", "mux2", "nor2") if usable else ("ao21", "mux2")
         gate = take(kinds, point, f"event {event['counter']}")
@@ -373,23 +414,24 @@ def main():
     layout = Patched()
     layout.instances, layout.ports, layout.widths, layout.path = patched, old.ports, old.widths, "patched"
     flop_key = ("register", flop, "Q")
-    patched_sim = Simulation(layout, library, {**overrides, flop_key: hold})
-    check_sim = Simulation(new, library, dict(overrides))
-    want = check_sim.register_inputs()
-    got = patched_sim.register_inputs()
-    got[("register", "u_regs.counters_hold")] = got.pop(("register", flop))
     misses = []
-    for key, (_, bit) in want.items():
-        if key not in got:
-            misses.append(f"{key} missing")
-        elif check_sim.value(bit) != patched_sim.value(got[key][1]):
-            misses.append(f"{key} differs")
-    extra = [key for key in got if key not in want and not (key[0] == "register" and SPARE.match(key[1]))]
+    for index, draw in enumerate(DRAWS):
+        patched_sim = Simulation(layout, library, {**draw, flop_key: hold})
+        check_sim = Simulation(new, library, dict(draw))
+        want = check_sim.register_inputs()
+        got = patched_sim.register_inputs()
+        got[("register", "u_regs.counters_hold")] = got.pop(("register", flop))
+        for key, (_, bit) in want.items():
+            if key not in got:
+                misses.append(f"{key} missing")
+            elif check_sim.value(bit) != patched_sim.value(got[key][1]):
+                misses.append(f"{key} differs in draw {index}")
+        extra = [key for key in got if key not in want and not (key[0] == "register" and SPARE.match(key[1]))]
     for line in misses[:20] + [f"{key} only in the layout" for key in extra[:20]]:
         print(f"MISS {line}")
     if misses or extra:
         fail(f"{len(misses)} next states differ from the patched synthesis, {len(extra)} extra")
-    report.append(f"next states: all {len(want)} equal to the patched synthesis on {WORDS} drawn words")
+    report.append(f"next states: all {len(want)} equal to the patched synthesis in {len(DRAWS)} draws of {WORDS} words")
 
     # Patch and report
     gates = sorted(name for name in used if spares[name][0] != "sdff")
