@@ -3,8 +3,8 @@
 #   make test       what CI runs (bench, sign-off function checks, flow through placement,
 #                   equivalence, early sign-off, floorplan checks)
 #   make model      protocol model checks (outside CI)
-#   make signoff    the whole sign-off run for both grades on the layout, measurements and
-#                   hand-off views
+#   make signoff    the whole sign-off run for both grades on the 2.0 layout, measurements and
+#                   hand-off views, then the 2.1 ECO on it with the same for both grades
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
@@ -114,8 +114,9 @@ test:
 
 # From a clean checkout to GDS, then the whole sign-off run against each grade's limits, the
 # project's own measurements on the routed layout, the hand-off views with their checks and
-# the trial top built from them. Every part runs, each own check also on its bad input; the
-# target fails if any failed.
+# the trial top built from them. Then the release 2.1 ECO on the routed layout, signed off and
+# checked the same way. Every part runs, each own check also on its bad input; the target
+# fails if any failed.
 signoff: pnr-route-timing pnr-gds pnr-irdrop grade-design
 	status=0; \
 	signoff run signoff/smr-1250.toml --out build/signoff/smr-1250 $(SIGNOFF_FLAGS) || status=1; \
@@ -127,4 +128,5 @@ signoff: pnr-route-timing pnr-gds pnr-irdrop grade-design
 	$(MAKE) latency-negative || status=1; \
 	$(MAKE) handoff handoff-negative lef-pins lef-pins-negative spares-check spares-check-negative || status=1; \
 	$(MAKE) top-trial top-trial-negative || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status

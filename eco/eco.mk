@@ -51,3 +51,66 @@ $(ECO_PNR_DIR)/patch.tcl: eco/hold_patch.py eco/netlist_sim.py $(ECO_NETLIST) $(
 
 .PHONY: eco-patch
 eco-patch: $(ECO_PNR_DIR)/patch.tcl
+
+# The 2.0 measurements, views and checks pointed at the ECO's folder. The ECO's final
+# database and GDS are taken as built there, so that no 2.0 stage runs in that folder.
+ECO_HANDOFF_DIR := build/smr/eco_handoff
+ECO_AS_LAYOUT = PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) TOP_TRIAL_DIR=build/smr/eco_top_trial \
+  MEASURE_PNR_DIR=$(ECO_PNR_DIR) MEASURE_DIR=build/smr/eco_measure MEASURE_STAGE=final \
+  MEASURE_NETLIST=$(ECO_PNR_DIR)/final.v -o $(ECO_PNR_DIR)/final.odb -o $(ECO_PNR_DIR)/final.gds
+
+# The ECO keeps the floorplan, which the floorplan measurement reads
+$(ECO_PNR_DIR)/floorplan.def: $(PNR_DIR)/floorplan.def
+	mkdir -p $(@D)
+	cp $< $@
+
+# Global-route overflow of the ECO layout, measured on its final database with the signal
+# wires taken off, as the 2.0 final figure is
+.PHONY: eco-overflow
+eco-overflow:
+	$(MAKE) $(ECO_PNR_DIR)/overflow_final.rpt $(ECO_AS_LAYOUT)
+	$(call overflow_total,1000000,ECO-final) $(ECO_PNR_DIR)/overflow_final.log
+
+# The ECO's layout from the routed 2.0 database, and the reference of its equivalence check
+.PHONY: eco-layout eco-signoff eco-own-checks
+eco-layout: eco-synth
+	$(MAKE) eco-reference
+	$(MAKE) eco-links eco-high-layers eco-final eco-gds $(ECO_PNR_DIR)/floorplan.def
+
+# Sign-off of release 2.1 against both grades' limits, then the 2.0 measurements, views and
+# checks on the ECO's layout and the ECO's own checks. Every part runs; the target fails if
+# any failed.
+eco-signoff:
+	$(MAKE) eco-layout
+	status=0; \
+	signoff run signoff/smr-1250-eco.toml --out build/signoff/smr-1250-eco $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/smr-eco.toml --out build/signoff/smr-eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+eco-own-checks:
+	status=0; \
+	$(MAKE) pnr-route-timing $(ECO_AS_LAYOUT) || status=1; \
+	$(MAKE) measure measure-negative $(ECO_AS_LAYOUT) || status=1; \
+	$(MAKE) eco-overflow || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) eco-layers eco-layers-negative || status=1; \
+	$(MAKE) handoff handoff-negative lef-pins lef-pins-negative spares-check spares-check-negative \
+	  $(ECO_AS_LAYOUT) || status=1; \
+	$(MAKE) top-trial top-trial-negative $(ECO_AS_LAYOUT) || status=1; \
+	$(MAKE) eco-bench-old-rtl eco-counters-unit eco-counters-unit-negative || status=1; \
+	exit $$status
+
+# Changed nets with wiring on M7 or above in 2.0, which must be none. The check must fail
+# on the list with one such net of 2.0 added.
+.PHONY: eco-high-layers
+eco-high-layers: eco/high_layers.py $(ECO_PNR_DIR)/eco_patch.odb
+	python3 eco/high_layers.py --def $(PNR_DIR)/final.def --nets $(ECO_PNR_DIR)/route_nets.txt \
+	  --out $(ECO_PNR_DIR)/high_nets.txt
+	mkdir -p $(ECO_DIR)/high_layers
+	{ cat $(ECO_PNR_DIR)/route_nets.txt; awk '/^NETS /,/^END NETS/' $(PNR_DIR)/final.def | \
+	  awk '/^ *- / { name = $$2 } / (ROUTED|NEW) M7 / { print name; exit }'; } > $(ECO_DIR)/high_layers/nets.txt
+	! python3 eco/high_layers.py --def $(PNR_DIR)/final.def --nets $(ECO_DIR)/high_layers/nets.txt \
+	  --out $(ECO_DIR)/high_layers/high_nets.txt > $(ECO_DIR)/high_layers/negative.log
+	cat $(ECO_DIR)/high_layers/negative.log
+	@echo "high layers: fails on a net with M7 wiring, as it must"
