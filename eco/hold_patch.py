@@ -367,18 +367,44 @@ def main():
     edits += [(mux, "A1", data_net), (mux, "A2", write_net), (mux, "B1", hold_p), (mux, "B2", keep_net),
               (mux, "Y", hold_next), (flop, "D", hold_next)]
 
-    # Read term: D of access_read_data[1] gains CTRL read AND hold
+    # Read term: the next state of access_read_data[1] gains CTRL read AND hold. Its read
+    # multiplexer is among the block's longest paths, so the term does not go behind it.
+    # It enters where an inverter of that path makes a net that, ORed with the term, gives
+    # the new next state: the inverter's place is taken by a NAND of its input and NOT
+    # term, which costs the path about what a NAND costs over an inverter.
     read_home = places[old_read][1:]
+    read_cones = [Cone(sim, [old_read_d]) for sim in old_sims]
+    read_wants = [sim.value(read_d) for sim in new_sims]
+    inverter = None
+    for name in reversed(read_cones[0].order):
+        cell, pins = old.instances[name]
+        if not re.match(r"INVx", cell):
+            continue
+        output = pins["Y"][0]
+        loads = [(load, pin) for load, pin, _ in old_sim.loads[output] if load in read_cones[0].gates]
+        if not loads or len(loads) != len(old_sim.loads[output]):
+            continue
+        if all(each.evaluate({load: each.sim.value(output) | (term["read"] & hold) for load in loads},
+                             [old_read_d]) == [want]
+               for each, term, want in zip(read_cones, terms, read_wants)):
+            inverter = (name, pins["A"][0], loads)
+            break
+    if inverter is None:
+        fail("no inverter of the read path takes the CTRL read term")
+    report.append(f"read term: in place of inverter {inverter[0]}, {len(inverter[2])} loads")
     if read_pair:
         read_and = take(("ao21", "mux2"), read_home, "CTRL read")
         read_net = net("eco_read_ctrl")
         edits += [(read_and, "A1", read_pair[0]), (read_and, "A2", read_pair[1]), (read_and, "Y", read_net)]
     elif read_polarity != "true":
         fail("the CTRL read is there only in its complement")
-    read_or = take(("mux2",), read_home, "read term")
-    read_next = net("eco_read_data1")
-    edits += [(read_or, "A1", read_net), (read_or, "A2", hold_p), (read_or, "B1", old_read_d),
-              (read_or, "B2", old_read_d), (read_or, "Y", read_next), (old_read, "D", read_next)]
+    term_nand = take(("nand2_0", "nand2_1"), read_home, "NOT (CTRL read AND hold)")
+    term_n = net("eco_read_hold_n")
+    edits += [(term_nand, "A", read_net), (term_nand, "B", hold_p), (term_nand, "Y", term_n)]
+    value_nand = take(("nand2_0", "nand2_1"), places[inverter[0]][1:], "read value OR term")
+    read_value = net("eco_read_value1")
+    edits += [(value_nand, "A", inverter[1]), (value_nand, "B", term_n), (value_nand, "Y", read_value)]
+    edits += [(load, pin, read_value) for load, pin in inverter[2]]
 
     # Event gates, each at the loads' centroid
     for event in events:
