@@ -11,8 +11,9 @@ requirements before the fix was built, by a reviewer who had no part in the fix.
 found by bench checks written for two earlier findings, the ``tx_data`` hold rule and a case
 that a surviving mutant pointed to. Bench runs are named by their ``+test`` value
 (``tests/run_bench.sh``), and the protocol models are run by ``make model`` and
-``make model-negative``. R12 to R16 come from the review of the 1,250 MHz grade's plan, in the
-last section.
+``make model-negative``. R12 to R16 come from the review of the 1,250 MHz grade's plan, and
+R17 to R21 from the review of the plan for release 2.1's counter hold, in the last two
+sections.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +354,78 @@ finding below was fixed in the plan before it was built.
      - The floorplan checks at 58% with a crowded floorplan as their bad input
        (``make measure-negative``). The 2.0 netlist starts at 56.2%. No stage was added, so none
        needed costing (runs/release_2_0.rst).
+
+Review of the release 2.1 change plan
+-------------------------------------
+
+The plan for ``CTRL.counters_hold`` as a metal-only change of the 2.0 layout was reviewed by
+reading, against the netlist and layout of 2.0, before the change was built. Every finding
+below was fixed in the plan before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R17
+     - serious
+     - Copying the changed registers' cones from a new synthesis, as release 1.2 did, marks all
+       192 counter flops as changed, since each one's next state now depends on the hold. The
+       copied cones would take hundreds of gates, far beyond 42 groups of spare cells.
+     - A substitution on the 2.0 netlist: each counter's event net is gated with NOT hold
+       ahead of both its uses, and only the hold flop's next state and one read term are new.
+       The script finds the one net of each counter's cone where that gating gives the patched
+       synthesis's next states, and simulates the whole patched netlist against it.
+     - ``eco/hold_patch.py``: 18 gates and one flop, all 6,375 next states equal to the patched
+       synthesis in five draws of 65,536 words. Sign-off's ``equiv`` and ``rtl`` on both 2.1
+       configurations (runs/eco_2_1.rst).
+   * - R18
+     - serious
+     - The sign-off equivalence check needs a reference that shares the 2.0 structure, but
+       synthesis flattens the design and names its gates anonymously, so no unit can be
+       swapped whole into the 2.0 netlist. Against a fresh synthesis, the CRC parity network is
+       grouped differently and the prover finds no common point (release 1.2).
+     - The reference is the 2.0 synthesized netlist with only the changed registers' fan-in
+       cones replaced from the patched synthesis. The changed registers are found by
+       simulating both syntheses, and the cones are joined by register, port and macro names.
+       The CRC parity network is then 2.0's on both sides.
+     - ``make eco-reference`` (194 registers, 993 gates copied, 855 swept) and the eqcheck proof
+       of that reference against the patched RTL (``make eco-equiv``). Sign-off's ``equiv``
+       passes with nothing undecided (runs/eco_2_1.rst).
+   * - R19
+     - serious
+     - The counter flops have no enable pin. Their enable is a multiplexer whose select also
+       carries the clear. Gating that select with the hold would stop a clear during a hold,
+       and gating the increment alone would leave 1 after a held clear in an event's cycle.
+     - Only the event net is gated, ahead of both the clear data and the increment, and no
+       select or enable is touched.
+     - The unit bench's held clears with an event one cycle before, in and after the clear's
+       cycle, for every counter, and its negative case (``make eco-counters-unit-negative``).
+       The mutants "hold on increment only" and "hold on clear only" are killed
+       (``make eco-mutants``).
+   * - R20
+     - moderate
+     - A spare flop placed on a chain by distance alone could capture on a later clock than its
+       neighbour launches on, and no hold buffer can be added. One more QN-only flop also
+       inverts that chain's ``scan_out``, which the chip's test program must know.
+     - The flop goes between two flops of the chain whose leaves arrive no earlier and no
+       later than its own, as the scan-order stage orders chains, and the FF shift hold of
+       both links is read before routing. The hand-off's scan description gives the chain's
+       new length and polarity.
+     - ``make eco-links`` (+34.2 and +80.6 ps at FF before routing), sign-off's shift-mode hold,
+       and the shift simulation through all 16 chains (``make scan-shift`` on the ECO layout:
+       chain 13 has 367 flops and inverts).
+   * - R21
+     - moderate
+     - Rerouting a long event net could move it onto M7, or crowd the M6 band where 2.0 already
+       overflows, and a new M7 shape would change a mask that the chip reuses.
+     - The gates stand where the event nets enter the counters' fan-out, the changed nets are
+       routed with M6 as their top layer while every other net's wiring is held, and the
+       changed nets that use M7 in 2.0 are listed first (none).
+     - ``make eco-high-layers`` with its bad input, sign-off's ``[frozen]`` check of M7, V7,
+       M8, V8 and M9, and the layer compare of the 2.0 and 2.1 GDS (``make eco-layers`` and its
+       bad input).

@@ -93,6 +93,7 @@ eco-own-checks:
 	$(MAKE) pnr-route-timing $(ECO_AS_LAYOUT) || status=1; \
 	$(MAKE) measure measure-negative $(ECO_AS_LAYOUT) || status=1; \
 	$(MAKE) eco-overflow || status=1; \
+	$(MAKE) eco-changed-paths || status=1; \
 	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) eco-layers eco-layers-negative || status=1; \
 	$(MAKE) handoff handoff-negative lef-pins lef-pins-negative spares-check spares-check-negative \

@@ -1,10 +1,16 @@
-# Shift hold of the two chain links that the hold flop makes, before routing: one
-# corner a session, on wires estimated from placement.
+# Shift hold of the two chain links that the hold flop makes, one corner a session: before
+# routing on wires estimated from placement, after it on the extracted file when one is given.
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
-enter_shift_mode
-set_routing_layers -signal M2-M6 -clock M4-M7
-estimate_parasitics -placement
+if {[info exists ::env(ECO_LINKS_SPEF)]} {
+  read_spef $::env(ECO_LINKS_SPEF)
+  enter_shift_mode
+  read_spef $::env(ECO_LINKS_SPEF)
+} else {
+  enter_shift_mode
+  set_routing_layers -signal M2-M6 -clock M4-M7
+  estimate_parasitics -placement
+}
 
 set stream [open $pnr_dir/scan_link.txt]
 lassign [split [string trim [read $stream]]] previous flop next
