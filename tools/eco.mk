@@ -55,3 +55,32 @@ eco-links: $(ECO_PNR_DIR)/scan_links_ff.rpt
 eco-route: $(ECO_PNR_DIR)/eco_route.odb
 eco-final: $(ECO_PNR_DIR)/final.odb
 eco-gds: $(ECO_PNR_DIR)/final.gds
+
+# The routed timing report of the ECO, one corner a session
+$(ECO_PNR_DIR)/route_timing_%.rpt: flow/route_timing.tcl $(ECO_FLOW_INPUTS) $(ECO_PNR_DIR)/final.odb
+	PNR_CORNERS=$* PNR_FROM=final $(ECO_RUN) -log $(ECO_PNR_DIR)/route_timing_$*.log flow/route_timing.tcl > /dev/null
+	grep '^route:' $@
+
+# Shift hold of the new chain links at FF on the routed ECO's extracted wires
+$(ECO_PNR_DIR)/scan_links_routed_ff.rpt: eco/scan_links.tcl $(ECO_FLOW_INPUTS) $(ECO_PNR_DIR)/route_timing_ff.rpt
+	ECO_LINKS_SPEF=$(ECO_PNR_DIR)/final_ff.spef ECO_LINKS_REPORT=$@.tmp PNR_CORNERS=ff PNR_FROM=final \
+	  $(ECO_RUN) -log $(ECO_PNR_DIR)/scan_links_routed_ff.log eco/scan_links.tcl > /dev/null
+	mv $@.tmp $@
+	cat $@
+
+# Worst setup and hold at the changed registers, 2.0 and 2.1 side by side at SS and FF
+ECO_HOLD_FLOP = $$(grep -m 1 '_sdff$$' $(ECO_PNR_DIR)/spares_used.txt)
+$(ECO_PNR_DIR)/changed_paths_%.txt: eco/changed_paths.tcl $(ECO_FLOW_INPUTS) $(ECO_PNR_DIR)/route_timing_%.rpt \
+  $(PNR_DIR)/route_timing_%.rpt
+	for layout in $(PNR_DIR) $(ECO_PNR_DIR); do \
+	  ECO_HOLD_FLOP=$(ECO_HOLD_FLOP) ECO_PATHS_REPORT=$@.$$(basename $$layout) PNR_CORNERS=$* PNR_FROM=final \
+	    env PLATFORM_DIR=$(PNR_PLATFORM) PNR_DIR=$$layout SMR_NETLIST=$(PNR_NETLIST) SMR_SDC=$(PNR_SDC) \
+	    laypnr -threads $(PNR_THREADS) -exit -log $(ECO_PNR_DIR)/changed_paths_$*_$$(basename $$layout).log \
+	    eco/changed_paths.tcl > /dev/null || exit 1; \
+	done
+	{ echo "2.0:"; cat $@.$(notdir $(PNR_DIR)); echo "2.1:"; cat $@.$(notdir $(ECO_PNR_DIR)); } > $@
+	cat $@
+
+.PHONY: eco-changed-paths
+eco-changed-paths: $(ECO_PNR_DIR)/changed_paths_ss.txt $(ECO_PNR_DIR)/changed_paths_ff.txt \
+  $(ECO_PNR_DIR)/scan_links_routed_ff.rpt
