@@ -59,8 +59,9 @@ ECO_AS_LAYOUT = PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) TOP_TRIAL_
   MEASURE_PNR_DIR=$(ECO_PNR_DIR) MEASURE_DIR=build/smr/eco_measure MEASURE_STAGE=final \
   MEASURE_NETLIST=$(ECO_PNR_DIR)/final.v -o $(ECO_PNR_DIR)/final.odb -o $(ECO_PNR_DIR)/final.gds
 
-# The ECO keeps the floorplan, which the floorplan measurement reads
-$(ECO_PNR_DIR)/floorplan.def: $(PNR_DIR)/floorplan.def
+# The ECO keeps the floorplan and the placement of 2.0, which the floorplan measurement and
+# the placed-against-routed SRAM table read
+$(ECO_PNR_DIR)/floorplan.def $(ECO_PNR_DIR)/repair.def: $(ECO_PNR_DIR)/%.def: $(PNR_DIR)/%.def
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -75,7 +76,7 @@ eco-overflow:
 .PHONY: eco-layout eco-signoff eco-own-checks
 eco-layout: eco-synth
 	$(MAKE) eco-reference
-	$(MAKE) eco-links eco-high-layers eco-final eco-gds $(ECO_PNR_DIR)/floorplan.def
+	$(MAKE) eco-links eco-high-layers eco-final eco-gds $(ECO_PNR_DIR)/floorplan.def $(ECO_PNR_DIR)/repair.def
 
 # Sign-off of release 2.1 against both grades' limits, then the 2.0 measurements, views and
 # checks on the ECO's layout and the ECO's own checks. Every part runs; the target fails if

@@ -29,3 +29,33 @@ smr-1250,standard_cell_power_mw,13.3064
 smr-1250,synth_cells,18946
 smr-1250,timed_endpoints,20496
 smr-1250,wire_length_um,224489
+smr-1250-eco,bench_cmds_per_kcycle,752
+smr-1250-eco,cell_area_um2,3598.9
+smr-1250-eco,core_area_um2,16289.2
+smr-1250-eco,die_area_um2,17477.8
+smr-1250-eco,excepted_endpoints,564
+smr-1250-eco,exceptions,18
+smr-1250-eco,hold_slack_ns,0.010012
+smr-1250-eco,max_delays_ns,8.925
+smr-1250-eco,period_ns,0.8
+smr-1250-eco,power_mw,127.039
+smr-1250-eco,setup_slack_ns,0.063483
+smr-1250-eco,standard_cell_power_mw,13.3088
+smr-1250-eco,synth_cells,19085
+smr-1250-eco,timed_endpoints,20500
+smr-1250-eco,wire_length_um,225077
+smr-eco,bench_cmds_per_kcycle,752
+smr-eco,cell_area_um2,3598.9
+smr-eco,core_area_um2,16289.2
+smr-eco,die_area_um2,17477.8
+smr-eco,excepted_endpoints,564
+smr-eco,exceptions,18
+smr-eco,hold_slack_ns,0.010012
+smr-eco,max_delays_ns,9.121
+smr-eco,period_ns,0.941
+smr-eco,power_mw,107.566
+smr-eco,setup_slack_ns,0.119503
+smr-eco,standard_cell_power_mw,11.2918
+smr-eco,synth_cells,19085
+smr-eco,timed_endpoints,20500
+smr-eco,wire_length_um,225077
