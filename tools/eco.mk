@@ -11,9 +11,10 @@ $(ECO_PNR_DIR)/start.odb: $(PNR_DIR)/final.odb
 	mkdir -p $(@D)
 	cp $< $@
 
-# The patch in the spares and the hold flop on a chain, timed on the 2.0 wires at SS
+# The patch in the spares and the hold flop on a chain, timed on the 2.0 wires at SS. The
+# 2.0 SPEF is written again by every routed report of 2.0, so only its presence is asked for.
 $(ECO_PNR_DIR)/eco_patch.odb: eco/hold_eco.tcl $(ECO_FLOW_INPUTS) $(ECO_PNR_DIR)/start.odb $(ECO_PNR_DIR)/patch.tcl \
-  $(PNR_DIR)/final_ss.spef
+  | $(PNR_DIR)/final_ss.spef
 	ECO_PATCH=$(ECO_PNR_DIR)/patch.tcl ECO_USED=$(ECO_PNR_DIR)/spares_used.txt ECO_START_SPEF=$(PNR_DIR)/final_ss.spef \
 	  PNR_CORNERS=ss PNR_FROM=start $(ECO_RUN) -log $(ECO_PNR_DIR)/eco_patch.log eco/hold_eco.tcl > /dev/null
 	cat $(ECO_PNR_DIR)/eco_patch.txt
