@@ -45,9 +45,24 @@ drop_scan_out() {
   perl -0pe 's/(module\s+smr\s*\()(.*?)(\);)/$1 . join(",", grep { !\/^\s*scan_out\s*$\/ } split(\/,\/, $2)) . $3/se;
     s/^(\s*)output(\s+\[[^\]]*\])?\s+scan_out\s*;/$1wire$2 scan_out;/m' "$1" > "$2"
 }
+# The hold register of the ECO netlist is a spare flop under its spare name. The copies give
+# it the register's name, so that eqcheck can pair it; without that it finds no relation
+# between the registers and gives no answer. Instance names carry no function.
+used=$(dirname "$netlist")/spares_used.txt
+[ -e "$used" ] || used=$build/smr/eco/spares_used.txt
+hold_flop=$(grep -m 1 '_sdff$' "$used") || fail "no spare flop in $used"
+rename_hold() {
+  HOLD_FLOP=$hold_flop perl -pe 's/^( *SDFHx1_ASAP7_75t_R) \Q$ENV{HOLD_FLOP}\E \(/$1 \\u_regs.counters_hold\$_DFFE_PP_  (/' \
+    "$1" > "$1.renamed"
+  grep -q '^ *SDFHx1_ASAP7_75t_R \\u_regs\.counters_hold\$_DFFE_PP_  (' "$1.renamed" || fail "$hold_flop not found in $1"
+  mv "$1.renamed" "$1"
+}
+cp "$netlist" "$out/eco.v"
+rename_hold "$out/eco.v"
+rename_hold "$out/eco_bad.v"
 drop_scan_out "$reference" "$out/in/reference.v"
 drop_scan_out "$out/reference_bad.v" "$out/in/reference_bad.v"
-drop_scan_out "$netlist" "$out/in/eco.v"
+drop_scan_out "$out/eco.v" "$out/in/eco.v"
 drop_scan_out "$out/eco_bad.v" "$out/in/eco_bad.v"
 
 # Reference from the patched sources
