@@ -29,6 +29,100 @@ overflow target is missed (32 tracks after the first extra iteration against 8),
 routed layout has no router marker. Where a figure depends
 on the grade, both are given, the 1,250 MHz grade first.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change of the 2.0 layout. It adds ``CTRL.counters_hold`` (bit 1,
+reset 0), which stops the twelve error counters while it is 1 (SMR interface, section
+Registers). Software that only wants to hold or release the counters writes ``link_enable``
+back with its current value, since a write of ``CTRL`` sets both bits. Nothing else changes
+for the chip: the ports, pins, abstract, outline, placement, clock trees and port budgets are
+those of 2.0, and the hand-off views of 2.1 are written from the changed layout into
+``build/smr/eco_handoff/`` by the same rules (Hand-off views). Unless the text names another
+run, the 2.1 figures here come from run candidate-2.1 (runs/eco_2_1.rst).
+
+The change is made of 20 spare cells, with no cell added, removed, moved or resized. The
+comparison of the 2.0 and 2.1 GDS, each flattened, layer by layer (``make eco-layers``) finds
+differences on M1 to M6 and V1 to V5 only. The chip therefore orders new masks for those
+eleven layers and reuses every base layer and every mask from V6 up (V6, M7, V7, M8, V8, M9).
+
+.. list-table:: Layers that differ between the 2.0 and 2.1 GDS
+   :header-rows: 1
+
+   * - layers
+     - differing polygons
+   * - M1, V1
+     - 30, 159
+   * - M2, V2
+     - 256, 380
+   * - M3, V3
+     - 265, 217
+   * - M4, V4
+     - 135, 69
+   * - M5, V5
+     - 43, 20
+   * - M6
+     - 10
+
+The new register's flop joins scan chain 13, which now holds 367 flops, and its ``scan_out``
+gives the shifted pattern inverted, since the flop has only an inverted output. Every other
+chain is as in 2.0, and a full load now takes 367 shift cycles (366 in 2.0). The
+setup and hold figures of 2.1 at both grades equal those of 2.0 within 0.2 ps (sign-off setup
++63.5 ps at the 1,250 MHz grade and +119.5 ps at the standard grade, hold +10.0 ps).
+
+Spares left after 2.1, by kind and by region (the die in thirds across and halves up, from
+``spares_summary.txt``); the used cells are in groups 05, 14, 19, 27, 30 and 40, all in the
+north half near the register file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - used
+     - free
+     - free north-west, centre, east
+     - free south-west, centre, east
+   * - NAND
+     - 2
+     - 82
+     - 18, 12, 14
+     - 8, 20, 10
+   * - NOR
+     - 5
+     - 37
+     - 9, 4, 5
+     - 4, 10, 5
+   * - inverter
+     - 2
+     - 82
+     - 18, 12, 14
+     - 8, 20, 10
+   * - XOR
+     - 0
+     - 42
+     - 9, 6, 8
+     - 4, 10, 5
+   * - AO22 (multiplexer)
+     - 6
+     - 36
+     - 9, 3, 5
+     - 4, 10, 5
+   * - AO21 (AND-OR)
+     - 4
+     - 38
+     - 9, 5, 5
+     - 4, 10, 5
+   * - buffer
+     - 0
+     - 42
+     - 9, 6, 8
+     - 4, 10, 5
+   * - scan flop
+     - 1
+     - 41
+     - 9, 6, 7
+     - 4, 10, 5
+
 Outline and pins
 ----------------
 

@@ -30,6 +30,65 @@ drawn faintly in three layer groups, black rings mark the 42 spare-cell groups, 
 coloured marks at the die edge are the signal pins. It was drawn by `make pnr-picture` from
 the layout of run `candidate-2.0`, which run `release-2.0` rebuilt byte for byte.
 
+## Release 2.1
+
+Release 2.1 adds `CTRL.counters_hold` (bit 1), which stops the twelve error counters while it
+is 1 (SMR interface, section Registers). It is a metal-only change of the routed 2.0 layout in
+its spare cells: 19 spare gates and one spare flop, with no cell added, removed, moved or
+resized and the masks from M7 up unchanged. HEAD's RTL of record, bench and model stay 2.0's,
+and `make` still builds 2.0. The change lives in `eco/` as patches that are applied to a copy
+of the sources, with the scripts that compute the substitution patch on the routed netlist,
+join the flop to a scan chain and route the changed nets with every other net's wiring held.
+The record is runs/eco_2_1.rst.
+
+Run `candidate-2.1` built the ECO on the routed 2.0 layout of the working build, which equals
+release 2.0's, and ran both 2.1 configurations with `--record` on it:
+
+- `signoff run signoff/smr-1250-eco.toml`: SIGNOFF PASS, 29 checks, setup +63.5 ps and hold
+  +10.0 ps at the 1,250 MHz grade's clocks, 13.31 mW, static drop 2.44%.
+- `signoff run signoff/smr-eco.toml`: SIGNOFF PASS, 29 checks, setup +119.5 ps and hold
+  +10.0 ps at the standard clocks, 11.29 mW, static drop 2.07%.
+- Both hold `[frozen]` against the routed 2.0 DEF: ports, pins, pin order, outline, placement,
+  base layers and clock tree, and M7, V7, M8, V8 and M9 unchanged, with no `except`. No cell
+  was added, removed, moved or resized, and 51 nets were rerouted (at most 150).
+- `equiv`, open in release 1.2, passes with nothing undecided. Its reference is the 2.0
+  synthesized netlist with only the 194 changed registers' cones taken from a synthesis of
+  the patched RTL, so the CRC parity network is 2.0's on both sides. eqcheck proves that
+  reference and the ECO netlist equal to the patched RTL, and each proof fails on its bad copy.
+- The patched bench passes 12 of 12 runs (752 commands per 1000 cycles, response latency in
+  cycles 4 and 5) and fails 3 of 12 on the 2.0 RTL. The register file's unit bench passes with
+  the hold cases and fails on a hold that misses one counter. All 29 mutants of the new lines
+  are killed, and the new lines, branches and toggles are all covered.
+- The hold flop is on scan chain 13 (367 flops, `scan_out` inverted), with FF shift hold of
+  +34.0 and +71.1 ps on its two links, and the shift simulation passes through all 16 chains.
+- The GDS differs from 2.0's on M1 to M6 and V1 to V5 only (`make eco-layers`).
+
+| figure | 1,250 MHz grade, 2.0 | 1,250 MHz grade, 2.1 | standard grade, 2.0 | standard grade, 2.1 | 2.1 target |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, nothing pending |
+| setup at SS | +63.3 ps | +63.5 ps | +119.5 ps | +119.5 ps | at least +24 / +47 ps |
+| hold at SS and FF | +10.0 ps | +10.0 ps | +10.0 ps | +10.0 ps | at least +8 ps |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 | | the same layout | 0 each |
+| nets rerouted | | 51 | | the same | at most 150 |
+| spare cells used | | 20 of 420: 2 NAND, 5 NOR, 2 inverters, 6 AO22, 4 AO21, 1 scan flop; 400 left | | the same | every patch cell |
+| changed GDS layers | | M1 to M6, V1 to V5 | | the same | none below M1, none from M7 up |
+| throughput, latency | 752, cycle 5 | 752, cycle 5 | 752 | 752 | at least 740, at most 7 cycles |
+| static IR drop | 2.44% | 2.44% | 2.07% | 2.07% | at most 3% |
+| standard-cell area | 3,598.9 um2 | 3,598.9 um2 | | the same | reported |
+| standard-cell power, TT | 13.31 mW | 13.31 mW | 11.29 mW | 11.29 mW | reported |
+| port registers from the mean arrival | 21.0 ps | 21.2 ps | 21.0 ps | 21.2 ps | reported |
+| global-route overflow, final table | 54 tracks | 51 tracks | | the same | reported (open in 2.0) |
+
+Still open for release 2.1:
+
+- The changed nets were routed again in full from their drivers, with every other net held.
+  The issue asked that each cut net keep its 2.0 wiring up to the cut and that only the new
+  stubs be routed. None of the changed nets used M7 in 2.0 and the new wiring stays on M6 and
+  below, so the masks from M7 up are unchanged, but the event nets' long wires are new wiring.
+- The global-route overflow, the 420 hold buffers around the spares and the stages that read
+  their constraints before the wires are estimated stay as in 2.0; only a new base layout can
+  mend them.
+
 ## Release 2.0
 
 Release 2.0 lays out the RTL of record again for the 1,250 MHz grade (`core_clk` at 0.800 ns,
