@@ -10,7 +10,8 @@ that ``make eco-source`` applies to a copy of the sources in ``build/eco/src``.
 Unless a figure names another run, it comes from run ``candidate-2.1``: the ECO built by the
 stages below on the routed 2.0 database of the working build (which equals release 2.0's),
 both 2.1 sign-off configurations run with ``--record`` on it, and the own checks of
-``make eco-own-checks``.
+``make eco-own-checks``. Run ``release-2.1`` made the release runs on commit 6fa8405 and rebuilt
+that ECO byte for byte (section Release runs).
 
 Status in one paragraph
 -----------------------
@@ -215,11 +216,34 @@ of the patched RTL (``make eco-reference``, ``eco/reference_netlist.py``):
   2.0 cone, so the CRC parity network is 2.0's on both sides.
 
 With that reference, sign-off's ``equiv`` proves the substitution patch with nothing
-undecided on both configurations, and ``rtl`` passes against the patched RTL. eqcheck proves
-the reference and the ECO netlist equal to the patched RTL, with scan held off and the scan
-outputs removed (``make eco-equiv``, ``tools/eco21_equiv.sh``), and each proof fails on its
-bad copy: a reference whose hold flop toggles, and an ECO netlist whose counter 0 gate is a
-NAND in place of the NOR.
+undecided on both configurations (48 s alone with ``--only equiv,rtl``), and ``rtl`` passes
+against the patched RTL. As in 2.0, 136 of its 15,460 points (write data of replay bank 3)
+rest on random cycles rather than on proof, which the check notes.
+
+eqcheck proves the reference and the ECO netlist equal to the patched RTL, with scan held off
+and the scan outputs removed (``make eco-equiv``, ``tools/eco21_equiv.sh``), and each proof
+fails on its bad copy: a reference whose hold flop feeds itself (not equivalent, 132 s), and
+an ECO netlist whose counter 0 gate is a NAND in place of the NOR (not equivalent, 89 s). The
+ECO netlist took four attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - the ECO netlist as laid out
+     - no answer after about 510 s: no relation between the registers was found
+   * - with the 2.0 synthesis's stage hints
+     - no answer
+   * - with the core reset named and held for 4 cycles
+     - no answer after 39 minutes
+   * - with the spare hold flop named ``u_regs.counters_hold`` in the check's copy
+     - equivalent in 15 s
+
+The spare flop keeps its spare name in the layout, because a renamed instance would count as
+a removed and an added cell in ``[frozen]``. Instance names carry no function, so the check
+renames it in its own copies only. As a control, the routed 2.0 netlist proves equal to the
+2.0 RTL in 14 s.
 
 Tests
 -----
@@ -325,3 +349,77 @@ Sign-off figures of 2.0 (run ``release-2.0``) and of 2.1 (run ``candidate-2.1``)
      - 21.0 ps
      - 21.2 ps
      - reported
+
+What failed or went unchecked
+-----------------------------
+
+- The cut nets were not kept up to the cut. Each changed net is routed again in full from its
+  driver while every other net is held, so the event nets' long wires from their sources are
+  new wiring on M2 to M6. Keeping the 2.0 wiring up to the cut would need the router to treat
+  a net's held wiring as part of that net, and the held-wiring scheme gives it only pins to
+  join. None of the changed nets had wiring on M7 or above, so the masks from M7 up are
+  unchanged all the same.
+- The tie nets of the six groups that give cells to the patch lose ``dont_touch`` with the used
+  cells, because the patch takes inputs off them. The free cells of those groups stay on those
+  nets and keep their own ``dont_touch``.
+- Four event nets and the inverter ``_23134_`` drive nothing after the change. A metal-only
+  change cannot remove their drivers, and sign-off's structure check passes with them.
+- The patch's nets were found by simulation. The first patch matched a net by value in one
+  draw and was wrong on ``LOCKED_WRITES``. Five draws have stood since, but they remain a
+  search, and the proofs above are what decide.
+- The reference's changed registers were found by simulation as well. Random words alone
+  missed ten bits of counter 5, which the rule that a register reading a new register has
+  changed caught. A register that changes rarely and reads no new register could still be
+  missed, and the eqcheck proof of the reference would then fail rather than pass. The
+  reference script's own checks were not seen failing on a bad input.
+- The hold flop's spare name is changed in the eqcheck copies only (Equivalence).
+- The bench can time only ``RESP_TIMEOUTS`` exactly at the top level, since a timer expiry is
+  the only counter event whose core cycle the ports show. The exact cycles of the other eleven
+  counters are checked in the unit bench only. ``NAKS_SENT`` is re-read, not checked, after the
+  hold sweep, because a NAK shows on the lanes a few cycles after it is counted. A clear of
+  ``LOCKED_WRITES`` cannot meet a ``CTRL`` write, since only one ring access runs at a time.
+- The top bench finds the register file's access cycle from the clear sweep around an expiry,
+  and so rests on the specification's statement that a ``CTRL`` write is applied in the same
+  cycle as a counter clear.
+- The candidate hand-off views were written while the ECO's final database was being written
+  again by a rule that a date had set off (the same content). Run ``release-2.1`` wrote them
+  anew from a clean build, and its figures are the ones given for the views.
+- The hand-off has no scan description file of its own. The chains' lengths and polarities
+  stand in the integration notes.
+
+Release runs
+------------
+
+Run ``release-2.1`` ran on commit 6fa8405 in a fresh clone beside the locked files, with an
+empty build folder and an empty home folder, one whole sign-off at a time:
+
+- ``make signoff`` rebuilt 2.0 from synthesis, with a final DEF equal byte for byte to the
+  working build's (and so to release 2.0's), and signed off ``smr-1250`` and ``smr`` (SIGNOFF
+  PASS, 29 checks each, setup +63.3 and +119.5 ps). It then built the ECO, whose DEF, netlist
+  and equivalence reference equal those of the working build byte for byte (the GDS differs in
+  its header dates), and signed off ``smr-1250-eco`` and ``smr-eco``: SIGNOFF PASS with 30
+  checks each, the record check among them, setup +63.5 and +119.5 ps, hold +10.0 ps, no cell
+  added, removed, moved or resized, 51 nets rerouted. The layer compare and the changed-path
+  tables equal those of ``candidate-2.1``.
+- The own checks on the ECO all passed, each also on its bad input: the measurements (scan
+  shift through all 16 chains, 4,785 cycles), the equivalence proofs, the layer compare, the
+  M7 list, the hand-off views of both grades with their read-back and model checks, the lef
+  pins, the spare check, the trial top, and the bench and unit-bench negatives. ``make
+  signoff`` ended with exit 2 in 145 minutes, and the only failing part was the 2.0 overflow
+  check, which fails on its target as in release 2.0 (open). The overflow measured on the
+  ECO's final database is 40 tracks (54 for 2.0).
+- ``signoff run signoff/smr-1250-eco.toml --release`` on that build: SIGNOFF PASS, 30 checks
+  (708 s), run beside the ECO's own checks once both 2.1 sign-off runs of ``make signoff`` had
+  ended.
+- ``signoff run signoff/smr-eco.toml --release`` on that build: SIGNOFF PASS, 30 checks (774 s).
+
+A few report lines of ``smr-1250-eco --release``::
+
+    PASS  frozen       12 of 12 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        45 of 45 items passed
+    SIGNOFF PASS smr-1250-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``.ci/run`` passed in a fresh clone of 6fa8405 with an empty home folder: 19 of 19 steps in
+1,100 s, the 2.1 bench and unit bench with their negative cases among them.

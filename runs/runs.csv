@@ -49,4 +49,5 @@ rebuild-1.2,18720,make signoff of 6a5df38 in a clone with no locked files beside
 release-2.0,18946,make signoff of 59e86e4 in a fresh clone then signoff run --release with both configurations: SIGNOFF PASS in all four runs; the layout of candidate-2.0 byte for byte,63.3 (1250 MHz) and 119.5 (standard),0.0,10.0,32 after the first extra iteration; 1 at the end of global routing; 54 in the final table,0 (routing check),9872.2,release_2_0.rst
 rebuild-1.1,18594,make signoff of e8eea50 in a clone with no locked files beside it (layout stages built first): SIGNOFF PASS with every own check passing,133.2,0.0,12.7,not measured,0 (routing check),not kept,release_2_0.rst
 rebuild-1.0,18594,make signoff of 76f05cb in a clone with no locked files beside it (layout stages built first): SIGNOFF PASS with every own check passing,64.3,0.0,10.8,not measured,0 (routing check),not kept,release_2_0.rst
-candidate-2.1,18946,ECO of release 2.1 on the routed 2.0 layout in its spare cells: sign-off PASS at both grades in the working build (func and shift at SS TT FF; frozen kept with no cell added removed moved or resized; 51 nets rerouted),63.5 (1250 MHz) and 119.5 (standard),0.0,10.0,51 in the final table,0 (routing check),9872.2,eco_2_1.rst
+candidate-2.1,18946,ECO of release 2.1 on the routed 2.0 layout in its spare cells: sign-off PASS at both grades in the working build (func and shift at SS TT FF; frozen kept with no cell added removed moved or resized; 51 nets rerouted),63.5 (1250 MHz) and 119.5 (standard),0.0,10.0,not measured on this layout (51 on the layout before the read-term change),0 (routing check),9872.2,eco_2_1.rst
+release-2.1,18946,make signoff of 6fa8405 in a fresh clone (2.0 rebuilt byte for byte then the 2.1 ECO byte for byte as candidate-2.1: all four configurations SIGNOFF PASS; every own check passing but the 2.0 overflow target) then signoff run --release with smr-1250-eco and smr-eco: SIGNOFF PASS,63.5 (1250 MHz) and 119.5 (standard),0.0,10.0,40 in the final table (ECO); 2.0 as release-2.0,0 (routing check),9872.2,eco_2_1.rst

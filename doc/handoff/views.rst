@@ -51,6 +51,33 @@ Unless the text names another run, the figures below come from ``make handoff`` 
 release-1.1. That run is ``make signoff`` in a fresh clone of commit e8eea50, which is release
 1.1, and it ended in SIGNOFF PASS in both modes at SS, TT and FF.
 
+Views of release 2.1
+--------------------
+
+Release 2.1 is a metal-only change of the routed 2.0 layout in its spare cells. ``make
+signoff`` builds every view above from the ECO's final database as well, for both grades,
+into ``build/smr/eco_handoff/``, and runs the same read-back checks, model checks, negative
+cases and trial top on them (``make eco-own-checks``). The spare map ``spares.csv`` marks
+each spare cell used or free, and ``spares_summary.txt`` counts them by kind, region and
+group. ``make spares-check`` holds every input of a used spare driven and its output the only
+driver of its net, and keeps every free spare on its group's tie. The scan chains are
+described in the integration notes (section Release 2.1): chain 13 holds the new flop.
+
+In run release-2.1 every one of them passed:
+
+- The abstract's 515 pins equal those of 1.1 and 2.0 in name, direction, use, layer and shape
+  (``make lef-pins``, which fails on a moved pin), and the router reaches all 513 signal pins.
+- Each Liberty model has 513 ports and 1,028 timing arc sets (1,034 in shift), and each SPEF
+  holds 23,859 nets, 98.5% of the netlist's 24,222 (the others drive no load).
+- Each mode's constraints time 1,038 clock and port slacks as their source at each corner, at
+  both grades.
+- The model check found the models within 0.48 ps of flat timing (tolerance 2 ps): +0.45,
+  +0.42 and +0.43 ps in func at SS, TT and FF, +0.48, +0.31 and +0.33 ps in shift.
+- The trial top agreed with flat timing within 0.80 ps at SS and 0.57 ps at FF over all 467
+  data ports.
+- The spare map counts 20 used and 400 free spare cells, and ``make spares-check`` passed with
+  its bad inputs.
+
 Views of release 1.2
 --------------------
 

@@ -41,6 +41,24 @@ of the sources, with the scripts that compute the substitution patch on the rout
 join the flop to a scan chain and route the changed nets with every other net's wiring held.
 The record is runs/eco_2_1.rst.
 
+Release 2.1's release runs passed on commit 6fa8405 (run `release-2.1`, a fresh clone beside the
+locked files with an empty build folder and an empty home folder):
+
+- `make signoff` rebuilt 2.0 from synthesis, byte for byte the DEF of `release-2.0`, signed off
+  both 2.0 configurations (SIGNOFF PASS each), made the ECO on it, signed off both 2.1
+  configurations and ran every own check. `smr-1250-eco` and `smr-eco` ended in SIGNOFF PASS
+  with 30 checks each, the record check among them, with the figures of `candidate-2.1`. The
+  ECO's DEF, netlist and equivalence reference equal those of the working build byte for byte.
+  Every own check of both releases passed, each also on its bad input, but the 2.0 overflow
+  check, which fails on its target as in release 2.0, so `make signoff` ended with exit 2
+  (145 minutes).
+- `signoff run signoff/smr-1250-eco.toml --release` on that build: SIGNOFF PASS (12 min).
+- `signoff run signoff/smr-eco.toml --release` on that build: SIGNOFF PASS (13 min).
+
+`.ci/run` passed in a fresh clone of 6fa8405 with an empty home folder (19 of 19 steps, 18
+minutes), the 2.1 bench and unit bench with their negative cases among them. The commits after
+6fa8405 change documents only.
+
 Run `candidate-2.1` built the ECO on the routed 2.0 layout of the working build, which equals
 release 2.0's, and ran both 2.1 configurations with `--record` on it:
 
@@ -77,7 +95,7 @@ release 2.0's, and ran both 2.1 configurations with `--record` on it:
 | standard-cell area | 3,598.9 um2 | 3,598.9 um2 | | the same | reported |
 | standard-cell power, TT | 13.31 mW | 13.31 mW | 11.29 mW | 11.29 mW | reported |
 | port registers from the mean arrival | 21.0 ps | 21.2 ps | 21.0 ps | 21.2 ps | reported |
-| global-route overflow, final table | 54 tracks | 51 tracks | | the same | reported (open in 2.0) |
+| global-route overflow, final table | 54 tracks | 40 tracks (run `release-2.1`) | | the same | reported (open in 2.0) |
 
 Still open for release 2.1:
 
@@ -249,8 +267,9 @@ integration notes (`doc/integration.rst`) and the hand-off views (`doc/handoff/v
 
 ## Rebuilding a release
 
-HEAD holds the RTL of record, which has had the 1.2 function since release 2.0, so it no
-longer builds releases 1.0 to 1.2. Each of them is rebuilt and signed off from its own commit,
+HEAD's `make signoff` builds release 2.0 from its RTL of record and then release 2.1 as the
+ECO on it (run `release-2.1`). HEAD holds the RTL of record, which has had the 1.2 function
+since release 2.0, so it no longer builds releases 1.0 to 1.2. Each of them is rebuilt and signed off from its own commit,
 which holds the bench, model and limits that were locked at its release:
 
     git clone REPOSITORY smr-1.2
@@ -260,6 +279,7 @@ which holds the bench, model and limits that were locked at its release:
 
 | release | commit | `make signoff` rebuilds and signs off | run once in this form |
 |---|---|---|---|
+| 2.1 and 2.0 | 6fa8405 | 2.0 from synthesis to the GDS, then the 2.1 ECO on it | yes: run `release-2.1`, all four configurations SIGNOFF PASS |
 | 1.2 | 6a5df38 | 1.1 from synthesis to the GDS, then the ECO on it | yes: run `rebuild-1.2`, 154 minutes, exit 0; 1.1 SIGNOFF PASS (28 checks, the lock check not applicable), the ECO SIGNOFF OPEN on its `equiv` row, every own check passing |
 | 1.1 | e8eea50 | the 1.1 layout | yes: run `rebuild-1.1`, exit 0; SIGNOFF PASS (28 checks, the lock check not applicable, the record check within 2%), setup +133.2 ps, hold +12.7 ps, 3,526.5 um2, every own check passing |
 | 1.0 | 76f05cb | the 1.0 layout | yes: run `rebuild-1.0`, exit 0; SIGNOFF PASS (28 checks, the lock check not applicable, the record check within 2%), setup +64.3 ps, hold +10.8 ps, 3,715.1 um2, every own check passing |
@@ -328,6 +348,15 @@ Closed:
   runs the bench at both grades' clocks and the early check against both.
 - The latency check counts from the lane-buffer read, carried with the frame, and
   `make latency-negative` shows a receive stage added to a copy.
+- Release 2.1 (run `candidate-2.1`, runs/eco_2_1.rst): `CTRL.counters_hold` as a metal-only
+  change in 20 spare cells of the 2.0 layout, SIGNOFF PASS against both grades' limits with
+  `[frozen]` on the routed 2.0 layout and nothing added, removed, moved or resized; `equiv`
+  passes with nothing undecided on a reference that keeps 2.0's CRC network; the patched bench,
+  its negative case, the unit bench with the hold cases and its negative case in CI; every
+  mutant of the new lines killed; the hold flop on chain 13; the GDS changed on M1 to M6 and
+  V1 to V5 only; hand-off views of 2.1 for both grades with the used spares marked.
+- Release 2.1's release runs on commit 6fa8405 (run `release-2.1`): `make signoff` in a fresh
+  clone and `signoff run --release` with `smr-1250-eco` and `smr-eco`, all SIGNOFF PASS.
 - Release 2.0 (commit 59e86e4, run `release-2.0`): `make signoff` in a fresh clone and
   `signoff run --release` with each configuration, all SIGNOFF PASS against both grades'
   limits, with every target of the release met but the global-route overflow (Targets and
@@ -360,6 +389,9 @@ Closed:
 
 Open:
 
+- Release 2.1's changed nets were routed again in full from their drivers, with every other
+  net held, where each cut net should have kept its 2.0 wiring up to the cut (runs/eco_2_1.rst,
+  section What failed or went unchecked). The masks from M7 up are unchanged.
 - Global-route overflow of 2.0 (32 tracks after the first extra iteration against 8, 1 at the
   end of global routing and 54 in the final table against 0), with three attempts recorded in
   runs/release_2_0.rst. It stands in `signoff/pending`.
@@ -403,7 +435,8 @@ must fail, the register file's counter bench with its negative case, synthesis, 
 through placement, the drop run at the floorplan, a gate on the placed layout (constraints
 that match nothing, unconstrained endpoints, illegal macros, unconnected supplies) and its
 negative case, equivalence of the synthesized and placed netlists with the RTL, early sign-off
-on the placed layout against both grades, the floorplan checks, and the pin order check with
+on the placed layout against both grades, the floorplan checks, the pin order check with
+its negative case, and the release 2.1 bench and unit bench on the patched copy, each beside
 its negative case. It ends with `N passed, M failed`.
 
 Other targets: `make bench` (the testbench runs alone; `BENCH_PERIOD_NS=0.8` runs it at the
@@ -414,7 +447,12 @@ figures, `make measure-negative` for their bad inputs), `make overflow-check`,
 and checked, with `make handoff-negative`), `make lef-pins`, `make spares-check`,
 `make top-trial` (a small top built and timed from those views), `make pnr-picture` (the
 layout pictures), and `make signoff`, which builds the layout through the GDS, runs the whole
-sign-off against each grade, then all of the above with their negative cases. The layout is
+sign-off against each grade, then all of the above with their negative cases, and then the
+release 2.1 ECO on that layout (`make eco-signoff`): its layout, both 2.1 sign-off runs and
+the same checks on it with the ECO's own. The ECO's parts can be run alone: `make eco-source`
+(the patched copy), `make eco-synth`, `make eco-bench`, `make eco-counters-unit`,
+`make eco-mutants`, `make eco-coverage`, `make eco-reference`, `make eco-layout`,
+`make eco-equiv`, `make eco-layers` and `make eco-changed-paths`. The layout is
 built for the grade that `SMR_GRADE` names (1250 by default in the Makefile).
 
 The project needs the `signoff` command, which is its sign-off and is required; the synthesis,
@@ -429,6 +467,7 @@ packages that the checks use and stops if a tool is missing.
 | `rtl/` | one module per file; `smr.sv` is the top |
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/`, `model/` | testbench, unit bench of the counters, reference model, protocol models |
+| `eco/` | release 2.1: RTL, bench and model patches, the substitution patch, the ECO's stages and checks |
 | `constraints/` | SDC by clock and interface for `func` and `shift`, and the grade table |
 | `flow/` | layout stages in OpenROAD commands |
 | `scripts/` | own measurements and checks, floorplan checks, date keeping, drop feed points |
