@@ -17,8 +17,10 @@ changes, in the outline, pins and pin order of release 1.1. Its release runs pas
 59e86e4 (run `release-2.0`): `make signoff` in a fresh clone ended in SIGNOFF PASS against
 both grades' limits, and `signoff run --release` with each configuration on that build ended
 in SIGNOFF PASS. One layout target of the release, the global-route overflow, is missed and
-stays open with its three attempts. Release 1.1 was the last layout before it, and release
-1.2 added one error counter to 1.1 by an ECO.
+stays open with its three attempts. Release 2.1 adds a hold bit for the error counters to that
+layout by a metal-only change in its spare cells, and its release runs passed on commit
+6fa8405 (run `release-2.1`). Release 1.1 was the last layout before 2.0, and release 1.2 added
+one error counter to 1.1 by an ECO.
 
 ![Routed layout](doc/smr_routed.png)
 
