@@ -280,7 +280,8 @@ cycle by the old value:
      - FAIL on a hold that misses ``RESP_TIMEOUTS`` (``tests/cases/hold_misses_counter.sed``),
        25 misses
    * - ``make eco-mutants``
-     - 29 of 29 mutants of the new lines killed, by the bench and by the unit bench
+     - 29 of 29 mutants of the new lines killed, by the bench and by the unit bench, in one
+       pass of the final script on the patched copy of 6fa8405 (1,764 s)
    * - ``make eco-coverage`` (patched bench, 12 runs)
      - new lines 4 of 4, branches 2 of 2, toggles 26 of 26; expressions 24 of 36, 36 of 36 with
        the unit bench (the 12 missed are the old stop at 0xFFFF, which no bench run reaches)
