@@ -3,8 +3,8 @@
 #   make test       what CI runs (bench, sign-off function checks, flow through placement,
 #                   equivalence, early sign-off, floorplan checks)
 #   make model      protocol model checks (outside CI)
-#   make signoff    the whole sign-off run for both grades on the 2.0 layout, measurements and
-#                   hand-off views, then the 2.1 ECO on it with the same for both grades
+#   make signoff    the whole sign-off run of the tall derivative (release 3.0) for both
+#                   grades, measurements and hand-off views
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
@@ -23,10 +23,8 @@ include scripts/measure.mk
 include tests/latency.mk
 include eco/eco.mk
 include eco/layers.mk
-include eco/function.mk
-include eco/reference.mk
 
-SIGNOFF_CONFIG := signoff/smr.toml
+SIGNOFF_CONFIG := signoff/smr-tall.toml
 
 # One layout serves both speed grades. It is built for the 1,250 MHz grade, and the
 # constraints take the grade from this variable.
@@ -42,7 +40,7 @@ $(GRADE_DESIGN): design.json constraints/grades.sdc scripts/grade_design.py
 .PHONY: grade-design
 grade-design: $(GRADE_DESIGN)
 
-.PHONY: test bench bench-negative counters-unit counters-unit-negative model model-negative xcheck function \
+.PHONY: test bench bench-negative bench-negative-hold counters-unit counters-unit-negative model model-negative xcheck function \
   early place check-floorplan signoff
 
 bench:
@@ -62,6 +60,21 @@ bench-negative:
 	grep ' FAIL ' $(BENCH_NEGATIVE)/bench.log | cut -c 1-240
 	grep -E '^[0-9]+ passed, [1-9][0-9]* failed' $(BENCH_NEGATIVE)/bench.log
 	@echo "bench: fails on the 1.1 timeout count, as it must"
+
+# The bench must also fail on release 2.0's register file, which has no counter hold
+BENCH_NO_HOLD := build/bench_no_hold
+.PHONY: bench-negative-hold
+bench-negative-hold:
+	rm -rf $(BENCH_NO_HOLD)
+	mkdir -p $(BENCH_NO_HOLD)/src/tests
+	cp -r rtl tb model macros $(BENCH_NO_HOLD)/src/
+	cp tests/run_bench.sh $(BENCH_NO_HOLD)/src/tests/
+	patch -d $(BENCH_NO_HOLD)/src -p1 --no-backup-if-mismatch --quiet < tests/cases/counters_hold_removed.patch
+	! BENCH_BUILD=$(abspath $(BENCH_NO_HOLD)/tb) sh $(BENCH_NO_HOLD)/src/tests/run_bench.sh > $(BENCH_NO_HOLD)/bench.log 2>&1
+	! grep -q '^build failed' $(BENCH_NO_HOLD)/bench.log
+	grep ' FAIL ' $(BENCH_NO_HOLD)/bench.log | cut -c 1-240
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed' $(BENCH_NO_HOLD)/bench.log
+	@echo "bench: fails on the register file without the counter hold, as it must"
 
 # Unit bench of the register file's error counters, through its ring access port
 COUNTERS_UNIT := build/counters_unit
@@ -90,6 +103,21 @@ counters-unit-negative:
 	grep '^counters unit: FAIL' $(COUNTERS_WRAP)/run.log
 	@echo "counters unit: fails on wrapping counters, as it must"
 
+# It must also fail on a register file whose hold misses RESP_TIMEOUTS
+COUNTERS_HOLD_MISS := build/counters_hold_miss
+counters-unit-negative: counters-unit-hold-negative
+.PHONY: counters-unit-hold-negative
+counters-unit-hold-negative:
+	mkdir -p $(COUNTERS_HOLD_MISS)
+	sed -f tests/cases/hold_misses_counter.sed rtl/smr_regs.sv > $(COUNTERS_HOLD_MISS)/smr_regs.sv
+	! cmp -s rtl/smr_regs.sv $(COUNTERS_HOLD_MISS)/smr_regs.sv
+	$(COUNTERS_UNIT_BUILD) --Mdir $(COUNTERS_HOLD_MISS)/obj rtl/smr_sync.sv $(COUNTERS_HOLD_MISS)/smr_regs.sv tb/counters_unit_tb.sv \
+	  > $(COUNTERS_HOLD_MISS)/build.log 2>&1 || (tail -20 $(COUNTERS_HOLD_MISS)/build.log; exit 1)
+	! $(COUNTERS_HOLD_MISS)/obj/counters_unit_tb > $(COUNTERS_HOLD_MISS)/run.log 2>&1
+	grep -m 3 '^MISS 0x17 RESP_TIMEOUTS .*during a hold' $(COUNTERS_HOLD_MISS)/run.log
+	grep '^counters unit: FAIL' $(COUNTERS_HOLD_MISS)/run.log
+	@echo "counters unit: fails on a hold that misses RESP_TIMEOUTS, as it must"
+
 model:
 	$(MAKE) -C model model
 
@@ -114,13 +142,12 @@ test:
 
 # From a clean checkout to GDS, then the whole sign-off run against each grade's limits, the
 # project's own measurements on the routed layout, the hand-off views with their checks and
-# the trial top built from them. Then the release 2.1 ECO on the routed layout, signed off and
-# checked the same way. Every part runs, each own check also on its bad input; the target
-# fails if any failed.
+# the trial top built from them. Every part runs, each own check also on its bad input; the
+# target fails if any failed.
 signoff: pnr-route-timing pnr-gds pnr-irdrop grade-design
 	status=0; \
-	signoff run signoff/smr-1250.toml --out build/signoff/smr-1250 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/smr-tall-1250.toml --out build/signoff/smr-tall-1250 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr-tall $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) measure MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) measure-negative MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) overflow-check || status=1; \
@@ -128,5 +155,4 @@ signoff: pnr-route-timing pnr-gds pnr-irdrop grade-design
 	$(MAKE) latency-negative || status=1; \
 	$(MAKE) handoff handoff-negative lef-pins lef-pins-negative spares-check spares-check-negative || status=1; \
 	$(MAKE) top-trial top-trial-negative || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -326,7 +326,7 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
      - read, write
      - 0x1
      - [0] ``link_enable``; a rising edge starts a restart exchange when no request frame is
-       outstanding, and otherwise the link resumes. [1] ``counters_hold`` (release 2.1, reset 0);
+       outstanding, and otherwise the link resumes. [1] ``counters_hold`` (release 2.1 as a metal-only change, in the RTL of record from release 3.0, reset 0);
        while 1, no counter at 0x10 to 0x1B counts
    * - 0x01
      - ``LATENCY``
@@ -405,14 +405,17 @@ and each response timeout was counted in ``SEQ_ERRORS``. A lane reset or a stall
 ``RESP_TIMEOUTS``, while ``SEQ_ERRORS`` rises only on frames that the link delivered out of order
 or with a type or code that the block does not know.
 
-``CTRL.counters_hold`` is new in release 2.1. While it is 1, none of the twelve counters at 0x10
+``CTRL.counters_hold`` is new in release 2.1, as a metal-only change of the 2.0 layout, and is
+part of the RTL of record from release 3.0 (the tall derivative), with the same cycle behaviour
+as in 2.1 (table below). While it is 1, none of the twelve counters at 0x10
 to 0x1B counts, and the events of those cycles are lost for good. A write to a counter still
 clears it, and while the hold is set it clears to 0 even with an event in the same cycle. A write
 of ``CTRL`` sets both bits at once, so software that only wants to hold or release the counters
 writes ``link_enable`` back with its current value (a write of 0x3 holds them with the link
 enabled). In release 2.0 and earlier bit 1 reads 0 and a write to it is ignored.
 
-A write of ``CTRL`` is applied in the register file's access cycle, the core cycle in which a
+The cycle table of release 2.1 holds unchanged in release 3.0. A write of ``CTRL`` is applied in
+the register file's access cycle, the core cycle in which a
 counter write clears its counter, and the new ``counters_hold`` acts from the cycle after it. An
 event in the access cycle itself is still judged by the old value:
 

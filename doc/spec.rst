@@ -325,9 +325,10 @@ judged by the old value (SMR interface, section Registers). The bit changes noth
 port, no other register, and while it is 0 every event is counted in the same cycle as in
 release 2.0.
 
-The bit was added as a metal-only change of the 2.0 layout in its spare cells. The RTL of record
-is still that of release 2.0, and the change stands as a patch beside it until the next base
-layout takes it in.
+Release 2.1 added the bit as a metal-only change of the 2.0 layout in its spare cells, with the
+change as a patch beside the 2.0 RTL. From release 3.0 the bit is part of the RTL of record, and
+the tall derivative (release 3.0) lays it out as ordinary logic. Its behaviour, cycle by cycle, is
+that of release 2.1.
 
 Receive path
 ------------

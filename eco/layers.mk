@@ -1,4 +1,4 @@
-# GDS layers that the metal-only change of release 2.1 may touch
+# GDS layers that a metal-only change may touch (release 2.1 made one)
 
 LAYERS_BEFORE ?= build/smr/pnr/final.gds
 LAYERS_AFTER ?= build/smr/eco/final.gds

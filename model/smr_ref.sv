@@ -94,18 +94,65 @@ package smr_ref;
 
   endclass
 
+  typedef class smr_ref_counter;
+
+  // CTRL: [0] link_enable, [1] counters_hold, both reset by the core reset
+  class smr_ref_ctrl;
+
+    bit link_enable = 1'b1;
+    bit counters_hold = 1'b0;
+
+    function logic [31:0] value();
+      return {30'd0, counters_hold, link_enable};
+    endfunction
+
+    // A write sets both bits. The hold takes effect in the cycle after the write's access
+    // cycle, so an event in the access cycle is counted, or not, before this is called.
+    function void write(logic [31:0] data);
+      link_enable = data[0];
+      counters_hold = data[1];
+    endfunction
+
+    function void reset();
+      link_enable = 1'b1;
+      counters_hold = 1'b0;
+    endfunction
+
+    // An event and a CTRL write, the write's access cycle given in cycles after the event's
+    function void write_near_event(logic [31:0] data, int write_after_event, smr_ref_counter counter);
+      if (write_after_event >= 0) begin
+        counter.count();
+        write(data);
+      end else begin
+        write(data);
+        counter.count();
+      end
+    endfunction
+
+  endclass
+
   // One error counter of the register file: 16 bits, stops at 0xFFFF, cleared by a write.
-  // A clear in the cycle of an event leaves 1.
+  // A clear in the cycle of a counted event leaves 1. While CTRL holds the counters an event
+  // is lost, and a clear leaves 0 whatever the cycle brings.
   class smr_ref_counter;
 
     int unsigned value = 0;
+    smr_ref_ctrl ctrl;
+
+    function new(smr_ref_ctrl ctrl = null);
+      this.ctrl = ctrl;
+    endfunction
+
+    function bit held();
+      return ctrl != null && ctrl.counters_hold;
+    endfunction
 
     function void count();
-      if (value != 16'hFFFF) value++;
+      if (!held() && value != 16'hFFFF) value++;
     endfunction
 
     function void clear(bit with_event);
-      value = with_event ? 1 : 0;
+      value = (with_event && !held()) ? 1 : 0;
     endfunction
 
     function void reset();

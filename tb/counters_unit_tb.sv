@@ -89,6 +89,8 @@ module counters_unit_tb;
   always @(posedge core_clk) edges <= edges + 1;
 
   int expected [COUNTERS];
+  bit expected_hold = 1'b0;
+  bit expected_link_enable = 1'b1;
   int misses = 0;
   int checks = 0;
   int accesses = 0;
@@ -192,7 +194,7 @@ module counters_unit_tb;
     int status;
     access(address, 1'b1, data, read_data, status);
     expect_equal($sformatf("write status of 0x%02h", address), status, STATUS_REFUSED);
-    if (counted && expected[LOCKED_WRITES] != FULL) expected[LOCKED_WRITES]++;
+    if (counted && !expected_hold && expected[LOCKED_WRITES] != FULL) expected[LOCKED_WRITES]++;
   endtask
 
   task automatic plain_write(logic [7:0] address, logic [15:0] data);
@@ -213,32 +215,139 @@ module counters_unit_tb;
     events[counter] = 1'b1;
     repeat (number) @(negedge core_clk);
     events[counter] = 1'b0;
-    expected[counter] = (expected[counter] + number > FULL) ? FULL : expected[counter] + number;
+    if (!expected_hold) expected[counter] = (expected[counter] + number > FULL) ? FULL : expected[counter] + number;
+  endtask
+
+  task automatic write_ctrl(logic [15:0] data);
+    plain_write(ADDRESS_CTRL, data);
+    expected_link_enable = data[0];
+    expected_hold = data[1];
+  endtask
+
+  task automatic check_ctrl(string step);
+    logic [31:0] read_data;
+    int status;
+    access(ADDRESS_CTRL, 1'b0, 16'd0, read_data, status);
+    expect_equal($sformatf("read status of CTRL after %s", step), status, STATUS_DONE);
+    expect_equal($sformatf("CTRL after %s", step), int'(read_data), {30'd0, expected_hold, expected_link_enable});
+    expect_equal($sformatf("cfg_link_enable after %s", step), int'(cfg_link_enable), int'(expected_link_enable));
   endtask
 
   // A clearing write with one event at a chosen edge, offset from the edge that acknowledges
   // the write. The edge is predicted from the last access's latency and then checked.
   task automatic clear_at_event(int counter, int offset, int wanted);
+    write_at_event(counter, address_of(counter), 16'h5A5A, offset);
+    expected[counter] = wanted;
+    check_counter(counter, $sformatf("a clear with an event %0d cycles from it", offset));
+  endtask
+
+  task automatic write_at_event(int counter, logic [7:0] address, logic [15:0] data, int offset);
     int start;
     int event_edge;
     int seen = -1;
     @(negedge core_clk);
-    start_access(address_of(counter), 1'b1, 16'h5A5A, start);
+    start_access(address, 1'b1, data, start);
     event_edge = start + latency + offset;
     while (edges < event_edge + 1 || access_ack_toggle != access_toggle) begin
       events[counter] = edges == event_edge - 1;
       @(negedge core_clk);
       if (access_ack_toggle == access_toggle && seen < 0) seen = edges;
       if (edges - start > ACCESS_LIMIT) begin
-        miss($sformatf("no acknowledge of a clear of %s", label(counter)));
+        miss($sformatf("no acknowledge of a write of 0x%02h with an event of %s", address, label(counter)));
         finish_run();
       end
     end
     events[counter] = 1'b0;
-    expect_equal($sformatf("acknowledge edge of a clear of %s", label(counter)), seen - start, latency);
-    expect_equal($sformatf("write status of %s", label(counter)), int'(access_status), STATUS_DONE);
-    expected[counter] = wanted;
-    check_counter(counter, $sformatf("a clear with an event %0d cycles from it", offset));
+    expect_equal($sformatf("acknowledge edge of a write of 0x%02h with an event of %s", address, label(counter)),
+                 seen - start, latency);
+    expect_equal($sformatf("write status of 0x%02h", address), int'(access_status), STATUS_DONE);
+  endtask
+
+  // A CTRL write with one event of a counter at an offset from the write's access cycle. The
+  // event is judged by the hold before the write up to that cycle, and by the new one after it.
+  task automatic ctrl_at_event(int counter, logic [15:0] data, int offset);
+    bit counted;
+    counted = offset <= 0 ? !expected_hold : !data[1];
+    write_at_event(counter, ADDRESS_CTRL, data, offset);
+    if (counted && expected[counter] != FULL) expected[counter]++;
+    expected_link_enable = data[0];
+    expected_hold = data[1];
+    check_counter(counter, $sformatf("a CTRL write of 0x%04h with an event %0d cycles from it", data, offset));
+    check_ctrl($sformatf("a write of 0x%04h with an event", data));
+  endtask
+
+  // The hold on one counter: events during it are lost and clears leave 0, also with an event
+  // in the clear's cycle, and a set or a release counts an event by the cycle of the write.
+  task automatic test_hold(int counter);
+    count(counter, 3);
+    write_ctrl(16'h0003);
+    check_ctrl($sformatf("a hold before events of %s", label(counter)));
+    count(counter, 20);
+    check_all($sformatf("20 events of %s during a hold", label(counter)));
+    clear(counter, 16'h0002);
+    check_counter(counter, "a clear during a hold");
+    if (counter == LOCKED_WRITES) begin
+      count(counter, 3);
+      check_counter(counter, "refused writes during a hold");
+      write_ctrl(16'h0001);
+      count(counter, 2);
+      check_all($sformatf("the release of %s", label(counter)));
+      return;
+    end
+
+    for (int offset = -1; offset <= 1; offset++) begin
+      write_ctrl(16'h0001);
+      count(counter, 4);
+      write_ctrl(16'h0003);
+      clear_at_event(counter, offset, 0);
+    end
+
+    for (int offset = -1; offset <= 1; offset++) begin
+      write_ctrl(16'h0001);
+      count(counter, 2);
+      ctrl_at_event(counter, 16'h0003, offset);
+    end
+    for (int offset = -1; offset <= 1; offset++) begin
+      write_ctrl(16'h0003);
+      ctrl_at_event(counter, 16'h0001, offset);
+    end
+    for (int offset = -1; offset <= 1; offset++) begin
+      write_ctrl(16'h0003);
+      ctrl_at_event(counter, 16'h0003, offset);
+      write_ctrl(16'h0001);
+      ctrl_at_event(counter, 16'h0001, offset);
+    end
+    check_all($sformatf("the hold steps of %s", label(counter)));
+  endtask
+
+  // Every bit pattern of CTRL through the write, with bits above the two ignored
+  task automatic test_ctrl();
+    logic [15:0] values [6] = '{16'h0002, 16'h0003, 16'h0000, 16'hFFFE, 16'hFFFD, 16'h0001};
+    foreach (values[i]) begin
+      write_ctrl(values[i]);
+      check_ctrl($sformatf("a write of 0x%04h", values[i]));
+    end
+  endtask
+
+  // Events of every counter during a hold, a core reset that ends it, and events from the
+  // first cycle after the reset
+  task automatic test_reset_during_hold();
+    write_ctrl(16'h0003);
+    @(negedge core_clk);
+    events = '1;
+    repeat (5) @(negedge core_clk);
+    check_all("events of every counter at once during a hold");
+
+    core_rst = 1'b1;
+    repeat (4) @(negedge core_clk);
+    core_rst = 1'b0;
+    expected_hold = 1'b0;
+    expected_link_enable = 1'b1;
+    repeat (3) @(negedge core_clk);
+    events = '0;
+    for (int counter = 0; counter < COUNTERS; counter++) expected[counter] = counter == LOCKED_WRITES ? 0 : 3;
+    check_all("events in the first three cycles after a core reset during a hold");
+    check_ctrl("a core reset during a hold");
   endtask
 
   // A clearing write with the event held high from before the request to the acknowledge
@@ -382,6 +491,9 @@ module counters_unit_tb;
     end
     test_refusals();
     test_reset();
+    test_ctrl();
+    for (int counter = 0; counter < COUNTERS; counter++) test_hold(counter);
+    test_reset_during_hold();
     finish_run();
   end
 

@@ -3,6 +3,7 @@
 module smr_tb;
   import smr_link_pkg::*;
   import smr_ref::smr_ref_counter;
+  import smr_ref::smr_ref_ctrl;
 
   // core cycles per link frame at the default pace (85 cycles for 32 frames)
   localparam real FRAME_CYCLES = 85.0 / 32.0;
@@ -167,10 +168,11 @@ module smr_tb;
 
   always @(posedge core_clk) core_cycle++;
 
-  // reference counters
-  smr_ref_counter expected_timeouts = new();
-  smr_ref_counter expected_seq_errors = new();
-  smr_ref_counter expected_naks = new();
+  // reference CTRL and counters
+  smr_ref_ctrl    expected_ctrl = new();
+  smr_ref_counter expected_timeouts = new(expected_ctrl);
+  smr_ref_counter expected_seq_errors = new(expected_ctrl);
+  smr_ref_counter expected_naks = new(expected_ctrl);
 
   // transmit frames
   // Frames on tx since the core reset, with the cycle that shows each one's second beat,
@@ -236,6 +238,7 @@ module smr_tb;
     @(posedge core_clk);
     #0.23;
     core_rst_n = level;
+    if (!level) expected_ctrl.reset();
   endtask
 
   task automatic set_lane_reset(input int lane, input bit level);
@@ -260,6 +263,11 @@ module smr_tb;
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
     u_ring.write(address, data);
+    if (address == REG_CTRL) expected_ctrl.write(data);
+  endtask
+
+  task automatic expect_ctrl(input string when);
+    expect_register(REG_CTRL, expected_ctrl.value(), {when, " CTRL"});
   endtask
 
   task automatic expect_register(input logic [7:0] address, input logic [31:0] value, input string name);
@@ -622,6 +630,71 @@ module smr_tb;
       wait_drained(20000);
       expect_counter(REG_SEQ_ERRORS, 0, 0, $sformatf("SEQ_ERRORS in the traffic after a frame of type %0d", odd[7:4]));
     end
+    held_faults();
+  endtask
+
+  // one response CRC error, one lost request frame, one unknown frame type and one refused write
+  task automatic fault_round(input string when);
+    int          fired;
+    int          status;
+    logic [31:0] data;
+    u_driver.enable = 1'b1;
+    cycles(1000);
+    fired = u_device.faults_fired;
+    u_device.corrupt_response_number = u_device.sent_total + 40;
+    after_fault(fired, {"response CRC error ", when});
+    fired = u_device.faults_fired;
+    u_device.lose_next_request = 1'b1;
+    after_fault(fired, {"lost request frame ", when});
+    wait_drained(20000);
+    fired = u_device.faults_fired;
+    u_device.odd_frame = 8'h50;
+    after_fault(fired, {"frame of type 5 ", when});
+    u_driver.enable = 1'b1;
+    cycles(1000);
+    wait_drained(20000);
+    u_ring.access(8'h02, REG_LATENCY, 32'd100, RING_REFUSED, RING_REFUSED, data, status);
+  endtask
+
+  task automatic expect_fault_counts(input int crc, input int seq, input int naks, input int device_naks, input int replays,
+                                     input int locked, input string when);
+    expect_register(REG_CRC_ERRORS, 32'(crc), {"CRC_ERRORS ", when});
+    expect_register(REG_SEQ_ERRORS, 32'(seq), {"SEQ_ERRORS ", when});
+    expect_register(REG_NAKS_SENT, 32'(naks), {"NAKS_SENT ", when});
+    expect_register(REG_NAKS_RECEIVED, 32'(device_naks), {"NAKS_RECEIVED ", when});
+    expect_register(REG_REPLAYS, 32'(replays), {"REPLAYS ", when});
+    expect_register(REG_LOCKED_WRITES, 32'(locked), {"LOCKED_WRITES ", when});
+    expect_register(REG_RESP_TIMEOUTS, 32'd0, {"RESP_TIMEOUTS ", when});
+    expect_register(REG_ALIGN_LOSSES, 32'd0, {"ALIGN_LOSSES ", when});
+  endtask
+
+  // The faults again with CTRL.counters_hold set. Each counter keeps the count of the round
+  // before, while the device shows that our NAKs and its own went out.
+  task automatic held_faults();
+    int link_naks;
+    int device_naks;
+    clear_counters();
+    fault_round("before the hold");
+    expect_fault_counts(1, 1, 2, 1, 1, 1, "after one round of faults");
+
+    reg_write(REG_CTRL, 32'h3);
+    expect_ctrl("with the counters held");
+    link_naks = u_device.link_naks_received;
+    device_naks = u_device.naks_sent;
+    fault_round("during the hold");
+    check(u_device.link_naks_received >= link_naks + 2,
+          $sformatf("the device received %0d NAKs in the held round, at least 2", u_device.link_naks_received - link_naks));
+    check(u_device.naks_sent >= device_naks + 1,
+          $sformatf("the device sent %0d NAKs in the held round, at least 1", u_device.naks_sent - device_naks));
+    expect_fault_counts(1, 1, 2, 1, 1, 1, "after a round of faults during the hold");
+
+    // a clear during the hold, then the counts after the release
+    reg_write(REG_NAKS_SENT, 32'd0);
+    expect_register(REG_NAKS_SENT, 32'd0, "NAKS_SENT after a clear during the hold");
+    reg_write(REG_CTRL, 32'h1);
+    expect_ctrl("after the release");
+    fault_round("after the release");
+    expect_fault_counts(2, 2, 2, 2, 2, 2, "after a round of faults after the release");
   endtask
 
   // Three ring accesses, the last a refused write. A false access after a reset
@@ -1064,10 +1137,57 @@ module smr_tb;
     check(change >= 0, "the rise never came before the restart answer four times in a row");
     check(count[ANSWER_FIRST] > 0, "the restart answer was never taken before the rise");
 
+    restart_with_hold();
+
     // long enough for one marker gap after the last restart burst
     u_driver.enable = 1'b1;
     cycles(3500);
     wait_drained(5000);
+  endtask
+
+  // A write of 0x3 to a disabled link starts the restart exchange and holds the counters at
+  // once. Writes that leave link_enable at 1 start no exchange, whatever they do to the hold.
+  task automatic restart_with_hold();
+    int fired;
+    int link_naks;
+    int restarts_before;
+    u_driver.enable = 1'b1;
+    cycles(500);
+    disable_link();
+    clear_counters();
+    restarts_before = u_device.restarts_received;
+    reg_write(REG_CTRL, 32'h3);
+    wait_link_up(20000);
+    check(u_device.restarts_received > restarts_before, "no restart frame after a write of 0x3 to CTRL");
+    expect_ctrl("after a restart started with the counters held");
+
+    u_driver.enable = 1'b1;
+    cycles(1000);
+    fired = u_device.faults_fired;
+    link_naks = u_device.link_naks_received;
+    u_device.corrupt_response_number = u_device.sent_total + 40;
+    after_fault(fired, "response CRC error after a restart with the counters held");
+    check(u_device.link_naks_received > link_naks, "no NAK reached the device after a response CRC error during a hold");
+    expect_register(REG_CRC_ERRORS, 32'd0, "CRC_ERRORS after a response CRC error during a hold");
+    expect_register(REG_NAKS_SENT, 32'd0, "NAKS_SENT after a response CRC error during a hold");
+
+    restarts_before = u_device.restarts_received;
+    reg_write(REG_CTRL, 32'h1);
+    expect_ctrl("after the release");
+    cycles(500);
+    reg_write(REG_CTRL, 32'h3);
+    expect_ctrl("after a second hold");
+    cycles(500);
+    reg_write(REG_CTRL, 32'h1);
+    cycles(1500);
+    check(u_device.restarts_received == restarts_before,
+          $sformatf("%0d restart frames after CTRL writes that left link_enable at 1", u_device.restarts_received - restarts_before));
+    fired = u_device.faults_fired;
+    u_device.corrupt_response_number = u_device.sent_total + 40;
+    after_fault(fired, "response CRC error after the release");
+    expect_counter(REG_CRC_ERRORS, 1, 1, "CRC_ERRORS after a response CRC error after the release");
+    expect_counter(REG_NAKS_SENT, 1, 1, "NAKS_SENT after a response CRC error after the release");
+    wait_drained(20000);
   endtask
 
   task automatic run_drain();
@@ -1250,7 +1370,7 @@ module smr_tb;
   // an expiry back by a cycle that the ports do not show. With ring_clk locked to 5 core
   // cycles, a ring access reaches the registers a fixed time after its last byte, and each
   // expiry period can reach one offset in five.
-  task automatic sweep_clear_against_expiry(input int latency);
+  task automatic sweep_clear_against_expiry(input int latency, output int event_offset);
     int          read_saw [int];
     int          clear_left [int];
     int          nak;
@@ -1414,6 +1534,7 @@ module smr_tb;
       foreach (clear_left[j]) check(!(j > k && clear_left[j] > clear_left[k]),
                                     $sformatf("a clear at offset %0d left %0d and one at %0d left %0d", k, clear_left[k], j, clear_left[j]));
     end
+    event_offset = low;
     if (done) begin
       check(clear_left[low] == 1 && clear_left[high] == 0,
             $sformatf("clears at offsets %0d and %0d left %0d and %0d, reads there missed and saw the expiry, so reads and writes reach the registers at different times",
@@ -1439,6 +1560,157 @@ module smr_tb;
     join
   endtask
 
+  // CTRL writes and held clears of RESP_TIMEOUTS at set cycles from an expiry. The clear sweep
+  // found the ring offset at which an access meets the expiry in its own cycle, and each case
+  // puts its access at a given number of cycles after that. Any other CTRL write that a case
+  // needs first lands where it falls, and the model takes every access and the expiry in the
+  // order of their cycles. The count is read in the quiet time after each expiry.
+  typedef struct {
+    logic [31:0] from_ctrl;
+    bit          is_clear;
+    logic [31:0] data;
+    int          cycle;
+  } hold_case_t;
+
+  task automatic sweep_hold_against_expiry(input int latency, input int event_offset);
+    hold_case_t     cases [$];
+    bit             done [$];
+    smr_ref_counter swept;
+    int             nak;
+    int             lead;
+    int             first;
+    int             chosen;
+    int             offset;
+    int             after_event;
+    int             left;
+    int             period;
+    bit             applied;
+    longint         expiry_frame;
+    longint         expiry;
+    longint         actual;
+    longint         call;
+    logic [31:0]    count;
+    string          outcomes;
+
+    // set, release, a held clear, and writes that leave the hold as it is
+    for (int cycle = -1; cycle <= 1; cycle++) begin
+      cases.push_back('{32'h1, 1'b0, 32'h3, cycle});
+      cases.push_back('{32'h3, 1'b0, 32'h1, cycle});
+      cases.push_back('{32'h3, 1'b1, 32'h0, cycle});
+    end
+    for (int cycle = -1; cycle <= 0; cycle++) begin
+      cases.push_back('{32'h3, 1'b0, 32'h3, cycle});
+      cases.push_back('{32'h1, 1'b0, 32'h1, cycle});
+    end
+    foreach (cases[i]) done.push_back(1'b0);
+    left = cases.size();
+
+    nak = nak_frames.size();
+    wait_nak(nak, 2000);
+    @(negedge ring_clk);
+    call = core_cycle;
+    reg_read(REG_RESP_TIMEOUTS, count);
+    lead = int'(ring_byte_cycle - call);
+    swept = new(expected_ctrl);
+    swept.value = count;
+
+    outcomes = "";
+    for (period = 0; period < 100 && left > 0; period++) begin
+      expiry_frame = nak_frames[nak] + latency + 46;
+      expiry = frame_end(expiry_frame);
+      applied = 1'b0;
+
+      // a case that starts from the present CTRL, else a write that starts the next case
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        @(negedge ring_clk);
+        first = int'(core_cycle + lead - expiry);
+        chosen = -1;
+        foreach (cases[i]) begin
+          if (chosen < 0 && !done[i] && cases[i].from_ctrl == expected_ctrl.value() &&
+              reachable(event_offset + cases[i].cycle, first)) chosen = i;
+        end
+        if (chosen >= 0 || attempt == 1) break;
+        foreach (cases[i]) begin
+          if (chosen < 0 && !done[i] && cases[i].from_ctrl != expected_ctrl.value()) chosen = i;
+        end
+        if (chosen < 0) break;
+        u_ring.write(REG_CTRL, cases[chosen].from_ctrl);
+        after_event = int'(ring_byte_cycle - expiry) - event_offset;
+        if (after_event >= 0 && !applied) begin
+          swept.count();
+          applied = 1'b1;
+        end
+        expected_ctrl.write(cases[chosen].from_ctrl);
+        chosen = -1;
+      end
+
+      if (chosen >= 0) begin
+        offset = event_offset + cases[chosen].cycle;
+        call = expiry + offset - lead;
+        while (core_cycle < call) @(negedge ring_clk);
+        if (cases[chosen].is_clear) u_ring.write(REG_RESP_TIMEOUTS, cases[chosen].data);
+        else u_ring.write(REG_CTRL, cases[chosen].data);
+        after_event = int'(ring_byte_cycle - expiry) - event_offset;
+        check(after_event == cases[chosen].cycle,
+              $sformatf("access meant for cycle %0d of an expiry came at cycle %0d", cases[chosen].cycle, after_event));
+        if (cases[chosen].is_clear) begin
+          if (after_event > 0 && !applied) swept.count();
+          swept.clear(after_event == 0);
+          applied = applied || after_event >= 0;
+        end else begin
+          if (after_event >= 0 && !applied) begin
+            swept.count();
+            applied = 1'b1;
+          end
+          expected_ctrl.write(cases[chosen].data);
+        end
+      end
+
+      // the expiry as it happened, its NAK, and a read well before the next expiry
+      while (tx_frames <= expiry_frame && core_cycle < expiry + 1000) cycles(1);
+      if (tx_frames <= expiry_frame) begin
+        check(1'b0, $sformatf("frame %0d not sent by cycle %0d", expiry_frame, core_cycle));
+        finish_run();
+      end
+      actual = tx_frame_end[expiry_frame % FRAME_HISTORY];
+      check(actual == expiry, $sformatf("frame %0d ended at cycle %0d, predicted %0d", expiry_frame, actual, expiry));
+      if (!applied) swept.count();
+      wait_nak(nak + 1, 2000);
+      while (core_cycle < actual + 60) @(negedge ring_clk);
+      reg_read(REG_RESP_TIMEOUTS, count);
+      check(ring_byte_cycle - actual >= 40 && ring_byte_cycle - actual <= 200,
+            $sformatf("read after the expiry of cycle %0d sent at cycle %0d, outside the quiet time", actual, ring_byte_cycle));
+      if (chosen >= 0) begin
+        check(count == 32'(swept.value),
+              $sformatf("RESP_TIMEOUTS is %0d after %s %h with CTRL at %h, %0d cycles after an expiry; the model counts %0d",
+                        count, cases[chosen].is_clear ? "a clear" : "a CTRL write of", cases[chosen].data,
+                        cases[chosen].from_ctrl, cases[chosen].cycle, swept.value));
+        outcomes = $sformatf("%s %s %h from CTRL %h at %0d left %0d,", outcomes, cases[chosen].is_clear ? "clear" : "CTRL",
+                             cases[chosen].data, cases[chosen].from_ctrl, cases[chosen].cycle, count);
+        done[chosen] = 1'b1;
+        left--;
+      end else begin
+        check(count == 32'(swept.value),
+              $sformatf("RESP_TIMEOUTS is %0d after an expiry with CTRL at %h; the model counts %0d", count,
+                        expected_ctrl.value(), swept.value));
+      end
+      swept.value = count;
+      nak++;
+    end
+    $display("hold sweep over %0d periods, cycles from the expiry:%s", period, outcomes);
+    check(left == 0, $sformatf("%0d of the hold cases not reached in %0d expiry periods", left, period));
+
+    // released just after a NAK, and NAKS_SENT cleared after the next, because the model judges
+    // a NAK by the hold when it shows on tx, some cycles after the register file counted it
+    nak = nak_frames.size();
+    wait_nak(nak, 2000);
+    reg_write(REG_CTRL, 32'h1);
+    expect_ctrl("after the hold sweep");
+    wait_nak(nak + 1, 2000);
+    reg_write(REG_NAKS_SENT, 32'd0);
+    expected_naks.clear(1'b0);
+  endtask
+
   // Timeouts after a later echo and unknown frames, a sweep of the clear across an expiry, the
   // first ring reads after a ring reset and a core reset, and lane overflows. RESP_TIMEOUTS
   // stops at 0xFFFF by the same counter logic as every other counter, which no run takes that far.
@@ -1450,6 +1722,8 @@ module smr_tb;
     int          low;
     int          high;
     int          middle;
+    int          event_offset;
+    int          held_from;
     logic [31:0] data;
     u_clocks.ring_core_ratio = 5;
     u_device.marker_interval = 256;
@@ -1494,7 +1768,8 @@ module smr_tb;
     wait_nak(nak + 1, 2000);
     expect_model_counter(REG_RESP_TIMEOUTS, expected_timeouts, "RESP_TIMEOUTS after two timeouts in a lane reset");
     expect_model_counter(REG_SEQ_ERRORS, expected_seq_errors, "SEQ_ERRORS after two timeouts in a lane reset");
-    sweep_clear_against_expiry(64);
+    sweep_clear_against_expiry(64, event_offset);
+    sweep_hold_against_expiry(64, event_offset);
 
     // the rest of the lane reset, the relock and the recovery, from a clear just after a NAK
     nak = nak_frames.size();
@@ -1565,6 +1840,46 @@ module smr_tb;
     wait_drained(20000);
     expect_model_counter(REG_RESP_TIMEOUTS, expected_timeouts, "RESP_TIMEOUTS after the core reset");
 
+    // Timeouts during a hold are lost. A core reset ends the hold, and the timeouts after it
+    // count again.
+    reg_write(REG_CTRL, 32'h3);
+    expect_ctrl("before timeouts during a hold");
+    held_from = expected_timeouts.value;
+    u_driver.enable = 1'b1;
+    cycles(300);
+    naks_are_timeouts = 1'b1;
+    u_device.silent = 1'b1;
+    u_driver.enable = 1'b0;
+    nak = nak_frames.size();
+    wait_nak(nak + 1, 2000);
+    expect_model_counter(REG_RESP_TIMEOUTS, expected_timeouts, "RESP_TIMEOUTS after two timeouts during a hold");
+    check(expected_timeouts.value == held_from,
+          $sformatf("the model counted %0d timeouts during a hold", expected_timeouts.value - held_from));
+    read_across_core_release(low, status, data);
+    check(status == RING_OK && data == 32'd0,
+          $sformatf("RESP_TIMEOUTS read %0d with status %0d in the first access after a core reset during a hold", data, status));
+    expect_ctrl("after a core reset during a hold");
+    u_device.silent = 1'b0;
+    wait_restart_after_reset(6000, "link up after a core reset during a hold", waited);
+    u_driver.enable = 1'b1;
+    cycles(300);
+    u_device.silent = 1'b1;
+    u_driver.enable = 1'b0;
+    nak = nak_frames.size();
+    wait_nak(nak + 1, 2000);
+    check(expected_timeouts.value >= 2, $sformatf("only %0d timeouts after a core reset that ended a hold", expected_timeouts.value));
+    expect_model_counter(REG_RESP_TIMEOUTS, expected_timeouts, "RESP_TIMEOUTS after a core reset that ended a hold");
+    naks_are_timeouts = 1'b0;
+    u_device.silent = 1'b0;
+    set_core_reset(1'b0);
+    cycles(8);
+    expected_timeouts.reset();
+    set_core_reset(1'b1);
+    wait_restart_after_reset(6000, "link up after the core reset that follows the held timeouts", waited);
+    u_driver.enable = 1'b1;
+    cycles(1000);
+    wait_drained(20000);
+
     // One lane clock stopped for 80 frames with the link idle. The stopped lane holds every
     // four-lane pop, so the others fill and overflow. Each entry dropped before the search flag
     // reaches a lane counts again. That takes about 8 ns, and three entries were seen in every
@@ -1583,6 +1898,28 @@ module smr_tb;
     end
     for (int lane = 0; lane < 4; lane++)
       expect_register(REG_LANE_OVERFLOWS + 8'(lane), 32'd0, $sformatf("LANE_OVERFLOWS_%0d after its clear", lane));
+
+    // Lanes 3 and 0 stop with the counters held, so every lane overflows during a hold. The
+    // lock is seen lost, and no overflow or loss of lock is counted.
+    reg_write(REG_CTRL, 32'h3);
+    expect_ctrl("before lanes stop during a hold");
+    for (int turn = 0; turn < 2; turn++) begin
+      int          stopped;
+      logic [31:0] status_seen;
+      stopped = turn == 0 ? 3 : 0;
+      u_clocks.lane_skipped_edges[stopped] = 4 * 80;
+      wait (u_clocks.lane_skipped_edges[stopped] == 0);
+      u_device.lane_delay[stopped] -= 80;
+      reg_read(REG_STATUS, status_seen);
+      check(status_seen[1] == 1'b0, $sformatf("lanes still locked after lane %0d stopped during a hold (STATUS %h)", stopped, status_seen));
+      wait_status(32'h3, 4000, $sformatf("relock after lane %0d stopped during a hold", stopped), waited);
+      expect_register(REG_ALIGN_LOSSES, 32'd0, $sformatf("ALIGN_LOSSES after lane %0d stopped during a hold", stopped));
+      for (int lane = 0; lane < 4; lane++)
+        expect_register(REG_LANE_OVERFLOWS + 8'(lane), 32'd0,
+                        $sformatf("LANE_OVERFLOWS_%0d after lane %0d stopped during a hold", lane, stopped));
+    end
+    reg_write(REG_CTRL, 32'h1);
+    expect_ctrl("after the lanes stopped during a hold");
     u_driver.enable = 1'b1;
     cycles(1000);
     wait_drained(20000);

@@ -42,19 +42,17 @@ PY
 # The bench again at the 1,250 MHz grade's clocks
 grade_function() {
   make grade-design || return 1
-  signoff_verdict signoff/smr-1250.toml build/signoff/function-1250 --only lock,design,bench
+  signoff_verdict signoff/smr-tall-1250.toml build/signoff/function-1250 --only lock,design,bench
 }
 
-step function signoff_verdict signoff/smr.toml build/signoff/function --only lock,design,bench,coverage,mutants
+step function signoff_verdict signoff/smr-tall.toml build/signoff/function --only lock,design,bench,coverage,mutants
 step function-1250 grade_function
 step bench-negative make bench-negative
 step counters-unit make counters-unit
 step counters-unit-negative make counters-unit-negative
 
-# Release 2.1 on the patched copy. Each step runs a check beside its negative case (the bench
-# on the 2.0 RTL, the unit bench on a hold that misses a counter), two at a time to save time.
-step eco-bench make -j 2 eco-bench eco-bench-old-rtl
-step eco-counters-unit make -j 2 eco-counters-unit eco-counters-unit-negative
+# The bench must also fail on the register file of release 2.0, without the counter hold
+step bench-negative-hold make bench-negative-hold
 
 step synthesis make synth
 step placement make place
@@ -63,8 +61,8 @@ step gate make pnr-gate
 step gate-negative make pnr-gate-negative
 step equiv-synthesis make equiv
 step equiv-placed make equiv EQ_NETLIST=build/smr/pnr/placed.v EQ_NAME=placed EQ_SCAN=1
-step early signoff_verdict signoff/smr.toml build/signoff/early --early build/smr/pnr/repair.def
-step early-1250 signoff_verdict signoff/smr-1250.toml build/signoff/early-1250 --early build/smr/pnr/repair.def
+step early signoff_verdict signoff/smr-tall.toml build/signoff/early --early build/smr/pnr/repair.def
+step early-1250 signoff_verdict signoff/smr-tall-1250.toml build/signoff/early-1250 --early build/smr/pnr/repair.def
 step floorplan make check-floorplan
 step pin-order make pin-order MEASURE_STAGE=repair
 step pin-order-negative make pin-order-negative MEASURE_STAGE=repair

@@ -1,8 +1,8 @@
-# Sign-off of the SMR block's layout at the 1,250 MHz grade: core_clk at 0.800 ns and the lanes
-# at 1.0623 ns.
+# Sign-off of the tall derivative (release 3.0) of the SMR block at the 1,250 MHz grade:
+# core_clk at 0.800 ns and the lanes at 1.0623 ns.
 # The limits are the specification's and stand in the included file.
-name = "smr-1250"
-include = ["signoff/smr-1250.limits.toml", "signoff/smr_power.toml", "signoff/smr_common.toml"]
+name = "smr-tall-1250"
+include = ["signoff/smr-tall-1250.limits.toml", "signoff/smr_power.toml", "signoff/smr_common.toml"]
 design = "build/grades/design-1250.json"
 
 [files]
@@ -20,7 +20,7 @@ name = "shift"
 sdc = ["constraints/smr_shift.sdc"]
 vars = { SMR_GRADE = "1250" }
 
-# Release 2.0 targets of the grade that the sign-off report measures. The hold-buffer
+# Release 3.0 targets of the grade that the sign-off report measures. The hold-buffer
 # count, skew, Gray buses and SLVT share come from the project's own measurements.
 [[goal]]
 figure = "setup_slack_ns"

@@ -1,6 +1,7 @@
-# Sign-off of the SMR block's layout against the standard grade's clocks and budgets.
-# The limits are the specification's and stand in the included file.
-include = ["signoff/smr.limits.toml", "signoff/smr_power.toml", "signoff/smr_common.toml"]
+# Sign-off of the tall derivative (release 3.0) of the SMR block against the standard grade's
+# clocks and budgets. The limits are the specification's and stand in the included file.
+name = "smr-tall"
+include = ["signoff/smr-tall.limits.toml", "signoff/smr_power.toml", "signoff/smr_common.toml"]
 design = "design.json"
 
 [files]
@@ -18,7 +19,7 @@ name = "shift"
 sdc = ["constraints/smr_shift.sdc"]
 vars = { SMR_GRADE = "standard" }
 
-# Release 2.0 targets at the standard clocks that the sign-off report measures. Area and
+# Release 3.0 targets at the standard clocks that the sign-off report measures. Area and
 # power are recorded here and bounded by the 1,250 MHz grade's configuration.
 [[goal]]
 figure = "setup_slack_ns"

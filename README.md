@@ -22,6 +22,14 @@ layout by a metal-only change in its spare cells, and its release runs passed on
 6fa8405 (run `release-2.1`). Release 1.1 was the last layout before 2.0, and release 1.2 added
 one error counter to 1.1 by an ECO.
 
+Release 3.0, in progress at HEAD, is the tall derivative for a column placement: the 2.1
+function, with `CTRL.counters_hold` folded into the RTL of record, bench, model and unit bench,
+in a 1:2 outline (die 94.50 x 184.95 um) with its own pin plan and floorplan, signed off by the
+configurations `smr-tall` (standard grade) and `smr-tall-1250`. The base's configurations and
+2.1's patches, reference builder and configurations left HEAD; they stand in commit 6fa8405,
+and the base's locked limits files stay in `signoff/`. What of 3.0 is closed and what is open
+stands in section Status.
+
 ![Routed layout](doc/smr_routed.png)
 
 The picture shows the routed 2.0 layout (die 184.95 x 94.50 um) with its 14 SRAM macros named
@@ -334,7 +342,19 @@ so those slacks are estimates.
 
 ## Status
 
-Closed:
+Release 3.0 (the tall derivative), at HEAD:
+
+- Closed: `CTRL.counters_hold` folded into the RTL of record, bench, model and unit bench (the
+  folded copies equal the locked bench and model); the bench fails on the 2.0 register file
+  without the hold (`make bench-negative-hold`, in CI) and the unit bench on a hold that misses a
+  counter (`make counters-unit-negative`, in CI); the configurations `smr-tall` and
+  `smr-tall-1250` with their locked limits.
+- Open: everything of the derivative's layout, listed with its state further down this section
+  as it lands. Until the derivative's floorplan lands, CI's flow through placement runs the
+  base's floorplan under the derivative's configurations, whose limits equal the base's but for
+  their outline comments.
+
+Release 2.1 and earlier, closed:
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table
   (`doc/design_review.rst`), which names the test or run that covers each review finding,
