@@ -58,7 +58,7 @@ pnr-check: $(PNR_DIR)/repair.odb
 
 # Constraints and taps of the placed layout, judged before routing
 pnr-early: $(PNR_DIR)/repair.odb
-	signoff run signoff/smr.toml --early $(PNR_DIR)/repair.def --out build/signoff/early
+	signoff run signoff/smr-tall.toml --early $(PNR_DIR)/repair.def --out build/signoff/early
 
 # Stop on a constraint that matches nothing, an unconstrained endpoint, an illegal macro
 # or an unconnected supply pin, in each mode
