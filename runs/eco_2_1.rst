@@ -3,9 +3,12 @@ ECO of release 2.1: the counter hold
 
 Release 2.1 adds ``CTRL.counters_hold`` (bit 1), which stops the twelve error counters at 0x10
 to 0x1B while it is 1 (SMR interface, section Registers). It was made in metal alone on the
-routed 2.0 layout, in that layout's spare cells. HEAD's ``rtl/``, ``tb/`` and ``model/`` stay
-those of 2.0 and ``make`` still builds 2.0 from them. The change stands in ``eco/`` as patches
-that ``make eco-source`` applies to a copy of the sources in ``build/eco/src``.
+routed 2.0 layout, in that layout's spare cells. At release 2.1 ``rtl/``, ``tb/`` and ``model/``
+were still those of 2.0, and ``make`` built 2.0 from them. The change stands in ``eco/`` as
+patches that ``make eco-source`` applies to a copy of the sources in ``build/eco/src``. Release
+3.0 folds the function into the RTL of record, and the patches, with the scripts and make
+targets that serve 2.1 alone, then left HEAD. They stand in commit 6fa8405. The held routing,
+the layer compare and the list of changed nets on M7 stay for any later metal-only change.
 
 Unless a figure names another run, it comes from run ``candidate-2.1``: the ECO built by the
 stages below on the routed 2.0 database of the working build (which equals release 2.0's),
@@ -143,11 +146,11 @@ with M6 as their top layer (``eco/route_held.tcl``), and their wiring is put bac
 patched DEF. The 2.0 final stage then runs on the ECO's folder. In the candidate run the router
 routed 47 nets with no violation, and the final check found no marker.
 
-The issue asked that each cut net keep its old wiring up to the cut, with only the new stubs
-routed. That was not done: each changed net is routed again in full from its driver, with every
-other net's wiring held. None of them used M7 in 2.0, and the new wiring stays on M6 and below,
-so the masks from M7 up are unchanged, but the long wires of the event nets from their sources
-are new wiring on M2 to M6, not the 2.0 wiring.
+The plan (review R21) asked that each cut net keep its old wiring up to the cut, with only the
+new stubs routed. That was not done: each changed net is routed again in full from its driver,
+with every other net's wiring held. None of them used M7 in 2.0, and the new wiring stays on M6
+and below, so the masks from M7 up are unchanged, but the long wires of the event nets from
+their sources are new wiring on M2 to M6, not the 2.0 wiring.
 
 .. list-table:: What the ECO changed (sign-off's ``frozen`` figures)
    :header-rows: 1
@@ -200,10 +203,11 @@ Equivalence
 -----------
 
 Release 1.2 left ``equiv`` open: two syntheses grouped the CRC parity network differently, and
-the command's prover found no common point (runs/eco_1_2.rst, section Equivalence, with its
-three attempts). This release takes a fourth way (review R18). ``files.synth`` is the 2.0
-synthesized netlist with only the changed registers' fan-in cones replaced from the synthesis
-of the patched RTL (``make eco-reference``, ``eco/reference_netlist.py``):
+the command's prover found no common point (run record "ECO of release 1.2", section
+Equivalence, with its three attempts). This release takes a fourth way (review R18).
+``files.synth`` is the 2.0 synthesized netlist with only the changed registers' fan-in cones
+replaced from the synthesis of the patched RTL (``make eco-reference``,
+``eco/reference_netlist.py``):
 
 - Both syntheses are simulated with equal register outputs, macro and clock-gate outputs and
   inputs, in three passes of 65,536 words. 194 registers differ or are new: the 192 counter
@@ -220,11 +224,11 @@ undecided on both configurations (48 s alone with ``--only equiv,rtl``), and ``r
 against the patched RTL. As in 2.0, 136 of its 15,460 points (write data of replay bank 3)
 rest on random cycles rather than on proof, which the check notes.
 
-eqcheck proves the reference and the ECO netlist equal to the patched RTL, with scan held off
-and the scan outputs removed (``make eco-equiv``, ``tools/eco21_equiv.sh``), and each proof
-fails on its bad copy: a reference whose hold flop feeds itself (not equivalent, 132 s), and
-an ECO netlist whose counter 0 gate is a NAND in place of the NOR (not equivalent, 89 s). The
-ECO netlist took four attempts:
+The equivalence checker proves the reference and the ECO netlist equal to the patched RTL, with
+scan held off and the scan outputs removed (``make eco-equiv``, with the checker's commands in
+``tools/eco21_equiv.sh``), and each proof fails on its bad copy: a reference whose hold flop
+feeds itself (not equivalent, 132 s), and an ECO netlist whose counter 0 gate is a NAND in place
+of the NOR (not equivalent, 89 s). The ECO netlist took four attempts:
 
 .. list-table::
    :header-rows: 1
@@ -368,12 +372,13 @@ What failed or went unchecked
 - The patch's nets were found by simulation. The first patch matched a net by value in one
   draw and was wrong on ``LOCKED_WRITES``. Five draws have stood since, but they remain a
   search, and the proofs above are what decide.
-- The reference's changed registers were found by simulation as well. Random words alone
-  missed ten bits of counter 5, which the rule that a register reading a new register has
-  changed caught. A register that changes rarely and reads no new register could still be
-  missed, and the eqcheck proof of the reference would then fail rather than pass. The
+- The reference's changed registers were found by simulation as well. Random words alone missed
+  ten bits of counter 5, which the rule that a register reading a new register has changed
+  caught. A register that changes rarely and reads no new register could still be missed, and
+  the equivalence checker's proof of the reference would then fail rather than pass. The
   reference script's own checks were not seen failing on a bad input.
-- The hold flop's spare name is changed in the eqcheck copies only (Equivalence).
+- The hold flop's spare name is changed in the equivalence checker's copies only
+  (Equivalence).
 - The bench can time only ``RESP_TIMEOUTS`` exactly at the top level, since a timer expiry is
   the only counter event whose core cycle the ports show. The exact cycles of the other eleven
   counters are checked in the unit bench only. ``NAKS_SENT`` is re-read, not checked, after the

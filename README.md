@@ -45,11 +45,12 @@ the layout of run `candidate-2.0`, which run `release-2.0` rebuilt byte for byte
 Release 2.1 adds `CTRL.counters_hold` (bit 1), which stops the twelve error counters while it
 is 1 (SMR interface, section Registers). It is a metal-only change of the routed 2.0 layout in
 its spare cells: 19 spare gates and one spare flop, with no cell added, removed, moved or
-resized and the masks from M7 up unchanged. HEAD's RTL of record, bench and model stay 2.0's,
-and `make` still builds 2.0. The change lives in `eco/` as patches that are applied to a copy
+resized and the masks from M7 up unchanged. At release 2.1 the RTL of record, bench and model
+were still 2.0's, and `make` built 2.0. The change lived in `eco/` as patches applied to a copy
 of the sources, with the scripts that compute the substitution patch on the routed netlist,
 join the flop to a scan chain and route the changed nets with every other net's wiring held.
-The record is runs/eco_2_1.rst.
+Those patches and scripts stand in commit 6fa8405, and the run record "ECO of release 2.1: the
+counter hold" describes them.
 
 Release 2.1's release runs passed on commit 6fa8405 (run `release-2.1`, a fresh clone beside the
 locked files with an empty build folder and an empty home folder):
@@ -81,8 +82,9 @@ release 2.0's, and ran both 2.1 configurations with `--record` on it:
   was added, removed, moved or resized, and 51 nets were rerouted (at most 150).
 - `equiv`, open in release 1.2, passes with nothing undecided. Its reference is the 2.0
   synthesized netlist with only the 194 changed registers' cones taken from a synthesis of
-  the patched RTL, so the CRC parity network is 2.0's on both sides. eqcheck proves that
-  reference and the ECO netlist equal to the patched RTL, and each proof fails on its bad copy.
+  the patched RTL, so the CRC parity network is 2.0's on both sides. The equivalence checker
+  proves that reference and the ECO netlist equal to the patched RTL, and each proof fails on
+  its bad copy (`make eco-equiv` at 6fa8405, with the checker's commands in `tools/`).
 - The patched bench passes 12 of 12 runs (752 commands per 1000 cycles, response latency in
   cycles 4 and 5) and fails 3 of 12 on the 2.0 RTL. The register file's unit bench passes with
   the hold cases and fails on a hold that misses one counter. All 29 mutants of the new lines
@@ -110,9 +112,10 @@ release 2.0's, and ran both 2.1 configurations with `--record` on it:
 Still open for release 2.1:
 
 - The changed nets were routed again in full from their drivers, with every other net held.
-  The issue asked that each cut net keep its 2.0 wiring up to the cut and that only the new
-  stubs be routed. None of the changed nets used M7 in 2.0 and the new wiring stays on M6 and
-  below, so the masks from M7 up are unchanged, but the event nets' long wires are new wiring.
+  The plan (review R21) asked that each cut net keep its 2.0 wiring up to the cut and that only
+  the new stubs be routed. None of the changed nets used M7 in 2.0 and the new wiring stays on
+  M6 and below, so the masks from M7 up are unchanged, but the event nets' long wires are new
+  wiring.
 - The global-route overflow, the 420 hold buffers around the spares and the stages that read
   their constraints before the wires are estimated stay as in 2.0; only a new base layout can
   mend them.
