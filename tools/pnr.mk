@@ -15,10 +15,53 @@ $(PNR_DIR)/floorplan.odb: flow/floorplan.tcl flow/pdn.tcl $(PNR_COMMON) $(PNR_NE
 	mkdir -p $(PNR_DIR)
 	$(PNR_RUN) -log $(PNR_DIR)/floorplan.log flow/floorplan.tcl > /dev/null
 
-$(PNR_DIR)/irdrop.log: flow/irdrop.tcl $(PNR_COMMON) $(PNR_DIR)/floorplan.odb
-	PNR_FROM=floorplan $(PNR_RUN) -log $@.tmp flow/irdrop.tcl > /dev/null
-	mv $@.tmp $@
-	grep '^drop:' $@
+# Drop at the column's four bump offsets and both grades. Every run goes ahead, so that the
+# table holds them all, and the sign-off feed points are those of each rail's worst offset.
+IRDROP_OFFSETS := 0.00 34.95 19.90 4.85
+IRDROP_GRADES := standard 1250
+IRDROP_JUDGE = python3 scripts/drop_offsets.py --offsets $(IRDROP_OFFSETS) --grades $(IRDROP_GRADES) --limit 3.0
+
+$(PNR_DIR)/irdrop.log: flow/irdrop.tcl scripts/drop_offsets.py scripts/power_sources.py $(PNR_COMMON) \
+  $(PNR_DIR)/floorplan.odb
+	rm -f $(PNR_DIR)/irdrop_*
+	status=0; \
+	for grade in $(IRDROP_GRADES); do \
+	  for offset in $(IRDROP_OFFSETS); do \
+	    SMR_GRADE=$$grade IRDROP_OFFSET=$$offset PNR_FROM=floorplan $(PNR_RUN) \
+	      -log $(PNR_DIR)/irdrop_$${offset}_$$grade.log flow/irdrop.tcl > /dev/null \
+	      || { echo "drop run at $$offset um, $$grade grade, exited with an error"; status=1; }; \
+	  done; \
+	done; \
+	$(IRDROP_JUDGE) --dir $(PNR_DIR) --out signoff/smr_power.toml > $@.tmp || status=1; \
+	cat $@.tmp; \
+	if [ $$status = 0 ]; then mv $@.tmp $@; else exit 1; fi
+
+# Each bad input spoils one run's log, and the check must stop with the message on the
+# case's first line, which the unspoiled logs must not give
+.PHONY: irdrop-negative
+irdrop-negative:
+	status=0; \
+	for case in tests/cases/drop_*.sed; do \
+	  work=$(PNR_DIR)/drop_negative/$$(basename $$case .sed); \
+	  expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	  rm -rf $$work && mkdir -p $$work/clean; \
+	  if [ -z "$$expected" ] || ! cp $(PNR_DIR)/irdrop_*_*.log $(PNR_DIR)/irdrop_*.src $$work/clean/; then \
+	    echo "$$case: no expected message or no drop runs to spoil"; status=1; continue; \
+	  fi; \
+	  cp -r $$work/clean $$work/spoiled; \
+	  sed -i -f $$case $$work/spoiled/irdrop_19.90_1250.log; \
+	  $(IRDROP_JUDGE) --dir $$work/clean --out $$work/clean/smr_power.toml > $$work/clean.log; \
+	  if grep -qF "$$expected" $$work/clean.log; then \
+	    echo "$$case: the unspoiled logs give '$$expected' too"; status=1; \
+	  elif $(IRDROP_JUDGE) --dir $$work/spoiled --out $$work/spoiled/smr_power.toml > $$work/spoiled.log; then \
+	    echo "$$case: the check passed"; status=1; \
+	  elif ! grep -qF "$$expected" $$work/spoiled.log; then \
+	    echo "$$case: the check failed without '$$expected'"; status=1; \
+	  else \
+	    echo "$$case: failed as expected, $$(grep -F "$$expected" $$work/spoiled.log | head -1)"; \
+	  fi; \
+	done; \
+	exit $$status
 
 $(PNR_DIR)/scan_swap.odb: flow/scan_swap.tcl $(PNR_COMMON) $(PNR_DIR)/floorplan.odb
 	PNR_FROM=floorplan $(PNR_RUN) -log $(PNR_DIR)/scan_swap.log flow/scan_swap.tcl > /dev/null
@@ -56,6 +99,33 @@ pnr-check: $(PNR_DIR)/repair.odb
 	PLATFORM_DIR=$(PNR_PLATFORM) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/floorplan.def CHECK_PLACED_DEF=$(PNR_DIR)/repair.def \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# The floorplan check must fail on the base's outline with scan_en on the north edge, and
+# on a lane channel without rows with one ring pin off its partner, with those misses alone
+.PHONY: pnr-check-negative
+pnr-check-negative: $(PNR_DIR)/repair.odb
+	rm -rf $(PNR_DIR)/check_negative
+	mkdir -p $(PNR_DIR)/check_negative
+	sed -f tests/cases/floorplan_base_outline.sed $(PNR_DIR)/floorplan.def > $(PNR_DIR)/check_negative/base_outline.def
+	sed -f tests/cases/floorplan_pin_north.sed $(PNR_DIR)/repair.def > $(PNR_DIR)/check_negative/pin_north.def
+	sed -f tests/cases/floorplan_rows_cut.sed -f tests/cases/floorplan_partner_apart.sed $(PNR_DIR)/repair.def \
+	  > $(PNR_DIR)/check_negative/rows_partner.def
+	! PLATFORM_DIR=$(PNR_PLATFORM) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/check_negative/base_outline.def \
+	  CHECK_PLACED_DEF=$(PNR_DIR)/check_negative/pin_north.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_negative/outline_pin.log 2>&1
+	grep -q '^MISS: die 184.950 x 94.500 um' $(PNR_DIR)/check_negative/outline_pin.log
+	grep -q '^MISS: core 2.160, 2.160, 92.610 and -88.290 um inside' $(PNR_DIR)/check_negative/outline_pin.log
+	grep -q '^  scan_en on north M5, planned east M4$$' $(PNR_DIR)/check_negative/outline_pin.log
+	grep -q '^check_floorplan: [0-9]* checks, 3 misses$$' $(PNR_DIR)/check_negative/outline_pin.log
+	! PLATFORM_DIR=$(PNR_PLATFORM) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/floorplan.def \
+	  CHECK_PLACED_DEF=$(PNR_DIR)/check_negative/rows_partner.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_negative/rows_partner.log 2>&1
+	grep -q '^  rows in front of u_lane0.u_buffer.u_mem (pins east): 0.0 um2, 0%' $(PNR_DIR)/check_negative/rows_partner.log
+	grep -q '^MISS: rows in front of .* (2 short)$$' $(PNR_DIR)/check_negative/rows_partner.log
+	grep -q '^  ring_out_data\[3\] at x 76.716 um M5, ring_in_data\[3\] at x 76.668 um M5$$' \
+	  $(PNR_DIR)/check_negative/rows_partner.log
+	grep -q '^check_floorplan: [0-9]* checks, 2 misses$$' $(PNR_DIR)/check_negative/rows_partner.log
+	@echo "floorplan check: fails on the base's outline, a pin off its edge, a channel without rows and a pin off its partner, as it must"
+
 # Constraints and taps of the placed layout, judged before routing
 pnr-early: $(PNR_DIR)/repair.odb
 	signoff run signoff/smr-tall.toml --early $(PNR_DIR)/repair.def --out build/signoff/early
@@ -88,17 +158,17 @@ pnr-gate-negative: $(PNR_DIR)/repair.odb
 	@echo "gate: fails on a stray port, as it must"
 
 # Clock trees through routing. These stages time ss and ff together.
-# Spare groups for metal-only changes, placed after repair and before the clock tree
-$(PNR_DIR)/spares.odb: flow/spares.tcl $(PNR_COMMON) $(PNR_DIR)/repair.odb
-	PNR_FROM=repair $(PNR_RUN) -log $(PNR_DIR)/spares.log flow/spares.tcl > /dev/null
+$(PNR_DIR)/cts.odb: flow/cts.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/repair.odb
+	PNR_FROM=repair $(PNR_RUN) -log $(PNR_DIR)/cts.log flow/cts.tcl > /dev/null
+
+# Spare groups for metal-only changes, placed after the clock tree, their flops on its leaves
+$(PNR_DIR)/spares.odb: flow/spares.tcl $(PNR_COMMON) $(PNR_DIR)/cts.odb
+	PNR_FROM=cts $(PNR_RUN) -log $(PNR_DIR)/spares.log flow/spares.tcl > /dev/null
 	grep '^spares:' $(PNR_DIR)/spares.log
 
-$(PNR_DIR)/cts.odb: flow/cts.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/spares.odb
-	PNR_FROM=spares $(PNR_RUN) -log $(PNR_DIR)/cts.log flow/cts.tcl > /dev/null
-
 # Chains stitched again in the order of their flops' clock arrivals
-$(PNR_DIR)/scan_order.odb: flow/scan_order.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/cts.odb
-	PNR_FROM=cts $(PNR_RUN) -log $(PNR_DIR)/scan_order.log flow/scan_order.tcl > /dev/null
+$(PNR_DIR)/scan_order.odb: flow/scan_order.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/spares.odb
+	PNR_FROM=spares $(PNR_RUN) -log $(PNR_DIR)/scan_order.log flow/scan_order.tcl > /dev/null
 
 $(PNR_DIR)/cts_repair.odb: flow/cts_repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc flow/*.sdc) $(PNR_DIR)/scan_order.odb
 	PNR_FROM=scan_order $(PNR_RUN) -log $(PNR_DIR)/cts_repair.log flow/cts_repair.tcl > /dev/null
@@ -133,7 +203,7 @@ pnr-cts: $(PNR_DIR)/cts_repair.odb
 pnr-route: $(PNR_DIR)/detail_route.odb
 pnr-route-eco: $(PNR_DIR)/route_eco.odb
 pnr-final: $(PNR_DIR)/final.odb
-pnr-route-timing: $(PNR_DIR)/route_timing_ss.rpt $(PNR_DIR)/route_timing_ff.rpt
+pnr-route-timing: $(PNR_DIR)/route_timing_ss.rpt $(PNR_DIR)/route_timing_tt.rpt $(PNR_DIR)/route_timing_ff.rpt
 pnr-gds: $(PNR_DIR)/final.gds
 
 # Hand-off views of the routed block, one laypnr session for the abstract and netlists,
