@@ -131,6 +131,31 @@ xcheck:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# Port-budget reference registers of the stages after the tree against sign-off's,
+# at the grade the layout is built for. Routed stages must lie within 1 ps.
+REFERENCE_SIGNOFF := build/signoff/smr-tall-1250/timing/func
+REFERENCE_PLACED := $(foreach stage,scan_order cts_repair global_route,--placed $(PNR_DIR)/$(stage).log)
+REFERENCE_ROUTED := $(foreach corner,ss tt ff,--routed $(PNR_DIR)/route_timing_$(corner).log)
+REFERENCE_NEGATIVE := build/smr/measure/reference_negative
+.PHONY: reference-offsets reference-offsets-negative
+reference-offsets:
+	mkdir -p build/smr/measure
+	python3 scripts/reference_offsets.py $(REFERENCE_SIGNOFF) $(REFERENCE_PLACED) $(REFERENCE_ROUTED) \
+	  --table build/smr/measure/reference_offsets.csv
+
+# It must fail on a routed stage whose core_clk register arrives elsewhere
+reference-offsets-negative:
+	rm -rf $(REFERENCE_NEGATIVE)
+	mkdir -p $(REFERENCE_NEGATIVE)
+	sed -f tests/cases/reference_moved.sed $(PNR_DIR)/route_timing_tt.log > $(REFERENCE_NEGATIVE)/route_timing_tt.log
+	! cmp -s $(PNR_DIR)/route_timing_tt.log $(REFERENCE_NEGATIVE)/route_timing_tt.log
+	! python3 scripts/reference_offsets.py $(REFERENCE_SIGNOFF) --routed $(PNR_DIR)/route_timing_ss.log \
+	  --routed $(REFERENCE_NEGATIVE)/route_timing_tt.log --routed $(PNR_DIR)/route_timing_ff.log \
+	  > $(REFERENCE_NEGATIVE)/offsets.log
+	grep '^reference offsets: MISS route_timing_tt core_clk tt:' $(REFERENCE_NEGATIVE)/offsets.log
+	test "$$(grep -c 'MISS' $(REFERENCE_NEGATIVE)/offsets.log)" = 1
+	@echo "reference offsets: fail on a moved register, as they must"
+
 place: $(PNR_DIR)/repair.odb
 
 early: pnr-early
@@ -144,13 +169,15 @@ test:
 # project's own measurements on the routed layout, the hand-off views with their checks and
 # the trial top built from them. Every part runs, each own check also on its bad input; the
 # target fails if any failed.
-signoff: pnr-route-timing pnr-gds pnr-irdrop grade-design
+signoff: pnr-route-timing pnr-gds grade-design
 	status=0; \
+	$(MAKE) pnr-irdrop irdrop-negative || status=1; \
 	signoff run signoff/smr-tall-1250.toml --out build/signoff/smr-tall-1250 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr-tall $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) measure MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) measure-negative MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) overflow-check || status=1; \
+	$(MAKE) reference-offsets reference-offsets-negative || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) latency-negative || status=1; \
 	$(MAKE) handoff handoff-negative lef-pins lef-pins-negative spares-check spares-check-negative || status=1; \

@@ -6,7 +6,7 @@ source /opt/signoff/sdc.tcl
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
 set_load 5 [all_outputs]
 
-# South, receive lanes
+# Receive lanes
 # The PHY sends each lane's data with its recovered clock, so the budget counts
 # from the edge at the rx_clkN pin and not from the registers' mean arrival.
 foreach lane {0 1 2 3} {
@@ -14,12 +14,12 @@ foreach lane {0 1 2 3} {
     set_input_delay -clock rx_clk$lane -min 0 [get_ports rx_data$lane*]
 }
 
-# South, transmit lanes
+# Transmit lanes
 set core [at_mean_arrival core_clk]
 set_output_delay {*}$core -max [dict get $grade tx_output] [get_ports {tx_data* tx_valid}]
 set_output_delay {*}$core -min 0 [get_ports {tx_data* tx_valid}]
 
-# North, request and response ports
+# Request and response ports
 set north_in [get_ports {req_valid req_op* req_tag* req_addr* req_data* resp_ready}]
 set north_out [get_ports {req_ready resp_valid resp_tag* resp_status* resp_data*}]
 set_input_delay {*}$core -max [dict get $grade north_input] $north_in
@@ -27,14 +27,14 @@ set_input_delay {*}$core -min 0 $north_in
 set_output_delay {*}$core -max [dict get $grade north_output] $north_out
 set_output_delay {*}$core -min 0 $north_out
 
-# West, register ring
+# Register ring
 set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 2000 [get_ports {ring_in_valid ring_in_data*}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 2000 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
-# East, test pins
+# Test pins
 # Chain N is stitched in the domain of clock N of this list: the four lanes,
 # the ring, then eleven core chains.
 set chain_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}

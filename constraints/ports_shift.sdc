@@ -16,7 +16,7 @@ set core [at_mean_arrival core_clk]
 set_output_delay {*}$core -max 3000 [get_ports {tx_data* tx_valid}]
 set_output_delay {*}$core -min 0 [get_ports {tx_data* tx_valid}]
 
-# North, request and response ports
+# Request and response ports
 set north_in [get_ports {req_valid req_op* req_tag* req_addr* req_data* resp_ready}]
 set north_out [get_ports {req_ready resp_valid resp_tag* resp_status* resp_data*}]
 set_input_delay {*}$core -max 3000 $north_in
@@ -24,14 +24,14 @@ set_input_delay {*}$core -min 0 $north_in
 set_output_delay {*}$core -max 3000 $north_out
 set_output_delay {*}$core -min 0 $north_out
 
-# West, register ring
+# Register ring
 set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 3000 [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 3000 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
-# East, reset and test pins
+# Reset and test pins
 set_input_delay {*}$core -max 3000 [get_ports {core_rst_n test_mode scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {core_rst_n test_mode scan_en}]
 

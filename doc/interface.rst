@@ -446,12 +446,94 @@ counted.
 Pin order
 ---------
 
-Every signal pin has a fixed place, set by the floorplan script. The table gives the order of
-the pins along each edge, south and north from west to east, west and east from south to
-north. Each row is one group, and the groups of an edge follow each other in the order of the
-table. South and north pins are on M5, west and east pins on M4, each on a routing track. The
-hand-off file ``doc/handoff/pin_order.csv`` lists every pin with its place in the routed
-layout, and ``make pin-order`` compares it with this table.
+Every signal pin has a fixed place, set by the floorplan script. The block stands in a column
+of four abutted blocks beside the PHY on the chip's west die edge, with the packet processor to
+the east. The lanes therefore enter from the west and the request and response ports from the
+east, while the ring and the scan chains pass from block to block across the north and south
+edges. The table gives the order of the pins along each edge, west and east from south to
+north, north and south from west to east. Each row is one group, and the groups of an edge
+follow each other in the order of the table. West and east pins are on M4 and north and south
+pins on M5, each on a routing track of its layer and clear of the macros that stand at that
+edge. The hand-off file ``doc/handoff/pin_order.csv`` lists every pin with its place in the
+routed layout. ``make pin-order`` compares the layout and that file with this table, and ``make
+lef-pins`` compares the abstract with it.
+
+The west edge carries the lanes in the PHY's lane order, lane 0 at the south end, each lane in
+the part of its 45.16 um slice that its lane buffer leaves free, with its pins 0.192 um apart.
+The receive bits sit next to the lane buffer and the transmit bits beyond them, with the lane
+clock and reset in the middle of the receive bits. The buffers of lanes 0 and 1 stand at the
+south end of their slices and those of lanes 2 and 3 at the north end, so the two halves are
+mirrored and the transmit bits of lanes 1 and 2 meet at mid-height. ``tx_valid`` and
+``core_clk`` stand there, 0.96 um apart. The east edge holds all 197 of its pins in the 46 um
+between the queue pairs, 0.192 um apart: the response port in the south part, the request port
+in the north part and the five shared inputs between them, 0.96 um apart.
+
+Only the pins that pass down the column stand on the north and south edges, 0.768 um apart.
+Every ``ring_out`` and ``scan_out`` pin on the south edge stands at the x of its ``ring_in`` or
+``scan_in`` partner on the north edge, so that it meets the partner pin of the block below
+across the abutted edge. For example, ``scan_out[4]`` of block 0 drives ``scan_in[4]`` of
+block 1. The lane chains (0 to 3) pass between the lane buffers and the replay banks, and the
+core chains, the ring chain and the ring east of the replay banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - edge
+     - group
+     - pins in order
+   * - west
+     - lane 0
+     - ``rx_data0[0]`` to ``rx_data0[15]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_data0[16]`` to
+       ``rx_data0[31]``, ``tx_data[0]`` to ``tx_data[31]``
+   * - west
+     - lane 1
+     - ``rx_data1[0]`` to ``rx_data1[15]``, ``rx_clk1``, ``rx_rst_n1``, ``rx_data1[16]`` to
+       ``rx_data1[31]``, ``tx_data[32]`` to ``tx_data[63]``
+   * - west
+     - core clock
+     - ``tx_valid``, ``core_clk``
+   * - west
+     - lane 2
+     - ``tx_data[64]`` to ``tx_data[95]``, ``rx_data2[0]`` to ``rx_data2[15]``, ``rx_clk2``,
+       ``rx_rst_n2``, ``rx_data2[16]`` to ``rx_data2[31]``
+   * - west
+     - lane 3
+     - ``tx_data[96]`` to ``tx_data[127]``, ``rx_data3[0]`` to ``rx_data3[15]``, ``rx_clk3``,
+       ``rx_rst_n3``, ``rx_data3[16]`` to ``rx_data3[31]``
+   * - east
+     - response
+     - ``resp_valid``, ``resp_ready``, ``resp_tag[0]`` to ``resp_tag[15]``, ``resp_status[0]``
+       to ``resp_status[3]``, ``resp_data[0]`` to ``resp_data[63]``
+   * - east
+     - shared inputs
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``ring_clk``, ``ring_rst_n``
+   * - east
+     - request
+     - ``req_valid``, ``req_ready``, ``req_op[0]`` to ``req_op[1]``, ``req_tag[0]`` to
+       ``req_tag[15]``, ``req_addr[0]`` to ``req_addr[21]``, ``req_data[0]`` to ``req_data[63]``
+   * - north
+     - lane chains
+     - ``scan_in[0]`` to ``scan_in[3]``
+   * - north
+     - core and ring
+     - ``scan_in[4]`` to ``scan_in[15]``, ``ring_in_valid``, ``ring_in_data[0]`` to
+       ``ring_in_data[7]``
+   * - south
+     - lane chains
+     - ``scan_out[0]`` to ``scan_out[3]``
+   * - south
+     - core and ring
+     - ``scan_out[4]`` to ``scan_out[15]``, ``ring_out_valid``, ``ring_out_data[0]`` to
+       ``ring_out_data[7]``
+
+Base block (release 2.x)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base block of release 2.x, whose pins are those of release 1.1, has a 2:1 outline with the
+PHY to its south and the packet processor to its north. Its pins follow the order below, which
+the checks of this release do not use. South and north pins are on M5 and west and east pins
+on M4.
 
 The south edge carries the lanes in the PHY's lane order, lane 0 at the west end, each lane
 centred on its slice of the floorplan with its pins 0.24 um apart. A lane's transmit bits sit

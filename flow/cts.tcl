@@ -69,6 +69,20 @@ proc place_at_centroid {inst iterms} {
   $inst setPlacementStatus PLACED
 }
 
+# Far synchronizer stages are grouped by place, one buffer a group, since one
+# net to stages at both ends of the block gave 61 ps of clock slew at TT
+proc far_group {groups x y} {
+  set index 0
+  foreach group [lsort -dictionary [dict keys $groups far*]] {
+    set members [dict get $groups $group]
+    if {[llength $members] == 0} { return $group }
+    lassign [[[lindex $members 0] getInst] getLocation] first_x first_y
+    if {abs($x - $first_x) + abs($y - $first_y) <= $::rx_far_distance} { return $group }
+    incr index
+  }
+  return far$index
+}
+
 proc median {values} {
   set sorted [lsort -integer $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -119,15 +133,21 @@ foreach lane {0 1 2 3} {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       dict lappend groups gate $iterm
     } elseif {abs($x - $center_x) + abs($y - $center_y) > $rx_far_distance} {
-      dict lappend groups far $iterm
+      dict lappend groups [far_group $groups $x $y] $iterm
     } else {
       dict lappend groups slice $iterm
     }
   }
 
+  # The pin buffer stands at the core's edge next to the pin
   set pin_buffer [new_clock_buffer $rx_pin_master clkbuf_rx${lane}_pin $pin_net]
   set pin_box [$port getBBox]
-  $pin_buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  set core [$block getCoreArea]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$rx_pin_master getWidth])}]
+  set buffer_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$rx_pin_master getHeight])}]
+  $pin_buffer setLocation $buffer_x $buffer_y
   $pin_buffer setPlacementStatus PLACED
   set trunk [[$pin_buffer findITerm Y] getNet]
   foreach iterm [dict get $groups gate] {
@@ -136,7 +156,8 @@ foreach lane {0 1 2 3} {
   }
   dict for {group iterms} $groups {
     if {[llength $iterms] == 0 || $group eq "gate"} { continue }
-    set buffer [new_clock_buffer [dict get $rx_leaf_masters $group] clkbuf_rx${lane}_$group $trunk]
+    set master [dict get $rx_leaf_masters [regsub {\d+$} $group {}]]
+    set buffer [new_clock_buffer $master clkbuf_rx${lane}_$group $trunk]
     set net [[$buffer findITerm Y] getNet]
     foreach iterm $iterms {
       $iterm disconnect
@@ -169,7 +190,9 @@ foreach lane {0 1 2 3} {
   }
   puts "cts: rx_clk$lane on two levels, [llength $buffers] tree buffers taken out,\
     [llength [dict get $groups capture]] capture, [llength [dict get $groups slice]] slice,\
-    [llength [dict get $groups far]] far, [llength [dict get $groups gate]] clock gate"
+    [llength [concat {*}[dict values [dict filter $groups key far*]]]] far in\
+    [llength [lsearch -all -not [dict values [dict filter $groups key far*]] {}]] groups,\
+    [llength [dict get $groups gate]] clock gate"
 }
 
 # Leaf nets below a net, through the tree's buffers only, so that no SRAM lands

@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
-read_constraints
-
 set_routing_layers -signal M2-M7 -clock M4-M7
-estimate_parasitics -placement
+read_timed_constraints placement
 report_clock_skew -digits 1
 
 # Setup at ss, hold at both corners
@@ -64,8 +62,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Hold, removal and the scan_en tree in shift, with the same hold margin
-enter_shift_mode
-estimate_parasitics -placement
+enter_shift_mode placement
 report_worst_slack -min -digits 1
 repair_design
 repair_timing -hold -hold_margin 15 -hold_missed_only

@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] corners.tcl]
-read_constraints
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \

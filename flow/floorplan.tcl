@@ -5,12 +5,12 @@ link_design smr
 read_constraints
 
 # Outline
-# The outline was fixed at RTL freeze (specification, Outline): the core is
-# 180.63 x 90.18 um (3,345 sites by 334 rows) inside a 2.16 um margin. The
-# margin is a multiple of both the row height and the M4 pitch, so macros that
-# stand on the core edge keep their pins on M4 tracks.
-set core_width 180.63
-set core_height 90.18
+# The tall outline takes the base's area in a 1:2 slot of the chip's column:
+# the core is 90.18 x 180.63 um (1,670 sites by 669 rows) inside a 2.16 um
+# margin. The margin is a multiple of both the row height and the M4 pitch, so
+# macros that stand on the core edge keep their pins on M4 tracks.
+set core_width 90.18
+set core_height 180.63
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
@@ -44,6 +44,12 @@ proc snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
+# Every macro pin is on the west edge of the master, so R0 and MX face west
+# and MY and R180 face east. MX and R180 also put the read data at the top.
+proc faces_east {inst} {
+  return [expr {[$inst getOrient] in {MY R180}}]
+}
+
 proc put_macro {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   snap_pins_to_tracks $inst
@@ -59,6 +65,9 @@ proc put_macro {inst x y orientation} {
 # column lies halfway between two M5 tracks. The via then sits on the track just
 # outside the pin, and its enclosure overlaps the pin by 11 nm and ends 37 nm
 # from the stripes. The pinless back stands off its neighbour by that move.
+# A 28 um lane buffer is no whole number of M4 pitches tall, so when it is
+# flipped its pins leave the M4 tracks, and it rises by up to one pitch to
+# put them back.
 proc pin_centres {inst} {
   set centres {}
   foreach iterm [$inst getITerms] {
@@ -95,9 +104,12 @@ proc snap_pins_to_tracks {inst} {
   } else {
     set target [lindex $midpoints [expr {[lsearch -integer -sorted -bisect $midpoints [expr {$pin_x - 1}]] + 1}]]
   }
+  set tracks_y [lsort -integer -unique [[$block findTrackGrid $layer] getGridY]]
+  set below [lsearch -integer -sorted -bisect $tracks_y $pin_y]
+  set lift [expr {[lindex $tracks_y $below] == $pin_y ? 0 : [lindex $tracks_y [expr {$below + 1}]] - $pin_y}]
   lassign [$inst getLocation] x y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $target - $pin_x}] $y
+  $inst setLocation [expr {$x + $target - $pin_x}] [expr {$y + $lift}]
   require_pins_on_tracks $inst $midpoints
   puts [format "floorplan: %s moved %+.3f um, pins between M5 tracks" [$inst getName] \
     [expr {double($target - [lindex $centres 0 0]) / [$block getDbUnitsPerMicron]}]]
@@ -137,70 +149,90 @@ set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
-set slice_width [expr {$core_width / 4.0}]
-set track_grid 2.16
+set core_middle [expr {$core_bottom + 0.5 * $core_height}]
+set slice_height [expr {$core_height / 4.0}]
+set m4_pitch 0.048
 
-# South band: lane slices west to east
-# Lanes 0 and 1 hold the replay bank at the slice's west end and the lane buffer
-# at its east end, and lanes 2 and 3 are their mirror image. The two middle lane
-# buffers then meet back to back on the core's centre line, so the in-flight
-# table above them clears the 42 um replay banks. Neighbouring slices meet at
-# abutted macro backs, and every pin edge faces its slice's own logic.
-set replay_banks [find_macros_by fakeram_256x64 u_replay*]
-require_count $replay_banks 4 "replay bank"
-set slice_edges {}
-set tall_columns {}
+# A pin edge keeps 14 um of row beyond two 2.16 um keep-outs in front of it.
+# The macros are placed 0.5 um wider apart than that: the track snap can move
+# two facing pin edges up to one M5 pitch each towards each other, the places
+# are snapped down to whole sites, and the tap stage cuts the rows on whole
+# sites. At 0.18 um more, the channels between the lane buffers of lanes 0 and
+# 3 and their replay pairs kept no rows.
+set pin_channel_min 18.32
+set pin_channel [expr {$pin_channel_min + 0.5}]
+
+# Lane slices, lane 0 at the south
+# Each lane buffer stands on the west core edge with its pins facing east. The
+# buffers of lanes 0 and 1 stand at the south end of their slices and those of
+# lanes 2 and 3 at the north end, so that the pins of lanes 1 and 2 and
+# core_clk meet at mid-height. R180 and MY turn each buffer's read data
+# towards mid-height, where the frame assembly takes all four lanes.
+set lane_buffers {}
 for {set lane 0} {$lane < 4} {incr lane} {
   set lane_buffer [find_macros_by fakeregfile_64x64 u_lane${lane}*]
   require_count $lane_buffer 1 "lane $lane buffer"
-  set bank [lindex $replay_banks $lane]
-  set west [expr {$lane == 0 ? $core_left : [snap [expr {$core_left + $lane * $slice_width}] $site_width]}]
-  set east [expr {$lane == 3 ? $core_right : [snap [expr {$core_left + ($lane + 1) * $slice_width}] $site_width]}]
-  if {$lane == 2} {
-    set lane_boundary $west
-  }
+  set slice_bottom [expr {$core_bottom + $lane * $slice_height}]
   if {$lane < 2} {
-    put_macro $bank $west $core_bottom MY
-    put_macro $lane_buffer [expr {$east - [macro_width $lane_buffer]}] $core_bottom R0
-    set logic_west [expr {$west + [macro_width $bank]}]
-    set logic_east [expr {$east - [macro_width $lane_buffer]}]
-    lappend tall_columns [list $west $logic_west]
+    set y [expr {$lane == 0 ? $core_bottom : [snap $slice_bottom $m4_pitch]}]
+    put_macro $lane_buffer $core_left $y R180
   } else {
-    put_macro $lane_buffer $west $core_bottom MY
-    put_macro $bank [expr {$east - [macro_width $bank]}] $core_bottom R0
-    set logic_west [expr {$west + [macro_width $lane_buffer]}]
-    set logic_east [expr {$east - [macro_width $bank]}]
-    lappend tall_columns [list $logic_east $east]
+    set y [snap [expr {$slice_bottom + $slice_height - [macro_height $lane_buffer]}] $m4_pitch]
+    put_macro $lane_buffer $core_left $y MY
   }
-  lappend slice_edges [list $logic_west $logic_east]
+  lappend lane_buffers $lane_buffer
 }
+set lane_east [expr {double([[[lindex $lane_buffers 0] getBBox] xMax]) / $dbu}]
 
-# North edge: request queue west, in-flight table in the middle, response
-# queue east. Each pair stands back to back with its pins facing outwards.
-# Over a replay bank a queue pair would leave a channel of 14.2 um at this
-# core height, which any smaller core closes, so the queues are centred over
-# the logic of lanes 0 and 3, where only a 28 um lane buffer stands below.
-proc put_north_pair {macros center} {
-  global core_top track_grid
-  set west [lindex $macros 0]
-  set east [lindex $macros 1]
-  set y [snap [expr {$core_top - [macro_height $west]}] $track_grid]
-  set center [snap $center $::site_width]
-  put_macro $west [expr {$center - [macro_width $west]}] $y R0
-  put_macro $east $center $y MY
-}
+# Replay banks
+# Two back-to-back pairs, banks 0 and 1 on the south edge and 2 and 3 on the
+# north edge, one pin channel east of the lane buffers. Lane read data then
+# reaches the frame assembly up the lane column without crossing a pair. The
+# west bank of each pair faces its lane's transmit flops, and both pairs turn
+# their read data towards mid-height, where the transmit pins of lanes 1 and 2
+# stand.
+set replay_banks [find_macros_by fakeram_256x64 u_replay*]
+require_count $replay_banks 4 "replay bank"
+set bank_west [snap [expr {$lane_east + $pin_channel}] $site_width]
+set bank_width [macro_width [lindex $replay_banks 0]]
+set north_bank_y [snap [expr {$core_top - [macro_height [lindex $replay_banks 0]]}] $m4_pitch]
+put_macro [lindex $replay_banks 0] $bank_west $core_bottom MX
+put_macro [lindex $replay_banks 1] [expr {$bank_west + $bank_width}] $core_bottom R180
+put_macro [lindex $replay_banks 2] $bank_west $north_bank_y R0
+put_macro [lindex $replay_banks 3] [expr {$bank_west + $bank_width}] $north_bank_y MY
 
-set request_queue [find_macros_by fakeregfile_128x64 u_reqq*]
+# In-flight table
+# Back to back at mid-height between the receive check (west) and the framer
+# (east). Its east pin edge faces the core edge between the queue pairs, so it
+# stands a pin channel clear of that edge, less the snap.
 set inflight_table [find_macros_by fakeram_256x64 u_inflight*]
+require_count $inflight_table 2 "in-flight table"
+set inflight_width [macro_width [lindex $inflight_table 0]]
+set inflight_east [expr {$core_right - $pin_channel - 0.1}]
+set inflight_west [snap [expr {$inflight_east - 2 * $inflight_width}] $site_width]
+set inflight_y [snap [expr {$core_middle - 0.5 * [macro_height [lindex $inflight_table 0]]}] $m4_pitch]
+put_macro [lindex $inflight_table 0] $inflight_west $inflight_y R0
+put_macro [lindex $inflight_table 1] [expr {$inflight_west + $inflight_width}] $inflight_y MY
+
+# Queues
+# One above the other on the east core edge with their pins facing west, the
+# response queue in the south-east corner and the request queue in the
+# north-east corner. The east edge between the two pairs takes the port pins.
+set request_queue [find_macros_by fakeregfile_128x64 u_reqq*]
 set response_queue [find_macros_by fakeregfile_128x64 u_respq*]
 require_count $request_queue 2 "request queue"
-require_count $inflight_table 2 "in-flight table"
 require_count $response_queue 2 "response queue"
-set request_center [expr {0.5 * ([lindex $tall_columns 0 1] + [lindex $tall_columns 1 0])}]
-set response_center [expr {0.5 * ([lindex $tall_columns 2 1] + [lindex $tall_columns 3 0])}]
-put_north_pair $request_queue $request_center
-put_north_pair $inflight_table $lane_boundary
-put_north_pair $response_queue $response_center
+set queue_height [macro_height [lindex $request_queue 0]]
+set queue_x [expr {$core_right - [macro_width [lindex $request_queue 0]]}]
+set request_y [snap [expr {$core_top - 2 * $queue_height}] $m4_pitch]
+put_macro [lindex $response_queue 0] $queue_x $core_bottom MX
+# Each upper queue stands on the top of the one below, after that one's track snap
+proc top_of {inst} {
+  return [expr {double([[$inst getBBox] yMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+put_macro [lindex $response_queue 1] $queue_x [top_of [lindex $response_queue 0]] MX
+put_macro [lindex $request_queue 0] $queue_x $request_y R0
+put_macro [lindex $request_queue 1] $queue_x [top_of [lindex $request_queue 0]] R0
 
 # Backs under one M5 pitch apart
 # The track snap can leave two abutted backs closer than the M4 spacing between
@@ -227,18 +259,28 @@ foreach first $placed_macros {
       [expr {double($m5_pitch) / $dbu}] [expr {double($gap + $m5_pitch) / $dbu}] [$first getName]]
   }
 }
+set core_box [list [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]]
 foreach inst $placed_macros {
-  if {[[$inst getBBox] xMax] > round($core_right * $dbu)} {
-    error "[$inst getName] moved past the core's east edge"
+  set box [$inst getBBox]
+  lassign $core_box x1 y1 x2 y2
+  if {[$box xMin] < $x1 || [$box yMin] < $y1 || [$box xMax] > $x2 || [$box yMax] > $y2} {
+    error "[$inst getName] stands outside the core"
   }
 }
 
-# Channels between macros
-# Two macros that face each other across a gap must leave at least 14 um, or
-# the rows between them get no tap cell. Abutted backs are closed, and so are
-# backs that the track snap left less than 0.1 um apart.
+# Channels
+# A pin edge needs a pin channel to the macro or core edge that it faces.
+# Other facing edges leave at least 14 um, or the rows between them get no tap
+# cell, unless they abut: backs that the track snap left under 0.1 um apart
+# count as abutted.
 set channel_min 14.0
 set closed_gap 0.1
+proc pin_edge_x {inst} {
+  set box [$inst getBBox]
+  return [expr {[faces_east $inst] ? [$box xMax] : [$box xMin]}]
+}
+
 set narrow 0
 foreach first $placed_macros {
   foreach second $placed_macros {
@@ -251,14 +293,28 @@ foreach first $placed_macros {
       puts [format "floorplan: channel of %.2f um between %s and %s" $gap_y [$first getName] [$second getName]]
       incr narrow
     }
-    if {$gap_y < 0 && $gap_x > $closed_gap && $gap_x < $channel_min} {
-      puts [format "floorplan: channel of %.2f um between %s and %s" $gap_x [$first getName] [$second getName]]
+    if {$gap_y >= 0 || $gap_x < 0} { continue }
+    if {[$a xMax] <= [$b xMin]} {
+      set facing_pins [expr {[faces_east $first] || ![faces_east $second]}]
+    } else {
+      set facing_pins [expr {![faces_east $first] || [faces_east $second]}]
+    }
+    set limit [expr {$facing_pins ? $pin_channel_min : $channel_min}]
+    if {($facing_pins || $gap_x > $closed_gap) && $gap_x < $limit} {
+      puts [format "floorplan: channel of %.2f um between %s and %s, at least %.2f um needed" \
+        $gap_x [$first getName] [$second getName] $limit]
       incr narrow
     }
   }
+  set edge [expr {double([pin_edge_x $first]) / $dbu}]
+  set clear [expr {[faces_east $first] ? $core_right - $edge : $edge - $core_left}]
+  if {$clear < $pin_channel_min} {
+    puts [format "floorplan: pin edge of %s %.2f um from the core edge" [$first getName] $clear]
+    incr narrow
+  }
 }
 if {$narrow > 0} {
-  error "$narrow macro channels under $channel_min um"
+  error "$narrow macro channels too narrow"
 }
 
 # Rows, taps and keep-outs
@@ -268,32 +324,79 @@ set macro_halo 2.16
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
+# Rows in front of every pin edge
+# The logic at a macro's pins (write sides, hold buffers, pin escapes) needs
+# rows in the 14 um beyond the keep-out. The row area there and the share of
+# the pin edge that has rows in front of it are logged, and an edge with less
+# than 90% stops the build.
+set starved 0
+foreach inst $placed_macros {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set depth [expr {round($channel_min * $dbu)}]
+  if {[faces_east $inst]} {
+    set band_x1 [expr {[$box xMax] + $halo}]
+    set band_x2 [expr {$band_x1 + $depth}]
+  } else {
+    set band_x2 [expr {[$box xMin] - $halo}]
+    set band_x1 [expr {$band_x2 - $depth}]
+  }
+  set area 0.0
+  set covered {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set x1 [expr {max([$row_box xMin], $band_x1)}]
+    set x2 [expr {min([$row_box xMax], $band_x2)}]
+    set y1 [expr {max([$row_box yMin], [$box yMin])}]
+    set y2 [expr {min([$row_box yMax], [$box yMax])}]
+    if {$x2 <= $x1 || $y2 <= $y1} { continue }
+    set area [expr {$area + double($x2 - $x1) * ($y2 - $y1) / ($dbu * $dbu)}]
+    lappend covered [list $y1 $y2]
+  }
+  set length 0
+  set reach [$box yMin]
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span y1 y2
+    set y1 [expr {max($y1, $reach)}]
+    if {$y2 > $y1} {
+      incr length [expr {$y2 - $y1}]
+      set reach $y2
+    }
+  }
+  set share [expr {100.0 * $length / ([$box yMax] - [$box yMin])}]
+  puts [format "floorplan: rows in front of %s (%s pins): %.1f um2, %.0f%% of its %.2f um edge" [$inst getName] \
+    [expr {[faces_east $inst] ? "east" : "west"}] $area $share [macro_height $inst]]
+  if {$share < 90.0} {
+    incr starved
+  }
+}
+if {$starved > 0} {
+  error "$starved macro pin edges with rows in front of less than 90% of their length"
+}
+
 # Soft blockages keep the global placer off a 3 um strip beyond the keep-out
 # on each macro's pin edge. Timing repair may still put buffers there, which
 # leaves room for hold buffers on the SRAM inputs and for pin escapes.
 set pin_strip 3.0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
+foreach inst $placed_macros {
   set box [$inst getBBox]
-  set x1 [$box xMin]
-  set x2 [$box xMax]
   set y1 [$box yMin]
   set y2 [$box yMax]
   set halo [expr {round($macro_halo * $dbu)}]
   set strip [expr {round(($macro_halo + $pin_strip) * $dbu)}]
-  if {[$inst getOrient] eq "R0"} {
-    set blockage [odb::dbBlockage_create $block [expr {$x1 - $strip}] $y1 [expr {$x1 - $halo}] $y2]
+  if {[faces_east $inst]} {
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMax] + $halo}] $y1 [expr {[$box xMax] + $strip}] $y2]
   } else {
-    set blockage [odb::dbBlockage_create $block [expr {$x2 + $halo}] $y1 [expr {$x2 + $strip}] $y2]
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $strip}] $y1 [expr {[$box xMin] - $halo}] $y2]
   }
   $blockage setSoft
 }
 
 # Pins
 # Every signal pin has a fixed place, in the order that the interface gives
-# (SMR interface, Pin order). South and north pins are M5, on M5 tracks, and
-# east and west pins M4, on M4 tracks. Each group is centred on the logic that
-# it serves and laid out from its west or south end at a fixed pitch.
+# (SMR interface, Pin order). West and east pins are M4 and north and south
+# pins M5, each on a track of its layer, and no pin stands where a macro
+# stands at the edge.
 proc bus {name low high} {
   set names {}
   for {set bit $low} {$bit <= $high} {incr bit} {
@@ -302,29 +405,19 @@ proc bus {name low high} {
   return $names
 }
 
-proc track_after {value offset pitch} {
-  return [expr {$offset + ceil(($value - $offset) / $pitch - 1e-6) * $pitch}]
+proc track_after {value} {
+  set offset 0.012
+  return [expr {$offset + ceil(($value - $offset) / $::m4_pitch - 1e-6) * $::m4_pitch}]
 }
 
-# Places the pins from the track at or after start, each pitch_tracks tracks apart
+# Places the pins from the track at or after start, each pitch_tracks tracks
+# apart, and returns the place after the last
 proc put_pins {names edge start pitch_tracks} {
   global die_width die_height
-  if {$edge in {south north}} {
-    set layer M5
-    set offset 0.012
-  } else {
-    set layer M4
-    set offset 0.012
-  }
-  set pitch [expr {0.048 * $pitch_tracks}]
-  set position [track_after $start $offset 0.048]
+  set layer [expr {$edge in {south north} ? "M5" : "M4"}]
+  set pitch [expr {$::m4_pitch * $pitch_tracks}]
+  set position [track_after $start]
   foreach name $names {
-    foreach keepout [dict get $::pin_keepouts $edge] {
-      lassign $keepout low high
-      if {$position > $low && $position < $high} {
-        set position [track_after $high $offset 0.048]
-      }
-    }
     if {[get_ports -quiet $name] eq ""} {
       error "pin order names $name, which the netlist lacks"
     }
@@ -340,67 +433,125 @@ proc put_pins {names edge start pitch_tracks} {
   return $position
 }
 
-proc group_start {center count pitch_tracks} {
-  return [expr {$center - 0.5 * ($count - 1) * 0.048 * $pitch_tracks}]
+proc group_length {count pitch_tracks} {
+  return [expr {($count - 1) * $::m4_pitch * $pitch_tracks}]
 }
 
-set pin_keepouts {south {} north {} west {} east {}}
-
-# South: the lanes west to east in the PHY's lane order. A lane's transmit bits
-# stand at its replay bank and its receive bits, with the lane clock and reset
-# in their middle, at its lane buffer. Lanes 0 and 1 have the bank at the west
-# end and lanes 2 and 3 at the east end, so the two halves mirror each other.
-set south_pitch 5
-for {set lane 0} {$lane < 4} {incr lane} {
-  set transmit [bus tx_data [expr {32 * $lane}] [expr {32 * $lane + 31}]]
+proc lane_pins {lane} {
+  set low [expr {32 * $lane}]
   set receive [concat [bus rx_data$lane 0 15] rx_clk$lane rx_rst_n$lane [bus rx_data$lane 16 31]]
+  set transmit [bus tx_data $low [expr {$low + 31}]]
   if {$lane < 2} {
-    set names [concat $transmit $receive]
-  } else {
-    set names [concat $receive $transmit]
+    return [concat $receive $transmit]
   }
-  lassign [lindex $slice_edges $lane] low high
-  put_pins $names south [group_start [expr {0.5 * ($low + $high)}] [llength $names] $south_pitch] $south_pitch
+  return [concat $transmit $receive]
 }
-put_pins {tx_valid core_clk} south [group_start $lane_boundary 2 10] 10
 
-# North: request pins over the request queue and response pins over the
-# response queue, each bus in bit order. The pins keep 1.5 um clear of each
-# north macro's pin edge, where the macro's own pin escapes use M5. With a
-# response pin over the east pin edge of the response queue, two V5 cuts there
-# broke the cut spacing and could not be rerouted.
-set north_keepouts {}
-foreach inst [concat $request_queue $inflight_table $response_queue] {
-  set box [$inst getBBox]
-  set edge_x [expr {double([$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]) / $dbu}]
-  lappend north_keepouts [list [expr {$edge_x - 1.5}] [expr {$edge_x + 1.5}]]
+# West: each lane's pins stand together in the 17 um of its slice that its
+# buffer leaves free, receive bits next to the buffer and transmit bits beyond.
+# Lanes 1 and 2 close up to mid-height from either side, with tx_valid and
+# core_clk between them. Four tracks apart, 66 pins take 12.5 um.
+set west_pitch 4
+set pin_clearance 1.0
+set lane_length [group_length 66 $west_pitch]
+set clock_pitch 20
+set clock_start [expr {$core_middle - 0.5 * $clock_pitch * $m4_pitch}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set box [[lindex $lane_buffers $lane] getBBox]
+  switch $lane {
+    0 { set start [expr {0.5 * ([$box yMax] / double($dbu) + $core_bottom + $slice_height - $lane_length)}] }
+    1 { set start [expr {$clock_start - 2.0 - $lane_length}] }
+    2 { set start [expr {$clock_start + $clock_pitch * $m4_pitch + 2.0}] }
+    3 { set start [expr {0.5 * ([$box yMin] / double($dbu) + $core_top - $slice_height - $lane_length)}] }
+  }
+  put_pins [lane_pins $lane] west $start $west_pitch
 }
-dict set pin_keepouts north [lsort -real -index 0 $north_keepouts]
-set north_pitch 6
-set request [concat req_valid req_ready [bus req_op 0 1] [bus req_tag 0 15] [bus req_addr 0 21] [bus req_data 0 63]]
+put_pins {tx_valid core_clk} west $clock_start $clock_pitch
+
+# East: the 46 um between the queue pairs, the response port in the south
+# part, the shared inputs in the middle and the request port in the north
+# part. Four tracks apart, the 197 pins take 38 um.
+set east_pitch 4
+set east_bottom [expr {double([[[lindex $response_queue 1] getBBox] yMax]) / $dbu + $pin_clearance}]
+set east_top [expr {double([[[lindex $request_queue 0] getBBox] yMin]) / $dbu - $pin_clearance}]
 set response [concat resp_valid resp_ready [bus resp_tag 0 15] [bus resp_status 0 3] [bus resp_data 0 63]]
-put_pins $request north [group_start $request_center [llength $request] $north_pitch] $north_pitch
-put_pins $response north [group_start $response_center [llength $response] $north_pitch] $north_pitch
+set request [concat req_valid req_ready [bus req_op 0 1] [bus req_tag 0 15] [bus req_addr 0 21] [bus req_data 0 63]]
+set shared {core_rst_n test_mode scan_en ring_clk ring_rst_n}
+set request_start [expr {$east_top - [group_length [llength $request] $east_pitch]}]
+put_pins $response east $east_bottom $east_pitch
+set shared_pitch 20
+set shared_start [expr {0.5 * ($east_bottom + [group_length [llength $response] $east_pitch] + $request_start) \
+  - 0.5 * [group_length [llength $shared] $shared_pitch]}]
+put_pins $shared east $shared_start $shared_pitch
+put_pins $request east $request_start $east_pitch
 
-# West: the ring, above replay bank 0. East: core reset and test pins, above
-# replay bank 3. Both run south to north.
-set side_bottom [expr {$core_bottom + [macro_height [lindex $replay_banks 0]] + 3.0}]
-set ring [concat ring_in_valid [bus ring_in_data 0 7] ring_clk ring_rst_n ring_out_valid [bus ring_out_data 0 7]]
-put_pins $ring west $side_bottom 6
-set test [concat core_rst_n test_mode scan_en [bus scan_in 0 15] [bus scan_out 0 15]]
-put_pins $test east $side_bottom 20
+# North and south: only the pins passed down the column, each ring_out and
+# scan_out pin at exactly the x of its partner ring_in or scan_in pin. The lane
+# chains take the lane column between the lane buffers and the replay banks,
+# and the core chains, the ring chain and the ring the stretch between the
+# replay banks and the queues, 16 tracks apart.
+set passed_pitch 16
+set lane_column [expr {$lane_east + 1.5}]
+set east_column [expr {double([[[lindex $replay_banks 1] getBBox] xMax]) / $dbu + 1.5}]
+put_pins [bus scan_in 0 3] north $lane_column $passed_pitch
+put_pins [bus scan_out 0 3] south $lane_column $passed_pitch
+set ring_in [concat [bus scan_in 4 15] ring_in_valid [bus ring_in_data 0 7]]
+set ring_out [concat [bus scan_out 4 15] ring_out_valid [bus ring_out_data 0 7]]
+put_pins $ring_in north $east_column $passed_pitch
+put_pins $ring_out south $east_column $passed_pitch
 
-# Every port has its pin
+# Every port has its pin, clear of the macros at its edge
+# A pin within 1 um of the span of a macro that stands on the core edge
+# beside it could only leave the edge over that macro.
 set unplaced 0
+set blocked 0
+set near [expr {round((2 * $margin) * $dbu)}]
+set clearance [expr {round(0.5 * $dbu)}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} { continue }
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
     puts "floorplan: no pin for [$bterm getName]"
     incr unplaced
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach inst $placed_macros {
+    set box [$inst getBBox]
+    set along_x [expr {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance}]
+    set along_y [expr {$y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance}]
+    set reach_x [expr {abs($x - [$box xMin]) <= $near || abs($x - [$box xMax]) <= $near}]
+    set reach_y [expr {abs($y - [$box yMin]) <= $near || abs($y - [$box yMax]) <= $near}]
+    if {($along_x && $reach_y) || ($along_y && $reach_x)} {
+      puts "floorplan: pin [$bterm getName] stands at [$inst getName]"
+      incr blocked
+    }
   }
 }
-if {$unplaced > 0} {
-  error "$unplaced ports without a pin"
+if {$unplaced > 0 || $blocked > 0} {
+  error "$unplaced ports without a pin, $blocked pins at a macro"
+}
+
+# Passed pins meet their partners
+set partners [list ring_out_valid ring_in_valid]
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend partners "ring_out_data\[$bit\]" "ring_in_data\[$bit\]"
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend partners "scan_out\[$bit\]" "scan_in\[$bit\]"
+}
+set apart 0
+foreach {out in} $partners {
+  set out_box [[$block findBTerm $out] getBBox]
+  set in_box [[$block findBTerm $in] getBBox]
+  if {[$out_box xMin] != [$in_box xMin] || [$out_box xMax] != [$in_box xMax]} {
+    puts "floorplan: $out and $in stand at different x"
+    incr apart
+  }
+}
+if {$apart > 0} {
+  error "$apart passed pins apart from their partners"
 }
 
 # Power grid

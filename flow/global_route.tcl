@@ -1,11 +1,14 @@
 source [file join [file dirname [info script]] corners.tcl]
-read_constraints
+
+# Clocks only, so that the router knows the clock nets. The budgets are read again
+# once the routes give the clock wires.
+read_constraints 0
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 global_route -congestion_report_file $pnr_dir/congestion.rpt -verbose
-estimate_parasitics -global_routing
+read_timed_constraints global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -24,8 +27,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Hold, removal and the scan_en tree in shift, with the same hold margin
-enter_shift_mode
-estimate_parasitics -global_routing
+enter_shift_mode global_routing
 report_worst_slack -min -digits 1
 repair_design
 repair_timing -hold -hold_margin 12 -hold_missed_only

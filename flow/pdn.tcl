@@ -13,8 +13,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
 # M8 and M9 carry no signals, so they run at twice the M7 density. Every
 # 16 um bump pad then covers two or three straps of its rail, not one or two.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0 -extend_to_core_ring
+
+# Ring in the margin
+# The die is 94.5 um wide, so the VSS bumps that stand over the east edge cover
+# only the margin, where the core's straps do not reach, and the queue macros
+# on that edge drew VSS from the bumps 38 um to the west (4.8% at the floorplan).
+# The ring puts an M9 strap of each rail under those bumps. Its outer edge keeps
+# 0.36 um from the die edge, more than half the spacing that 0.6 um wires need from the
+# next block's ring across the abutment.
+add_pdn_ring -grid core -layers {M8 M9} -widths {0.6 0.6} -spacings {0.5 0.5} -core_offsets {0.1 0.1}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -36,5 +45,13 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Over the macros M6 and M7 run at twice the core's density. With the core's
+# alone, the current of each macro rose through a few M5 to M6 vias, and that
+# step held most of the drop (VSS 3.6% with the ring, 2.4% with these straps).
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.0
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen

@@ -14,6 +14,7 @@ write_spef $pnr_dir/final_$corner.spef
 read_spef $pnr_dir/final_$corner.spef
 read_constraints
 read_spef $pnr_dir/final_$corner.spef
+report_references
 
 proc picoseconds {seconds} {
   return [expr {1e12 * $seconds}]

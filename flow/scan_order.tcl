@@ -1,10 +1,8 @@
 source [file join [file dirname [info script]] corners.tcl]
-read_constraints
-enter_shift_mode
-
 set_routing_layers -signal M2-M7 -clock M4-M7
+read_timed_constraints placement
+enter_shift_mode placement
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,24 +49,30 @@ proc path_to {net target {cells {}}} {
   return none
 }
 
-# Pin that feeds a scan_out port: the port itself, or the input of the buffer
-# that drives it alone
-proc port_feed {port} {
-  set bterm [[ord::get_db_block] findBTerm $port]
+# Lockup latch that drives a scan_out port through its scan_en gate and the
+# buffers and inverters that repair put on the net
+proc lockup_of {index} {
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    error "no net on $port"
+    error "no net on scan_out\[$index\]"
   }
   set net [$bterm getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} { break }
+    set master [[$driver getMaster] getName]
+    if {[string match DLL* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB|AND2)} $master]} { break }
+    set net [[$driver findITerm A] getNet]
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] > 1} {
-    return $bterm
-  }
-  return [$driver findITerm A]
+  error "chain $index has no lockup latch ahead of scan_out"
 }
 
 proc pin_of {inst name} {
@@ -121,13 +125,14 @@ for {set index 0} {$index < 16} {incr index} {
       error "chain $index stops at [$inst getName], whose QN is open"
     }
   }
-  set tail [port_feed "scan_out\[$index\]"]
+  set latch [lockup_of $index]
+  set tail [$latch findITerm D]
   set cells [path_to $net [$tail getNet]]
   if {[llength $flops] == 0 || $cells eq "none"} {
     error "chain $index is broken after [llength $flops] flops"
   }
   lappend old_cells {*}$cells
-  dict set chains $index [list $flops $head $tail]
+  dict set chains $index [list $flops $head $tail $latch]
 }
 
 # Spare flops stay off the chains, since their scan inputs are tied like their
@@ -260,23 +265,30 @@ set step_limit 5.0
 set before {}
 set orders {}
 dict for {index entry} $chains {
-  lassign $entry flops head tail
+  lassign $entry flops head tail latch
   dict set before $index [chain_figures $flops]
   dict set orders $index [order_chain $flops [net_source $head]]
 }
 
 # Stitch again
+# The lockup latch stays last. It moves beside the new last flop and onto that
+# flop's leaf net, so that both keep one clock arrival.
+set moved 0
 dict for {index entry} $chains {
-  lassign $entry flops head tail
+  lassign $entry flops head tail latch
   set chain [dict get $orders $index]
   connect_to [[lindex $chain 0] findITerm SI] $head
   foreach previous [lrange $chain 0 end-1] next [lrange $chain 1 end] {
     connect_to [$next findITerm SI] [[$previous findITerm QN] getNet]
   }
-  set last_net [[[lindex $chain end] findITerm QN] getNet]
-  if {[$tail getNet] ne $last_net} {
-    $tail disconnect
-    $tail connect $last_net
+  set last [lindex $chain end]
+  connect_to $tail [[$last findITerm QN] getNet]
+  connect_to [$latch findITerm CLK] [[$last findITerm CLK] getNet]
+  if {[distance [place_of $latch] [place_of $last]] > 2 * [[$last getMaster] getWidth]} {
+    lassign [$last getLocation] x y
+    $latch setLocation [expr {$x + [[$last getMaster] getWidth]}] $y
+    $latch setPlacementStatus PLACED
+    incr moved
   }
 }
 
@@ -308,12 +320,19 @@ dict for {name master} $removed {
   puts "scan_order: $name ($master) served the old links alone and is removed"
 }
 
+if {$moved > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+puts "scan_order: $moved lockup latches moved beside their new last flop"
+
 # Figures
 estimate_parasitics -placement
 set total_before 0.0
 set total_after 0.0
 set steep 0
 dict for {index entry} $chains {
+  set latch [lindex $entry 3]
   set chain [dict get $orders $index]
   lassign [dict get $before $index] length_before step_before slack_before port_before
   lassign [chain_figures $chain] length_after step_after slack_after port_after
@@ -330,6 +349,12 @@ dict for {index entry} $chains {
       puts [format "scan_order: chain %d steps up %.1f ps from %s to %s" $index $rise [$previous getName] [$next getName]]
     }
   }
+  set last [lindex $chain end]
+  set latch_clock [pin_of $latch CLK]
+  puts [format "scan_order: chain %2d lockup %s on %s after %s, clock %+.1f ps from the last flop, hold slack %.1f ps at D" \
+    $index [$latch getName] [[[$latch findITerm CLK] getNet] getName] [$last getName] \
+    [expr {[get_property $latch_clock arrival_max_rise] - [get_property [pin_of $last CLK] arrival_max_rise]}] \
+    [get_property [pin_of $latch D] slack_min]]
 }
 puts [format "scan_order: chain wire %.1f -> %.1f um, %d links step up by more than %.1f ps" \
   $total_before $total_after $steep $step_limit]

@@ -75,7 +75,8 @@ proc by_y {a b} {
 
 # Order by location: the domain's flops are cut into columns of equal count,
 # one column per chain, and each column is walked in 10 um bands, snaking
-# east and west, from south to north.
+# east and west, from north to south, since scan_in stands on the north edge
+# and scan_out on the south edge.
 proc order_column {flops} {
   set band [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set rows {}
@@ -84,7 +85,7 @@ proc order_column {flops} {
   }
   set ordered {}
   set east 1
-  foreach key [lsort -integer [dict keys $rows]] {
+  foreach key [lsort -integer -decreasing [dict keys $rows]] {
     set row [lsort -command by_x [dict get $rows $key]]
     if {!$east} {
       set row [lreverse $row]
@@ -123,8 +124,52 @@ proc port_net {name} {
   return $bterm
 }
 
+# Lockup latch ahead of each scan_out
+# In the column, scan_out meets the next block's scan_in with no cell between,
+# and the lane chains of two blocks shift on clocks from different pins. A latch
+# that is open while the clock is low holds the last flop's bit until half a
+# period after its rising edge. It takes that flop's clock net, so that the tree
+# builder puts both on one leaf, and it passes the bit without inversion.
+# An AND with scan_en follows it. In functional mode the port then stays low,
+# as the RTL ties it, and no path leaves a latch that opens half a cycle late
+# against the functional output budget. A buffer drives the port, as on every
+# other output.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set lockup_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+proc add_lockup {index last} {
+  set block [ord::get_db_block]
+  set name scan_lockup_$index
+  set latch [odb::dbInst_create $block $::lockup_master $name]
+  set gate [odb::dbInst_create $block $::lockup_gate_master scan_out_gate_$index]
+  set net [odb::dbNet_create $block ${name}_q]
+  set gated [odb::dbNet_create $block scan_out_gate_${index}_y]
+  set buffer [odb::dbInst_create $block $::port_buffer_master scan_out_buffer_$index]
+  set out [odb::dbNet_create $block scan_out_buffer_${index}_y]
+  if {$latch eq "NULL" || $gate eq "NULL" || $net eq "NULL" || $gated eq "NULL" || $buffer eq "NULL" || $out eq "NULL"} {
+    error "cannot create $name"
+  }
+  [$latch findITerm D] connect [[$last findITerm QN] getNet]
+  [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+  [$latch findITerm Q] connect $net
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[port_net scan_en] getNet]
+  [$gate findITerm Y] connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $out
+  lassign [$last getLocation] x y
+  $latch setLocation [expr {$x + [[$last getMaster] getWidth]}] $y
+  $latch setPlacementStatus PLACED
+  $gate setLocation [expr {$x + [[$last getMaster] getWidth] + [$::lockup_master getWidth]}] $y
+  $gate setPlacementStatus PLACED
+  $buffer setLocation [expr {$x + [[$last getMaster] getWidth] + [$::lockup_master getWidth] + [$::lockup_gate_master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
 # The scan outputs are tied low in the netlist. Each one is freed from its
-# tie and joined to its chain's last QN.
+# tie and joined to its chain's lockup latch and gate.
 proc stitch {index chain} {
   set block [ord::get_db_block]
   set input [[port_net "scan_in\[$index\]"] getNet]
@@ -137,7 +182,7 @@ proc stitch {index chain} {
   set output [port_net "scan_out\[$index\]"]
   set old_net [$output getNet]
   $output disconnect
-  $output connect [[[lindex $chain end] findITerm QN] getNet]
+  $output connect [add_lockup $index [lindex $chain end]]
   if {$old_net eq "NULL" || [llength [$old_net getBTerms]] > 0} {
     return
   }
@@ -167,7 +212,7 @@ foreach {root count} $plan {
     set last [expr {($part + 1) * $total / $count - 1}]
     set chain [fix_chain_end [order_column [lrange $flops $first $last]]]
     stitch $index $chain
-    puts "scan: chain $index on $root, [llength $chain] flops, ends on [[lindex $chain end] getName]"
+    puts "scan: chain $index on $root, [llength $chain] flops, ends on [[lindex $chain end] getName] and scan_lockup_$index"
     incr index
   }
 }

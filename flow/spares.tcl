@@ -1,5 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# Build without spares
+# SMR_SPARES=0 passes the database on unchanged, so that a build without the
+# groups runs every other stage with the same scripts.
+if {[info exists ::env(SMR_SPARES)] && $::env(SMR_SPARES) eq "0"} {
+  save_stage spares
+  puts "spares: none placed (SMR_SPARES=0)"
+  exit
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -167,11 +176,53 @@ proc claim {x y width} {
   return [list $row $left]
 }
 
-# Groups
-# Every input is tied low by the group's own tie cell, and the outputs stay
-# open. The flop's clock pin is on core_clk, so the tree builder gives it a
-# leaf like any register and a metal change can use it at once.
+# Ungated core_clk leaves and their registers
+# The groups are placed after the clock tree, and each flop's clock pin joins
+# the leaf of the nearest register that no clock gate drives. Placed before the
+# tree, the spare cells changed the core_clk tree that the tree builder made,
+# as sinks and as cells in its way. That moved the balance between the gated
+# and the ungated registers, and the hold repair after the tree by several
+# hundred buffers.
+proc register_leaves {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match BUF* $name]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[register_leaves $output]
+      }
+    } elseif {[regexp {^(SDFH|DFF)} $name]} {
+      lappend found [list {*}[center $inst] $net]
+    }
+  }
+  return $found
+}
 set clock_net [[$block findBTerm core_clk] getNet]
+set leaf_registers [register_leaves $clock_net]
+if {[llength $leaf_registers] == 0 || [llength [lsort -unique [lmap entry $leaf_registers {lindex $entry 2}]]] < 2} {
+  error "core_clk has no tree of buffers yet, and the spare groups are placed after it"
+}
+
+proc nearest_leaf {x y} {
+  set best ""
+  set best_distance 0
+  foreach entry $::leaf_registers {
+    lassign $entry leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Groups
+# Every input but the flop's clock is tied low by the group's own tie cell,
+# and the outputs stay open.
 set spare_count 0
 set groups {}
 foreach site $sites {
@@ -198,7 +249,7 @@ foreach site $sites {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} { continue }
       if {[[$iterm getMTerm] getName] eq "CLK"} {
-        $iterm connect $clock_net
+        $iterm connect [nearest_leaf {*}[center $inst]]
       } else {
         $iterm connect $tie_net
       }
@@ -213,8 +264,8 @@ global_connect
 # Legal places, then firm
 # The groups are firm so that the detailed placement of later stages keeps
 # them where their reach was measured. The gates and ties are also kept from
-# repair. The flops are left free, because the tree builder stops on a flop
-# it must not touch.
+# repair. The flops stay free, as in earlier releases, so that repair treats
+# them like the registers on their leaves.
 detailed_placement
 check_placement -verbose
 dict for {group members} $groups {

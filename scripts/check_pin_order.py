@@ -7,22 +7,29 @@ import sys
 EDGES = ("south", "north", "west", "east")
 RANGE = re.compile(r"``(\w+)\[(\d+)\]`` to ``(\w+)\[(\d+)\]``")
 SINGLE = re.compile(r"``([\w\[\]]+)``")
+HEADING = re.compile(r"\n([^\n]+)\n([-=~^])\2+\n")
 
 
 def specified_order(path):
+    """Pins by edge from the table of section Pin order, ahead of its subsections."""
     with open(path) as handle:
         text = handle.read()
     start = text.find("\nPin order\n---")
     if start < 0:
         raise ValueError(f"{path} has no section Pin order")
-    table = text.find(".. list-table::", start)
-    end = text.find("\n\n", text.find("   * -", table))
-    while end >= 0 and text[end + 2:end + 4] == "  ":
-        end = text.find("\n\n", end + 2)
-    rows = re.split(r"\n   \* - ", text[table:end if end >= 0 else len(text)])[1:]
+    following = HEADING.search(text, text.find("\n", start + 1) + 1)
+    section = text[start:following.start() if following else len(text)]
+    if section.count(".. list-table::") != 1:
+        raise ValueError(f"Pin order holds {section.count('.. list-table::')} tables ahead of its subsections, not 1")
+    table = section[section.find(".. list-table::"):]
+    after = re.search(r"\n\n(?=\S)", table)
+    table = table[:after.start()] if after else table
+    rows = re.split(r"\n   \* - ", table)[1:]
+    if not rows or [" ".join(cell.split()) for cell in re.split(r"\n     - ", rows[0])] != ["edge", "group", "pins in order"]:
+        raise ValueError("the Pin order table lacks its header row (edge, group, pins in order)")
     order = {edge: [] for edge in EDGES}
     for row in rows[1:]:
-        cells = [" ".join(cell.split()) for cell in re.split(r"\n     - ", row)]
+        cells = [" ".join(cell.split()) for cell in re.split(r"\n     - ", row.rstrip())]
         if len(cells) != 3 or cells[0] not in EDGES:
             raise ValueError(f"unread row in Pin order: {cells}")
         for item in cells[2].split(", "):
@@ -37,6 +44,9 @@ def specified_order(path):
                 order[cells[0]].append(single.group(1))
             else:
                 raise ValueError(f"unread entry '{item}' in Pin order")
+    names = [name for pins in order.values() for name in pins]
+    if len(names) != len(set(names)):
+        raise ValueError("the Pin order table names a pin twice")
     return order
 
 

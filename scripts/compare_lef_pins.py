@@ -1,12 +1,23 @@
 #!/usr/bin/env python3
-"""Compares the pins of two abstracts: names, direction, use, layers and shapes.
+"""Checks the pins of an abstract against the interface's pin order, or against another abstract.
 
-The chip's top is built around the pins of a released abstract, so a later layout must
-have exactly those pins. With --extract the PIN blocks of one abstract are written to a
-reference file, which the comparison reads like an abstract.
+With --order the abstract's signal pins must stand on the edges and layers and in the order
+that the interface document gives, and each pin passed down the column at the x of its
+partner. Given two abstracts, the pins must be equal in name, direction, use, layer and shape,
+as for a metal-only change of a released block. With --extract the PIN blocks of one abstract
+are written to a reference file, which the comparison reads like an abstract.
 """
 import argparse
+import difflib
 import sys
+
+from check_pin_order import specified_order
+
+# West and east pins on M4, north and south pins on M5 (SMR interface, Pin order)
+EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
+# Partners meet across the abutted edge, so they must be equal to the abstract's 1 nm grid
+PARTNER_TOLERANCE = 0.0005
+EDGE_TOLERANCE = 0.0005
 
 
 def read_pins(path):
@@ -79,15 +90,168 @@ def compare(reference_path, abstract_path):
     return 0
 
 
+def read_shapes(path):
+    """Size of the macro and, for each pin, its direction, use and port shapes."""
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise SystemExit(f"lef pins: FAIL {error}")
+    size = None
+    pins = {}
+    name = None
+    layer = None
+    with handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE" and len(words) == 4 and words[2] == "BY" and name is None:
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and len(words) == 2:
+                name = words[1]
+                pins[name] = {"direction": None, "use": "SIGNAL", "shapes": []}
+            elif name and words == ["END", name]:
+                name = None
+            elif name and words[0] in ("DIRECTION", "USE"):
+                pins[name][words[0].lower()] = words[1]
+            elif name and words[0] == "LAYER":
+                layer = words[1]
+            elif name and words[0] == "RECT":
+                try:
+                    x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                except ValueError:
+                    raise SystemExit(f"lef pins: FAIL unread shape of pin {name}: {line.strip()}")
+                pins[name]["shapes"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    if name:
+        raise SystemExit(f"lef pins: FAIL pin {name} in {path} has no END")
+    if size is None:
+        raise SystemExit(f"lef pins: FAIL no macro SIZE in {path}")
+    if not pins:
+        raise SystemExit(f"lef pins: FAIL no PIN in {path}")
+    return size, pins
+
+
+def edge_of(shape, size):
+    _, x1, y1, x2, y2 = shape
+    width, height = size
+    if abs(y1) <= EDGE_TOLERANCE:
+        return "south"
+    if abs(y2 - height) <= EDGE_TOLERANCE:
+        return "north"
+    if abs(x1) <= EDGE_TOLERANCE:
+        return "west"
+    if abs(x2 - width) <= EDGE_TOLERANCE:
+        return "east"
+    return None
+
+
+def centre(shape):
+    _, x1, y1, x2, y2 = shape
+    return (x1 + x2) / 2, (y1 + y2) / 2
+
+
+def partner_pairs():
+    pairs = [("ring_out_valid", "ring_in_valid")]
+    pairs += [(f"ring_out_data[{bit}]", f"ring_in_data[{bit}]") for bit in range(8)]
+    pairs += [(f"scan_out[{bit}]", f"scan_in[{bit}]") for bit in range(16)]
+    return pairs
+
+
+def check_order(interface_path, abstract_path):
+    try:
+        wanted = specified_order(interface_path)
+    except (OSError, ValueError) as error:
+        print(f"lef pins: FAIL cannot read the pin order: {error}")
+        return 1
+    size, pins = read_shapes(abstract_path)
+    specified_edge = {name: edge for edge, names in wanted.items() for name in names}
+    signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    misses = []
+
+    # Every specified pin present, on its edge and layer
+    placed = {edge: [] for edge in EDGE_LAYERS}
+    for name in sorted(set(specified_edge) | set(signals)):
+        if name not in signals:
+            misses.append(f"pin {name} is missing")
+            continue
+        if name not in specified_edge:
+            misses.append(f"pin {name} is not in the pin order")
+            continue
+        shapes = signals[name]["shapes"]
+        if len(shapes) != 1:
+            misses.append(f"pin {name} has {len(shapes)} shapes, not 1")
+            continue
+        shape = shapes[0]
+        edge = edge_of(shape, size)
+        want = specified_edge[name]
+        x, y = centre(shape)
+        if edge is None:
+            misses.append(f"pin {name} at ({x:.3f}, {y:.3f}) is on no edge, specified {want}")
+        elif edge != want:
+            misses.append(f"pin {name} on the {edge} edge, specified {want}")
+        elif shape[0] != EDGE_LAYERS[edge]:
+            misses.append(f"pin {name} on {shape[0]}, specified {EDGE_LAYERS[edge]} on the {edge} edge")
+        else:
+            placed[edge].append((x if edge in ("south", "north") else y, name))
+
+    # Order along each edge, west to east and south to north. Only the pins that stand
+    # out of the longest run in common with the specified order are named.
+    ordered = 0
+    for edge, entries in placed.items():
+        found = [name for _, name in sorted(entries)]
+        present = set(found)
+        specified = [name for name in wanted[edge] if name in present]
+        matcher = difflib.SequenceMatcher(None, specified, found, autojunk=False)
+        moved = []
+        for tag, low, high, found_low, found_high in matcher.get_opcodes():
+            if tag != "equal":
+                moved += [name for name in specified[low:high] + found[found_low:found_high] if name not in moved]
+        for name in moved:
+            misses.append(f"pin {name} at place {found.index(name) + 1} of the {edge} edge, "
+                          f"specified place {wanted[edge].index(name) + 1}")
+        ordered += len(found) - len(moved)
+
+    # Passed pins at the x of their partners
+    pairs = partner_pairs()
+    for out, partner in pairs:
+        if out not in signals or partner not in signals or len(signals[out]["shapes"]) != 1 \
+                or len(signals[partner]["shapes"]) != 1:
+            continue
+        out_shape = signals[out]["shapes"][0]
+        in_shape = signals[partner]["shapes"][0]
+        offset = centre(out_shape)[0] - centre(in_shape)[0]
+        widths = (out_shape[3] - out_shape[1], in_shape[3] - in_shape[1])
+        if abs(widths[0] - widths[1]) > PARTNER_TOLERANCE:
+            misses.append(f"pin {out} is {widths[0]:.3f} um wide, its partner {partner} {widths[1]:.3f} um")
+        elif abs(offset) > PARTNER_TOLERANCE:
+            misses.append(f"pin {out} at x {centre(out_shape)[0]:.3f} um, {abs(offset):.3f} um "
+                          f"{'east' if offset > 0 else 'west'} of its partner {partner}")
+
+    for miss in misses:
+        print(f"lef pins: MISS {miss}")
+    if misses:
+        print(f"lef pins: FAIL {len(misses)} misses against the pin order ({len(signals)} signal pins)")
+        return 1
+    print(f"lef pins: PASS {ordered} signal pins on their edges and layers in the specified order, "
+          f"{len(pairs)} passed pins within {PARTNER_TOLERANCE} um of their partners' x")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", nargs="?", help="reference abstract or pin file")
     parser.add_argument("after", nargs="?", help="abstract to compare with it")
+    parser.add_argument("--order", nargs=2, metavar=("INTERFACE_RST", "LEF"),
+                        help="check the abstract against the pin order of the interface document")
     parser.add_argument("--extract", metavar="LEF", help="write the PIN blocks of this abstract")
     parser.add_argument("--origin", help="what the extracted abstract is, for the first line")
     parser.add_argument("--out", help="pin file that --extract writes")
     args = parser.parse_args()
 
+    if args.order:
+        if args.before or args.after or args.extract:
+            parser.error("--order takes the interface document and one abstract alone")
+        return check_order(*args.order)
     if args.extract:
         if not (args.origin and args.out) or args.before or args.after:
             parser.error("--extract needs --origin and --out, and no abstracts to compare")

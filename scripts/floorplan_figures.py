@@ -7,10 +7,11 @@ import sys
 
 # 56% set the outline at RTL freeze; the 1,250 MHz grade's 3,900 um2 of cells allow 58%
 UTILIZATION_MAX_PCT = 58.0
-ASPECT = 2.0
-ASPECT_TOLERANCE = 0.1
-FROZEN_CORE = (180.63, 90.18)
-FROZEN_DIE = (184.95, 94.50)
+# Width to height of the tall block, 1:2
+ASPECT = 0.5
+ASPECT_TOLERANCE = 0.05
+FROZEN_CORE = (90.18, 180.63)
+FROZEN_DIE = (94.50, 184.95)
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 MACROS = ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")
 

@@ -90,12 +90,52 @@ pin-order:
 	python3 scripts/pin_order.py $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def $(MEASURE_DIR)/pin_order.csv
 	python3 scripts/check_pin_order.py doc/interface.rst $(MEASURE_DIR)/pin_order.csv
 	python3 scripts/check_pin_order.py doc/interface.rst doc/handoff/pin_order.csv
-	grep -v '^#' doc/handoff/pin_order.csv | diff -q - $(MEASURE_DIR)/pin_order.csv > /dev/null \
+	grep -v '^#' $(MEASURE_DIR)/pin_order.csv > $(MEASURE_DIR)/pin_order_places.csv
+	grep -v '^#' doc/handoff/pin_order.csv | diff -q - $(MEASURE_DIR)/pin_order_places.csv > /dev/null \
 	  || { echo "pin order MISS: doc/handoff/pin_order.csv differs from the layout's pins"; exit 1; }
 	@echo "pin order: the layout and the hand-off file match the specified order"
 
+# Shift through every chain of the netlist in the simulator
+SCAN_SHIFT_SIM ?= tools/scan_shift_sim.sh
+SCAN_SHIFT = env PLATFORM_DIR=$(MEASURE_PLATFORM) SCAN_SHIFT_SIM=$(SCAN_SHIFT_SIM) sh scripts/scan_shift.sh
+
 scan-shift:
-	PLATFORM_DIR=$(MEASURE_PLATFORM) sh scripts/scan_shift.sh $(MEASURE_NETLIST) $(MEASURE_DIR)/scan
+	$(SCAN_SHIFT) $(MEASURE_NETLIST) $(MEASURE_DIR)/scan
+
+# Scan chains as a DEF SCANCHAINS view with a side table of clocks and polarity.
+# The netlist and the layout must come from the same stage, since the chains are
+# stitched again after the clock tree. The read-back runs in OpenROAD's Python,
+# which the router lacks.
+SCAN_DEF_DIR = $(MEASURE_DIR)/scan_def
+SCAN_DEF_LAYOUT ?= $(MEASURE_PNR_DIR)/$(MEASURE_STAGE).def
+SCAN_DEF_CHECK = env PLATFORM_DIR=$(MEASURE_PLATFORM) openroad -python -no_splash -exit scripts/scan_def.py check \
+  --netlist $(MEASURE_NETLIST) --layout $(SCAN_DEF_LAYOUT)
+
+.PHONY: scan-def scan-def-negative
+scan-def:
+	mkdir -p $(SCAN_DEF_DIR)
+	python3 scripts/scan_def.py write --netlist $(MEASURE_NETLIST) --layout $(SCAN_DEF_LAYOUT) \
+	  --out $(SCAN_DEF_DIR)/smr_scan.def --table $(SCAN_DEF_DIR)/smr_scan_chains.csv
+	$(SCAN_DEF_CHECK) --scan $(SCAN_DEF_DIR)/smr_scan.def --table $(SCAN_DEF_DIR)/smr_scan_chains.csv \
+	  --work $(SCAN_DEF_DIR)/readback > $(SCAN_DEF_DIR)/check.log 2>&1; status=$$?; \
+	  grep '^scan_def:' $(SCAN_DEF_DIR)/check.log; test $$status -eq 0
+
+# The read-back must fail on a view with one flop dropped from chain 7, and the
+# writer on a netlist with chain 3's lockup latch removed
+scan-def-negative: scan-def
+	mkdir -p $(SCAN_DEF_DIR)/negative
+	sed -f tests/cases/scan_def_flop_dropped.sed $(SCAN_DEF_DIR)/smr_scan.def > $(SCAN_DEF_DIR)/negative/flop_dropped.def
+	! cmp -s $(SCAN_DEF_DIR)/smr_scan.def $(SCAN_DEF_DIR)/negative/flop_dropped.def
+	! $(SCAN_DEF_CHECK) --scan $(SCAN_DEF_DIR)/negative/flop_dropped.def --table $(SCAN_DEF_DIR)/smr_scan_chains.csv \
+	  --work $(SCAN_DEF_DIR)/negative/readback > $(SCAN_DEF_DIR)/negative/flop_dropped.log 2>&1
+	grep -q 'FAIL view: chain_7 holds [0-9]* flops, the trace' $(SCAN_DEF_DIR)/negative/flop_dropped.log
+	grep -q 'FAIL database: chain_7 holds [0-9]* flops, the trace' $(SCAN_DEF_DIR)/negative/flop_dropped.log
+	sed -f tests/cases/scan_lockup_removed.sed $(MEASURE_NETLIST) > $(SCAN_DEF_DIR)/negative/lockup_removed.v
+	! python3 scripts/scan_def.py write --netlist $(SCAN_DEF_DIR)/negative/lockup_removed.v --layout $(SCAN_DEF_LAYOUT) \
+	  --out $(SCAN_DEF_DIR)/negative/lockup_removed.def --table $(SCAN_DEF_DIR)/negative/lockup_removed.csv \
+	  > $(SCAN_DEF_DIR)/negative/lockup_removed.log
+	grep -q 'FAIL chain 3: has no lockup latch ahead of scan_out\[3\]' $(SCAN_DEF_DIR)/negative/lockup_removed.log
+	@echo "scan def: fails on a dropped flop and on a missing lockup latch, as it must"
 
 # The pin order check must fail with two pins swapped
 pin-order-negative:
@@ -104,7 +144,7 @@ pin-order-negative:
 	sed -f tests/cases/pin_order_swap.sed $(MEASURE_DIR)/negative/pin_order.csv > $(MEASURE_DIR)/negative/pin_order_swap.csv
 	! python3 scripts/check_pin_order.py doc/interface.rst $(MEASURE_DIR)/negative/pin_order_swap.csv \
 	  > $(MEASURE_DIR)/negative/pin_order_swap.log
-	grep -q 'south place 5 holds tx_data\[5\], specified tx_data\[4\]' $(MEASURE_DIR)/negative/pin_order_swap.log
+	grep -q 'west place 39 holds tx_data\[5\], specified tx_data\[4\]' $(MEASURE_DIR)/negative/pin_order_swap.log
 	@echo "pin order: fails on two swapped pins, as it must"
 
 # Each measurement must fail on a bad input
@@ -132,14 +172,17 @@ measure-negative: pin-order-negative
 	! MEASURE_STAGE=floorplan MEASURE_CORNER=ss MEASURE_OUT=$(MEASURE_DIR)/negative/clocks.csv \
 	  $(MEASURE_STA) scripts/measure_clocks.tcl > $(MEASURE_DIR)/negative/clocks.log 2>&1
 	grep -q 'no clock tree yet' $(MEASURE_DIR)/negative/clocks.log
-	sed -f tests/cases/scan_broken_link.sed $(MEASURE_NETLIST) > $(MEASURE_DIR)/negative/scan_broken_link.v
-	! PLATFORM_DIR=$(MEASURE_PLATFORM) sh scripts/scan_shift.sh $(MEASURE_DIR)/negative/scan_broken_link.v \
-	  $(MEASURE_DIR)/negative/scan_broken_link > $(MEASURE_DIR)/negative/scan_broken_link.log
-	grep 'chain  2 FAIL  trace: broken' $(MEASURE_DIR)/negative/scan_broken_link.log
-	sed -f tests/cases/scan_enable_cut.sed $(MEASURE_NETLIST) > $(MEASURE_DIR)/negative/scan_enable_cut.v
-	! PLATFORM_DIR=$(MEASURE_PLATFORM) sh scripts/scan_shift.sh $(MEASURE_DIR)/negative/scan_enable_cut.v \
-	  $(MEASURE_DIR)/negative/scan_enable_cut > $(MEASURE_DIR)/negative/scan_enable_cut.log
-	grep 'chain  1 FAIL' $(MEASURE_DIR)/negative/scan_enable_cut.log
+	for case in broken_link enable_cut lockup_removed gate_expression; do \
+	  sed -f tests/cases/scan_$$case.sed $(MEASURE_NETLIST) > $(MEASURE_DIR)/negative/scan_$$case.v || exit 1; \
+	  ! cmp -s $(MEASURE_NETLIST) $(MEASURE_DIR)/negative/scan_$$case.v || { echo "scan_$$case.sed changed nothing"; exit 1; }; \
+	  ! $(SCAN_SHIFT) $(MEASURE_DIR)/negative/scan_$$case.v $(MEASURE_DIR)/negative/scan_$$case \
+	    > $(MEASURE_DIR)/negative/scan_$$case.log || exit 1; \
+	done
+	grep 'chain  2 FAIL  trace: broken after .*simulation: no shift seen' $(MEASURE_DIR)/negative/scan_broken_link.log
+	grep 'chain  1 FAIL  trace: flop .* takes SE from .*simulation: no shift seen' $(MEASURE_DIR)/negative/scan_enable_cut.log
+	grep 'chain  3 FAIL  trace: has no lockup latch .*simulation: \([0-9]*\) cycles, high phase \1 cycles$$' \
+	  $(MEASURE_DIR)/negative/scan_lockup_removed.log
+	grep 'unparsed netlist construct' $(MEASURE_DIR)/negative/scan_gate_expression.log
 	! MEASURE_STAGE=floorplan MEASURE_CORNER=ss MEASURE_OUT=$(MEASURE_DIR)/negative/sram.csv \
 	  $(MEASURE_STA) scripts/measure_sram.tcl > $(MEASURE_DIR)/negative/sram.log 2>&1
 	grep -q 'no clock tree yet' $(MEASURE_DIR)/negative/sram.log
@@ -149,24 +192,35 @@ measure-negative: pin-order-negative
 	grep -q 'classes: FAIL .*no NETS section' $(MEASURE_DIR)/negative/classes.log
 	@echo "measure: every measurement fails on its bad input"
 
-# Pins of the hand-off abstract against those of release 1.1, around which the chip's
-# top is built: names, direction, use, layers and shapes must be equal
-LEF_PINS_REFERENCE := doc/handoff/pins_1_1.txt
+# Pins of the hand-off abstract against the pin order that the interface gives for the
+# tall block: edge, layer and order of every signal pin, and each pin passed down the column
+# at the x of its partner
+LEF_PINS_REFERENCE := doc/interface.rst
 LEF_PINS_NEGATIVE := $(PNR_DIR)/lef_pins_negative
+LEF_PINS_CHECK := python3 scripts/compare_lef_pins.py --order $(LEF_PINS_REFERENCE)
 
 .PHONY: lef-pins lef-pins-negative
-lef-pins: $(HANDOFF_DIR)/smr.lef $(LEF_PINS_REFERENCE) scripts/compare_lef_pins.py
-	python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(HANDOFF_DIR)/smr.lef
+lef-pins: $(HANDOFF_DIR)/smr.lef $(LEF_PINS_REFERENCE) scripts/compare_lef_pins.py scripts/check_pin_order.py
+	$(LEF_PINS_CHECK) $(HANDOFF_DIR)/smr.lef
 
-# The comparison must fail on an abstract with core_clk moved into the block, and name
-# that pin alone
-lef-pins-negative: $(HANDOFF_DIR)/smr.lef $(LEF_PINS_REFERENCE) scripts/compare_lef_pins.py tests/cases/lef_pin_buried.sed
+# The check must fail on an abstract with core_clk moved into the block, with scan_en moved
+# among the request pins, and with ring_out_data[3] one track off its partner, and name
+# that pin alone each time
+lef-pins-negative: $(HANDOFF_DIR)/smr.lef $(LEF_PINS_REFERENCE) scripts/compare_lef_pins.py scripts/check_pin_order.py \
+  tests/cases/lef_pin_buried.sed tests/cases/lef_pin_out_of_order.sed tests/cases/lef_pin_partner_apart.sed
 	rm -rf $(LEF_PINS_NEGATIVE)
 	mkdir -p $(LEF_PINS_NEGATIVE)
-	sed -f tests/cases/lef_pin_buried.sed $(HANDOFF_DIR)/smr.lef > $(LEF_PINS_NEGATIVE)/smr.lef
-	! cmp -s $(HANDOFF_DIR)/smr.lef $(LEF_PINS_NEGATIVE)/smr.lef
-	! python3 scripts/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(LEF_PINS_NEGATIVE)/smr.lef > $(LEF_PINS_NEGATIVE)/compare.log
-	cat $(LEF_PINS_NEGATIVE)/compare.log
-	grep -q '^lef pins: MISS pin core_clk differs' $(LEF_PINS_NEGATIVE)/compare.log
-	test "$$(grep -c ' MISS ' $(LEF_PINS_NEGATIVE)/compare.log)" = 1
-	@echo "lef pins: fails on a moved pin, as it must"
+	for case in lef_pin_buried lef_pin_out_of_order lef_pin_partner_apart; do \
+	  sed -f tests/cases/$$case.sed $(HANDOFF_DIR)/smr.lef > $(LEF_PINS_NEGATIVE)/$$case.lef || exit 1; \
+	  ! cmp -s $(HANDOFF_DIR)/smr.lef $(LEF_PINS_NEGATIVE)/$$case.lef || { echo "lef pins: $$case changes nothing"; exit 1; }; \
+	  ! $(LEF_PINS_CHECK) $(LEF_PINS_NEGATIVE)/$$case.lef > $(LEF_PINS_NEGATIVE)/$$case.log || exit 1; \
+	  cat $(LEF_PINS_NEGATIVE)/$$case.log; \
+	  test "$$(grep -c ' MISS ' $(LEF_PINS_NEGATIVE)/$$case.log)" = 1 || exit 1; \
+	done
+	grep -q '^lef pins: MISS pin core_clk at (47.042, [0-9.]*) is on no edge, specified west$$' \
+	  $(LEF_PINS_NEGATIVE)/lef_pin_buried.log
+	grep -q '^lef pins: MISS pin scan_en at place [0-9]* of the east edge, specified place 89$$' \
+	  $(LEF_PINS_NEGATIVE)/lef_pin_out_of_order.log
+	grep -q '^lef pins: MISS pin ring_out_data\[3\] at x 76.716 um, 0.048 um east of its partner ring_in_data\[3\]$$' \
+	  $(LEF_PINS_NEGATIVE)/lef_pin_partner_apart.log
+	@echo "lef pins: fails on a pin off its edge, a pin out of order and a pin off its partner, as it must"

@@ -50,7 +50,10 @@ module scan_shift_tb;
   // 100 MHz tester clock
   always #5 tester_clock = ~tester_clock;
 
-  // Each cycle the output is read and the next input bit set while the clock is low.
+  // Each cycle the output is read just after the rising edge, then read again and the
+  // next input bit set while the clock is low. The first reading is what the next
+  // block's first flop takes on that edge.
+  logic [15:0] scan_out_high;
   int cycles;
   int seed;
   initial begin
@@ -62,10 +65,13 @@ module scan_shift_tb;
     end
     void'($urandom(seed));
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge tester_clock);
+      #1;
+      scan_out_high = scan_out;
       @(negedge tester_clock);
       #1;
       scan_in = 16'($urandom);
-      $display("shift %04h %04h", scan_in, scan_out);
+      $display("shift %b %b %b", scan_in, scan_out_high, scan_out);
     end
     $finish;
   end

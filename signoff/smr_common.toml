@@ -65,3 +65,9 @@ reason = "held from the acknowledge toggle and taken after the synchronized ackn
 [[retimed]]
 registers = ["u_reqq.remove_below"]
 reason = "next state simplified with a reachable-state invariant; the equivalence check proves the netlists equal to the RTL from reset"
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch ahead of each scan_out, since the block below in the column shifts its chain on a clock from another pin"

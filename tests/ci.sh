@@ -57,6 +57,7 @@ step bench-negative-hold make bench-negative-hold
 step synthesis make synth
 step placement make place
 step drop make pnr-irdrop
+step drop-negative make irdrop-negative
 step gate make pnr-gate
 step gate-negative make pnr-gate-negative
 step equiv-synthesis make equiv
@@ -64,8 +65,10 @@ step equiv-placed make equiv EQ_NETLIST=build/smr/pnr/placed.v EQ_NAME=placed EQ
 step early signoff_verdict signoff/smr-tall.toml build/signoff/early --early build/smr/pnr/repair.def
 step early-1250 signoff_verdict signoff/smr-tall-1250.toml build/signoff/early-1250 --early build/smr/pnr/repair.def
 step floorplan make check-floorplan
+step floorplan-negative make pnr-check-negative
 step pin-order make pin-order MEASURE_STAGE=repair
 step pin-order-negative make pin-order-negative MEASURE_STAGE=repair
+step scan-shift make scan-shift MEASURE_STAGE=repair
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,0 +1,2 @@
+# expect: no worst-drop line for VSS
+/^drop: VSS worst /d
