@@ -525,59 +525,89 @@ spares-check-negative: scripts/check_spares.py scripts/spare_map.py $(PNR_DIR)/f
 	grep -q '^spares: FAIL undriven inputs of used spares: 1, such as spare_03_buf/A$$' $(SPARE_NEGATIVE)/input_open.log
 	@echo "spares: the check fails on a layout without spare groups, on an open free spare input, on an unlisted used spare and on an open used spare input, as it must"
 
-# Trial top: the block as a hard macro from its hand-off views, placed, routed and timed
-# from its timing model and flat, one corner a session
+# Trial column: four blocks as hard macros from their hand-off views, abutted north to
+# south, placed, routed and timed from the timing model and flat, one corner and mode a session
 TOP_TRIAL_DIR ?= build/smr/top_trial
 TOP_TRIAL_CORNERS := ss ff
+TOP_TRIAL_MODES := func shift
 # Fixed, because placement and routing results move with the thread count
 TOP_TRIAL_THREADS := 8
 TOP_TRIAL_NEGATIVE := $(TOP_TRIAL_DIR)/negative
 TOP_TRIAL_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) TOP_TRIAL_DIR=$(TOP_TRIAL_DIR) \
   laypnr -threads $(TOP_TRIAL_THREADS) -exit
 TOP_TRIAL_TABLES := $(foreach corner,$(TOP_TRIAL_CORNERS),$(TOP_TRIAL_DIR)/model_$(corner).txt $(TOP_TRIAL_DIR)/flat_$(corner).txt)
+TOP_TRIAL_HOPS := $(foreach mode,$(TOP_TRIAL_MODES),$(foreach corner,$(TOP_TRIAL_CORNERS),$(TOP_TRIAL_DIR)/hops_$(mode)_$(corner).txt))
+TOP_TRIAL_TIMING := flow/top_trial/timing.tcl flow/top_trial/hops.tcl flow/top_trial/clocks.tcl constraints/derates.sdc \
+  constraints/grades.sdc $(TOP_TRIAL_DIR)/smr_top_routed.v $(TOP_TRIAL_DIR)/smr_top.spef $(HANDOFF_DIR)/smr.v
 
 $(TOP_TRIAL_DIR)/smr_top.v: scripts/top_trial_netlist.py $(HANDOFF_DIR)/smr.v
 	mkdir -p $(@D)
 	python3 scripts/top_trial_netlist.py --block $(HANDOFF_DIR)/smr.v --out $@
 
-# Layout, with its supply, marker and unrouted-net checks, then the open-net check on its parasitics
+# Layout, with its input, hop, supply, marker and unrouted-net checks, then the open-net
+# check on its parasitics
 $(TOP_TRIAL_DIR)/smr_top.odb $(TOP_TRIAL_DIR)/smr_top_routed.v $(TOP_TRIAL_DIR)/smr_top.spef &: flow/top_trial/layout.tcl \
-  flow/top_trial/clocks.tcl flow/top_trial/opens.tcl $(TOP_TRIAL_DIR)/smr_top.v $(HANDOFF_DIR)/smr.lef $(HANDOFF_DIR)/smr_ss.lib
+  flow/top_trial/inputs.tcl flow/top_trial/clocks.tcl flow/top_trial/opens.tcl constraints/grades.sdc \
+  $(TOP_TRIAL_DIR)/smr_top.v $(HANDOFF_DIR)/smr.lef $(HANDOFF_DIR)/smr_ss.lib
 	rm -f $(TOP_TRIAL_DIR)/smr_top.odb $(TOP_TRIAL_DIR)/smr_top_routed.v $(TOP_TRIAL_DIR)/smr_top.spef
 	$(TOP_TRIAL_RUN) -log $(TOP_TRIAL_DIR)/layout.log flow/top_trial/layout.tcl > /dev/null; status=$$?; \
 	  grep '^top_trial:' $(TOP_TRIAL_DIR)/layout.log; test $$status -eq 0 || { rm -f $(TOP_TRIAL_DIR)/smr_top.spef; exit 1; }
 	$(TOP_TRIAL_RUN) -log $(TOP_TRIAL_DIR)/opens.log flow/top_trial/opens.tcl > /dev/null; status=$$?; \
 	  grep '^top_trial:' $(TOP_TRIAL_DIR)/opens.log; test $$status -eq 0 || { rm -f $(TOP_TRIAL_DIR)/smr_top.spef; exit 1; }
 
-# Interface slacks of one side at one corner
-define top_trial_timing_rule
-$(TOP_TRIAL_DIR)/$(1)_%.txt: flow/top_trial/timing.tcl flow/top_trial/clocks.tcl constraints/derates.sdc \
-  $(TOP_TRIAL_DIR)/smr_top_routed.v $(TOP_TRIAL_DIR)/smr_top.spef $(HANDOFF_DIR)/smr.v $(HANDOFF_DIR)/smr_%.lib \
-  $(HANDOFF_DIR)/smr_%.spef
-	TOP_TRIAL_SIDE=$(1) TOP_TRIAL_CORNER=$$* TOP_TRIAL_TABLE=$$@.tmp \
-	  $$(TOP_TRIAL_RUN) -log $(TOP_TRIAL_DIR)/timing_$(1)_$$*.log flow/top_trial/timing.tcl > /dev/null
-	mv $$@.tmp $$@
-endef
-$(foreach side,model flat,$(eval $(call top_trial_timing_rule,$(side))))
+# Interface slacks from the model at one corner
+$(TOP_TRIAL_DIR)/model_%.txt: $(TOP_TRIAL_TIMING) $(HANDOFF_DIR)/smr_%.lib
+	TOP_TRIAL_SIDE=model TOP_TRIAL_CORNER=$* TOP_TRIAL_TABLE=$@.tmp \
+	  $(TOP_TRIAL_RUN) -log $(TOP_TRIAL_DIR)/timing_model_$*.log flow/top_trial/timing.tcl > /dev/null
+	mv $@.tmp $@
+
+# Interface slacks and ring hops flat at one corner, in one session
+$(TOP_TRIAL_DIR)/flat_%.txt $(TOP_TRIAL_DIR)/hops_func_%.txt: $(TOP_TRIAL_TIMING) $(HANDOFF_DIR)/smr_%.spef
+	TOP_TRIAL_SIDE=flat TOP_TRIAL_CORNER=$* TOP_TRIAL_MODE=func TOP_TRIAL_TABLE=$(TOP_TRIAL_DIR)/flat_$*.txt.tmp \
+	  TOP_TRIAL_HOPS=$(TOP_TRIAL_DIR)/hops_func_$*.txt.tmp \
+	  $(TOP_TRIAL_RUN) -log $(TOP_TRIAL_DIR)/timing_flat_$*.log flow/top_trial/timing.tcl > /dev/null
+	mv $(TOP_TRIAL_DIR)/flat_$*.txt.tmp $(TOP_TRIAL_DIR)/flat_$*.txt
+	mv $(TOP_TRIAL_DIR)/hops_func_$*.txt.tmp $(TOP_TRIAL_DIR)/hops_func_$*.txt
+
+# Scan hops flat at one corner
+$(TOP_TRIAL_DIR)/hops_shift_%.txt: $(TOP_TRIAL_TIMING) $(HANDOFF_DIR)/smr_%.spef
+	TOP_TRIAL_SIDE=flat TOP_TRIAL_CORNER=$* TOP_TRIAL_MODE=shift TOP_TRIAL_HOPS=$@.tmp \
+	  $(TOP_TRIAL_RUN) -log $(TOP_TRIAL_DIR)/timing_shift_$*.log flow/top_trial/timing.tcl > /dev/null
+	mv $@.tmp $@
 
 .PHONY: top-trial top-trial-negative
-top-trial: $(TOP_TRIAL_TABLES) scripts/top_trial_compare.py
+top-trial: $(TOP_TRIAL_TABLES) $(TOP_TRIAL_HOPS) scripts/top_trial_compare.py flow/top_trial/hop_summary.py
 	status=0; \
 	for corner in $(TOP_TRIAL_CORNERS); do \
 	  python3 scripts/top_trial_compare.py $(TOP_TRIAL_DIR)/model_$$corner.txt $(TOP_TRIAL_DIR)/flat_$$corner.txt \
 	    > $(TOP_TRIAL_DIR)/compare_$$corner.log || status=1; \
 	  cat $(TOP_TRIAL_DIR)/compare_$$corner.log; \
 	done; \
+	python3 flow/top_trial/hop_summary.py $(TOP_TRIAL_HOPS) > $(TOP_TRIAL_DIR)/hops.log || status=1; \
+	cat $(TOP_TRIAL_DIR)/hops.log; \
 	exit $$status
 
-# The comparison must fail on a model with the setup of req_valid changed, naming that
-# port alone, and on a top SPEF without its core_clk port net; the open-net check must
-# fail on a top SPEF with the first wire of that net cut
+# The layout must stop on a top with one block input left open, naming the pin. The
+# comparison must fail on a model with the setup of req_valid changed, naming that port
+# of each block alone, and on a top SPEF without its core_clk port net; the open-net check
+# must fail on a top SPEF with the first wire of that net cut. The hop summary must fail
+# when the stated skew between blocks passes the ring hop's hold at FF.
 top-trial-negative: $(TOP_TRIAL_DIR)/flat_ss.txt $(TOP_TRIAL_DIR)/smr_top.spef $(TOP_TRIAL_DIR)/smr_top.odb \
-  $(HANDOFF_DIR)/smr_ss.lib scripts/top_trial_compare.py flow/top_trial/timing.tcl flow/top_trial/opens.tcl
+  $(TOP_TRIAL_DIR)/smr_top.v $(HANDOFF_DIR)/smr_ss.lib scripts/top_trial_compare.py flow/top_trial/hop_summary.py \
+  $(TOP_TRIAL_TIMING) flow/top_trial/layout.tcl flow/top_trial/inputs.tcl flow/top_trial/opens.tcl \
+  tests/cases/top_input_open.sed tests/cases/top_model_arc_changed.sed tests/cases/top_spef_net_dropped.sed \
+  tests/cases/top_spef_wire_cut.sed
 	rm -rf $(TOP_TRIAL_NEGATIVE)
 	mkdir -p $(TOP_TRIAL_NEGATIVE)
-	sed -f tests/cases/model_arc_changed.sed $(HANDOFF_DIR)/smr_ss.lib > $(TOP_TRIAL_NEGATIVE)/smr_ss.lib
+	sed -f tests/cases/top_input_open.sed $(TOP_TRIAL_DIR)/smr_top.v > $(TOP_TRIAL_NEGATIVE)/smr_top.v
+	! cmp -s $(TOP_TRIAL_DIR)/smr_top.v $(TOP_TRIAL_NEGATIVE)/smr_top.v
+	! env PLATFORM_DIR=$(PNR_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) TOP_TRIAL_DIR=$(TOP_TRIAL_NEGATIVE) \
+	  TOP_TRIAL_NETLIST=$(TOP_TRIAL_NEGATIVE)/smr_top.v laypnr -threads $(TOP_TRIAL_THREADS) -exit \
+	  -log $(TOP_TRIAL_NEGATIVE)/layout.log flow/top_trial/layout.tcl > /dev/null
+	grep '^top_trial:' $(TOP_TRIAL_NEGATIVE)/layout.log
+	grep -q '^top_trial: FAULT block input u_smr2/scan_en is not connected$$' $(TOP_TRIAL_NEGATIVE)/layout.log
+	test "$$(grep -c 'FAULT' $(TOP_TRIAL_NEGATIVE)/layout.log)" = 1
+	sed -f tests/cases/top_model_arc_changed.sed $(HANDOFF_DIR)/smr_ss.lib > $(TOP_TRIAL_NEGATIVE)/smr_ss.lib
 	! cmp -s $(HANDOFF_DIR)/smr_ss.lib $(TOP_TRIAL_NEGATIVE)/smr_ss.lib
 	TOP_TRIAL_SIDE=model TOP_TRIAL_CORNER=ss TOP_TRIAL_MODEL=$(TOP_TRIAL_NEGATIVE)/smr_ss.lib \
 	  TOP_TRIAL_TABLE=$(TOP_TRIAL_NEGATIVE)/model_arc.txt \
@@ -585,8 +615,8 @@ top-trial-negative: $(TOP_TRIAL_DIR)/flat_ss.txt $(TOP_TRIAL_DIR)/smr_top.spef $
 	! python3 scripts/top_trial_compare.py $(TOP_TRIAL_NEGATIVE)/model_arc.txt $(TOP_TRIAL_DIR)/flat_ss.txt \
 	  > $(TOP_TRIAL_NEGATIVE)/arc.log
 	grep -e ' MISS ' -e ' FAULT ' -e ' FAIL ' $(TOP_TRIAL_NEGATIVE)/arc.log
-	grep -q '^top trial: MISS ss req_valid setup:' $(TOP_TRIAL_NEGATIVE)/arc.log
-	test "$$(grep -c -e ' MISS ' -e ' FAULT ' $(TOP_TRIAL_NEGATIVE)/arc.log)" = 1
+	for block in 0 1 2 3; do grep -q "^top trial: MISS ss u_smr$$block/req_valid setup:" $(TOP_TRIAL_NEGATIVE)/arc.log || exit 1; done
+	test "$$(grep -c -e ' MISS ' -e ' FAULT ' $(TOP_TRIAL_NEGATIVE)/arc.log)" = 4
 	sed -f tests/cases/top_spef_net_dropped.sed $(TOP_TRIAL_DIR)/smr_top.spef > $(TOP_TRIAL_NEGATIVE)/smr_top.spef
 	! cmp -s $(TOP_TRIAL_DIR)/smr_top.spef $(TOP_TRIAL_NEGATIVE)/smr_top.spef
 	TOP_TRIAL_SIDE=model TOP_TRIAL_CORNER=ss TOP_TRIAL_SPEF=$(TOP_TRIAL_NEGATIVE)/smr_top.spef \
@@ -602,7 +632,14 @@ top-trial-negative: $(TOP_TRIAL_DIR)/flat_ss.txt $(TOP_TRIAL_DIR)/smr_top.spef $
 	  $(TOP_TRIAL_RUN) -log $(TOP_TRIAL_NEGATIVE)/opens.log flow/top_trial/opens.tcl > /dev/null
 	grep '^top_trial:' $(TOP_TRIAL_NEGATIVE)/opens.log
 	grep -q 'FAULT net core_clk is open' $(TOP_TRIAL_NEGATIVE)/opens.log
-	@echo "top trial: the checks fail on a changed arc, a dropped net and a cut wire, as they must"
+	TOP_TRIAL_SIDE=flat TOP_TRIAL_CORNER=ff TOP_TRIAL_MODE=func TOP_TRIAL_SKEW=150 \
+	  TOP_TRIAL_HOPS=$(TOP_TRIAL_NEGATIVE)/hops_func_ff.txt \
+	  $(TOP_TRIAL_RUN) -log $(TOP_TRIAL_NEGATIVE)/hops_func_ff.log flow/top_trial/timing.tcl > /dev/null
+	! python3 flow/top_trial/hop_summary.py $(TOP_TRIAL_NEGATIVE)/hops_func_ff.txt > $(TOP_TRIAL_NEGATIVE)/hops.log
+	grep -e ' MISS ' -e ' FAULT ' -e ' FAIL ' $(TOP_TRIAL_NEGATIVE)/hops.log
+	grep -q '^top trial: MISS func ff u_smr2/ring_in_valid hold .* at the stated skew of 150' $(TOP_TRIAL_NEGATIVE)/hops.log
+	! grep -q ' FAULT ' $(TOP_TRIAL_NEGATIVE)/hops.log
+	@echo "top trial: the checks fail on an open block input, a changed arc, a dropped net, a cut wire and a skew past the hold, as they must"
 
 # Global-route overflow as the run records count it: the global_route stage's settings,
 # stopped after the first extra iteration (tools/overflow_map.tcl), on the database that
