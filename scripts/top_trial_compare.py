@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the trial top's interface slacks from the block's model with flat timing."""
+"""Compare the trial column's interface slacks from the block's model with flat timing."""
 
 import argparse
 import re

@@ -1,4 +1,4 @@
-# Open nets of the routed trial top, found in its extracted parasitics
+# Open nets of the routed trial column, found in its extracted parasitics
 
 set trial_dir $::env(TOP_TRIAL_DIR)
 set spef_path [expr {[info exists ::env(TOP_TRIAL_SPEF)] ? $::env(TOP_TRIAL_SPEF) : "$trial_dir/smr_top.spef"}]
@@ -70,7 +70,7 @@ foreach line [split [read $handle] \n] {
         lassign [split $node :] reference pin
         set pin_name [expr {$pin eq "" ? [real_name $reference] : "[real_name $reference]:[string map {\\ {}} $pin]"}]
         lappend net_pins [list $node $pin_name]
-        if {[string match u_smr:* $pin_name]} {
+        if {[string match u_smr\[0-9\]:* $pin_name]} {
           incr block_pins
         }
       }
