@@ -176,6 +176,8 @@ signoff: pnr-route-timing pnr-gds grade-design
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/smr-tall $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) measure MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) measure-negative MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v || status=1; \
+	$(MAKE) scan-def scan-def-negative MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v \
+	  SCAN_DEF_DIR=$(HANDOFF_DIR)/scan || status=1; \
 	$(MAKE) overflow-check || status=1; \
 	$(MAKE) reference-offsets reference-offsets-negative || status=1; \
 	$(MAKE) xcheck || status=1; \

@@ -102,11 +102,12 @@ for name, master, x, y, orient in placed:
 for x, y in pins:
     top.shapes(pin_layer).insert(box(x - 0.5, y - 0.5, x + 0.5, y + 0.5))
 
-# Legend under the die, three entries a line
+# Legend under the die, three entries a line, two on a narrow die
 legend_y = die[1] - 5.0
+legend_columns = 3 if die[2] - die[0] > 150 else 2
 for index, (title, _, _) in enumerate(units_of_design):
-    column_x = die[0] + (index % 3) * (die[2] - die[0]) / 3
-    row_y = legend_y - (index // 3) * 5.0
+    column_x = die[0] + (index % legend_columns) * (die[2] - die[0]) / legend_columns
+    row_y = legend_y - (index // legend_columns) * 5.0
     top.shapes(unit_layers[index]).insert(box(column_x, row_y - 1.5, column_x + 3.0, row_y + 1.5))
     region = db.TextGenerator.default_generator().text(title, layout.dbu, 2.4)
     region.transform(db.Trans(round((column_x + 4.5) / layout.dbu), round((row_y - 1.2) / layout.dbu)))
@@ -142,5 +143,7 @@ style(macro_layer, 0x303030, 0xd8d8d8, 0, 2)
 style(die_layer, 0x000000, 0xffffff, 1, 2)
 style(pin_layer, 0xd00000, 0xd00000, 0)
 style(label_layer, 0x000000, 0x000000, 0)
-view.zoom_box(db.DBox(die[0] - 2, legend_y - 8, die[2] + 2, die[3] + 2))
-view.save_image(png_path, 1000, 620)
+legend_bottom = legend_y - 5.0 * ((len(units_of_design) - 1) // legend_columns) - 3
+frame = db.DBox(die[0] - 2, legend_bottom, die[2] + 2, die[3] + 2)
+view.zoom_box(frame)
+view.save_image(png_path, round(frame.width() * 5), round(frame.height() * 5))

@@ -105,9 +105,12 @@ def pin_group(name):
     return "clock, valid", 4
 
 
-# Frame of the picture, 5 pixels a micron
+# Frame of the picture, 5 pixels a micron, with the legend under the die in two
+# columns on a narrow die and three on a wide one
 scale = 5
-frame = db.DBox(die[0] - 8, die[1] - 26.5, die[0] + 192, die[1] + 100)
+legend_columns = 3 if die[2] - die[0] > 150 else 2
+legend_rows = -(-(len(units_of_design) + len(wire_groups) + 1) // legend_columns)
+frame = db.DBox(die[0] - 8, die[1] - 12.5 - 4.5 * legend_rows, die[2] + 8, die[3] + 8)
 width, height = round(frame.width() * scale), round(frame.height() * scale)
 
 
@@ -248,8 +251,8 @@ if spare_groups:
     spare_index = len(legend)
     legend.append((f"spare cell groups ({len(spare_groups)})", 0x000000))
 for index, (title, _) in enumerate(legend):
-    column_x = die[0] + (index % 3) * (die[2] - die[0]) / 3
-    row_y = legend_y - (index // 3) * 4.5
+    column_x = die[0] + (index % legend_columns) * (die[2] - die[0]) / legend_columns
+    row_y = legend_y - (index // legend_columns) * 4.5
     if spare_groups and index == spare_index:
         top.shapes(spare_layer).insert(db.Region(box(column_x, row_y - 1.5, column_x + 3.0, row_y + 1.5))
                                        - db.Region(box(column_x + 0.35, row_y - 1.15, column_x + 2.65, row_y + 1.15)))

@@ -28,8 +28,9 @@ set group_cells {
   inv_0 INVx2_ASAP7_75t_R
   inv_1 INVx2_ASAP7_75t_R
   tielo TIELOx1_ASAP7_75t_R
+  tiehi TIEHIx1_ASAP7_75t_R
 }
-set group_size [expr {[dict size $group_cells] - 1}]
+set group_size [expr {[dict size $group_cells] - 2}]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -221,8 +222,11 @@ proc nearest_leaf {x y} {
 }
 
 # Groups
-# Every input but the flop's clock is tied low by the group's own tie cell,
-# and the outputs stay open.
+# Every input but the flop's clock is tied by the group's own tie cells, and the
+# outputs stay open. The XOR's second input is tied high: with both inputs on
+# one net the router joined the two pins inside the cell with an M1 patch over
+# a V0, which broke the kit's rule V0.M1.AUX.3 (two spare XORs of the first
+# tall layouts).
 set spare_count 0
 set groups {}
 foreach site $sites {
@@ -238,18 +242,23 @@ foreach site $sites {
     $inst setPlacementStatus PLACED
     lappend members $inst
   }
-  set tie [lindex $members end]
   set tie_net [odb::dbNet_create $block spare_${group}_low]
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $tie_net
+  set high_net [odb::dbNet_create $block spare_${group}_high]
+  foreach {tie net} [list [lindex $members end-1] $tie_net [lindex $members end] $high_net] {
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
     }
   }
-  foreach inst [lrange $members 0 end-1] {
+  foreach inst [lrange $members 0 end-2] {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} { continue }
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK"} {
         $iterm connect [nearest_leaf {*}[center $inst]]
+      } elseif {$pin eq "B" && [string match XOR* [[$inst getMaster] getName]]} {
+        $iterm connect $high_net
       } else {
         $iterm connect $tie_net
       }
@@ -257,6 +266,7 @@ foreach site $sites {
     incr spare_count
   }
   $tie_net setDoNotTouch 1
+  $high_net setDoNotTouch 1
   dict set groups $group $members
 }
 global_connect

@@ -150,11 +150,11 @@ def main():
         if words[0] == "-" and "DIRECTION" in words and words[words.index("DIRECTION") + 1] == "INPUT":
             input_ports.add(words[1])
     output_count = Counter(all_drivers)
-    tie_of = {}
+    ties_of = {}
     for group, names in groups.items():
         for name in names:
             if masters[components[name]["master"]]["class"] in TIES:
-                tie_of[group] = name
+                ties_of.setdefault(group, set()).add(name)
 
     untied = []
     driving = []
@@ -180,12 +180,12 @@ def main():
             elif used:
                 if driver is None and ports.get(net) not in input_ports:
                     undriven.append(f"{name}/{pin}")
-                elif entry["use"] != "CLOCK" and (driver is None or driver[0] != tie_of.get(spare_group(name))):
+                elif entry["use"] != "CLOCK" and (driver is None or driver[0] not in ties_of.get(spare_group(name), ())):
                     tied = False
             elif entry["use"] == "CLOCK":
                 if net is None or not reaches_clock(net):
                     untied.append(f"{name}/{pin} (not on {args.clock})")
-            elif driver is None or driver[0] != tie_of.get(spare_group(name)):
+            elif driver is None or driver[0] not in ties_of.get(spare_group(name), ()):
                 untied.append(f"{name}/{pin}")
 
         # Without a used list, a spare that drives a net from its group's tie alone is
