@@ -649,14 +649,19 @@ OVERFLOW_RUN = env PLATFORM_DIR=$(PNR_PLATFORM) SMR_SDC=$(PNR_SDC) laypnr -threa
 $(PNR_DIR)/overflow_global_route.rpt: tools/overflow_map.tcl flow/corners.tcl $(PNR_DIR)/cts_repair.odb
 	PNR_DIR=$(PNR_DIR) PNR_FROM=cts_repair OVERFLOW_REPORT=$@.tmp $(OVERFLOW_RUN) \
 	  -log $(PNR_DIR)/overflow_global_route.log tools/overflow_map.tcl > /dev/null
+	test -f $@.tmp || { $(call overflow_total,0,no-report) $(PNR_DIR)/overflow_global_route.log \
+	  && echo "# no gcell edge overflows, and the router writes no report then" > $@.tmp; }
 	mv $@.tmp $@
 
 $(PNR_DIR)/overflow_final.rpt: tools/overflow_map.tcl flow/corners.tcl $(PNR_DIR)/final.odb
 	PNR_DIR=$(PNR_DIR) PNR_FROM=final OVERFLOW_REPORT=$@.tmp $(OVERFLOW_RUN) \
 	  -log $(PNR_DIR)/overflow_final.log tools/overflow_map.tcl > /dev/null
+	test -f $@.tmp || { $(call overflow_total,0,no-report) $(PNR_DIR)/overflow_final.log \
+	  && echo "# no gcell edge overflows, and the router writes no report then" > $@.tmp; }
 	mv $@.tmp $@
 
-# The total of the router's congestion table in a log, against a limit
+# The total of the router's congestion table in a log, against a limit. With no overflow
+# the router writes no report, and the table must then show none.
 overflow_total = awk -v limit=$(1) -v what=$(2) '/GRT-0096\] Final congestion report/ { table = 1 } \
   table && $$1 == "Total" { tracks = $$NF; found = 1; table = 0 } \
   END { if (!found) { print "overflow: FAIL no congestion table in the log"; exit 1 } \
