@@ -1,6 +1,7 @@
-# One spare used as a buffer in the south-west group 03: the hold buffer hold5564 is taken
-# off net _03427_, and spare_03_buf, its input moved from the tie onto _03427_, drives it
-/^ *- _03427_ /,/;/ s/ ( hold5564 A )/ ( spare_03_buf A )/
+# One spare used as a buffer in group 03: the port buffer of scan_out[3] is taken off
+# the scan_en gate's net, and spare_03_buf, its input moved from the tie onto that net,
+# drives it
+/^ *- scan_out_gate_3_y /,/;/ s/ ( scan_out_buffer_3 A )/ ( spare_03_buf A )/
 /^ *- spare_03_low /,/;/ s/ ( spare_03_buf A )//
 /^NETS [0-9]* ;$/ a\
-    - spare_03_buf_out ( spare_03_buf Y ) ( hold5564 A ) + USE SIGNAL ;
+    - spare_03_buf_out ( spare_03_buf Y ) ( scan_out_buffer_3 A ) + USE SIGNAL ;
