@@ -18,6 +18,7 @@ endif
 include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
+include tools/mutant.mk
 include tools/eco.mk
 include scripts/measure.mk
 include tests/latency.mk

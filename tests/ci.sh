@@ -70,6 +70,13 @@ step pin-order make pin-order MEASURE_STAGE=repair
 step pin-order-negative make pin-order-negative MEASURE_STAGE=repair
 step scan-shift make scan-shift MEASURE_STAGE=repair
 
+# Mutant 93: the proof's control and bad input, and the unit bench of the ring reset,
+# which the mutant fails. The proof itself stays undecided and is a listed miss.
+step mutant93-control make mutant93-proof-control
+step mutant93-negative make mutant93-proof-negative
+step ring-reset-unit make ring-reset-unit
+step ring-reset-unit-negative make ring-reset-unit-negative
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
