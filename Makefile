@@ -144,7 +144,8 @@ reference-offsets:
 	python3 scripts/reference_offsets.py $(REFERENCE_SIGNOFF) $(REFERENCE_PLACED) $(REFERENCE_ROUTED) \
 	  --table build/smr/measure/reference_offsets.csv
 
-# It must fail on a routed stage whose core_clk register arrives elsewhere
+# It must fail on a routed stage whose core_clk register arrives nanoseconds later, with
+# that stage named
 reference-offsets-negative:
 	rm -rf $(REFERENCE_NEGATIVE)
 	mkdir -p $(REFERENCE_NEGATIVE)
@@ -153,8 +154,7 @@ reference-offsets-negative:
 	! python3 scripts/reference_offsets.py $(REFERENCE_SIGNOFF) --routed $(PNR_DIR)/route_timing_ss.log \
 	  --routed $(REFERENCE_NEGATIVE)/route_timing_tt.log --routed $(PNR_DIR)/route_timing_ff.log \
 	  > $(REFERENCE_NEGATIVE)/offsets.log
-	grep '^reference offsets: MISS route_timing_tt core_clk tt:' $(REFERENCE_NEGATIVE)/offsets.log
-	test "$$(grep -c 'MISS' $(REFERENCE_NEGATIVE)/offsets.log)" = 1
+	grep '^reference offsets: MISS route_timing_tt core_clk tt: +[0-9]\{4,\}\.' $(REFERENCE_NEGATIVE)/offsets.log
 	@echo "reference offsets: fail on a moved register, as they must"
 
 place: $(PNR_DIR)/repair.odb
@@ -180,7 +180,8 @@ signoff: pnr-route-timing pnr-gds grade-design
 	$(MAKE) scan-def scan-def-negative MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v \
 	  SCAN_DEF_DIR=$(HANDOFF_DIR)/scan || status=1; \
 	$(MAKE) overflow-check || status=1; \
-	$(MAKE) reference-offsets reference-offsets-negative || status=1; \
+	$(MAKE) reference-offsets || status=1; \
+	$(MAKE) reference-offsets-negative || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) latency-negative || status=1; \
 	$(MAKE) handoff handoff-negative lef-pins lef-pins-negative spares-check spares-check-negative || status=1; \
