@@ -11,9 +11,9 @@ requirements before the fix was built, by a reviewer who had no part in the fix.
 found by bench checks written for two earlier findings, the ``tx_data`` hold rule and a case
 that a surviving mutant pointed to. Bench runs are named by their ``+test`` value
 (``tests/run_bench.sh``), and the protocol models are run by ``make model`` and
-``make model-negative``. R12 to R16 come from the review of the 1,250 MHz grade's plan, and
-R17 to R21 from the review of the plan for release 2.1's counter hold, in the last two
-sections.
+``make model-negative``. R12 to R16 come from the review of the 1,250 MHz grade's plan, R17 to
+R21 from the review of the plan for release 2.1's counter hold, and R22 to R27 from the review
+of the tall derivative's plan, in the last three sections.
 
 .. list-table::
    :header-rows: 1
@@ -273,8 +273,25 @@ reset returns the byte count to 0, so all seven bytes of the packet register are
 before the node decides on another packet. The core reads the register only between a request
 toggle and its acknowledge, and no byte is stored while a request is outstanding.
 ``ring_out_data`` is loaded from the old value in that cycle and not again during the reset. No
-port can show the stored byte, and ``resets`` fails with the mutant only where it fails without
-it.
+port can show the stored byte while ``core_clk`` runs, and ``resets`` fails with the mutant only
+where it fails without it.
+
+Release 3.0 tried to prove that argument with the equivalence checker: the mutant against the
+RTL of record, compared at every port from reset, with the six resets applied and the
+unreset registers coupled (``make mutant93-proof``). The proof stayed undecided, so the
+argument is not proved. With ``core_clk`` kept running while ``core_rst_n`` is high it ran out
+of its budget after 1,410 s, with runs that parted inner registers but reached no port, and
+with the six clocks free after 1,112 s. The same setup finds a stuck bit of the sent byte at
+``ring_out_data`` (``make mutant93-proof-negative``) and passes a copy that differs only in a
+comment. With ``core_clk`` stopped while the core leaves reset, which the integration notes
+leave to the chip, the argument fails: the ring reset reloads the access toggle while the core
+is still in reset, the core takes the reloaded toggle for a request when its clock returns and
+writes CTRL from the packet register, and the mutant's stored byte makes that write 0x0003
+where the RTL of record writes 0x0001. A later ring read shows it on ``ring_out_data``. The unit
+bench ``tests/ring_reset_unit_tb.sv`` drives that trace and fails on the mutant
+(``make ring-reset-unit-negative``). The same stopped clock also lets the RTL of record run an
+access that no one requested, from the stale packet register. The locked bench keeps its
+clocks running and cannot show either.
 
 The third was ``restarting`` held at 0 where the receive check remembers a restart answer. It
 pointed to a real fault (D9): the term kept the exchange refusing answers when
@@ -334,7 +351,8 @@ finding below was fixed in the plan before it was built.
      - Before the tree, each SRAM clock pin gets the tree's aimed lead as clock latency
        (``flow/sram_lead.tcl``) in global placement, repair and the placed report.
      - ``make measure-sram-placed``: placed and routed slack into and out of each macro side
-       by side (runs/release_2_0.rst, runs ``candidate-2.0`` and ``release-2.0``).
+       by side (run record "Release 2.0: the 1,250 MHz grade", runs ``candidate-2.0`` and
+       ``release-2.0``).
    * - R15
      - serious
      - The latency assertion preset a frame's age at acceptance, so a stage added before
@@ -353,14 +371,16 @@ finding below was fixed in the plan before it was built.
        with wide stages behind clock gates.
      - The floorplan checks at 58% with a crowded floorplan as their bad input
        (``make measure-negative``). The 2.0 netlist starts at 56.2%. No stage was added, so none
-       needed costing (runs/release_2_0.rst).
+       needed costing (run record "Release 2.0: the 1,250 MHz grade").
 
 Review of the release 2.1 change plan
 -------------------------------------
 
 The plan for ``CTRL.counters_hold`` as a metal-only change of the 2.0 layout was reviewed by
 reading, against the netlist and layout of 2.0, before the change was built. Every finding
-below was fixed in the plan before the patch was written.
+below was fixed in the plan before the patch was written. The make targets that served 2.1
+alone (``eco-reference``, ``eco-equiv``, ``eco-links``, ``eco-mutants`` and
+``eco-counters-unit-negative``) stand in commit 6fa8405, where the results below were obtained.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +402,7 @@ below was fixed in the plan before the patch was written.
        synthesis's next states, and simulates the whole patched netlist against it.
      - ``eco/hold_patch.py``: 18 gates and one flop, all 6,375 next states equal to the patched
        synthesis in five draws of 65,536 words. Sign-off's ``equiv`` and ``rtl`` on both 2.1
-       configurations (runs/eco_2_1.rst).
+       configurations (run record "ECO of release 2.1: the counter hold").
    * - R18
      - serious
      - The sign-off equivalence check needs a reference that shares the 2.0 structure, but
@@ -393,9 +413,10 @@ below was fixed in the plan before the patch was written.
        cones replaced from the patched synthesis. The changed registers are found by
        simulating both syntheses, and the cones are joined by register, port and macro names.
        The CRC parity network is then 2.0's on both sides.
-     - ``make eco-reference`` (194 registers, 993 gates copied, 855 swept) and the eqcheck proof
-       of that reference against the patched RTL (``make eco-equiv``). Sign-off's ``equiv``
-       passes with nothing undecided (runs/eco_2_1.rst).
+     - ``make eco-reference`` (194 registers, 993 gates copied, 855 swept) and the equivalence
+       checker's proof of that reference against the patched RTL (``make eco-equiv``, with the
+       checker's commands in ``tools/``). Sign-off's ``equiv`` passes with nothing undecided
+       (run record "ECO of release 2.1: the counter hold").
    * - R19
      - serious
      - The counter flops have no enable pin. Their enable is a multiplexer whose select also
@@ -429,3 +450,123 @@ below was fixed in the plan before the patch was written.
      - ``make eco-high-layers`` with its bad input, sign-off's ``[frozen]`` check of M7, V7,
        M8, V8 and M9, and the layer compare of the 2.0 and 2.1 GDS (``make eco-layers`` and its
        bad input).
+
+Review of the tall derivative plan (release 3.0)
+------------------------------------------------
+
+The plan for the tall derivative (four blocks abutted in a column, the 2.1 function in a 1:2
+outline with its own pins) was reviewed once by reading, against the requirements, the whole
+plan, the rows above and the base design, before the derivative's layout was built. Six faults
+were found, two of them serious, and the plan was fixed for each. The review ran no flow, so
+R24 and R25 are argued from the plan's numbers. The results in the last column come from run
+``release-3.0`` unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R22
+     - serious
+     - In the column, the north pins of blocks 1 to 3 face the south edge of the block above,
+       where only the 25 passed pins (``ring_in_*`` and ``scan_in``) have partners.
+       ``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``test_mode`` and ``scan_en`` on the north
+       edge would face no pin and no channel, so 15 inputs of the column could not be driven.
+     - Only the passed pins stand on the north and south edges, each ``ring_out`` and
+       ``scan_out`` pin at the x of its partner. The five shared inputs move to the east edge
+       between the queue pairs, where all 197 east pins fit in the free 46 um.
+     - Closed by the floorplan check's pin checks (``make check-floorplan``, in CI), which hold
+       every pin to its planned edge, layer and group, the groups in order along each edge,
+       and each passed pin to its partner's x, and by the floorplan script, which stops the
+       build on a pin apart from its partner. ``make pin-order`` (in CI) holds each pin to its
+       place in the interface's pin order. Bad inputs in ``make pnr-check-negative``: ``scan_en`` moved to the
+       north edge, and ``ring_out_data[3]`` one track east of its partner. Also closed by
+       ``make lef-pins`` with its partner check (see R26). Result in CI on commit 9db5283: 33 checks, 0 misses, 513 pins on their edges and 25 of 25 partners at the same x.
+   * - R23
+     - serious
+     - A 14 um gap between macros keeps only 14 - 2 x 2.16 = 9.68 um of row, which the tap
+       stage removes (minimum row width 14 um). Between lane buffer 0 and replay bank 0 only
+       about 1 um of the buffer's 28 um pin edge kept rows in front of it, so lanes 0 and 3
+       lost the room for their write sides, ``tx_data`` flops and SRAM hold buffers. An
+       in-flight east face at x 74 um left 13.97 um after the pin snap.
+     - A pin edge that faces a macro or the core edge keeps at least 18.32 um (14 um of row
+       beyond two 2.16 um keep-outs), or two backs abut. The floorplan leaves 18.82 um for
+       the track snap. The replay pairs stand at x about 27.2 to 60.6 um and the in-flight
+       pair's east face at about 71.6 um, west of the 71.86 um limit (core coordinates).
+     - Closed by the rows-in-front check. The floorplan script logs the row area and the
+       share of each pin edge with rows in front of it and stops the build below 90%, and the
+       floorplan check repeats the test on the placed layout (``make check-floorplan``, in
+       CI). Its bad input, with the rows in front of lane buffer 0 removed, must give that
+       miss (``make pnr-check-negative``). Smallest share: 99% of a queue macro's 33.6 um edge (CI on commit 9db5283), narrowest pin channel 18.79 um.
+   * - R24
+     - moderate
+     - Blocks that repeat every 184.95 um on a 50 um bump grid sit at offsets of 0, 34.95,
+       19.90 and 4.85 um. At 19.90 um the VDD pads fall at y 44.9, 94.9 and 144.9 um, so the
+       north 32 um, with replay banks 2 and 3 and a request-queue macro (about 9.6 mW at the
+       1,250 MHz grade), is fed from one side. 2.0 had 0.56 points of drop margin, and the
+       plan ran the drop at one offset only.
+     - The drop is run at all four offsets and both grades, and sign-off takes the feed
+       points of the worst offset for each rail.
+     - Closed by ``make pnr-irdrop`` (in CI), which runs the drop at the four offsets and both
+       grades, fails on a rail over 3% at any of them and writes the worst offset's feed
+       points into the sign-off power configuration. Its bad inputs in ``make
+       irdrop-negative`` (in CI) spoil one run's log with a drop over the limit, a missing
+       rail line, a run cut short and an unreadable value, and each must stop the check with
+       its own message. Worst drop at the floorplan: 2.38% (VSS, offset 34.95 um, 1,250 MHz grade; CI on commit 9db5283), against 4.82% on the base's grid. Sign-off's drop check
+       on the routed layout at the worst feed points: 1.98% (run ``layout-3.0-f``).
+   * - R25
+     - moderate
+     - Across an abutted edge ``ring_out`` meets ``ring_in`` and ``scan_out`` meets
+       ``scan_in`` with no wire or cell between. Each block constrains its ports with a
+       minimum delay of 0 against its own clock, so any clock skew between two blocks
+       comes straight off hold. The lane chains shift on each block's own ``rx_clkN`` pins,
+       which come from different PHY lanes. In 2.0 the worst shift hold was +10.0 ps.
+     - A lockup latch on the last flop's clock net stands ahead of each ``scan_out``,
+       followed by an AND with ``scan_en`` and the port buffer, so ``scan_out`` is 0 in func.
+       The ring's hold margin across a hop is stated against an inter-block ``ring_clk`` skew
+       in the integration notes.
+     - Closed for the latches by the scan trace and the floorplan check, which require a
+       latch on the clock of the last flop ahead of every ``scan_out``, and by the shift
+       simulation through all 16 chains (``make scan-shift``, in CI), which reads each
+       ``scan_out`` just after the rising edge, as the next block takes it. The simulation
+       fails on a netlist with chain 3's latch removed (``make measure-negative``). Result:
+       16 of 16 chains pass on the placed netlist (CI on commit 9db5283). Closed for the hops by the column trial top (``make top-trial``,
+       run ``release-3.0``), which times the 27 ring hops and 48 scan hops of four abutted
+       blocks flat at SS and FF with 80 ps of skew between blocks: worst ring hold +28.4 ps,
+       worst scan hold +5,016.1 ps. The ring allows 109.6 ps of lag between blocks, which the
+       integration notes state.
+   * - R26
+     - moderate
+     - Taking "the targets are 2.0's" whole includes pins and pin order equal to 1.1's, which
+       ``make lef-pins`` checks. The derivative moves every signal pin, so that check would
+       fail on all of them.
+     - The derivative's abstract is checked against its own pin order, not against the base's
+       pins.
+     - Closed by ``make lef-pins``, which holds every signal pin of the abstract to its edge,
+       layer and place in the interface's pin order and each passed pin to its partner's x.
+       Its three bad inputs in ``make lef-pins-negative`` move ``core_clk`` into the block,
+       ``scan_en`` among the request pins and ``ring_out_data[3]`` one track off its
+       partner, and each must give that one miss. Result: 513 signal pins and 25 partners, each bad input one miss (run ``release-3.0``).
+   * - R27
+     - moderate
+     - The constraint-order target ("within 1 ps of sign-off's port register") named no corner
+       or clock. Before detailed routing the tree is still resized after the register is
+       chosen. In 1.1 two SRAM clocks moved 9 and 18 ps, and in 2.0 a register chosen without
+       wires lay 11.2 ps off, so a 1 ps bound there would hold only by chance.
+     - Every stage after the clock tree estimates or extracts its wires before it reads its
+       constraints. Each stage's log gives each budget's reference register and its clock
+       arrival. Only the routed stages are bounded, at 1 ps, at SS, TT and FF for
+       ``core_clk`` and ``ring_clk``, with route timing run one corner a session. Earlier
+       stages report their offset without a bound.
+     - Closed by ``make reference-offsets``, which compares each stage's reference registers
+       and arrivals with sign-off's at each corner and fails on a routed stage more than 1 ps
+       off. Its bad input moves the routed ``core_clk`` register at TT and must give that one
+       miss (``make reference-offsets-negative``). Open: the routed stages lie up to +2.03 ps
+       (``core_clk``, SS) and -1.34 ps (``ring_clk``, SS) from sign-off's, over the bound.
+       Where both pick the same register (the lane clocks) its arrival differs by 0.1 to
+       1.9 ps, so the routed timing's parasitics or arrival differ a little from sign-off's,
+       and the cause was not found (run ``release-3.0``).

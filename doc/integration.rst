@@ -8,6 +8,8 @@ receive lanes. It joins the register ring on its west edge and has its core rese
 on its east edge. These notes give what the chip needs to place, connect, clock, reset, power,
 time and test one copy. The ports and registers are specified in the interface document (SMR
 interface), and the specification (SMR serial memory requester) explains how the block works.
+Release 3.0, a tall derivative for a column of four abutted blocks, has its own section at the
+end (Tall derivative).
 
 Release 2.0 is a new layout of the RTL of record, which has the function and register map of
 release 1.2. It is built for the 1,250 MHz grade and signed off against the limits of both
@@ -39,7 +41,8 @@ back with its current value, since a write of ``CTRL`` sets both bits. Nothing e
 for the chip: the ports, pins, abstract, outline, placement, clock trees and port budgets are
 those of 2.0, and the hand-off views of 2.1 are written from the changed layout into
 ``build/smr/eco_handoff/`` by the same rules (Hand-off views). Unless the text names another
-run, the 2.1 figures here come from run candidate-2.1 (runs/eco_2_1.rst).
+run, the 2.1 figures here come from run candidate-2.1 (run record "ECO of release 2.1: the
+counter hold").
 
 The change is made of 20 spare cells, with no cell added, removed, moved or resized. The
 comparison of the 2.0 and 2.1 GDS, each flattened, layer by layer (``make eco-layers``) finds
@@ -932,3 +935,250 @@ same function, and the chip sees these differences:
   hand-off was, they counted the ``core_clk`` budgets from a register 11.2 ps before the mean
   at SS (hand-off views, section Constraints).
 - The pins, their order, the function and the register map are those of 1.2.
+
+Tall derivative (release 3.0)
+-----------------------------
+
+Release 3.0 is a new layout of the 2.1 function for a chip that stands four SMR blocks in a
+column beside its PHY on the west die edge, with the packet processor east of the column.
+``CTRL.counters_hold`` is ordinary logic of the RTL of record, so the register map is 2.1's.
+The die is 94.50 um wide and 184.95 um tall, with the base's area of 17,478 um2, and the
+specification derives its floorplan, power grid and scan ends (SMR serial memory requester,
+section Floorplan and power, Tall derivative). It is signed off at both grades by the
+configurations ``smr-tall`` (standard grade) and ``smr-tall-1250``, whose limits are the
+base's. Port names, budgets, drivers and loads, the clocks and their periods, the resets, the
+ring protocol and the layers are those of the sections above. Unless the text names another
+run, the figures of this section come from run ``release-3.0``.
+
+Column placement
+~~~~~~~~~~~~~~~~
+
+The four blocks stand in R0, one above the other, with their west edges on one line facing the
+PHY and their east edges facing the packet processor. The north edge of each block abuts the
+south edge of the block above, so the blocks repeat every 184.95 um. We number them from the
+north, block 0 at the top. The ``ring_out`` and ``scan_out`` pins of block k meet the
+``ring_in`` and ``scan_in`` pins of block k+1 across the abutted edge, at the same x on M5,
+with no wire or cell between. No other pin stands on the north or south edge, so the chip
+routes only to block 0's north pins, block 3's south pins and the west and east edges of all
+four.
+
+The rows of the four blocks line up, since 184.95 um is 685 rows of 0.27 um. The routing
+pitches (36, 48 and 64 nm) do not divide 184.95 um, however. With block 0's origin on the
+0.576 um grid of Outline and pins, the origins of blocks 1 to 3 lie 0.054, 0.108 and 0.162 um
+off it, and their west and east M4 pins lie 6, 12 and 18 nm off the chip's M4 tracks. In the
+base's access check an instance placed off that grid lost access to all of its M4 pins. In the
+trial top of the four abutted blocks (run ``top-trial-3``, with block 3 on the grid and blocks
+0 to 2 off it), one set of M4 tracks for the whole die left 1,389 west and east pins of the
+three blocks off the grid with no access, and the router reached every pin once each block had
+M4 tracks of its own. The chip must therefore lay its horizontal routing tracks over each block
+that stands off the grid to match that block's own.
+
+Pins
+~~~~
+
+Every signal pin moves from the base, and the base's pin order no longer applies. The
+interface gives the order of the derivative's pins along each edge (SMR interface, section Pin
+order). ``make pin-order`` compares the routed layout and the hand-off file
+``doc/handoff/pin_order.csv`` with that order, and ``make lef-pins`` compares the abstract
+with it. Each pin stands on a track of its layer, clear of any macro at its edge.
+
+.. list-table:: Pins of the tall derivative
+   :header-rows: 1
+   :widths: 8 8 8 76
+
+   * - edge
+     - layer
+     - pins
+     - groups, south to north or west to east
+   * - west
+     - M4
+     - 266
+     - lanes 0 to 3 in the PHY's order, each in its 45.16 um slice, with ``tx_valid`` and
+       ``core_clk`` at mid-height between lanes 1 and 2
+   * - east
+     - M4
+     - 197
+     - in the 46 um between the queue pairs: the response port, the five shared inputs
+       (``core_rst_n``, ``test_mode``, ``scan_en``, ``ring_clk``, ``ring_rst_n``), the request
+       port
+   * - north
+     - M5
+     - 25
+     - ``scan_in[15:0]``, ``ring_in_valid``, ``ring_in_data[7:0]``
+   * - south
+     - M5
+     - 25
+     - ``scan_out[15:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``, each at its partner's x
+
+``core_clk`` enters on the west edge because it still launches ``tx_data`` and ``tx_valid``
+into the PHY gearbox. The request and response ports on the east edge run on the same clock,
+so the chip's ``core_clk`` tree must reach the block's west pin, the gearbox and the packet
+processor's pipelines as one clock, as before. Each ``rx_clkN`` stands in the middle of its
+lane's receive bits, with ``rx_rst_nN`` beside it. The shared inputs reach every block on its
+own east pins, so the chip drives ``ring_clk``, the resets and the test pins of all four
+blocks itself, and its ``ring_clk`` tree must balance the four pins.
+
+Ring and scan down the column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring enters block 0 and leaves block 3. If block 0 is the first node after the master,
+block k is addressed with hop count k (see Register ring). A ring hop has no wire of its own,
+and each block bounds its ring ports against its own clock with a minimum delay of 0. Any
+``ring_clk`` skew between two blocks therefore comes straight off the hold margin of the hop,
+and the chip must keep that skew within the figure below. Setup across a hop keeps the slack
+of both blocks at their ring ports, because the output budget of one and the input budget of
+the next (2,000 ps each) make up the 4.0 ns period.
+
+Chain N of block k feeds chain N of block k+1, so the column forms 16 chains of four segments,
+loaded at block 0's ``scan_in`` and read at block 3's ``scan_out``. In shift the chip drives
+all six clock pins of every block from the tester clock, as for the base, but through its own
+distribution, so neighbouring blocks shift on clocks from different pins. A lockup latch on
+the clock of the chain's last flop therefore stands ahead of each ``scan_out``, followed by an
+AND with ``scan_en`` and a port buffer. The latch holds the last bit until half a shift cycle
+after the rising edge, and the next block takes it on its own rising edge. Unlike the base,
+``scan_out`` is low in func.
+
+.. list-table:: Hops between abutted blocks
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ring, ``ring_out`` to ``ring_in``
+     - scan, ``scan_out`` to ``scan_in``
+   * - clock skew allowed between two blocks, capturing block late
+     - 109.6 ps
+     - 5.09 ns
+   * - clock skew allowed, capturing block early
+     - 3.42 ns
+     - 4.38 ns
+   * - worst hold slack of a hop at FF with 80 ps of skew
+     - +28.4 ps
+     - +5,016.1 ps
+   * - worst setup slack of a hop at SS with 80 ps of skew
+     - +3,342.1 ps
+     - +4,294.9 ps
+
+The hop figures come from the trial top of the four abutted blocks in run ``release-3.0``,
+timed flat at SS and FF with every block's netlist and parasitics. A hop has no wire, so the
+skew between two blocks' clock pins comes straight off the hop's hold when the capturing block
+is late and off its setup when it is early. The ring's limit is the hold of ``ring_in_valid``
+at FF, +108.4 ps at a measured skew of +1.2 ps. Without the lockup latches the scan hops would
+allow about 110 ps of lag (an estimate from the latch's arrivals, not a timing run). The chip
+must keep the ``ring_clk`` pins, and each chain's shift clock pins, of neighbouring blocks
+within 80 ps of each other, the specification's skew within one domain. The slacks include
+the 8 ps hold and the setup uncertainty.
+
+.. list-table:: Scan chains of one block
+   :header-rows: 1
+   :widths: 28 22 16 34
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` gives the pattern
+   * - 0 to 3
+     - ``rx_clk0`` to ``rx_clk3``
+     - 102
+     - as shifted in
+   * - 4
+     - ``ring_clk``
+     - 95
+     - inverted
+   * - 5 to 15
+     - ``core_clk``
+     - 366
+     - as shifted in
+
+The polarities come from the scan trace of the routed layout. The latch adds no bit, so one
+block loads in 366 shift cycles and the column in 1,464. Chain 4 inverts in every block, so
+the column's chain 4 gives its pattern back as shifted in after four inversions. The hand-off
+adds a DEF scan description of the 16 chains with their order, lengths and polarities
+(Hand-off views).
+
+Power
+~~~~~
+
+The grid is the base's (see Power) with a core ring in the margin and denser M6 and M7 over
+the macros. M8 runs horizontally and M9 vertically, with VDD and VSS straps 1.6 um wide and
+1.0 um apart, each rail at a 5.4 um pitch. The ring's wires on M8 and M9 are 0.6 um wide, with
+VDD outside (0.36 to 0.96 um inside the die edge) and VSS inside (1.46 to 2.06 um). The M8
+and M9 straps of each rail run out to that rail's ring. Across an abutted edge the VDD rings
+of two blocks therefore stand 0.72 um apart, and the M9 straps of each rail stand at the same
+x in both blocks. The straps and the ring are the only way into the block's supply. The chip
+must join the blocks' rings or straps across each abutted edge, and land its bumps or its own
+mesh on them. In the base's trial top the grid generator stopped the top's straps at the
+block's outline, so those joins must be made by script.
+
+The drop was analysed with the base's assumed bumps. Each rail has a 16 um pad on M9 every
+50 um, with VSS pads at x = 0, 50 and 100 um and VDD pads 25 um further in both directions.
+The blocks repeat every 184.95 um, so each sits at its own phase to that grid. With block 0's
+lower edge on a VSS bump row, the VSS rows lie 0, 34.95, 19.90 and 4.85 um above the lower
+edges of blocks 0 to 3. The drop was run at the floorplan stage at all four offsets and both
+grades, and sign-off feeds each rail from the points of the offset where it drops most. The
+worst drop of each rail at each offset and grade, as the floorplan estimate gives it (SS
+Liberty, 20% activity, limit 3% per rail):
+
+.. list-table:: Worst drop per rail at the floorplan (CI on commit 9db5283)
+   :header-rows: 1
+
+   * - offset
+     - standard, VDD
+     - standard, VSS
+     - 1,250 MHz, VDD
+     - 1,250 MHz, VSS
+   * - 0.00 um
+     - 1.99%
+     - 2.14%
+     - 2.02%
+     - 2.32%
+   * - 34.95 um
+     - 2.00%
+     - 2.12%
+     - 2.03%
+     - 2.38%
+   * - 19.90 um
+     - 2.10%
+     - 2.04%
+     - 2.15%
+     - 2.08%
+   * - 4.85 um
+     - 2.03%
+     - 2.10%
+     - 2.07%
+     - 2.27%
+
+The worst is VSS at 34.95 um at the 1,250 MHz grade, and
+sign-off is fed from that offset's points.
+
+On the routed layout with those feed points, sign-off's drop check gave 1.98% at the
+1,250 MHz grade and 1.67% at the standard grade.
+The figures hold for a column in R0 whose block 0 has its lower edge on a VSS bump row and its
+west edge on a VSS pad column. A column at another phase to the bump grid gives four other
+offsets and needs its own drop runs.
+
+What differs from the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the chip team, the derivative differs from releases 2.0 and 2.1 in these points:
+
+- The outline is 94.50 by 184.95 um (width by height), the base's area on its side, and the
+  layout is new. No figure of the base layout (slacks, clock arrivals, power, drop, timing
+  models, parasitics, Gray-bus table, spare map) carries over.
+- Every signal pin moves (Pins). The lanes and ``core_clk`` are on the west edge, the
+  pipelines and the five shared inputs on the east edge, and the ring and scan pass north to
+  south. Each port keeps its budget, although the tables above name the base's edges. The
+  abstract is checked against the derivative's own pin order, not against the pins of 1.1.
+- The ring and the scan chains pass through the column by abutment, with a lockup latch
+  ahead of each ``scan_out``, and ``scan_out`` is low in func.
+- The west and east pins of blocks 1 to 3 lie off the chip's routing tracks unless the chip
+  offsets its tracks per block (Column placement).
+- The supply has a ring in the margin, and the chip joins the rings or straps of neighbouring
+  blocks across each abutted edge.
+- The drop is analysed at the column's four bump offsets and both grades, not at one offset.
+- The 43 spare groups are placed after the clock tree, and each spare flop's clock pin hangs
+  on the leaf of the nearest register that no clock gate drives. The spare map stays a
+  hand-off view.
+- ``CTRL.counters_hold`` is ordinary logic. Nothing of 2.1's metal-only change (its spare
+  cells, its chain 13 link, its layer list) applies.
+- The hand-off adds a DEF scan description of the 16 chains, and the trial top is the column
+  of four abutted blocks with the ring and scan passed through, timed flat.

@@ -1,5 +1,5 @@
 SMR serial memory requester
-==========================
+===========================
 
 The SMR block connects one packet-processor pipeline to a serial-attached counter and table
 memory. It takes read, write and counter-add commands on a valid/ready port, packs two of them
@@ -622,7 +622,9 @@ pin. Every other flop becomes a scan flop after the floorplan and is stitched by
 chain ends on a synchronizer's first stage. After the clock tree each chain keeps its flops but
 is stitched again in the order of their clock arrival, latest first, leaf by leaf and by place
 within a leaf. Each shift then passes from a flop to one clocked no later, so shift hold is met
-by the flop's clock-to-output and no lockup latch is needed. Clock gates are ASAP7 ICG
+by the flop's clock-to-output and no lockup latch is needed inside the block. In the column
+of the tall derivative a chain continues into the next block, so there a lockup latch stands
+ahead of each ``scan_out`` (Floorplan and power, Tall derivative). Clock gates are ASAP7 ICG
 cells behind ``smr_clock_gate`` with the test enable on ``scan_en``. In ``shift``, ``scan_en``
 and ``test_mode`` are 1 by case analysis, and in ``func`` both are 0.
 
@@ -662,7 +664,7 @@ path for hold. There are no clock groups. No combinational path crosses a domain
 Floorplan and power
 -------------------
 
-The die is a rectangle of about 2:1. The south band holds the four lane slices, west to east in
+The die of the base block (releases 2.0 and 2.1) is a rectangle of about 2:1. The south band holds the four lane slices, west to east in
 PHY lane order. Each slice has its elastic buffer and its replay bank standing on the south edge
 with their pins towards the slice's logic, and contains its write side, its ``rx_clkN`` tree, its
 pointer synchronizers, its ``tx_data`` output flops and its pins. The capture registers of
@@ -680,3 +682,160 @@ chip's bumps on a 50 um grid for each rail, VDD and VSS staggered, each a 16 um 
 drop analysis feeds each rail at points spread across each pad, never from all straps. The drop
 budget is 3% per rail, with 3 mW for each 256x64 RAM and 2 mW for each 128x64 or 64x64 register
 file. The strap pitch is set by the drop analysis at the floorplan stage.
+
+Tall derivative (release 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tall derivative lays out the same function, with ``CTRL.counters_hold`` in the RTL of
+record, for a chip that stands four blocks in a column beside its PHY on the west die edge,
+with the packet processor east of the column. The blocks abut north to south. The lanes
+therefore enter from the west and the request and response ports from the east, while the
+ring and the scan chains pass from block to block across the north and south edges.
+
+The outline keeps the base's area in a slot of 1:2. The core is 1,670 sites of 0.054 um
+(90.18 um) wide and 669 rows of 0.27 um (180.63 um) tall, which is the base's core turned on
+its side, and the base's 2.16 um margin makes the die 94.50 by 184.95 um (17,478 um2).
+Counted as for the base, the netlist fills 56.2% of the core at the floorplan and about 60%
+after placement (run ``release-3.0``).
+
+The core is divided into four lane slices of 45.16 um along the west edge, lane 0 at the
+south. Each slice has its lane buffer on the west core edge with its pins facing east, and
+contains its write side, its ``rx_clkN`` tree, its pointer synchronizers and its ``tx_data``
+flops beside those pins. The other macros stand as follows (x in core coordinates).
+
+.. list-table:: Macros of the tall derivative
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - macros
+     - place
+     - orientation
+     - pin edge
+   * - lane buffers 0 and 1
+     - west core edge, south end of their slices
+     - R180
+     - east
+   * - lane buffers 2 and 3
+     - west core edge, north end of their slices
+     - MY
+     - east
+   * - replay banks 0 and 1
+     - back to back on the south core edge, x about 27.2 to 60.6 um
+     - MX, R180
+     - west, east
+   * - replay banks 2 and 3
+     - back to back on the north core edge, x about 27.2 to 60.6 um
+     - R0, MY
+     - west, east
+   * - in-flight table, slots 0 and 1
+     - back to back at mid-height, east face at about 71.6 um
+     - R0, MY
+     - west, east
+   * - response queue
+     - one above the other in the south-east corner
+     - MX
+     - west
+   * - request queue
+     - one above the other in the north-east corner
+     - R0
+     - west
+
+The orientations turn the read data of every lane buffer towards mid-height, where the frame
+assembly and the receive check stand just east of the lane slices, and where the pins of
+lanes 1 and 2 meet with ``core_clk``. A replay bank is 42 um tall, so four banks with their
+channels do not fit in one column of 180.63 um. They stand as two back-to-back pairs against
+the south and north edges, one pin channel east of the lane buffers, and each pair also turns
+its read data towards mid-height. The band of about 96.6 um between the pairs holds the
+receive datapath, the framer and the in-flight pair, which stands between the receive check
+(west) and the framer (east). The queue pairs leave 46.2 um of the east edge between them
+(180.63 um less four macros of 33.6 um) for the port pins and the five shared inputs.
+
+Lane read data reaches the frame assembly along the lane column, between the lane buffers and
+the replay pairs, so no lane's read data crosses a replay pair. In the base, the M6 overflow
+stood where lane read data crossed a replay bank. The main flows now cross the die east to
+west on M4 and M6, and the gather of the four lanes runs north to south on M3, M5 and M7.
+
+A macro's pin edge needs rows in front of it for the write side, the hold buffers at the SRAM
+inputs and the pin escapes. Rows are cut 2.16 um around every macro, and the tap stage removes
+any row piece shorter than 14 um, because it would get no tap cell. A pin edge that faces
+another macro or the core edge therefore needs at least 14 + 2 x 2.16 = 18.32 um. A 14 um
+channel, which is enough between two macro backs, keeps only 9.68 um of row in front of a pin
+edge, and the tap stage removes it. The floorplan leaves 18.82 um, because the track snap of
+the macro pins can move two facing pin edges towards each other by up to one M5 pitch each,
+and places are snapped down to whole sites. The replay pairs then span x 27.2 um (the 8.36 um
+lane buffer plus 18.82 um) to 60.6 um (two banks of 16.72 um). The east pin edge of the
+in-flight pair faces the core edge between the queue pairs, so it must stand at or west of
+90.18 - 18.32 = 71.86 um, and it stands at about 71.6 um. The floorplan logs the row area and
+the share of each pin edge that has rows in front of it, and stops below 90%. The floorplan
+check repeats the test on the placed layout.
+
+Every signal pin has its place in the interface (SMR interface, section Pin order), with
+west and east pins on M4 and north and south pins on M5. Only the pins passed down the column
+stand on the north and south edges, because a pin there without a partner in the next block
+could not be reached. Each ``ring_out`` and ``scan_out`` pin on the south edge stands at the x
+of its ``ring_in`` or ``scan_in`` partner on the north edge. ``ring_clk``, ``ring_rst_n``,
+``core_rst_n``, ``test_mode`` and ``scan_en`` therefore stand on the east edge, between the
+response and request ports.
+
+``core_clk`` enters at mid-height on the west edge, because it still launches ``tx_data`` and
+``tx_valid`` into the PHY gearbox, and its tree spans the whole die. The ``rx_clkN`` trees keep
+the base's two levels with two changes. The pin buffer of each lane stands at the core edge
+beside the lane's clock pin, where the base placed it on the core's south edge below the pin.
+Synchronizer stages placed far from their slice get one buffer for each group of nearby
+stages, because a single buffer for stages at both ends of the block gave 61 ps of clock slew
+at TT.
+
+In the column, chain N of block k continues into chain N of block k+1 across the abutted edge,
+with no wire or cell between. The lane chains of neighbouring blocks shift on ``rx_clkN`` pins
+that the chip drives through different paths, and each block times its scan ports with a
+minimum delay of 0 against its own clock. Any clock skew between two blocks would therefore come
+straight off shift hold. Each ``scan_out`` is driven from the chain's last flop through three
+cells:
+
+- a lockup latch (``DLLx1``) on the last flop's clock net, open while the clock is low, which
+  holds the last bit until half a cycle after the rising edge,
+- an AND2 with ``scan_en``, so that ``scan_out`` is 0 in func, as the RTL ties it, and no path
+  from a latch meets the functional output budget,
+- a ``BUFx2`` port buffer, as on every other output.
+
+The next block takes the bit on its own rising edge, so a skew of up to nearly half a shift
+cycle between the two blocks' clocks, in either direction, is absorbed. The latch adds no bit,
+and the chains keep the base's domains and sizes. The stitch runs from north to south, since
+``scan_in`` stands on the north edge and ``scan_out`` on the south edge. After the tree the
+chains are stitched again in the order of clock arrival, with the latch kept last and moved
+onto the leaf of the new last flop. The hand-off describes the chains in a DEF scan view
+(Hand-off views).
+
+The power grid is the base's, with M1 and M2 rails, straps on M5, M6 and M7 and the M8 and M9
+mesh at a 5.4 um pitch for each rail, plus two additions. The die is 94.5 um wide, so the VSS
+bumps over its east edge cover only the margin, where the core's straps do not reach, and the
+queue macros on that edge drew VSS from bumps about 38 um further west. A core ring on M8 and
+M9 in the margin now puts metal of each rail under those bumps. Its wires are 0.6 um wide and
+0.5 um apart, 0.1 um from the core, and its outer edge stays 0.36 um inside the die edge to
+keep its spacing from the next block's ring across the abutment. The core's M8 and M9 straps
+run out to the ring. The current of each macro also rose to M6 through only a few M5 to M6
+vias, so M6 at a 2.7 um pitch and M7 at a 5.4 um pitch run over every macro, twice the core's
+density. At the floorplan estimate, the two additions took the worst VSS drop from 4.8% to
+2.4% (run ``layout-3.0-c``, run record "Release 3.0: the tall derivative").
+
+The drop analysis keeps the base's assumed bumps. Each rail has a 16 um pad on M9 every 50 um,
+VDD and VSS are staggered by half a pitch in x and y, and a VSS pad is centred on the west
+edge. The blocks repeat every 184.95 um, which is no multiple of 50 um, so each block meets the bump
+grid at its own offset. We count the blocks from the north and put block 0's lower edge on a
+VSS bump row. The bump rows of block k then lie (k x 184.95) mod 50 um above its lower edge,
+which is 0, 34.95, 19.90 and 4.85 um for blocks 0 to 3. At 19.90 um, for example, the VDD pads
+fall at y 44.9, 94.9 and 144.9 um, and the 32 um north of the last of them, with replay banks
+2 and 3 and a request-queue macro, is fed from one side only. The drop is therefore analysed
+at all four offsets and at both grades, and sign-off feeds each rail from the points of the
+offset where it drops most.
+
+The spare groups (43 groups, about 2% of the cells, every register within about 14 um of one)
+are placed after the clock tree. Each spare flop's clock pin joins the leaf of the nearest
+register that no clock gate drives. Placed before the tree, as in release 2.0, the spare
+cells changed the tree that the tree builder made, and the hold repair after it changed by
+several hundred buffers in either direction (run record "Spare cells and hold buffers"). The
+420 extra hold buffers of release 2.0 fit that cause.
+
+The standard cells draw more than the 13.5 mW budget at the workload at the 1,250 MHz grade
+(figures and the attempts to bring them under it in the run record "Release 3.0: the tall
+derivative").

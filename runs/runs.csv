@@ -51,3 +51,13 @@ rebuild-1.1,18594,make signoff of e8eea50 in a clone with no locked files beside
 rebuild-1.0,18594,make signoff of 76f05cb in a clone with no locked files beside it (layout stages built first): SIGNOFF PASS with every own check passing,64.3,0.0,10.8,not measured,0 (routing check),not kept,release_2_0.rst
 candidate-2.1,18946,ECO of release 2.1 on the routed 2.0 layout in its spare cells: sign-off PASS at both grades in the working build (func and shift at SS TT FF; frozen kept with no cell added removed moved or resized; 51 nets rerouted),63.5 (1250 MHz) and 119.5 (standard),0.0,10.0,not measured on this layout (51 on the layout before the read-term change),0 (routing check),9872.2,eco_2_1.rst
 release-2.1,18946,make signoff of 6fa8405 in a fresh clone (2.0 rebuilt byte for byte then the 2.1 ECO byte for byte as candidate-2.1: all four configurations SIGNOFF PASS; every own check passing but the 2.0 overflow target) then signoff run --release with smr-1250-eco and smr-eco: SIGNOFF PASS,63.5 (1250 MHz) and 119.5 (standard),0.0,10.0,40 in the final table (ECO); 2.0 as release-2.0,0 (routing check),9872.2,eco_2_1.rst
+layout-3.0-a,18971,sign-off FAIL at the 1250 MHz grade: latches unlisted; scan_out without port buffers; base feed points; clock slew 61.3 ps at TT; power 13.704 mW,69.5,0.0,10.3,1 tracks after the first extra iteration and 0 at the end of global routing,0 (routing check),3630.7,release_3_0.rst
+layout-3.0-b,18971,sign-off FAIL at the 1250 MHz grade: VSS drop 3.26%; one DRC marker in a spare XOR; power 13.639 mW,64.2,0.0,10.1,1 tracks after the first extra iteration,0 (routing check),3619.0,release_3_0.rst
+layout-3.0-c,18971,sign-off FAIL at the 1250 MHz grade on power (13.503 mW); ring and M6 and M7 over the macros; drop 1.98% with fresh feed points,68.3,0.0,9.9,1 tracks after the first extra iteration,0 (routing check),3577.3,release_3_0.rst
+layout-3.0-d,18971,sign-off FAIL at the 1250 MHz grade on power (13.675 mW); spare groups after the tree,52.8,0.0,10.4,1 tracks after the first extra iteration,0 (routing check),3627.7,release_3_0.rst
+layout-3.0-e,18971,sign-off FAIL at the 1250 MHz grade on power (13.733 mW); tree skew bound 20 ps (not kept),41.0,0.0,8.5,7 tracks before the first extra iteration and none reported after it,0 (routing check),3612.2,release_3_0.rst
+layout-3.0-f,18971,sign-off FAIL at the 1250 MHz grade: two DRC markers in spare XORs; power 13.657 mW,41.5,0.0,9.5,not read,0 (routing check),3629.9,release_3_0.rst
+spares-hold-a,18946,global route with and without spare groups on commit 73ceab4: spares before the tree -306 hold buffers and after it +36,not timed,not timed,not timed,not read,not routed,not kept,spares_hold.rst
+spares-hold-b,18971,global route with and without spare groups on the working scripts during the study: spares before the tree -389 hold buffers and after it -26,not timed,not timed,not timed,not read,not routed,not kept,spares_hold.rst
+top-trial-3,18971,column of four abutted tall blocks from the views of layout-3.0-c: ring hold +28.3 ps and scan hold +4983.9 ps at FF with 80 ps between blocks,not timed,not timed,28.3,not read,0 router markers,not kept,top_trial.rst
+release-3.0,18971,make signoff --record of 1f1b72a in a fresh clone: smr-tall-1250 SIGNOFF OPEN (power pending) and smr-tall SIGNOFF PASS; then --release: smr-tall-1250 FAIL on the pending power goal and smr-tall PASS; own checks pass but the reference-offset bound,64.5 (1250 MHz) and 151.6 (standard),0.0,10.2,1 after the first extra iteration; 0 at the end of global routing; 0 in the final table,0 (routing check),3631.2,release_3_0.rst

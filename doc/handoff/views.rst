@@ -1,8 +1,10 @@
 Hand-off views
 ==============
 
-Chip integration places smr as one hard macro, 184.95 um by 94.5 um, times it from a
-Liberty model or from its netlist and parasitics, and connects its supply on M8 and M9.
+Chip integration places smr as one hard macro, times it from a Liberty model or from its
+netlist and parasitics, and connects its supply on M8 and M9. The base block of releases 1.0
+to 2.1 is 184.95 um wide and 94.5 um tall, and the tall derivative of release 3.0, which HEAD
+builds, is 94.50 um wide and 184.95 um tall.
 ``make handoff`` writes every view from the final routed database into
 ``build/smr/handoff/``, reads each one back into the program that consumes it, and
 remakes only the views whose inputs changed. ``make signoff`` runs it after the sign-off
@@ -51,13 +53,67 @@ Unless the text names another run, the figures below come from ``make handoff`` 
 release-1.1. That run is ``make signoff`` in a fresh clone of commit e8eea50, which is release
 1.1, and it ended in SIGNOFF PASS in both modes at SS, TT and FF.
 
+Views of the tall derivative (release 3.0)
+------------------------------------------
+
+The derivative's views are the files above, written and read back by the same targets from
+its own routed database. Unless the text names another run, the results below come from run
+``release-3.0``. Three things differ from the base.
+
+The abstract has the derivative's outline and pins. Its 513 signal pins stand on all four
+edges in the order that the interface gives (SMR interface, section Pin order): 266 on the
+west edge and 197 on the east edge on M4, 25 on the north edge and 25 on the south edge on M5.
+Its supply metal on M8 and M9 includes the core ring in the margin.
+
+``make lef-pins`` checks the abstract against the derivative's own pin order, read from the
+interface document, and no longer against the pins of release 1.1
+(``doc/handoff/pins_1_1.txt``). Every signal pin must
+stand on its specified edge and layer, in the specified order along its edge, with one shape,
+and every ``ring_out`` and ``scan_out`` pin must have the width and, within 0.5 nm, the x of its
+``ring_in`` or ``scan_in`` partner, because the two meet across the abutted edge of the column.
+Result: 513 signal pins on their edges and layers in the specified order and 25 passed pins
+within 0.0005 um of their partners' x, and each bad input gives its one miss (run
+``release-3.0``).
+
+.. list-table:: Bad inputs of ``make lef-pins-negative``
+   :header-rows: 1
+
+   * - case
+     - what it breaks
+     - the check reports, as its only miss
+   * - ``lef_pin_buried.sed``
+     - ``core_clk`` moved from the west edge into the middle of the block
+     - ``pin core_clk at (...) is on no edge, specified west``
+   * - ``lef_pin_out_of_order.sed``
+     - ``scan_en`` moved along the east edge from the shared inputs into the request port
+     - ``pin scan_en at place ... of the east edge, specified place 89``
+   * - ``lef_pin_partner_apart.sed``
+     - ``ring_out_data[3]`` one M5 track (0.048 um) east of its partner
+     - ``pin ring_out_data[3] at x 76.716 um, 0.048 um east of its partner ring_in_data[3]``
+
+The chains are described in a DEF scan view, ``smr_scan.def``, with a side table,
+``smr_scan_chains.csv``. ``make scan-def`` writes both from the netlist and the layout DEF of
+one stage, since the chains are stitched again after the clock tree. ``make signoff`` writes
+them from the final stage into ``build/smr/handoff/scan/``. The view holds a ``SCANCHAINS`` section of 16 chains. Each
+chain has a partition named after its clock and edge, starts at ``scan_in[N]``, lists its
+flops in shift order from ``SI`` to ``QN``, ends with its lockup latch from ``D`` to ``Q`` with
+``BITS 0`` and stops at ``scan_out[N]``. The table gives each chain's ports, clock, length,
+polarity at ``scan_out``, first and last flop, lockup latch and ``scan_en`` gate. The read-back
+parses the view, splices it into the layout DEF, reads that into the router's database and
+writes it out again, and compares all three with a fresh trace of the netlist and with the
+table. ``make scan-def-negative`` requires the read-back to fail on a view with one flop
+dropped from chain 7, and the writer to fail on a netlist with chain 3's lockup latch
+removed. Result: 16 chains and 4,529 flops (four of 102, one of 95, eleven of 366, chain 4
+inverting at ``scan_out``), given alike by the view, the reader and the writer, and both bad
+inputs fail (run ``release-3.0``).
+
 Views of release 2.1
 --------------------
 
-Release 2.1 is a metal-only change of the routed 2.0 layout in its spare cells. ``make
-signoff`` builds every view above from the ECO's final database as well, for both grades,
-into ``build/smr/eco_handoff/``, and runs the same read-back checks, model checks, negative
-cases and trial top on them (``make eco-own-checks``). The spare map ``spares.csv`` marks
+Release 2.1 is a metal-only change of the routed 2.0 layout in its spare cells. At its commit
+(6fa8405), ``make signoff`` built every view above from the ECO's final database as well, for both grades,
+into ``build/smr/eco_handoff/``, and ran the same read-back checks, model checks, negative
+cases and trial top on them (``make eco-own-checks``). Its spare map ``spares.csv`` marks
 each spare cell used or free, and ``spares_summary.txt`` counts them by kind, region and
 group. ``make spares-check`` holds every input of a used spare driven and its output the only
 driver of its net, and keeps every free spare on its group's tie. The scan chains are
@@ -82,7 +138,7 @@ Views of release 1.2
 --------------------
 
 Release 1.2 is an ECO on the routed 1.1 database. ``make signoff`` builds every view above
-from the ECO's final database as well, into ``build/smr/eco_handoff/``, and runs the same
+from the ECO's final database as well, into ``build/smr/eco_handoff/``, and ran the same
 read-back checks, model checks, negative cases and trial top on them (``make eco-signoff``).
 In run release-1.2 every one of them passed:
 
@@ -402,7 +458,7 @@ Trial top
 
 ``make top-trial`` places one copy in a small top, routes and powers it from the abstract,
 and times the top's registers against the block at SS and FF from the models and flat, with
-``smr.v`` and its SPEF under the instance (runs/top_trial.rst). The router left no marker,
+``smr.v`` and its SPEF under the instance (run record "Top-level trial of the hand-off views"). The router left no marker,
 every block pin was connected, and the two timings agreed within 0.93 ps over all 467 data
 ports (``resp_data[28]`` setup at SS), against 5 ps allowed. The top's M8 and M9 straps had
 to be joined across the block by script, because the grid generator stopped them at its
