@@ -166,8 +166,11 @@ In the release build the routed stages missed that bound (``make reference-offse
 
 At the lane clocks both pick the same register, and the routed timing's arrival there is 0.1
 to 1.9 ps later than sign-off's, so the two differ in their parasitics or in how they take the
-arrival, not only in the register. Both extract from the same database with the kit's rules
-and the same cut resistances (17.2 ohm on V1), and the cause was not found. The stages before
+arrival, not only in the register. Both extract with the kit's rules and the same cut
+resistances (17.2 ohm on V1), yet the flow's extraction gives the lane 2 slice clock net
+``clknet_rx2_slice`` 6.74 fF where sign-off's gives 5.90 fF. The router's older extraction
+versions give 6.35 fF, so the engine is not the whole difference either, and the cause was not
+found. The stages before
 routing lie 1.8 to 14.3 ps from sign-off's (global route, ``core_clk``, SS), without a bound, since the
 tree is still resized after them.
 
