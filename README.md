@@ -7,38 +7,136 @@ transmit lanes. Response frames come back on four lanes with their own recovered
 block deskews them on markers, checks CRC and sequence, matches each response to its request
 through an in-flight table and returns data, tag and status on the response port. Both link
 directions use go-back-N replay. A byte-wide register ring on its own 250 MHz clock holds the
-configuration and the error counters. The block is flat, in ASAP7, with 14 SRAM macros and
-18,946 standard cells after synthesis, and it is signed off in a functional and a scan-shift
-mode. One layout serves two speed grades: the standard grade runs the core at 1.0625 GHz and
-the lanes at 800 MHz, and the 1,250 MHz grade runs both 20/17 faster.
+configuration and the error counters. The block is flat, in ASAP7, with 14 SRAM macros, and it
+is signed off in a functional and a scan-shift mode. One layout serves two speed grades: the
+standard grade runs the core at 1.0625 GHz and the lanes at 800 MHz, and the 1,250 MHz grade
+runs both 20/17 faster.
 
-Release 2.0 is that layout, built for the 1,250 MHz grade with spare cells for metal-only
-changes, in the outline, pins and pin order of release 1.1. Its release runs passed on commit
-59e86e4 (run `release-2.0`): `make signoff` in a fresh clone ended in SIGNOFF PASS against
-both grades' limits, and `signoff run --release` with each configuration on that build ended
-in SIGNOFF PASS. One layout target of the release, the global-route overflow, is missed and
-stays open with its three attempts. Release 2.1 adds a hold bit for the error counters to that
-layout by a metal-only change in its spare cells, and its release runs passed on commit
-6fa8405 (run `release-2.1`). Release 1.1 was the last layout before 2.0, and release 1.2 added
-one error counter to 1.1 by an ECO.
+The block comes as two products with the same function and port list:
 
-Release 3.0, in progress at HEAD, is the tall derivative for a column placement: the 2.1
-function, with `CTRL.counters_hold` folded into the RTL of record, bench, model and unit bench,
-in a 1:2 outline (die 94.50 x 184.95 um) with its own pin plan and floorplan, signed off by the
-configurations `smr-tall` (standard grade) and `smr-tall-1250`. The base's configurations and
-2.1's patches, reference builder and configurations left HEAD; they stand in commit 6fa8405,
-and the base's locked limits files stay in `signoff/`. What of 3.0 is closed and what is open
-stands in section Status.
+- The base, releases 2.x: a 2:1 outline (die 184.95 x 94.50 um) with the lanes on the south
+  edge. Release 2.0 is its layout, and release 2.1 adds the counter hold bit
+  (`CTRL.counters_hold`) to it by a metal-only change. Both are signed off at both grades, and
+  both are rebuilt from commit 6fa8405 (section Rebuilding a release).
+- The tall derivative, release 3.0 at HEAD: a 1:2 outline (die 94.50 x 184.95 um) for a chip
+  that places four blocks in an abutted column beside a PHY on its west die edge. It holds the
+  2.1 function, with the counter hold folded into the RTL of record (18,971 cells after
+  synthesis), and has its own pin plan and a floorplan laid out from the data flow. HEAD's
+  `make` and `make signoff` build and sign off this product, with the configurations
+  `smr-tall-1250` and `smr-tall`.
 
-![Routed layout](doc/smr_routed.png)
+Release 3.0 is closed but for four items, listed in section Status: the
+standard-cell power at the 1,250 MHz grade (13.633 mW against 13.5, pending with three
+attempts), the 1 ps bound of the routed stages' port-budget registers, the proof of mutant 93,
+and the rebuild of 2.0 and 2.1 away from today's locked files. Its release runs (run
+`release-3.0`) rebuilt it from synthesis on commit 1f1b72a. The standard grade (`smr-tall`) is
+signed off: SIGNOFF PASS, and SIGNOFF PASS with `--release`. The 1,250 MHz grade
+(`smr-tall-1250`) ends in SIGNOFF OPEN on its pending power goal and fails `--release`, which
+allows nothing pending. Every figure of the derivative in this README comes from that run
+unless another run is named.
 
-The picture shows the routed 2.0 layout (die 184.95 x 94.50 um) with its 14 SRAM macros named
-by function. The four lane slices stand along the south edge, each with its elastic buffer
-(lane) and its replay bank, and the request queue, the in-flight table and the response queue
-stand along the north edge. Standard cells are tinted by unit, the signal and clock wires are
-drawn faintly in three layer groups, black rings mark the 42 spare-cell groups, and the
-coloured marks at the die edge are the signal pins. It was drawn by `make pnr-picture` from
-the layout of run `candidate-2.0`, which run `release-2.0` rebuilt byte for byte.
+![Routed layout of the tall derivative](doc/smr_routed.png)
+
+The picture shows the routed derivative (die 94.50 x 184.95 um) of run `release-3.0` with
+its 14 SRAM macros named by function: the four lane buffers on the west edge, replay banks 0
+and 1 against the south edge and 2 and 3 against the north edge, the in-flight pair at
+mid-height, and the response and request queues on the east edge. Standard cells are tinted by
+unit, the signal and clock wires are drawn faintly in three layer groups, black rings mark the
+43 spare-cell groups, and the marks at the die edge are the signal pins. It was drawn by
+`make pnr-picture`. The base's 2.0 picture stands at commit 6fa8405.
+
+## Release 3.0
+
+Release 3.0 lays out the RTL of record, which holds the 2.1 function, in the tall outline:
+core 90.18 x 180.63 um (1,670 sites by 669 rows) in a 2.16 um margin, 56.2% utilization at
+the floorplan. What it holds, each with its reason in the run record "Release 3.0: the tall derivative":
+
+- **Pins by edge.** The lanes stand on the west edge in the PHY's order, lane 0 at the south,
+  with `core_clk` and `tx_valid` between lanes 1 and 2. The request port (north part), the
+  response port (south part) and the ring clock, resets and test pins between them stand on
+  the east edge. The north and south edges carry only the pins passed from block to block,
+  `ring_in_*` and `scan_in[15:0]` on the north and their partners on the south at the same x
+  (review R22, R26). The order is the interface's section Pin order, which keeps the base's
+  beside it.
+- **Floorplan from the data flow.** Lane buffers on the west edge, replay banks as back-to-back
+  pairs against the south and north edges (x 27.2 to 60.6 um in the core), the in-flight pair
+  at mid-height, the queue pairs stacked on the east edge. Every pin edge faces its logic, with
+  18.82 um of rows in front where it faces a macro or the core edge (R23), and no lane's read
+  data crosses a replay pair.
+- **Scan across the abutment.** A lockup latch, a gate with `scan_en` and a buffer stand ahead
+  of each `scan_out`, so the next block down can shift on a clock from another pin (R25), and
+  `scan_out` stays 0 in func as the RTL ties it. The 16 chains are described in a scan DEF
+  among the hand-off views.
+- **Power grid for the column.** A ring on M8 and M9 in the margin puts a strap of each rail
+  under the bumps over the east edge, and M6 and M7 straps over every macro carry the macros'
+  current up. The drop runs at the four offsets of a block on the bump grid (0, 34.95, 19.90
+  and 4.85 um, R24) and both grades, and sign-off is fed at the worst offset's points.
+- **Clock trees.** Each lane's pin buffer stands beside its west pin, and the lane's far
+  synchronizer stages get one buffer for each group of nearby stages, which ended a 61 ps clock
+  slew at TT.
+- **Spare cells after the tree.** Placed before it, the spare groups changed the tree that the
+  tree builder made, and the hold repair moved by several hundred buffers either way (the
+  cause of 2.0's 420; run record "Spare cells and hold buffers"). They now stand on the leaves
+  of the nearest ungated registers and cost +36 and -26 buffers in the two states built.
+- **Constraint order.** Every stage after the tree estimates or extracts its wires before it
+  reads its constraints and logs each port budget's reference register with its arrival.
+  `make reference-offsets` holds the routed stages within 1 ps of sign-off's at SS, TT and FF
+  (R27).
+- **Trial top of the column.** `make top-trial` lays out four blocks abutted in one column,
+  with the ring and scan passed by abutment and every block input driven, and times the hops
+  flat with a stated 80 ps skew between blocks (run record "Top-level trial of the hand-off views").
+- **Mutant 93.** Its proof against the RTL of record (`make mutant93-proof`) stays undecided
+  and is a listed miss. With `core_clk` stopped while the core leaves reset the mutant does show
+  at `ring_out_data`, and a unit bench of the ring reset drives that trace and fails on the
+  mutant (`make ring-reset-unit-negative`, in CI; review table, section Surviving mutants).
+
+Release runs (run `release-3.0`, commit 1f1b72a, a fresh clone beside the locked files with an
+empty build folder and an empty home folder):
+
+- `.ci/run` passed in a fresh clone with an empty home folder on commit 932359e, 25 of 25
+  steps in 27 minutes, and again on commit dd80af9, 25 of 25 steps in 23 minutes. The commits after 1f1b72a change
+  a bad input of the spare check, the reference-offset check's bad input, the mutant 93 targets,
+  the sign-off record and documents.
+- `make signoff SIGNOFF_FLAGS=--record` rebuilt the derivative from synthesis (78 minutes) and
+  signed it off: `smr-tall-1250` SIGNOFF OPEN (27 checks pass, the power goal pending, the
+  record written), `smr-tall` SIGNOFF PASS (28 checks, the record written). The layout's DEF
+  equals that of the working build byte for byte. Every own check passed with its bad input,
+  but three: `make reference-offsets` failed on its real misses (section Status), which kept its
+  bad input from running, and `make spares-check-negative` failed because one bad input named a
+  hold buffer of the base layout. Both bad inputs were mended (commits 9e95918 and dd80af9) and
+  passed in that build afterwards, and `make signoff` ended with exit 2.
+- The rows written by `--record` are commit 35b7af0. With them,
+  `signoff run signoff/smr-tall-1250.toml --release` on that build ended in SIGNOFF FAIL (28
+  checks pass, the record check among them; the power goal, pending, is not allowed at a
+  release), and `signoff run signoff/smr-tall.toml --release` in SIGNOFF PASS (29 checks).
+
+| target | 1,250 MHz grade | measured (1,250 MHz) | standard grade | measured (standard) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS, nothing pending; `--release` PASS | SIGNOFF OPEN (27 checks pass, the power goal pending); `--release` SIGNOFF FAIL on that goal | the same | SIGNOFF PASS (28 checks); `--release` SIGNOFF PASS (29 checks) |
+| setup at SS | at least +24 ps | +64.5 ps | at least +47 ps | +151.6 ps |
+| hold at SS and FF | at least +8 ps | +10.2 ps | at least +8 ps | +10.2 ps |
+| placed setup at SS before the tree, with scan, clock gates, OCV, uncertainty and the SRAM leads (`make pnr-timing`, on the placed DEF of the release build) | within 40 ps of 0 | +35.1 ps | | |
+| skew and insertion per domain, SS, TT and FF (`make measure-clocks`) | at most 80 and 350 ps | 70.0 and 258.8 ps worst (`core_clk`, SS) | the same | the same layout |
+| port registers from the mean arrival (sign-off) | within 40 ps | 21.5 ps | within 47 ps | 21.5 ps |
+| Gray buses at SS and FF (`make measure-gray`) | at most 600 ps, bits within 150 ps | 182.9 ps worst, spread 70.5 ps (`read_gray0`, SS) | the same | the same layout |
+| response latency, queue empty | at most 7 core cycles | slot 0 in cycle 4, slot 1 in cycle 5, on every bench run | the same | the same |
+| throughput (locked goal) | at least 740 | 752 | the same | 752 |
+| cell area | at most 3,900 um2 | 3,631.2 um2 | reported | 3,631.2 um2 |
+| standard-cell power at the workload, TT | at most 13.5 mW | 13.633 mW (missed, pending) | reported | 11.564 mW |
+| hold buffers (`make measure-classes`) | at most 1,850 | 1,426 (256 of them delay cells at the receive inputs) | the same layout | the same |
+| SLVT share (`make measure-slvt`) | at most 32% | 3.8% of 23,449 cells | the same | the same layout |
+| static IR drop (sign-off, fed at the worst of four offsets) | at most 3% | 1.98% | at most 3% | 1.67% |
+| global-route overflow (`make overflow-check`) | at most 8 after the first extra iteration; 0 at the end of global routing; 0 in the final table | 1, 0 and 0 tracks | the same layout | the same |
+| spares (`make spares-check`) | about 2%, each register within about 25 um | 430 cells in 43 groups (1.9%), every register within 12.3 um | | |
+| spares' hold cost (spare study) | at most 50 hold buffers | +36 and -26 buffers through global route | | |
+| constraint order (`make reference-offsets`) | routed stages within 1 ps of sign-off's | +2.03 ps worst (`core_clk`, SS), `ring_clk` -1.11 to -1.34 ps: missed, open | | |
+| outline and pins | die at most 17,478 um2; the derivative's pin order; passed pins at their partners' x | die 17,478 um2, 56.2% at the floorplan, 60.8% routed; 513 pins in order; 25 of 25 partners | the same | the same |
+| coverage and mutants (sign-off) | 90% of lines and branches; 85% of all, 70% of control | 99.1% and 98.9%; 30 of 30 and 19 of 20 (survivor 93) | the same | the same |
+| scan | 16 chains; shift through all; lockup latch ahead of each `scan_out` | 16 chains (4 x 102, 95, 11 x 366 flops), shift simulation passes through all 16 | | |
+
+Still open for release 3.0:
+
+The items still open stand in section Status.
 
 ## Release 2.1
 
@@ -280,15 +378,22 @@ integration notes (`doc/integration.rst`) and the hand-off views (`doc/handoff/v
 
 ## Rebuilding a release
 
-HEAD's `make signoff` builds release 2.0 from its RTL of record and then release 2.1 as the
-ECO on it (run `release-2.1`). HEAD holds the RTL of record, which has had the 1.2 function
-since release 2.0, so it no longer builds releases 1.0 to 1.2. Each of them is rebuilt and signed off from its own commit,
-which holds the bench, model and limits that were locked at its release:
+HEAD's `make signoff` builds and signs off the tall derivative of release 3.0. HEAD no longer
+builds the base, whose RTL of record, bench and model were 2.0's, nor the 2.1 ECO, whose
+patches and stages stand in commit 6fa8405. Each earlier release is rebuilt and signed off from
+its own commit, which holds the bench, model and limits that were locked at its release:
 
-    git clone REPOSITORY smr-1.2
-    cd smr-1.2
-    git checkout 6a5df38
+    git clone REPOSITORY smr-2.1
+    cd smr-2.1
+    git checkout 6fa8405
     make signoff
+
+The sign-off command compares a checkout with the specification's locked files when they
+stand beside it. Those files now hold the 2.1 bench and model and the derivative's limits, so
+a rebuild of an older release beside them fails its lock check. Clone an older release where
+no locked files stand beside it; its sign-off then reports the lock check as not applicable.
+The 2.0 and 2.1 row below was run beside the locked files of its own time (run
+`release-2.1`). It has not been run again away from today's locked files.
 
 | release | commit | `make signoff` rebuilds and signs off | run once in this form |
 |---|---|---|---|
@@ -304,13 +409,8 @@ were going, and `make signoff` ran once those had ended (39 and 26 minutes), fin
 layout up to date. Each gave its release's recorded slacks and area, and 1.1 its 1,549 hold
 buffers.
 
-The sign-off command compares a checkout with the specification's locked files when they
-stand beside it. Those files now hold the 2.0 bench and the 1,250 MHz grade's limits, so a
-rebuild of an older release beside them fails its lock check, and 1.1 would end in SIGNOFF
-FAIL instead of its recorded PASS. Clone an older release where no locked files stand beside
-it; its sign-off then reports the lock check as not applicable.
 
-## Targets and results
+## Targets and results of release 2.0
 
 Every figure in the measured column comes from run `release-2.0` on commit 59e86e4: the two
 sign-off runs and the own measurements of `make signoff` in a fresh clone. That build is the
@@ -345,19 +445,67 @@ so those slacks are estimates.
 
 ## Status
 
-Release 3.0 (the tall derivative), at HEAD:
+Release 3.0 (the tall derivative), at HEAD, closed:
 
-- Closed: `CTRL.counters_hold` folded into the RTL of record, bench, model and unit bench (the
-  folded copies equal the locked bench and model); the bench fails on the 2.0 register file
-  without the hold (`make bench-negative-hold`, in CI) and the unit bench on a hold that misses a
-  counter (`make counters-unit-negative`, in CI); the configurations `smr-tall` and
-  `smr-tall-1250` with their locked limits.
-- Open: everything of the derivative's layout, listed with its state further down this section
-  as it lands. Until the derivative's floorplan lands, CI's flow through placement runs the
-  base's floorplan under the derivative's configurations, whose limits equal the base's but for
-  their outline comments.
+- `CTRL.counters_hold` folded into the RTL of record, bench, model and unit bench, equal to
+  the locked bench and model; the bench fails on the 2.0 register file without the hold
+  (`make bench-negative-hold`, in CI) and the unit bench on a hold that misses a counter
+  (`make counters-unit-negative`, in CI); the configurations `smr-tall` and `smr-tall-1250`
+  with their locked limits.
+- Outline, pins and pin order of the column placement, with the floorplan check (outline, pin
+  sides, macro orientation and channels, rows in front of every pin edge, chains, layers),
+  `make pin-order` and `make lef-pins` with its partner check, each with its bad inputs in
+  CI or `make signoff`.
+- Floorplan from the data flow, judged at global route, and the global-route overflow that
+  2.0 missed, now met by the floorplan (section Release 3.0).
+- Lockup latches ahead of every `scan_out`, the scan trace and shift simulation through all
+  16 chains (in CI on the placed netlist), and the scan DEF among the hand-off views.
+- The drop at the four bump offsets and both grades (in CI), with sign-off fed at the worst.
+- Spare groups after the tree, with the study of their hold cost (run record "Spare cells and
+  hold buffers").
+- The constraint order of every stage after the tree: each estimates or extracts its wires
+  before it reads its constraints and logs its reference registers (the 1 ps bound is open).
+- The column trial top with its hop timing and the inter-block skew stated in the integration
+  notes.
+- Specification, integration notes, interface and review table (R22 to R27, each with its
+  test or run) for the derivative.
 
-Release 2.1 and earlier, closed:
+Release 3.0, open:
+
+- Standard-cell power at the 1,250 MHz grade: 13.633 mW at the workload against 13.5 mW
+  (run `release-3.0`). Three attempts missed it, and it stands in `signoff/pending` (run record
+  "Release 3.0: the tall derivative", section Spare cells and the clock tree). So
+  `smr-tall-1250` ends in SIGNOFF OPEN, not PASS, and fails `--release`, which allows nothing
+  pending.
+- The proof of mutant 93 stays undecided (`make mutant93-proof`, 1,410 s and 1,112 s, both out
+  of budget) and stands in `signoff/pending`. A stopped `core_clk` while the core leaves reset
+  shows the mutant, and the unit bench catches that trace. The same stopped clock lets the RTL
+  of record run an access that no one requested, from the stale packet register (review
+  table, section Surviving mutants). The locked bench cannot show it.
+- Release 2.0 and 2.1 were not rebuilt again from commit 6fa8405 away from today's locked
+  files before this release (section Rebuilding a release).
+- A metal-only change that uses a spare flop puts it on a leaf of the nearest ungated register,
+  which the tree did not balance for it (at FF the spare flops' clock arrives at 138.7 to
+  168.0 ps against 127.6 to 166.7 ps at the registers, spare study). Only `core_clk` has spare
+  flops.
+- The column trial top checked no merged GDS by DRC or LVS across the abutted edges, timed the
+  hops at the 1,250 MHz grade only, with one extraction for both corners, and did not time the
+  ports at the column's ends, the resets or the test pins. The 80 ps skew between blocks is the
+  specification's skew within one domain and needs the chip's agreement.
+- The drop figures hold for a column whose block 0 has its lower edge on a VSS bump row and its
+  west edge on a VSS pad column. A column at another phase needs its own runs.
+- The kit has one set of RC rules, so the SS and FF parasitics are the same extraction, and the
+  timing models' clock-to-output arcs carry no on-chip-variation derate (as for the base).
+- The routed stages' port-budget registers lie up to +2.03 ps (`core_clk`, SS) and -1.34 ps
+  (`ring_clk`, SS) from sign-off's, over the 1 ps bound of review R27 (`make reference-offsets`).
+  At the lane clocks, where both pick the same register, the arrivals differ by 0.1 to 1.9 ps,
+  and the flow's extraction gives a lane clock net 14% more capacitance than sign-off's. The
+  cause was not found (run record "Release 3.0: the tall derivative", section Constraint
+  order). One attempt only.
+- The release's `make signoff` ran two bad inputs only after their fixes, in the same build
+  (section Release 3.0).
+
+Release 2.1 and earlier, closed (their files and targets as they stand at commit 6fa8405):
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table
   (`doc/design_review.rst`), which names the test or run that covers each review finding,
@@ -412,7 +560,7 @@ Release 2.1 and earlier, closed:
 - Releases 1.0 and 1.1, each with both release runs on one commit, and release 1.2 with its
   runs (sections above).
 
-Open:
+Release 2.1 and earlier, open:
 
 - Release 2.1's changed nets were routed again in full from their drivers, with every other
   net held, where each cut net should have kept its 2.0 wiring up to the cut (runs/eco_2_1.rst,
@@ -455,30 +603,30 @@ The test command is
     make test
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the
-bench at the 1,250 MHz grade's clocks, the bench on the RTL with 1.1's timeout count, where it
-must fail, the register file's counter bench with its negative case, synthesis, the flow
-through placement, the drop run at the floorplan, a gate on the placed layout (constraints
-that match nothing, unconstrained endpoints, illegal macros, unconnected supplies) and its
-negative case, equivalence of the synthesized and placed netlists with the RTL, early sign-off
-on the placed layout against both grades, the floorplan checks, the pin order check with
-its negative case, and the release 2.1 bench and unit bench on the patched copy, each beside
-its negative case. It ends with `N passed, M failed`.
+bench at the 1,250 MHz grade's clocks, the bench on the RTL with 1.1's timeout count and on
+the 2.0 register file, where it must fail, the register file's counter bench with its
+negative cases, synthesis, the flow through placement of the tall derivative, the drop at the
+four bump offsets with its bad inputs, a gate on the placed layout (constraints that match
+nothing, unconstrained endpoints, illegal macros, unconnected supplies) and its negative case,
+equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed
+layout against both grades, the floorplan check with its bad inputs, the pin order check with
+its negative case, the shift simulation through the 16 chains of the placed netlist, the
+mutant 93 proof's setup on its control copy and on its bad input, and the ring reset unit bench
+with its negative case. It ends with `N passed, M failed`.
 
 Other targets: `make bench` (the testbench runs alone; `BENCH_PERIOD_NS=0.8` runs it at the
 faster grade), `make model`, `make xcheck` (four-state run), `make equiv` (equivalence with
 the RTL), `make place`, `make pnr-timing` (placed timing), `make measure` (the project's own
 figures, `make measure-negative` for their bad inputs), `make overflow-check`,
-`make latency-negative`, `make handoff` (every hand-off view in build/smr/handoff, read back
-and checked, with `make handoff-negative`), `make lef-pins`, `make spares-check`,
-`make top-trial` (a small top built and timed from those views), `make pnr-picture` (the
-layout pictures), and `make signoff`, which builds the layout through the GDS, runs the whole
-sign-off against each grade, then all of the above with their negative cases, and then the
-release 2.1 ECO on that layout (`make eco-signoff`): its layout, both 2.1 sign-off runs and
-the same checks on it with the ECO's own. The ECO's parts can be run alone: `make eco-source`
-(the patched copy), `make eco-synth`, `make eco-bench`, `make eco-counters-unit`,
-`make eco-mutants`, `make eco-coverage`, `make eco-reference`, `make eco-layout`,
-`make eco-equiv`, `make eco-layers` and `make eco-changed-paths`. The layout is
-built for the grade that `SMR_GRADE` names (1250 by default in the Makefile).
+`make reference-offsets`, `make mutant93-proof` (undecided, a listed miss), `make latency-negative`, `make handoff` (every hand-off view in
+build/smr/handoff, read back and checked, with `make handoff-negative`), `make lef-pins`,
+`make scan-def`, `make spares-check`, `make top-trial` (the column of four blocks built and
+timed from those views), `make pnr-picture` (the layout pictures), and `make signoff`, which
+builds the layout through the GDS, runs the whole sign-off against each grade and then all of
+the above with their negative cases. The metal-only stages of release 2.1 that serve any
+later metal change (held wiring, the layer compare, the spare map and check) stay in `eco/`
+and `tools/eco.mk`. The layout is built for the grade that `SMR_GRADE` names (1250 by default
+in the Makefile).
 
 The project needs the `signoff` command, which is its sign-off and is required; the synthesis,
 placement and routing, simulation and equivalence tools described in `tools/README.rst`;
@@ -492,7 +640,7 @@ packages that the checks use and stops if a tool is missing.
 | `rtl/` | one module per file; `smr.sv` is the top |
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/`, `model/` | testbench, unit bench of the counters, reference model, protocol models |
-| `eco/` | release 2.1: RTL, bench and model patches, the substitution patch, the ECO's stages and checks |
+| `eco/` | the metal-only stages kept from release 2.1: held wiring and the layer compare |
 | `constraints/` | SDC by clock and interface for `func` and `shift`, and the grade table |
 | `flow/` | layout stages in OpenROAD commands |
 | `scripts/` | own measurements and checks, floorplan checks, date keeping, drop feed points |
