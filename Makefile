@@ -119,6 +119,36 @@ counters-unit-hold-negative:
 	grep '^counters unit: FAIL' $(COUNTERS_HOLD_MISS)/run.log
 	@echo "counters unit: fails on a hold that misses RESP_TIMEOUTS, as it must"
 
+# Link recovery and response-port bench, at WINDOW 16 and 6
+.PHONY: fault-bench fault-bench-negative
+fault-bench:
+	sh tests/run_fault_bench.sh
+
+# It must fail on each repair of release 3.0.1 taken back, each in the run written for it:
+# device NAKs that always replay, dead-link expiries counted with the lanes unlocked, and
+# response writes that always miss the skid register. A build that fails does not count.
+FAULT_NEGATIVE := build/fault_negative
+FAULT_CASES := device_nak_replays_copies:smr_framer:nak_chain \
+  dead_link_unlocked_expiries:smr_rx_check:drain_lane_reset \
+  resp_write_skips_skid:smr_resp_queue:resp_port_gap
+fault-bench-negative:
+	rm -rf $(FAULT_NEGATIVE)
+	for entry in $(FAULT_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; module=$${rest%%:*}; run=$${rest#*:}; \
+	  copy=$(FAULT_NEGATIVE)/$$case; \
+	  mkdir -p $$copy/src/tests; \
+	  cp -r rtl tb model macros $$copy/src/; \
+	  cp tests/run_fault_bench.sh $$copy/src/tests/; \
+	  sed -f tests/cases/$$case.sed rtl/$$module.sv > $$copy/src/rtl/$$module.sv; \
+	  ! cmp -s rtl/$$module.sv $$copy/src/rtl/$$module.sv || exit 1; \
+	  FAULT_BENCH_RUNS=$$run FAULT_BENCH_RUNS6=$$run FAULT_BENCH_BUILD=$(abspath $(FAULT_NEGATIVE))/$$case/build \
+	    sh $$copy/src/tests/run_fault_bench.sh > $$copy/bench.log 2>&1 && { echo "$$case: $$run passed"; exit 1; }; \
+	  ! grep -q '^build failed' $$copy/bench.log || { echo "$$case: build failed"; exit 1; }; \
+	  grep -q "^$$run/w16 *FAIL" $$copy/bench.log || { echo "$$case: $$run did not fail"; exit 1; }; \
+	  grep -m 1 "^$$run/w16 *FAIL" $$copy/bench.log | cut -c 1-200; \
+	done
+	@echo "fault bench: fails on each repair taken back, as it must"
+
 model:
 	$(MAKE) -C model model
 

@@ -52,6 +52,8 @@ var
   dropping : boolean;
   replaying : boolean;
   replay_seq : seq_t;
+  shadow : boolean;
+  shadow_seq : seq_t;
   sent : array [seq_t] of command_t;
   taken : count_t;
   delivered : count_t;
@@ -189,10 +191,16 @@ begin
   end;
 end;
 
+-- The device NAKs the first copy that it already holds once, naming the
+-- frame sent after the copies, which follows them in order. That NAK is
+-- ignored while the replay's shadow lasts. The shadow ends at any time
+-- here, which covers every length the RTL can give it.
 procedure start_replay(first : seq_t);
 begin
   replaying := true;
   replay_seq := first;
+  shadow := true;
+  shadow_seq := next_seq;
   restart_timer();
 end;
 
@@ -234,6 +242,8 @@ begin
       dropping := false;
       replaying := false;
       undefine replay_seq;
+      shadow := false;
+      undefine shadow_seq;
     end;
     return;
   end;
@@ -249,7 +259,7 @@ begin
 
   switch f.kind
   case NAK:
-    if is_outstanding(f.seq) then
+    if is_outstanding(f.seq) & !(shadow & f.seq = shadow_seq) then
       start_replay(f.seq);
     end;
   case RESTART_ACK:
@@ -346,6 +356,8 @@ begin
   dropping := false;
   replaying := false;
   undefine replay_seq;
+  shadow := false;
+  undefine shadow_seq;
   undefine sent;
   taken := 0;
   delivered := 0;
@@ -383,6 +395,8 @@ begin
   dropping := false;
   replaying := false;
   undefine replay_seq;
+  shadow := false;
+  undefine shadow_seq;
   undefine sent;
   taken := 0;
   delivered := 0;
@@ -458,6 +472,13 @@ rule "device idle frame"
   credit := credit + 1;
 end;
 
+rule "replay shadow ends"
+  shadow
+==>
+  shadow := false;
+  undefine shadow_seq;
+end;
+
 rule "response timeout"
   timer_may_expire()
 ==>
@@ -478,6 +499,8 @@ rule "core reset"
   dropping := false;
   replaying := false;
   undefine replay_seq;
+  shadow := false;
+  undefine shadow_seq;
   undefine sent;
   delivered := taken;
 end;

@@ -96,6 +96,7 @@ module smr #(
   logic         request_sent;
   logic         nak_sent;
   logic         replay_start;
+  logic         marker_sent;
 
   // in-flight table
   logic         inflight_lookup_valid;
@@ -292,6 +293,9 @@ module smr #(
     .request_sent(request_sent),
     .nak_sent(nak_sent),
     .replay_start(replay_start),
+    .marker_sent(marker_sent),
+    .rx_locked(rx_locked),
+    .lane_in_reset(lane_in_reset),
     .restart_ack(restart_ack),
     .device_nak_valid(device_nak_valid),
     .device_nak_seq(device_nak_seq),
@@ -384,6 +388,7 @@ module smr #(
     .request_sent(request_sent),
     .nak_sent(nak_sent),
     .replay_start(replay_start),
+    .marker_sent(marker_sent),
     .inflight_write_valid(inflight_write_valid),
     .inflight_write_seq(inflight_write_seq),
     .inflight_write_data(inflight_write_data),

@@ -40,6 +40,7 @@ module smr_framer #(
   output logic                  request_sent,
   output logic                  nak_sent,
   output logic                  replay_start,
+  output logic                  marker_sent,
 
   output logic                  inflight_write_valid,
   output logic [7:0]            inflight_write_seq,
@@ -115,6 +116,9 @@ module smr_framer #(
   logic [7:0]  nak_pending_seq;
   logic        replaying;
   logic [7:0]  replay_seq;
+  logic [7:0]  replay_end;
+  logic [7:0]  shadow_left;
+  logic        nak_shadowed;
 
   // decision
   logic       send_marker;
@@ -365,12 +369,17 @@ module smr_framer #(
     end
     nak_offset <= device_nak_seq - expected;
     nak_held_seq <= device_nak_seq;
+    nak_shadowed <= (shadow_left != 8'd0) & (device_nak_seq == replay_end);
     outstanding_held <= outstanding;
     expected_held <= expected;
   end
 
+  // The first copy of a replay that the device already holds makes it NAK the first frame
+  // sent after the copies, which reaches it in order behind them. Such a NAK is ignored for
+  // 255 slots after the replay starts, longer than any round trip, or every replay would
+  // provoke the next.
   assign replay_hit = nak_offset < outstanding_held;
-  assign replay_request = ~restarting & ~link_dead & ((timeout_held & (outstanding_held != 8'd0)) | (nak_held & replay_hit));
+  assign replay_request = ~restarting & ~link_dead & ((timeout_held & (outstanding_held != 8'd0)) | (nak_held & replay_hit & ~nak_shadowed));
   assign replay_from = timeout_held ? expected_held : nak_held_seq;
 
   // link state
@@ -396,6 +405,9 @@ module smr_framer #(
       nak_pending_seq <= 8'd0;
       replaying <= 1'b0;
       replay_seq <= 8'd0;
+      replay_end <= 8'd0;
+      shadow_left <= 8'd0;
+      marker_sent <= 1'b0;
       inflight_write_valid <= 1'b0;
       request_sent <= 1'b0;
       nak_sent <= 1'b0;
@@ -407,6 +419,7 @@ module smr_framer #(
       request_sent <= pick_valid;
       nak_sent <= decide & send_nak;
       replay_start <= replay_request;
+      marker_sent <= decide & ~stall & send_marker;
       frame_tick <= frame_take;
 
       // credits, saturating at 8
@@ -469,6 +482,14 @@ module smr_framer #(
         replaying <= 1'b1;
         replay_seq <= replay_from;
       end
+
+      // replay shadow
+      if (replay_request) begin
+        replay_end <= next_seq + {7'd0, pick_valid};
+        shadow_left <= 8'd255;
+      end else if (decide && !stall && shadow_left != 8'd0) begin
+        shadow_left <= shadow_left - 8'd1;
+      end
       if (link_dead) begin
         replaying <= 1'b0;
       end
@@ -482,6 +503,7 @@ module smr_framer #(
         credits <= 4'd8;
         replaying <= 1'b0;
         nak_pending <= 1'b0;
+        shadow_left <= 8'd0;
       end
       if (restart_begin) begin
         restarting <= 1'b1;

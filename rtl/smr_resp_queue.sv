@@ -1,7 +1,8 @@
 // Response queue and response port. Entries are stored in two 128x64 register
 // files and read ahead into two flop stages (the macro's own read register and a
 // skid register) in front of the output register, so reads never wait on resp_ready.
-// When nothing older is stored, a written entry goes straight to the output register.
+// When nothing older is stored, a written entry goes straight to the output register, or to
+// the skid register if it is next in line behind the output register's entry.
 module smr_resp_queue (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -48,6 +49,7 @@ module smr_resp_queue (
   logic out_from_write;
   logic out_load;
   logic skid_load;
+  logic skid_from_write;
   logic store_write;
   logic store_read;
   logic pop;
@@ -70,11 +72,15 @@ module smr_resp_queue (
   assign out_from_write = out_open && !skid_valid && !macro_valid && !stored_any && resp_write_valid;
   assign out_load = out_from_skid || out_from_macro || out_from_write;
   assign skid_load = macro_valid && !out_from_macro && (!skid_valid || out_open);
+  // With nothing stored, a write that is next in line after the output register's new
+  // entry takes the skid register. Through the store it would reach the port two cycles late.
+  assign skid_from_write = resp_write_valid && !stored_any &&
+                           (out_open ? (skid_valid ^ macro_valid) : (!skid_valid && !macro_valid));
 
   // The read is decided from flops only. It is issued whenever one of the three
   // stages will be free, which holds 1 entry a cycle with resp_ready high.
   assign store_read = stored_any && !(out_valid && skid_valid && macro_valid);
-  assign store_write = resp_write_valid && !out_from_write;
+  assign store_write = resp_write_valid && !out_from_write && !skid_from_write;
 
   // store, data in the low macro, tag and status in the high one
   smr_sram_rf128 u_store_low (
@@ -111,7 +117,7 @@ module smr_resp_queue (
       if (store_read) begin
         read_pointer <= read_pointer + 8'd1;
       end
-      skid_valid <= skid_load || (skid_valid && !out_open);
+      skid_valid <= skid_load || skid_from_write || (skid_valid && !out_open);
       macro_valid <= store_read || (macro_valid && !out_from_macro && !skid_load);
     end
   end
@@ -148,7 +154,7 @@ module smr_resp_queue (
 
   smr_clock_gate u_skid_gate (
     .clk(core_clk),
-    .enable(skid_load),
+    .enable(skid_load || skid_from_write),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
@@ -168,7 +174,7 @@ module smr_resp_queue (
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_entry <= macro_entry;
+    skid_entry <= skid_from_write ? write_entry : macro_entry;
   end
 
   // response port

@@ -28,6 +28,11 @@ module smr_rx_check
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         nak_sent,
   input  logic         replay_start,
+  input  logic         marker_sent,
+
+  // aligner state
+  input  logic         rx_locked,
+  input  logic [3:0]   lane_in_reset,
   output logic         restart_ack,
   output logic         device_nak_valid,
   output logic [7:0]   device_nak_seq,
@@ -147,6 +152,8 @@ module smr_rx_check
   logic               timeout_fire;
   logic               dead_now;
   logic               timer_restart;
+  logic [2:0]         unlocked_markers;
+  logic               expiry_counts;
 
   // dead-link flush
   logic [7:0]         flush_seq;
@@ -279,7 +286,7 @@ module smr_rx_check
   // An expiry waits for a cycle without a frame decision, so its NAK and count never meet a
   // frame's in the same cycle. Frames are two cycles apart, so the wait is one cycle at most.
   assign timeout_fire = timer_expired & ~apply_frame;
-  assign dead_now = timeout_fire & ~cfg_link_enable & (timeouts_in_row == 2'd3);
+  assign dead_now = timeout_fire & expiry_counts & ~cfg_link_enable & (timeouts_in_row == 2'd3);
   assign timer_restart = accept_valid | nak_sent | replay_start | timeout_fire | restart_ack;
 
   always_ff @(posedge core_clk) begin
@@ -292,13 +299,27 @@ module smr_rx_check
     end
   end
 
+  // Lock returns within two marker intervals and about 40 frames of a lane reset's release,
+  // and responses cannot arrive before. An expiry therefore counts toward a dead link only
+  // with the lanes locked, or once four of our markers have left since lock was lost with no
+  // lane in reset, which is over three intervals. A link that never locks again still dies.
+  always_ff @(posedge core_clk) begin
+    if (core_rst || rx_locked || lane_in_reset != 4'd0) begin
+      unlocked_markers <= 3'd0;
+    end else if (marker_sent && unlocked_markers != 3'd4) begin
+      unlocked_markers <= unlocked_markers + 3'd1;
+    end
+  end
+
+  assign expiry_counts = rx_locked | (unlocked_markers == 3'd4);
+
   // consecutive timeouts while the link is disabled
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       timeouts_in_row <= 2'd0;
     end else if (cfg_link_enable | accept_valid | restart_ack | dead_now) begin
       timeouts_in_row <= 2'd0;
-    end else if (timeout_fire) begin
+    end else if (timeout_fire & expiry_counts) begin
       timeouts_in_row <= timeouts_in_row + 2'd1;
     end
   end

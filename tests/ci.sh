@@ -54,6 +54,10 @@ step counters-unit-negative make counters-unit-negative
 # The bench must also fail on the register file of release 2.0, without the counter hold
 step bench-negative-hold make bench-negative-hold
 
+# Link recovery and response-port bench, which must fail on each repair taken back
+step fault-bench make fault-bench
+step fault-bench-negative make fault-bench-negative
+
 step synthesis make synth
 step placement make place
 step drop make pnr-irdrop
