@@ -379,11 +379,13 @@ in reset.
        runs before any request is sent. The first beat follows within about ten cycles.
    * - ``rx_rst_nN``
      - Lane N's write side clears its pointer and stops writing. The core loses lock and holds
-       its deskew search, and ``STATUS`` shows the lane in reset. The request and transmit
-       ports keep working, and responses pause until the lanes lock again.
+       its deskew search, and ``STATUS`` shows the lane in reset. The reset, and with it the
+       ``STATUS`` bit, acts only once the lane clock has run for a few cycles in reset, and
+       until then the bit is undefined. The request and transmit ports keep working, and
+       responses pause until the lanes lock again.
      - The lanes lock again within two marker intervals plus about 40 frames. Frames lost
        meanwhile come back through a NAK or a timeout and the device's replay, so no command
-       is lost.
+       is lost. While draining, expiries in that time do not count toward a dead link.
    * - ``ring_rst_n``
      - The ring node clears, an access in progress is dropped without a response, and
        ``ring_out_valid`` is 0. The core registers keep their values.

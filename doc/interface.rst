@@ -82,7 +82,8 @@ Ports
      - out
      - 64
      - ``core_clk``
-     - read data, or the counter's value before the add; 0 for writes and errors
+     - the response slot's data field as received (read data, or the counter's value before
+       the add); the device sends 0 there for writes and errors
    * - ``tx_data``
      - out
      - 128
@@ -150,14 +151,17 @@ Ports
      - scan chain outputs; 0 in the RTL, which has no chains
 
 The block has one parameter, ``WINDOW`` (6 to 16, default 16), the number of queued commands that
-the framer looks at. It never changes the behaviour at the ports beyond throughput.
+the framer looks at. At the ports it changes only the throughput and the number of commands
+taken while the link is disabled (Request port).
 
 Request port
 ------------
 
 A command is taken at a rising edge of ``core_clk`` where ``req_valid`` and ``req_ready`` are
-both 1. ``req_ready`` is 1 whenever the 128-entry request queue has room and the core is out of
-reset, and it does not depend on ``req_valid`` in the same cycle. The core reset passes a
+both 1. ``req_ready`` is 1 whenever the request queue has room and the core is out of reset, and it
+does not depend on ``req_valid`` in the same cycle. The queue holds 128 commands, and the
+framer's window holds ``WINDOW`` more beside it, so with the link disabled the block takes
+128 + ``WINDOW`` commands before ``req_ready`` falls (144 at 16, 134 at 6). The core reset passes a
 synchronizer and two more flops, so it is asserted after the second ``core_clk`` edge that
 follows the fall of ``core_rst_n`` and released after the fourth edge that follows its rise.
 ``req_ready``, ``resp_valid`` and ``tx_valid`` are 0 from that second edge until the reset is
@@ -295,7 +299,8 @@ as usual.
    * - 0
      - done
    * - 1
-     - the core is in reset; nothing was read or written
+     - the core is in reset; nothing was read or written. During a core reset an unknown
+       command gets status 4, and any other access status 1, whatever its address
    * - 2
      - no register at that address; a read returns 0
    * - 3
@@ -337,12 +342,16 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
      - ``LANE_ORDER``
      - idle only
      - 0xE4
-     - [2L+1:2L] physical lane of logical lane L; must be a permutation
+     - [2L+1:2L] physical lane of logical lane L; must be a permutation. Applies to both
+       directions: frame lane L is sent on ``tx_data`` lane ``LANE_ORDER[2L+1:2L]`` and read
+       from that ``rx_dataN``
    * - 0x03
      - ``PACE``
      - idle only
      - 0x5540
-     - [7:0] beats (64), [15:8] cycles (85); beats at most cycles, cycles not 0
+     - [7:0] beats (64), [15:8] cycles (85); beats at most cycles, cycles not 0. A write keeps
+       the pacer's accumulator, so for up to the old ``PACE.den`` cycles beats can come closer
+       than the new ratio
    * - 0x04
      - ``MARKER_INTERVAL``
      - idle only
@@ -352,8 +361,11 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
      - ``STATUS``
      - read
      -
-     - [0] link up, [1] receive lanes locked, [2] restart exchange running, [3] draining,
-       [4] link dead, [11:8] lane in reset, [23:16] request frames outstanding
+     - [0] link up: 1 from the answer of a restart exchange until the next exchange starts,
+       also while disabled, draining or dead. [1] receive lanes locked, [2] restart exchange
+       running, [3] draining, [4] link dead, until the answer of the next restart exchange.
+       [11:8] lane in reset, undefined until the lane clock has run in reset. [23:16] request
+       frames outstanding
    * - 0x10
      - ``CRC_ERRORS``
      - counter
@@ -368,7 +380,8 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
      - ``NAKS_SENT``
      - counter
      - 0
-     - NAK frames sent, refusals included
+     - NAK frames sent, refusals included; counted when the NAK is decided, up to two slots
+       before its frame leaves
    * - 0x13
      - ``NAKS_RECEIVED``
      - counter
@@ -378,7 +391,8 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
      - ``REPLAYS``
      - counter
      - 0
-     - replays started with at least one frame to resend
+     - replays started with at least one frame to resend; counted when the replay is decided,
+       up to two slots before its first frame leaves
    * - 0x15
      - ``LOCKED_WRITES``
      - counter
@@ -402,8 +416,16 @@ cleared by a write of any value. Registers marked *idle only* take a write only 
 
 ``RESP_TIMEOUTS`` is new in release 1.2. In release 1.1 address 0x17 held no register (status 2),
 and each response timeout was counted in ``SEQ_ERRORS``. A lane reset or a stalled device shows in
-``RESP_TIMEOUTS``, while ``SEQ_ERRORS`` rises only on frames that the link delivered out of order
-or with a type or code that the block does not know.
+``RESP_TIMEOUTS``, while ``SEQ_ERRORS`` rises on frames that the link delivered out of order or
+with a type or code that the block does not know. A duplicate k frames behind ``expected`` is
+judged a later echo, counted and NAKed, when k is at least 256 minus the frames outstanding,
+which at full load follows most response replays.
+
+While draining, four response timeouts in a row with no response accepted declare the link
+dead, and every outstanding command is answered with status 9. An expiry counts only with the
+receive lanes locked, or once four of the block's markers have left since lock was lost with no
+lane in reset. A lane reset while draining therefore loses no command, and a link whose lanes
+never lock again is still declared dead (specification, Disabling the link).
 
 ``CTRL.counters_hold`` is new in release 2.1, as a metal-only change of the 2.0 layout, and is
 part of the RTL of record from release 3.0 (the tall derivative), with the same cycle behaviour
@@ -596,6 +618,9 @@ Where requests meet
   late, so a setting never changes under an outstanding frame.
 - A clearing write and a counted event in the same cycle leave the counter at 1, so no event is
   lost. With ``CTRL.counters_hold`` at 1 the event is not counted, and the write leaves 0. A read in the same cycle as an event may return the count before or after it.
-- A ring access during a core reset gets status 1 and changes nothing.
+- A ring access during a core reset gets status 1, or 4 for an unknown command, and changes
+  nothing.
 - A request taken in the same cycle as ``CTRL.link_enable`` falls stays queued until the link is
   enabled again.
+- A response accepted in the cycle of a response-timer expiry is delivered. Whether that expiry
+  is counted, or declares the link dead, is free, and every command is still answered once.

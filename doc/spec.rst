@@ -133,8 +133,9 @@ bytes from bits 239 to 232 down to bits 7 to 0. Bits 239 to 236 hold the frame t
      - both
      - code [227:224] (1 NAK, 2 restart, 3 restart answer), NAK sequence [223:216]
 
-Any other type, or another link-control code, makes a bad frame. Unused bits are sent as 0 and
-ignored on receipt, though the CRC covers them.
+Any other type, or another link-control code, makes a bad frame. From the device, a request
+frame (type 1) is a bad frame, and a restart frame (code 2) is ignored. Unused bits are sent as
+0 and ignored on receipt, though the CRC covers them.
 
 .. list-table:: Slot fields (bit offsets within the slot)
    :header-rows: 1
@@ -156,9 +157,12 @@ ignored on receipt, though the CRC covers them.
      - [63:0]
 
 A response slot answers the request slot with the same index, and its valid bit repeats the
-request slot's. A command with op 3 (reserved) takes a slot but goes out with valid 0, so the
-device never sees it, and the receive check answers it with status 8 when that frame's response
-is accepted. This keeps the reserved op in order with the rest of its frame.
+request slot's. ``resp_data`` is the response slot's data field as received, and the device
+sends 0 there for writes and errors. A command with op 3 (reserved) takes a slot but goes out
+with valid 0, so the device never sees it, and the receive check answers it with status 8 when
+that frame's response is accepted. This keeps the reserved op in order with the rest of its
+frame. A reserved op's slot carries its op, address and data with valid 0, and an empty slot is
+all zero.
 
 An alignment marker is not a frame and has no CRC. It puts the word 0x5A0FC3A5 in beat 0 and
 0xA5F0F03C in beat 1 of every lane, so its lane word is 0xA5F0F03C5A0FC3A5. Its type nibble
@@ -177,7 +181,9 @@ cycles. The pacer marks beats with ``tx_valid`` by a rate accumulator: every cyc
 sends a beat. That gives 64 beats in every 85 cycles, or 800 million beats a second. Two beats
 make a frame slot, and every frame slot carries a frame. In each slot the framer sends, in this
 order of priority: a marker when the interval is due, a restart frame during a restart exchange,
-a pending NAK, the next replayed frame, a new request frame, or else an idle frame.
+a pending NAK, the next replayed frame, a new request frame, or else an idle frame. The framer
+decides each slot's frame up to two slots ahead, so a setting or event reaches the frames up to
+two slots later.
 
 Sequence numbers and the window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,18 +207,24 @@ Every frame that the aligner delivers is judged in arrival order:
   has at least two free entries. Its responses enter the queue, slot 0 first, and ``expected``
   advances.
 - If the queue has fewer than two free entries, the frame is refused. We treat it like a bad
-  frame but count no error, and the device's replay carries the back-pressure. No queue space
-  is reserved when a request is sent, so the full 255-frame window stays usable.
+  frame but count no error, and the device's replay carries the back-pressure. A refused frame
+  sends a NAK also in the drop state, which continues. No queue space is reserved when a request
+  is sent, so the full 255-frame window stays usable.
 - A response whose echo is not outstanding is a duplicate from an earlier replay. It is dropped
-  without a NAK or a count.
+  without a NAK or a count. A duplicate k frames behind ``expected`` is judged a later echo,
+  counted and NAKed, when k is at least 256 minus the frames outstanding, which at full load
+  follows most response replays.
 - A frame with a CRC error, an unknown type or link-control code, or a response whose echo is
   outstanding but later than ``expected``, is bad. We count it, send a NAK naming ``expected``
-  and drop response frames until that echo arrives. Further bad frames in that state are counted
-  but send no further NAK.
+  and drop response frames until that echo arrives. In the drop state later echoes are dropped
+  without a count. CRC errors and unknown types or codes are still counted, without a NAK.
+- NAK causes that come before the pending NAK has gone out give one NAK frame, which names the
+  latest expected echo and counts once.
 - Link-control frames are processed in every state, including while responses are dropped. A
   device NAK naming S makes the framer replay S up to the newest frame sent, if S is
-  outstanding. A NAK naming ``next_seq``, or any sequence not outstanding, has nothing to
-  replay.
+  outstanding and is not the frame that follows the copies of a replay started within the last
+  255 slots (Sending and replay). A NAK naming ``next_seq``, or any sequence not outstanding,
+  has nothing to replay.
 
 Every non-marker frame received, whatever its type and even with a CRC error, returns one
 device-rate credit (see below).
@@ -223,9 +235,17 @@ Sending and replay
 The device follows the same rules for our request frames. It executes a request frame only when
 its sequence is the one it expects, so a replayed frame that it already executed is dropped
 there and a counter add never runs twice. On any other request frame, or a bad one, it sends a
-NAK naming the sequence it expects, once, and drops request frames until that one arrives. A
-duplicate from one of our replays therefore costs one extra device NAK and replay, never an
-extra execution.
+NAK naming the sequence it expects, once, and drops request frames until that one arrives.
+
+A replay of frames that the device already holds, after a damaged idle frame or a response
+timeout, draws one device NAK at the first copy. It names the first frame sent after the copies,
+which follows them in order and is executed. The framer therefore ignores, for 255 slots after a
+replay starts, a device NAK that names the frame following that replay's copies. The round trip
+is shorter than 255 slots, so the NAK always arrives within them. Such a replay costs one device
+NAK and no further replay, and never an extra execution. Replaying on it would resend only
+copies, which would draw the next such NAK. A loss of that one frame within the 255 slots draws
+no replay on the device's NAK and is recovered by the response timer. A request frame lost at
+any other time is replayed on the device's NAK, with no timeout.
 
 A replay from S sends S, S+1 and so on up to ``next_seq`` minus 1 again, bit for bit as they
 first left, and then new frames continue. A new replay request during a replay restarts it from
@@ -239,8 +259,8 @@ A timer counts frame slots while any request frame is outstanding. It restarts w
 is accepted, when a request frame is sent with none outstanding, when we send a NAK and when a
 replay starts. When it reaches ``LATENCY`` + 48, we count a response timeout in
 ``RESP_TIMEOUTS``, send a NAK naming ``expected`` (again, if one is already outstanding), and the
-framer replays our request frames from ``expected``. The timer then starts again. Release 1.1
-counted each expiry in ``SEQ_ERRORS`` instead, together with late echoes and unknown types or
+framer replays our request frames from ``expected``. The timer then starts again. The timeout's
+NAK starts the drop state, as a bad frame's does. Release 1.1 counted each expiry in ``SEQ_ERRORS`` instead, together with late echoes and unknown types or
 codes. Release 1.2 gives the expiries a counter of their own, because a timeout points at a slow
 or stalled device and the other two at a link that corrupts frames, and software answers the two
 differently (it resets the device in the first case and retrains the lanes in the second).
@@ -271,16 +291,18 @@ Restart exchange
 ~~~~~~~~~~~~~~~~
 
 After a core reset the link starts with a restart exchange. We send a burst of four markers,
-then a restart frame, and markers at the interval as usual. No request and no NAK is sent
-before the device answers. Every frame received before the answer is dropped without a count.
+then a restart frame, and markers at the interval as usual. Every restart exchange, also one
+that ``CTRL.link_enable`` starts, begins with the burst of four markers. No request and no NAK
+is sent before the device answers. Every frame received before the answer is dropped without a count.
 The answer sets both sequences to 0 and the credits to 8, and the device clears its response
 history when it takes the restart frame.
 
 Only one restart frame is outstanding at a time. If no answer arrives within 256 frame slots,
 which is longer than any round trip (``LATENCY`` + 48 is at most 254), another restart frame is
 sent, so a corrupted or lost restart frame is simply repeated. An answer ends the exchange only
-while a restart frame is outstanding. A core reset clears the timer, and the first restart frame
-of the new exchange goes out right after the burst.
+while a restart frame is outstanding. A restart frame already decided when the answer arrives
+still goes out, and its answer is ignored. A core reset clears the timer, and the first restart
+frame of the new exchange goes out right after the burst.
 
 The limit of one is needed because an answer can still be in flight across a core reset. With
 two restart frames outstanding, the device can answer the second one after the reset, and the
@@ -306,11 +328,25 @@ A restart at that point would reset both sequences, and the outstanding commands
 get a response.
 
 If four response timeouts in a row expire with no response accepted while draining, the link is
-dead. Every outstanding command is then answered, in order, with status 9 (outcome unknown) and
-data 0, using the tag, op and address read back from the in-flight table. The flush writes one
-response a cycle while the response queue has room, and nothing is left outstanding when it
-ends. ``STATUS.link_dead`` stays 1 until the next restart, and a rising ``CTRL.link_enable``
-after a dead link always starts a restart exchange.
+dead. An expiry counts toward the four only while ``CTRL.link_enable`` is 0 and either the
+receive lanes are locked or four of our markers have left since lock was lost with no lane in
+reset. After a lane reset, lock returns within two marker intervals and about 40 frames of the
+release (Lanes and deskew), and no response can arrive before, so expiries in that time say
+nothing about the device. Four markers span more than three intervals, so a link whose lanes
+never lock again is still declared dead and draining always ends. An expiry that does not count
+leaves the count as it is. The count starts again when a response is accepted, when the link is
+enabled and when a restart exchange is answered. While a lane is held in reset with its clock
+running, the link is not declared dead.
+
+Once the link is dead, every outstanding command is answered, in order, with status 9 (outcome unknown) and data
+0, using the tag, op and address read back from the in-flight table. The flush reads one
+in-flight entry every second cycle and writes its responses, one a cycle, while the response
+queue has room, and nothing is left outstanding when it ends. While the link is dead, responses
+are dropped and no NAK or replay is sent. CRC errors, unknown types or codes and device NAKs are
+still counted. ``STATUS.link_dead`` stays 1 until the answer of the next restart exchange, and a
+rising ``CTRL.link_enable`` after a dead link always starts a restart exchange. An exchange that
+starts while the flush runs takes no answer before the flush ends, so its restart frame can be
+repeated 256 slots later.
 
 Holding the counters
 ~~~~~~~~~~~~~~~~~~~~
@@ -350,7 +386,7 @@ reach theirs within 32 lane words plus 8 for the synchronizer lag, or the search
 from the write pointers. Then the four lanes are popped together, one word each, only when all
 four hold a word, and lock is confirmed at the next marker on all four lanes. Lock is lost on a
 lane overflow, a lane reset, or when no four-lane marker arrives within twice the marker interval
-plus 64 frames.
+plus 64 frames. A loss of lock sends no NAK, and the response timer recovers the frames lost.
 
 A search can start just after a marker, so finding the first marker takes up to one interval,
 and confirming takes one more, plus the skew. Lock therefore comes within two marker intervals
@@ -387,7 +423,11 @@ check instead compares the frame's echo with ``expected`` forwarded from the fra
      - slot 1 on the response port
 
 With the response queue empty, both results are on the port by cycle 5 against the 7-cycle
-bound, which leaves one cycle for wire pipelining. An assertion in the design checks every
+bound, which leaves one cycle for wire pipelining. The response queue holds an output
+register and a skid register ahead of its two register files, whose reads take a cycle. A
+response written while nothing older is stored goes to the output register, or to the skid
+register when one response is ahead of it there, so a queued response is on the port in the
+cycle after the one before it is taken. An assertion in the design checks every
 accepted frame against the bound. It does not assume the table above: the aligner stamps each
 frame with the core cycle of its lane-buffer read, the stamp moves with the frame through every
 receive stage into the response queue write, and the check subtracts it from the cycle in which
@@ -503,6 +543,9 @@ it is in reset.
    * - ``rx_rst_nN``
      - Lane N's write side clears its pointer and stops writing. The core sees a synchronized
        lane-in-reset flag, loses lock and holds a deskew search until the lane is out of reset.
+       The flag is a lane-clock flop set by the lane's synchronous reset, so the lane reset,
+       and with it the flag and ``STATUS[11:8]``, acts only once the lane clock has run for a
+       few cycles in reset. Until then the bit is undefined.
        Frames lost meanwhile come back through our NAK or timeout and the device's replay, so no
        command is lost.
    * - ``core_rst_n``
