@@ -13,15 +13,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global routes, with the routes updated for what moved
-# The routed layouts came within 3 ps of the hold estimated here and above the
-# setup estimated here, so hold is repaired to 8 ps plus 4 and setup to 45 ps,
-# again only at ends that miss. Hold repair keeps the same setup margin: on the
+# Sign-off's hold came up to 6.4 ps under the hold estimated here, at a register
+# file's read address, and above the setup estimated here. So hold is repaired to
+# 8 ps plus 9 and setup to 45 ps, again only at ends that miss, and hold once more
+# on the routed wires (route_eco.tcl). Hold repair keeps the same setup margin: on the
 # first 2.0 layout with spare cells its buffers took the path from resp_ready to
 # the response queue's clock gates from 55 to 21 ps, which sign-off then read.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 45
-repair_timing -hold -hold_margin 12 -hold_missed_only -setup_margin 45
+repair_timing -hold -hold_margin 17 -hold_missed_only -setup_margin 45
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -30,7 +31,7 @@ report_worst_slack -min -digits 1
 enter_shift_mode global_routing
 report_worst_slack -min -digits 1
 repair_design
-repair_timing -hold -hold_margin 12 -hold_missed_only
+repair_timing -hold -hold_margin 17 -hold_missed_only
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repaired.rpt
