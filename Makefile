@@ -187,6 +187,30 @@ reference-offsets-negative:
 	grep '^reference offsets: MISS route_timing_tt core_clk tt: +[0-9]\{4,\}\.' $(REFERENCE_NEGATIVE)/offsets.log
 	@echo "reference offsets: fail on a moved register, as they must"
 
+# Gray-bus and clock tables of the layout that the hand-off carries. The clock table takes
+# its reference arrivals from sign-off's run at the grade that the layout is built for.
+RUN_NAME ?=
+HANDOFF_TABLE_SIGNOFF := build/signoff/smr-tall-1250/timing/func
+.PHONY: handoff-tables
+handoff: handoff-tables
+handoff-tables:
+	mkdir -p $(HANDOFF_DIR)
+	$(MAKE) measure-gray measure-clocks MEASURE_STAGE=final MEASURE_NETLIST=$(PNR_DIR)/final.v
+	python3 scripts/gray_table.py $(if $(RUN_NAME),--run=$(RUN_NAME)) final $(HANDOFF_DIR)/gray_buses \
+	  $(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/gray_final_$(corner).csv)
+	python3 scripts/clock_table.py $(HANDOFF_TABLE_SIGNOFF) \
+	  $(foreach corner,$(MEASURE_CLOCK_CORNERS),$(MEASURE_DIR)/clocks_final_$(corner).csv) \
+	  --out $(HANDOFF_DIR)/clocks $(if $(RUN_NAME),--run $(RUN_NAME))
+
+# The clock table must refuse a measurement that lacks a corner
+.PHONY: handoff-tables-negative
+handoff-tables-negative:
+	! python3 scripts/clock_table.py $(HANDOFF_TABLE_SIGNOFF) \
+	  $(MEASURE_DIR)/clocks_final_ss.csv $(MEASURE_DIR)/clocks_final_tt.csv \
+	  --out $(MEASURE_DIR)/clocks_negative > $(MEASURE_DIR)/clocks_negative.log
+	grep -q '^clock table: MISS insertion and skew of core_clk at ff' $(MEASURE_DIR)/clocks_negative.log
+	@echo "clock table: fails on a missing corner, as it must"
+
 place: $(PNR_DIR)/repair.odb
 
 early: pnr-early
@@ -214,6 +238,6 @@ signoff: pnr-route-timing pnr-gds grade-design
 	$(MAKE) reference-offsets-negative || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) latency-negative || status=1; \
-	$(MAKE) handoff handoff-negative lef-pins lef-pins-negative spares-check spares-check-negative || status=1; \
+	$(MAKE) handoff handoff-negative handoff-tables-negative lef-pins lef-pins-negative spares-check spares-check-negative || status=1; \
 	$(MAKE) top-trial top-trial-negative || status=1; \
 	exit $$status
