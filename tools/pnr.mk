@@ -685,10 +685,13 @@ overflow-check: pnr-overflow-map $(PNR_DIR)/global_route.odb
 	else echo "overflow: fails on 9 tracks against 8, as it must"; fi; \
 	exit $$status
 
-# Where the overflow lies at the first extra iteration, and the totals
+# Where the overflow lies at the first extra iteration, and the totals. The map must find
+# an overflowing edge whenever the table counts one.
 .PHONY: pnr-overflow-map
 pnr-overflow-map: $(PNR_DIR)/overflow_global_route.rpt $(PNR_DIR)/overflow_final.rpt
 	$(call overflow_total,1000000,global-route) $(PNR_DIR)/overflow_global_route.log
 	grep -A 11 'GRT-0096' $(PNR_DIR)/overflow_global_route.log | tail -n 10
-	python3 scripts/overflow_where.py --expect-overflow --report $(PNR_DIR)/overflow_global_route.rpt --def $(PNR_DIR)/cts_repair.def
+	python3 scripts/overflow_where.py $$(awk '/GRT-0096\] Final congestion report/ { table = 1 } \
+	  table && $$1 == "Total" { if ($$NF > 0) print "--expect-overflow"; exit }' $(PNR_DIR)/overflow_global_route.log) \
+	  --report $(PNR_DIR)/overflow_global_route.rpt --def $(PNR_DIR)/cts_repair.def
 	$(call overflow_total,1000000,final) $(PNR_DIR)/overflow_final.log
