@@ -125,10 +125,12 @@ fault-bench:
 	sh tests/run_fault_bench.sh
 
 # It must fail on each repair of release 3.0.1 taken back, each in the run written for it:
-# device NAKs that always replay, dead-link expiries counted with the lanes unlocked, and
-# response writes that always miss the skid register. A build that fails does not count.
+# device NAKs that always replay, a replay shadow that never ends, dead-link expiries counted
+# with the lanes unlocked, and response writes that always miss the skid register. A build
+# that fails does not count.
 FAULT_NEGATIVE := build/fault_negative
 FAULT_CASES := device_nak_replays_copies:smr_framer:nak_chain \
+  shadow_never_ends:smr_framer:nak_after_shadow \
   dead_link_unlocked_expiries:smr_rx_check:drain_lane_reset \
   resp_write_skips_skid:smr_resp_queue:resp_port_gap
 fault-bench-negative:

@@ -542,6 +542,36 @@ module smr_fault_tb #(
     wait_drained(30000);
   endtask
 
+  // A replay's shadow ends 255 slots after the replay starts. With no frame sent since, the
+  // next request frame is the one after the replay's copies, and when it is lost later than
+  // that, the device's NAK for it is replayed at once, with no timeout.
+  task automatic run_nak_after_shadow();
+    link_counts_t at_start;
+    link_counts_t at_end;
+    link_counts_t delta;
+    int           fired;
+    start_link(128);
+    for (int round = 0; round < 3; round++) begin
+      read_link_counts(at_start);
+      fired = smr_tb.u_device.faults_fired;
+      smr_tb.u_device.lose_next_request = 1'b1;
+      full_load();
+      cycles(40);
+      wait_drained(5000);
+      check(smr_tb.u_device.faults_fired == fired + 1, $sformatf("round %0d: the request was not lost", round));
+
+      // idle for over 255 slots
+      cycles(1000);
+      read_link_counts(at_end);
+      delta = counts_since(at_start, at_end);
+      $display("FIGURE nak_after_shadow WINDOW %0d round %0d device_naks %0d naks_received %0d replays %0d timeouts %0d",
+               WINDOW, round, delta.device_naks, delta.naks_received, delta.replays, delta.timeouts);
+      check(delta.naks_received == 1, $sformatf("round %0d: NAKS_RECEIVED rose by %0d, expected 1", round, delta.naks_received));
+      check(delta.replays == 1, $sformatf("round %0d: REPLAYS rose by %0d, expected 1", round, delta.replays));
+      check(delta.timeouts == 0, $sformatf("round %0d: RESP_TIMEOUTS rose by %0d, expected 0", round, delta.timeouts));
+    end
+  endtask
+
   // One response lost and our NAK for it lost too, so only the response timer recovers. The
   // faults themselves make the device send no NAK, and the timeout's replay may cost one.
   // At full load that replay outlasts the device NAK's round trip, so the NAK names a frame
@@ -879,6 +909,7 @@ module smr_fault_tb #(
       "nak_chain":              run_nak_chain();
       "nak_lost_request":       run_nak_lost_request();
       "nak_after_timeout":      run_nak_after_timeout();
+      "nak_after_shadow":       run_nak_after_shadow();
       "drain_lane_reset":       drain_across_lane_reset(1024, 20);
       "drain_lane_reset_long":  drain_across_lane_reset(128, 2500);
       "drain_dead_link":        drain_until_dead(1'b0);
