@@ -9,7 +9,7 @@ on its east edge. These notes give what the chip needs to place, connect, clock,
 time and test one copy. The ports and registers are specified in the interface document (SMR
 interface), and the specification (SMR serial memory requester) explains how the block works.
 Release 3.0, a tall derivative for a column of four abutted blocks, has its own section at the
-end (Tall derivative).
+end (Tall derivative), and release 3.0.1, its repair, a subsection there.
 
 Release 2.0 is a new layout of the RTL of record, which has the function and register map of
 release 1.2. It is built for the 1,250 MHz grade and signed off against the limits of both
@@ -904,9 +904,9 @@ within 0.76 ps of flat timing across the hierarchy at SS (``resp_data[1]`` setup
 at FF over all 467 data ports. The trial ran at one grade only. A merged top GDS with DRC and
 LVS across the boundary, IR drop at the top and shift timing at the top were not tried.
 
-The Gray-bus table of the hand-off (Gray pointer buses, final layout) was written from run
-candidate-2.0. All eight buses meet their bounds at SS and FF, the worst at 155.5 ps with a
-spread of 33.8 ps (``write_gray1`` at SS).
+The Gray-bus table of run candidate-2.0 stands with the base at commit 6fa8405. All eight buses
+met their bounds at SS and FF, the worst at 155.5 ps with a spread of 33.8 ps (``write_gray1``
+at SS). The table in today's hand-off is the derivative's (Release 3.0.1).
 
 What changed since 1.2
 ----------------------
@@ -1182,5 +1182,38 @@ For the chip team, the derivative differs from releases 2.0 and 2.1 in these poi
   hand-off view.
 - ``CTRL.counters_hold`` is ordinary logic. Nothing of 2.1's metal-only change (its spare
   cells, its chain 13 link, its layer list) applies.
+
+Release 3.0.1
+~~~~~~~~~~~~~
+
+Release 3.0.1 replaces the layout of 3.0 with a new one of the same outline, pins, floorplan and
+grid. Its RTL mends three faults, which change what the chip sees in these points
+(specification, sections Receiving responses, Sending and replay and Disabling the link):
+
+- A device NAK that names the frame after a replay's copies is ignored for 255 slots after the
+  replay starts, so one damaged idle frame or one response timeout under load costs one device
+  NAK and one replay, and line rate returns (747 commands per 1000 cycles at a marker interval
+  of 128).
+- While draining, a response-timer expiry counts toward a dead link only with the receive lanes
+  locked, or once four markers have left since lock was lost with no lane in reset. A lane
+  reset while draining therefore loses no command, and a lane held in reset with its clock
+  running keeps the link from being declared dead.
+- A queued response is on the response port in the cycle after the one before it is taken,
+  whenever ``resp_ready`` is 1.
+
+Every SRAM input now holds 55 ps in the timing of the block (the derate of its typical-only
+view on the check as well as on the delays), and the hold repair meets it. No figure of the
+3.0 layout carries over. The figures of run ``release-3.0.1`` that the chip uses are these:
+
+- The clock arrivals from which every port budget counts, with each clock's insertion and skew
+  at SS, TT and FF, stand in the hand-off table Clock arrivals, final layout. ``core_clk``'s
+  reference register is reached at 216.2, 157.3 and 123.7 ps, and the lane clocks' at 84.6 to
+  101.9 ps at SS.
+- The Gray-bus table of the hand-off (Gray pointer buses, final layout) gives all eight buses
+  within their bounds at SS and FF, the worst at 169.8 ps with a spread of 58.2 ps
+  (``read_gray2`` at SS).
+- Sign-off: setup +58.2 ps at the 1,250 MHz grade and +144.2 ps at the standard grade, hold
+  +10.2 ps, cell area 3,691.3 um2, standard-cell power at the workload 13.900 and 11.792 mW,
+  static drop 1.98% and 1.68%, port registers within 27.6 ps of the mean arrival.
 - The hand-off adds a DEF scan description of the 16 chains, and the trial top is the column
   of four abutted blocks with the ring and scan passed through, timed flat.

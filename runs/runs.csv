@@ -61,3 +61,8 @@ spares-hold-a,18946,global route with and without spare groups on commit 73ceab4
 spares-hold-b,18971,global route with and without spare groups on the working scripts during the study: spares before the tree -389 hold buffers and after it -26,not timed,not timed,not timed,not read,not routed,not kept,spares_hold.rst
 top-trial-3,18971,column of four abutted tall blocks from the views of layout-3.0-c: ring hold +28.3 ps and scan hold +4983.9 ps at FF with 80 ps between blocks,not timed,not timed,28.3,not read,0 router markers,not kept,top_trial.rst
 release-3.0,18971,make signoff --record of 1f1b72a in a fresh clone: smr-tall-1250 SIGNOFF OPEN (power pending) and smr-tall SIGNOFF PASS; then --release: smr-tall-1250 FAIL on the pending power goal and smr-tall PASS; own checks pass but the reference-offset bound,64.5 (1250 MHz) and 151.6 (standard),0.0,10.2,1 after the first extra iteration; 0 at the end of global routing; 0 in the final table,0 (routing check),3631.2,release_3_0.rst
+layout-3.0.1-a,19175,sign-off FAIL at both grades on the hold goal (+7.989 ps against 8 at a register-file read address) and the record; power 13.896 mW,68.3,0.0,8.0,0 after the first extra iteration,0 (routing check),3680.3,release_3_0_1.rst
+layout-3.0.1-b,19175,sign-off slack only: global-route hold margin 14 ps,71.1,0.0,7.8,not read,not read,not kept,release_3_0_1.rst
+layout-3.0.1-c,19175,sign-off slack only: global-route hold margin 17 ps,59.3,0.0,7.6,not read,not read,not kept,release_3_0_1.rst
+layout-3.0.1-d,19175,sign-off slack DRC and routing: hold repaired again on the routed wires (3 buffers),58.2,0.0,10.2,0 after the first extra iteration,0 (routing check),not read,release_3_0_1.rst
+release-3.0.1,19175,make signoff --record of 807bbb5 in a fresh clone: smr-tall-1250 SIGNOFF OPEN (power pending) and smr-tall SIGNOFF PASS; then --release: smr-tall-1250 FAIL on the pending power goal and smr-tall PASS; own checks pass but the reference-offset bound and one stale bad input,58.2 (1250 MHz) and 144.2 (standard),0.0,10.2,0 after the first extra iteration; 0 at the end of global routing; 0 in the final table,0 (routing check),3691.3,release_3_0_1.rst

@@ -18,34 +18,113 @@ The block comes as two products with the same function and port list:
   edge. Release 2.0 is its layout, and release 2.1 adds the counter hold bit
   (`CTRL.counters_hold`) to it by a metal-only change. Both are signed off at both grades, and
   both are rebuilt from commit 6fa8405 (section Rebuilding a release).
-- The tall derivative, release 3.0 at HEAD: a 1:2 outline (die 94.50 x 184.95 um) for a chip
-  that places four blocks in an abutted column beside a PHY on its west die edge. It holds the
-  2.1 function, with the counter hold folded into the RTL of record (18,971 cells after
-  synthesis), and has its own pin plan and a floorplan laid out from the data flow. HEAD's
-  `make` and `make signoff` build and sign off this product, with the configurations
-  `smr-tall-1250` and `smr-tall`.
+- The tall derivative: a 1:2 outline (die 94.50 x 184.95 um) for a chip that places four
+  blocks in an abutted column beside a PHY on its west die edge. It holds the 2.1 function,
+  with the counter hold folded into the RTL of record, and has its own pin plan and a
+  floorplan laid out from the data flow. Release 3.0 was its first layout. Release 3.0.1, at
+  HEAD, mends three faults of 3.0's RTL, puts the SRAM check margin into the constraints and
+  is laid out anew (19,175 cells after synthesis). HEAD's `make` and `make signoff` build and
+  sign off this product, with the configurations `smr-tall-1250` and `smr-tall`.
 
-Release 3.0 is closed but for four items, listed in section Status: the
-standard-cell power at the 1,250 MHz grade (13.633 mW against 13.5, pending with three
-attempts), the 1 ps bound of the routed stages' port-budget registers, the proof of mutant 93,
+Release 3.0.1 is closed but for five items, listed in section Status: the standard-cell power
+at the 1,250 MHz grade (13.900 mW against 13.5, pending), the 1 ps bound of the routed stages'
+port-budget registers, the proof of mutant 93, one surviving mutant of the new marker count,
 and the rebuild of 2.0 and 2.1 away from today's locked files. Its release runs (run
-`release-3.0`) rebuilt it from synthesis on commit 1f1b72a. The standard grade (`smr-tall`) is
-signed off: SIGNOFF PASS, and SIGNOFF PASS with `--release`. The 1,250 MHz grade
+`release-3.0.1`) rebuilt it from synthesis on commit 807bbb5. The standard grade (`smr-tall`)
+is signed off: SIGNOFF PASS, and SIGNOFF PASS with `--release`. The 1,250 MHz grade
 (`smr-tall-1250`) ends in SIGNOFF OPEN on its pending power goal and fails `--release`, which
 allows nothing pending. Every figure of the derivative in this README comes from that run
 unless another run is named.
 
 ![Routed layout of the tall derivative](doc/smr_routed.png)
 
-The picture shows the routed derivative (die 94.50 x 184.95 um) of run `release-3.0` with
+The picture shows the routed derivative (die 94.50 x 184.95 um) of run `release-3.0.1` with
 its 14 SRAM macros named by function: the four lane buffers on the west edge, replay banks 0
 and 1 against the south edge and 2 and 3 against the north edge, the in-flight pair at
 mid-height, and the response and request queues on the east edge. Standard cells are tinted by
 unit, the signal and clock wires are drawn faintly in three layer groups, black rings mark the
-43 spare-cell groups, and the marks at the die edge are the signal pins. It was drawn by
+44 spare-cell groups, and the marks at the die edge are the signal pins. It was drawn by
 `make pnr-picture`. The base's 2.0 picture stands at commit 6fa8405.
 
+## Release 3.0.1
+
+Release 3.0.1 keeps 3.0's outline, pins, floorplan, grid and flow, and changes these, each
+with its runs in the run record "Release 3.0.1: three repairs, the SRAM check margin and a new
+layout":
+
+- **Device NAKs after a replay.** A device NAK that names the frame after a replay's copies is
+  ignored for 255 slots after the replay starts. In 3.0 each such NAK started another replay
+  of copies, and one damaged idle frame under load halved the throughput for as long as the
+  load lasted (364 commands per 1000 cycles, 36 device NAKs). Now 2 device NAKs, 1 replay and
+  747.
+- **Dead link while draining.** An expiry of the response timer counts toward a dead link only
+  with the lanes locked, or once four markers have left since lock was lost with no lane in
+  reset. In 3.0 a lane reset while draining declared the link dead and answered executed
+  commands with status 9. A link whose lanes never lock again is still declared dead.
+- **Response port.** A write that is next in line behind the output register's entry, with
+  nothing stored, takes the skid register, so no cycle passes without a response while one is
+  queued and `resp_ready` is 1.
+- **SRAM check margin.** The typical-only SRAM views' setup and hold checks take the 10%
+  derate too (a cell-delay derate left them at the library's 50 ps), and the hold repair meets
+  the 55 ps. The routed stage repairs hold once more on the extracted wires, since sign-off's
+  timer read up to 3.7 ps less hold at a register-file address than the flow's.
+- **Hand-off tables.** `make handoff` writes the Gray-bus table and a clock table (each clock's
+  reference arrival, insertion and skew at SS, TT and FF) of the layout it hands off. The
+  release run's copies are `doc/handoff/gray_buses.rst` and `doc/handoff/clocks.rst`.
+- **Documents.** The specification, interface and integration notes state the three rules
+  above and answer 21 open questions of a reader who verifies from the ports, with four
+  statements corrected (the lane-reset flag, the request capacity of 128 + `WINDOW`, the flush
+  rate and duplicates near a full window).
+- **Bench of the project's own.** `tb/smr_fault_tb.sv` (`make fault-bench`, in CI) has thirteen
+  runs at WINDOW 16 and 6. Its seven fault runs fail on the RTL of 3.0 (commit c008e2d), and
+  `make fault-bench-negative` takes each mend back and requires its run to fail.
+
+Release runs (run `release-3.0.1`, commit 807bbb5, a fresh clone beside the locked files with
+an empty build folder and an empty home folder):
+
+- `make signoff SIGNOFF_FLAGS=--record RUN_NAME=release-3.0.1` rebuilt the derivative from
+  synthesis (72 minutes) and signed it off: `smr-tall-1250` SIGNOFF OPEN (27 checks pass, the
+  power goal pending, the record written), `smr-tall` SIGNOFF PASS (28 checks, the record
+  written). Every own check passed with its bad input but two: `make reference-offsets` failed
+  on its real misses (section Status), and `make top-trial-negative` passed a bad model whose
+  160 ps setup now lay within the comparison's tolerance of the new layout's table. That bad
+  input was raised to 300 ps (commit af50cb8) and passed in the same build afterwards, naming
+  each block's `req_valid`. `make signoff` ended with exit 2.
+- The rows written by `--record` are commit b848d30. With them,
+  `signoff run signoff/smr-tall-1250.toml --release` on that build ended in SIGNOFF FAIL (28
+  checks pass, the record check among them; the power goal, pending, is not allowed at a
+  release), and `signoff run signoff/smr-tall.toml --release` in SIGNOFF PASS (29 checks).
+- The commits after 807bbb5 add the bench run for survivor 28, the bad input above, the
+  sign-off record, the hand-off tables, the pictures and the documents.
+
+| target | 1,250 MHz grade | measured (1,250 MHz) | standard grade | measured (standard) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS, nothing pending; `--release` PASS | SIGNOFF OPEN (27 checks pass, the power goal pending); `--release` SIGNOFF FAIL on that goal | the same | SIGNOFF PASS (28 checks); `--release` SIGNOFF PASS (29 checks) |
+| setup at SS | at least +24 ps | +58.2 ps | at least +47 ps | +144.2 ps |
+| hold at SS and FF | at least +8 ps | +10.2 ps | at least +8 ps | +10.2 ps |
+| placed setup at SS before the tree (`make pnr-timing`, on the release build) | within 40 ps of 0 | +34.5 ps | | |
+| skew and insertion per domain, SS, TT and FF (`make measure-clocks`) | at most 80 and 350 ps | 78.2 and 263.0 ps worst (`core_clk`, SS) | the same | the same layout |
+| port registers from the mean arrival (sign-off) | within 40 ps | 27.6 ps | within 47 ps | 27.6 ps |
+| Gray buses at SS and FF (hand-off table) | at most 600 ps, bits within 150 ps | 169.8 ps worst, spread 58.2 ps (`read_gray2`, SS) | the same | the same layout |
+| response latency, queue empty | at most 7 core cycles | slot 0 in cycle 4, slot 1 in cycle 5 | the same | the same |
+| throughput (locked goal) | at least 740 | 752 | the same | 752 |
+| cell area | at most 3,900 um2 | 3,691.3 um2 | reported | 3,691.3 um2 |
+| standard-cell power at the workload, TT | at most 13.5 mW | 13.900 mW (missed, pending) | reported | 11.792 mW |
+| hold buffers (`make measure-classes`) | at most 1,850 | 1,357 | the same layout | the same |
+| SLVT share (`make measure-slvt`) | at most 32% | 6.1% of 23,960 cells | the same | the same layout |
+| static IR drop (sign-off, fed at the worst of four offsets) | at most 3% | 1.98% | at most 3% | 1.68% |
+| global-route overflow (`make overflow-check`) | at most 8 after the first extra iteration; 0 at the end of global routing; 0 in the final table | 0, 0 and 0 tracks | the same layout | the same |
+| spares (`make spares-check`) | about 2%, each register within about 25 um | 440 cells in 44 groups (1.88%), every register within 12.3 um | | |
+| constraint order (`make reference-offsets`) | routed stages within 1 ps of sign-off's | +2.47 ps worst (`core_clk`, SS), `ring_clk` -1.16 to -1.40 ps: missed, open | | |
+| outline and pins | die at most 17,478 um2; the derivative's pin order | die 17,478 um2, 56.3% at the floorplan, 61.2% routed; 513 pins in order | the same | the same |
+| coverage and mutants (sign-off) | 90% of lines and branches; 85% of all, 70% of control | 99.2% and 98.9%; 28 of 30 and 19 of 20 (survivors 20, 28 and 93) | the same | the same |
+| fault bench (`make fault-bench`) | every run passes; each fails with its mend taken back | 13 runs at WINDOW 16 and 6 pass; 4 cases fail as they must | | |
+
 ## Release 3.0
+
+Release 3.0.1 keeps everything in this section but the figures, which are now those of section
+Release 3.0.1. The figures below are 3.0's, from run `release-3.0` on commit 1f1b72a, and its
+RTL is that of commit c008e2d.
 
 Release 3.0 lays out the RTL of record, which holds the 2.1 function, in the tall outline:
 core 90.18 x 180.63 um (1,670 sites by 669 rows) in a 2.16 um margin, 56.2% utilization at
@@ -133,8 +212,6 @@ empty build folder and an empty home folder):
 | outline and pins | die at most 17,478 um2; the derivative's pin order; passed pins at their partners' x | die 17,478 um2, 56.2% at the floorplan, 60.8% routed; 513 pins in order; 25 of 25 partners | the same | the same |
 | coverage and mutants (sign-off) | 90% of lines and branches; 85% of all, 70% of control | 99.1% and 98.9%; 30 of 30 and 19 of 20 (survivor 93) | the same | the same |
 | scan | 16 chains; shift through all; lockup latch ahead of each `scan_out` | 16 chains (4 x 102, 95, 11 x 366 flops), shift simulation passes through all 16 | | |
-
-Still open for release 3.0:
 
 The items still open stand in section Status.
 
@@ -378,7 +455,8 @@ integration notes (`doc/integration.rst`) and the hand-off views (`doc/handoff/v
 
 ## Rebuilding a release
 
-HEAD's `make signoff` builds and signs off the tall derivative of release 3.0. HEAD no longer
+HEAD's `make signoff` builds and signs off the tall derivative of release 3.0.1. Release 3.0
+is rebuilt from commit 1f1b72a, where the locked files beside it are today's. HEAD no longer
 builds the base, whose RTL of record, bench and model were 2.0's, nor the 2.1 ECO, whose
 patches and stages stand in commit 6fa8405. Each earlier release is rebuilt and signed off from
 its own commit, which holds the bench, model and limits that were locked at its release:
@@ -445,7 +523,20 @@ so those slacks are estimates.
 
 ## Status
 
-Release 3.0 (the tall derivative), at HEAD, closed:
+Release 3.0.1 (the tall derivative), at HEAD, closed:
+
+- The device-NAK replay chain, the dead link after a lane reset while draining and the
+  response port's empty cycle, each mended in the RTL, the specification and (for the NAK
+  rule) the link model, with a run of the fault bench that fails on 3.0's RTL and a bad input
+  that takes the mend back (`make fault-bench`, `make fault-bench-negative`, both in CI).
+- The SRAM check margin in the constraints, met at both grades, with hold repaired once more
+  on the routed wires.
+- The hand-off's Gray-bus and clock tables written from the layout handed off, committed from
+  run `release-3.0.1` and cited in the integration notes.
+- The specification's and interface's four corrected statements and 21 answered questions.
+- New layout and release runs at both grades (section Release 3.0.1).
+
+Release 3.0, closed, and still true of 3.0.1:
 
 - `CTRL.counters_hold` folded into the RTL of record, bench, model and unit bench, equal to
   the locked bench and model; the bench fails on the 2.0 register file without the hold
@@ -470,13 +561,23 @@ Release 3.0 (the tall derivative), at HEAD, closed:
 - Specification, integration notes, interface and review table (R22 to R27, each with its
   test or run) for the derivative.
 
-Release 3.0, open:
+Open at HEAD (release 3.0.1):
 
-- Standard-cell power at the 1,250 MHz grade: 13.633 mW at the workload against 13.5 mW
-  (run `release-3.0`). Three attempts missed it, and it stands in `signoff/pending` (run record
-  "Release 3.0: the tall derivative", section Spare cells and the clock tree). So
-  `smr-tall-1250` ends in SIGNOFF OPEN, not PASS, and fails `--release`, which allows nothing
-  pending.
+- Standard-cell power at the 1,250 MHz grade: 13.900 mW at the workload against 13.5 mW
+  (run `release-3.0.1`; 13.633 mW in release 3.0, before the SRAM check margin's hold buffers
+  and the repairs' 204 cells). Three attempts on 3.0 missed it, and it stands in
+  `signoff/pending` (run record "Release 3.0: the tall derivative", section Spare cells and
+  the clock tree). So `smr-tall-1250` ends in SIGNOFF OPEN, not PASS, and fails `--release`,
+  which allows nothing pending.
+- Sign-off's mutant draw leaves survivor 20 (`decide` inverted in the marker count that the
+  dead-link rule uses) alive against the locked bench and the fault bench. It only changes
+  how fast the count reaches four while the lanes are unlocked, within a factor of about two,
+  and no run bounds that time from below. Survivor 28 (the replay shadow held for good) is
+  caught by the fault bench's `nak_after_shadow`, which sign-off's draw does not run.
+- The fault bench ran in Verilator only, with time bounds of its own. A request frame lost
+  right after a replay's copies is recovered by the response timer, not by the device's NAK,
+  and no run loses that frame. A lane held in reset with its clock running keeps a draining
+  link from being declared dead for as long as it is held.
 - The proof of mutant 93 stays undecided (`make mutant93-proof`, 1,410 s and 1,112 s, both out
   of budget) and stands in `signoff/pending`. A stopped `core_clk` while the core leaves reset
   shows the mutant, and the unit bench catches that trace. The same stopped clock lets the RTL
@@ -496,14 +597,14 @@ Release 3.0, open:
   west edge on a VSS pad column. A column at another phase needs its own runs.
 - The kit has one set of RC rules, so the SS and FF parasitics are the same extraction, and the
   timing models' clock-to-output arcs carry no on-chip-variation derate (as for the base).
-- The routed stages' port-budget registers lie up to +2.03 ps (`core_clk`, SS) and -1.34 ps
-  (`ring_clk`, SS) from sign-off's, over the 1 ps bound of review R27 (`make reference-offsets`).
-  At the lane clocks, where both pick the same register, the arrivals differ by 0.1 to 1.9 ps,
-  and the flow's extraction gives a lane clock net 14% more capacitance than sign-off's. The
-  cause was not found (run record "Release 3.0: the tall derivative", section Constraint
-  order). One attempt only.
-- The release's `make signoff` ran two bad inputs only after their fixes, in the same build
-  (section Release 3.0).
+- The routed stages' port-budget registers lie up to +2.47 ps (`core_clk`, SS) and -1.40 ps
+  (`ring_clk`, SS) from sign-off's, over the 1 ps bound of review R27 (`make reference-offsets`,
+  run `release-3.0.1`; +2.03 and -1.34 ps in 3.0). The flow's extraction gives a lane clock net
+  14% more capacitance than sign-off's, and sign-off's timer reads up to 3.7 ps less hold than
+  the flow's on the same wires. The cause was not found (run record "Release 3.0: the tall
+  derivative", section Constraint order). One attempt only.
+- The release's `make signoff` ran the trial top's bad model only after its fix, in the same
+  build (section Release 3.0.1), as 3.0's did with two bad inputs.
 
 Release 2.1 and earlier, closed (their files and targets as they stand at commit 6fa8405):
 
@@ -605,7 +706,7 @@ The test command is
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the
 bench at the 1,250 MHz grade's clocks, the bench on the RTL with 1.1's timeout count and on
 the 2.0 register file, where it must fail, the register file's counter bench with its
-negative cases, synthesis, the flow through placement of the tall derivative, the drop at the
+negative cases, the fault bench with each mend taken back, synthesis, the flow through placement of the tall derivative, the drop at the
 four bump offsets with its bad inputs, a gate on the placed layout (constraints that match
 nothing, unconstrained endpoints, illegal macros, unconnected supplies) and its negative case,
 equivalence of the synthesized and placed netlists with the RTL, early sign-off on the placed
@@ -639,7 +740,7 @@ packages that the checks use and stops if a tool is missing.
 |---|---|
 | `rtl/` | one module per file; `smr.sv` is the top |
 | `macros/` | behavioural models of the three SRAM macros |
-| `tb/`, `model/` | testbench, unit bench of the counters, reference model, protocol models |
+| `tb/`, `model/` | testbench, unit bench of the counters, fault bench, reference model, protocol models |
 | `eco/` | the metal-only stages kept from release 2.1: held wiring and the layer compare |
 | `constraints/` | SDC by clock and interface for `func` and `shift`, and the grade table |
 | `flow/` | layout stages in OpenROAD commands |
