@@ -50,11 +50,11 @@ Constraints, Speed grades).
      - the timer, with the netlist and the SPEF
    * - ``gray_buses.rst``, ``gray_buses.csv``
      - the Gray buses' delay and bit spread at SS and FF
-     - the chip's crossing review
+     -
    * - ``clocks.rst``, ``clocks.csv``
      - each clock's reference arrival, from which port budgets count, and its insertion and
        skew at SS, TT and FF
-     - the chip's port budgets
+     -
 
 Unless the text names another run, the figures below come from ``make handoff`` in run
 release-1.1. That run is ``make signoff`` in a fresh clone of commit e8eea50, which is release
