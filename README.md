@@ -95,7 +95,9 @@ an empty build folder and an empty home folder):
   checks pass, the record check among them; the power goal, pending, is not allowed at a
   release), and `signoff run signoff/smr-tall.toml --release` in SIGNOFF PASS (29 checks).
 - The commits after 807bbb5 add the bench run for survivor 28, the bad input above, the
-  sign-off record, the hand-off tables, the pictures and the documents.
+  sign-off record, the hand-off tables, the pictures and the documents. `.ci/run` passed in a
+  fresh clone of commit bfa5c51 with an empty home folder, 27 of 27 steps in 34 minutes; the
+  commits after it change documents only.
 
 | target | 1,250 MHz grade | measured (1,250 MHz) | standard grade | measured (standard) |
 |---|---|---|---|---|
