@@ -295,7 +295,6 @@ module smr #(
     .replay_start(replay_start),
     .marker_sent(marker_sent),
     .rx_locked(rx_locked),
-    .lane_in_reset(lane_in_reset),
     .restart_ack(restart_ack),
     .device_nak_valid(device_nak_valid),
     .device_nak_seq(device_nak_seq),

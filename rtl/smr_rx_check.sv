@@ -32,7 +32,6 @@ module smr_rx_check
 
   // aligner state
   input  logic         rx_locked,
-  input  logic [3:0]   lane_in_reset,
   output logic         restart_ack,
   output logic         device_nak_valid,
   output logic [7:0]   device_nak_seq,
@@ -152,7 +151,7 @@ module smr_rx_check
   logic               timeout_fire;
   logic               dead_now;
   logic               timer_restart;
-  logic [2:0]         unlocked_markers;
+  logic [4:0]         unlocked_markers;
   logic               expiry_counts;
 
   // dead-link flush
@@ -301,17 +300,18 @@ module smr_rx_check
 
   // Lock returns within two marker intervals and about 40 frames of a lane reset's release,
   // and responses cannot arrive before. An expiry therefore counts toward a dead link only
-  // with the lanes locked, or once four of our markers have left since lock was lost with no
-  // lane in reset, which is over three intervals. A link that never locks again still dies.
+  // with the lanes locked, or once 16 of our markers have left since lock was lost, which is
+  // over 15 intervals. A lane reset of up to 12 intervals is ridden out, and a link whose
+  // lanes stay unlocked, in reset or not, still dies.
   always_ff @(posedge core_clk) begin
-    if (core_rst || rx_locked || lane_in_reset != 4'd0) begin
-      unlocked_markers <= 3'd0;
-    end else if (marker_sent && unlocked_markers != 3'd4) begin
-      unlocked_markers <= unlocked_markers + 3'd1;
+    if (core_rst || rx_locked) begin
+      unlocked_markers <= 5'd0;
+    end else if (marker_sent && unlocked_markers != 5'd16) begin
+      unlocked_markers <= unlocked_markers + 5'd1;
     end
   end
 
-  assign expiry_counts = rx_locked | (unlocked_markers == 3'd4);
+  assign expiry_counts = rx_locked | (unlocked_markers == 5'd16);
 
   // consecutive timeouts while the link is disabled
   always_ff @(posedge core_clk) begin
