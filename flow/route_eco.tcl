@@ -51,8 +51,7 @@ proc marked_nets {report} {
 # On the routed wires sign-off's timer read up to 3.7 ps less hold than the flow's,
 # and routing took up to 6 ps from the global-route estimate, so a register file's
 # read address came to +7.6 ps after the repair to 17 ps on global routes. Hold is
-# repaired once more on the extracted routes, to 8 ps plus 7 at the ends that miss,
-# with every placed cell locked, and the nets of the new buffers are routed anew.
+# repaired once more on the extracted routes, to 15 ps at the ends that miss.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $pnr_dir/route_eco.spef
 foreach corner $corners {
@@ -63,42 +62,7 @@ foreach corner $corners {
   read_spef -corner $corner $pnr_dir/route_eco.spef
 }
 report_worst_slack -min -digits 1
-
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
-  }
-}
-set before [llength [$block getInsts]]
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-repair_timing -hold -hold_margin 15 -hold_missed_only -setup_margin 45
-detailed_placement
-set held {}
-foreach inst [lrange [$block getInsts] $before end] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend held [$net getName]
-  }
-}
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-set held [lsort -unique $held]
-puts "route_eco: [expr {[llength [$block getInsts]] - $before}] hold buffers on routed wires, [llength $held] nets routed anew"
-global_route -end_incremental
-if {[llength $held] > 0} {
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -first_nets $held \
-    -output_drc $pnr_dir/route_hold_drc.rpt -verbose 1
-}
+source $::env(ROUTED_HOLD_TCL)
 report_worst_slack -min -digits 1
 
 # Reroute the marked nets, up to three rounds
