@@ -124,15 +124,18 @@ counters-unit-hold-negative:
 fault-bench:
 	sh tests/run_fault_bench.sh
 
-# It must fail on each repair of release 3.0.1 taken back, each in the run written for it:
+# It must fail on each repair taken back, each in the run written for it: release 3.0.1's
 # device NAKs that always replay, a replay shadow that never ends, dead-link expiries counted
-# with the lanes unlocked, and response writes that always miss the skid register. A build
-# that fails does not count.
+# with the lanes unlocked and response writes that always miss the skid register, and the
+# dead-link count that held still while a lane was in reset. A case is a patch of the copied
+# tree where tests/cases holds one, and otherwise a sed of the named module. A build that
+# fails, or a case that does not apply or changes nothing, does not count.
 FAULT_NEGATIVE := build/fault_negative
 FAULT_CASES := device_nak_replays_copies:smr_framer:nak_chain \
   shadow_never_ends:smr_framer:nak_after_shadow \
   dead_link_unlocked_expiries:smr_rx_check:drain_lane_reset \
-  resp_write_skips_skid:smr_resp_queue:resp_port_gap
+  resp_write_skips_skid:smr_resp_queue:resp_port_gap \
+  lane_reset_holds_dead_count:smr_rx_check:drain_lane_held_reset
 fault-bench-negative:
 	rm -rf $(FAULT_NEGATIVE)
 	for entry in $(FAULT_CASES); do \
@@ -141,8 +144,16 @@ fault-bench-negative:
 	  mkdir -p $$copy/src/tests; \
 	  cp -r rtl tb model macros $$copy/src/; \
 	  cp tests/run_fault_bench.sh $$copy/src/tests/; \
-	  sed -f tests/cases/$$case.sed rtl/$$module.sv > $$copy/src/rtl/$$module.sv; \
-	  ! cmp -s rtl/$$module.sv $$copy/src/rtl/$$module.sv || exit 1; \
+	  if [ -f tests/cases/$$case.patch ]; then \
+	    patch -d $$copy/src -p1 -f --no-backup-if-mismatch --quiet < tests/cases/$$case.patch || \
+	      { echo "$$case: the patch does not apply"; exit 1; }; \
+	    changed=0; \
+	    for dir in rtl tb model macros; do diff -rq $$dir $$copy/src/$$dir > /dev/null || changed=1; done; \
+	    [ $$changed = 1 ] || { echo "$$case: the patch changes nothing"; exit 1; }; \
+	  else \
+	    sed -f tests/cases/$$case.sed rtl/$$module.sv > $$copy/src/rtl/$$module.sv; \
+	    ! cmp -s rtl/$$module.sv $$copy/src/rtl/$$module.sv || exit 1; \
+	  fi; \
 	  FAULT_BENCH_RUNS=$$run FAULT_BENCH_RUNS6=$$run FAULT_BENCH_BUILD=$(abspath $(FAULT_NEGATIVE))/$$case/build \
 	    sh $$copy/src/tests/run_fault_bench.sh > $$copy/bench.log 2>&1 && { echo "$$case: $$run passed"; exit 1; }; \
 	  ! grep -q '^build failed' $$copy/bench.log || { echo "$$case: build failed"; exit 1; }; \

@@ -225,6 +225,49 @@ module smr_fault_tb #(
     assign rx_data[lane] = garbled[lane] ? garbage : device_rx_data[lane];
   end
 
+  // dead-link count
+  // The count is followed from the design's own lock, marker, expiry and accept strobes,
+  // because a silent device or a lane in reset shows none of them at the ports. The expiry
+  // that raises link_dead must be the fourth in a row that counts.
+  bit      count_watch = 1'b0;
+  int      unlocked_markers = 0;
+  int      counted_expiries = 0;
+  int      expiries_at_dead = -1;
+  longint  lock_lost_cycle = -1;
+  longint  sixteenth_marker_cycle = -1;
+  longint  first_unknown_cycle = -1;
+
+  task automatic start_count_watch();
+    unlocked_markers = 0;
+    counted_expiries = 0;
+    expiries_at_dead = -1;
+    lock_lost_cycle = -1;
+    sixteenth_marker_cycle = -1;
+    first_unknown_cycle = -1;
+    count_watch = 1'b1;
+  endtask
+
+  always @(posedge core_clk) begin
+    bit counts;
+    if (count_watch) begin
+      if (dut.link_dead === 1'b1 && expiries_at_dead < 0) expiries_at_dead = counted_expiries;
+      if (resp_valid === 1'b1 && resp_ready === 1'b1 && resp_status == 4'd9 && first_unknown_cycle < 0)
+        first_unknown_cycle = core_cycle;
+
+      counts = dut.rx_locked === 1'b1 || unlocked_markers == 16;
+      if (dut.u_rxchk.accept_valid === 1'b1) counted_expiries = 0;
+      else if (dut.u_rxchk.timeout_fire === 1'b1 && counts) counted_expiries++;
+
+      if (dut.rx_locked === 1'b1) begin
+        unlocked_markers = 0;
+      end else if (dut.marker_sent === 1'b1 && unlocked_markers < 16) begin
+        unlocked_markers++;
+        if (unlocked_markers == 16) sixteenth_marker_cycle = core_cycle;
+      end
+      if (dut.rx_locked !== 1'b1 && lock_lost_cycle < 0) lock_lost_cycle = core_cycle;
+    end
+  end
+
   // response port rule
   // While resp_ready is 1 and responses are queued, resp_valid must be 1. A response counts
   // as queued from the cycle after its write into the response queue until it is taken. The
@@ -736,6 +779,7 @@ module smr_fault_tb #(
     unknown_before = u_scoreboard.answered_unknown;
     load_and_disable(record);
     u_scoreboard.unknown_allowed = 1'b1;
+    start_count_watch();
     record.fault_cycle = core_cycle;
     if (lanes_garbled) garbled[2] = 1'b1;
     else smr_tb.u_device.silent = 1'b1;
@@ -746,14 +790,18 @@ module smr_fault_tb #(
     frames_at_fault = int'(status[23:16]);
 
     limit_frames = 8 * 128 + 8 * (64 + 48);
+    // lock lost within two intervals and 64 frames, then 16 markers, four timeouts and 64 frames
+    if (lanes_garbled) limit_frames = (2 * 128 + 64) + 16 * 128 + 4 * (64 + 48) + 64;
     watch_drain(record, record.fault_cycle + frames_to_cycles(limit_frames));
+    count_watch = 1'b0;
     read_counter(REG_RESP_TIMEOUTS, timeouts);
-    $display("FIGURE %s WINDOW %0d outstanding_at_disable %0d outstanding_after_fault %0d timeouts %0d dead_after_fault %0d drained_after_fault %0d bound %0d unknown_answers %0d status %h",
+    $display("FIGURE %s WINDOW %0d outstanding_at_disable %0d outstanding_after_fault %0d timeouts %0d dead_after_fault %0d drained_after_fault %0d bound %0d unknown_answers %0d counted_expiries %0d status %h",
              test_name, WINDOW, record.outstanding_before, frames_at_fault, timeouts, since(record.dead_cycle, record.fault_cycle),
              since(record.drained_cycle, record.fault_cycle), frames_to_cycles(limit_frames),
-             u_scoreboard.answered_unknown - unknown_before, record.last_status);
+             u_scoreboard.answered_unknown - unknown_before, expiries_at_dead, record.last_status);
     check(record.dead_cycle >= 0, $sformatf("link not declared dead within %0d frames of the fault (STATUS %h)",
                                             limit_frames, record.last_status));
+    check(expiries_at_dead == 4, $sformatf("link_dead rose with %0d expiries counted in a row, the rule needs 4", expiries_at_dead));
     if (!lanes_garbled)
       check(record.unlocked_cycle < 0, $sformatf("lanes lost lock %0d cycles after the device fell silent",
                                                  since(record.unlocked_cycle, record.fault_cycle)));
@@ -767,6 +815,85 @@ module smr_fault_tb #(
     u_scoreboard.unknown_allowed = 1'b0;
     garbled = 4'b0000;
     smr_tb.u_device.silent = 1'b0;
+    resume_link();
+    reg_read(REG_STATUS, status);
+    check(status[4] == 1'b0, $sformatf("link_dead still set after the restart (STATUS %h)", status));
+  endtask
+
+  // One lane held in reset while the link drains and the device is silent. The 16th marker
+  // since the loss of lock leaves 15 to 16 intervals later and the expiries count from then
+  // on, so the link dies between 15 intervals and three timeouts and 16 intervals and four
+  // timeouts after the reset. The upper limit adds 64 frames for the timer's restarts after
+  // each expiry, the lag of the lock loss behind the reset pin and the STATUS polling. When
+  // the clock stops it stays stopped through that limit.
+  task automatic drain_with_lane_held(input bit clock_stops);
+    localparam int INTERVAL = 128;
+    localparam int TIMEOUT_FRAMES = 64 + 48;
+    localparam int EARLIEST_FRAMES = 15 * INTERVAL + 3 * TIMEOUT_FRAMES;
+    localparam int LIMIT_FRAMES = 16 * INTERVAL + 4 * TIMEOUT_FRAMES + 64;
+    drain_record_t record;
+    logic [31:0]   status;
+    int            queued;
+    int            sent;
+    int            answered_before;
+    int            unknown_before;
+    int            timeouts;
+    start_link(INTERVAL);
+    reg_write(REG_RESP_TIMEOUTS, 32'd0);
+    load_and_disable(record);
+    u_scoreboard.unknown_allowed = 1'b1;
+    smr_tb.u_device.silent = 1'b1;
+    start_count_watch();
+    set_lane_reset(1, 1'b0);
+    record.fault_cycle = core_cycle;
+
+    cycles(100);
+    if (clock_stops) u_clocks.lane_skipped_edges[1] = 4 * LIMIT_FRAMES;
+
+    // Commands that have left the request queue are the ones in outstanding frames. No
+    // response is accepted once the lanes have lost lock.
+    cycles(300);
+    queued = int'(dut.u_reqq.fifo_count) + $countones(dut.u_reqq.window_valid);
+    sent = u_scoreboard.pending - queued;
+    answered_before = u_scoreboard.answered;
+    unknown_before = u_scoreboard.answered_unknown;
+
+    watch_drain(record, record.fault_cycle + frames_to_cycles(LIMIT_FRAMES));
+    count_watch = 1'b0;
+    if (clock_stops) check(u_clocks.lane_skipped_edges[1] > 0, "lane 1 clock running again before the end of the drain");
+    read_counter(REG_RESP_TIMEOUTS, timeouts);
+    $display("FIGURE %s WINDOW %0d marker_interval %0d clock_stopped %0d outstanding_at_disable %0d commands_outstanding %0d timeouts %0d lock_lost_after_fault %0d marker_16_after_fault %0d dead_after_fault %0d first_unknown_after_fault %0d earliest %0d bound %0d counted_expiries %0d drained_after_fault %0d unknown_answers %0d status %h",
+             test_name, WINDOW, INTERVAL, clock_stops, record.outstanding_before, sent, timeouts,
+             since(lock_lost_cycle, record.fault_cycle), since(sixteenth_marker_cycle, record.fault_cycle),
+             since(record.dead_cycle, record.fault_cycle),
+             since(first_unknown_cycle, record.fault_cycle), frames_to_cycles(EARLIEST_FRAMES), frames_to_cycles(LIMIT_FRAMES),
+             expiries_at_dead, since(record.drained_cycle, record.fault_cycle), u_scoreboard.answered_unknown - unknown_before,
+             record.last_status);
+    check(sent > 0, "no command outstanding when the lane went into reset");
+    check(record.dead_cycle >= 0, $sformatf("link not declared dead within %0d frames of the lane reset (STATUS %h)",
+                                            LIMIT_FRAMES, record.last_status));
+    check(first_unknown_cycle >= 0, "no UNKNOWN answer after the lane reset");
+    check(first_unknown_cycle < 0 || first_unknown_cycle - record.fault_cycle >= frames_to_cycles(EARLIEST_FRAMES),
+          $sformatf("first UNKNOWN answer %0d cycles after the lane reset, the rule allows none before %0d",
+                    first_unknown_cycle - record.fault_cycle, frames_to_cycles(EARLIEST_FRAMES)));
+    check(expiries_at_dead == 4, $sformatf("link_dead rose with %0d expiries counted in a row, the rule needs 4", expiries_at_dead));
+    check(record.drained_cycle >= 0, $sformatf("still draining %0d frames after the lane reset (STATUS %h)", LIMIT_FRAMES, record.last_status));
+    check(record.last_status[9] == 1'b1 && record.last_status[1] == 1'b0,
+          $sformatf("lane 1 not in reset or lanes locked at the end of the drain (STATUS %h)", record.last_status));
+    check(u_scoreboard.answered_unknown - unknown_before == sent && u_scoreboard.answered - answered_before == sent,
+          $sformatf("%0d answers, %0d of them UNKNOWN, for %0d outstanding commands",
+                    u_scoreboard.answered - answered_before, u_scoreboard.answered_unknown - unknown_before, sent));
+
+    // The stopped lane's words restart where its clock stopped, so the device moves it
+    // ahead by the frames it missed to keep the skew.
+    cycles(100);
+    if (clock_stops) begin
+      wait (u_clocks.lane_skipped_edges[1] == 0);
+      smr_tb.u_device.lane_delay[1] -= LIMIT_FRAMES;
+    end
+    u_scoreboard.unknown_allowed = 1'b0;
+    smr_tb.u_device.silent = 1'b0;
+    set_lane_reset(1, 1'b1);
     resume_link();
     reg_read(REG_STATUS, status);
     check(status[4] == 1'b0, $sformatf("link_dead still set after the restart (STATUS %h)", status));
@@ -914,6 +1041,8 @@ module smr_fault_tb #(
       "drain_lane_reset_long":  drain_across_lane_reset(128, 2500);
       "drain_dead_link":        drain_until_dead(1'b0);
       "drain_lanes_never_lock": drain_until_dead(1'b1);
+      "drain_lane_held_reset":  drain_with_lane_held(1'b0);
+      "drain_lane_held_stopped": drain_with_lane_held(1'b1);
       "resp_port_gap":          run_resp_port_gap();
       default: begin
         failures++;

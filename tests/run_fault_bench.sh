@@ -4,8 +4,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${FAULT_BENCH_BUILD:-$root/build/fault_tb}
-runs16=${FAULT_BENCH_RUNS:-"nak_chain nak_lost_request nak_after_timeout nak_after_shadow drain_lane_reset drain_lane_reset_long drain_dead_link drain_lanes_never_lock resp_port_gap"}
-runs6=${FAULT_BENCH_RUNS6:-"nak_chain nak_lost_request nak_after_timeout nak_after_shadow"}
+runs16=${FAULT_BENCH_RUNS:-"nak_chain nak_lost_request nak_after_timeout nak_after_shadow drain_lane_reset drain_lane_reset_long drain_dead_link drain_lanes_never_lock drain_lane_held_reset drain_lane_held_stopped resp_port_gap"}
+runs6=${FAULT_BENCH_RUNS6:-"nak_chain nak_lost_request nak_after_timeout nak_after_shadow drain_lane_held_reset drain_lane_held_stopped"}
 
 mkdir -p "$build"
 cd "$root" || exit 1
