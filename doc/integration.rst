@@ -385,7 +385,9 @@ in reset.
        responses pause until the lanes lock again.
      - The lanes lock again within two marker intervals plus about 40 frames. Frames lost
        meanwhile come back through a NAK or a timeout and the device's replay, so no command
-       is lost. While draining, expiries in that time do not count toward a dead link.
+       is lost while the link is enabled. While draining, a reset of at most 12 marker
+       intervals loses none, and a longer one can declare the link dead (interface,
+       Registers).
    * - ``ring_rst_n``
      - The ring node clears, an access in progress is dropped without a response, and
        ``ring_out_valid`` is 0. The core registers keep their values.

@@ -423,9 +423,12 @@ which at full load follows most response replays.
 
 While draining, four response timeouts in a row with no response accepted declare the link
 dead, and every outstanding command is answered with status 9. An expiry counts only with the
-receive lanes locked, or once four of the block's markers have left since lock was lost with no
-lane in reset. A lane reset while draining therefore loses no command, and a link whose lanes
-never lock again is still declared dead (specification, Disabling the link).
+receive lanes locked, or once 16 of the block's markers have left since lock was lost, whether a
+lane is in reset or not. A lane reset while draining that lasts at most 12 marker intervals
+(about 32,600 core cycles at the default ``MARKER_INTERVAL`` of 1024, 4,080 at 128) therefore
+loses no command. A lane held in reset, with its clock running or stopped, a longer reset and
+lanes that never lock again declare the link dead within about 16 marker intervals and four
+timeouts of the loss of lock (specification, Disabling the link).
 
 ``CTRL.counters_hold`` is new in release 2.1, as a metal-only change of the 2.0 layout, and is
 part of the RTL of record from release 3.0 (the tall derivative), with the same cycle behaviour

@@ -329,14 +329,25 @@ get a response.
 
 If four response timeouts in a row expire with no response accepted while draining, the link is
 dead. An expiry counts toward the four only while ``CTRL.link_enable`` is 0 and either the
-receive lanes are locked or four of our markers have left since lock was lost with no lane in
-reset. After a lane reset, lock returns within two marker intervals and about 40 frames of the
-release (Lanes and deskew), and no response can arrive before, so expiries in that time say
-nothing about the device. Four markers span more than three intervals, so a link whose lanes
-never lock again is still declared dead and draining always ends. An expiry that does not count
-leaves the count as it is. The count starts again when a response is accepted, when the link is
-enabled and when a restart exchange is answered. While a lane is held in reset with its clock
-running, the link is not declared dead.
+receive lanes are locked or 16 of our markers have left since lock was lost, whether a lane is
+in reset or not. After a lane reset, lock returns within two marker intervals and about 40
+frames of the release (Lanes and deskew), and no response can arrive before, so expiries in that
+time say nothing about the device. An expiry that does not count leaves the count as it is. The
+count starts again when a response is accepted, when the link is enabled and when a restart
+exchange is answered.
+
+The 16th marker leaves at least 15 intervals after lock was lost, and this sets the bound
+between a lane reset that is ridden out and a dead link:
+
+- A lane reset while draining that lasts at most 12 marker intervals loses no command (12,288
+  frames or about 32,600 core cycles at the default ``MARKER_INTERVAL`` of 1024, and 1,536
+  frames or about 4,080 cycles at 128). The lanes lock again before the count can start, the
+  timeout's NAK makes the device replay, and every command gets its own result.
+- A lane held in reset for good, with its clock running or stopped, a longer lane reset and
+  lanes that never lock again all declare the link dead. The expiries count from the 16th
+  marker on, so the link is dead within about 16 marker intervals and four timeouts
+  (4 x (``LATENCY`` + 48) slots) of the loss of lock, and draining always ends. A reset that
+  ends between those two points may still be ridden out.
 
 Once the link is dead, every outstanding command is answered, in order, with status 9 (outcome unknown) and data
 0, using the tag, op and address read back from the in-flight table. The flush reads one
@@ -547,7 +558,9 @@ it is in reset.
        and with it the flag and ``STATUS[11:8]``, acts only once the lane clock has run for a
        few cycles in reset. Until then the bit is undefined.
        Frames lost meanwhile come back through our NAK or timeout and the device's replay, so no
-       command is lost.
+       command is lost while the link is enabled. While draining, a reset of at most 12
+       marker intervals loses none, and a longer one can declare the link dead (Disabling the
+       link).
    * - ``core_rst_n``
      - All core state goes, with queued and outstanding commands, which get no response, and
        the registers return to their reset values. ``req_ready``, ``resp_valid`` and
