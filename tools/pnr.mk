@@ -180,7 +180,7 @@ $(PNR_DIR)/detail_route.odb: flow/detail_route.tcl flow/corners.tcl $(wildcard c
 	PNR_FROM=global_route $(PNR_RUN) -log $(PNR_DIR)/detail_route.log flow/detail_route.tcl > /dev/null
 
 # Reroutes the nets that the router's markers name, and stops on any marker left
-$(PNR_DIR)/route_eco.odb: flow/route_eco.tcl flow/corners.tcl tools/routed_hold.tcl $(PNR_DIR)/detail_route.odb
+$(PNR_DIR)/route_eco.odb: flow/route_eco.tcl flow/corners.tcl flow/reroute_nets.txt tools/routed_hold.tcl $(PNR_DIR)/detail_route.odb
 	PNR_FROM=detail_route ROUTED_HOLD_TCL=tools/routed_hold.tcl $(PNR_RUN) -log $(PNR_DIR)/route_eco.log flow/route_eco.tcl > /dev/null
 	grep '^route_eco:' $(PNR_DIR)/route_eco.log
 
