@@ -65,6 +65,44 @@ report_worst_slack -min -digits 1
 source $::env(ROUTED_HOLD_TCL)
 report_worst_slack -min -digits 1
 
+# Nets with a stub across a cell's V0
+# The router joined two of its vias on one cell pin by an M1 stub across the pin, and
+# the stub's M1 around the cell's V0 breaks the deck's V0.M1.AUX.3, which the router's
+# own check does not hold. The nets that reroute_nets.txt lists are routed anew
+# ahead of the marker rounds.
+set listed {}
+set listed_file [file join [file dirname [info script]] reroute_nets.txt]
+if {[file exists $listed_file]} {
+  set file [open $listed_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> name]} {
+      if {[$block findNet $name] eq "NULL"} {
+        error "listed net $name not found"
+      }
+      lappend listed $name
+    }
+  }
+  close $file
+}
+
+if {[llength $listed] > 0} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -start_incremental
+  foreach name $listed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -first_nets $listed \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+    -output_drc $pnr_dir/route_listed_drc.rpt -verbose 1
+  finish_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+  puts "route_eco: [llength $listed] listed nets routed anew: $listed"
+}
+
 # Reroute the marked nets, up to three rounds
 # Removed nets get new guides from an incremental global route first. V1 vias are
 # kept inside the M1 pins, because a via set beside a pin and joined to it by a short
