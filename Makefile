@@ -126,16 +126,18 @@ fault-bench:
 
 # It must fail on each repair taken back, each in the run written for it: release 3.0.1's
 # device NAKs that always replay, a replay shadow that never ends, dead-link expiries counted
-# with the lanes unlocked and response writes that always miss the skid register, and the
-# dead-link count that held still while a lane was in reset. A case is a patch of the copied
-# tree where tests/cases holds one, and otherwise a sed of the named module. A build that
-# fails, or a case that does not apply or changes nothing, does not count.
+# with the lanes unlocked and response writes that always miss the skid register, the
+# dead-link count that held still while a lane was in reset, and sign-off's survivor 20 of
+# that count's markers. A case is a patch of the copied tree where tests/cases holds one,
+# and otherwise a sed of the named module. A build that fails, or a case that does not
+# apply or changes nothing, does not count.
 FAULT_NEGATIVE := build/fault_negative
 FAULT_CASES := device_nak_replays_copies:smr_framer:nak_chain \
   shadow_never_ends:smr_framer:nak_after_shadow \
   dead_link_unlocked_expiries:smr_rx_check:drain_lane_reset \
   resp_write_skips_skid:smr_resp_queue:resp_port_gap \
-  lane_reset_holds_dead_count:smr_rx_check:drain_lane_held_reset
+  lane_reset_holds_dead_count:smr_rx_check:drain_lane_held_reset \
+  marker_sent_decide_inverted:smr_framer:drain_lane_held_reset
 fault-bench-negative:
 	rm -rf $(FAULT_NEGATIVE)
 	for entry in $(FAULT_CASES); do \
