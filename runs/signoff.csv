@@ -60,32 +60,32 @@ smr-eco,synth_cells,19085
 smr-eco,timed_endpoints,20500
 smr-eco,wire_length_um,225077
 smr-tall,bench_cmds_per_kcycle,752
-smr-tall,cell_area_um2,3691.26
+smr-tall,cell_area_um2,3666.52
 smr-tall,core_area_um2,16289.2
 smr-tall,die_area_um2,17477.8
 smr-tall,excepted_endpoints,564
 smr-tall,exceptions,18
-smr-tall,hold_slack_ns,0.010173
+smr-tall,hold_slack_ns,0.012231
 smr-tall,max_delays_ns,9.121
 smr-tall,period_ns,0.941
-smr-tall,power_mw,108.096
-smr-tall,setup_slack_ns,0.144173
-smr-tall,standard_cell_power_mw,11.7919
-smr-tall,synth_cells,19175
-smr-tall,timed_endpoints,20600
-smr-tall,wire_length_um,237940
+smr-tall,power_mw,107.947
+smr-tall,setup_slack_ns,0.144612
+smr-tall,standard_cell_power_mw,11.6468
+smr-tall,synth_cells,19096
+smr-tall,timed_endpoints,20608
+smr-tall,wire_length_um,231340
 smr-tall-1250,bench_cmds_per_kcycle,752
-smr-tall-1250,cell_area_um2,3691.26
+smr-tall-1250,cell_area_um2,3666.52
 smr-tall-1250,core_area_um2,16289.2
 smr-tall-1250,die_area_um2,17477.8
 smr-tall-1250,excepted_endpoints,564
 smr-tall-1250,exceptions,18
-smr-tall-1250,hold_slack_ns,0.010173
+smr-tall-1250,hold_slack_ns,0.012231
 smr-tall-1250,max_delays_ns,8.925
 smr-tall-1250,period_ns,0.8
-smr-tall-1250,power_mw,127.665
-smr-tall-1250,setup_slack_ns,0.058173
-smr-tall-1250,standard_cell_power_mw,13.9
-smr-tall-1250,synth_cells,19175
-smr-tall-1250,timed_endpoints,20600
-smr-tall-1250,wire_length_um,237940
+smr-tall-1250,power_mw,127.489
+smr-tall-1250,setup_slack_ns,0.058013
+smr-tall-1250,standard_cell_power_mw,13.7284
+smr-tall-1250,synth_cells,19096
+smr-tall-1250,timed_endpoints,20608
+smr-tall-1250,wire_length_um,231340
