@@ -9,7 +9,7 @@ on its east edge. These notes give what the chip needs to place, connect, clock,
 time and test one copy. The ports and registers are specified in the interface document (SMR
 interface), and the specification (SMR serial memory requester) explains how the block works.
 Release 3.0, a tall derivative for a column of four abutted blocks, has its own section at the
-end (Tall derivative), and release 3.0.1, its repair, a subsection there.
+end (Tall derivative), and releases 3.0.1 and 3.0.2, its repairs, subsections there.
 
 Release 2.0 is a new layout of the RTL of record, which has the function and register map of
 release 1.2. It is built for the 1,250 MHz grade and signed off against the limits of both
@@ -908,7 +908,7 @@ LVS across the boundary, IR drop at the top and shift timing at the top were not
 
 The Gray-bus table of run candidate-2.0 stands with the base at commit 6fa8405. All eight buses
 met their bounds at SS and FF, the worst at 155.5 ps with a spread of 33.8 ps (``write_gray1``
-at SS). The table in today's hand-off is the derivative's (Release 3.0.1).
+at SS). The table in today's hand-off is the derivative's (Release 3.0.2).
 
 What changed since 1.2
 ----------------------
@@ -1196,26 +1196,36 @@ grid. Its RTL mends three faults, which change what the chip sees in these point
   replay starts, so one damaged idle frame or one response timeout under load costs one device
   NAK and one replay, and line rate returns (747 commands per 1000 cycles at a marker interval
   of 128).
-- While draining, a response-timer expiry counts toward a dead link only with the receive lanes
-  locked, or once four markers have left since lock was lost with no lane in reset. A lane
-  reset while draining therefore loses no command, and a lane held in reset with its clock
-  running keeps the link from being declared dead.
+- A lane reset while draining no longer declares the link dead. Release 3.0.2 bounds how long
+  it may last (below).
 - A queued response is on the response port in the cycle after the one before it is taken,
   whenever ``resp_ready`` is 1.
 
 Every SRAM input now holds 55 ps in the timing of the block (the derate of its typical-only
-view on the check as well as on the delays), and the hold repair meets it. No figure of the
-3.0 layout carries over. The figures of run ``release-3.0.1`` that the chip uses are these:
+view on the check as well as on the delays), and the hold repair meets it.
+
+Release 3.0.2
+~~~~~~~~~~~~~
+
+Release 3.0.2 replaces the layout of 3.0.1 with a new one of the same outline, pins, floorplan
+and grid. Its RTL changes one rule (specification, Disabling the link). While draining, a
+response-timer expiry counts toward a dead link with the receive lanes locked, or once 16 of
+the block's markers have left since lock was lost, with a lane in reset or not. A lane reset of
+at most 12 marker intervals while draining loses no command. A lane that the PHY keeps in
+reset, with its clock running or stopped, declares the link dead within about 16 intervals and
+four timeouts of the loss of lock, and every outstanding command is then answered with status
+9. No figure of an earlier layout carries over. The figures of run ``release-3.0.2`` that the
+chip uses are these:
 
 - The clock arrivals from which every port budget counts, with each clock's insertion and skew
   at SS, TT and FF, stand in the hand-off table Clock arrivals, final layout. ``core_clk``'s
-  reference register is reached at 216.2, 157.3 and 123.7 ps, and the lane clocks' at 84.6 to
-  101.9 ps at SS.
+  reference register is reached at 214.3, 155.2 and 121.8 ps, and the lane clocks' at 93.5 to
+  103.8 ps at SS.
 - The Gray-bus table of the hand-off (Gray pointer buses, final layout) gives all eight buses
-  within their bounds at SS and FF, the worst at 169.8 ps with a spread of 58.2 ps
-  (``read_gray2`` at SS).
-- Sign-off: setup +58.2 ps at the 1,250 MHz grade and +144.2 ps at the standard grade, hold
-  +10.2 ps, cell area 3,691.3 um2, standard-cell power at the workload 13.900 and 11.792 mW,
-  static drop 1.98% and 1.68%, port registers within 27.6 ps of the mean arrival.
+  within their bounds at SS and FF, the worst at 169.0 ps with a spread of 59.9 ps
+  (``read_gray3`` at SS).
+- Sign-off: setup +58.0 ps at the 1,250 MHz grade and +144.6 ps at the standard grade, hold
+  +12.2 ps, cell area 3,666.5 um2, standard-cell power at the workload 13.728 and 11.647 mW,
+  static drop 1.98% and 1.68%, port registers within 22.7 ps of the mean arrival.
 - The hand-off adds a DEF scan description of the 16 chains, and the trial top is the column
   of four abutted blocks with the ring and scan passed through, timed flat.

@@ -66,3 +66,7 @@ layout-3.0.1-b,19175,sign-off slack only: global-route hold margin 14 ps,71.1,0.
 layout-3.0.1-c,19175,sign-off slack only: global-route hold margin 17 ps,59.3,0.0,7.6,not read,not read,not kept,release_3_0_1.rst
 layout-3.0.1-d,19175,sign-off slack DRC and routing: hold repaired again on the routed wires (3 buffers),58.2,0.0,10.2,0 after the first extra iteration,0 (routing check),not read,release_3_0_1.rst
 release-3.0.1,19175,make signoff --record of 807bbb5 in a fresh clone: smr-tall-1250 SIGNOFF OPEN (power pending) and smr-tall SIGNOFF PASS; then --release: smr-tall-1250 FAIL on the pending power goal and smr-tall PASS; own checks pass but the reference-offset bound and one stale bad input,58.2 (1250 MHz) and 144.2 (standard),0.0,10.2,0 after the first extra iteration; 0 at the end of global routing; 0 in the final table,0 (routing check),3691.3,release_3_0_1.rst
+layout-3.0.2-a,19096,route_eco (stopped): 3.0.1's hold repair on routed wires left 2448 markers and the reroute 26,not timed,not timed,not timed,not read,26 (router),not kept,release_3_0_2.rst
+layout-3.0.2-b,19096,sign-off slack and power only: hold on routed wires by the router's routed repair; release run at 68d7e88 then failed DRC on one V0.M1.AUX.3 marker,57.5,0.0,12.1,1 after the first extra iteration,1 (sign-off DRC),3666.5,release_3_0_2.rst
+layout-3.0.2-c,19096,sign-off DRC LVS routing and slack (standard grade): two nets with a stub across a V0 routed anew,144.6 (standard),0.0,12.2,1 after the first extra iteration,0 (routing check),3666.5,release_3_0_2.rst
+release-3.0.2,19096,make signoff --record of 8f410a9 in a fresh clone: smr-tall-1250 SIGNOFF OPEN (power pending) and smr-tall SIGNOFF PASS; then --release: smr-tall-1250 FAIL on the pending power goal and smr-tall PASS; own checks pass but the reference-offset bound,58.0 (1250 MHz) and 144.6 (standard),0.0,12.2,1 after the first extra iteration; 0 at the end of global routing; 0 in the final table,0 (routing check),3666.5,release_3_0_2.rst
