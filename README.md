@@ -21,32 +21,101 @@ The block comes as two products with the same function and port list:
 - The tall derivative: a 1:2 outline (die 94.50 x 184.95 um) for a chip that places four
   blocks in an abutted column beside a PHY on its west die edge. It holds the 2.1 function,
   with the counter hold folded into the RTL of record, and has its own pin plan and a
-  floorplan laid out from the data flow. Release 3.0 was its first layout. Release 3.0.1, at
-  HEAD, mends three faults of 3.0's RTL, puts the SRAM check margin into the constraints and
-  is laid out anew (19,175 cells after synthesis). HEAD's `make` and `make signoff` build and
-  sign off this product, with the configurations `smr-tall-1250` and `smr-tall`.
+  floorplan laid out from the data flow. Release 3.0 was its first layout, and release 3.0.1
+  mended three faults of its RTL and put the SRAM check margin into the constraints. Release
+  3.0.2, at HEAD, bounds the dead-link rule for a lane held in reset and is laid out anew
+  (19,096 cells after synthesis). HEAD's `make` and `make signoff` build and sign off this
+  product, with the configurations `smr-tall-1250` and `smr-tall`.
 
-Release 3.0.1 is closed but for five items, listed in section Status: the standard-cell power
-at the 1,250 MHz grade (13.900 mW against 13.5, pending), the 1 ps bound of the routed stages'
-port-budget registers, the proof of mutant 93, one surviving mutant of the new marker count,
-and the rebuild of 2.0 and 2.1 away from today's locked files. Its release runs (run
-`release-3.0.1`) rebuilt it from synthesis on commit 807bbb5. The standard grade (`smr-tall`)
-is signed off: SIGNOFF PASS, and SIGNOFF PASS with `--release`. The 1,250 MHz grade
-(`smr-tall-1250`) ends in SIGNOFF OPEN on its pending power goal and fails `--release`, which
-allows nothing pending. Every figure of the derivative in this README comes from that run
-unless another run is named.
+Release 3.0.2 is closed but for four items, listed in section Status: the standard-cell power
+at the 1,250 MHz grade (13.728 mW against 13.5, pending), the 1 ps bound of the routed stages'
+port-budget registers, the proof of mutant 93, and the rebuild of 2.0 and 2.1 away from today's
+locked files. Its release runs (run `release-3.0.2`) rebuilt it from synthesis on commit
+8f410a9. The standard grade (`smr-tall`) is signed off: SIGNOFF PASS, and SIGNOFF PASS with
+`--release`. The 1,250 MHz grade (`smr-tall-1250`) ends in SIGNOFF OPEN on its pending power
+goal and fails `--release`, which allows nothing pending. Every figure of the derivative in
+this README comes from that run unless another run is named.
 
 ![Routed layout of the tall derivative](doc/smr_routed.png)
 
-The picture shows the routed derivative (die 94.50 x 184.95 um) of run `release-3.0.1` with
+The picture shows the routed derivative (die 94.50 x 184.95 um) of run `release-3.0.2` with
 its 14 SRAM macros named by function: the four lane buffers on the west edge, replay banks 0
 and 1 against the south edge and 2 and 3 against the north edge, the in-flight pair at
 mid-height, and the response and request queues on the east edge. Standard cells are tinted by
 unit, the signal and clock wires are drawn faintly in three layer groups, black rings mark the
-44 spare-cell groups, and the marks at the die edge are the signal pins. It was drawn by
+43 spare-cell groups, and the marks at the die edge are the signal pins. It was drawn by
 `make pnr-picture`. The base's 2.0 picture stands at commit 6fa8405.
 
+## Release 3.0.2
+
+Release 3.0.2 keeps 3.0.1's outline, pins, floorplan, grid and function but one rule, and
+changes these, each with its runs in the run record "Release 3.0.2: a dead link with a lane
+held in reset, and a new layout":
+
+- **Dead link with a lane in reset.** While draining, an expiry of the response timer counts
+  toward a dead link with the lanes locked, or once 16 markers have left since lock was lost,
+  with a lane in reset or not. A lane reset of at most 12 marker intervals while draining loses
+  no command, and a lane held in reset, with its clock running or stopped, declares the link
+  dead within about 16 intervals and four timeouts (specification, Disabling the link). In
+  3.0.1 the count held still while a lane was in reset, so such a link drained for good and
+  its commands were never answered.
+- **Bench of the project's own.** `drain_lane_held_reset` and `drain_lane_held_stopped` at
+  WINDOW 16 and 6 fail on the RTL of 3.0.1 (commit 52ccf06) and pass now. The fault bench has
+  17 runs, and `make fault-bench-negative` has six cases, among them 3.0.1's rule restored and
+  sign-off's survivor 20.
+- **Reroute stage.** Hold on the routed wires is repaired by the router's routed repair
+  (`tools/routed_hold.tcl`), which takes back a round whose route leaves markers. The stage's
+  own repair of 3.0.1, whose plain route of the new buffers' nets left 2,448 markers on this
+  netlist, runs at commit 52ccf06. Two nets that the router had given an M1 stub across a
+  cell's V0 (sign-off's DRC, V0.M1.AUX.3) are routed anew from the list
+  `flow/reroute_nets.txt`.
+
+Release runs (run `release-3.0.2`, commit 8f410a9, a fresh clone beside the locked files with
+an empty build folder and an empty home folder):
+
+- `make signoff SIGNOFF_FLAGS=--record RUN_NAME=release-3.0.2` rebuilt the derivative from
+  synthesis (46 minutes) and signed it off: `smr-tall-1250` SIGNOFF OPEN (27 checks pass, the
+  power goal pending, the record written), `smr-tall` SIGNOFF PASS (28 checks, the record
+  written). Every own check passed with its bad input but `make reference-offsets`, which
+  failed on its real misses (section Status). `make signoff` ended with exit 2.
+- The rows written by `--record` are commit 8a44907. With them,
+  `signoff run signoff/smr-tall-1250.toml --release` on that build ended in SIGNOFF FAIL (28
+  checks pass, the record check among them; the power goal, pending, is not allowed at a
+  release), and `signoff run signoff/smr-tall.toml --release` in SIGNOFF PASS (29 checks).
+- An earlier release run on commit 68d7e88 failed sign-off's DRC at both grades on the V0
+  marker above, with every other check passed, which led to the list of nets.
+- `.ci/run` passed in a fresh clone of commit 8f410a9 with an empty home folder, 27 of 27
+  steps in 20 minutes. The commits after it add the bench case for survivor 20, the sign-off
+  record, the hand-off tables, the pictures and the documents.
+
+| target | 1,250 MHz grade | measured (1,250 MHz) | standard grade | measured (standard) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS, nothing pending; `--release` PASS | SIGNOFF OPEN (27 checks pass, the power goal pending); `--release` SIGNOFF FAIL on that goal | the same | SIGNOFF PASS (28 checks); `--release` SIGNOFF PASS (29 checks) |
+| setup at SS | at least +24 ps | +58.0 ps | at least +47 ps | +144.6 ps |
+| hold at SS and FF | at least +8 ps | +12.2 ps | at least +8 ps | +12.2 ps |
+| placed setup at SS before the tree (`make pnr-timing`, on the release build) | within 40 ps of 0 | +40.9 ps (no path misses; 0.9 ps outside on the side of slack) | | |
+| skew and insertion per domain, SS, TT and FF (`make measure-clocks`) | at most 80 and 350 ps | 74.0 and 257.4 ps worst (`core_clk`, SS) | the same | the same layout |
+| port registers from the mean arrival (sign-off) | within 40 ps | 22.7 ps | within 47 ps | 22.7 ps |
+| Gray buses at SS and FF (hand-off table) | at most 600 ps, bits within 150 ps | 169.0 ps worst, spread 59.9 ps (`read_gray3`, SS) | the same | the same layout |
+| response latency, queue empty | at most 7 core cycles | slot 0 in cycle 4, slot 1 in cycle 5 | the same | the same |
+| throughput (locked goal) | at least 740 | 752 | the same | 752 |
+| cell area | at most 3,900 um2 | 3,666.5 um2 | reported | 3,666.5 um2 |
+| standard-cell power at the workload, TT | at most 13.5 mW | 13.728 mW (missed, pending) | reported | 11.647 mW |
+| hold buffers (`make measure-classes`) | at most 1,850 | 1,420 | the same layout | the same |
+| SLVT share (`make measure-slvt`) | at most 32% | 3.6% of 23,717 cells | the same | the same layout |
+| static IR drop (sign-off, fed at the worst of four offsets) | at most 3% | 1.98% | at most 3% | 1.68% |
+| global-route overflow (`make overflow-check`) | at most 8 after the first extra iteration; 0 at the end of global routing; 0 in the final table | 1, 0 and 0 tracks | the same layout | the same |
+| spares (`make spares-check`) | about 2%, each register within about 25 um | 430 cells in 43 groups, every register within 12.8 um | | |
+| constraint order (`make reference-offsets`) | routed stages within 1 ps of sign-off's | +1.67 ps worst (`core_clk`, SS), `ring_clk` -1.26 to -1.38 ps: missed, open | | |
+| outline and pins | die at most 17,478 um2; the derivative's pin order | die 17,478 um2, 56.3% at the floorplan, 61.0% routed; 513 pins in order | the same | the same |
+| coverage and mutants (sign-off) | 90% of lines and branches; 85% of all, 70% of control | 99.2% and 98.9%; 28 of 30 and 19 of 20 (survivors 20, 28 and 93) | the same | the same |
+| fault bench (`make fault-bench`) | every run passes; each fails with its mend taken back | 17 runs at WINDOW 16 and 6 pass; 6 cases fail as they must | | |
+
 ## Release 3.0.1
+
+Release 3.0.2 keeps everything in this section but the dead-link rule, the reroute stage and
+the figures, which are now those of section Release 3.0.2. The figures below are 3.0.1's, from
+run `release-3.0.1` on commit 807bbb5.
 
 Release 3.0.1 keeps 3.0's outline, pins, floorplan, grid and flow, and changes these, each
 with its runs in the run record "Release 3.0.1: three repairs, the SRAM check margin and a new
@@ -124,8 +193,8 @@ an empty build folder and an empty home folder):
 
 ## Release 3.0
 
-Release 3.0.1 keeps everything in this section but the figures, which are now those of section
-Release 3.0.1. The figures below are 3.0's, from run `release-3.0` on commit 1f1b72a, and its
+Releases 3.0.1 and 3.0.2 keep everything in this section but the figures, which are now those
+of section Release 3.0.2. The figures below are 3.0's, from run `release-3.0` on commit 1f1b72a, and its
 RTL is that of commit c008e2d.
 
 Release 3.0 lays out the RTL of record, which holds the 2.1 function, in the tall outline:
@@ -457,8 +526,9 @@ integration notes (`doc/integration.rst`) and the hand-off views (`doc/handoff/v
 
 ## Rebuilding a release
 
-HEAD's `make signoff` builds and signs off the tall derivative of release 3.0.1. Release 3.0
-is rebuilt from commit 1f1b72a, where the locked files beside it are today's. HEAD no longer
+HEAD's `make signoff` builds and signs off the tall derivative of release 3.0.2. Release 3.0.1
+is rebuilt from commit 807bbb5 and release 3.0 from commit 1f1b72a, where the locked files
+beside them are today's. HEAD no longer
 builds the base, whose RTL of record, bench and model were 2.0's, nor the 2.1 ECO, whose
 patches and stages stand in commit 6fa8405. Each earlier release is rebuilt and signed off from
 its own commit, which holds the bench, model and limits that were locked at its release:
@@ -525,20 +595,30 @@ so those slacks are estimates.
 
 ## Status
 
-Release 3.0.1 (the tall derivative), at HEAD, closed:
+Release 3.0.2 (the tall derivative), at HEAD, closed:
+
+- A lane held in reset while draining, with its clock running or stopped, declares the link
+  dead after a bound that the specification states (16 markers since lock was lost, then four
+  counted timeouts), and a lane reset of at most 12 marker intervals while draining loses no
+  command. Mended in the RTL, the specification, the interface and the integration notes, with
+  two runs of the fault bench that fail on 3.0.1's RTL and a bad input that restores 3.0.1's
+  rule (`make fault-bench`, `make fault-bench-negative`, both in CI). The link model states no
+  dead-link rule.
+- New layout and release runs at both grades (section Release 3.0.2), with the hand-off's
+  tables, the pictures and the integration notes' figures from run `release-3.0.2`.
+
+Release 3.0.1, closed, and still true of 3.0.2:
 
 - The device-NAK replay chain, the dead link after a lane reset while draining and the
   response port's empty cycle, each mended in the RTL, the specification and (for the NAK
   rule) the link model, with a run of the fault bench that fails on 3.0's RTL and a bad input
-  that takes the mend back (`make fault-bench`, `make fault-bench-negative`, both in CI).
+  that takes the mend back.
 - The SRAM check margin in the constraints, met at both grades, with hold repaired once more
   on the routed wires.
-- The hand-off's Gray-bus and clock tables written from the layout handed off, committed from
-  run `release-3.0.1` and cited in the integration notes.
+- The hand-off's Gray-bus and clock tables written from the layout handed off.
 - The specification's and interface's four corrected statements and 21 answered questions.
-- New layout and release runs at both grades (section Release 3.0.1).
 
-Release 3.0, closed, and still true of 3.0.1:
+Release 3.0, closed, and still true of 3.0.2:
 
 - `CTRL.counters_hold` folded into the RTL of record, bench, model and unit bench, equal to
   the locked bench and model; the bench fails on the 2.0 register file without the hold
@@ -563,34 +643,41 @@ Release 3.0, closed, and still true of 3.0.1:
 - Specification, integration notes, interface and review table (R22 to R27, each with its
   test or run) for the derivative.
 
-Open at HEAD (release 3.0.1):
+Open at HEAD (release 3.0.2):
 
-- Standard-cell power at the 1,250 MHz grade: 13.900 mW at the workload against 13.5 mW
-  (run `release-3.0.1`; 13.633 mW in release 3.0, before the SRAM check margin's hold buffers
-  and the repairs' 204 cells). Three attempts on 3.0 missed it, and it stands in
-  `signoff/pending` (run record "Release 3.0: the tall derivative", section Spare cells and
-  the clock tree). So `smr-tall-1250` ends in SIGNOFF OPEN, not PASS, and fails `--release`,
-  which allows nothing pending.
-- Sign-off's mutant draw leaves survivor 20 (`decide` inverted in the marker count that the
-  dead-link rule uses) alive against the locked bench and the fault bench. It only changes
-  how fast the count reaches four while the lanes are unlocked, within a factor of about two,
-  and no run bounds that time from below. Survivor 28 (the replay shadow held for good) is
-  caught by the fault bench's `nak_after_shadow`, which sign-off's draw does not run.
-- The fault bench ran in Verilator only, with time bounds of its own. A request frame lost
-  right after a replay's copies is recovered by the response timer, not by the device's NAK,
-  and no run loses that frame. A lane held in reset with its clock running keeps a draining
-  link from being declared dead for as long as it is held.
+- Standard-cell power at the 1,250 MHz grade: 13.728 mW at the workload against 13.5 mW (run
+  `release-3.0.2`; 13.900 mW in release 3.0.1 and 13.633 mW in release 3.0). Three attempts on
+  3.0 missed it, and it stands in `signoff/pending` (run record "Release 3.0: the tall
+  derivative", section Spare cells and the clock tree). So `smr-tall-1250` ends in SIGNOFF OPEN,
+  not PASS, and fails `--release`, which allows nothing pending.
+- Sign-off's mutant draw leaves survivors 20 and 28 alive against the locked bench, since it
+  does not run the fault bench. The fault bench catches both: survivor 28 (the replay shadow
+  held for good) in `nak_after_shadow`, and survivor 20 (`decide` inverted in the marker count
+  of the dead-link rule) in `drain_lane_held_reset`, and `make fault-bench-negative` holds both
+  cases.
+- The fault bench ran in Verilator only, with time bounds of its own, at one marker interval
+  (128), one lane and one LATENCY for the dead-link runs. Its count of expiries follows the
+  design's own strobes. No run resets a lane for between 12 and 15 marker intervals, where the
+  rule allows either outcome, or keeps a stopped lane clock stopped through its reset's release.
+  A request frame lost right after a replay's copies is recovered by the response timer, not by
+  the device's NAK, and no run loses that frame.
+- Sign-off's DRC draws 38 of the die's 190 windows. The flow's deck was run on the whole GDS for
+  the one rule that failed (V0.M1.AUX.3, now clean), and for no other rule.
+- The reroute stage's list of nets to route anew (`flow/reroute_nets.txt`) belongs to this
+  netlist. A new netlist that lacks a listed net stops the stage, and one with new stubs across
+  a V0 would need its own list.
+- Placed setup before the tree is +40.9 ps, 0.9 ps outside the table's "within 40 ps of 0" on
+  the side of slack (no path misses).
 - The proof of mutant 93 stays undecided (`make mutant93-proof`, 1,410 s and 1,112 s, both out
   of budget) and stands in `signoff/pending`. A stopped `core_clk` while the core leaves reset
   shows the mutant, and the unit bench catches that trace. The same stopped clock lets the RTL
-  of record run an access that no one requested, from the stale packet register (review
-  table, section Surviving mutants). The locked bench cannot show it.
-- Release 2.0 and 2.1 were not rebuilt again from commit 6fa8405 away from today's locked
-  files before this release (section Rebuilding a release).
+  of record run an access that no one requested, from the stale packet register (review table,
+  section Surviving mutants). The locked bench cannot show it.
+- Release 2.0 and 2.1 were not rebuilt again from commit 6fa8405 away from today's locked files
+  before this release (section Rebuilding a release).
 - A metal-only change that uses a spare flop puts it on a leaf of the nearest ungated register,
-  which the tree did not balance for it (at FF the spare flops' clock arrives at 138.7 to
-  168.0 ps against 127.6 to 166.7 ps at the registers, spare study). Only `core_clk` has spare
-  flops.
+  which the tree did not balance for it (at FF the spare flops' clock arrives at 138.7 to 168.0
+  ps against 127.6 to 166.7 ps at the registers, spare study). Only `core_clk` has spare flops.
 - The column trial top checked no merged GDS by DRC or LVS across the abutted edges, timed the
   hops at the 1,250 MHz grade only, with one extraction for both corners, and did not time the
   ports at the column's ends, the resets or the test pins. The 80 ps skew between blocks is the
@@ -599,14 +686,12 @@ Open at HEAD (release 3.0.1):
   west edge on a VSS pad column. A column at another phase needs its own runs.
 - The kit has one set of RC rules, so the SS and FF parasitics are the same extraction, and the
   timing models' clock-to-output arcs carry no on-chip-variation derate (as for the base).
-- The routed stages' port-budget registers lie up to +2.47 ps (`core_clk`, SS) and -1.40 ps
+- The routed stages' port-budget registers lie up to +1.67 ps (`core_clk`, SS) and -1.38 ps
   (`ring_clk`, SS) from sign-off's, over the 1 ps bound of review R27 (`make reference-offsets`,
-  run `release-3.0.1`; +2.03 and -1.34 ps in 3.0). The flow's extraction gives a lane clock net
-  14% more capacitance than sign-off's, and sign-off's timer reads up to 3.7 ps less hold than
-  the flow's on the same wires. The cause was not found (run record "Release 3.0: the tall
-  derivative", section Constraint order). One attempt only.
-- The release's `make signoff` ran the trial top's bad model only after its fix, in the same
-  build (section Release 3.0.1), as 3.0's did with two bad inputs.
+  run `release-3.0.2`; +2.47 and -1.40 ps in 3.0.1, +2.03 and -1.34 ps in 3.0). The flow's
+  extraction gives a lane clock net 14% more capacitance than sign-off's, and sign-off's timer
+  reads up to 3.7 ps less hold than the flow's on the same wires. The cause was not found (run
+  record "Release 3.0: the tall derivative", section Constraint order). One attempt only.
 
 Release 2.1 and earlier, closed (their files and targets as they stand at commit 6fa8405):
 
