@@ -85,8 +85,9 @@ an empty build folder and an empty home folder):
 - An earlier release run on commit 68d7e88 failed sign-off's DRC at both grades on the V0
   marker above, with every other check passed, which led to the list of nets.
 - `.ci/run` passed in a fresh clone of commit 8f410a9 with an empty home folder, 27 of 27
-  steps in 20 minutes. The commits after it add the bench case for survivor 20, the sign-off
-  record, the hand-off tables, the pictures and the documents.
+  steps in 20 minutes, and again on commit 7e529ba, which adds the bench case for survivor 20,
+  the sign-off record, the hand-off tables, the pictures and the documents (27 of 27 steps in
+  20 minutes). The commits after it change documents only.
 
 | target | 1,250 MHz grade | measured (1,250 MHz) | standard grade | measured (standard) |
 |---|---|---|---|---|
