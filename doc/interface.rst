@@ -426,9 +426,10 @@ dead, and every outstanding command is answered with status 9. An expiry counts 
 receive lanes locked, or once 16 of the block's markers have left since lock was lost, whether a
 lane is in reset or not. A lane reset while draining that lasts at most 12 marker intervals
 (about 32,600 core cycles at the default ``MARKER_INTERVAL`` of 1024, 4,080 at 128) therefore
-loses no command. A lane held in reset, with its clock running or stopped, a longer reset and
-lanes that never lock again declare the link dead within about 16 marker intervals and four
-timeouts of the loss of lock (specification, Disabling the link).
+loses no command. A lane held in reset, with its clock running or stopped, lanes that never
+lock again and a reset that outlasts 16 marker intervals and four timeouts declare the link
+dead within about 16 marker intervals and four timeouts of the loss of lock. A reset that ends
+in between may be ridden out or declare the link dead (specification, Disabling the link).
 
 ``CTRL.counters_hold`` is new in release 2.1, as a metal-only change of the 2.0 layout, and is
 part of the RTL of record from release 3.0 (the tall derivative), with the same cycle behaviour

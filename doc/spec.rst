@@ -343,11 +343,12 @@ between a lane reset that is ridden out and a dead link:
   frames or about 32,600 core cycles at the default ``MARKER_INTERVAL`` of 1024, and 1,536
   frames or about 4,080 cycles at 128). The lanes lock again before the count can start, the
   timeout's NAK makes the device replay, and every command gets its own result.
-- A lane held in reset for good, with its clock running or stopped, a longer lane reset and
-  lanes that never lock again all declare the link dead. The expiries count from the 16th
-  marker on, so the link is dead within about 16 marker intervals and four timeouts
-  (4 x (``LATENCY`` + 48) slots) of the loss of lock, and draining always ends. A reset that
-  ends between those two points may still be ridden out.
+- A lane held in reset for good, with its clock running or stopped, a lane reset that
+  outlasts 16 marker intervals and four timeouts and lanes that never lock again all declare
+  the link dead. The expiries count from the 16th marker on, so the link is dead within about
+  16 marker intervals and four timeouts (4 x (``LATENCY`` + 48) slots) of the loss of lock,
+  and draining always ends. A reset that ends between those two points may still be ridden
+  out.
 
 Once the link is dead, every outstanding command is answered, in order, with status 9 (outcome unknown) and data
 0, using the tag, op and address read back from the in-flight table. The flush reads one
